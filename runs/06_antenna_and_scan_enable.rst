@@ -13,7 +13,7 @@ handoff`` and signed off as ``build/signoff/layout-4``. Changes since run 05:
 - The ``[power]`` feed points are those of the mended power grid (29 straps of
   each supply across the block, fed a micron inside each end).
 - The crossing entry for the scan outputs names the whole register file.
-- laypnr's own options are called through ``tools/layout_hooks.tcl``.
+- The layout tool's own options are called through ``tools/layout_hooks.tcl``.
 
 Results
 -------

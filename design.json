@@ -14,7 +14,7 @@
     "rtl/inner_max_star_loop.sv",
     "rtl/inner_recursion.sv",
     "rtl/inner_decoder.sv",
-    "rtl/interleaver_fifo.sv",
+    "rtl/register_fifo.sv",
     "rtl/interleaver_inner_position.sv",
     "rtl/interleaver_inner_reader.sv",
     "rtl/interleaver_inner_writer.sv",
@@ -31,7 +31,6 @@
     "rtl/outer_prefix_adder.sv",
     "rtl/outer_acs.sv",
     "rtl/outer_extrinsic.sv",
-    "rtl/outer_fifo.sv",
     "rtl/outer_decoder.sv",
     "rtl/slot_loader.sv",
     "rtl/sram_256x32.sv",

@@ -249,7 +249,7 @@ module interleaver (
   );
 
   // WINDOW TOP RECORDS
-  interleaver_fifo #(.WIDTH(41), .DEPTH(2)) u_records (
+  register_fifo #(.WIDTH(41), .DEPTH(2)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (outer_start),
@@ -352,7 +352,7 @@ module interleaver (
     end
   end
 
-  interleaver_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_forward_queue (
+  register_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_forward_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (outer_start),
@@ -462,7 +462,7 @@ module interleaver (
     end
   end
 
-  interleaver_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_backward_queue (
+  register_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_backward_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (outer_start),

@@ -181,7 +181,7 @@ module interleaver_inner_reader #(
   end
 
   // OUTPUT QUEUE
-  interleaver_fifo #(.WIDTH(20), .DEPTH(2)) u_queue (
+  register_fifo #(.WIDTH(20), .DEPTH(2)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),

@@ -185,7 +185,7 @@ module outer_decoder (
   assign done = active && forward_finished && backward_finished && (output_reserved == 4'd0) && !edge_write_busy;
 
   // FORWARD INPUT
-  outer_fifo #(.WIDTH(15), .DEPTH(2)) u_forward_input (
+  register_fifo #(.WIDTH(15), .DEPTH(2)) u_forward_input (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),
@@ -382,7 +382,7 @@ module outer_decoder (
     end
   end
 
-  outer_fifo #(.WIDTH(30), .DEPTH(ALPHA_DEPTH)) u_alpha_queue (
+  register_fifo #(.WIDTH(30), .DEPTH(ALPHA_DEPTH)) u_alpha_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),
@@ -395,7 +395,7 @@ module outer_decoder (
   );
 
   // BACKWARD INPUT
-  outer_fifo #(.WIDTH(15), .DEPTH(2)) u_backward_input (
+  register_fifo #(.WIDTH(15), .DEPTH(2)) u_backward_input (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),
@@ -650,7 +650,7 @@ module outer_decoder (
 
   // OUTPUT QUEUE
   // Both streams carry the same step. The entry leaves once both are taken.
-  outer_fifo #(.WIDTH(30), .DEPTH(OUTPUT_DEPTH)) u_output_queue (
+  register_fifo #(.WIDTH(30), .DEPTH(OUTPUT_DEPTH)) u_output_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),

@@ -589,4 +589,26 @@ module scppm_decoder #(
   // SCAN OUTPUTS, DRIVEN BY THE CHAINS AFTER STITCHING
   assign scan_out = 12'd0;
 
+  // The specification's rule for the inner and outer gates (section Clock
+  // gates): each gated clock runs during its unit's halves and is stopped in
+  // the other unit's halves and while the block is idle. The halves never
+  // overlap and each lasts thousands of cycles, so four cycles after a half
+  // starts the other unit's gate is closed, and four cycles after a codeword
+  // is done the outer gate is closed. Only checks: synthesis reads no
+  // assertion, and these add no register.
+  always_ff @(posedge clk_dec) begin
+    if (rst_n && !test_mode) begin
+      assert (!inner_start || inner_clock_enable)
+        else $error("scppm_decoder: inner half started with the inner clock stopped");
+      assert (!outer_start || outer_clock_enable)
+        else $error("scppm_decoder: outer half started with the outer clock stopped");
+      assert (!$past(outer_start, 4) || !inner_clock_enable)
+        else $error("scppm_decoder: inner clock running in an outer half");
+      assert (!$past(inner_start, 4) || !outer_clock_enable)
+        else $error("scppm_decoder: outer clock running in an inner half");
+      assert (!$past(cw_done, 4) || !outer_clock_enable)
+        else $error("scppm_decoder: outer clock running after the codeword is done");
+    end
+  end
+
 endmodule

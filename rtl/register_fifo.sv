@@ -1,5 +1,5 @@
-// Small register FIFO of the interleaver.
-module interleaver_fifo #(
+// Small register FIFO of the interleaver and the outer decoder.
+module register_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
 ) (
@@ -72,9 +72,9 @@ module interleaver_fifo #(
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
       assert (!(push && full && !pop))
-        else $error("interleaver_fifo: push into a full queue");
+        else $error("register_fifo: push into a full queue");
       assert (!(pop && empty))
-        else $error("interleaver_fifo: pop from an empty queue");
+        else $error("register_fifo: pop from an empty queue");
     end
   end
 

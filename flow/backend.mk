@@ -56,6 +56,11 @@ $(eval $(call backend_stage,9_cts,$(RESULTS_DIR)/8_detail_place.odb,cts))
 
 $(eval $(call backend_stage,10_global_route,$(RESULTS_DIR)/9_cts.odb,global_route))
 
+# Nets across each macro channel on the vertical layers, from the global route
+channels: $(RESULTS_DIR)/10_global_route.odb scripts/channel_use.py
+	python3 scripts/channel_use.py $(RESULTS_DIR)/10_global_route.def $(RESULTS_DIR)/10_global_route.guide \
+	  $(SRAM_ANTENNA_LEF_FILES) | tee $(REPORTS_DIR)/10_channels.rpt
+
 $(eval $(call backend_stage,11_detail_route,$(RESULTS_DIR)/10_global_route.odb,detail_route))
 $(eval $(call backend_stage,12_final,$(RESULTS_DIR)/11_detail_route.odb,fill))
 
@@ -78,7 +83,7 @@ detail_route: $(RESULTS_DIR)/11_detail_route.odb
 final: $(RESULTS_DIR)/12_final.odb
 eco: $(RESULTS_DIR)/13_eco.odb
 
-.PHONY: cts global_route detail_route final eco
+.PHONY: cts global_route channels detail_route final eco
 
 # SRAM VIEWS FOR ROUTING AND SIGN-OFF
 # The kit's SRAM LEFs give their inputs no gate area; the copies give each input the

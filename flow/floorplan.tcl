@@ -140,14 +140,16 @@ proc row_gaps {row} {
       }
     }
     set least $::env(CHANNEL_MIN_WIDTH)
+    set use $::env(CHANNEL_TRACK_USE)
     if {[string match u_ext_ram* $west] && [string match u_ext_ram* $east]} {
       set least $::env(EXT_CHANNEL_MIN_WIDTH)
     }
     if {$west eq "u_ext_ram2" && $east eq "u_ext_ram3"} {
       incr nets $::north_ports
       set least $::env(AHB_CHANNEL_MIN_WIDTH)
+      set use $::env(AHB_CHANNEL_TRACK_USE)
     }
-    set width [expr {max($least, ceil($nets / ($::tracks_per_um * $::env(CHANNEL_TRACK_USE))))}]
+    set width [expr {max($least, ceil($nets / ($::tracks_per_um * $use)))}]
     if {$data_faces == 0} {
       set width $::env(SLOT_PAIR_GAP)
     }

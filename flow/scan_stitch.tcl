@@ -75,6 +75,70 @@ proc is_first_stage {inst} {
   return 0
 }
 
+# CHANNELS
+# Flops beside the macros' faces and in the edge strips reach the band only through
+# the channels. Each such flop is taken with the channel that it stands in, or for an
+# edge strip the nearest one, so that a chain enters and leaves each channel once.
+set core [$block getCoreArea]
+set north_low [$core yMax]
+set south_high [$core yMin]
+set north_macros {}
+set south_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yCenter] > [$core yCenter]} {
+    set north_low [expr {min($north_low, [$box yMin])}]
+    lappend north_macros [list [$box xMin] [$box xMax]]
+  } else {
+    set south_high [expr {max($south_high, [$box yMax])}]
+    lappend south_macros [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc row_channels {macros} {
+  set edges [list [[$::core xMin]]]
+  foreach span [lsort -integer -index 0 $macros] {
+    lappend edges {*}$span
+  }
+  lappend edges [$::core xMax]
+  set channels {}
+  foreach {west east} $edges {
+    if {$east > $west} {
+      lappend channels [list $west $east]
+    }
+  }
+  return $channels
+}
+set north_channels [row_channels $north_macros]
+set south_channels [row_channels $south_macros]
+
+# Place of a flop in the order of its chain: the x that it is sorted by, and within
+# one channel the distance from the band
+proc chain_key {x y} {
+  if {$y > $::north_low} {
+    set channels $::north_channels
+    set depth [expr {$y - $::north_low}]
+  } elseif {$y < $::south_high} {
+    set channels $::south_channels
+    set depth [expr {$::south_high - $y}]
+  } else {
+    return [list $x 0]
+  }
+  set nearest ""
+  foreach channel $channels {
+    lassign $channel west east
+    set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [expr {($west + $east) / 2}]]
+    }
+  }
+  lassign $nearest distance center
+  return [list $center [expr {$depth + $distance}]]
+}
+
 # ORDER
 # The flops of one clock come together, so that at most one chain crosses between the
 # clocks. Each clock's flops are taken from south to north and cut into chains of equal
@@ -106,14 +170,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # West to east within each clock's part of the chain
+  # West to east within each clock's part of the chain, and up each channel and back
   set sorted {}
   foreach domain [lsort -decreasing $domains] {
     set part [lmap inst $members {
       if {[dict get $flops $inst domain] ne $domain} continue
-      list $inst [dict get $flops $inst x]
+      list $inst {*}[chain_key [dict get $flops $inst x] [dict get $flops $inst y]]
     }]
-    lappend sorted {*}[lmap entry [lsort -integer -index 1 $part] {lindex $entry 0}]
+    set part [lsort -integer -index 1 [lsort -integer -index 2 $part]]
+    lappend sorted {*}[lmap entry $part {lindex $entry 0}]
   }
 
   # The last flop drives a port, so it must not be a synchronizer's first stage

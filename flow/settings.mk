@@ -64,8 +64,12 @@ export TAP_DISTANCE = 14
 export CHANNEL_LAYERS = met2 met4
 export CHANNEL_TRACK_USE = 0.55
 export CHANNEL_MIN_WIDTH = 50
-export EXT_CHANNEL_MIN_WIDTH = 60
-export AHB_CHANNEL_MIN_WIDTH = 100
+# The channels between extrinsic banks carry two capture strips' wiring besides their
+# nets, and were the fullest at global route; the AHB channel's port nets run
+# straight, and it keeps the pins' 40.9 um between its strips.
+export EXT_CHANNEL_MIN_WIDTH = 69
+export AHB_CHANNEL_MIN_WIDTH = 85
+export AHB_CHANNEL_TRACK_USE = 0.7
 export PIN_LAYERS_HORIZONTAL = met3
 export PIN_LAYERS_VERTICAL = met2
 

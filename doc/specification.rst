@@ -759,6 +759,11 @@ latch sits wherever a chain passes from one clock to the other, and no chain
 ends on the first stage of a synchronizer. The RTL ties scan_out low until
 the chains are stitched.
 
+Each chain takes its flops from west to east. Flops in a channel's capture
+strips, and those of the edge strips with the nearest channel, are taken
+together, from the band outward, so that a chain enters and leaves each
+channel once.
+
 Floorplan and clocking
 ----------------------
 
@@ -768,7 +773,10 @@ that the floorplan solved for 48% of the placeable area on the frozen
 netlist. flow/settings.mk holds that width, and the floorplan reports the
 width it would solve, so that a netlist that grows shows against it. A
 later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. One has been made since, at commit f6656ae after run
+07: the two identical register FIFO modules became one, and the top gained
+assertions for the clock-gate rule. Synthesis gave the same netlist, and the
+iteration figure stayed at 12,480 cycles.
 
 Figures in this section were computed from the kit's views: macro sizes and
 pin positions from the SRAM LEF files, and track pitches and layer
@@ -908,22 +916,22 @@ port of the slot banks, and the metric memory's unused dout0.
      - Port 1, port 0
      - 103
      - 63
-     - 63
+     - 69
    * - ``u_ext_ram1``, ``u_ext_ram2``
      - Port 1, port 0
      - 103
      - 63
-     - 63
+     - 69
    * - ``u_ext_ram2``, ``u_ext_ram3`` (AHB)
      - Port 1, port 1, 89 AHB ports
      - 159
-     - 97
-     - 100
+     - 76 (at 70%)
+     - 85
    * - ``u_ext_ram3``, ``u_ext_ram4``
      - Port 0, port 1
      - 103
      - 63
-     - 63
+     - 69
    * - North, east edge
      - ``u_ext_ram4`` port 0
      - 68
@@ -960,11 +968,20 @@ port of the slot banks, and the metric memory's unused dout0.
      - 41
      - 50
 
-Channels are at least 50 um, those between extrinsic banks at least 60 um,
-and the AHB channel 100 um, so that its 89 pins (40.9 um at one pin a met2
-track) sit over its middle 60 um. The north row needs 5 x 416.54 + 389 =
-2,471.7 um and the south row 2,063.66 + 245 = 2,308.7 um. Width beyond
+Channels are at least 50 um, those between extrinsic banks at least 69 um,
+and the AHB channel 85 um, so that its 89 pins (40.9 um at one pin a met2
+track) sit over its middle 45 um. The north row needs 5 x 416.54 + 392 =
+2,474.7 um and the south row 2,063.66 + 245 = 2,308.7 um. Width beyond
 that is shared among a row's data channels in proportion to their widths.
+
+The first layouts had 63 um between extrinsic banks and 100 um for the AHB
+channel. At global route (run 07, ``make channels``) the three channels
+between extrinsic banks then used 89 to 99% of their met2 and met4 tracks
+at the band, because each carries two capture strips' clocks, enables and
+scan, against 63% in the AHB channel, whose port nets run straight. The AHB
+channel is therefore sized at 70% of its tracks, and the 31 um that it gave
+up went to the three channels between extrinsic banks, within the outline
+frozen at RTL freeze. Scan chains enter each channel once (section Scan).
 
 Every channel is a placement keep-out apart from a capture strip 15 um wide
 beside each data face, outside the 5 um macro halo. The wrappers' read

@@ -101,3 +101,13 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 637,336
      - 54.6% routed
+   * - `08 <08_channels.rst>`_
+     - f6656ae
+     - Sign-off without coverage and mutants, PARTIAL (all 27 run pass)
+     - 1.702
+     - 0.00
+     - 0.146
+     - 0
+     - 0 router, 0 deck
+     - 618,876 (sign-off's cell area, taps excluded)
+     - 77.8% with the macros (sign-off's figure)

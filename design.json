@@ -84,7 +84,8 @@
       "+test=resets +seed=1",
       "+test=pull +seed=2",
       "+test=framing +seed=3",
-      "+test=stalls +seed=4"
+      "+test=stalls +seed=4",
+      "+test=records +seed=3194"
     ]
   },
   "spec": "doc/specification.rst",

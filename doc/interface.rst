@@ -167,8 +167,10 @@ Data output
 
 A codeword leaves as ceil(K/32) words (157, 236 or 314 for rates 1/3, 1/2
 and 2/3), with m_last on the last word. m_data, m_last and m_error hold
-while m_valid is high and m_ready is low. m_ready may stay low for any time;
-the decoder then stalls and loses nothing.
+while m_valid is high and m_ready is low. While m_valid is low they keep the
+values of the last word sent, and they are zero from dec_rst_n until the
+first word after it. m_ready may stay low for any time; the decoder then
+stalls and loses nothing.
 
 Configuration
 -------------
@@ -194,7 +196,10 @@ Registers
 Every register is 32 bits at a word address. HSIZE is ignored and every
 access is a word access. Reads of unlisted addresses return zero, and writes
 to them or to read-only registers are ignored. HREADYOUT is always high and
-HRESP is always OKAY: no access waits for clk_dec.
+HRESP is always OKAY: no access waits for clk_dec. HRDATA changes only at the
+end of a read's address phase, so outside a read data phase it keeps the
+value of the last read. It is zero during HRESETn and until the first read
+after it.
 
 .. list-table::
    :header-rows: 1

@@ -111,3 +111,13 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 618,876 (sign-off's cell area, taps excluded)
      - 77.8% with the macros (sign-off's figure)
+   * - `09 <09_final_2.rst>`_
+     - f6656ae
+     - Sign-off, OPEN (mutants)
+     - 1.702
+     - 0.00
+     - 0.146
+     - 0
+     - 0 router, 0 deck
+     - 618,876 (sign-off's cell area, taps excluded)
+     - 77.8% with the macros (sign-off's figure)

@@ -11,35 +11,37 @@ product's manufacturability rules.
 
 ![Routed block](doc/layout.png)
 
-The RTL is frozen at commit 489cd43, with the outline 2,495.26 x 1,782.33 um.
-The block is **not signed off**. The last whole sign-off run (final, run 07:
-a clean rebuild of commit 1118877, RTL 489cd43) passed 26 checks and ended
-SIGNOFF FAIL on the record check alone, whose pending row went stale when
-that run wrote runs/signoff.csv; the row is now removed. Two items stay open
-in signoff/pending: the mutant bar (24 of 30 caught against 26) and slew on
-16 long nets in one north channel. The project's clock-trunk rule check also
-fails, on 47 pin-access shapes of clock nets on met1 and met2.
+The RTL was frozen at commit 489cd43, with the outline 2,495.26 x 1,782.33 um;
+one change since (commit f6656ae) merged two identical FIFO modules and added
+clock-gate assertions, and synthesis gives the same netlist. The block is
+**not signed off**. The last whole sign-off run (final-2, run 09, on commit
+3d6f230) passed 28 checks and ended SIGNOFF OPEN on the mutant bar alone (25
+of 30 caught against 26), which stays in signoff/pending. The project's own
+clock-trunk rule check also fails, on 476 short pieces of clock trunk nets on
+met1 and met2, and stays listed there too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | final, bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.14 ns (ss_100C_1v60) | final, slack |
-| Hold, both modes, every corner | slack at least 0 | +0.13 ns (ff_n40C_1v95) | final, slack |
-| clk_dec skew | at most 0.6 ns | 0.18 ns (ss) | final layout, make clock-tree |
-| clk_dec insertion delay | at most 3.5 ns | 3.05 ns (ss) | final layout, make clock-tree |
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | final-2, bench |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.70 ns (ss_100C_1v60) | final-2, slack |
+| Hold, both modes, every corner | slack at least 0 | +0.146 ns (ff_n40C_1v95) | final-2, slack |
+| clk_dec skew | at most 0.6 ns | 0.26 ns (ss) | final-2 layout, make clock-tree |
+| clk_dec insertion delay | at most 3.5 ns | 3.36 ns (ss) | final-2 layout, make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | final-2, goals |
 | Starting utilization of the placeable area | 48% | 48.1% | make ci, floorplan check |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.94% | final, ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 16.2 um in 47 pin-access shapes | final layout, make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | final layout, make check-rules |
-| Padding violations | 0 | 0 | final layout, make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | final, routing and drc |
-| LVS | clean | clean | final, lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | 16 slew and 4 capacitance misses | final, electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | final, mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | final, coverage |
-| Placed cells (taps and fill aside) | 72,000 at most, 36,000 planned | 59,431 | final, placement |
-| Power, workload at tt_025C_1v80 | (no limit) | 140 mW | final, power |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale record row, removed); open: mutants, electrical | final |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | final-2, ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 260.5 um in 476 shapes | final-2 layout, make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | final-2 layout, make check-rules |
+| Padding violations | 0 | 0 | final-2 layout, make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | final-2, routing and drc |
+| LVS | clean | clean | final-2, lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | final-2, electrical |
+| Channel use at the band, between extrinsic banks | under 100% | 69%, 65%, 62% | run 08, make channels |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | final-2, mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | final-2, coverage |
+| Placed cells (taps and fill aside) | 72,000 at most, 36,000 planned | 58,257 | final-2, placement |
+| Power, workload at tt_025C_1v80 | (no limit) | 140 mW | final-2, power |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | final-2 |
 
 The block is one level, so flat timing across a hierarchy has nothing to
 judge. Figures on SRAM paths and the IR drop rest on the SRAMs'

@@ -18,7 +18,8 @@ Clocks
 
 - clk_dec runs at 78.125 MHz and HCLK at 50 MHz, with no phase relation
   between them. Each copy's clk_dec enters on the west edge at the logic
-  band, and HCLK on the north edge over the AHB channel.
+  band, and HCLK on the north edge over the AHB channel, on met4 between two
+  reserved tracks (the other north pins are on met2).
 - The port budgets (slot input 5.1 ns, data output 5.8 ns, AHB-Lite 11 ns)
   count from the mean arrival of the clock at the block's port registers.
   The Liberty model carries that insertion delay (at most 3.5 ns for

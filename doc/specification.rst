@@ -1075,10 +1075,12 @@ Pins
      - HCLK, HRESETn, HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY,
        HRDATA, HREADYOUT, HRESP, irq
      - 89
-     - met2 (pitch 0.46 um)
+     - met2 (pitch 0.46 um), HCLK on met4
      - Over the AHB channel, between its capture strips
 
-No pin is on met4, so none can fall on a reserved track.
+The clock rule below holds a clock from its port on, so HCLK's pin moves to
+met4, the trunk layer that runs north and south, onto the free track nearest
+its place, halfway between two reserved tracks. No other pin is on met4.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1127,7 +1129,13 @@ tightens it, and the chip top receives it with the views.
 
 - Clock nets from the root to the last buffer before the flops route on met3
   and met4 only, with twice the minimum spacing (0.6 um on both layers).
-  Only the via stacks down to a cell pin use lower layers. On met4 a
+  Only the via stacks down to a cell pin use lower layers, inside the cell.
+  While the detailed router runs, every cell on a trunk net has a frame of
+  thin met1 and met2 obstructions just outside its outline, stopped where it
+  meets a supply shape, and a site of padding on each side, so that the via
+  stack can't leave the cell. The frames are gone before the database is
+  saved. Clock nets are kept from the antenna repair, which would otherwise
+  hang a gate on a leaf net and make it a trunk after routing. On met4 a
   double-spaced 0.3 um wire still fits its own track, because 0.15 + 0.6 +
   0.15 = 0.9 um is within the 0.92 um pitch. On met3 (pitch 0.68 um) it
   takes its own track and the one on each side.

@@ -170,7 +170,154 @@ proc rule_clock_trunks {} {
     hold_net_layers $net [join $::env(CLOCK_TRUNK_LAYERS) -]
   }
   puts "clock trunks: [llength $trunks] nets on [join $::env(CLOCK_TRUNK_LAYERS) { and }] with rule $::env(CLOCK_TRUNK_NDR)"
+  pad_trunk_cells $trunks
   return $trunks
+}
+
+# TRUNK CELLS
+# The router leaves a trunk pin on met1 or met2 wherever the trunk layers right above
+# it are taken, and the jog or via pad then lies just outside the cell, which the rule
+# forbids. Every cell on a trunk net therefore gets a frame of thin obstructions just
+# outside its outline on the lower layers. A frame stops where it meets a supply shape,
+# which closes the gap itself (the met1 rails close the top and bottom), and it asks no
+# spacing, since it stands for no metal. The padding keeps the neighbours' pin access
+# clear of the frames. Frames stand only while the detailed router runs, so that
+# global routing keeps its full capacity and no saved database or view carries them.
+proc trunk_cells {trunks} {
+  set cells [dict create]
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+proc pad_trunk_cells {{trunks {}}} {
+  if {![llength $trunks]} {
+    set trunks [clock_trunk_nets]
+  }
+  set names [dict keys [trunk_cells $trunks]]
+  set_placement_padding -instances [get_cells $names] \
+    -left $::env(CLOCK_TRUNK_PADDING_SITES) -right $::env(CLOCK_TRUNK_PADDING_SITES)
+  puts "clock trunks: [llength $names] cells padded by $::env(CLOCK_TRUNK_PADDING_SITES) site each side"
+}
+
+# The pieces of a frame side that lie off every supply shape, cut along its length
+proc clip_frame {side supplies layer column} {
+  lassign $side x1 y1 x2 y2
+  set across [expr {$x2 - $x1 > $y2 - $y1}]
+  set cuts {}
+  for {set index [expr {$x1 / $column}]} {$index <= $x2 / $column} {incr index} {
+    if {![dict exists $supplies $layer,$index]} {
+      continue
+    }
+    foreach box [dict get $supplies $layer,$index] {
+      lassign $box sx1 sy1 sx2 sy2
+      if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+        lappend cuts [expr {$across ? [list $sx1 $sx2] : [list $sy1 $sy2]}]
+      }
+    }
+  }
+  set low [expr {$across ? $x1 : $y1}]
+  set high [expr {$across ? $x2 : $y2}]
+  set pieces {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_low > $low} {
+      lappend pieces [list $low $cut_low]
+    }
+    set low [expr {max($low, $cut_high)}]
+  }
+  if {$low < $high} {
+    lappend pieces [list $low $high]
+  }
+  return [lmap piece $pieces {
+    lassign $piece a b
+    expr {$across ? [list $a $y1 $b $y2] : [list $x1 $a $x2 $b]}
+  }]
+}
+
+proc unframe_trunk_cells {} {
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[$obstruction getInstance] ne "NULL"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc frame_trunk_cells {trunks} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  unframe_trunk_cells
+
+  # Supply shapes on the framed layers, in columns, so that frames stop at them
+  set column [expr {20 * [$block getDbUnitsPerMicron]}]
+  set supplies [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+          set name [[$shape getTechLayer] getName]
+          if {$name ni $::env(CLOCK_TRUNK_FRAME_LAYERS)} {
+            continue
+          }
+          for {set index [expr {[$shape xMin] / $column}]} {$index <= [$shape xMax] / $column} {incr index} {
+            dict lappend supplies $name,$index [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+  }
+
+  set cells [trunk_cells $trunks]
+  set frames 0
+  foreach name $::env(CLOCK_TRUNK_FRAME_LAYERS) {
+    set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    dict for {cell_name inst} $cells {
+      set box [$inst getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      set sides [list \
+        [list [expr {$x1 - $width}] [expr {$y1 - $width}] $x1 [expr {$y2 + $width}]] \
+        [list $x2 [expr {$y1 - $width}] [expr {$x2 + $width}] [expr {$y2 + $width}]] \
+        [list $x1 [expr {$y1 - $width}] $x2 $y1] \
+        [list $x1 $y2 $x2 [expr {$y2 + $width}]]]
+      foreach side $sides {
+        foreach piece [clip_frame $side $supplies $name $column] {
+          set obstruction [odb::dbObstruction_create $block $layer {*}$piece $inst]
+          $obstruction setMinSpacing 0
+          incr frames
+        }
+      }
+    }
+  }
+  puts "clock trunks: [dict size $cells] cells framed on [join $::env(CLOCK_TRUNK_FRAME_LAYERS) { and }], $frames obstructions"
+}
+
+# CLOCK NETS AND ANTENNAS
+# An antenna cure may hang a gate with an open output on a net in place of many
+# diodes. On a leaf clock net that gate passes the clock on, so the net becomes a
+# trunk after its routing rule was given. Clock nets are therefore dont_touch from the
+# first cure on, which the cures pass over; check_antennas still counts them.
+proc protect_clock_nets {} {
+  set protected 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr protected
+    }
+  }
+  puts "clock nets: $protected more set dont_touch ahead of the antenna cures"
 }
 
 # REPORTS

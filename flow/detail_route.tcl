@@ -4,9 +4,11 @@ load_routed_stage 10_global_route
 source flow/rules.tcl
 set_kit_padding
 set_pair_padding
+pad_trunk_cells
 
 # DETAILED ROUTE
 # The global routes are kept in the database.
+frame_trunk_cells [clock_trunk_nets]
 detailed_route -output_drc $::env(REPORTS_DIR)/11_route_drc.rpt -or_seed $::env(ROUTE_SEED)
 
 # ANTENNAS
@@ -20,6 +22,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr ro
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/11_antenna.rpt]
 }
 puts "antenna violations after detailed routing: $violations"
+unframe_trunk_cells
 
 check_supply_pins
 save_stage 11_detail_route

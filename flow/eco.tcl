@@ -4,6 +4,7 @@ load_routed_stage 12_final
 source flow/rules.tcl
 set_kit_padding
 set_pair_padding
+pad_trunk_cells
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -89,9 +90,11 @@ dict for {name net} $rerouted {
 set removed [expr {[dict size $before] - ([llength [$block getInsts]] - [llength $changed])}]
 puts "eco: [llength $changed] new or resized cells, $removed removed, [dict size $rerouted] nets to route again"
 rule_clock_trunks
+protect_clock_nets
 global_route -end_incremental
 
 # ROUTE
+frame_trunk_cells [clock_trunk_nets]
 detailed_route -output_drc $::env(REPORTS_DIR)/13_eco_route_drc.rpt -or_seed $::env(ROUTE_SEED)
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/13_eco_antenna.rpt]
 for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
@@ -100,6 +103,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr ro
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/13_eco_antenna.rpt]
 }
 puts "eco: antenna violations $violations"
+unframe_trunk_cells
 
 # FILL
 filler_placement $::env(FILL_CELLS)

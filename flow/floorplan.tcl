@@ -506,4 +506,46 @@ set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $ah
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
   -min_distance 1 -min_distance_in_tracks
 
+# CLOCK PINS
+# The trunk rule holds a clock from its port on, so a clock pin that the edge put on
+# another layer moves to the trunk layer of the same direction, onto the track nearest
+# it. On the reserved-track layer that is the track halfway between two reserved ones.
+# HCLK on the north edge moves from met2 to met4 this way.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set pin_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {[$pin_layer getName] in $::env(CLOCK_TRUNK_LAYERS)} {
+      continue
+    }
+    set layer NULL
+    foreach name $::env(CLOCK_TRUNK_LAYERS) {
+      if {[[$tech findLayer $name] getDirection] eq [$pin_layer getDirection]} {
+        set layer [$tech findLayer $name]
+      }
+    }
+    if {$layer eq "NULL"} {
+      stop_flow "no clock trunk layer runs in the direction of [$bterm getName]'s pin"
+    }
+    set box [$bterm getBBox]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set centre [expr {$vertical ? [$box xCenter] : [$box yCenter]}]
+    set best ""
+    set index 0
+    foreach track $tracks {
+      set free [expr {[$layer getName] ne $::env(RESERVED_TRACK_LAYER) || !$vertical || \
+        $index % $::env(RESERVED_TRACK_PERIOD) == $::env(RESERVED_TRACK_PERIOD) / 2}]
+      if {$free && ($best eq "" || abs($track - $centre) < abs($best - $centre))} {
+        set best $track
+      }
+      incr index
+    }
+    set location [expr {$vertical ? [list [um $best] [um [$box yCenter]]] : [list [um [$box xCenter]] [um $best]]}]
+    place_pin -pin_name [$bterm getName] -layer [$layer getName] -location $location -force_to_die_boundary
+    puts "clock pin [$bterm getName] moved from [$pin_layer getName] to [$layer getName] at [format {%.3f %.3f} {*}$location]"
+  }
+}
+
 save_stage 3_floorplan

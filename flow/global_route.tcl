@@ -4,6 +4,7 @@ load_routed_stage 9_cts
 source flow/rules.tcl
 set_kit_padding
 set_pair_padding
+pad_trunk_cells
 apply_sram_antenna
 
 # GLOBAL ROUTE
@@ -26,6 +27,7 @@ check_placement -verbose
 global_route -congestion_report_file $congestion {*}$allow
 
 # ANTENNAS
+protect_clock_nets
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]

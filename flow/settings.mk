@@ -78,6 +78,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export CLOCK_TRUNK_LAYERS = met3 met4
 export CLOCK_TRUNK_NDR = clock_trunk
+# Lower layers framed around every cell on a clock trunk, and its padding in sites
+export CLOCK_TRUNK_FRAME_LAYERS = met1 met2
+export CLOCK_TRUNK_PADDING_SITES = 1
 export RESERVED_TRACK_LAYER = met4
 export RESERVED_TRACK_PERIOD = 4
 export PADDING_SIGNAL_PINS = 5

@@ -121,3 +121,13 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 618,876 (sign-off's cell area, taps excluded)
      - 77.8% with the macros (sign-off's figure)
+   * - `10 <10_clock_trunk.rst>`_
+     - f6656ae
+     - Sign-off, OPEN (mutants); own checks all pass
+     - 1.119
+     - 0.00
+     - 0.137
+     - 0
+     - 0 router, 0 deck
+     - 615,340 (sign-off's cell area, taps excluded)
+     - as run 09

@@ -1,16 +1,16 @@
 name,figure,value
 scppm_decoder,bench_iteration_cycles,12480
-scppm_decoder,cell_area_um2,618876
+scppm_decoder,cell_area_um2,615341
 scppm_decoder,core_area_um2,4.35525e+06
 scppm_decoder,die_area_um2,4.44738e+06
 scppm_decoder,die_aspect_ratio,1.4
 scppm_decoder,excepted_endpoints,3616
 scppm_decoder,exceptions,12
-scppm_decoder,hold_slack_ns,0.145949
+scppm_decoder,hold_slack_ns,0.137127
 scppm_decoder,max_delays_ns,62.8
 scppm_decoder,period_ns,12.8
-scppm_decoder,power_mw,139.89
-scppm_decoder,setup_slack_ns,1.7022
+scppm_decoder,power_mw,138.347
+scppm_decoder,setup_slack_ns,1.11884
 scppm_decoder,synth_cells,46076
 scppm_decoder,timed_endpoints,47463
-scppm_decoder,wire_length_um,3.29735e+06
+scppm_decoder,wire_length_um,3.32243e+06

@@ -14,34 +14,33 @@ product's manufacturability rules.
 The RTL was frozen at commit 489cd43, with the outline 2,495.26 x 1,782.33 um;
 one change since (commit f6656ae) merged two identical FIFO modules and added
 clock-gate assertions, and synthesis gives the same netlist. The block is
-**not signed off**. The last whole sign-off run (final-2, run 09, on commit
-3d6f230) passed 28 checks and ended SIGNOFF OPEN on the mutant bar alone (25
+**not signed off**. The last whole sign-off run (final-3, run 10) passed 28 checks and ended SIGNOFF OPEN on the mutant bar alone (25
 of 30 caught against 26), which stays in signoff/pending. The project's own
-clock-trunk rule check also fails, on 476 short pieces of clock trunk nets on
-met1 and met2, and stays listed there too.
+checks (scan shift, four-state reset, clock tree, routed rules) all pass on
+the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | final-2, bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.70 ns (ss_100C_1v60) | final-2, slack |
-| Hold, both modes, every corner | slack at least 0 | +0.146 ns (ff_n40C_1v95) | final-2, slack |
-| clk_dec skew | at most 0.6 ns | 0.26 ns (ss) | final-2 layout, make clock-tree |
-| clk_dec insertion delay | at most 3.5 ns | 3.36 ns (ss) | final-2 layout, make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | final-2, goals |
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | final-3, bench |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns (ss_100C_1v60) | final-3, slack |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns (ff_n40C_1v95) | final-3, slack |
+| clk_dec skew | at most 0.6 ns | 0.27 ns (ss) | final-3 layout, make clock-tree |
+| clk_dec insertion delay | at most 3.5 ns | 3.16 ns (ss) | final-3 layout, make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | final-3, goals |
 | Starting utilization of the placeable area | 48% | 48.1% | make ci, floorplan check |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | final-2, ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 260.5 um in 476 shapes | final-2 layout, make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | final-2 layout, make check-rules |
-| Padding violations | 0 | 0 | final-2 layout, make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | final-2, routing and drc |
-| LVS | clean | clean | final-2, lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | final-2, electrical |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | final-3, ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 | final-3 layout, make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | final-3 layout, make check-rules |
+| Padding violations | 0 | 0 | final-3 layout, make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | final-3, routing and drc |
+| LVS | clean | clean | final-3, lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | final-3, electrical |
 | Channel use at the band, between extrinsic banks | under 100% | 69%, 65%, 62% | run 08, make channels |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | final-2, mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | final-2, coverage |
-| Placed cells (taps and fill aside) | 72,000 at most, 36,000 planned | 58,257 | final-2, placement |
-| Power, workload at tt_025C_1v80 | (no limit) | 140 mW | final-2, power |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | final-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | final-3, mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | final-3, coverage |
+| Placed cells (taps and fill aside) | 72,000 at most, 36,000 planned | 58,147 | final-3, placement |
+| Power, workload at tt_025C_1v80 | (no limit) | 138 mW | final-3, power |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | final-3 |
 
 The block is one level, so flat timing across a hierarchy has nothing to
 judge. Figures on SRAM paths and the IR drop rest on the SRAMs'

@@ -14,8 +14,9 @@ product's manufacturability rules.
 The RTL was frozen at commit 489cd43, with the outline 2,495.26 x 1,782.33 um;
 one change since (commit f6656ae) merged two identical FIFO modules and added
 clock-gate assertions, and synthesis gives the same netlist. The block is
-**not signed off**. The last whole sign-off run (final-3, run 10) passed 28 checks and ended SIGNOFF OPEN on the mutant bar alone (25
-of 30 caught against 26), which stays in signoff/pending. The project's own
+**not signed off**. The last whole sign-off run (final-3, run 10) passed 28
+checks and ended SIGNOFF OPEN on the mutant bar alone (25 of 30 caught
+against 26), which stays in signoff/pending. The project's own
 checks (scan shift, four-state reset, clock tree, routed rules) all pass on
 the same layout.
 

@@ -17,7 +17,7 @@ clock-gate assertions, and synthesis gives the same netlist. The block is
 **not signed off**. The last whole sign-off run (final-3, run 10) passed 28
 checks and ended SIGNOFF OPEN on the mutant bar alone (25 of 30 caught
 against 26), which stays in signoff/pending. A clean rebuild of commit
-905e0dd in a fresh clone (``make signoff``) gave the same figures, 29 checks
+905e0dd in a fresh clone (`make signoff`) gave the same figures, 29 checks
 passed with the record check, and the same single open item. The project's own
 checks (scan shift, four-state reset, clock tree, routed rules) all pass on
 the same layout.

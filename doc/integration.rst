@@ -110,7 +110,7 @@ Scan
    * - Chains
      - 12 of 895 or 896 flops (10,746 in all), with one lockup latch where a
        chain passes from clk_dec to HCLK (make scan-shift on the layout of
-       sign-off run final)
+       sign-off run final-3)
    * - Inputs, outputs
      - scan_in[11:0] on the west edge, scan_out[11:0] on the east edge
    * - Controls
@@ -137,8 +137,8 @@ and west across the block and end at its west and east edges, where the
 chip's met5 grid must join them.
 
 - The static IR drop is analysed with 5 mW for each of the ten SRAMs (50 mW
-  in all) and the logic's power from the workload simulation: 0.94% in
-  sign-off run final, an estimate since the SRAMs have only a typical
+  in all) and the logic's power from the workload simulation: 0.98% in
+  sign-off run final-3, an estimate since the SRAMs have only a typical
   view.
 - The block is held to a static drop of 2% of the supply on each rail,
   measured from its met5 straps as ideal sources. Drops of the levels add,
@@ -198,5 +198,5 @@ Hand-off views
 
 ``make handoff`` builds every view into build/flow/handoff/ from a clean
 checkout. The block has not passed sign-off, so the views come from the
-best routed database (sign-off run final, whose open items
+best routed database (sign-off run final-3, whose open items
 signoff/pending lists).

@@ -124,10 +124,30 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(HANDOFF_STAGE).odb $(HANDO
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(firstword $(VIEW_CORNERS)).lib flow/abstract_tracks.py
 	$(PYTHON_EXE) flow/abstract_tracks.py $(HANDOFF_DIR)/$(DESIGN_NAME).raw.lef $(HANDOFF_DIR)/tracks.txt $@
 
-$(HANDOFF_DIR)/rules.tcl: flow/rules.tcl | $(HANDOFF_DIR)
+# The constraints of each mode as sign-off reads them.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc | $(HANDOFF_DIR)
 	cp $< $@
 
-HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/rules.tcl \
+# RULE SCRIPT FOR THE CHIP TOP
+# The rules stage's own script, with the settings that it reads from the flow given as
+# defaults, so that it runs in any session that holds a database and the cells' Liberty.
+RULES_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS CLOCK_TRUNK_NDR \
+  PADDING_SIGNAL_PINS PADDING_SITES RESERVED_TRACK_LAYER RESERVED_TRACK_PERIOD
+
+$(HANDOFF_DIR)/rules.tcl: flow/rules.tcl flow/settings.mk | $(HANDOFF_DIR)
+	test "$$(head -1 $<)" = "source flow/load.tcl"
+	{ echo "# The manufacturability rules of $(DESIGN_NAME), made by 'make handoff' from flow/rules.tcl."; \
+	  echo "# Source it once the database and the cells' Liberty are loaded, before placement, and"; \
+	  echo "# again before each legalization, since padding is not kept in the database."; \
+	  echo; \
+	  echo "# SETTINGS"; \
+	  $(foreach name,$(RULES_SETTINGS),echo 'if {![info exists ::env($(name))]} { set ::env($(name)) {$($(name))} }';) \
+	  echo 'if {[info commands stop_flow] eq ""} { proc stop_flow {message} { error "rules: $$message" } }'; \
+	  sed 1d $<; } > $@
+
+HANDOFF_SDCS = $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/rules.tcl $(HANDOFF_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 handoff: $(HANDOFF_VIEWS)
@@ -151,7 +171,7 @@ signoff-run: signoff-layout
 
 signoff: signoff-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks CHECKS_STAGE=$(HANDOFF_STAGE) \
-	  CLOCK_TREE_SPEF=$(RESULTS_DIR)/$(HANDOFF_STAGE)_slow.spef; \
+	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef; \
 	  own=$$?; test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
 
 .PHONY: handoff gds signoff signoff-layout signoff-run

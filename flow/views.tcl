@@ -26,7 +26,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIG
 # The slow session also writes the corner-free views.
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   write_verilog $views/$::env(DESIGN_NAME).v
-  write_sdc $views/$::env(DESIGN_NAME).sdc
   write_abstract_lef $views/$::env(DESIGN_NAME).raw.lef
 
   # Reserved tracks and macros, for the abstract's openings

@@ -12,6 +12,7 @@ CHECKS_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CHECKS_STAGE ?= 8_detail_place
 SCAN_NETLIST ?= $(RESULTS_DIR)/$(CHECKS_STAGE).v
 CLOCK_TREE_LAYOUT ?= $(RESULTS_DIR)/$(CHECKS_STAGE).odb
+# A % in CLOCK_TREE_SPEF stands for the corner.
 CLOCK_TREE_SPEF ?= $(wildcard $(basename $(CLOCK_TREE_LAYOUT)).spef)
 RULES_LAYOUT ?= $(RESULTS_DIR)/$(CHECKS_STAGE).odb
 RULES_BAD_SOURCE ?= $(RESULTS_DIR)/8_detail_place.odb
@@ -87,7 +88,7 @@ CLOCK_INSERTION_LIMIT = 3.5
 clock_tree = mkdir -p $(4) && failed=0 && \
   for corner in $(CLOCK_TREE_CORNERS); do \
     CHECK_LAYOUT=$(1) CHECK_CORNER=$$corner CHECK_LIBS=$(CHECKS_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
-      CHECK_SDC=$(CLOCK_TREE_SDC) CHECK_SPEF="$(CLOCK_TREE_SPEF)" CLOCK_TREE_CLOCK=$(CLOCK_TREE_CLOCK) \
+      CHECK_SDC=$(CLOCK_TREE_SDC) CHECK_SPEF="$(subst %,$$corner,$(CLOCK_TREE_SPEF))" CLOCK_TREE_CLOCK=$(CLOCK_TREE_CLOCK) \
       CLOCK_SKEW_LIMIT=$(2) CLOCK_INSERTION_LIMIT=$(3) \
       $(CHECKS_LAYOUT) scripts/check_clock_tree.tcl > $(4)/$$corner.log 2>&1 || failed=1; \
     grep -E '^(PASS|FAIL) |^clock-tree:' $(4)/$$corner.log || { echo "FAIL clock-tree: no verdict, see $(4)/$$corner.log"; failed=1; }; \
@@ -132,6 +133,40 @@ check-rules-bad: $(MACRO_LIB_FILES)
 	@$(foreach fault,$(RULES_FAULTS),if $(call rules_run,$(RULES_DIR)/bad/$(fault).odb,$(RULES_DIR)/bad/$(fault).log); then exit 1; fi;)
 	@$(foreach fault,$(RULES_FAULTS),grep -q '$(RULES_FAULT_$(fault))' $(RULES_DIR)/bad/$(fault).log &&) true
 	@echo "PASS check-rules-bad: the trunk wire on met2, the wire on a reserved track and the abutted padded cells each failed"
+
+# HAND-OFF RULE SCRIPT
+# Run as the chip top runs it, with none of the flow's settings in its environment, on
+# the floorplan, where it must give the obstructions and padding of the rules stage.
+RULES_SCRIPT = $(HANDOFF_DIR)/rules.tcl
+RULES_SCRIPT_DIR = $(CHECKS_DIR)/rules_script
+RULES_SCRIPT_LIBS = $(CHECKS_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIB_FILES)
+
+# $(call rules_script,DIR,EXTRA ENVIRONMENT)
+rules_script = mkdir -p $(1) && \
+  env -i PATH="$$PATH" HOME="$$HOME" $(2) CHECK_LIBS="$(RULES_SCRIPT_LIBS)" CHECK_LAYOUT=$(RESULTS_DIR)/3_floorplan.odb \
+    CHECK_SCRIPT=$(RULES_SCRIPT) CHECK_BOXES=$(1)/script.txt $(CHECKS_LAYOUT) scripts/check_rules_script.tcl > $(1)/script.log 2>&1 && \
+  CHECK_LIBS="$(RULES_SCRIPT_LIBS)" CHECK_LAYOUT=$(RESULTS_DIR)/4_rules.odb CHECK_BOXES=$(1)/stage.txt \
+    $(CHECKS_LAYOUT) scripts/check_rules_script.tcl > $(1)/stage.log 2>&1 && \
+  script_padding="$$(grep -h '^padding:' $(1)/script.log)" && \
+  stage_padding="$$(grep -h '^padding:' $(LOG_DIR)/4_rules.log)" && \
+  if ! grep -q '^rules-script:' $(1)/script.log || ! grep -q '^rules-script:' $(1)/stage.log; then \
+    echo "FAIL rules-script: no count, see $(1)"; false; \
+  elif ! cmp -s $(1)/script.txt $(1)/stage.txt; then \
+    echo "FAIL rules-script: met4 obstructions differ from the rules stage's ($$(diff $(1)/script.txt $(1)/stage.txt | grep -c '^[<>]') lines)"; false; \
+  elif [ -z "$$script_padding" ] || [ "$$script_padding" != "$$stage_padding" ]; then \
+    echo "FAIL rules-script: padding '$$script_padding' against the rules stage's '$$stage_padding'"; false; \
+  else \
+    echo "PASS rules-script: $$(grep -h '^rules-script:' $(1)/script.log | cut -d' ' -f2-), as the rules stage; $$script_padding; clock_trunk rule at double spacing on met3 and met4"; \
+  fi
+
+rules-script: $(MACRO_LIB_FILES) $(RULES_SCRIPT)
+	@$(call rules_script,$(RULES_SCRIPT_DIR))
+
+rules-script-bad: $(MACRO_LIB_FILES) $(RULES_SCRIPT)
+	@if $(call rules_script,$(RULES_SCRIPT_DIR)/bad,RESERVED_TRACK_PERIOD=5) > $(RULES_SCRIPT_DIR)/bad.txt; then exit 1; fi
+	@cat $(RULES_SCRIPT_DIR)/bad.txt
+	@grep -q '^FAIL rules-script: met4 obstructions differ' $(RULES_SCRIPT_DIR)/bad.txt
+	@echo "PASS rules-script-bad: a reserved-track period of 5 in the environment failed"
 
 # ALL FOUR
 OWN_CHECKS = scan-shift xprop clock-tree check-rules

@@ -131,3 +131,13 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 615,340 (sign-off's cell area, taps excluded)
      - as run 09
+   * - `11 <11_mutants.rst>`_
+     - f6656ae
+     - Mutants only: three attempts on the survivors, 25 of 30 against 26
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10

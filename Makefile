@@ -123,3 +123,7 @@ include flow/backend.mk
 
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 include scripts/checks.mk
+include scripts/views_check.mk
+
+# HAND-OFF PICTURE AND PIN TABLE
+include scripts/handoff_doc.mk

@@ -25,7 +25,7 @@ def box(x1, y1, x2, y2):
     return db.Box(round(x1 * DBU), round(y1 * DBU), round(x2 * DBU), round(y2 * DBU))
 
 
-def main(raw_lef, tracks_file, out_lef):
+def main(raw_lef, tracks_file, out_lef, supply_layer):
     tracks = read_tracks(tracks_file)
     text = open(raw_lef).read()
 
@@ -61,10 +61,21 @@ def main(raw_lef, tracks_file, out_lef):
     lines = [f"{indent}RECT {b.left / DBU:.3f} {b.bottom / DBU:.3f} {b.right / DBU:.3f} {b.top / DBU:.3f} ;"
              for b in (polygon.bbox() for polygon in kept.each())]
     section = section.replace(layer.group(2), "\n".join(lines), 1)
+
+    # SUPPLY LAYER
+    # The block's only shapes there are its supply straps, which stand as pins. The
+    # writer obstructs the layer over their whole extent, which would take it from the chip.
+    supply = re.search(rf"\n\s*LAYER {supply_layer} ;\n.*?(?=\n\s*LAYER |\Z)", section, re.S)
+    if supply is None:
+        sys.exit(f"abstract_tracks: {raw_lef} has no {supply_layer} obstruction to open")
+    section = section[:supply.start()] + section[supply.end():]
+    if not re.search(rf"PORT\s+LAYER {supply_layer} ;", text):
+        sys.exit(f"abstract_tracks: {raw_lef} has no supply pin on {supply_layer}")
+
     text = text[:obs.start(1)] + section + text[obs.end(1):]
     open(out_lef, "w").write(text)
     print(f"abstract_tracks: {len(tracks['tracks'])} reserved {tracks['layer']} tracks opened, "
-          f"{len(rects)} obstructions became {len(lines)}")
+          f"{len(rects)} obstructions became {len(lines)}, {supply_layer} left to the supply pins")
 
 
 if __name__ == "__main__":

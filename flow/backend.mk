@@ -121,8 +121,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(HANDOFF_STAGE).odb $(HANDO
 	VIEW_CORNER=$* VIEW_STAGE=$(HANDOFF_STAGE) VIEW_SDC=$(HANDOFF_SDC) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
+# met5 carries the supply straps alone, and the chip routes over the rest of it.
+ABSTRACT_SUPPLY_LAYER = met5
+
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(firstword $(VIEW_CORNERS)).lib flow/abstract_tracks.py
-	$(PYTHON_EXE) flow/abstract_tracks.py $(HANDOFF_DIR)/$(DESIGN_NAME).raw.lef $(HANDOFF_DIR)/tracks.txt $@
+	$(PYTHON_EXE) flow/abstract_tracks.py $(HANDOFF_DIR)/$(DESIGN_NAME).raw.lef $(HANDOFF_DIR)/tracks.txt $@ \
+	  $(ABSTRACT_SUPPLY_LAYER)
 
 # The constraints of each mode as sign-off reads them.
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc | $(HANDOFF_DIR)
@@ -172,6 +176,9 @@ signoff-run: signoff-layout
 signoff: signoff-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef; \
-	  own=$$?; test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
+	  own=$$?; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
+	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
+	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
 
 .PHONY: handoff gds signoff signoff-layout signoff-run

@@ -20,6 +20,10 @@ set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner
 extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
 write_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
+# The extraction reaches the timer only through the SPEF, so it is read back, or the
+# model would be written from wires of no delay.
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
+
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 

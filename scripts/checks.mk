@@ -168,8 +168,15 @@ rules-script-bad: $(MACRO_LIB_FILES) $(RULES_SCRIPT)
 	@grep -q '^FAIL rules-script: met4 obstructions differ' $(RULES_SCRIPT_DIR)/bad.txt
 	@echo "PASS rules-script-bad: a reserved-track period of 5 in the environment failed"
 
-# ALL FOUR
-OWN_CHECKS = scan-shift xprop clock-tree check-rules
+# HCLK'S TREE
+# Measured for the integration notes against clk_dec's limits, which the
+# specification sets for clk_dec alone.
+clock-tree-hclk: $(MACRO_LIB_FILES)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree CLOCK_TREE_CLOCK=HCLK \
+	  CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_hclk
+
+# ALL
+OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check
 
 own-checks:
 	@passed=0; failed=0; summary=""; \
@@ -186,5 +193,5 @@ own-checks:
 own-checks-bad:
 	@for check in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check-bad || exit 1; done
 
-.PHONY: scan-shift scan-shift-bad xprop xprop-bad clock-tree clock-tree-bad check-rules check-rules-bad own-checks \
-  own-checks-bad
+.PHONY: scan-shift scan-shift-bad xprop xprop-bad clock-tree clock-tree-bad clock-tree-hclk check-rules check-rules-bad \
+  rules-script rules-script-bad own-checks own-checks-bad

@@ -211,6 +211,11 @@ def masked_max(values, mask):
     return np.where(mask, values, NEGATIVE).max(axis=-1)
 
 
+# Not in the RTL. It is kept to measure the decoding loss of the max trees.
+def masked_max_star(values, mask):
+    return max_star_tree(values[..., np.flatnonzero(mask)])
+
+
 # TRELLIS TABLES
 def inner_input_bits(order, bits):
     table = np.zeros((2, order, bits), dtype=np.int64)
@@ -298,12 +303,13 @@ class Result:
 
 
 class Decoder:
-    def __init__(self, fmt, weight, iter_max, trace=None):
+    def __init__(self, fmt, weight, iter_max, trace=None, max_star_trees=False):
         assert 1 <= iter_max <= 16 and 0 <= weight <= 63
         self.fmt = fmt
         self.weight = weight
         self.iter_max = iter_max
         self.trace = trace
+        self.tree = masked_max_star if max_star_trees else masked_max
         self.ubits = inner_input_bits(fmt.order, fmt.bits)
         self.inner_backward = backward_order(fmt.symbols, fmt.window)
         self.outer_backward = backward_order(fmt.steps, OUTER_WINDOW_STEPS)
@@ -411,7 +417,7 @@ class Decoder:
         metric = metric.reshape(S, 2 * M)
         check_tree_span(metric, "inner extrinsic tree")
         ones = self.ubits.reshape(2 * M, fmt.bits).T.astype(bool)
-        difference = np.stack([masked_max(metric, ones[j]) - masked_max(metric, ~ones[j])
+        difference = np.stack([self.tree(metric, ones[j]) - self.tree(metric, ~ones[j])
                                for j in range(fmt.bits)], axis=1)
         extrinsic = saturate(difference - priors)
         self.ext[:S * fmt.bits] = extrinsic.reshape(-1)
@@ -495,12 +501,12 @@ class Decoder:
         metric = metric.reshape(T, 8)
         check_tree_span(metric, "outer extrinsic tree")
         table = OUTER_OUTPUTS.reshape(8, 3).T.astype(bool)
-        difference = np.stack([masked_max(metric, table[i]) - masked_max(metric, ~table[i])
+        difference = np.stack([self.tree(metric, table[i]) - self.tree(metric, ~table[i])
                                for i in range(3)], axis=1)
         extrinsic = np.where(kept, saturate(difference - priors), 0)
         self.ext[PERMUTATION[fmt.coded_index[kept]]] = extrinsic[kept]
         information = np.array([False, True] * 4)
-        decisions = (masked_max(metric, information) - masked_max(metric, ~information) > 0).astype(np.int64)
+        decisions = (self.tree(metric, information) - self.tree(metric, ~information) > 0).astype(np.int64)
 
         if self.trace:
             prior_items = pack_rows(priors, 5)

@@ -141,3 +141,13 @@ area, taps included, without the macros.
      - as run 10
      - as run 10
      - as run 10
+   * - `12 <12_tree_loss.rst>`_
+     - model
+     - Model only: loss of the max trees against max*, at most 0.033 dB
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -

@@ -13,18 +13,109 @@ receives.
 The views listed under Hand-off views are built by make from the routed
 database. Figures name the run that gave them.
 
+Pins
+----
+
+The block is 2,495.26 x 1,782.33 um. Its 188 signal pins lie on three
+edges, and every pin position is listed in *SCPPM decoder block: pins of
+the LEF abstract*, which is generated from the abstract. The budgets are the
+specification's, and the block was closed to them in both modes and at
+every corner (release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span along the edge (um)
+     - Budget at the chip's side
+   * - West
+     - met3
+     - 51
+     - clk_dec, dec_rst_n, ``s_*``, test_mode, scan_en, scan_in[11:0]
+     - 726.58 to 1,055.70 from the south end
+     - 5.1 ns of the clk_dec cycle for s_valid, s_last and s_data, and
+       for s_ready
+   * - East
+     - met3
+     - 48
+     - ``m_*``, scan_out[11:0]
+     - 759.90 to 896.58 from the south end
+     - 5.8 ns for m_ready and the data outputs
+   * - North
+     - met2
+     - 88
+     - HRESETn and the other AHB-Lite ports, irq
+     - 1,467.63 to 1,512.25 from the west end, over the AHB channel
+     - 11 ns of the HCLK cycle, inputs and outputs
+   * - North
+     - met4
+     - 1
+     - HCLK
+     - 1,503.74, halfway between two reserved tracks
+     - none (clock)
+
+The budget is the time that the chip's side of the path may take, counted
+from the clock as described under Clocks. The south edge has no pins. In
+shift, every port has 10 ns of the 50 ns tester cycle.
+
 Clocks
 ------
 
-- clk_dec runs at 78.125 MHz and HCLK at 50 MHz, with no phase relation
-  between them. Each copy's clk_dec enters on the west edge at the logic
-  band, and HCLK on the north edge over the AHB channel, on met4 between two
-  reserved tracks (the other north pins are on met2).
+clk_dec runs at 78.125 MHz and HCLK at 50 MHz, with no phase relation
+between them. Each copy's clk_dec enters on the west edge at the logic band,
+on met3, and HCLK on the north edge over the AHB channel, on met4 between two
+reserved tracks. From the pin, clk_dec runs on a met3 trunk at double
+spacing to the middle of the band, where its tree starts. The tree was built
+and measured on the routed block, with each corner's own cells and
+extraction (make clock-tree, layout of the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, first to last register (ns)
+     - Skew (ns)
+   * - clk_dec
+     - ss_100C_1v60
+     - 2.891 to 3.160
+     - 0.269
+   * - clk_dec
+     - tt_025C_1v80
+     - 1.626 to 1.760
+     - 0.135
+   * - clk_dec
+     - ff_n40C_1v95
+     - 1.092 to 1.184
+     - 0.092
+   * - HCLK
+     - ss_100C_1v60
+     - 1.005 to 1.100
+     - 0.095
+   * - HCLK
+     - tt_025C_1v80
+     - 0.575 to 0.631
+     - 0.056
+   * - HCLK
+     - ff_n40C_1v95
+     - 0.396 to 0.438
+     - 0.042
+
+The specification holds clk_dec to 3.5 ns of insertion delay and 0.6 ns of
+skew at every corner. At ss the SRAMs' clock pins see clk_dec from 0.208 ns
+before to 0.134 ns after the registers' mean.
+
 - The port budgets (slot input 5.1 ns, data output 5.8 ns, AHB-Lite 11 ns)
-  count from the mean arrival of the clock at the block's port registers.
-  The Liberty model carries that insertion delay (at most 3.5 ns for
-  clk_dec), and the chip's tree must clock the slot synchronizer, the frame
-  processor and the AHB fabric with it in view.
+  count from the mean arrival of the clock at the block's registers, not
+  from its pin. The chip's tree must clock the slot synchronizer, the frame
+  processor and the AHB fabric late by about the insertion delay above, or
+  the chip top must take that delay off its own side of each budget. The
+  Liberty models carry the insertion delay in their arcs, so timing the chip
+  against them accounts for it.
+- The four copies need no skew between them, since they share no path.
 - s_valid must come straight from a register. It also enables the slot
   loader's clock gate with no register in between, so a glitch on it would
   reach a clock.
@@ -38,19 +129,40 @@ Resets
    * - Reset
      - Timing at the pin
      - Minimum length
+     - What it clears
    * - dec_rst_n
-     - Asynchronous. The block synchronizes its release to clk_dec.
-     - 60 ns (five clk_dec cycles)
+     - Asynchronous. The block synchronizes its release to clk_dec, two
+       clk_dec edges after the pin rises.
+     - 60 ns (three HCLK periods, five clk_dec cycles)
+     - The whole clk_dec domain (loader, decoders, output, counters and
+       status) and, through a synchronizer on HCLK, the HCLK half of every
+       crossing. CONFIG and IRQ_STATUS keep their values.
    * - HRESETn
      - Released in step with HCLK, within the 11 ns AHB input budget. It
        reaches the HCLK flops without a synchronizer.
-     - 38.4 ns, so two HCLK cycles
+     - 38.4 ns (three clk_dec periods), so two HCLK cycles
+     - The register file and the HCLK half of every crossing. A codeword in
+       progress is finished with its own configuration.
 
-Either reset may be applied alone. What each does to the other domain and to
-traffic in progress is specified in *SCPPM decoder block: ports and
-registers*, section Resets. Note that s_ready stays low for a few clk_dec
-cycles after dec_rst_n rises, and that the first AHB access after HRESETn
-rises is served normally.
+The lengths hold with both clocks running, because each reset must be seen
+by a synchronizer of the other clock. Either reset may be applied alone.
+What each does to the other domain and to traffic in progress is specified
+in *SCPPM decoder block: ports and registers*, section Resets. Note that
+s_ready stays low for a few clk_dec cycles after dec_rst_n rises, and that
+the first AHB access after HRESETn rises is served normally.
+
+At power-up:
+
+1. Hold dec_rst_n and HRESETn low, test_mode and scan_en low.
+2. Start clk_dec and HCLK, and keep both resets low for at least their
+   minimum lengths with both clocks running.
+3. Release HRESETn, then write CONFIG and IRQ_ENABLE.
+4. Release dec_rst_n. The block raises s_ready when it can take the first
+   word.
+
+The two resets may also be released in the other order or together. A
+codeword whose first word arrives before CONFIG is written is decoded with
+CONFIG's reset value (PPM-16, rate 1/2).
 
 Slot synchronizer
 -----------------
@@ -110,7 +222,7 @@ Scan
    * - Chains
      - 12 of 895 or 896 flops (10,746 in all), with one lockup latch where a
        chain passes from clk_dec to HCLK (make scan-shift on the layout of
-       sign-off run final-3)
+       the release run)
    * - Inputs, outputs
      - scan_in[11:0] on the west edge, scan_out[11:0] on the east edge
    * - Controls
@@ -132,18 +244,42 @@ Power
 -----
 
 The block has one supply and one ground net, which also feed the SRAMs'
-vccd1 and vssd1 pins. Its supply pins are the met5 straps, which run east
-and west across the block and end at its west and east edges, where the
-chip's met5 grid must join them.
+vccd1 and vssd1 pins. Its supply pins are the met5 straps, 1.6 um wide at a
+60 um pitch, which run east and west across the block and end at the
+core's west and east edges. The LEF abstract shows them as pins.
 
-- The static IR drop is analysed with 5 mW for each of the ten SRAMs (50 mW
-  in all) and the logic's power from the workload simulation: 0.98% in
-  sign-off run final-3, an estimate since the SRAMs have only a typical
-  view.
-- The block is held to a static drop of 2% of the supply on each rail,
-  measured from its met5 straps as ideal sources. Drops of the levels add,
-  so this figure is only the block's own share. The chip top must budget
-  the drop of its own grid, from the pads to these straps, on top of it.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps fed
+     - Feed points
+     - First and last strap centre (y, um)
+   * - VDD
+     - 30
+     - x = 11.12 and 2,484.84 um on each strap, 1 um inside its ends
+     - 43.71 to 1,738.27
+   * - VSS
+     - 30
+     - as VDD
+     - 40.31 to 1,741.67
+
+The chip's met5 grid must join every one of these straps at both ends, or
+over the block at points no farther apart, since the block's figures assume
+these 60 points a net and no others.
+
+- The static IR drop of this level is 0.98% on the worse rail (17.6 mV),
+  with 5 mW for each of the ten SRAMs and the logic's power from the
+  workload simulation, measured from the feed points above as ideal
+  sources. It is an estimate, because the SRAMs have only a typical view.
+- The specification's limit of 2% covers the drop from the chip's pads to
+  the block's cells, and the drops of the levels add. The chip top therefore
+  has 1.02% of the supply (18.3 mV at 1.8 V) for its own grid, from the pads
+  to these feed points, at the current of four copies.
+- The workload draws 138.3 mW at tt_025C_1v80 (sign-off power check), of
+  which 83.5 mW is the SRAMs by their model. This is above the 50 mW that
+  the drop analysis assumes for them, so the chip's grid should be sized for
+  the workload figure.
 
 Routing over the block
 ----------------------
@@ -158,45 +294,186 @@ Routing over the block
   row, which includes the two edge channels. The LEF abstract shows them
   open.
 - met5 belongs to the chip, apart from the block's power straps, which the
-  LEF abstract shows.
+  LEF abstract shows as pins and leaves open elsewhere. The straps end at
+  the core's edges, 10.12 um inside the block's west edge and 10.34 um
+  inside its east edge, so the chip's met5 reaches into the outline to join
+  them.
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view into build/flow/handoff/ from a clean
+checkout, and ``make signoff`` builds them and then runs the whole sign-off
+and the project's checks. The block has not passed sign-off (the mutant
+bar is open), so the views of release 1.0 come from the best routed
+database, that of the release run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - State
    * - GDS
+     - scppm_decoder.gds
      - The routed block with the SRAM layouts merged
-     - Built
    * - LEF abstract
-     - Outline, pins, the met5 straps as supply pins, met1 to met4
-       obstructed apart from the reserved met4 tracks
-     - Built
+     - scppm_decoder.lef
+     - Outline, pins by edge and layer, the met5 straps as supply pins, met1
+       to met4 obstructed apart from the reserved met4 tracks, met5 open
    * - Liberty
-     - One timing model per corner (ss_100C_1v60, tt_025C_1v80,
-       ff_n40C_1v95). Paths through the SRAMs rest on their typical-only
-       view and are estimates
-     - Built
+     - scppm_decoder_ss_100C_1v60.lib, _tt_025C_1v80.lib, _ff_n40C_1v95.lib
+     - One timing model a corner, each written in a session of its own
+       with that corner's cells and extracted wires
    * - Netlist
+     - scppm_decoder.v
      - The scan-inserted, routed Verilog netlist
-     - Built
    * - SPEF
-     - Parasitics of the routed block, per extraction corner
-     - Built
+     - scppm_decoder_<corner>.spef
+     - Parasitics of the routed block: the kit's maximum RC at ss, nominal at
+       tt and minimum at ff
    * - SDC
-     - The constraints of ``func`` and ``shift``
-     - Built
+     - scppm_decoder_func.sdc, scppm_decoder_shift.sdc
+     - The constraints of ``func`` and ``shift`` as sign-off reads them. They
+       source the sign-off tool's SDC helper for the budgets' reference pin
    * - Rule script
-     - The script that applies the manufacturability rules (clock layers
-       and spacing, padding, reserved met4 tracks), for the chip top to
-       apply the same rules
-     - Built
+     - rules.tcl
+     - The manufacturability rules (signal and clock layers, the trunk rule
+       at double spacing, padding, reserved met4 tracks)
 
-``make handoff`` builds every view into build/flow/handoff/ from a clean
-checkout. The block has not passed sign-off, so the views come from the
-best routed database (sign-off run final-3, whose open items
-signoff/pending lists).
+The abstract below is the north edge over the AHB channel (x 1,420 to 1,560
+um, y 1,676 um to the edge). All 38 reserved met4 tracks in the window are
+open, through the channel and down to the macros on either side (u_ext_ram2
+to the west, u_ext_ram3 to the east), whose met4 is their own. The AHB pins
+are on met2 and HCLK on met4 (``make abstract-picture``).
+
+.. image:: abstract_corner.png
+
+Rule script
+~~~~~~~~~~~
+
+rules.tcl is made from the rules stage's own script. It needs no setting
+from this project's flow: each one that it reads has this block's value as a
+default, and can be changed in the environment. Source it in an OpenROAD
+session that holds the chip's database and the cells' Liberty, before
+placement, and again before each legalization, since padding is not kept
+in the database. It adds the reserved-track obstructions on met4 across the
+die outside the macros, the trunk rule, and the padding of every
+combinational master with five or more signal pins. ``make rules-script``
+runs it in this way, with an empty environment, on the block's floorplan, and
+compares the result with the rules stage (1,803 obstructions and 156 padded
+masters, release run).
+
+Timing models
+~~~~~~~~~~~~~
+
+The models carry the clock insertion delay in their arcs: setup and hold
+checks hold the capture latency, clock-to-output arcs the launch latency. Read
+back into the timer, each model was compared with the flat routed netlist at
+its own corner, under the same clocks, uncertainty, port delays and loads
+(``make views-check``, release run). Worst slack in ns at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, model
+     - Setup, flat
+     - Hold, model
+     - Hold, flat
+   * - s_valid, s_last, s_data
+     - 4.923
+     - 4.923
+     - -1.322
+     - -1.322
+   * - s_ready
+     - 1.519
+     - 1.522
+     - 5.006
+     - 5.010
+   * - m_ready
+     - 5.507
+     - 5.507
+     - -1.508
+     - -1.508
+   * - m_valid, m_last, m_error, m_data
+     - 2.548
+     - 2.550
+     - 3.287
+     - 3.289
+   * - AHB inputs
+     - 4.507
+     - 4.507
+     - -0.442
+     - -0.442
+   * - AHB outputs
+     - 4.863
+     - 4.865
+     - 1.999
+     - 2.001
+   * - irq
+     - 5.331
+     - 5.335
+     - 2.908
+     - 2.910
+   * - scan_out
+     - 1.527
+     - 1.741
+     - 3.212
+     - 3.214
+
+The port delays in this comparison count from the clock at the port, not
+from the budgets' reference inside the block, so the negative input hold
+figures only show the insertion delay and are no miss. At every corner the
+model is within 5 ps of the flat netlist or below it, except scan_out, where
+it is 0.215 ns pessimistic at ss.
+
+The models cannot carry everything that the block's constraints say. The
+chip top must constrain these itself:
+
+- The two clocks are asynchronous. The block's SDC bounds the crossings with
+  ``set_max_delay 12.8 -ignore_clock_latency`` and cuts their hold checks.
+  The models hold no exception. The only crossing seen at a port is
+  scan_out[9], which is launched by HCLK and constrained on clk_dec, and
+  there the insertion delay inside its arc makes the model pessimistic.
+  Set the clocks as asynchronous groups at the chip top.
+- dec_rst_n has a recovery arc on clk_dec and no removal arc. The block's SDC
+  bounds it to 12.8 ns and cuts its hold check. Give the chip's path to each
+  copy's dec_rst_n a maximum delay of 12.8 ns and no hold check.
+- The models hold no uncertainty, and their clock-to-output arcs no derate:
+  apply the chip's own to the model instances.
+- The models are of ``func`` alone. Hold test_mode and scan_en at 0 by case
+  analysis, and time shift from the netlist and SPEF with
+  scppm_decoder_shift.sdc.
+- The views' SDC leaves out the port driving cells, so that the driver of
+  each input is the chip's own.
+- 27 ports have no timing arc, because nothing inside reads them or they
+  are constant: HADDR[1:0], HSIZE, HTRANS[0], 17 HWDATA bits, HREADYOUT,
+  HRESP, test_mode and scan_en.
+
+Estimates
+---------
+
+- The SRAMs have only a typical view. Every path through a macro, at every
+  corner, and the IR drop rest on it, so those figures are estimates.
+- The models are pessimistic only where an arc carries a clock latency that
+  the block's exceptions would remove (scan_out[9], 0.215 ns at ss). Elsewhere
+  they match the flat netlist.
+- The static IR drop assumes 5 mW for each SRAM, against 83.5 mW for the ten
+  in the workload's power figure.
+
+Known limitations
+-----------------
+
+- The block is not signed off. The sign-off's mutant bar is open at 25 of
+  30 caught against 26 (run 11). Four survivors change nothing that an
+  input can reach (two resets that every start sets again, a PPM-8 prior
+  mask over entries that are always zero, a max* correction for metric
+  differences beyond the span), and one, the inner clock gate's enable,
+  changes power alone.
+- The extrinsic and decision trees use max rather than max*. The model
+  measured a loss of at most 0.033 dB (PPM-4 rate 1/3) and none at PPM-16
+  rate 1/2 (run 12).
+- SRAM figures rest on a typical-only view, and the timing models drop the
+  exceptions listed under Timing models.
+

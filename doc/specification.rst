@@ -160,6 +160,12 @@ max(a, b) is the same without the correction. The state-metric recursions
 and the inner decoder's branch reduction use max*. The extrinsic and
 decision trees use max, whose result does not depend on the order of the
 tree. We chose this to halve the area of the wide trees.
+The bit-exact model measured what this costs (run 12, model/tree_loss.py):
+at PPM-4 rate 1/3, 0.033 dB at a codeword error rate of 1e-1 and 0.009 dB at
+1e-2. At PPM-16 rate 1/2 max needs 0.062 dB less signal than max* at 1e-1,
+and max* does not reach 1e-2 below 2.49 dB, because with 5-bit extrinsics it
+shows an error floor near 3%. Both kinds were decoded at their own best
+slot weight.
 
 A max* tree over a list pairs neighbours, (0,1), (2,3) and so on, and then
 pairs the results in the same way. Its lists always have a power-of-two
@@ -349,6 +355,39 @@ symbol has 16 slot positions, so any count from 9 to 15 still needs two
 cycles a symbol and costs area for no speed. At 8 lanes a PPM-16 symbol takes
 two cycles in each recursion, and the iteration bound becomes 16,500 cycles
 in place of 12,500.
+
+The first estimate was about 36,000 placed cells for the whole block. The
+first synthesis at 16 lanes (run 01, RTL f42beb5) gave 45,348 cells, 10,747
+of them registers, before scan, taps, the clock tree and repair, and the
+planned size is now the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Cells
+     - Source
+   * - First synthesis, RTL f42beb5
+     - 45,348 (10,747 registers)
+     - run 01
+   * - Synthesis of the current RTL, f6656ae
+     - 46,086 (10,746 registers)
+     - make synth
+   * - Placed cells of the routed block, taps and fill aside
+     - 58,147
+     - sign-off run final-3
+   * - Ceiling
+     - 72,000
+     - this specification
+
+The excess over the first estimate lies in two places. The interleaver took
+15,281 cells at the first synthesis against 4,000 planned, mostly for its
+five read-merge-write tables and the two inner prior readers. The pipeline
+registers of every unit come next: 3,991 registers in the inner decoder,
+3,275 in the interleaver and 1,251 in the outer decoder. Eight lanes would
+save 3.4% of the cells, since the registers do not scale with the lanes, so
+``LANES`` stays 16 (run record *Lane count from the first synthesis*).
+Nothing is padded or cut to meet the first estimate.
 
 Streams between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1118,8 +1157,9 @@ Power grid
   strap lands on each. A row's macros share these edges, apart from the
   metric memory's north edge, which gets a short pair of its own.
 - The static IR drop must stay within 2% of the supply on each rail, with
-  5 mW for each SRAM. This is the block's own share: it is measured from the
-  block's met5 straps.
+  5 mW for each SRAM. The drops of the levels add, so the block is measured
+  from its met5 straps as ideal sources, and the chip top's grid has what
+  the block leaves of the 2%.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ planned until that run passes, and then names the run.
        the newest contents of its word. The issue-time gaps are enumerated
        for every rate.
      - model/enumerate.py, bench formats (bit-exact at all three rates)
-     - Passed: gaps listed by model/enumerate.py; formats bit-exact, merge assertion quiet (sign-off run final-3)
+     - Passed: gaps listed by model/enumerate.py; formats bit-exact, merge assertion quiet (release run, run 13)
    * - R2
      - A forward read on port 1 and a merge write on port 0 hit the same
        word in one cycle (PPM-16, rate 1/2, outer cycle 530, bank 1, word
@@ -42,21 +42,21 @@ planned until that run passes, and then names the run.
      - Serious
      - The forward read is held for one cycle.
      - Wrapper assertion in every bench run, bench stalls
-     - Passed: no wrapper assertion in any run (sign-off run final-3)
+     - Passed: no wrapper assertion in any run (release run, run 13)
    * - R3
      - At 8 lanes a codeword that never passes runs 16 iterations of about
        15,740 cycles, 251,840 cycles (3.22 ms) against 208,333.
      - Serious
      - The largest ITER_MAX is tabulated for every format and lane count.
      - model/schedule_model.py, bench never_pass
-     - Passed: never_pass left 199,684 cycles after its last word (sign-off run final-3)
+     - Passed: never_pass left 199,684 cycles after its last word (release run, run 13)
    * - R4
      - At rate 2/3 the 63 inner and 79 outer window edges need 142 words at
        one edge a word, and 128 words are free above the codeword.
      - Minor
      - Inner edges are packed three to a word, 100 words in all.
      - Bench formats at rate 2/3, edge metrics compared with the model
-     - Passed: formats and the two error cases bit-exact (sign-off run final-3)
+     - Passed: formats and the two error cases bit-exact (release run, run 13)
    * - R5
      - Read as 16 branch metrics a cycle, 16 lanes give an inner half of
        about 15,200 cycles. One PPM-16 symbol a cycle in both recursions
@@ -65,7 +65,7 @@ planned until that run passes, and then names the run.
      - A lane is one slot position and forms both states' branch metrics
        for both recursions.
      - Bench workload (iteration cycles), signoff size
-     - Passed: 12,480 cycles an iteration (sign-off run final-3)
+     - Passed: 12,480 cycles an iteration (release run, run 13)
    * - R6
      - The budget held one turnaround an iteration and measured from an
        inner start to an outer end, so one turnaround was never counted.
@@ -73,7 +73,7 @@ planned until that run passes, and then names the run.
      - Two turnarounds are budgeted, and the figure runs from one inner-half
        start to the next.
      - Bench workload (``FIGURE iteration_cycles``), signoff goals
-     - Passed: FIGURE iteration_cycles 12480, goal met (sign-off run final-3)
+     - Passed: FIGURE iteration_cycles 12480, goal met (release run, run 13)
    * - R7
      - With a synchronizer on HRESETn the register file leaves reset one or
        two HCLK cycles after the bus. A write in the first cycle completes
@@ -83,7 +83,7 @@ planned until that run passes, and then names the run.
        timed on HCLK.
      - Bench resets (access in the first cycle after HRESETn, alone and
        with dec_rst_n), signoff slack
-     - Passed: resets and ahb runs (sign-off run final-3)
+     - Passed: resets and ahb runs (release run, run 13)
    * - R8
      - dec_rst_n alone clears the clk_dec end of an event toggle, and the
        HCLK edge detector raises a spurious interrupt. HRESETn alone does the
@@ -99,7 +99,7 @@ planned until that run passes, and then names the run.
        none. Minimum lengths are 60 ns and 38.4 ns.
      - Bench resets (each reset alone at its minimum length, in mid-traffic
        and in each cycle of a crossing), signoff crossings
-     - Passed: resets and pull runs (sign-off run final-3)
+     - Passed: resets and pull runs (release run, run 13)
    * - R9
      - A CONFIG write meant for codeword N+1 during N's output iteration
        changes N's step count mid-output (7,560 to 5,040), or bounds N+1 with
@@ -109,7 +109,7 @@ planned until that run passes, and then names the run.
        at its first inner half, all fields together.
      - Bench stalls (format and rate changed while the previous codeword
        streams out)
-     - Passed: stalls run (sign-off run final-3)
+     - Passed: stalls run (release run, run 13)
    * - R10
      - A late or missing s_last at PPM-16 writes word 1,920 (edge metrics)
        and wraps at 2,048. dec_rst_n in mid-input joins the tail to the next
@@ -119,7 +119,7 @@ planned until that run passes, and then names the run.
        count, drops and counts short and long codewords, and realigns at
        the next s_last.
      - Bench framing, bench resets (dec_rst_n in mid-input)
-     - Passed: framing and resets runs (sign-off run final-3)
+     - Passed: framing and resets runs (release run, run 13)
    * - R11
      - dec_rst_n in mid-output ends a frame without m_last, and the next
        frame joins it downstream.
@@ -127,7 +127,7 @@ planned until that run passes, and then names the run.
      - The outcome is specified, and the frame processor must drop the cut
        frame (integration notes, section Frame processor).
      - Bench resets (dec_rst_n in mid-output)
-     - Passed: resets run (sign-off run final-3)
+     - Passed: resets run (release run, run 13)
    * - R12
      - A CRC that passes and then fails in the output iteration sends a
        correct codeword flagged.
@@ -135,7 +135,7 @@ planned until that run passes, and then names the run.
      - None to the decision, which must rest on the data sent. The case is
        counted in LATE_FAILURES.
      - Bench late_fail
-     - Passed: late_fail run (sign-off run final-3)
+     - Passed: late_fail run (release run, run 13)
    * - R13
      - The channel below the AHB pins had to carry about 203 nets (a port-0
        face, a port-1 face and 89 AHB ports) in 60 um, which holds about
@@ -174,7 +174,7 @@ planned until that run passes, and then names the run.
        without the limit for repair, and the pins listed under
        ``[[timing.macro_pin]]`` with the reason.
      - signoff electrical
-     - Passed: no slew or capacitance miss (sign-off runs ch-1 and final-3, runs 08 and 10)
+     - Passed: no slew or capacitance miss (sign-off run ch-1, run 08, and the release run, run 13)
    * - R17
      - Add, compare, select and correct in series with ripple adders take
        about 16 ns at the slow corner, against 12.8 ns.
@@ -183,7 +183,7 @@ planned until that run passes, and then names the run.
        loop, correction looked up in parallel with the select, and prefix
        adders that synthesis keeps.
      - Placed timing at the slow corner, signoff slack
-     - Passed: setup met at every corner (sign-off run final-3)
+     - Passed: setup met at every corner (release run, run 13)
    * - R18
      - A 1.4:1 core with a 10 um margin made a 1.3955:1 die, and the outline
        is fixed at 1.4:1.
@@ -198,7 +198,7 @@ planned until that run passes, and then names the run.
      - A met3 and met4 trunk runs from the west pin to the middle of the
        band, and the tree is built from its end.
      - Skew and insertion script, signoff clocks
-     - Passed: insertion 3.16 ns at ss, skew 0.27 ns (make clock-tree on the layout of sign-off run final-3, runs/10_clock_trunk.rst)
+     - Passed: insertion 3.16 ns at ss, skew 0.27 ns (make clock-tree on the layout of the release run, run 13; skew 0.135 ns at tt and 0.092 ns at ff)
    * - R20
      - At rate 1/3 coded bits 4 and 749 (entries 3,404 and 3,409, bank 4,
        word 113) are read 8 cycles apart. If the merge uses the word as it
@@ -209,7 +209,7 @@ planned until that run passes, and then names the run.
        section Read-merge-write).
      - model/enumerate.py (lists the pair), bench formats at rate 1/3,
        interleaver assertion
-     - Passed: rate 1/3 formats bit-exact, merge assertion quiet (sign-off run final-3)
+     - Passed: rate 1/3 formats bit-exact, merge assertion quiet (release run, run 13)
    * - R21
      - During the output iteration's outer half the next codeword's load
        meets the outer decoder's edge-metric accesses on the slot memory's
@@ -218,7 +218,7 @@ planned until that run passes, and then names the run.
      - Edge accesses come first. The loader holds the blocked word and
        lowers s_ready (specification, section Port scheduling).
      - Bench stalls, bench workload
-     - Passed: workload loads during output, bit-exact (sign-off run final-3)
+     - Passed: workload loads during output, bit-exact (release run, run 13)
    * - R22
      - HRESETn alone during a configuration pull clears the request and the
        acknowledge. Nothing repeats the request, and the codeword never gets
@@ -228,7 +228,7 @@ planned until that run passes, and then names the run.
        until the pull completes. The codeword then takes CONFIG's reset
        value (ports and registers, section Configuration).
      - Bench resets (HRESETn in each cycle of a pull)
-     - Passed: pull run, HRESETn at every offset (sign-off run final-3)
+     - Passed: pull run, HRESETn at every offset (release run, run 13)
    * - R23
      - LANES from 10 to 15 can't meet an interpolated bound, because a
        PPM-16 symbol still takes two cycles. At 12 lanes the bound would be

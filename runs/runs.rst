@@ -151,3 +151,13 @@ area, taps included, without the macros.
      -
      -
      -
+   * - `13 <13_release.rst>`_
+     - f6656ae (release 1.0, commit 9f09d28)
+     - Sign-off from a fresh clone, OPEN (mutants); own checks all pass
+     - 1.119
+     - 0.00
+     - 0.137
+     - 0
+     - 0 router, 0 deck
+     - 615,341 (sign-off's cell area, taps excluded)
+     - as run 09

@@ -13,13 +13,15 @@ product's manufacturability rules.
 
 ## Release 1.0
 
-Release 1.0 is rebuilt from a fresh clone by `make signoff`, in the release
-run (release-1.0).
+Release 1.0 is commit 9f09d28 (tag v1.0). The release run rebuilt it from a
+fresh clone with `make signoff` (run record *Run 13: release 1.0*), and
+later commits keep it buildable.
 The block is **not signed off**: the release run ended SIGNOFF OPEN, with
 every check passed but the mutant bar, which stays in signoff/pending (25 of
 30 mutants caught against 26; the five survivors and their causes are under
 Known limitations). The project's own checks all pass on the same layout.
-Figures below are from the release run unless the row says otherwise.
+Figures below are from the release run, on commit 9f09d28, unless the row
+says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

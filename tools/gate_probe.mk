@@ -1,0 +1,24 @@
+# GATE PROBE (a measurement, not among the own checks)
+# The bench with tests/probes/gate_probe.svh put in before its last line, run in poppy:
+# the cycles in which each clock gate's enable is low, in three runs of the bench.
+GATE_PROBE_DIR = $(BUILD_DIR)/gate_probe
+
+# $(call gate_probe_run,PLUSARGS,NAME)
+define gate_probe_run
+	$(SIM_EXE) sim --timescale 1ns/1ps $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/models/*.v \
+	  $(GATE_PROBE_DIR)/probed_tb.sv --top scppm_decoder_tb $(1) +period_ns=12.8 > $(GATE_PROBE_DIR)/$(2).log 2>&1 \
+	  || { tail -5 $(GATE_PROBE_DIR)/$(2).log; exit 1; }
+	grep -q "^BENCH PASS" $(GATE_PROBE_DIR)/$(2).log || { echo "$(2): no BENCH PASS"; exit 1; }
+	grep "^GATE PROBE" $(GATE_PROBE_DIR)/$(2).log | sed "s|^|$(1): |" | tee -a $(GATE_PROBE_DIR)/summary.txt | grep -q .
+endef
+
+gate-probe: design.json $(RTL_FILES) tb/scppm_decoder_tb.sv tests/probes/gate_probe.svh
+	rm -rf $(GATE_PROBE_DIR) && mkdir -p $(GATE_PROBE_DIR)
+	test "$$(tail -n 1 tb/scppm_decoder_tb.sv)" = endmodule
+	{ head -n -1 tb/scppm_decoder_tb.sv; cat tests/probes/gate_probe.svh; echo endmodule; } > $(GATE_PROBE_DIR)/probed_tb.sv
+	$(call gate_probe_run,+test=workload,workload)
+	$(call gate_probe_run,+test=ahb,ahb)
+	$(call gate_probe_run,+test=framing +seed=3,framing)
+	cat $(GATE_PROBE_DIR)/summary.txt
+
+.PHONY: gate-probe

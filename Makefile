@@ -37,6 +37,8 @@ views: $(MACRO_LIB_FILES)
 
 # SYNTHESIS
 include tools/tools.mk
+include tools/mutant_proof.mk
+include tools/gate_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

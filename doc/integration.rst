@@ -470,7 +470,13 @@ Known limitations
   input can reach (two resets that every start sets again, a PPM-8 prior
   mask over entries that are always zero, a max* correction for metric
   differences beyond the span), and one, the inner clock gate's enable,
-  changes power alone.
+  changes power alone. Longer proofs did not decide them (run 14). At the
+  release bars (``signoff run --release``) the same item fails, and every
+  other check passes (run 14).
+- The loader's clock gate never closes: its enable holds load_enable, which
+  is high whenever no codeword decodes (0 closed cycles in the workload, ahb
+  and framing runs, run 14). The inner and outer gates close in 68% and 33%
+  of the workload's cycles. The power figure includes this.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4 rate 1/3) and none at PPM-16
   rate 1/2 (run 12).

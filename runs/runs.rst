@@ -161,3 +161,14 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 615,341 (sign-off's cell area, taps excluded)
      - as run 09
+   * - `14 <14_mutant_proofs.rst>`_
+     - f6656ae (commit 5342a03)
+     - Mutant proofs with more time (undecided, 25 of 30 again), gate probe,
+       sign-off at the release bars: FAIL on mutants alone
+     - 1.119
+     - 0.00
+     - 0.137
+     - 0
+     - 0 router, 0 deck
+     - as run 13
+     - as run 09

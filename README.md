@@ -51,7 +51,7 @@ Closed: function, coverage, timing in both modes at every corner, electrical
 rules, DRC, LVS, antenna, IR drop, the outline goals, clock skew and
 insertion delay, and the three manufacturability rules. Open: the mutant
 bar, after three attempts (run record *Run 11: mutants, three attempts on
-the survivors*).
+the survivors*) and a fourth by proof (run 14).
 
 The block is one level, so flat timing across a hierarchy has nothing to
 judge. Figures on SRAM paths and the IR drop rest on the SRAMs'
@@ -82,7 +82,20 @@ decoder block: integration notes*.
   interleaver step window), one a PPM-8 prior mask over entries that are
   always zero, one a max* correction for metric differences that the span
   never reaches, and one the inner clock gate's enable, which changes power
-  alone and which the bench cannot see from the ports.
+  alone and which the bench cannot see from the ports. A fourth attempt
+  gave the proofs more time (the sign-off's patience = 10, and own proofs of
+  40 minutes a mutant with `make mutant-proof-NAME`), and none was decided
+  (run record *Run 14: mutants, a fourth attempt by proof; gate probe;
+  release bars*). At the release bars (`signoff run --release`, run 14) the
+  mutant bar fails and every other check passes.
+- The loader's clock gate never closes, since its enable holds load_enable,
+  which is high whenever no codeword decodes (`make gate-probe`, run 14: 0
+  closed cycles in three bench runs; the inner and outer gates close in 68%
+  and 33% of the workload's cycles). The RTL does what the specification's
+  clock-gate table says; the gate saves no power. Left for the next RTL
+  change.
+- The bench's twelve runs take 35.4 s alone and 41 to 43 s with the rest of
+  the sign-off beside them, against the 40 s that they should stay under.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).
@@ -125,4 +138,7 @@ placed netlist, early sign-off of the placed DEF and the floorplan check.
 hand-off views, and runs the whole sign-off and the project's own checks
 (scan shift, four-state reset, clock tree, routed rules, rule script and
 timing models). `make own-checks-bad` shows each own check failing on a
-planted fault.
+planted fault. Two probes stand outside the checks: `make gate-probe`
+counts the cycles in which each clock gate is closed, and `make
+mutant-proof-NAME` asks the equivalence tool whether a mutant in
+tests/mutants/ changes an output (run 14).

@@ -1,6 +1,7 @@
 # GATE PROBE (a measurement, not among the own checks)
 # The bench with tests/probes/gate_probe.svh put in before its last line, run in poppy:
-# the cycles in which each clock gate's enable is low, in three runs of the bench.
+# the cycles in which each clock gate's enable is low, and the resets that arrive while
+# the loader's gate is closed, in five runs of the bench.
 GATE_PROBE_DIR = $(BUILD_DIR)/gate_probe
 
 # $(call gate_probe_run,PLUSARGS,NAME)
@@ -19,6 +20,8 @@ gate-probe: design.json $(RTL_FILES) tb/scppm_decoder_tb.sv tests/probes/gate_pr
 	$(call gate_probe_run,+test=workload,workload)
 	$(call gate_probe_run,+test=ahb,ahb)
 	$(call gate_probe_run,+test=framing +seed=3,framing)
+	$(call gate_probe_run,+test=resets +seed=1,resets)
+	$(call gate_probe_run,+test=pull +seed=2,pull)
 	cat $(GATE_PROBE_DIR)/summary.txt
 
 .PHONY: gate-probe

@@ -173,12 +173,15 @@ signoff-run: signoff-layout
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 	  echo $${PIPESTATUS[0]} > $(LOG_DIR)/signoff.status
 
-signoff: signoff-run
+# Release 1.0 first, then the ECO of release 1.1 on its routed database (flow/release.mk).
+signoff: signoff-run signoff-run-1v1
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef; \
 	  own=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
-	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v1 || own=1; \
+	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test "$$(cat $(LOG_DIR)/signoff_1v1.status)" -eq 0 && \
+	  test $$own -eq 0
 
 .PHONY: handoff gds signoff signoff-layout signoff-run

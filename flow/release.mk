@@ -63,3 +63,61 @@ eco-handoff: $(RESULTS_DIR)/$(ECO_STAGE).odb
 	  HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 .PHONY: eco-rtl eco-synth eco-place eco-route eco-handoff
+
+# OWN CHECK: THE LOADER'S GATE CLOSES
+# The gate probe (the bench with a counter of the cycles in which each gate's enable is
+# low) on the patched copy: the loader's gate must be closed in some cycles of each of
+# the workload, ahb and framing runs. Its bad input is the 1.0 RTL, whose loader gate
+# never closes.
+ECO_GATE_DIR = $(ECO_DIR)/gate_check
+
+# $(call eco_gate_check,RTL FILES,DIR,LABEL)
+eco_gate_check = rm -rf $(2) && mkdir -p $(2) && \
+  { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-probe BUILD_DIR=$(2) RTL_FILES="$(1)" \
+      > $(2)/probe.log 2>&1; \
+    status=$$?; \
+    if [ $$status -ne 0 ] || [ "$$(grep -c 'GATE PROBE' $(2)/gate_probe/summary.txt 2>/dev/null)" -ne 5 ]; then \
+      echo "FAIL loader-gate: $(3): the probe did not give five runs, see $(2)/probe.log"; false; \
+    else \
+      awk -v label="$(3)" '{ for (i = 1; i <= NF; i++) if ($$i == "loader_off") off = $$(i + 1); \
+        for (i = 1; i <= NF; i++) if ($$i == "cycles") cycles = $$(i + 1); run = $$0; sub(/: GATE PROBE.*/, "", run); \
+        printf "%s loader-gate: %s: %s: closed in %d of %d cycles (%.1f%%)\n", (off > 0 ? "PASS" : "FAIL"), label, run, off, cycles, (100 * off / cycles); \
+        if (off == 0) bad = 1 } END { exit bad }' $(2)/gate_probe/summary.txt; \
+    fi; }
+
+eco-gate-check: $(ECO_DIR)/patched
+	@$(call eco_gate_check,$(ECO_RTL_FILES),$(ECO_GATE_DIR)/patched,patched copy)
+
+eco-gate-check-bad:
+	@if $(call eco_gate_check,$(BASE_RTL_FILES),$(ECO_GATE_DIR)/release_1v0,1.0 RTL) > $(ECO_GATE_DIR).bad.txt; then \
+	  cat $(ECO_GATE_DIR).bad.txt; exit 1; fi
+	@cat $(ECO_GATE_DIR).bad.txt
+	@grep -q "^FAIL loader-gate: 1.0 RTL: +test=workload: closed in 0 of" $(ECO_GATE_DIR).bad.txt
+	@echo "PASS eco-gate-check-bad: the 1.0 RTL, whose loader gate never closes, failed"
+
+.PHONY: eco-gate-check eco-gate-check-bad
+
+# SIGN-OFF OF 1.1
+# The 1.1 configuration on the ECO database, and the own checks on it: scan shift
+# through the ECO netlist, the four-state reset check on the patched copy, the clock
+# tree, the manufacturability rules, the rule script and the timing models of 1.1,
+# HCLK's tree, and the loader gate's closed cycles. 'make signoff' runs these after
+# release 1.0's.
+SIGNOFF_OUT_1V1 = build/signoff/$(DESIGN_NAME)_1v1
+ECO_CHECKS = CHECKS_STAGE=$(ECO_STAGE) CLOCK_TREE_SPEF=$(ECO_HANDOFF_DIR)/$(DESIGN_NAME)_%.spef \
+  CHECKS_DIR=build/checks_1v1 RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+signoff-layout-1v1: eco-handoff $(ECO_DESIGN)
+
+signoff-run-1v1: signoff-layout-1v1
+	signoff run signoff/$(DESIGN_NAME)_1v1.toml --out $(SIGNOFF_OUT_1V1) 2>&1 | tee $(LOG_DIR)/signoff_1v1.log; \
+	  echo $${PIPESTATUS[0]} > $(LOG_DIR)/signoff_1v1.status
+
+own-checks-1v1: $(ECO_DIR)/patched
+	@own=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks $(ECO_CHECKS) || own=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk $(ECO_CHECKS) || own=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-gate-check || own=1; \
+	test $$own -eq 0
+
+.PHONY: signoff-layout-1v1 signoff-run-1v1 own-checks-1v1

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/backend.tcl
 load_routed_stage 13_eco
 source flow/rules.tcl
+source flow/eco_common.tcl
 set_kit_padding
 set_pair_padding
 pad_trunk_cells
@@ -28,10 +29,7 @@ set prefix eco_1v1
 
 # CELLS BEFORE THE EDIT
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+set before [eco_snapshot $block]
 global_route -start_incremental
 
 # LEAVES
@@ -177,48 +175,33 @@ close $file
 # The new cells start at the root pin's cell, where the cone ends, and legalization
 # moves only them. Repair then works on the new paths with the 1.0 wires' extracted
 # parasitics read, so that only what the edit breaks is mended, and a second
-# legalization moves only new and resized cells: every other cell is locked around it.
+# legalization moves only new cells: every cell of 1.0 is locked around it, and is
+# dont_touch during repair, so that repair buffers its nets but neither resizes nor
+# moves it.
 # Hold is not repaired here: 1.0 met it with margin, and hold repair pads endpoints
 # that the edit does not touch.
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc legalize_changed {block before} {
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      $inst setPlacementStatus [lindex [dict get $before $name] 1]
-    }
-  }
-  check_placement -verbose
-  return $changed
-}
-
 set anchor [inst_center [$block findInst [lindex [lindex $eco_roots 0] 0]]]
 foreach inst $new_insts {
   $inst setLocation {*}$anchor
   $inst setPlacementStatus PLACED
 }
-legalize_changed $block $before
+eco_legalize $block $before
 foreach root $eco_roots {
   report_checks -path_delay max -scenes func_slow -to [get_pins [lindex $root 0]/[lindex $root 1]] -digits 3
 }
+set held [eco_hold $block $before]
 repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-set changed [legalize_changed $block $before]
+eco_release $held
+set changed [eco_legalize $block $before]
+set resized [eco_resized $block $before]
+if {[llength $resized]} {
+  stop_flow "eco: cells of 1.0 resized: $resized"
+}
 
 # Nets whose pins changed lose their wires and are routed again.
 foreach inst [concat $changed [dict values $touched]] {
@@ -237,16 +220,13 @@ dict for {name net} $rerouted {
 set file [open $::env(REPORTS_DIR)/14_eco_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] "\n"]
 close $file
-set resized 0
+set file [open $::env(RESULTS_DIR)/14_eco_place_added.txt w]
 foreach inst $changed {
-  if {[dict exists $before [$inst getName]]} {
-    incr resized
-    puts "eco: resized [$inst getName] [lindex [dict get $before [$inst getName]] 0] to [[$inst getMaster] getName] at [$inst getLocation]"
-  } else {
-    puts "eco: added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
-  }
+  puts "eco: added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  puts $file [$inst getName]
 }
-puts "eco: $leaf_count leaves, [expr {[llength $changed] - $resized}] cells added, $resized resized,\
+close $file
+puts "eco: $leaf_count leaves, [llength $changed] cells added, [llength $resized] resized,\
   [llength $removed] removed, $removed_nets nets removed, [dict size $rerouted] nets to route again"
 foreach line $removed {
   puts "eco: removed $line"

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/backend.tcl
 load_routed_stage 14_eco_place
 source flow/rules.tcl
+source flow/eco_common.tcl
 set_kit_padding
 set_pair_padding
 pad_trunk_cells
@@ -17,7 +18,7 @@ unframe_trunk_cells
 # REPAIR ON EXTRACTED WIRES
 # The new cone reads registers and ports across the core, so its leaf nets grow long
 # branches. With the routed wires extracted as sign-off extracts them, slew,
-# capacitance and setup are repaired, and only new and resized cells move.
+# capacitance and setup are repaired by buffers alone, and only new cells move.
 proc read_extracted {stage} {
   foreach corner {slow fast} rules {max min} {
     extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
@@ -30,39 +31,35 @@ proc read_extracted {stage} {
 read_extracted 15_eco_route
 report_stage 15_eco_route_first
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+# The cells of 1.0 are held; those that the placement stage added may be resized and
+# moved.
+set before [eco_snapshot $block]
+set stage_start $before
+set file [open $::env(RESULTS_DIR)/14_eco_place_added.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict unset before $name
 }
+close $file
 global_route -start_incremental
+set held [eco_hold $block $before]
 repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
+eco_release $held
+set changed [eco_legalize $block $before]
+set resized [eco_resized $block $before]
+if {[llength $resized]} {
+  stop_flow "eco: cells resized by repair: $resized"
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
-  }
-}
-check_placement -verbose
 set rerouted [dict create]
+set moved 0
 foreach inst $changed {
-  if {[dict exists $before [$inst getName]]} {
-    puts "eco: repair resized [$inst getName] [lindex [dict get $before [$inst getName]] 0] to [[$inst getMaster] getName]"
-  } else {
-    puts "eco: repair added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  set name [$inst getName]
+  if {[dict exists $stage_start $name] && [lrange [dict get $stage_start $name] 2 3] eq [list [$inst getLocation] [$inst getOrient]] \
+      && [lindex [dict get $stage_start $name] 0] eq [[$inst getMaster] getName]} {
+    continue
   }
+  incr moved
+  puts "eco: repair added, moved or resized $name [[$inst getMaster] getName] at [$inst getLocation]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -75,7 +72,7 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: repair changed [llength $changed] cells, [dict size $rerouted] nets to route again"
+puts "eco: repair added, moved or resized $moved cells, [dict size $rerouted] nets to route again"
 rule_clock_trunks
 protect_clock_nets
 global_route -end_incremental

@@ -39,6 +39,7 @@ views: $(MACRO_LIB_FILES)
 include tools/tools.mk
 include tools/mutant_proof.mk
 include tools/gate_probe.mk
+include tools/merge_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

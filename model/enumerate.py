@@ -36,30 +36,65 @@ def bank_proof(fmt):
     return fmt.steps, sorted(sizes), shared
 
 
-def issue_gaps(fmt):
+def word_pairs(fmt):
+    """Bank, word, gap, coded bits and bank reads apart of every two entries of one extrinsic word."""
+    rows = step_entries(fmt)
+
     # one backward step a cycle, no stalls
+    order = model.backward_order(fmt.steps, model.OUTER_WINDOW_STEPS).tolist()
     issue = {}
-    for cycle, t in enumerate(model.backward_order(fmt.steps, model.OUTER_WINDOW_STEPS).tolist()):
+    for cycle, t in enumerate(order):
         issue[t] = cycle
+
+    # order of the merge reads within each bank
+    bank_reads = [0] * 5
+    read_index = {}
+    for t in order:
+        for n, bank, _ in rows[t]:
+            read_index[n] = bank_reads[bank]
+            bank_reads[bank] += 1
+
     words = defaultdict(list)
-    for t, row in enumerate(step_entries(fmt)):
+    for t, row in enumerate(rows):
         for n, bank, address in row:
             words[(bank, address)].append((issue[t], n))
 
-    smallest = None
-    close = 0
-    pairs = 0
     for (bank, address), entries in words.items():
         for first in range(len(entries)):
             for second in range(first + 1, len(entries)):
                 gap = abs(entries[first][0] - entries[second][0])
-                pairs += 1
-                if gap < CLOSE_GAP:
-                    close += 1
-                if smallest is None or gap < smallest[0]:
-                    bits = sorted((entries[first][1], entries[second][1]))
-                    smallest = (gap, bank, address, bits)
+                bits = sorted((entries[first][1], entries[second][1]))
+                apart = abs(read_index[bits[0]] - read_index[bits[1]])
+                yield bank, address, gap, bits, apart
+
+
+def issue_gaps(fmt):
+    smallest = None
+    close = 0
+    pairs = 0
+    for bank, address, gap, bits, _ in word_pairs(fmt):
+        pairs += 1
+        if gap < CLOSE_GAP:
+            close += 1
+        if smallest is None or gap < smallest[0]:
+            smallest = (gap, bank, address, bits)
     return pairs, close, smallest
+
+
+def bank_gaps(fmt):
+    pairs = [0] * 5
+    close = [0] * 5
+    smallest = [None] * 5
+    fewest_apart = [None] * 5
+    for bank, address, gap, bits, apart in word_pairs(fmt):
+        pairs[bank] += 1
+        if gap < CLOSE_GAP:
+            close[bank] += 1
+        if smallest[bank] is None or gap < smallest[bank][0]:
+            smallest[bank] = (gap, address, bits)
+        if fewest_apart[bank] is None or apart < fewest_apart[bank]:
+            fewest_apart[bank] = apart
+    return pairs, close, smallest, fewest_apart
 
 
 def main():
@@ -92,6 +127,20 @@ def main():
     for fmt in formats:
         cycles, _, holds, _ = schedule_model.outer_half(fmt)
         print("%-5s %14d %12d" % (RATE_LABELS[fmt.rate_code], holds, cycles))
+    print()
+
+    # A merge table holds both entries of a pair only if they are fewer bank reads apart than its depth.
+    print("Backward read gaps between two entries of one extrinsic word by bank, one step a cycle")
+    print()
+    print("%-5s %5s %7s %15s %9s   %-37s %s" % ("Rate", "Bank", "Pairs", "Under %d cycles" % CLOSE_GAP, "Smallest",
+                                              "Example (word, coded bits)", "Fewest bank reads apart"))
+    for fmt in formats:
+        pairs, close, smallest, fewest_apart = bank_gaps(fmt)
+        for bank in range(5):
+            gap, address, bits = smallest[bank]
+            example = "word %d, coded bits %d and %d" % (address, bits[0], bits[1])
+            print("%-5s %5d %7d %15d %9d   %-37s %d" % (
+                RATE_LABELS[fmt.rate_code], bank, pairs[bank], close[bank], gap, example, fewest_apart[bank]))
     return 1 if failed else 0
 
 

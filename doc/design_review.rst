@@ -5,7 +5,9 @@ The architecture was reviewed before any RTL was written. The review worked
 concrete cases through it (codeword positions, cycle counts, net and track
 counts, reset sequences, delays at the slow corner) and kept only the faults
 that it could show with a failing case. R20 to R23 come from a later reading
-of the architecture against the specification.
+of the architecture against the specification, and R24 to R28 from the
+change of the loader's clock gate in release 1.1 (specification, section
+The loader's clock).
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -238,3 +240,60 @@ planned until that run passes, and then names the run.
      - Elaboration with LANES = 12 refused, model/schedule_model.py at 8
        and 16 lanes
      - Passed: LANES = 12 stops elaboration
+   * - R24
+     - Release 1.1 closes the loader's gate while idle. If the edge that
+       samples the first word of a codeword were not clocked, the source
+       would see the word taken while the loader missed it, and a gate that
+       opened late would take the next word twice.
+     - Blocking
+     - s_valid enters the gate's enable with no register in between, so the
+       sampling edge is always clocked. The path from s_valid to the gate is
+       timed as a clock-gating check within the 5.1 ns input budget.
+     - Bench workload, formats, stalls and framing (every codeword's first
+       word meets a closed gate; frames bit-exact, accepted words counted),
+       loader-gate check (closed cycles), sign-off slack of release 1.1
+     - Passed: bench runs of the patched copy, loader gate closed in 21.9%
+       of the workload (run 15)
+   * - R25
+     - s_ready is a loader register. If the gate closed before s_ready
+       followed a change of load_enable, s_ready would stay high while the
+       slot memory holds a decoding codeword (words written over it) or stay
+       low (the input stalls for good).
+     - Blocking
+     - ``loader_active`` holds the term ``s_ready != (load_enable &
+       (buffer_count < 4))``, so the gate stays open until s_ready follows.
+     - Bench workload and stalls (load_enable falls and rises with every
+       codeword; a stale s_ready corrupts a frame or times out)
+     - Passed: bench runs of the patched copy (run 15)
+   * - R26
+     - dec_rst_n or HRESETn asserted while the loader's gate is closed.
+       Registers without a reset would keep stale values, and a reset
+       without clock edges would not reach them.
+     - Serious
+     - ``~rst_n`` opens the gate while the clk_dec reset is asserted, as in
+       1.0. HRESETn does not reach the loader, and a pull that it cuts keeps
+       the loader's request, and so its clock, until served again.
+     - Bench resets and pull, four-state reset check on the patched copy;
+       the gate probe counts the resets that arrive with the gate closed
+     - Passed: resets run with 14 dec_rst_n and 12 HRESETn assertions on a
+       closed gate, ahb run with 2 and 3, bench passes; four-state reset
+       check passes (run 15)
+   * - R27
+     - Scan shift through the loader's registers with its gate closed.
+     - Serious
+     - scan_en stays the gate's test enable; the ECO changes only the
+       gate's functional enable and adds no flop, so the chains are those
+       of 1.0.
+     - Scan shift check on the ECO netlist (12 chains), sign-off equiv and
+       rtl in functional mode
+     - Passed: 12 chains of 895 or 896 flops shifted (run 15)
+   * - R28
+     - The ECO copies only the cone of the gate's enable from the synthesis
+       of the patched copy. A leaf joined to the wrong net, or a gate swept
+       that still drove logic, would change the function outside the cone.
+     - Blocking
+     - Leaves are found by register name and port in the routed database,
+       and only gates that drive nothing are removed.
+     - Sign-off equiv (ECO netlist against the synthesis of the patched
+       copy) and rtl (against the patched copy), frozen
+     - Passed: equiv, rtl and frozen of release 1.1 (run 15)

@@ -13,6 +13,57 @@ receives.
 The views listed under Hand-off views are built by make from the routed
 database. Figures name the run that gave them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO made on its routed
+database: the loader's clock gate takes the enable ``loader_active |
+s_valid | ~rst_n``, so that it closes while the loader has no work
+(*SCPPM decoder block: specification*, section The loader's clock). The
+layout had no spare cells, so this is a placement ECO and not a metal-only
+one. 38 cells were added and placed in free sites near the gate, 10 gates
+of the old enable were removed, and 315 nets were routed again. No other
+cell moved or changed size, and the pins, outline, power grid, clock tree,
+reserved tracks and rule script are 1.0's. ``make eco-handoff`` builds the
+1.1 views into build/flow/handoff_1v1/, with the same names as 1.0's.
+
+For the chip top the change shows in five arcs of the timing models, which
+move by more than 0.05 ns (``make eco-views-diff``, largest table value of
+each arc, ss_100C_1v60). Every port budget is still met, and the block's
+own slack is unchanged at +1.119 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - 1.0
+     - 1.1
+     - Cause
+   * - s_valid setup to clk_dec
+     - 2.200 ns
+     - 2.732 ns
+     - s_valid reaches the loader's gate through the new enable
+   * - s_valid hold to clk_dec
+     - 1.553 ns
+     - 1.075 ns
+     - The same path
+   * - s_ready clock to output
+     - 9.230 ns
+     - 9.551 ns
+     - The s_ready register also drives the new enable
+   * - dec_rst_n setup to clk_dec
+     - -0.688 ns
+     - -0.389 ns
+     - The reset bypass of the new enable reads dec_rst_n
+   * - clk_dec minimum period
+     - 11.823 ns
+     - 12.000 ns
+     - Within the 12.8 ns period
+
+The power figure at the workload falls from 138.35 to 137.57 mW (run 15).
+The IR analysis, the met5 feed points and the SRAM power estimate are
+unchanged.
+
 Pins
 ----
 
@@ -302,11 +353,13 @@ Routing over the block
 Hand-off views
 --------------
 
-``make handoff`` builds every view into build/flow/handoff/ from a clean
-checkout, and ``make signoff`` builds them and then runs the whole sign-off
-and the project's checks. The block has not passed sign-off (the mutant
-bar is open), so the views of release 1.0 come from the best routed
-database, that of the release run.
+``make eco-handoff`` builds the views of release 1.1 into
+build/flow/handoff_1v1/ from the ECO database, and ``make handoff`` those of
+release 1.0 into build/flow/handoff/, each from a clean checkout. ``make
+signoff`` builds both and runs both sign-off configurations and the
+project's checks. Release 1.1 has passed its sign-off (run 16). The views of
+release 1.0, which has not (the mutant bar is open), come from the routed
+database of its release run.
 
 .. list-table::
    :header-rows: 1
@@ -465,18 +518,20 @@ Estimates
 Known limitations
 -----------------
 
-- The block is not signed off. The sign-off's mutant bar is open at 25 of
+- Release 1.0 is not signed off. The sign-off's mutant bar is open at 25 of
   30 caught against 26 (run 11). Four survivors change nothing that an
   input can reach (two resets that every start sets again, a PPM-8 prior
   mask over entries that are always zero, a max* correction for metric
   differences beyond the span), and one, the inner clock gate's enable,
   changes power alone. Longer proofs did not decide them (run 14). At the
   release bars (``signoff run --release``) the same item fails, and every
-  other check passes (run 14).
-- The loader's clock gate never closes: its enable holds load_enable, which
-  is high whenever no codeword decodes (0 closed cycles in the workload, ahb
-  and framing runs, run 14). The inner and outer gates close in 68% and 33%
-  of the workload's cycles. The power figure includes this.
+  other check passes (run 14). Release 1.1 passes its sign-off, and meets
+  the mutant bar at 26 of 30 only because the sign-off sets mutant 2 aside
+  by rule and redraws it (run 15).
+- In release 1.0 the loader's clock gate never closes, since its enable
+  holds load_enable (run 14). Release 1.1 closes it in 21.9% of the
+  workload's cycles, and the loader's clock still runs through every inner
+  half and while the edge metrics and the next codeword use its port.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4 rate 1/3) and none at PPM-16
   rate 1/2 (run 12).

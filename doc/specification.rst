@@ -690,8 +690,10 @@ test enable is scan_en, so every gated clock runs in ``shift``.
      - Clock runs
    * - ``u_loader_gate``
      - ``slot_loader``
-     - While the loader is busy, while iteration control needs it, and in
-       any cycle with s_valid high
+     - While the loader has work in hand, in any cycle with s_valid high,
+       and during reset (release 1.1, below). Release 1.0 also held it open
+       through both halves and whenever load_enable was high, so that it
+       never closed
    * - ``u_inner_gate``
      - ``inner_decoder``
      - During inner halves, and during reset
@@ -708,6 +710,74 @@ The interleaver, iteration control and the SRAM wrappers run on clk_dec
 itself. Note that s_valid enters the loader's gate enable with no register
 in between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and
 the gate's setup, to reach the gate.
+
+The loader's clock (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 gave ``u_loader_gate`` the enable ``loader_clock_enable |
+loader_active | s_valid | ~rst_n``, where iteration control's
+``loader_clock_enable`` was ``inner_clock_enable | outer_clock_enable |
+load_enable``. load_enable is high whenever no codeword decodes, so the
+loader's clock ran in every cycle. Release 1.1 drops ``loader_clock_enable``
+(the patch eco/loader_clock_gate.patch), and the enable is::
+
+    loader_active | s_valid | ~rst_n
+
+The gate latches its enable while clk_dec is low, so a term that rises
+after one edge clocks the loader at the next. ``loader_active`` is the OR
+of the loader's work in hand:
+
+- in ``loader_input``: a state other than IDLE, a configuration pull in
+  flight (``cfg_pull_request``), the one-cycle ``frame_error``, a word in
+  the write buffer, and ``s_ready != (load_enable & (buffer_count < 4))``;
+- in ``slot_loader``: either symbol stream running, ``inner_start``, an
+  edge-metric read or write request, an edge-metric read or write in
+  flight, a stream read in flight, and any slot-memory select.
+
+Which registers change, and when the clock must run:
+
+- **In an inner half.** The two symbol streams, the port arbitration, the
+  slot memory's port 0 controls and the read stages. ``inner_start`` from
+  iteration control opens the gate for the edge at which the streams
+  start, and ``running`` of each stream holds it open until every word is
+  issued, read and handed on. The rest of the inner half needs no loader
+  clock.
+- **In an outer half.** Only the edge-metric port (``edge_rd_stage``,
+  ``edge_wr_stage``, the port 0 controls, ``edge_wdata``), while a
+  decoder's edge-metric request or its access is in flight; the request is
+  a register of the decoder, so the gate opens for the edge that issues
+  the access. In the output iteration's outer half the next codeword may
+  also load (below). Otherwise the clock is stopped.
+- **While idle.** No loader register changes, except s_ready following a
+  change of load_enable. The gate is closed.
+- **At the first cycle of s_valid.** s_valid enters the enable with no
+  register in between, so the edge at which the loader samples s_valid is
+  clocked. In IDLE with s_ready high that edge takes the first word (write
+  buffer, configuration pull, state LOADING), and from then on the state,
+  the pull and the write buffer keep the clock running until the codeword
+  is loaded and taken, or dropped.
+- **When s_ready must follow load_enable.** s_ready is a loader register;
+  in IDLE its next value is load_enable with room in the write buffer.
+  load_enable rises in the output iteration's inner half and falls when
+  iteration control takes a loaded codeword. Either change makes the term
+  ``s_ready != (load_enable & (buffer_count < 4))`` true, which opens the
+  gate for the next edge; s_ready takes its new value there, one cycle
+  after load_enable as in release 1.0, and the term falls again. While the
+  gate is closed, s_ready therefore always equals load_enable with room in
+  the buffer: it is never stale.
+- **In reset.** ``~rst_n`` opens the gate while the clk_dec reset is
+  asserted, as for the other gates; the loader's registers with an
+  asynchronous reset clear at once, and those without one see clock edges
+  during the reset. HRESETn does not reach the loader: a pull that it cuts
+  keeps ``cfg_pull_request`` high, and with it the loader's clock, until
+  the HCLK half serves the pull again.
+- **In shift.** scan_en is the gate's test enable, so the loader's clock
+  runs in every shift cycle, as before.
+
+What wakes the clock, then, is s_valid, ``inner_start``, a decoder's
+edge-metric request, a change of load_enable (through the s_ready term),
+the clk_dec reset and scan_en. The gate probe (``make eco-gate-check``)
+counts the closed cycles in five bench runs; run 15 gives the figures.
 
 Resets
 ~~~~~~

@@ -121,3 +121,14 @@ own-checks-1v1: $(ECO_DIR)/patched
 	test $$own -eq 0
 
 .PHONY: signoff-layout-1v1 signoff-run-1v1 own-checks-1v1
+
+# TIMING MODELS OF 1.1 AGAINST 1.0'S
+# The largest table value of each arc, corner by corner, for the integration notes.
+eco-views-diff: $(RESULTS_DIR)/$(ECO_STAGE).odb scripts/compare_views.py
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner"; \
+	  python3 scripts/compare_views.py $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	    $(ECO_HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib 0.05 || exit 1; \
+	done | tee $(ECO_DIR)/views_diff.txt
+
+.PHONY: eco-views-diff

@@ -172,3 +172,14 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - as run 13
      - as run 09
+   * - `15 <15_loader_eco.rst>`_
+     - f6656ae with eco/loader_clock_gate.patch (commit 526c491)
+     - Loader clock-gate ECO on the routed 1.0 database, 1.1 configuration:
+       SIGNOFF PASS; 0.78 mW saved
+     - 1.119
+     - 0.00
+     - 0.138
+     - 0
+     - 0 router, 0 deck
+     - 615,517
+     - as run 09

@@ -11,47 +11,77 @@ product's manufacturability rules.
 
 ![Routed block](doc/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 9f09d28 (tag v1.0). The release run rebuilt it from a
-fresh clone with `make signoff` (run record *Run 13: release 1.0*), and
-later commits keep it buildable.
-The block is **not signed off**: the release run ended SIGNOFF OPEN, with
-every check passed but the mutant bar, which stays in signoff/pending (25 of
-30 mutants caught against 26; the five survivors and their causes are under
-Known limitations). The project's own checks all pass on the same layout.
-Figures below are from the release run, on commit 9f09d28, unless the row
-says otherwise.
-
-| Target | Limit | Measured | Run |
+| Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | release, bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns (func, ss_100C_1v60) | release, slack |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns (ff_n40C_1v95) | release, slack |
-| clk_dec skew, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns | release layout, make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | release layout, make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | release, goals |
-| Starting utilization of the placeable area | 48% | 48.1% | make ci, floorplan check |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | release, ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | release layout, make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | release layout, make check-rules |
-| Padding violations | 0 | 0 | release layout, make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | release, routing and drc |
-| LVS | clean | clean | release, lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | release, electrical |
-| Channel use at the band, between extrinsic banks | under 100% | 69%, 65%, 62% | run 08, make channels |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | release, mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | release, coverage |
-| Placed cells (taps and fill aside) | 72,000 at most, 36,000 first estimate | 58,147 | release, placement |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic, every corner | release, make views-check |
-| Power, workload at tt_025C_1v80 | (no limit) | 138 mW | release, power |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | release |
+| 1.1 | tag v1.1 | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1 (run 16) |
+| 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
-Closed: function, coverage, timing in both modes at every corner, electrical
-rules, DRC, LVS, antenna, IR drop, the outline goals, clock skew and
-insertion delay, and the three manufacturability rules. Open: the mutant
-bar, after three attempts (run record *Run 11: mutants, three attempts on
-the survivors*) and a fourth by proof (run 14).
+## Release 1.1
+
+Release 1.0's loader clock gate never closed, because its enable held
+load_enable, which is high whenever no codeword decodes (run 14). Release
+1.1 gives the gate the enable `loader_active | s_valid | ~rst_n`, so the
+loader's 730 flops are clocked only while they have work, in a cycle with
+s_valid high, and in reset (*SCPPM decoder block: specification*, section
+The loader's clock). The change is a patch, eco/loader_clock_gate.patch,
+which make applies to a copy of rtl/. rtl/ and constraints/ stay 1.0's.
+
+It was made as a placement ECO on the routed 1.0 database, since the layout
+has no spare cells. 21 gates of the new enable were copied in from a
+synthesis of the patched copy, 10 gates of the old enable removed, 16
+repair buffers and one antenna diode added, and 315 nets routed again. No
+1.0 cell moved or changed size (stages 14_eco_place and 15_eco_route, run
+record *Run 15: release 1.1, the loader clock-gate ECO*). The loader's gate
+is closed in 21.9% of the workload's cycles, and the workload's power falls
+from 138.35 to 137.57 mW.
+
+Release 1.1 is **signed off**. Its configuration,
+signoff/scppm_decoder_1v1.toml, passed every check in the release run (run
+record *Run 16: release 1.1*), and the project's own checks pass on the
+ECO database. Release 1.0 still rebuilds unchanged and stays open on its
+mutant bar.
+
+## Targets
+
+Release 1.0's figures are from its release run (run 13, commit 9f09d28),
+and release 1.1's from its release run (run 16, the commit tagged v1.1),
+unless the row says otherwise.
+
+| Target | Limit | 1.0 | 1.1 | Check |
+|---|---|---|---|---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | bench |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | slack (ff_n40C_1v95) |
+| clk_dec skew, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns | 0.268 / 0.134 / 0.092 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.174 / 1.768 / 1.188 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | goals |
+| Starting utilization of the placeable area | 48% | 48.1% | 1.0's floorplan | make ci, floorplan check |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | electrical |
+| 1.0 cells moved, resized or removed | none but the old enable's gates | | 0, 0 and 10 | frozen |
+| Channel use at the band, between extrinsic banks | under 100% | 69%, 65%, 62% (run 08) | not measured | make channels |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | coverage |
+| Placed cells (taps and fill aside) | 72,000 at most, 36,000 first estimate | 58,147 | 58,175 | placement |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | make views-check |
+| Loader gate closed, workload | above 0 | 0 | 21.9% of cycles | make eco-gate-check |
+| Power, workload at tt_025C_1v80 | 1.1 below 1.0 | 138.35 mW | 137.57 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | |
+
+Closed in 1.1: function, coverage, timing in both modes at every corner,
+electrical rules, DRC, LVS, antenna, IR drop, the outline goals, the layout
+kept from 1.0, the power target, the mutant bar, clock skew and insertion
+delay, and the three manufacturability rules. Release 1.0 stays open on the
+mutant bar after four attempts (runs 11 and 14). Release 1.1 meets that bar
+only because the sign-off sets 1.0's survivor 2 aside by rule and redraws
+it. Its other survivors are 1.0's (Known limitations).
 
 The block is one level, so flat timing across a hierarchy has nothing to
 judge. Figures on SRAM paths and the IR drop rest on the SRAMs'
@@ -59,10 +89,12 @@ typical-only view and are estimates.
 
 ## Hand-off views
 
-`make handoff` builds them into build/flow/handoff/ from a clean checkout,
-and `make signoff` builds them, runs the whole sign-off and then the
-project's own checks. They are described for the chip top in *SCPPM
-decoder block: integration notes*.
+`make eco-handoff` builds release 1.1's views into build/flow/handoff_1v1/
+from the ECO database, and `make handoff` release 1.0's into
+build/flow/handoff/. `make signoff` builds both, runs both sign-off
+configurations and then the project's own checks on both databases. The
+views are described for the chip top in *SCPPM decoder block: integration
+notes*.
 
 | View | File | Make target |
 |---|---|---|
@@ -77,23 +109,26 @@ decoder block: integration notes*.
 
 ## Known limitations
 
-- Not signed off on the mutant bar: 25 of 30 caught against 26. Two
-  survivors are resets that every start sets again (loader word_index,
-  interleaver step window), one a PPM-8 prior mask over entries that are
-  always zero, one a max* correction for metric differences that the span
-  never reaches, and one the inner clock gate's enable, which changes power
-  alone and which the bench cannot see from the ports. A fourth attempt
-  gave the proofs more time (the sign-off's patience = 10, and own proofs of
-  40 minutes a mutant with `make mutant-proof-NAME`), and none was decided
-  (run record *Run 14: mutants, a fourth attempt by proof; gate probe;
-  release bars*). At the release bars (`signoff run --release`, run 14) the
-  mutant bar fails and every other check passes.
-- The loader's clock gate never closes, since its enable holds load_enable,
-  which is high whenever no codeword decodes (`make gate-probe`, run 14: 0
-  closed cycles in three bench runs; the inner and outer gates close in 68%
-  and 33% of the workload's cycles). The RTL does what the specification's
-  clock-gate table says; the gate saves no power. Left for the next RTL
-  change.
+- Release 1.0 is not signed off on the mutant bar: 25 of 30 caught against
+  26. Two survivors are resets that every start sets again (loader
+  word_index, interleaver step window), one a PPM-8 prior mask over entries
+  that are always zero, one a max* correction for metric differences that
+  the span never reaches, and one the inner clock gate's enable, which
+  changes power alone and which the bench cannot see from the ports. A
+  fourth attempt gave the proofs more time, and none was decided (run
+  record *Run 14: mutants, a fourth attempt by proof; gate probe; release
+  bars*).
+- Release 1.1 passes the mutant bar at 26 of 30 because the sign-off sets
+  mutant 2 (word_index's reset) aside by its rule, without proof, and
+  redraws it. The bench catches nothing more than in 1.0. The control
+  draw's survivors sit in the interleaver's merge tables: two in table 1
+  that no input reaches, and one in table 2 that every rate-1/3 outer half
+  reaches without changing an output on the bench's codewords (run 15).
+- The loader's gate still runs in 78% of the workload's cycles in 1.1. The
+  symbol streams need it through every inner half, the edge metrics
+  through the outer halves, and the next codeword loads during the output
+  iteration. The saving, 0.78 mW, is smaller than the spread between
+  layouts of the same RTL (138.3 to 140.4 mW over runs 05 to 13).
 - The bench's twelve runs take 35.4 s alone and 41 to 43 s with the rest of
   the sign-off beside them, against the 40 s that they should stay under.
 - The extrinsic and decision trees use max rather than max*. The model
@@ -132,13 +167,18 @@ PDK are taken from the machine (`$PDK_ROOT`, `$FLOW_HOME`).
 ## Use
 
 The test command is `make ci`: sign-off of the sources (lock, design, bench,
-coverage, mutants), the flow through placement, the equivalence proof of the
+coverage, mutants), the same sign-off of release 1.1's patched copy (lock,
+design, bench), the flow through placement, the equivalence proof of the
 placed netlist, early sign-off of the placed DEF and the floorplan check.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, and runs the whole sign-off and the project's own checks
+hand-off views, then release 1.1's ECO stages and views, and runs both
+sign-off configurations and the project's own checks on both databases
 (scan shift, four-state reset, clock tree, routed rules, rule script and
-timing models). `make own-checks-bad` shows each own check failing on a
-planted fault. Two probes stand outside the checks: `make gate-probe`
-counts the cycles in which each clock gate is closed, and `make
-mutant-proof-NAME` asks the equivalence tool whether a mutant in
-tests/mutants/ changes an output (run 14).
+timing models, and for 1.1 the loader-gate check, `make eco-gate-check`).
+`make eco-rtl`, `eco-synth`, `eco-place`, `eco-route` and `eco-handoff` run
+the ECO's steps alone. `make own-checks-bad` shows each own check failing on a
+planted fault. Three probes stand outside the checks: `make gate-probe`
+counts the cycles in which each clock gate is closed, `make merge-probe`
+counts the merge tables' events, and `make mutant-proof-NAME` asks the
+equivalence tool whether a mutant in tests/mutants/ changes an output (run
+14).

@@ -66,3 +66,17 @@ proc eco_resized {block cells} {
   }
   return $resized
 }
+
+# Worst setup and hold paths into each root pin of the cones
+proc eco_root_paths {roots file_name} {
+  with_output_to_variable text {
+    foreach root $roots {
+      set pin [get_pins [lindex $root 0]/[lindex $root 1]]
+      report_checks -path_delay max -scenes func_slow -to $pin -fields {slew cap fanout} -digits 3
+      report_checks -path_delay min -scenes func_fast -to $pin -fields {slew cap fanout} -digits 3
+    }
+  }
+  set file [open $file_name w]
+  puts $file $text
+  close $file
+}

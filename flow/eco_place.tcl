@@ -25,16 +25,7 @@ foreach corner {slow fast} {
 report_stage 14_eco_before
 
 source $::env(ECO_CONE)
-with_output_to_variable text {
-  foreach root $eco_roots {
-    set pin [get_pins [lindex $root 0]/[lindex $root 1]]
-    report_checks -path_delay max -scenes func_slow -to $pin -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -scenes func_fast -to $pin -fields {slew cap fanout} -digits 3
-  }
-}
-set file [open $::env(REPORTS_DIR)/14_eco_before_root_paths.rpt w]
-puts $file $text
-close $file
+eco_root_paths $eco_roots $::env(REPORTS_DIR)/14_eco_before_root_paths.rpt
 set prefix eco_1v1
 
 # CELLS BEFORE THE EDIT

@@ -48,8 +48,8 @@ $(ECO_CONE): $(ECO_DIR)/synthesized scripts/eco_cone.py
 
 # ECO STAGES
 export ECO_CONE
-$(eval $(call backend_stage,14_eco_place,$(RESULTS_DIR)/13_eco.odb $(ECO_CONE),eco_place))
-$(eval $(call backend_stage,15_eco_route,$(RESULTS_DIR)/14_eco_place.odb,eco_route))
+$(eval $(call backend_stage,14_eco_place,$(RESULTS_DIR)/13_eco.odb $(ECO_CONE) flow/eco_common.tcl,eco_place))
+$(eval $(call backend_stage,15_eco_route,$(RESULTS_DIR)/14_eco_place.odb $(ECO_CONE) flow/eco_common.tcl,eco_route))
 
 eco-place: $(RESULTS_DIR)/14_eco_place.odb
 eco-route: $(RESULTS_DIR)/15_eco_route.odb

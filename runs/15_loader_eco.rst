@@ -155,8 +155,38 @@ passes all of them (design review, R26).
 Power
 -----
 
-The saving at the workload is 0.78 mW, 0.56% of the block and about 6% of
-its clock tree's power (POWER_BREAKDOWN).
+The saving at the workload is 0.78 mW, 0.56% of the block. It comes from
+the clock net behind the loader's gate and the loader's flops, whose clock
+pins no longer toggle while the gate is closed. The 1.0 breakdown is from
+a power-only sign-off run on the 1.0 database (``--only power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the workload, tt_025C_1v80 (mW)
+     - 1.0
+     - 1.1
+     - Change
+   * - Total
+     - 138.347
+     - 137.572
+     - -0.775
+   * - Clock network
+     - 13.519
+     - 13.265
+     - -0.254
+   * - Sequential cells
+     - 27.023
+     - 26.499
+     - -0.524
+   * - Combinational cells
+     - 14.316
+     - 14.318
+     - +0.002
+   * - SRAM macros
+     - 83.490
+     - 83.490
+     - 0
 The power check is repeatable: the release run and the release-bar run of
 1.0 (runs 13 and 14), two sign-off runs of one database, gave 138.347 mW
 both times, and the two 1.1 runs of this record gave 137.57 mW. The saving

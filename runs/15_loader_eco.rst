@@ -187,9 +187,11 @@ a power-only sign-off run on the 1.0 database (``--only power``).
      - 83.490
      - 83.490
      - 0
+
 The power check is repeatable: the release run and the release-bar run of
-1.0 (runs 13 and 14), two sign-off runs of one database, gave 138.347 mW
-both times, and the two 1.1 runs of this record gave 137.57 mW. The saving
+1.0 (runs 13 and 14) and the power-only run above, three sign-off runs of
+one database, gave 138.347 mW each time, and the two 1.1 runs of this
+record gave 137.57 mW. The saving
 is therefore the change's, not noise, since the rest of the layout is 1.0's
 cell for cell. It is smaller than the spread between layouts of the same
 RTL in runs 05 to 13 (138.3 to 140.4 mW), so a re-placed 1.0 would hide it.
@@ -202,7 +204,11 @@ The draw is the sign-off's, on the patched RTL, with the same numbering as
 reset), a survivor in 1.0, is set aside by the sign-off's rule, without
 proof, and redrawn, and the redrawn mutant is caught. This, not a better
 bench, moves the figure from 25 to 26 of 30. The other four survivors are
-1.0's (20, 21, 23, 26, run 11). In the control draw mutant 91 is proved
+1.0's, with the causes of run 11: the PPM-8 prior mask over an entry that
+is always zero where it is read (20), the inner clock gate's tail test,
+which changes power alone (21), a max* correction for metric differences
+of 504 or more, which the 10-bit metrics never span (23), and the
+interleaver's step window, which every start sets before it is read (26). In the control draw mutant 91 is proved
 equivalent, and 95, 98 and 108 survive, as in 1.0. All three sit in the
 interleaver's merge tables.
 

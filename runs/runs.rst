@@ -183,3 +183,14 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 615,517
      - as run 09
+   * - `16 <16_release_1v1.rst>`_
+     - f6656ae with eco/loader_clock_gate.patch (release 1.1, commit e5b0e7a)
+     - Sign-off of both releases from a fresh clone: 1.0 OPEN (mutants), 1.1
+       PASS; own checks all pass on both
+     - 1.119
+     - 0.00
+     - 0.138
+     - 0
+     - 0 router, 0 deck
+     - 615,517
+     - as run 09

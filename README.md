@@ -15,7 +15,7 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.1 | tag v1.1 | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1 (run 16) |
+| 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1 (run 16) |
 | 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
 ## Release 1.1
@@ -46,7 +46,7 @@ mutant bar.
 ## Targets
 
 Release 1.0's figures are from its release run (run 13, commit 9f09d28),
-and release 1.1's from its release run (run 16, the commit tagged v1.1),
+and release 1.1's from its release run (run 16, commit e5b0e7a),
 unless the row says otherwise.
 
 | Target | Limit | 1.0 | 1.1 | Check |
@@ -54,8 +54,8 @@ unless the row says otherwise.
 | Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | bench |
 | Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | slack (func, ss_100C_1v60) |
 | Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | slack (ff_n40C_1v95) |
-| clk_dec skew, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns | 0.268 / 0.134 / 0.092 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.174 / 1.768 / 1.188 ns | make clock-tree |
+| clk_dec skew, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns | 0.267 / 0.134 / 0.092 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | make clock-tree |
 | Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | goals |
 | Starting utilization of the placeable area | 48% | 48.1% | 1.0's floorplan | make ci, floorplan check |
 | Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | ir |

@@ -120,7 +120,12 @@ own-checks-1v1: $(ECO_DIR)/patched
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-gate-check || own=1; \
 	test $$own -eq 0
 
-.PHONY: signoff-layout-1v1 signoff-run-1v1 own-checks-1v1
+# Each own check on its planted fault, with the 1.1 settings
+own-checks-bad-1v1: $(ECO_DIR)/patched
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-bad $(ECO_CHECKS)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-gate-check-bad
+
+.PHONY: signoff-layout-1v1 signoff-run-1v1 own-checks-1v1 own-checks-bad-1v1
 
 # TIMING MODELS OF 1.1 AGAINST 1.0'S
 # The largest table value of each arc, corner by corner, for the integration notes.

@@ -93,7 +93,11 @@ What was not run
 ----------------
 
 - ``signoff run --release`` on 1.1.
-- ``make own-checks-bad`` and ``make eco-gate-check-bad`` are not part of
-  ``make signoff``. They were run on the working tree: the loader-gate check
-  failed on the 1.0 RTL in all five runs, as it must.
+- The own checks' planted faults are not part of ``make signoff``. ``make
+  own-checks-bad-1v1`` ran them on the working tree with the 1.1 settings
+  after this run: every own check failed on its fault, and the loader-gate
+  check failed on the 1.0 RTL in all five bench runs, as each must. Its
+  four-state reset fault had not reached the patched copy before, since the
+  target named the register file by its path in rtl/; it now takes the
+  file from the list that it is given (commit after e5b0e7a).
 - The channel-use measurement (``make channels``) was not repeated on 1.1.

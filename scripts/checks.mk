@@ -66,12 +66,16 @@ xprop_sim = mkdir -p $(2) && \
 xprop:
 	@$(call xprop_sim,$(RTL_FILES),$(XPROP_DIR)/rtl)
 
-# The interrupt register of the register file loses its reset.
+# The interrupt register of the register file loses its reset, in whichever copy of
+# the RTL the check reads.
+XPROP_BAD_SOURCE = $(filter %/ahb_registers.sv,$(RTL_FILES))
+
 xprop-bad:
 	@mkdir -p $(XPROP_DIR)/bad
-	@sed '/^ *irq *<= *1.b0;/d' rtl/ahb_registers.sv > $(XPROP_DIR)/bad/ahb_registers.sv
-	@test "$$(diff rtl/ahb_registers.sv $(XPROP_DIR)/bad/ahb_registers.sv | grep -c '^<')" -eq 1
-	@if $(call xprop_sim,$(patsubst rtl/ahb_registers.sv,$(XPROP_DIR)/bad/ahb_registers.sv,$(RTL_FILES)),$(XPROP_DIR)/bad); then exit 1; fi
+	@test -n "$(XPROP_BAD_SOURCE)"
+	@sed '/^ *irq *<= *1.b0;/d' $(XPROP_BAD_SOURCE) > $(XPROP_DIR)/bad/ahb_registers.sv
+	@test "$$(diff $(XPROP_BAD_SOURCE) $(XPROP_DIR)/bad/ahb_registers.sv | grep -c '^<')" -eq 1
+	@if $(call xprop_sim,$(patsubst $(XPROP_BAD_SOURCE),$(XPROP_DIR)/bad/ahb_registers.sv,$(RTL_FILES)),$(XPROP_DIR)/bad); then exit 1; fi
 	@grep -q '^FAIL xprop: irq is unknown' $(XPROP_DIR)/bad/xprop.log
 	@echo "PASS xprop-bad: the register file without the interrupt's reset failed"
 

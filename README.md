@@ -176,8 +176,8 @@ sign-off configurations and the project's own checks on both databases
 (scan shift, four-state reset, clock tree, routed rules, rule script and
 timing models, and for 1.1 the loader-gate check, `make eco-gate-check`).
 `make eco-rtl`, `eco-synth`, `eco-place`, `eco-route` and `eco-handoff` run
-the ECO's steps alone. `make own-checks-bad` shows each own check failing on a
-planted fault. Three probes stand outside the checks: `make gate-probe`
+the ECO's steps alone. `make own-checks-bad` and `make own-checks-bad-1v1` show each own
+check failing on a planted fault, with the 1.0 and the 1.1 settings. Three probes stand outside the checks: `make gate-probe`
 counts the cycles in which each clock gate is closed, `make merge-probe`
 counts the merge tables' events, and `make mutant-proof-NAME` asks the
 equivalence tool whether a mutant in tests/mutants/ changes an output (run

@@ -35,7 +35,11 @@ Sign-off
   SIGNOFF PASS scppm_decoder_1v1: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.1 is signed off. Release 1.0 stays open on its mutant bar, as in
-run 13, with the same figures. The 1.1 figures equal those of run 15, and
+run 13, with the same figures. On the same clone the 1.1 configuration also
+passed at the release bars, where nothing may be open
+(``signoff run signoff/scppm_decoder_1v1.toml --release``, 26 minutes)::
+
+  SIGNOFF PASS scppm_decoder_1v1: 31 passed; not applicable: rebuilt, levels, faults The 1.1 figures equal those of run 15, and
 the record check passed against the rows that run 15 wrote.
 
 .. list-table::
@@ -92,7 +96,6 @@ run 15, on the same DEF and parasitics. We have not found the cause of that
 What was not run
 ----------------
 
-- ``signoff run --release`` on 1.1.
 - The own checks' planted faults are not part of ``make signoff``. ``make
   own-checks-bad-1v1`` ran them on the working tree with the 1.1 settings
   after this run: every own check failed on its fault, and the loader-gate

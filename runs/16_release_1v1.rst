@@ -39,8 +39,10 @@ run 13, with the same figures. On the same clone the 1.1 configuration also
 passed at the release bars, where nothing may be open
 (``signoff run signoff/scppm_decoder_1v1.toml --release``, 26 minutes)::
 
-  SIGNOFF PASS scppm_decoder_1v1: 31 passed; not applicable: rebuilt, levels, faults The 1.1 figures equal those of run 15, and
-the record check passed against the rows that run 15 wrote.
+  SIGNOFF PASS scppm_decoder_1v1: 31 passed; not applicable: rebuilt, levels, faults
+
+The 1.1 figures equal those of run 15, and the record check passed against
+the rows that run 15 wrote.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,7 @@ include tools/tools.mk
 include tools/mutant_proof.mk
 include tools/gate_probe.mk
 include tools/merge_probe.mk
+include tools/sram_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

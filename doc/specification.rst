@@ -678,38 +678,132 @@ at zero.
 Clock gates
 ~~~~~~~~~~~
 
-Three clock gates, each a ``clock_gate`` wrapper around
-sky130_fd_sc_hd__sdlclkp_4, stop the units that have nothing to do. Their
-test enable is scan_en, so every gated clock runs in ``shift``.
+Every clock gate is a ``clock_gate`` wrapper around
+sky130_fd_sc_hd__sdlclkp_4. Its latch is open while clk_dec is low, so the
+enable that a gate holds in the second half of cycle t decides whether the
+edge that ends cycle t passes. The test enable of every gate is scan_en, so
+every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
+unit gates. Release 1.2 adds one gate for each used SRAM port, one for each
+read-data register of the SRAM wrappers and one for each merge table of the
+interleaver, 39 in all, because the workload's power in release 1.1 went
+mostly to clock edges that did no work (run 17).
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
-     - Unit
-     - Clock runs
+     - Clocks
+     - Enable
+     - Opens
    * - ``u_loader_gate``
      - ``slot_loader``
-     - While the loader has work in hand, in any cycle with s_valid high,
-       and during reset (release 1.1, below). Release 1.0 also held it open
-       through both halves and whenever load_enable was high, so that it
-       never closed
+     - ``loader_active | s_valid | ~rst_n``
+     - For the edge after the cycle in which the loader has work in hand or
+       s_valid is high (section The loader's clock)
    * - ``u_inner_gate``
      - ``inner_decoder``
-     - During inner halves, and during reset
+     - ``inner_clock_enable | ~rst_n``
+     - Through inner halves
    * - ``u_outer_gate``
      - ``outer_decoder``
-     - During outer halves, and during reset
+     - ``outer_clock_enable | ~rst_n``
+     - Through outer halves
+   * - ``u_port0_gate`` in each SRAM wrapper (10)
+     - The macro's clk0
+     - ``cs0``
+     - For the edge that ends the cycle in which the access is issued
+   * - ``u_port1_gate`` in each wrapper with a read port (6)
+     - The macro's clk1
+     - ``cs1``
+     - As port 0
+   * - ``u_read0_gate`` in each wrapper whose port 0 reads (9)
+     - The port's read-data register ``rdata0``
+     - ``read0_pending``
+     - For the edge that ends the cycle after the access
+   * - ``u_read1_gate`` in each wrapper with a read port (6)
+     - ``rdata1``
+     - ``read1_pending``
+     - As ``u_read0_gate``
+   * - ``g_table[b].u_table_gate`` in the interleaver (5)
+     - Merge table b
+     - ``allocate | load | merge | clear | ~rst_n`` of that table
+     - For the edge that ends a cycle in which one of the table's registers
+       changes
 
-Every gate is open while the clk_dec reset is asserted. A reset that is
-already low at power-up has no falling edge, and a register behind a
-stopped clock would then keep its power-up state until the gate first
-opens.
+The slot banks' port 1 and the metric memory's port 0 read nothing, so they
+have no read-data gate, and the slot banks' clk1 stays tied low as before.
+The wrappers' ``read0_pending`` and ``read1_pending`` registers, the
+interleaver outside its tables and iteration control run on clk_dec itself.
+Note that s_valid enters the loader's gate enable with no register in
+between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and the
+gate's setup, to reach the gate.
 
-The interleaver, iteration control and the SRAM wrappers run on clk_dec
-itself. Note that s_valid enters the loader's gate enable with no register
-in between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and
-the gate's setup, to reach the gate.
+Every unit gate and every table gate is open while the clk_dec reset is
+asserted. A reset that is already low at power-up has no falling edge, and a
+register behind a stopped clock would then keep its power-up state until the
+gate first opens. The SRAM port and read-data gates need no such term,
+because neither the macros nor the read-data registers have a reset.
+
+SRAM and merge-table clocks (release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A port's chip select is its own clock enable. The macro samples its inputs
+at the rising edge and reads or writes at the falling edge after it, so a
+port whose chip select is high in cycle t sees a whole pulse: the edge that
+ends cycle t and the falling edge in the middle of cycle t+1. A read issued
+in cycle t is still seen in cycle t+2 as follows:
+
+#. Cycle t: cs is high. The port gate's latch takes cs while clk_dec is low.
+#. Edge t/t+1: the pulse reaches the macro, which samples the address.
+   ``read_pending`` is loaded with ``cs & ~we`` at the same edge.
+#. Cycle t+1: the macro drives dout after the falling edge. The read-data
+   gate's latch takes ``read_pending``.
+#. Edge t+1/t+2: the read-data register loads dout. If the port is accessed
+   again in cycle t+1, the macro's next falling edge comes half a cycle
+   after this edge, as in release 1.1. If it is not, the port's clock stays
+   low, and dout holds its word until the port's next access.
+
+So a read whose data are in flight when the port's gate closes is not
+disturbed: the macro changes dout only at a falling edge of its own clock,
+and that edge follows a new access. The read-data register sees exactly one
+edge for each read, and none otherwise, so it keeps the last word read, as
+its enable did in release 1.1.
+
+The two ports of a bank have their own gates and clock pins. The macro has
+no timing arc between clk0 and clk1, and the interleaver never reads a word
+on one port that the other port writes in the same cycle (section Port
+scheduling), so the two clocks may arrive at different times. The clock
+tree balances both clock pins of every macro with the registers that launch
+its address and capture its data, within the skew limit below.
+
+What a macro sees in the special cases:
+
+- **Reset.** The ports' chip selects are registers or decodes of registers
+  that reset to zero, so the gates stay closed while the clk_dec reset is
+  asserted and a macro sees no edge. The latch takes the enable in every low
+  phase, so its power-up state lasts half a cycle at most.
+- **First access after reset.** The first cycle with cs high opens the gate
+  for the edge that ends it. The macro's clock was low since the last pulse
+  or since power-up, so the first pulse is whole and the access proceeds as
+  any other. The macro's own input registers need no edge before it.
+- **Shift.** scan_en opens every gate, so the macros are clocked in every
+  shift cycle with whatever the chains drive onto their chip selects, as in
+  release 1.1. Contents of the SRAMs are therefore not kept through a scan
+  test.
+- **After shift.** With scan_en low again, each gate follows its enable from
+  the next low phase. The first capture cycle accesses a macro only where
+  the shifted state raises its chip select.
+- **Reset of one domain with a gate closed.** HRESETn does not reach the
+  SRAM wrappers or the interleaver. A clk_dec reset opens every table gate
+  and the unit gates, clears the tables' flags through their asynchronous
+  reset and holds every chip select low.
+
+A merge table's registers change only when an entry is allocated, its read
+data arrive, its head is merged, or the table is cleared at an outer start,
+so the gate opens for exactly those cycles. Between outer steps, in inner
+halves and while the block is idle, the tables' clock is stopped. The
+table's assertions are checked at every edge that passes, and each of their
+conditions needs an allocation or a merge, which opens the gate.
 
 The loader's clock (release 1.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -179,8 +179,34 @@ clock-tree-hclk: $(MACRO_LIB_FILES)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree CLOCK_TREE_CLOCK=HCLK \
 	  CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_hclk
 
+# CLOCK GATES
+# The gate probe's five bench runs: every gate of tests/probes/clock_gates.txt must be
+# closed in some cycles of the workload, ahb and framing runs. The bad input is release
+# 1.1's RTL (commit e5b0e7a, tag v1.1, with its patch), which has the three unit gates alone.
+GATE_CHECK_DIR = $(CHECKS_DIR)/gates
+GATE_CHECK_RUNS = workload,ahb,framing
+GATE_CHECK_OLD = e5b0e7a
+
+# $(call gate_check,RTL FILES,DIR,LABEL)
+gate_check = rm -rf $(2) && mkdir -p $(2) && \
+  { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-probe BUILD_DIR=$(2) RTL_FILES="$(1)" \
+      > $(2)/probe.log 2>&1 || { echo "FAIL gate-check: $(3): the probe failed, see $(2)/probe.log"; false; }; } && \
+  python3 scripts/gate_check.py $(2)/gate_probe/summary.txt tests/probes/clock_gates.txt $(GATE_CHECK_RUNS) "$(3)"
+
+gate-check: $(RTL_FILES)
+	@$(call gate_check,$(RTL_FILES),$(GATE_CHECK_DIR)/rtl,RTL) | tee $(GATE_CHECK_DIR).txt
+
+gate-check-bad:
+	@rm -rf $(GATE_CHECK_DIR)/old && mkdir -p $(GATE_CHECK_DIR)/old
+	@git archive $(GATE_CHECK_OLD) rtl eco | tar -x -C $(GATE_CHECK_DIR)/old
+	@cd $(GATE_CHECK_DIR)/old && patch -s -p1 < eco/loader_clock_gate.patch
+	@if $(call gate_check,$(foreach file,$(RTL_FILES),$(GATE_CHECK_DIR)/old/$(file)),$(GATE_CHECK_DIR)/old_run,release 1.1 RTL) \
+	  > $(GATE_CHECK_DIR).bad.txt; then cat $(GATE_CHECK_DIR).bad.txt; exit 1; fi
+	@grep -q "^FAIL gate-check: release 1.1 RTL: workload: u_ext_ram0.u_port0_gate is missing" $(GATE_CHECK_DIR).bad.txt
+	@grep "missing" $(GATE_CHECK_DIR).bad.txt | wc -l | xargs printf "PASS gate-check-bad: release 1.1's RTL failed, %s gate and run pairs missing\n"
+
 # ALL
-OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check
+OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check gate-check
 
 own-checks:
 	@passed=0; failed=0; summary=""; \
@@ -198,4 +224,4 @@ own-checks-bad:
 	@for check in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check-bad || exit 1; done
 
 .PHONY: scan-shift scan-shift-bad xprop xprop-bad clock-tree clock-tree-bad clock-tree-hclk check-rules check-rules-bad \
-  rules-script rules-script-bad own-checks own-checks-bad
+  rules-script rules-script-bad gate-check gate-check-bad own-checks own-checks-bad

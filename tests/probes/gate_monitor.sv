@@ -1,0 +1,25 @@
+// Counter of the cycles in which one clock gate is closed, bound into every clock_gate.
+module gate_monitor (
+  input logic clk,
+  input logic enable,
+  input logic test_enable
+);
+
+  int cycles = 0;
+  int closed = 0;
+
+  // Counted once the clk_dec reset is released, as the gates' enables are then defined.
+  always @(posedge clk) begin
+    if (scppm_decoder_tb.dut.rst_n === 1'b1) begin
+      cycles++;
+      if (enable === 1'b0 && test_enable === 1'b0) begin
+        closed++;
+      end
+    end
+  end
+
+  final begin
+    $display("GATE PROBE %m cycles %0d closed %0d", cycles, closed);
+  end
+
+endmodule

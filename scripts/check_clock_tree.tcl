@@ -209,8 +209,18 @@ if {[llength $srams]} {
 }
 
 # LIMITS
+# Skew and insertion count the SRAMs' clock pins with the registers', since each SRAM
+# pin is launched against registers and captured by them.
+set skew_detail [format "%.3f ns between register clock pins" $skew]
+if {[llength $srams]} {
+  set all_earliest [expr {min($earliest, $sram_earliest)}]
+  set all_latest [expr {max($latest, $sram_latest)}]
+  set skew_detail [format "%.3f ns between register and SRAM clock pins (registers alone %.3f ns)" \
+    [expr {$all_latest - $all_earliest}] $skew]
+  set skew [expr {$all_latest - $all_earliest}]
+}
 verdict clock-skew [expr {$skew <= $skew_limit}] \
-  [format "%s at %s, %.3f ns between register clock pins, limit %s ns" $clock_name $corner $skew $skew_limit]
+  [format "%s at %s, %s, limit %s ns" $clock_name $corner $skew_detail $skew_limit]
 verdict clock-insertion [expr {$insertion <= $insertion_limit}] \
   [format "%s at %s, latest arrival %.3f ns (registers %.3f ns), limit %s ns" $clock_name $corner $insertion $latest $insertion_limit]
 

@@ -41,6 +41,7 @@ include tools/mutant_proof.mk
 include tools/gate_probe.mk
 include tools/merge_probe.mk
 include tools/sram_probe.mk
+include tools/merge_force.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -125,12 +126,12 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(VIEWS_DIR) $(SYNTH_REPORT_DIR):
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 include flow/backend.mk
 
-# RELEASE 1.1: THE LOADER CLOCK-GATE ECO
-include flow/release.mk
-
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 include scripts/checks.mk
 include scripts/views_check.mk
 
 # HAND-OFF PICTURE AND PIN TABLE
 include scripts/handoff_doc.mk
+
+# RELEASE PINS AGAINST A REFERENCE RELEASE
+include scripts/pins_compare.mk

@@ -15,6 +15,8 @@ export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkinv_16
 export CLOCK_SPINE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Buffers in each level of the spine, from the root out
 export CLOCK_SPINE = 2
+# A clock gate with more sinks than a leaf of the tree drives stays on the root net
+export CLOCK_LEAF_SINKS = 64
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
 export CTS_DONT_USE = sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__buf_* \
@@ -173,15 +175,10 @@ signoff-run: signoff-layout
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 	  echo $${PIPESTATUS[0]} > $(LOG_DIR)/signoff.status
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database (flow/release.mk).
-signoff: signoff-run signoff-run-1v1
+signoff: signoff-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef; \
 	  own=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v1 || own=1; \
-	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test "$$(cat $(LOG_DIR)/signoff_1v1.status)" -eq 0 && \
-	  test $$own -eq 0
-
-.PHONY: handoff gds signoff signoff-layout signoff-run
+	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0

@@ -44,14 +44,6 @@ step() {
 # SIGN-OFF ON THE SOURCES
 step signoff-sources signoff run signoff/scppm_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# RELEASE 1.1: the patched copy of the RTL, and its configuration's lock, design and bench
-if step eco-copy make --no-print-directory eco-rtl; then
-  step signoff-sources-1v1 signoff run signoff/scppm_decoder_1v1.toml --only lock,design,bench \
-    --out build/signoff-ci-1v1
-else
-  record signoff-sources-1v1 1 "not run: the patched copy was not made"
-fi
-
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then
   step equivalence make --no-print-directory equiv

@@ -234,17 +234,35 @@ interleaver's merge tables.
      - Yes. Bank 2's pairs come as close as 4 bank reads at rates 1/3 and
        2/3, and the merge probe sees one merge taken by another entry in
        every rate-1/3 outer half (always word 369, coded bits 13,072 and
-       13,817, 5 reads apart). With
-       takes_merge forced to 0, 0 to 12 written words differ per run, but
-       no output, m_error or iteration count changes: one lost outer
-       extrinsic per rate-1/3 half does not change these codewords'
-       decoding. Whether some rate-1/3 codeword would show it is undecided.
+       13,817, 5 reads apart). With takes_merge forced to 0, the bench
+       still passes, but the words written differ and the interleaver's
+       own merge assertion fires (see the correction below). Whether some
+       codeword would change an output is undecided.
 
 The merge probe (``make merge-probe``, five bench runs) gives the tables'
 residency as 10 to 14 cycles outside m_ready stalls, at most 6 entries
 valid, and no merge taken and no read data dropped in tables 0, 1 and 4.
-The forced runs were made by hand in the simulator and are not kept in the
-project.
+
+Correction (run 17 and after): the forced runs that this record first
+summarized ("0 to 12 written words differ per run, but no output changes")
+were made by hand and not kept. They are now a make target, ``make
+merge-force``, which runs nine bench runs free and with takes_merge of
+table 2 forced to 0 and compares every extrinsic-memory write. On the
+rtl/ of commit 07e52ad (release 1.0's RTL, whose interleaver 1.1 keeps) every run
+passes the bench in both forms, so no output, m_error or iteration count
+changes, but:
+
+- the interleaver's merge assertion (a merge from a copy older than the
+  word's last write) fires in every forced run that loses a take, 1 to 30
+  times per run. The hand runs showed no such error, and repeat line for
+  line only with the RTL's checks compiled out, so they were most likely
+  made that way. The mutant runs of sign-off also read the RTL without its
+  assertions, which is why they do not catch this mutant;
+- the words that differ, counting every port-0 write, are 16, 1, 3 and 0
+  in the formats runs (PPM-4, 8, 16) and the workload, 4 in stalls, 15 in
+  resets and 12 in framing, but 1,018 in ahb and 10,150 in pull, whose
+  rate-1/3 codeword with channel errors carries the lost extrinsic
+  through its later iterations.
 
 What was not run
 ----------------

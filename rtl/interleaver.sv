@@ -2,6 +2,7 @@
 module interleaver (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             inner_start,
   input  logic             outer_start,
   output logic             inner_done,
@@ -518,9 +519,20 @@ module interleaver (
   end
 
   // MERGE TABLES
+  // A table's registers change only when it allocates, loads, merges or clears, so
+  // those are its clock enable. The gate is also open in reset, as the unit gates are.
   for (genvar b = 0; b < 5; b++) begin : g_table
+    logic table_clk;
+
+    clock_gate u_table_gate (
+      .clk        (clk),
+      .enable     (backward_read[b] | backward_arrive_read[b] | outer_write[b] | outer_start | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (table_clk)
+    );
+
     interleaver_merge_table #(.DEPTH(TABLE_DEPTH)) u_table (
-      .clk              (clk),
+      .clk              (table_clk),
       .rst_n            (rst_n),
       .clear            (outer_start),
       .allocate         (backward_read[b]),

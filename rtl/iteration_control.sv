@@ -26,7 +26,6 @@ module iteration_control
   input  logic                   outer_interleaver_done,
 
   // CLOCK ENABLES AND METRIC MEMORY
-  output logic                   loader_clock_enable,
   output logic                   inner_clock_enable,
   output logic                   outer_clock_enable,
   output logic                   metric_select_outer,
@@ -205,8 +204,7 @@ module iteration_control
     end
   end
 
-  assign busy                = (state != IDLE);
-  assign loader_clock_enable = inner_clock_enable | outer_clock_enable | load_enable;
+  assign busy = (state != IDLE);
 
   // ITERATION CYCLES
   // Cycles from one inner start to the next, the largest within the codeword.

@@ -54,7 +54,6 @@ module scppm_decoder #(
   );
 
   // CLOCK GATES
-  logic loader_clock_enable;
   logic inner_clock_enable;
   logic outer_clock_enable;
   logic loader_active;
@@ -64,10 +63,13 @@ module scppm_decoder #(
 
   // Every gated clock also runs during reset, because the synchronized reset
   // can power up low without a falling edge, and a simulator then applies an
-  // asynchronous reset only at a clock edge.
+  // asynchronous reset only at a clock edge. The loader's clock runs only for
+  // the work that its active output names and in any cycle with s_valid high:
+  // the halves and load_enable do not hold it open (specification, section
+  // Clock gates).
   clock_gate u_loader_gate (
     .clk        (clk_dec),
-    .enable     (loader_clock_enable | loader_active | s_valid | ~rst_n),
+    .enable     (loader_active | s_valid | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_loader)
   );
@@ -300,6 +302,7 @@ module scppm_decoder #(
   interleaver u_interleaver (
     .clk              (clk_dec),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
     .inner_start      (inner_start),
     .outer_start      (outer_start),
     .inner_done       (inner_interleaver_done),
@@ -390,7 +393,6 @@ module scppm_decoder #(
     .outer_start            (outer_start),
     .outer_decoder_done     (outer_decoder_done),
     .outer_interleaver_done (outer_interleaver_done),
-    .loader_clock_enable    (loader_clock_enable),
     .inner_clock_enable     (inner_clock_enable),
     .outer_clock_enable     (outer_clock_enable),
     .metric_select_outer    (metric_select_outer),
@@ -460,6 +462,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram0 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (slot_cs[0]),
     .we0    (slot_we[0]),
     .addr0  (slot_addr[0]),
@@ -474,6 +477,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram1 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (slot_cs[1]),
     .we0    (slot_we[1]),
     .addr0  (slot_addr[1]),
@@ -488,6 +492,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram2 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (slot_cs[2]),
     .we0    (slot_we[2]),
     .addr0  (slot_addr[2]),
@@ -502,6 +507,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram3 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (slot_cs[3]),
     .we0    (slot_we[3]),
     .addr0  (slot_addr[3]),
@@ -515,6 +521,7 @@ module scppm_decoder #(
   // EXTRINSIC MEMORY
   sram_512x32 u_ext_ram0 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (ext_cs0[0]),
     .we0    (ext_we0[0]),
     .addr0  (ext_addr0[0]),
@@ -527,6 +534,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram1 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (ext_cs0[1]),
     .we0    (ext_we0[1]),
     .addr0  (ext_addr0[1]),
@@ -539,6 +547,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram2 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (ext_cs0[2]),
     .we0    (ext_we0[2]),
     .addr0  (ext_addr0[2]),
@@ -551,6 +560,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram3 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (ext_cs0[3]),
     .we0    (ext_we0[3]),
     .addr0  (ext_addr0[3]),
@@ -563,6 +573,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram4 (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (ext_cs0[4]),
     .we0    (ext_we0[4]),
     .addr0  (ext_addr0[4]),
@@ -574,8 +585,11 @@ module scppm_decoder #(
   );
 
   // METRIC MEMORY
-  sram_256x32 u_metric_ram (
+  sram_256x32 #(
+    .PORT0_READS(1'b0)
+  ) u_metric_ram (
     .clk    (clk_dec),
+    .test_enable (scan_en),
     .cs0    (metric_we),
     .we0    (metric_we),
     .addr0  (metric_waddr),

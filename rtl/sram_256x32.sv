@@ -1,6 +1,9 @@
-// 256 x 32 two-port SRAM with registered read data.
-module sram_256x32 (
+// 256 x 32 two-port SRAM with registered read data and gated port clocks.
+module sram_256x32 #(
+  parameter bit PORT0_READS = 1'b1   // 0: port 0 only writes, rdata0 reads zero
+) (
   input  logic        clk,
+  input  logic        test_enable,
 
   // PORT 0, READ OR WRITE
   input  logic        cs0,
@@ -17,37 +20,70 @@ module sram_256x32 (
 
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
-  logic        read0_pending;
   logic        read1_pending;
+  logic        port0_clk;
+  logic        port1_clk;
+
+  // PORT CLOCKS
+  // Each port is clocked only in cycles that issue an access on it, so its chip
+  // select is its clock enable.
+  clock_gate u_port0_gate (
+    .clk        (clk),
+    .enable     (cs0),
+    .test_enable(test_enable),
+    .gated_clk  (port0_clk)
+  );
+
+  clock_gate u_port1_gate (
+    .clk        (clk),
+    .enable     (cs1),
+    .test_enable(test_enable),
+    .gated_clk  (port1_clk)
+  );
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (~cs0),
     .web0   (~we0),
     .wmask0 (4'hf),
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (macro_dout0),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (~cs1),
     .addr1  (addr1),
     .dout1  (macro_dout1)
   );
 
-  // Read data leave the macro after the falling edge and are captured at the
-  // next rising edge, so a read issued in cycle t is seen in cycle t+2.
+  // READ DATA
+  // Read data leave the macro after the falling edge and are captured at the next
+  // rising edge, so a read issued in cycle t is seen in cycle t+2. The macro changes
+  // dout only after a falling edge of its own gated clock, so the word holds until
+  // the port's next access.
   always_ff @(posedge clk) begin
-    read0_pending <= cs0 & ~we0;
     read1_pending <= cs1;
   end
 
   always_ff @(posedge clk) begin
-    if (read0_pending) begin
-      rdata0 <= macro_dout0;
-    end
     if (read1_pending) begin
       rdata1 <= macro_dout1;
     end
+  end
+
+  if (PORT0_READS) begin : g_read0
+    logic read0_pending;
+
+    always_ff @(posedge clk) begin
+      read0_pending <= cs0 & ~we0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read0_pending) begin
+        rdata0 <= macro_dout0;
+      end
+    end
+  end else begin : g_no_read0
+    assign rdata0 = '0;
   end
 
   // no read of a word that the other port writes in the same cycle

@@ -1,8 +1,9 @@
-// 512 x 32 two-port SRAM with registered read data.
+// 512 x 32 two-port SRAM with registered read data and gated port clocks.
 module sram_512x32 #(
   parameter bit READ_PORT = 1'b1   // 0: port 1 unused, its clock held low
 ) (
   input  logic        clk,
+  input  logic        test_enable,
 
   // PORT 0, READ OR WRITE
   input  logic        cs0,
@@ -20,13 +21,21 @@ module sram_512x32 #(
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
   logic        read0_pending;
-  logic        read1_pending;
+  logic        port0_clk;
   logic        port1_clk;
 
-  assign port1_clk = READ_PORT ? clk : 1'b0;
+  // PORT CLOCKS
+  // Each port is clocked only in cycles that issue an access on it, so its chip
+  // select is its clock enable.
+  clock_gate u_port0_gate (
+    .clk        (clk),
+    .enable     (cs0),
+    .test_enable(test_enable),
+    .gated_clk  (port0_clk)
+  );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (~cs0),
     .web0   (~we0),
     .wmask0 (4'hf),
@@ -39,20 +48,44 @@ module sram_512x32 #(
     .dout1  (macro_dout1)
   );
 
-  // Read data leave the macro after the falling edge and are captured at the
-  // next rising edge, so a read issued in cycle t is seen in cycle t+2.
+  // READ DATA
+  // Read data leave the macro after the falling edge and are captured at the next
+  // rising edge, so a read issued in cycle t is seen in cycle t+2. The macro changes
+  // dout only after a falling edge of its own gated clock, so the word holds until
+  // the port's next access.
   always_ff @(posedge clk) begin
     read0_pending <= cs0 & ~we0;
-    read1_pending <= READ_PORT & cs1;
   end
 
   always_ff @(posedge clk) begin
     if (read0_pending) begin
       rdata0 <= macro_dout0;
     end
-    if (read1_pending) begin
-      rdata1 <= macro_dout1;
+  end
+
+  // PORT 1
+  if (READ_PORT) begin : g_port1
+    logic read1_pending;
+
+    clock_gate u_port1_gate (
+      .clk        (clk),
+      .enable     (cs1),
+      .test_enable(test_enable),
+      .gated_clk  (port1_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      read1_pending <= cs1;
     end
+
+    always_ff @(posedge clk) begin
+      if (read1_pending) begin
+        rdata1 <= macro_dout1;
+      end
+    end
+  end else begin : g_no_port1
+    assign port1_clk = 1'b0;
+    assign rdata1 = '0;
   end
 
   // no read of a word that the other port writes in the same cycle

@@ -56,12 +56,18 @@ $$(RESULTS_DIR)/$(1).odb: $(2) flow/$(3).tcl $(4) $$(LAYOUT_INPUTS) | $$(RESULTS
 endef
 
 $(eval $(call stage,2_scan_swap,$(SYNTH_NETLIST),scan_swap))
-$(eval $(call stage,3_floorplan,$(RESULTS_DIR)/2_scan_swap.odb,floorplan))
+$(eval $(call stage,3_floorplan,$(RESULTS_DIR)/2_scan_swap.odb,floorplan,$(FROZEN_PINS)))
 $(eval $(call stage,4_rules,$(RESULTS_DIR)/3_floorplan.odb,rules))
 $(eval $(call stage,5_pdn,$(RESULTS_DIR)/4_rules.odb,pdn))
 $(eval $(call stage,6_global_place,$(RESULTS_DIR)/5_pdn.odb,global_place,flow/rules.tcl))
 $(eval $(call stage,7_scan_stitch,$(RESULTS_DIR)/6_global_place.odb,scan_stitch))
 $(eval $(call stage,8_detail_place,$(RESULTS_DIR)/7_scan_stitch.odb,detail_place,flow/rules.tcl))
+
+# FROZEN PINS
+# From a release's routed DEF, built in a worktree of its own tag.
+pins-freeze:
+	test -n "$(PINS_FROZEN_DEF)" || { echo "give PINS_FROZEN_DEF=FILE and PINS_FROZEN_RELEASE=TEXT"; exit 1; }
+	python3 scripts/freeze_pins.py $(PINS_FROZEN_DEF) "$(PINS_FROZEN_RELEASE)" flow/pins.tcl
 
 scan_swap: $(RESULTS_DIR)/2_scan_swap.odb
 floorplan: $(RESULTS_DIR)/3_floorplan.odb
@@ -121,7 +127,7 @@ ci:
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(VIEWS_DIR) $(SYNTH_REPORT_DIR):
 	mkdir -p $@
 
-.PHONY: ci check-floorplan check-floorplan-bad views synth scan_swap floorplan rules pdn global_place scan_stitch place timing equiv picture
+.PHONY: pins-freeze ci check-floorplan check-floorplan-bad views synth scan_swap floorplan rules pdn global_place scan_stitch place timing equiv picture
 
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 include flow/backend.mk

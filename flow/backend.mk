@@ -17,6 +17,16 @@ export CLOCK_SPINE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SPINE = 2
 # A clock gate with more sinks than a leaf of the tree drives stays on the root net
 export CLOCK_LEAF_SINKS = 64
+# The cells that the tree is built of
+export CLOCK_TREE_INVERTERS = sky130_fd_sc_hd__*inv_*
+# Nets of the tree tried for each SRAM port gate, nearest first
+export CLOCK_GATE_TRIALS = 12
+# The buffer that feeds each SRAM port gate from the tree
+export CLOCK_GATE_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# How much later than the median branch a weak inverter's registers may come
+export CLOCK_LATE_MARGIN = 0.15
+# How much later than the latest register a hung gate may make the registers below it
+export CLOCK_GATE_LOAD_DELAY = 0.02
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
 export CTS_DONT_USE = sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__buf_* \

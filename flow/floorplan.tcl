@@ -294,8 +294,16 @@ proc shortfall {core_width} {
 }
 set low $least_width
 set high [expr {4 * $least_width}]
+# With the outline frozen, a netlist that fills less than the share at the least
+# width is reported and takes the frozen width like any other.
 if {[shortfall $low] < 0} {
-  stop_flow [format "the rows need %.1f um of width, at which the cells fill less than %s%% of the placeable area" $least_width $::env(CORE_UTILIZATION)]
+  set message [format "the rows need %.1f um of width, at which the cells fill less than %s%% of the placeable area" \
+    $least_width $::env(CORE_UTILIZATION)]
+  if {$::env(FROZEN_CORE_WIDTH) eq ""} {
+    stop_flow $message
+  }
+  puts $message
+  set high $low
 }
 while {$high - $low > $site_width} {
   set middle [expr {($low + $high) / 2}]
@@ -505,6 +513,26 @@ set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $b
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $ahb_low $ahb_high]
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
   -min_distance 1 -min_distance_in_tracks
+
+# The pins were frozen with the outline at release 1.1, since the placer above places
+# them by the netlist: each is put back where that release has it.
+proc frozen_pin {name layer x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    stop_flow "the frozen pins name $name, which the netlist has no port for"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+}
+if {$::env(FROZEN_PINS) ne ""} {
+  source $::env(FROZEN_PINS)
+  puts "pins: [llength [$block getBTerms]] ports, placed as $::env(FROZEN_PINS) gives them"
+}
 
 # CLOCK PINS
 # The trunk rule holds a clock from its port on, so a clock pin that the edge put on

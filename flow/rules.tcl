@@ -19,6 +19,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # CLOCK TRUNK RULE
 # Double spacing on the trunk layers. It is given to the trunk nets once the tree exists.
+# A trunk net is a clock net that drives a cell that passes the clock on: an inverter,
+# a buffer or a clock gate. So the nets into the unit, merge-table and SRAM port gates
+# are trunks, as are the nets behind the unit and table gates down to their last
+# inverters, because each carries the edge of many sinks. Leaf nets drive registers and
+# SRAM clock pins alone: the net from a last inverter, and the net from an SRAM port
+# gate to its one macro pin, a few microns beside the pin.
 if {[$block findNonDefaultRule $::env(CLOCK_TRUNK_NDR)] eq "NULL"} {
   create_ndr -name $::env(CLOCK_TRUNK_NDR) -spacing [list [join $::env(CLOCK_TRUNK_LAYERS) :] *2]
 }

@@ -72,6 +72,9 @@ export AHB_CHANNEL_MIN_WIDTH = 85
 export AHB_CHANNEL_TRACK_USE = 0.7
 export PIN_LAYERS_HORIZONTAL = met3
 export PIN_LAYERS_VERTICAL = met2
+# Pins fixed at release 1.1 (make pins-freeze writes the file from a routed DEF).
+# Empty places them afresh.
+export FROZEN_PINS ?= flow/pins.tcl
 
 # RULES
 export MIN_ROUTING_LAYER = met1
@@ -98,3 +101,20 @@ export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 # Highest cell density in the edge and capture strips while the cells are spread
 export STRIP_DENSITY = 15
+
+# CLOCK GATES
+# The clock gates, in any size that repair gives them
+export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
+# One gate for each used SRAM port
+export MACRO_CLOCK_GATES = 16
+
+# SPARE CELLS
+# Groups in a grid over the band, and one in each channel at least this wide
+export SPARE_BAND_COLUMNS = 8
+export SPARE_BAND_ROWS = 2
+export SPARE_CHANNEL_MIN_WIDTH = 40
+# Distance from a channel's mouth out into the band to its group
+export SPARE_CHANNEL_DEPTH = 30
+export SPARE_GATES = sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 \
+  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__buf_2
+export SPARE_FLOPS = sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfxtp_1

@@ -683,10 +683,9 @@ sky130_fd_sc_hd__sdlclkp_4. Its latch is open while clk_dec is low, so the
 enable that a gate holds in the second half of cycle t decides whether the
 edge that ends cycle t passes. The test enable of every gate is scan_en, so
 every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
-unit gates. Release 1.2 adds one gate for each used SRAM port, one for each
-read-data register of the SRAM wrappers and one for each merge table of the
-interleaver, 39 in all, because the workload's power in release 1.1 went
-mostly to clock edges that did no work (run 17).
+unit gates. Release 1.2 adds one gate for each used SRAM port and one for
+each merge table of the interleaver, 24 in all, because the workload's power
+in release 1.1 went mostly to clock edges that did no work (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -712,28 +711,23 @@ mostly to clock edges that did no work (run 17).
      - The macro's clk0
      - ``cs0``
      - For the edge that ends the cycle in which the access is issued
-   * - ``u_port1_gate`` in each wrapper with a read port (6)
+   * - ``g_port1.u_port1_gate`` in each 2 kB wrapper with a read port (5),
+       ``u_port1_gate`` in the metric memory's wrapper (1)
      - The macro's clk1
      - ``cs1``
      - As port 0
-   * - ``u_read0_gate`` in each wrapper whose port 0 reads (9)
-     - The port's read-data register ``rdata0``
-     - ``read0_pending``
-     - For the edge that ends the cycle after the access
-   * - ``u_read1_gate`` in each wrapper with a read port (6)
-     - ``rdata1``
-     - ``read1_pending``
-     - As ``u_read0_gate``
    * - ``g_table[b].u_table_gate`` in the interleaver (5)
      - Merge table b
      - ``allocate | load | merge | clear | ~rst_n`` of that table
      - For the edge that ends a cycle in which one of the table's registers
        changes
 
-The slot banks' port 1 and the metric memory's port 0 read nothing, so they
-have no read-data gate, and the slot banks' clk1 stays tied low as before.
-The wrappers' ``read0_pending`` and ``read1_pending`` registers, the
-interleaver outside its tables and iteration control run on clk_dec itself.
+The slot banks' clk1 stays tied low as before. The wrappers' read-data
+registers and their ``read_pending`` flags, the interleaver outside its
+tables and iteration control run on clk_dec itself. Gates on the read-data
+registers were tried and left out: each drives registers spread along a
+macro's 683 um data face, and the clock tree could not balance them within
+the insertion limit (run 18).
 Note that s_valid enters the loader's gate enable with no register in
 between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and the
 gate's setup, to reach the gate.
@@ -741,8 +735,8 @@ gate's setup, to reach the gate.
 Every unit gate and every table gate is open while the clk_dec reset is
 asserted. A reset that is already low at power-up has no falling edge, and a
 register behind a stopped clock would then keep its power-up state until the
-gate first opens. The SRAM port and read-data gates need no such term,
-because neither the macros nor the read-data registers have a reset.
+gate first opens. The SRAM port gates need no such term, because the macros
+have no reset.
 
 SRAM and merge-table clocks (release 1.2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -756,18 +750,17 @@ in cycle t is still seen in cycle t+2 as follows:
 #. Cycle t: cs is high. The port gate's latch takes cs while clk_dec is low.
 #. Edge t/t+1: the pulse reaches the macro, which samples the address.
    ``read_pending`` is loaded with ``cs & ~we`` at the same edge.
-#. Cycle t+1: the macro drives dout after the falling edge. The read-data
-   gate's latch takes ``read_pending``.
-#. Edge t+1/t+2: the read-data register loads dout. If the port is accessed
-   again in cycle t+1, the macro's next falling edge comes half a cycle
-   after this edge, as in release 1.1. If it is not, the port's clock stays
-   low, and dout holds its word until the port's next access.
+#. Cycle t+1: the macro drives dout after the falling edge.
+#. Edge t+1/t+2: the read-data register, enabled by ``read_pending``, loads
+   dout. If the port is accessed again in cycle t+1, the macro's next
+   falling edge comes half a cycle after this edge, as in release 1.1. If it
+   is not, the port's clock stays low, and dout holds its word until the
+   port's next access.
 
 So a read whose data are in flight when the port's gate closes is not
 disturbed: the macro changes dout only at a falling edge of its own clock,
-and that edge follows a new access. The read-data register sees exactly one
-edge for each read, and none otherwise, so it keeps the last word read, as
-its enable did in release 1.1.
+and that edge follows a new access. The read-data register and its enable
+are those of release 1.1.
 
 The two ports of a bank have their own gates and clock pins. The macro has
 no timing arc between clk0 and clk1, and the interleaver never reads a word
@@ -1298,7 +1291,18 @@ tree is balanced about the centre of the block. The trunk wire is about
 (the technology LEF's area and edge capacitance, up to the platform's
 coupled figure), an Elmore delay of 10 to 26 ps, so the trunk costs little
 more than its buffers. The tree must keep clk_dec skew within 0.6 ns and
-insertion delay within 3.5 ns at every corner.
+insertion delay within 3.5 ns at every corner, over the registers and the
+SRAM clock pins together.
+
+The unit and merge-table gates hang on the trunk's end, since the trees
+behind them are the deepest. Each SRAM port gate stands just outside the
+macro's halo at the clock pin that it drives, so the gated net is a few
+microns long. The tree builder balances such one-pin branches poorly, so the
+port gates are taken off while the tree is built and then each is hung on
+the net two or four inverters above the registers (keeping the clock's
+polarity) that brings its macro pin nearest the registers' mean arrival on
+both edges. The falling edge counts too, because the SRAM's read starts
+there.
 
 HCLK enters on the north edge in the AHB channel, and its tree serves the
 register file below it.

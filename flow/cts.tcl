@@ -55,7 +55,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [string map {[ _ ] _} [$bterm getName]]
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-  set held [odb::dbNet_create $block ${name}_tie]
+  set held [odb::dbNet_create $block ${name}_held]
   [$tie findITerm $tie_output] connect $held
   $input disconnect
   $input connect $held
@@ -464,7 +464,7 @@ set feed_master [$db findMaster $::env(CLOCK_GATE_FEED_BUFFER)]
 foreach name $leaf_gates {
   set inst [$block findInst $name]
   set feed [odb::dbInst_create $block $feed_master ${name}_feed]
-  set feed_net [odb::dbNet_create $block ${name}_feed]
+  set feed_net [odb::dbNet_create $block ${name}_feed_clock]
   $feed_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
   [$inst findITerm CLK] connect $feed_net

@@ -56,3 +56,14 @@ pin-table-bad:
 	@echo "PASS pin-table-bad: the missing s_last and the inner m_valid both failed the table"
 
 .PHONY: abstract-picture abstract-picture-bad pin-table pin-table-bad
+
+# LAYOUT PICTURE
+# The routed database as the open tool draws it, reduced for the README.
+layout-picture:
+	@$(call handoff_input,$(RESULTS_DIR)/$(HANDOFF_STAGE).def)
+	@mkdir -p $(HANDOFF_DOC_DIR)
+	PICTURE_DEF=$(RESULTS_DIR)/$(HANDOFF_STAGE).def PICTURE_FILE=$(abspath $(HANDOFF_DOC_DIR))/layout_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > $(HANDOFF_DOC_DIR)/layout.log 2>&1
+	convert $(HANDOFF_DOC_DIR)/layout_full.png -resize 1000x -colors 64 PNG8:doc/layout.png
+
+.PHONY: layout-picture

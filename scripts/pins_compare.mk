@@ -63,3 +63,21 @@ pins-compare-bad:
 	@echo "PASS pins-compare-bad: the moved HADDR[0] and the renamed m_error both failed the comparison"
 
 .PHONY: pins-compare pins-compare-bad
+
+# TIMING MODELS AGAINST A REFERENCE RELEASE
+# The largest table value of each arc, corner by corner, and the arcs that move by more
+# than the threshold, for the integration notes. VIEWS_REFERENCE_DIR holds the reference
+# release's Liberty views.
+VIEWS_REFERENCE_DIR ?=
+VIEWS_DIFF_THRESHOLD = 0.05
+
+views-diff:
+	@test -n "$(VIEWS_REFERENCE_DIR)" || { echo "FAIL $@: no reference, give VIEWS_REFERENCE_DIR=FOLDER"; exit 1; }
+	@mkdir -p $(PINS_COMPARE_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner"; \
+	  python3 scripts/compare_views.py $(VIEWS_REFERENCE_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	    $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib $(VIEWS_DIFF_THRESHOLD) || exit 1; \
+	done | tee $(PINS_COMPARE_DIR)/views_diff.txt
+
+.PHONY: views-diff

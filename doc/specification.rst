@@ -700,7 +700,8 @@ in release 1.1 went mostly to clock edges that did no work (run 17).
      - For the edge after the cycle in which the loader has work in hand or
        s_valid is high (section The loader's clock)
    * - ``u_inner_gate``
-     - ``inner_decoder``
+     - ``inner_decoder``, and the interleaver's inner prior readers and
+       extrinsic writer (release 1.2)
      - ``inner_clock_enable | ~rst_n``
      - Through inner halves
    * - ``u_outer_gate``
@@ -724,7 +725,7 @@ in release 1.1 went mostly to clock edges that did no work (run 17).
 
 The slot banks' clk1 stays tied low as before. The wrappers' read-data
 registers and their ``read_pending`` flags, the interleaver outside its
-tables and iteration control run on clk_dec itself. Gates on the read-data
+tables and its inner side, and iteration control run on clk_dec itself. Gates on the read-data
 registers were tried and left out: each drives registers spread along a
 macro's 683 um data face, and the clock tree could not balance them within
 the insertion limit (run 18).
@@ -790,6 +791,21 @@ What a macro sees in the special cases:
   SRAM wrappers or the interleaver. A clk_dec reset opens every table gate
   and the unit gates, clears the tables' flags through their asynchronous
   reset and holds every chip select low.
+
+The interleaver's inner side, its two inner prior readers
+(``u_inner_forward``, ``u_inner_backward``) and its extrinsic writer
+(``u_inner_writer``), runs on clk_inner with the inner decoder. Their
+registers change only between ``inner_start`` and the interleaver's
+``inner_done``: ``inner_start`` sets each of them up, their streams run
+only while the inner decoder takes priors and gives extrinsics, and the
+writer's last group write raises ``inner_done``. Iteration control raises
+``inner_clock_enable`` in the cycle in which it raises ``inner_start``, so
+the edge that samples ``inner_start`` passes, and lowers it two cycles after
+both the decoder's and the interleaver's done have been seen, so every
+edge up to ``inner_done`` passes. Outside inner halves their outputs hold,
+and the interleaver takes their requests only while ``inner_active`` is
+high. The clk_dec reset opens the gate, and the readers' and writer's
+registers without a reset are set up at each ``inner_start``.
 
 A merge table's registers change only when an entry is allocated, its read
 data arrive, its head is merged, or the table is cleared at an outer start,

@@ -1,6 +1,7 @@
 // Extrinsic memory with its permutation address generators, bank crossbar and read-merge-write path.
 module interleaver (
   input  logic             clk,
+  input  logic             inner_clk,        // clk_inner: runs through inner halves
   input  logic             rst_n,
   input  logic             test_enable,
   input  logic             inner_start,
@@ -203,9 +204,10 @@ module interleaver (
 
   // INNER PRIOR STREAMS
   // Port 1 serves the forward stream. Port 0 serves the group writes ahead of
-  // the backward stream.
+  // the backward stream. The readers and the writer run on the inner decoder's
+  // gated clock, which passes every edge from inner_start to inner_done.
   interleaver_inner_reader #(.DESCENDING(1'b0)) u_inner_forward (
-    .clk          (clk),
+    .clk          (inner_clk),
     .rst_n        (rst_n),
     .start        (inner_start),
     .symbol_bits  (half_symbol_bits),
@@ -220,7 +222,7 @@ module interleaver (
   );
 
   interleaver_inner_reader #(.DESCENDING(1'b1)) u_inner_backward (
-    .clk          (clk),
+    .clk          (inner_clk),
     .rst_n        (rst_n),
     .start        (inner_start),
     .symbol_bits  (half_symbol_bits),
@@ -236,7 +238,7 @@ module interleaver (
 
   // INNER EXTRINSIC WRITES
   interleaver_inner_writer u_inner_writer (
-    .clk           (clk),
+    .clk           (inner_clk),
     .rst_n         (rst_n),
     .start         (inner_start),
     .symbol_bits   (half_symbol_bits),

@@ -301,6 +301,7 @@ module scppm_decoder #(
   // INTERLEAVER AND CROSSBAR
   interleaver u_interleaver (
     .clk              (clk_dec),
+    .inner_clk        (clk_inner),
     .rst_n            (rst_n),
     .test_enable      (scan_en),
     .inner_start      (inner_start),

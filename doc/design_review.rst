@@ -7,7 +7,14 @@ counts, reset sequences, delays at the slow corner) and kept only the faults
 that it could show with a failing case. R20 to R23 come from a later reading
 of the architecture against the specification, and R24 to R28 from the
 change of the loader's clock gate in release 1.1 (specification, section
-The loader's clock).
+The loader's clock). R29 to R34 come from the review of release 1.2's move
+of the interleaver's inner side onto clk_inner, which a reviewer who had no
+part in the design made from the requirements and the specification's
+clocking and memory sections alone (specification, section SRAM and
+merge-table clocks). The review of 1.2's SRAM port and merge-table gates was
+started with the specification before the RTL was written, and had not
+reported when release 1.2 was built (run 18); its cases are listed under
+Open below as uncovered.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -297,3 +304,81 @@ planned until that run passes, and then names the run.
      - Sign-off equiv (ECO netlist against the synthesis of the patched
        copy) and rtl (against the patched copy), frozen
      - Passed: equiv, rtl and frozen of release 1.1 (run 15)
+   * - R29
+     - The inner side's clock stops two cycles after both dones. A done
+       flag that stayed high while it is stopped would be seen with the
+       next ``inner_start``, so the next inner half would end at once or
+       never start (first in iteration 2).
+     - Serious
+     - ``inner_done`` is a clk_dec register of the interleaver, high for
+       one cycle; the writer's ``write_last`` is a decode of its stream
+       handshake, which the writer's start clears (specification, SRAM and
+       merge-table clocks).
+     - Bench workload (four iterations a codeword, back to back),
+       never_pass (16 iterations), formats, late_fail
+     - Passed: every bench run of the second attempt (run 18)
+   * - R30
+     - The specification gave neither edge of ``inner_active``. Cleared on
+       the decoder's done it would drop the writer's last group write; set
+       late it would lose the first read; high in the tail it could take an
+       outer request as inner.
+     - Serious
+     - ``inner_active`` is set by the edge that samples ``inner_start`` and
+       cleared by the edge after ``inner_done``; the port registers take
+       inner requests only while it is high, and an outer half starts only
+       after both dones (specification, SRAM and merge-table clocks).
+     - Bench runs, bit-exact frames and iteration counts; the
+       interleaver's assertion that no bank reads and writes one word in a
+       cycle
+     - Passed: every bench run of the second attempt (run 18)
+   * - R31
+     - A register of the readers or writer that has a reset and is not idle
+       at the last gated edge keeps its value into the next inner half
+       (reads in flight, a partial group, a stream valid, a configuration
+       field), and shifts priors silently.
+     - Serious
+     - None in the RTL: each unit sets its state up at ``start``. The
+       review's assertion that every control register is idle when the
+       gate closes was not added.
+     - Bench formats (three rates of one PPM order back to back), workload
+       and stalls, decoded bit-exact against the model
+     - Passed by the bench runs (run 18); the idle assertion is not written
+   * - R32
+     - If the extrinsic macros' address and data came straight from the
+       readers' and writer's registers, their launchers would sit on
+       clk_inner and the SRAM port gates' balancing might leave them out.
+     - Note
+     - None needed: the interleaver's port registers, on clk_dec, launch
+       every macro input; the flow balances the port gates against every
+       register of clk_dec, gated or not.
+     - Sign-off slack (hold at the macro pins, an estimate on the typical
+       view), own clock-tree check over registers and SRAM pins
+     - Passed (run 18)
+   * - R33
+     - scan_en's fall from shift to capture at the gates' test-enable pins
+       is not timed: shift holds it at 1 and func at 0.
+     - Note
+     - None in this release; the tester gives scan_en whole shift periods,
+       which the specification does not state.
+     - None
+     - Uncovered
+   * - R34
+     - The reviewed excerpt held the section Streams between units twice.
+     - Note
+     - An error of the excerpt made for the review, not of the
+       specification, which holds the section once.
+     - None needed
+     - Closed
+
+Open
+----
+
+The review of release 1.2's SRAM port and merge-table gates (the cases of
+the chip select to gate-enable path at the slow corner, hold at the macro
+pins, skew between a gated macro and its launching registers, a gate
+closing with read data in flight, scan shift, resets with a gate closed and
+the two ports of one bank gated apart) did not report before release 1.2
+was built. Each of those cases is therefore uncovered by review. Sign-off
+times the enable paths and the macro pins (slack passes, run 18), and the
+bench runs every access pattern of the design, but no reviewer has worked
+them through the specification.

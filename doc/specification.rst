@@ -802,9 +802,15 @@ writer's last group write raises ``inner_done``. Iteration control raises
 ``inner_clock_enable`` in the cycle in which it raises ``inner_start``, so
 the edge that samples ``inner_start`` passes, and lowers it two cycles after
 both the decoder's and the interleaver's done have been seen, so every
-edge up to ``inner_done`` passes. Outside inner halves their outputs hold,
-and the interleaver takes their requests only while ``inner_active`` is
-high. The clk_dec reset opens the gate, and the readers' and writer's
+edge up to ``inner_done`` passes. ``inner_active`` and ``inner_done`` are
+clk_dec registers of the interleaver: ``inner_active`` is set by the edge
+that samples ``inner_start`` and cleared by the edge after ``inner_done``,
+which is high for one cycle, the cycle after the edge that takes the
+writer's last group write. Outside inner halves the readers' and writer's
+outputs hold, and the interleaver takes their requests, and the port
+registers their addresses, only while ``inner_active`` is high. An outer
+half starts only after iteration control has seen both dones, so never in a
+cycle with ``inner_active`` high. The clk_dec reset opens the gate, and the readers' and writer's
 registers without a reset are set up at each ``inner_start``.
 
 A merge table's registers change only when an entry is allocated, its read

@@ -138,7 +138,8 @@ the figures.
        its read-pending flag (15)
      - 1.69 mW in 458 read-data registers, by each port's load duty
      - 1.22
-     - Yes
+     - Built, then left out: the clock tree could not balance its branches
+       (run 18)
    * - C. A gate on each merge table, enabled by its allocate, load, merge
        and clear (5)
      - 5.01 mW in 1,544 registers, 57.2% duty
@@ -155,7 +156,8 @@ the figures.
        gate open in inner halves
      - 2.38 mW in 726 registers, inner halves 32% of the workload
      - 1.6
-     - Held as the next attempt, if A to C miss 115 mW
+     - Held as the next attempt, if A to C miss 115 mW; built as the
+       second attempt, on clk_inner (run 18)
    * - F. The register file's registers (HCLK)
      - at most 1.79 mW in 573 registers, accessed in a few hundred cycles
      - 1.0 or less
@@ -165,3 +167,7 @@ the figures.
 A, B and C together give about 24.3 mW, which would take the workload from
 137.57 mW to about 113.3 mW, 1.7 mW inside the goal of 115 mW. They add 36
 gates to the three of release 1.1.
+
+What was then built, and what it gave, is in run 18: A and C as estimated
+for the macros (20.97 mW) and below the estimate for the tables (1.64
+against 2.15 mW); B left out; E added as a second attempt.

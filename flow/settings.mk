@@ -105,8 +105,8 @@ export STRIP_DENSITY = 15
 # CLOCK GATES
 # The clock gates, in any size that repair gives them
 export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
-# One gate for each used SRAM port
-export MACRO_CLOCK_GATES = 16
+# One gate for each SRAM port
+export MACRO_CLOCK_GATES = 20
 
 # SPARE CELLS
 # Groups in a grid over the band, and one in each channel at least this wide

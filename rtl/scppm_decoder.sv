@@ -463,6 +463,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram0 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (slot_cs[0]),
     .we0    (slot_we[0]),
@@ -478,6 +479,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram1 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (slot_cs[1]),
     .we0    (slot_we[1]),
@@ -493,6 +495,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram2 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (slot_cs[2]),
     .we0    (slot_we[2]),
@@ -508,6 +511,7 @@ module scppm_decoder #(
     .READ_PORT(1'b0)
   ) u_slot_ram3 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (slot_cs[3]),
     .we0    (slot_we[3]),
@@ -522,6 +526,7 @@ module scppm_decoder #(
   // EXTRINSIC MEMORY
   sram_512x32 u_ext_ram0 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (ext_cs0[0]),
     .we0    (ext_we0[0]),
@@ -535,6 +540,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram1 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (ext_cs0[1]),
     .we0    (ext_we0[1]),
@@ -548,6 +554,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram2 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (ext_cs0[2]),
     .we0    (ext_we0[2]),
@@ -561,6 +568,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram3 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (ext_cs0[3]),
     .we0    (ext_we0[3]),
@@ -574,6 +582,7 @@ module scppm_decoder #(
 
   sram_512x32 u_ext_ram4 (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (ext_cs0[4]),
     .we0    (ext_we0[4]),
@@ -590,6 +599,7 @@ module scppm_decoder #(
     .PORT0_READS(1'b0)
   ) u_metric_ram (
     .clk    (clk_dec),
+    .rst_n  (rst_n),
     .test_enable (scan_en),
     .cs0    (metric_we),
     .we0    (metric_we),

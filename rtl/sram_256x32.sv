@@ -3,6 +3,7 @@ module sram_256x32 #(
   parameter bit PORT0_READS = 1'b1   // 0: port 0 only writes, rdata0 reads zero
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
 
   // PORT 0, READ OR WRITE
@@ -25,18 +26,28 @@ module sram_256x32 #(
   logic        port1_clk;
 
   // PORT CLOCKS
-  // Each port is clocked only in cycles that issue an access on it, so its chip
-  // select is its clock enable.
+  // Each port is clocked in the cycles that issue an access on it and in the cycle
+  // after, and during reset. The macro keeps a row's wordline on from an access
+  // until its next rising edge, so the edge after every access, taken with the chip
+  // select low, closes the row before the other port can write into it.
+  logic port0_selected;
+  logic port1_selected;
+
+  always_ff @(posedge clk) begin
+    port0_selected <= cs0;
+    port1_selected <= cs1;
+  end
+
   clock_gate u_port0_gate (
     .clk        (clk),
-    .enable     (cs0),
+    .enable     (cs0 | port0_selected | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (port0_clk)
   );
 
   clock_gate u_port1_gate (
     .clk        (clk),
-    .enable     (cs1),
+    .enable     (cs1 | port1_selected | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (port1_clk)
   );
@@ -57,9 +68,7 @@ module sram_256x32 #(
 
   // READ DATA
   // Read data leave the macro after the falling edge and are captured at the next
-  // rising edge, so a read issued in cycle t is seen in cycle t+2. The macro changes
-  // dout only after a falling edge of its own gated clock, so the word holds until
-  // the port's next access.
+  // rising edge, so a read issued in cycle t is seen in cycle t+2.
   always_ff @(posedge clk) begin
     read1_pending <= cs1;
   end

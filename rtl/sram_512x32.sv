@@ -1,8 +1,9 @@
 // 512 x 32 two-port SRAM with registered read data and gated port clocks.
 module sram_512x32 #(
-  parameter bit READ_PORT = 1'b1   // 0: port 1 unused, its clock held low
+  parameter bit READ_PORT = 1'b1   // 0: port 1 unused, clocked in reset alone
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
 
   // PORT 0, READ OR WRITE
@@ -25,11 +26,19 @@ module sram_512x32 #(
   logic        port1_clk;
 
   // PORT CLOCKS
-  // Each port is clocked only in cycles that issue an access on it, so its chip
-  // select is its clock enable.
+  // Each port is clocked in the cycles that issue an access on it and in the cycle
+  // after, and during reset. The macro keeps a row's wordline on from an access
+  // until its next rising edge, so the edge after every access, taken with the chip
+  // select low, closes the row before the other port can write into it.
+  logic port0_selected;
+
+  always_ff @(posedge clk) begin
+    port0_selected <= cs0;
+  end
+
   clock_gate u_port0_gate (
     .clk        (clk),
-    .enable     (cs0),
+    .enable     (cs0 | port0_selected | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (port0_clk)
   );
@@ -50,9 +59,7 @@ module sram_512x32 #(
 
   // READ DATA
   // Read data leave the macro after the falling edge and are captured at the next
-  // rising edge, so a read issued in cycle t is seen in cycle t+2. The macro changes
-  // dout only after a falling edge of its own gated clock, so the word holds until
-  // the port's next access.
+  // rising edge, so a read issued in cycle t is seen in cycle t+2.
   always_ff @(posedge clk) begin
     read0_pending <= cs0 & ~we0;
   end
@@ -66,10 +73,15 @@ module sram_512x32 #(
   // PORT 1
   if (READ_PORT) begin : g_port1
     logic read1_pending;
+    logic port1_selected;
+
+    always_ff @(posedge clk) begin
+      port1_selected <= cs1;
+    end
 
     clock_gate u_port1_gate (
       .clk        (clk),
-      .enable     (cs1),
+      .enable     (cs1 | port1_selected | ~rst_n),
       .test_enable(test_enable),
       .gated_clk  (port1_clk)
     );
@@ -83,8 +95,16 @@ module sram_512x32 #(
         rdata1 <= macro_dout1;
       end
     end
-  end else begin : g_no_port1
-    assign port1_clk = 1'b0;
+  end else begin : g_port1
+    // The unused port is clocked during reset alone, with its chip select low, so
+    // that no row stays open on it from power-up.
+    clock_gate u_port1_gate (
+      .clk        (clk),
+      .enable     (~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (port1_clk)
+    );
+
     assign rdata1 = '0;
   end
 

@@ -8,13 +8,14 @@ that it could show with a failing case. R20 to R23 come from a later reading
 of the architecture against the specification, and R24 to R28 from the
 change of the loader's clock gate in release 1.1 (specification, section
 The loader's clock). R29 to R34 come from the review of release 1.2's move
-of the interleaver's inner side onto clk_inner, which a reviewer who had no
-part in the design made from the requirements and the specification's
+of the interleaver's inner side onto clk_inner, and R35 to R45 from the
+review of 1.2's SRAM port and merge-table gates. Both reviewers had no part
+in the design and worked from the requirements and the specification's
 clocking and memory sections alone (specification, section SRAM and
-merge-table clocks). The review of 1.2's SRAM port and merge-table gates was
-started with the specification before the RTL was written, and had not
-reported when release 1.2 was built (run 18); its cases are listed under
-Open below as uncovered.
+merge-table clocks). The second review was started with the specification,
+before the RTL was written, and reported after the first layout of 1.2 had
+been signed off; its three errors were then fixed in the RTL and the
+layout built again (run 18).
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -369,16 +370,109 @@ planned until that run passes, and then names the run.
        specification, which holds the section once.
      - None needed
      - Closed
-
-Open
-----
-
-The review of release 1.2's SRAM port and merge-table gates (the cases of
-the chip select to gate-enable path at the slow corner, hold at the macro
-pins, skew between a gated macro and its launching registers, a gate
-closing with read data in flight, scan shift, resets with a gate closed and
-the two ports of one bank gated apart) did not report before release 1.2
-was built. Each of those cases is therefore uncovered by review. Sign-off
-times the enable paths and the macro pins (slack passes, run 18), and the
-bench runs every access pattern of the design, but no reviewer has worked
-them through the specification.
+   * - R35
+     - An SRAM port stopped after an access keeps that row's wordline on,
+       since the macro holds its registered chip select until the next
+       rising edge. A write by the other port into the same row can then
+       fail at the slow corner: the review's SPICE of one column built from
+       the kit's netlist (simplified, not kept in the project) lost the new
+       bits at ss and barely wrote them at tt. It happens in every codeword
+       (port 1 idle in the first inner half while port 0 writes every word).
+     - Blocking
+     - Each port gate also passes the edge after every access (enable
+       ``cs | port_selected | ~rst_n``), which closes the row with the chip
+       select low, as the free-running clock of 1.1 did.
+     - None of the project's checks or sign-off's can see it: the macro's
+       Verilog and Liberty views hold no wordline. A SPICE run of the whole
+       macro was not finished by the review.
+     - Fixed in the RTL (run 18); uncovered by any test
+   * - R36
+     - Reset and power-up leave a row open: with the port gates closed
+       through reset, the macro keeps the state of its last access or of
+       power-up.
+     - Blocking
+     - Every port gate is open during the clk_dec reset, with the chip
+       selects low.
+     - Bench resets (the RTL runs), four-state reset check; neither sees a
+       wordline
+     - Fixed in the RTL (run 18); uncovered by any test
+   * - R37
+     - The slot banks' port 1 has had its clock tied low since release 1.0,
+       so its registered chip select keeps its power-up value for the
+       chip's life; set, it holds one random row open for good.
+     - Blocking
+     - The unused port is clocked during reset alone, with its chip select
+       low (gate enable ``~rst_n``).
+     - Gate check (the four gates close outside reset); nothing sees the
+       wordline
+     - Fixed in the RTL (run 18); uncovered by any test
+   * - R38
+     - The 1.1 tree had 0.33 ns under the 3.5 ns insertion limit, and a port
+       gate adds 0.40 ns at ss: fed as the pins were, the macro pins would
+       reach 3.57 ns and the read-data registers 3.96 ns.
+     - Serious
+     - The port gates are fed by buffers from earlier tree nets chosen by
+       arrival; the read-data gates were left out (specification, Clock
+       distribution).
+     - Own clock-tree check over registers and SRAM pins at three corners
+     - Passed (run 18)
+   * - R39
+     - Hold at the macro inputs at ff: a gate left in the macro's branch
+       uncompensated leaves 0.00 to 0.02 ns.
+     - Serious
+     - As R38: the gates' delay is taken out of their branches.
+     - Sign-off hold at the macro pins (an estimate on the typical view)
+     - Passed (run 18)
+   * - R40
+     - The specification said the macro changes dout only at a falling edge;
+       the kit's netlist and model change it soon after the next rising
+       edge too, so a read followed by an access races its own capture.
+     - Warning
+     - The specification is corrected. The race is release 1.1's: the port
+       clock passes the same edges up to the capture.
+     - Sign-off timing treats dout from the typical view; the race itself is
+       not timed
+     - Uncovered, as in 1.1
+   * - R41
+     - scan_en's edge at the gates' test enables before the first capture
+       is never timed, and there is no capture mode.
+     - Warning
+     - None in this release (as R33).
+     - None
+     - Uncovered
+   * - R42
+     - Faults on the SRAM port gates cannot be seen by scan, since the
+       macros are black boxes to it.
+     - Note
+     - A functional memory test or BIST would cover them; the project has
+       neither.
+     - None
+     - Uncovered
+   * - R43
+     - The port gates' saving rests on the macros' Liberty, which charges
+       13.8 pJ on every clock edge whatever the chip select; the kit's
+       netlist suggests an idle edge costs less, so the saving is
+       overstated by an unknown share.
+     - Note
+     - None possible with the views at hand; the records say that the SRAM
+       part of the power figure is an estimate.
+     - None
+     - Open as an estimate
+   * - R44
+     - A merge-table register that changed in a cycle outside the four
+       events would be missed, and the table's assertions, on the gated
+       clock, could not see it.
+     - Note
+     - None in the RTL: the specification's four events are every term of
+       the table's register logic. A check on clk_dec that no table
+       register would change with the enable low was not written.
+     - Bench runs, bit-exact
+     - Passed by the bench (run 18); the check is not written
+   * - R45
+     - A clk_dec reset asserted during an access can cut the macro's pulse
+       short and leave a partial write.
+     - Note
+     - The specification now says memory contents are undefined after a
+       clk_dec reset.
+     - None needed
+     - Closed

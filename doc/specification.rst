@@ -683,9 +683,9 @@ sky130_fd_sc_hd__sdlclkp_4. Its latch is open while clk_dec is low, so the
 enable that a gate holds in the second half of cycle t decides whether the
 edge that ends cycle t passes. The test enable of every gate is scan_en, so
 every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
-unit gates. Release 1.2 adds one gate for each used SRAM port and one for
-each merge table of the interleaver, 24 in all, because the workload's power
-in release 1.1 went mostly to clock edges that did no work (run 17).
+unit gates. Release 1.2 adds one gate for each SRAM port and one for each
+merge table of the interleaver, 28 in all, because the workload's power in
+release 1.1 went mostly to clock edges that did no work (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -710,20 +710,34 @@ in release 1.1 went mostly to clock edges that did no work (run 17).
      - Through outer halves
    * - ``u_port0_gate`` in each SRAM wrapper (10)
      - The macro's clk0
-     - ``cs0``
-     - For the edge that ends the cycle in which the access is issued
-   * - ``g_port1.u_port1_gate`` in each 2 kB wrapper with a read port (5),
+     - ``cs0 | port0_selected | ~rst_n``
+     - For the edge that ends the cycle in which the access is issued, and
+       for the edge after it
+   * - ``g_port1.u_port1_gate`` in each extrinsic bank's wrapper (5),
        ``u_port1_gate`` in the metric memory's wrapper (1)
      - The macro's clk1
-     - ``cs1``
+     - ``cs1 | port1_selected | ~rst_n``
      - As port 0
+   * - ``g_port1.u_port1_gate`` in each slot bank's wrapper (4)
+     - The unused port's clk1
+     - ``~rst_n``
+     - During reset alone
    * - ``g_table[b].u_table_gate`` in the interleaver (5)
      - Merge table b
      - ``allocate | load | merge | clear | ~rst_n`` of that table
      - For the edge that ends a cycle in which one of the table's registers
        changes
 
-The slot banks' clk1 stays tied low as before. The wrappers' read-data
+``port0_selected`` and ``port1_selected`` are the chip selects registered
+on clk_dec, so each port also sees the edge after every access, with its
+chip select low. The macro registers its chip select at the rising edge and
+keeps the accessed row's wordline on while the clock is low until the next
+rising edge. Stopped after an access, a port would hold its row open, and a
+write by the other port into that row could fail at the slow corner (design
+review R35). The edge after the access closes the row. For the same reason
+every port gate is open during the clk_dec reset, and the slot banks' unused
+port 1, tied low in releases 1.0 and 1.1, is clocked during reset with its
+chip select low, so that no row stays open from power-up. The wrappers' read-data
 registers and their ``read_pending`` flags, the interleaver outside its
 tables and its inner side, and iteration control run on clk_dec itself. Gates on the read-data
 registers were tried and left out: each drives registers spread along a
@@ -733,11 +747,10 @@ Note that s_valid enters the loader's gate enable with no register in
 between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and the
 gate's setup, to reach the gate.
 
-Every unit gate and every table gate is open while the clk_dec reset is
-asserted. A reset that is already low at power-up has no falling edge, and a
-register behind a stopped clock would then keep its power-up state until the
-gate first opens. The SRAM port gates need no such term, because the macros
-have no reset.
+Every gate is open while the clk_dec reset is asserted. A reset that is
+already low at power-up has no falling edge, and a register behind a stopped
+clock would then keep its power-up state until the gate first opens. The
+macros' own input registers are such registers too.
 
 SRAM and merge-table clocks (release 1.2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -753,15 +766,16 @@ in cycle t is still seen in cycle t+2 as follows:
    ``read_pending`` is loaded with ``cs & ~we`` at the same edge.
 #. Cycle t+1: the macro drives dout after the falling edge.
 #. Edge t+1/t+2: the read-data register, enabled by ``read_pending``, loads
-   dout. If the port is accessed again in cycle t+1, the macro's next
-   falling edge comes half a cycle after this edge, as in release 1.1. If it
-   is not, the port's clock stays low, and dout holds its word until the
-   port's next access.
+   dout. The port's gate passes this edge too (``port_selected``), with the
+   chip select high again for a new access or low, which closes the row. The
+   macro's model drives dout unknown a short time after every rising edge,
+   as in release 1.1, so the register takes dout at that edge before it
+   changes.
 
 So a read whose data are in flight when the port's gate closes is not
-disturbed: the macro changes dout only at a falling edge of its own clock,
-and that edge follows a new access. The read-data register and its enable
-are those of release 1.1.
+disturbed: the port's clock passes exactly the edges that it passed in
+release 1.1 up to the capture, and stops only after it. The read-data
+register and its enable are those of release 1.1.
 
 The two ports of a bank have their own gates and clock pins. The macro has
 no timing arc between clk0 and clk1, and the interleaver never reads a word
@@ -773,13 +787,16 @@ its address and capture its data, within the skew limit below.
 What a macro sees in the special cases:
 
 - **Reset.** The ports' chip selects are registers or decodes of registers
-  that reset to zero, so the gates stay closed while the clk_dec reset is
-  asserted and a macro sees no edge. The latch takes the enable in every low
-  phase, so its power-up state lasts half a cycle at most.
+  that reset to zero, and every port gate is open while the clk_dec reset
+  is asserted, so each macro sees edges with its chip selects low and
+  closes any row that an access or power-up left open. The latch takes the
+  enable in every low phase, so its power-up state lasts half a cycle at
+  most. Memory contents are undefined after a clk_dec reset: a reset that
+  asserts during an access may cut it short.
 - **First access after reset.** The first cycle with cs high opens the gate
   for the edge that ends it. The macro's clock was low since the last pulse
-  or since power-up, so the first pulse is whole and the access proceeds as
-  any other. The macro's own input registers need no edge before it.
+  of the reset, so the first pulse is whole and the access proceeds as any
+  other.
 - **Shift.** scan_en opens every gate, so the macros are clocked in every
   shift cycle with whatever the chains drive onto their chip selects, as in
   release 1.1. Contents of the SRAMs are therefore not kept through a scan
@@ -1320,11 +1337,12 @@ The unit and merge-table gates hang on the trunk's end, since the trees
 behind them are the deepest. Each SRAM port gate stands just outside the
 macro's halo at the clock pin that it drives, so the gated net is a few
 microns long. The tree builder balances such one-pin branches poorly, so the
-port gates are taken off while the tree is built and then each is hung on
-the net two or four inverters above the registers (keeping the clock's
-polarity) that brings its macro pin nearest the registers' mean arrival on
-both edges. The falling edge counts too, because the SRAM's read starts
-there.
+port gates are taken off while the tree is built. Each is then fed by a
+clock buffer of its own, placed at the driver of a tree net two, four or six
+inverters above the registers (which keeps the clock's polarity), the net
+that brings its macro pin nearest the registers' mean arrival on both edges.
+The falling edge counts too, because the SRAM's read starts there, and the
+buffer keeps the long wire to the macro off the tree's net.
 
 HCLK enters on the north edge in the AHB channel, and its tree serves the
 register file below it.

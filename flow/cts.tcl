@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # PORT BUFFERS
-# Every port that switches meets a buffer of its own, not the logic behind it.
+# Every port that switches meets a buffer of its own, not the logic behind it. A port
+# that placement's repair had already buffered keeps that buffer, so every buffer at a
+# port is then made dont_touch: repair behind the tree took out such a buffer that
+# drove a single gate (HWDATA[5] in the third attempt of release 1.2).
 buffer_ports -inputs -outputs
 
 # CONSTANT OUTPUTS
@@ -68,6 +71,23 @@ foreach bterm [$block getBTerms] {
   $tie setPlacementStatus PLACED
   puts "constant output [$bterm getName]: [$buffer getName] with tie [$tie getName] at its pin"
 }
+
+# The port buffers, the constant outputs' too, stay as they are from here on.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell ne "" && [$cell is_buffer]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] set dont_touch"
 
 # LOGIC BAND
 # Between the macro rows, from the top of the south row to the foot of the north row.

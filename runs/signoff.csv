@@ -1,19 +1,19 @@
 name,figure,value
 scppm_decoder,bench_iteration_cycles,12480
-scppm_decoder,cell_area_um2,634616
+scppm_decoder,cell_area_um2,618268
 scppm_decoder,core_area_um2,4.35525e+06
 scppm_decoder,die_area_um2,4.44738e+06
 scppm_decoder,die_aspect_ratio,1.4
-scppm_decoder,excepted_endpoints,3628
+scppm_decoder,excepted_endpoints,6642
 scppm_decoder,exceptions,12
-scppm_decoder,hold_slack_ns,0.146679
+scppm_decoder,hold_slack_ns,0.12059
 scppm_decoder,max_delays_ns,62.8
 scppm_decoder,period_ns,12.8
-scppm_decoder,power_mw,116.276
-scppm_decoder,setup_slack_ns,0.525816
-scppm_decoder,synth_cells,45718
-scppm_decoder,timed_endpoints,47506
-scppm_decoder,wire_length_um,3.52054e+06
+scppm_decoder,power_mw,118.991
+scppm_decoder,setup_slack_ns,1.4431
+scppm_decoder,synth_cells,46225
+scppm_decoder,timed_endpoints,47574
+scppm_decoder,wire_length_um,3.36281e+06
 scppm_decoder_1v1,bench_iteration_cycles,12480
 scppm_decoder_1v1,cell_area_um2,615517
 scppm_decoder_1v1,core_area_um2,4.35525e+06

@@ -13,6 +13,57 @@ receives.
 The views listed under Hand-off views are built by make from the routed
 database. Figures name the run that gave them.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the block from synthesis on, made to
+lower its power: the SRAM ports, the interleaver's merge tables and its
+inner side are clock-gated (*SCPPM decoder block: specification*, section
+Clock gates). For the chip top:
+
+- **Unchanged.** Outline, pins and their order (the same shapes as 1.1's,
+  ``make pins-compare``), port budgets, macro places and orientations, the
+  power grid and its met5 feed points, the reserved met4 tracks, the 12
+  scan chains and their ports, the rule script's rules, the registers and
+  their behaviour at the ports.
+- **New.** Every view: GDS, LEF (its OBS shapes), netlist, SPEF and the
+  timing models. 180 of the 244 arcs of the ss model move by more than
+  0.05 ns against 1.1's, and one is new (``make views-diff``, run 18). The
+  largest are dec_rst_n's setup to clk_dec (-0.39 to +9.92 ns, the 12.8 ns
+  bound on the reset taken through a consensus term that synthesis built
+  into the reset synchronizer's bypass, which is open in sign-off), a new
+  setup arc of dec_rst_n to HCLK, HCLK's minimum period (7.61 to 8.49 ns),
+  s_ready's clock to output (9.55 to 8.69 ns) and HRESETn's setup (4.41 to
+  3.58 ns). Take the 1.2 models whole, not arc by arc.
+- **SRAM contents** are undefined after a clk_dec reset, which may cut an
+  access short (specification, SRAM and merge-table clocks).
+- **Power.** 118.99 mW on the workload at tt_025C_1v80 (1.1: 137.57 mW),
+  of which 50 mW is the allowance of 5 mW for each SRAM that the IR
+  analysis and the power figure both take. The drop at the met5 feed
+  points is 0.83%.
+
+Spare cells
+~~~~~~~~~~~
+
+The 1.2 placement carries 22 groups of spare cells, 16 in a grid over the
+logic band and 6 in the band just outside the mouths of the channels 40 um
+wide or more. Each group has one each of nand2_2, nor2_2, inv_2, mux2_2,
+a21oi_2, o21ai_2 and buf_2, a dfrtp_1 and a dfxtp_1, and a conb_1 that ties
+every input low. The flops' clock pins are on clk_dec, so they are clocked
+and timed like the design's registers (their D and reset held low). That is
+154 gates, 44 flops and 22 tie cells, counted apart from the function's
+cells (instances ``spare_N_*``). The gates are dont_touch; the flops are not,
+so that repair may size them.
+
+A metal-only fix uses them without moving any cell: the new logic is drawn
+from the nearest group, each input taken off the group's tie net and wired
+to its source, the output wired to its loads, and only the nets whose pins
+changed are routed again, on met1 to met4 outside the reserved tracks. A
+spare flop is already on clk_dec; one that must be reset takes its reset
+from the clk_dec reset net in place of the tie. The fix then goes through
+the sign-off configuration with a [frozen] table that keeps placement and
+base layers.
+
 Release 1.1
 -----------
 
@@ -121,7 +172,7 @@ on met3, and HCLK on the north edge over the AHB channel, on met4 between two
 reserved tracks. From the pin, clk_dec runs on a met3 trunk at double
 spacing to the middle of the band, where its tree starts. The tree was built
 and measured on the routed block, with each corner's own cells and
-extraction (make clock-tree, layout of the release run):
+extraction (make clock-tree, release 1.2, @RUN12@):
 
 .. list-table::
    :header-rows: 1
@@ -129,35 +180,36 @@ extraction (make clock-tree, layout of the release run):
    * - Clock
      - Corner
      - Insertion delay, first to last register (ns)
-     - Skew (ns)
+     - Skew over registers and SRAM pins (ns)
    * - clk_dec
      - ss_100C_1v60
-     - 2.891 to 3.160
-     - 0.269
+     - 2.788 to 3.254
+     - 0.466
    * - clk_dec
      - tt_025C_1v80
-     - 1.626 to 1.760
-     - 0.135
+     - 1.564 to 1.815
+     - 0.252
    * - clk_dec
      - ff_n40C_1v95
-     - 1.092 to 1.184
-     - 0.092
+     - 1.041 to 1.220
+     - 0.180
    * - HCLK
      - ss_100C_1v60
-     - 1.005 to 1.100
-     - 0.095
+     - 0.992 to 1.027
+     - 0.035
    * - HCLK
      - tt_025C_1v80
-     - 0.575 to 0.631
-     - 0.056
+     - 0.568 to 0.586
+     - 0.018
    * - HCLK
      - ff_n40C_1v95
-     - 0.396 to 0.438
-     - 0.042
+     - 0.393 to 0.406
+     - 0.013
 
 The specification holds clk_dec to 3.5 ns of insertion delay and 0.6 ns of
-skew at every corner. At ss the SRAMs' clock pins see clk_dec from 0.208 ns
-before to 0.134 ns after the registers' mean.
+skew at every corner. At ss the SRAMs' 20 clock pins, each behind its
+port's gate, see clk_dec from 0.050 ns before to 0.175 ns after the
+registers' mean.
 
 - The port budgets (slot input 5.1 ns, data output 5.8 ns, AHB-Lite 11 ns)
   count from the mean arrival of the clock at the block's registers, not
@@ -353,13 +405,11 @@ Routing over the block
 Hand-off views
 --------------
 
-``make eco-handoff`` builds the views of release 1.1 into
-build/flow/handoff_1v1/ from the ECO database, and ``make handoff`` those of
-release 1.0 into build/flow/handoff/, each from a clean checkout. ``make
-signoff`` builds both and runs both sign-off configurations and the
-project's checks. Release 1.1 has passed its sign-off (run 16). The views of
-release 1.0, which has not (the mutant bar is open), come from the routed
-database of its release run.
+``make handoff`` builds the views of release 1.2 into build/flow/handoff/
+from a clean checkout, and ``make signoff`` builds them, runs the sign-off
+configuration and the project's checks on the same database (@RUN12@).
+Releases 1.0 and 1.1 build from their tags (v1.0, v1.1), each in a
+worktree of its own, as the README says.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +580,12 @@ Known limitations
   by rule and redraws it (run 15).
 - In release 1.0 the loader's clock gate never closes, since its enable
   holds load_enable (run 14). Release 1.1 closes it in 21.9% of the
-  workload's cycles, and the loader's clock still runs through every inner
-  half and while the edge metrics and the next codeword use its port.
+  workload's cycles, and so does 1.2, whose loader clock still runs through
+  every inner half and while the edge metrics and the next codeword use
+  its port.
+- Release 1.2's independent review reported on the inner side's move to
+  clk_inner but not, by the time 1.2 was built, on the SRAM port and
+  merge-table gates (*SCPPM decoder block: design review*, Open).
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4 rate 1/3) and none at PPM-16
   rate 1/2 (run 12).

@@ -56,27 +56,33 @@ Sign-off's own split puts 13.27 mW in the clock network (buffers, gates
 and the clock nets' switching), 26.50 mW in registers and 14.32 mW in
 combinational cells.
 
-.. list-table:: Registers by clock, 1.1 database
+.. list-table:: Registers by unit, 1.1 database
    :header-rows: 1
 
-   * - Clock
+   * - Unit (clock)
      - Registers
      - mW
-   * - clk_dec, ungated (interleaver, iteration control, SRAM wrappers)
-     - 4,202
-     - 14.50
-   * - clk_inner
+   * - Inner decoder (clk_inner)
      - 3,991
      - 5.00
-   * - clk_outer
+   * - Interleaver merge tables (clk_dec)
+     - 1,544
+     - 5.01
+   * - Outer decoder (clk_outer)
      - 1,251
      - 3.27
-   * - clk_loader
+   * - Interleaver inner readers and writer (clk_dec)
+     - 726
+     - 2.38
+   * - Slot loader (clk_loader)
      - 730
      - 1.95
-   * - Register file (HCLK) with the clk_dec halves of its crossings
+   * - Register file and its crossings (HCLK, some clk_dec)
      - 573
      - 1.79
+   * - Rest of clk_dec (interleaver, iteration control, SRAM wrappers)
+     - 1,932
+     - 7.10
 
 .. list-table:: SRAM ports in the workload run (151,705 cycles)
    :header-rows: 1

@@ -194,3 +194,27 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 615,517
      - as run 09
+   * - `17 <17_power_estimates.rst>`_
+     - release 1.1 (commit e5b0e7a), patched copy
+     - Power of the 1.1 database by instance, SRAM port duties, an estimate
+       for each gating candidate
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+   * - `18 <18_release_1v2.rst>`_
+     - 8955a9c (attempt 2), d484fd7 (attempt 3)
+     - Release 1.2, three power attempts; attempt 2 SIGNOFF PASS at
+       113.84 mW, attempt 3 (the release, after the design review's open-row
+       fault) 118.99 mW, open on power, crossings and the trunk rule
+     - 1.443
+     - 0.00
+     - 0.121
+     - 0
+     - 0 router, 0 deck
+     - 618,270
+     - 57,727 placed cells and 220 spare
+

@@ -5,13 +5,15 @@ import re
 import sys
 from collections import defaultdict
 
-# Registers go to the domain of the unit whose instance name they start with. The
-# names follow the RTL's hierarchy; a register outside these units runs on clk_dec.
-DOMAINS = [
-    ("clk_loader", re.compile(r"^u_slot_loader\.")),
-    ("clk_inner", re.compile(r"^u_inner_decoder\.")),
-    ("clk_outer", re.compile(r"^u_outer_decoder\.")),
-    ("register file (HCLK, and the crossings' clk_dec halves)", re.compile(r"^u_ahb_registers\.")),
+# Registers are grouped by the unit that their instance name starts with, since the
+# names follow the RTL's hierarchy; the rest of clk_dec's registers form one group.
+UNITS = [
+    ("slot loader", re.compile(r"^u_slot_loader\.")),
+    ("inner decoder", re.compile(r"^u_inner_decoder\.")),
+    ("outer decoder", re.compile(r"^u_outer_decoder\.")),
+    ("interleaver inner readers and writer", re.compile(r"^u_interleaver\.u_inner_(forward|backward|writer)\.")),
+    ("interleaver merge tables", re.compile(r"^u_interleaver\.g_table\[\d\]\.")),
+    ("register file and crossings", re.compile(r"^u_ahb_registers\.")),
 ]
 
 
@@ -51,8 +53,8 @@ def main():
             gates.append((row["instance"], watts[3]))
         elif cell_kind == "register":
             name = row["instance"]
-            domain = "clk_dec"
-            for label, pattern in DOMAINS:
+            domain = "rest of clk_dec"
+            for label, pattern in UNITS:
                 if pattern.match(name):
                     domain = label
                     break
@@ -63,9 +65,9 @@ def main():
     for name, cell, watts in sorted(macros):
         print(f"{name:24s} {watts[0] * 1e3:11.3f} {watts[1] * 1e3:13.4f} {watts[2] * 1e3:11.4f} {watts[3] * 1e3:9.3f}")
     print(f"{'all macros':24s} {'':11s} {'':13s} {'':11s} {sum(m[2][3] for m in macros) * 1e3:9.3f}")
-    print("\nregisters by clock domain   count   total_mW")
+    print("\nregisters by unit                       count   total_mW")
     for domain, (count, watts) in sorted(domains.items()):
-        print(f"{domain:26s} {count:6d} {watts * 1e3:10.3f}")
+        print(f"{domain:38s} {count:6d} {watts * 1e3:10.3f}")
     print("\nclock gates                 total_mW")
     for name, watts in sorted(gates):
         print(f"{name:26s} {watts * 1e3:10.4f}")

@@ -172,7 +172,7 @@ on met3, and HCLK on the north edge over the AHB channel, on met4 between two
 reserved tracks. From the pin, clk_dec runs on a met3 trunk at double
 spacing to the middle of the band, where its tree starts. The tree was built
 and measured on the routed block, with each corner's own cells and
-extraction (make clock-tree, release 1.2, @RUN12@):
+extraction (make clock-tree, release 1.2, run 19):
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ Hand-off views
 
 ``make handoff`` builds the views of release 1.2 into build/flow/handoff/
 from a clean checkout, and ``make signoff`` builds them, runs the sign-off
-configuration and the project's checks on the same database (@RUN12@).
+configuration and the project's checks on the same database (run 19).
 Releases 1.0 and 1.1 build from their tags (v1.0, v1.1), each in a
 worktree of its own, as the README says.
 

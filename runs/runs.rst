@@ -217,4 +217,15 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 618,270
      - 57,727 placed cells and 220 spare
+   * - `19 <19_release_1v2.rst>`_
+     - d484fd7 (release 1.2, build inputs of commit 24a088e)
+     - Release run from a fresh clone: SIGNOFF OPEN on power and crossings,
+       record check passes; own checks fail on the trunk rule alone
+     - 1.443
+     - 0.00
+     - 0.121
+     - 0
+     - 0 router, 0 deck
+     - 618,270
+     - as run 18
 

@@ -15,86 +15,115 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.2 | 24a088e (build inputs; tag v1.2 on the commit that carries these notes) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
 | 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1, also at the release bars (run 16) |
 | 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
-## Release 1.1
+At HEAD, `make signoff` builds release 1.2. The earlier releases build from
+their own tags, each in a worktree with a build folder of its own:
 
-Release 1.0's loader clock gate never closed, because its enable held
-load_enable, which is high whenever no codeword decodes (run 14). Release
-1.1 gives the gate the enable `loader_active | s_valid | ~rst_n`, so the
-loader's 730 flops are clocked only while they have work, in a cycle with
-s_valid high, and in reset (*SCPPM decoder block: specification*, section
-The loader's clock). The change is a patch, eco/loader_clock_gate.patch,
-which make applies to a copy of rtl/. rtl/ and constraints/ stay 1.0's.
+    git worktree add ../scppm-1v1 v1.1     # or v1.0 (commit 9f09d28)
+    cd ../scppm-1v1 && mkdir -p /var/cache/scppm-1v1 && ln -s /var/cache/scppm-1v1 build
+    make signoff                           # 1.0 and its sign-off; at v1.1 also the ECO and 1.1's
 
-It was made as a placement ECO on the routed 1.0 database, since the layout
-has no spare cells. 21 gates of the new enable were copied in from a
-synthesis of the patched copy, 10 gates of the old enable removed, 16
-repair buffers and one antenna diode added, and 315 nets routed again. No
-1.0 cell moved or changed size (stages 14_eco_place and 15_eco_route, run
-record *Run 15: release 1.1, the loader clock-gate ECO*). The loader's gate
-is closed in 21.9% of the workload's cycles, and the workload's power falls
-from 138.35 to 137.57 mW.
+At v1.1, `make eco-handoff` alone builds 1.1's views into
+build/flow/handoff_1v1/. The ECO stages of 1.1 are not in HEAD: they apply
+a patch to 1.0's RTL, which rtl/ now carries.
 
-Release 1.1 is **signed off**. Its configuration,
-signoff/scppm_decoder_1v1.toml, passed every check in the release run (run
-record *Run 16: release 1.1*), and the project's own checks pass on the
-ECO database. Release 1.0 still rebuilds unchanged and stays open on its
-mutant bar.
+## Release 1.2
+
+Release 1.1 drew 137.57 mW on the workload, and run 17 found why: the SRAM
+view charges every edge of a port's clock whatever its chip select, and all
+16 used port clocks ran in every cycle, while the ports are selected in 8.8
+to 89.7% of the cycles. Release 1.2 changes only the clocking of the RTL
+(*SCPPM decoder block: specification*, section Clock gates):
+
+- each SRAM port is clocked by a gate that passes the edge that takes an
+  access and the edge after it, and every edge during reset (20 gates),
+  placed beside the macro's clock pin;
+- each merge table of the interleaver is clocked by a gate that opens when
+  one of its registers can change (5 gates);
+- the interleaver's inner readers and writer run on the inner decoder's
+  gated clock;
+- the loader's enable of release 1.1 is part of rtl/.
+
+The pins are frozen to release 1.1's (flow/pins.tcl), and so are the
+outline, port budgets, macro places and orientations, power grid, reserved
+met4 tracks and the 12 scan chains. `make pins-compare
+PINS_REFERENCE_LEF=...` against 1.1's abstract, built from e5b0e7a, finds
+the outline, every pin's shape, the order along each edge and the pin tables
+equal (run 18). The placement carries 22 groups of spare cells for a
+metal-only fix, 220 cells counted apart from the function's (*SCPPM decoder
+block: integration notes*, section Spare cells).
+
+The workload's power falls to 118.99 mW, which misses the goal of 115 mW
+(signoff/pending). Two earlier attempts met more of it: 116.28 mW with the
+port and table gates alone, and 113.84 mW with the inner side added, which
+passed every check. But the independent review of the SRAM gates then
+showed that a port whose clock stops after an access keeps its row's
+wordline on, so that the other port's write into that row can fail at the
+slow corner, a fault that neither the macro's Verilog nor its Liberty view
+can show (*SCPPM decoder block: design review*, R35 to R37). Release 1.2
+therefore gives each port the edge after every access, as 1.1's free clock
+did, and each lone access costs two edges (run 18). Gates on the SRAM
+wrappers' read-data registers were also built and left out, because the
+clock tree could not balance them.
 
 ## Targets
 
-Release 1.0's figures are from its release run (run 13, commit 9f09d28),
-and release 1.1's from its release run (run 16, commit e5b0e7a),
+Figures of 1.0 come from its release run (run 13, commit 9f09d28), of 1.1
+from its release run (run 16, commit e5b0e7a), and of 1.2 from its release run (run 19, a fresh clone of 24a088e),
 unless the row says otherwise.
 
-| Target | Limit | 1.0 | 1.1 | Check |
-|---|---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | slack (ff_n40C_1v95) |
-| clk_dec skew, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns | 0.267 / 0.134 / 0.092 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | goals |
-| Starting utilization of the placeable area | 48% | 48.1% | 1.0's floorplan | make ci, floorplan check |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | 0 | make check-rules |
-| Padding violations | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | routing, drc |
-| LVS | clean | clean | clean | lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | electrical |
-| 1.0 cells moved, resized or removed | none but the old enable's gates | | 0, 0 and 10 | frozen |
-| Channel use at the band, between extrinsic banks | under 100% | 69%, 65%, 62% (run 08) | not measured | make channels |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | coverage |
-| Placed cells (taps and fill aside) | 72,000 at most, 36,000 first estimate | 58,147 | 58,175 | placement |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | make views-check |
-| Loader gate closed, workload | above 0 | 0 | 21.9% of cycles | make eco-gate-check |
-| Power, workload at tt_025C_1v80 | 1.1 below 1.0 | 138.35 mW | 137.57 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | |
+| Target | Limit | 1.0 | 1.1 | 1.2 | Check |
+|---|---|---|---|---|---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | bench |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | slack (ff_n40C_1v95) |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | goals |
+| Pins, pin order | 1.1's | | | equal to 1.1's | make pins-compare |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | clean | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | electrical |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | coverage |
+| Placed cells, taps and fill aside | 72,000 at most | 58,147 | 58,175 | 57,727, and 220 spare cells | placement |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
+| Every clock gate closed in workload, ahb and framing | above 0 | loader gate 0 | 3 gates | 28 gates, each above 0 | make gate-check |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW | 138.35 mW | 137.57 mW | 118.99 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | |
 
-Closed in 1.1: function, coverage, timing in both modes at every corner,
-electrical rules, DRC, LVS, antenna, IR drop, the outline goals, the layout
-kept from 1.0, the power target, the mutant bar, clock skew and insertion
-delay, and the three manufacturability rules. Release 1.0 stays open on the
-mutant bar after four attempts (runs 11 and 14). Release 1.1 meets that bar
-only because the sign-off sets 1.0's survivor 2 aside by rule and redraws
-it. Its other survivors are 1.0's (Known limitations).
+Closed in 1.2: function, coverage, the mutant bar, timing in both modes at
+every corner, electrical rules, DRC, LVS, antenna, IR drop, the outline
+goals, the pins and pin order of 1.1, clock skew and insertion delay, two
+of the three manufacturability rules, and the iteration bound. Open, each
+in signoff/pending with its figure and cause: the power goal (118.99 mW
+against 115, after three attempts), sign-off's crossings item (a consensus
+term that synthesis built into the reset synchronizer's test bypass passes
+dec_rst_n on structurally), and the clock-trunk rule (6 shapes of met2 at
+one inverter's pin). The second attempt passed every check and the power
+goal (113.84 mW, SIGNOFF PASS), but the design review showed its SRAM
+clocks unsafe (Release 1.2, above).
 
 The block is one level, so flat timing across a hierarchy has nothing to
-judge. Figures on SRAM paths and the IR drop rest on the SRAMs'
-typical-only view and are estimates.
+judge. Figures on SRAM paths, SRAM power and the IR drop rest on the SRAMs'
+typical-only view and are estimates; that view's clock-pin energy does not
+depend on chip select. The power figure holds 50 mW that the locked limits
+add for the ten SRAMs (5 mW each, the specification's IR-drop allowance),
+which no change of the design can lower.
 
 ## Hand-off views
 
-`make eco-handoff` builds release 1.1's views into build/flow/handoff_1v1/
-from the ECO database, and `make handoff` release 1.0's into
-build/flow/handoff/. `make signoff` builds both, runs both sign-off
-configurations and then the project's own checks on both databases. The
-views are described for the chip top in *SCPPM decoder block: integration
-notes*.
+`make handoff` builds release 1.2's views into build/flow/handoff/, and
+`make signoff` builds them, runs the sign-off configuration and then the
+project's own checks on the same database. The views are described for the
+chip top in *SCPPM decoder block: integration notes*.
 
 | View | File | Make target |
 |---|---|---|
@@ -109,42 +138,46 @@ notes*.
 
 ## Known limitations
 
-- Release 1.0 is not signed off on the mutant bar: 25 of 30 caught against
-  26. Two survivors are resets that every start sets again (loader
-  word_index, interleaver step window), one a PPM-8 prior mask over entries
-  that are always zero, one a max* correction for metric differences that
-  the span never reaches, and one the inner clock gate's enable, which
-  changes power alone and which the bench cannot see from the ports. A
-  fourth attempt gave the proofs more time, and none was decided (run
-  record *Run 14: mutants, a fourth attempt by proof; gate probe; release
-  bars*).
-- Release 1.1 passes the mutant bar at 26 of 30 because the sign-off sets
-  mutant 2 (word_index's reset) aside by its rule, without proof, and
-  redraws it. The bench catches nothing more than in 1.0. The control
-  draw's survivors sit in the interleaver's merge tables: two in table 1
-  that no input reaches, and one in table 2 that every rate-1/3 outer half
-  reaches without changing an output on the bench's codewords (run 15).
-- The loader's gate still runs in 78% of the workload's cycles in 1.1. The
-  symbol streams need it through every inner half, the edge metrics
-  through the outer halves, and the next codeword loads during the output
-  iteration. The saving, 0.78 mW, is smaller than the spread between
-  layouts of the same RTL (138.3 to 140.4 mW over runs 05 to 13).
-- The bench's twelve runs take 35.4 s alone and 41 to 43 s with the rest of
-  the sign-off beside them, against the 40 s that they should stay under.
+- Release 1.2's timing models differ from 1.1's in 207 of 244 arcs by more
+  than 0.05 ns at ss_100C_1v60, since placement, tree and routing are new
+  (`make views-diff VIEWS_REFERENCE_DIR=...`, run 18). The chip top must
+  take the 1.2 models whole.
+- The independent review of 1.2's SRAM port and merge-table gates had not
+  reported when 1.2 was built; its cases are listed as uncovered in
+  *SCPPM decoder block: design review*. The review of the inner side's move
+  to clk_inner did report, and its rows R29 to R34 are covered or listed.
+- The mutant bar passes at 26 of 30. Three mutants of the new gates'
+  enables are set aside by the sign-off's rule for clock-gate enables;
+  they change power alone in the model, and two would also leave an SRAM
+  row open after a read, which no model here shows. The survivors are the
+  inner gate's tail (power alone), a max* correction for differences that
+  the metric span never reaches, the step window's reset, and the reset
+  synchronizer's bypass input, which acts only in test mode. In the control
+  draw, 95 and 108 sit where no input reaches (merge table 1) and 98 is
+  reached in every rate-1/3 outer half: with it forced, the bench still
+  passes but the interleaver's own merge assertion fires (`make
+  merge-force`, run 15's correction).
+- The fault behind release 1.2's edge after each SRAM access (a row left
+  open while its port is stopped) rests on the design review's SPICE of
+  one column of the macro, which is not in the project. No check here can
+  see a wordline, so neither the fault nor its fix is tested.
+- The SRAM part of the power figure rests on a typical-only view whose
+  clock-pin energy does not depend on chip select, so the saving of the
+  port gates is an estimate of the view, not of silicon.
+- The bench's twelve runs take 46 to 48 s beside the rest of the sign-off,
+  against the 40 s that they should stay under.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).
 - The timing models hold no exceptions: the chip top must bound the
   crossings and dec_rst_n itself (*SCPPM decoder block: integration
-  notes*, section Timing models). They are pessimistic by 0.215 ns on scan_out at ss, where a
-  crossing meets a port.
-- The SRAMs have a typical view only, so SRAM paths at every corner and the
-  IR drop are estimates. The IR analysis takes 5 mW an SRAM, against 83.5 mW
-  for the ten in the workload's power figure.
-- The design is 46,086 synthesized cells and 58,147 placed, against a first
-  estimate of 36,000, mostly in the interleaver's read-merge-write tables
-  and the pipeline registers (*SCPPM decoder block: specification*, section
-  Unit structure).
+  notes*, section Timing models).
+- scan_en's fall from shift to capture at the clock gates' test enables is
+  not timed (design review R33).
+- The design is 45,718 synthesized cells, against a first estimate of
+  36,000, mostly in the interleaver's read-merge-write tables and the
+  pipeline registers (*SCPPM decoder block: specification*, section Unit
+  structure).
 
 ## Documents
 
@@ -167,18 +200,23 @@ PDK are taken from the machine (`$PDK_ROOT`, `$FLOW_HOME`).
 ## Use
 
 The test command is `make ci`: sign-off of the sources (lock, design, bench,
-coverage, mutants), the same sign-off of release 1.1's patched copy (lock,
-design, bench), the flow through placement, the equivalence proof of the
+coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, early sign-off of the placed DEF and the floorplan check.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, then release 1.1's ECO stages and views, and runs both
-sign-off configurations and the project's own checks on both databases
-(scan shift, four-state reset, clock tree, routed rules, rule script and
-timing models, and for 1.1 the loader-gate check, `make eco-gate-check`).
-`make eco-rtl`, `eco-synth`, `eco-place`, `eco-route` and `eco-handoff` run
-the ECO's steps alone. `make own-checks-bad` and `make own-checks-bad-1v1` show each own
-check failing on a planted fault, with the 1.0 and the 1.1 settings. Three probes stand outside the checks: `make gate-probe`
-counts the cycles in which each clock gate is closed, `make merge-probe`
-counts the merge tables' events, and `make mutant-proof-NAME` asks the
-equivalence tool whether a mutant in tests/mutants/ changes an output (run
-14).
+hand-off views, and runs the sign-off configuration and the project's own
+checks on the same database (scan shift, four-state reset, clock tree,
+routed rules, rule script, timing models and the clock-gate check, `make
+own-checks`). `make own-checks-bad` shows each own check failing on a
+planted fault; the gate check's bad input is release 1.1's RTL, taken from
+commit e5b0e7a.
+
+Comparisons with an earlier release, whose views are built from its tag:
+`make pins-compare PINS_REFERENCE_LEF=FILE` (and `pins-compare-bad`), `make
+views-diff VIEWS_REFERENCE_DIR=FOLDER`, and `make pins-freeze
+PINS_FROZEN_DEF=FILE PINS_FROZEN_RELEASE=TEXT`, which writes flow/pins.tcl.
+Probes stand outside the checks: `make gate-probe` counts each clock gate's
+closed cycles, `make sram-probe` each SRAM port's selected cycles, `make
+merge-probe` the merge tables' events, `make merge-force` the words that
+change with merge table 2's takes forced off, and `make mutant-proof-NAME`
+asks the equivalence tool whether a mutant in tests/mutants/ changes an
+output (run 14). `make layout-picture` redraws doc/layout.png.

@@ -75,11 +75,12 @@ layout had no spare cells, so this is a placement ECO and not a metal-only
 one. 38 cells were added and placed in free sites near the gate, 10 gates
 of the old enable were removed, and 315 nets were routed again. No other
 cell moved or changed size, and the pins, outline, power grid, clock tree,
-reserved tracks and rule script are 1.0's. ``make eco-handoff`` builds the
-1.1 views into build/flow/handoff_1v1/, with the same names as 1.0's.
+reserved tracks and rule script are 1.0's. At tag v1.1, ``make
+eco-handoff`` builds the 1.1 views into build/flow/handoff_1v1/, with the
+same names as 1.0's.
 
 For the chip top the change shows in five arcs of the timing models, which
-move by more than 0.05 ns (``make eco-views-diff``, largest table value of
+move by more than 0.05 ns (``make eco-views-diff`` at tag v1.1, largest table value of
 each arc, ss_100C_1v60). Every port budget is still met, and the block's
 own slack is unchanged at +1.119 ns.
 

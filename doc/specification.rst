@@ -902,7 +902,8 @@ Which registers change, and when the clock must run:
 
 What wakes the clock, then, is s_valid, ``inner_start``, a decoder's
 edge-metric request, a change of load_enable (through the s_ready term),
-the clk_dec reset and scan_en. The gate probe (``make eco-gate-check``)
+the clk_dec reset and scan_en. The gate probe (``make eco-gate-check`` at
+tag v1.1, ``make gate-check`` for every gate since 1.2)
 counts the closed cycles in five bench runs; run 15 gives the figures.
 
 Resets

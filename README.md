@@ -138,14 +138,16 @@ chip top in *SCPPM decoder block: integration notes*.
 
 ## Known limitations
 
-- Release 1.2's timing models differ from 1.1's in 207 of 244 arcs by more
-  than 0.05 ns at ss_100C_1v60, since placement, tree and routing are new
-  (`make views-diff VIEWS_REFERENCE_DIR=...`, run 18). The chip top must
+- Release 1.2's timing models differ from 1.1's in 180 of 244 arcs by more
+  than 0.05 ns at ss_100C_1v60, with one arc more, since placement, tree
+  and routing are new (runs/18_views_diff_ss.txt, from `make views-diff
+  VIEWS_REFERENCE_DIR=...`, run 18). The chip top must
   take the 1.2 models whole.
-- The independent review of 1.2's SRAM port and merge-table gates had not
-  reported when 1.2 was built; its cases are listed as uncovered in
-  *SCPPM decoder block: design review*. The review of the inner side's move
-  to clk_inner did report, and its rows R29 to R34 are covered or listed.
+- The independent review of 1.2's SRAM port and merge-table gates reported
+  after the first two power attempts had been signed off; its three errors
+  are fixed in the RTL (the third attempt), and its other rows are covered
+  or listed as uncovered in *SCPPM decoder block: design review* (R35 to
+  R45, with R29 to R34 from the review of the inner side).
 - The mutant bar passes at 26 of 30. Three mutants of the new gates'
   enables are set aside by the sign-off's rule for clock-gate enables;
   they change power alone in the model, and two would also leave an SRAM

@@ -15,7 +15,9 @@ clocking and memory sections alone (specification, section SRAM and
 merge-table clocks). The second review was started with the specification,
 before the RTL was written, and reported after the first layout of 1.2 had
 been signed off; its three errors were then fixed in the RTL and the
-layout built again (run 18).
+layout built again (run 18). R46 to R50 are the hazards of release 1.2.1's
+metal-only ECO on the routed 1.2 database (integration notes, section
+Release 1.2.1).
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -476,3 +478,56 @@ planned until that run passes, and then names the run.
        clk_dec reset.
      - None needed
      - Closed
+   * - R46
+     - The released decoder reset now runs from the synchronizer to a spare
+       group about 150 um away and back, so its recovery at ss and removal
+       at ff move. With the spare inverter on the old gate's output net,
+       the first build missed recovery at ss by 0.076 ns after extraction.
+     - Serious
+     - The mux drives the true reset net past the old chain (a buffer and
+       an inverter, cut off with the old gate), and the changed nets route
+       on met2 to met4.
+     - ECO stage reports at global route and after extraction (reset
+       paths at ss and ff); sign-off slack, recovery and removal at every
+       corner
+     - Planned (run 20)
+   * - R47
+     - The rebuilt bypass could have the wrong polarity: the merged a222oi
+       gave the inverted reset, and a buffer and an inverter restored it.
+     - Serious
+     - The stage compares the old gate's Liberty function over the three
+       sources with the mux's and stops unless one matches exactly, true
+       or inverted, then drives a net of the matching polarity.
+     - Sign-off equiv against the synthesis of the patched copy; the
+       four-state reset check on the patched copy; gate-level bench
+     - Planned (run 20)
+   * - R48
+     - Cells cut off by the ECO could be left with floating inputs, or
+       drive nets that still reach logic.
+     - Serious
+     - The stage ties every input of a cut-off cell to the low output of
+       the nearest tie cell, cuts off each cell that then drives nothing,
+       removes the emptied nets, and stops if an emptied net still has a
+       pin.
+     - Sign-off structure and LVS; the stage's own stop
+     - Planned (run 20)
+   * - R49
+     - The router moves neighbours and clock trunks to make way for new
+       wires, even when they are marked fixed.
+     - Serious
+     - The route runs in a scratch session in which every other net's
+       wiring is held as special wiring, which the router never moves; only
+       the changed nets' wiring is spliced back into the edited DEF.
+     - Sign-off frozen (clock tree, placement, base layers) and its
+       nets_rerouted figure; the own rule check (trunk layers, reserved
+       tracks)
+     - Planned (run 20)
+   * - R50
+     - New long wires can break the antenna rule, and a diode would be a
+       new cell.
+     - Warning
+     - The router cures antennas with jumpers to a higher layer alone.
+     - Antenna check in the route session and over the whole database;
+       sign-off antenna
+     - Planned (run 20)
+

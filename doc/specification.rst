@@ -932,6 +932,49 @@ asynchronously. What a reset of one domain alone does is specified in
 In test mode every reset synchronizer is bypassed, so that shift never
 resets a flop. The tester holds both resets high while it shifts.
 
+Test bypass
+~~~~~~~~~~~
+
+The bypass is a kit mux cell (sky130_fd_sc_hd__mux2_2) inside the
+synchronizer's wrapper, with test_mode on its select, the raw reset on A1
+and the second flop on A0. It is under dont_touch, so synthesis keeps it as
+one cell in every instance of the wrapper. Written as a plain conditional
+assignment, synthesis may merge it with the logic around it. In release 1.2
+it built ``u_dec_reset_sync``'s bypass as one a222oi cell that also holds the
+consensus term dec_rst_n & stage2, so the pin reached the whole clk_dec
+domain past the flops with test_mode at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Raw reset
+     - Functional mode (test_mode = 0)
+     - Test mode (test_mode = 1)
+   * - ``u_dec_reset_sync``
+     - dec_rst_n
+     - RESET_B of the two synchronizer flops, and the mux's A1, which the
+       select holds off
+     - Every clk_dec reset pin, through the mux, and the raw reset of
+       ``u_hclk_cross_reset``
+   * - ``u_ahb_registers.u_hclk_cross_reset``
+     - dec_rst_n & HRESETn, the first taken from ``u_dec_reset_sync``'s
+       output
+     - RESET_B of the two synchronizer flops, and the mux's A1
+     - The reset pins of the crossings' HCLK halves, through the mux
+
+HRESETn also reaches the register file's HCLK flops directly in both modes,
+as stated above.
+
+In the 1.2 netlist synthesis merged the bypass of ``u_dec_reset_sync``
+alone: an inverter on test_mode, the a222oi, a buffer and an inverter made
+the released reset. ``u_hclk_cross_reset``'s bypass is a mux2 cell by
+itself, which passes nothing from A1 with the select at 0, so it needs no
+fix. Release 1.2.1 takes the change as a metal-only ECO (see the integration
+notes, section Release 1.2.1): a spare group's mux2_2 drives the released
+reset net, and the four merged cells are cut off with their inputs tied.
+The RTL change is kept as a patch outside rtl/, which stays release 1.2's.
+
 Crossings
 ~~~~~~~~~
 

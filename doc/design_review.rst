@@ -479,37 +479,41 @@ planned until that run passes, and then names the run.
      - None needed
      - Closed
    * - R46
-     - The released decoder reset now runs from the synchronizer to a spare
-       group about 150 um away and back, so its recovery at ss and removal
-       at ff move. With the spare inverter on the old gate's output net,
-       the first build missed recovery at ss by 0.076 ns after extraction.
+     - The released decoder reset's recovery at ss and removal at ff move
+       once the bypass changes. Rebuilt from the nearest spare group's mux
+       (about 150 um from the synchronizer), the first build missed
+       recovery at ss by 0.076 ns with the spare inverter, and the second
+       left 0.12 ns with the mux on the true reset net but its input wire
+       at 0.97 ns of slew, over the 0.75 ns limit.
      - Serious
-     - The mux drives the true reset net past the old chain (a buffer and
-       an inverter, cut off with the old gate), and the changed nets route
-       on met2 to met4.
+     - The merged gate stays the bypass in its place, with its consensus
+       term tied low; no wire of the reset path grows.
      - ECO stage reports at global route and after extraction (reset
-       paths at ss and ff); sign-off slack, recovery and removal at every
-       corner
+       paths at ss and ff); sign-off slack, recovery, removal and
+       electrical at every corner
      - Planned (run 20)
    * - R47
-     - The rebuilt bypass could have the wrong polarity: the merged a222oi
-       gave the inverted reset, and a buffer and an inverter restored it.
+     - The repaired bypass could have the wrong polarity, or keep a path
+       from the raw reset: the merged a222oi gives the inverted reset, and a
+       buffer and an inverter restore it.
      - Serious
-     - The stage compares the old gate's Liberty function over the three
-       sources with the mux's and stops unless one matches exactly, true
-       or inverted, then drives a net of the matching polarity.
-     - Sign-off equiv against the synthesis of the patched copy; the
-       four-state reset check on the patched copy; gate-level bench
+     - The stage looks for the one pair of the gate's inputs, raw reset and
+       released reset, whose tie to 0 leaves exactly the bypass in the
+       gate's own polarity over all eight values of the three sources, and
+       stops unless there is exactly one.
+     - Sign-off equiv against the synthesis of the patched copy and
+       crossings; the four-state reset check on the patched copy;
+       gate-level bench
      - Planned (run 20)
    * - R48
-     - Cells cut off by the ECO could be left with floating inputs, or
-       drive nets that still reach logic.
+     - A pin taken off a net could be left floating, and a cell could be left
+       driving nothing.
      - Serious
-     - The stage ties every input of a cut-off cell to the low output of
-       the nearest tie cell, cuts off each cell that then drives nothing,
-       removes the emptied nets, and stops if an emptied net still has a
-       pin.
-     - Sign-off structure and LVS; the stage's own stop
+     - The two pins go to the low output of the nearest tie cell, which was
+       unused; no cell loses its only load. The spare method, kept in the
+       script, ties every input of each cell that it cuts off and removes
+       the emptied nets.
+     - Sign-off structure (undriven and floating pins) and LVS
      - Planned (run 20)
    * - R49
      - The router moves neighbours and clock trunks to make way for new

@@ -971,9 +971,12 @@ alone: an inverter on test_mode, the a222oi, a buffer and an inverter made
 the released reset. ``u_hclk_cross_reset``'s bypass is a mux2 cell by
 itself, which passes nothing from A1 with the select at 0, so it needs no
 fix. Release 1.2.1 takes the change as a metal-only ECO (see the integration
-notes, section Release 1.2.1): a spare group's mux2_2 drives the released
-reset net, and the four merged cells are cut off with their inputs tied.
-The RTL change is kept as a patch outside rtl/, which stays release 1.2's.
+notes, section Release 1.2.1). The a222oi's consensus term (C1 on dec_rst_n,
+C2 on stage2) is tied low, so what is left of the gate is exactly the
+inverted bypass, and the buffer and inverter behind it restore the
+polarity as before. A bypass rebuilt from the nearest spare group's mux2_2
+was built first, and missed the slew limit on its 210 um input wire. The
+RTL change is kept as a patch outside rtl/, which stays release 1.2's.
 
 Crossings
 ~~~~~~~~~

@@ -180,30 +180,81 @@ clock-tree-hclk: $(MACRO_LIB_FILES)
 	  CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_hclk
 
 # CLOCK GATES
-# The gate probe's five bench runs: every gate of tests/probes/clock_gates.txt must be
-# closed in some cycles of the workload, ahb and framing runs. The bad input is release
-# 1.1's RTL (commit e5b0e7a, tag v1.1, with its patch), which has the three unit gates alone.
+# The gate probe's five bench runs, judged on the workload, ahb and framing runs:
+# - every gate of tests/probes/clock_gates.txt is closed in some cycles;
+# - every SRAM port's clock passes the edge after each access and every edge in reset,
+#   and the slot banks' port 1 passes edges in reset alone (design review R35 to R37);
+# - the inner readers' and writer's registers of tests/probes/inner_registers.txt hold
+#   their reset values whenever clk_inner stops (R31);
+# - no merge-table register would change on clk_dec at an edge that its gate stops (R44).
+# The port rules are those that close a row. The wordline itself is in no view of the
+# macro, so no simulation sees it.
 GATE_CHECK_DIR = $(CHECKS_DIR)/gates
 GATE_CHECK_RUNS = workload,ahb,framing
 GATE_CHECK_OLD = e5b0e7a
+GATE_CHECK_SECOND = 8955a9c
+GATE_CHECK_BAD = $(GATE_CHECK_DIR)/bad
 
 # $(call gate_check,RTL FILES,DIR,LABEL)
 gate_check = rm -rf $(2) && mkdir -p $(2) && \
   { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-probe BUILD_DIR=$(2) RTL_FILES="$(1)" \
       > $(2)/probe.log 2>&1 || { echo "FAIL gate-check: $(3): the probe failed, see $(2)/probe.log"; false; }; } && \
-  python3 scripts/gate_check.py $(2)/gate_probe/summary.txt tests/probes/clock_gates.txt $(GATE_CHECK_RUNS) "$(3)"
+  python3 scripts/gate_check.py $(2)/gate_probe/summary.txt tests/probes/clock_gates.txt \
+    tests/probes/inner_registers.txt $(GATE_CHECK_RUNS) "$(3)"
+
+# $(call gate_check_fails,RTL FILES,NAME,LABEL): the check must fail, its lines go to NAME.txt
+gate_check_fails = if $(call gate_check,$(1),$(GATE_CHECK_BAD)/$(2),$(3)) > $(GATE_CHECK_BAD)/$(2).txt; then \
+    cat $(GATE_CHECK_BAD)/$(2).txt; exit 1; fi
+
+# $(call gate_check_patched,FILE,PATCH,NAME): a copy of one file of RTL_FILES with a
+# patch of tests/probes/bad applied, for whichever copy of the RTL the check reads
+gate_check_patched = mkdir -p $(GATE_CHECK_BAD)/$(3)_rtl && \
+  test -n "$(filter %/$(1),$(RTL_FILES))" && \
+  cp $(filter %/$(1),$(RTL_FILES)) $(GATE_CHECK_BAD)/$(3)_rtl/$(1) && \
+  patch -s $(GATE_CHECK_BAD)/$(3)_rtl/$(1) < tests/probes/bad/$(2)
 
 gate-check: $(RTL_FILES)
 	@$(call gate_check,$(RTL_FILES),$(GATE_CHECK_DIR)/rtl,RTL) | tee $(GATE_CHECK_DIR).txt
 
 gate-check-bad:
-	@rm -rf $(GATE_CHECK_DIR)/old && mkdir -p $(GATE_CHECK_DIR)/old
-	@git archive $(GATE_CHECK_OLD) rtl eco | tar -x -C $(GATE_CHECK_DIR)/old
-	@cd $(GATE_CHECK_DIR)/old && patch -s -p1 < eco/loader_clock_gate.patch
-	@if $(call gate_check,$(foreach file,$(RTL_FILES),$(GATE_CHECK_DIR)/old/$(file)),$(GATE_CHECK_DIR)/old_run,release 1.1 RTL) \
-	  > $(GATE_CHECK_DIR).bad.txt; then cat $(GATE_CHECK_DIR).bad.txt; exit 1; fi
-	@grep -q "^FAIL gate-check: release 1.1 RTL: workload: u_ext_ram0.u_port0_gate is missing" $(GATE_CHECK_DIR).bad.txt
-	@grep "missing" $(GATE_CHECK_DIR).bad.txt | wc -l | xargs printf "PASS gate-check-bad: release 1.1's RTL failed, %s gate and run pairs missing\n"
+	@for bad in release ports inner table; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-check-bad-$$bad || exit 1; \
+	done
+
+# Release 1.1's RTL (commit e5b0e7a, tag v1.1, with its patch) has the three unit gates alone.
+gate-check-bad-release:
+	@rm -rf $(GATE_CHECK_BAD)/release_rtl && mkdir -p $(GATE_CHECK_BAD)/release_rtl
+	@git archive $(GATE_CHECK_OLD) rtl eco | tar -x -C $(GATE_CHECK_BAD)/release_rtl
+	@cd $(GATE_CHECK_BAD)/release_rtl && patch -s -p1 < eco/loader_clock_gate.patch
+	@$(call gate_check_fails,$(addprefix $(GATE_CHECK_BAD)/release_rtl/rtl/,$(notdir $(RTL_FILES))),release,release 1.1 RTL)
+	@grep -q "^FAIL gate-check: release 1.1 RTL: workload: u_ext_ram0.u_port0_gate is missing" $(GATE_CHECK_BAD)/release.txt
+	@grep "missing" $(GATE_CHECK_BAD)/release.txt | wc -l | xargs printf "PASS gate-check-bad: release 1.1's RTL failed, %s gate and run pairs missing\n"
+
+# The second attempt of release 1.2 (commit 8955a9c) gates each port on its chip select
+# alone, and holds the slot banks' port 1 clock low.
+gate-check-bad-ports:
+	@rm -rf $(GATE_CHECK_BAD)/ports_rtl && mkdir -p $(GATE_CHECK_BAD)/ports_rtl
+	@git archive $(GATE_CHECK_SECOND) rtl | tar -x -C $(GATE_CHECK_BAD)/ports_rtl
+	@$(call gate_check_fails,$(addprefix $(GATE_CHECK_BAD)/ports_rtl/rtl/,$(notdir $(RTL_FILES))),ports,release 1.2 second attempt)
+	@grep "^FAIL gate-check: release 1.2 second attempt: workload: u_ext_ram0.u_port0_gate stops the edge after [0-9]* of" $(GATE_CHECK_BAD)/ports.txt
+	@grep "^FAIL gate-check: release 1.2 second attempt: workload: u_ext_ram0.u_port0_gate stops [0-9]* of [0-9]* edges in reset" $(GATE_CHECK_BAD)/ports.txt
+	@echo "PASS gate-check-bad: the second attempt's port gates failed the edge after an access and the edges in reset"
+
+# The forward reader keeps the last word of each bank valid at the end of a half.
+gate-check-bad-inner:
+	@rm -rf $(GATE_CHECK_BAD)/inner_rtl
+	@$(call gate_check_patched,interleaver_inner_reader.sv,inner_reader_last_word_kept.patch,inner)
+	@$(call gate_check_fails,$(patsubst %/interleaver_inner_reader.sv,$(GATE_CHECK_BAD)/inner_rtl/interleaver_inner_reader.sv,$(RTL_FILES)),inner,reader keeping its last word)
+	@grep "^FAIL gate-check: reader keeping its last word: workload: u_interleaver.u_inner_forward.word_valid busy at" $(GATE_CHECK_BAD)/inner.txt
+	@echo "PASS gate-check-bad: the reader that keeps its last word failed the idle rule"
+
+# An entry waiting for its read data takes the port's read data at every edge, not at its load.
+gate-check-bad-table:
+	@rm -rf $(GATE_CHECK_BAD)/table_rtl
+	@$(call gate_check_patched,interleaver_merge_table.sv,merge_table_word_without_load.patch,table)
+	@$(call gate_check_fails,$(patsubst %/interleaver_merge_table.sv,$(GATE_CHECK_BAD)/table_rtl/interleaver_merge_table.sv,$(RTL_FILES)),table,table word without its load)
+	@grep "^FAIL gate-check: table word without its load: workload: u_interleaver.g_table\[0\].u_table_gate closed while a table register would change" $(GATE_CHECK_BAD)/table.txt
+	@echo "PASS gate-check-bad: the table whose word changes without a load failed on clk_dec"
 
 # ALL
 OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check gate-check
@@ -224,4 +275,5 @@ own-checks-bad:
 	@for check in $(OWN_CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check-bad || exit 1; done
 
 .PHONY: scan-shift scan-shift-bad xprop xprop-bad clock-tree clock-tree-bad clock-tree-hclk check-rules check-rules-bad \
-  rules-script rules-script-bad gate-check gate-check-bad own-checks own-checks-bad
+  rules-script rules-script-bad gate-check gate-check-bad gate-check-bad-release gate-check-bad-ports \
+  gate-check-bad-inner gate-check-bad-table own-checks own-checks-bad

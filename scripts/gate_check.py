@@ -1,46 +1,149 @@
 #!/usr/bin/env python3
-"""Every clock gate of the specification's table is closed in some cycles of each run."""
+"""Clock-gate rules of the specification, judged on the gate probe's bench runs."""
 import re
 import sys
 
-LINE = re.compile(r"^(\S+): GATE PROBE (\S+)\.u_gate_monitor cycles (\d+) closed (\d+)$")
+PREFIX = "scppm_decoder_tb.dut."
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+CLOSED = re.compile(r"^(\S+): GATE PROBE (\S+)\.u_gate_monitor cycles (\d+) closed (\d+)$")
+PORT = re.compile(
+    r"^(\S+): GATE PORT (\S+) after_access (\d+) missed (\d+) first_miss " + NUMBER
+    + r" in_reset (\d+) missed (\d+) first_miss " + NUMBER
+    + r" outside_reset (\d+) passed (\d+) first_pass " + NUMBER + r"$")
+IDLE = re.compile(
+    r"^(\S+): GATE IDLE (\S+) stops (\d+) busy (\d+) first_busy " + NUMBER
+    + r" value '(h[0-9a-fxz]+) idle '(h[0-9a-fxz]+)$")
+TABLE = re.compile(
+    r"^(\S+): GATE TABLE (\S+) closed (\d+) changed (\d+) first_change " + NUMBER + r" register (\S+)$")
+
+
+def listed(path):
+    rows = [line.split("#")[0].split() for line in open(path)]
+    return [row for row in rows if row]
+
+
+def name(path):
+    return path.removeprefix(PREFIX)
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: gate_check.py SUMMARY GATES RUNS LABEL")
-    summary, gates_file, runs, label = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: gate_check.py SUMMARY GATES REGISTERS RUNS LABEL")
+    summary, gates_file, registers_file, runs, label = sys.argv[1:]
     runs = runs.split(",")
-    expected = [line.split("#")[0].strip() for line in open(gates_file)]
-    expected = [gate for gate in expected if gate]
-    if not expected:
-        sys.exit(f"FAIL gate-check: {label}: no gates listed in {gates_file}")
-    seen = {}
+    gates = {row[0]: row[1] if len(row) > 1 else "" for row in listed(gates_file)}
+    registers = [row[0] for row in listed(registers_file)]
+    if not gates or not registers:
+        sys.exit(f"FAIL gate-check: {label}: no gates in {gates_file} or no registers in {registers_file}")
+    kinds = {"unit", "port", "unused-port", "table"}
     bad = 0
+
+    def verdict(passed, text):
+        nonlocal bad
+        bad += not passed
+        print(f"{'PASS' if passed else 'FAIL'} gate-check: {label}: {text}")
+
+    for gate, kind in gates.items():
+        if kind not in kinds:
+            verdict(False, f"{gate} has no kind of {', '.join(sorted(kinds))} in {gates_file}")
+
+    # SUMMARY LINES
+    closed, ports, idles, tables = {}, {}, {}, {}
     for text in open(summary).read().splitlines():
-        match = LINE.match(text)
-        if not match:
-            print(f"FAIL gate-check: {label}: unparsed line '{text}'")
-            bad += 1
-            continue
-        run, gate, cycles, closed = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
-        seen[(run, gate.removeprefix("scppm_decoder_tb.dut."))] = (cycles, closed)
-    found = {gate for (_, gate) in seen}
-    for gate in sorted(found - set(expected)):
-        print(f"FAIL gate-check: {label}: {gate} is not in {gates_file}")
-        bad += 1
-    for gate in expected:
+        for pattern, table in ((CLOSED, closed), (PORT, ports), (IDLE, idles), (TABLE, tables)):
+            match = pattern.match(text)
+            if match:
+                table[(match.group(1), name(match.group(2)))] = match.groups()[2:]
+                break
+        else:
+            verdict(False, f"unparsed line '{text}'")
+
+    def unknown(found, expected, where):
+        for subject in sorted({subject for (_, subject) in found} - set(expected)):
+            verdict(False, f"{subject} is not in {where}")
+
+    def lookup(found, run, subject):
+        if (run, subject) not in found:
+            verdict(False, f"{run}: {subject} is missing")
+            return None
+        return found[(run, subject)]
+
+    port_gates = [gate for gate, kind in gates.items() if kind in ("port", "unused-port")]
+    table_gates = [gate for gate, kind in gates.items() if kind == "table"]
+    unknown(closed, gates, gates_file)
+    unknown(ports, port_gates, f"{gates_file} as a port gate")
+    unknown(tables, table_gates, f"{gates_file} as a table gate")
+    unknown(idles, registers, registers_file)
+
+    # GATES CLOSED IN SOME CYCLES
+    for gate in gates:
         for run in runs:
-            if (run, gate) not in seen:
-                print(f"FAIL gate-check: {label}: {run}: {gate} is missing")
-                bad += 1
+            row = lookup(closed, run, gate)
+            if row:
+                cycles, stopped = int(row[0]), int(row[1])
+                share = 100.0 * stopped / cycles if cycles else 0.0
+                verdict(stopped > 0 and cycles > 0, f"{run}: {gate} closed in {stopped} of {cycles} cycles ({share:.1f}%)")
+
+    # SRAM PORTS AFTER EACH ACCESS AND IN RESET
+    for gate in port_gates:
+        for run in runs:
+            row = lookup(ports, run, gate)
+            if not row:
                 continue
-            cycles, closed = seen[(run, gate)]
-            verdict = "PASS" if closed > 0 and cycles > 0 else "FAIL"
-            bad += verdict == "FAIL"
-            share = 100.0 * closed / cycles if cycles else 0.0
-            print(f"{verdict} gate-check: {label}: {run}: {gate} closed in {closed} of {cycles} cycles ({share:.1f}%)")
-    print(f"gate-check: {label}: {len(expected)} gates, {len(runs)} runs, {bad} failed")
+            accesses, access_missed, access_first = int(row[0]), int(row[1]), row[2]
+            resets, reset_missed, reset_first = int(row[3]), int(row[4]), row[5]
+            outside, outside_passed, outside_first = int(row[6]), int(row[7]), row[8]
+            if gates[gate] == "port":
+                if accesses == 0:
+                    verdict(False, f"{run}: {gate} took no access, so the edge after an access went unchecked")
+                elif access_missed:
+                    verdict(False, f"{run}: {gate} stops the edge after {access_missed} of {accesses} accesses, first at {access_first} ns")
+                else:
+                    verdict(True, f"{run}: {gate} passes the edge after each of {accesses} accesses")
+            if resets == 0:
+                verdict(False, f"{run}: {gate} saw no edge in reset")
+            elif reset_missed:
+                verdict(False, f"{run}: {gate} stops {reset_missed} of {resets} edges in reset, first at {reset_first} ns")
+            else:
+                verdict(True, f"{run}: {gate} passes all {resets} edges in reset")
+            if gates[gate] == "unused-port":
+                if outside == 0:
+                    verdict(False, f"{run}: {gate} saw no edge outside reset")
+                elif outside_passed:
+                    verdict(False, f"{run}: {gate} passes {outside_passed} of {outside} edges outside reset, first at {outside_first} ns")
+                else:
+                    verdict(True, f"{run}: {gate} stops all {outside} edges outside reset")
+
+    # INNER SIDE IDLE WHEN CLK_INNER STOPS
+    for register in registers:
+        for run in runs:
+            row = lookup(idles, run, register)
+            if not row:
+                continue
+            stops, busy, first, value, idle = int(row[0]), int(row[1]), row[2], row[3], row[4]
+            if stops == 0:
+                verdict(False, f"{run}: {register} saw clk_inner stop in no cycle")
+            elif busy:
+                verdict(False, f"{run}: {register} busy at {busy} of {stops} stops of clk_inner, first '{value} at {first} ns (idle '{idle})")
+            else:
+                verdict(True, f"{run}: {register} idle at each of {stops} stops of clk_inner")
+
+    # MERGE TABLES STILL WHILE THEIR GATES ARE CLOSED
+    for gate in table_gates:
+        for run in runs:
+            row = lookup(tables, run, gate)
+            if not row:
+                continue
+            stopped, changed, first, register = int(row[0]), int(row[1]), row[2], row[3]
+            if stopped == 0:
+                verdict(False, f"{run}: {gate} stopped no edge, so no table register was held against clk_dec")
+            elif changed:
+                verdict(False, f"{run}: {gate} closed while a table register would change, at {changed} of {stopped} stopped edges, first at {first} ns in {register}")
+            else:
+                verdict(True, f"{run}: {gate} closed only where no table register would change ({stopped} stopped edges)")
+
+    print(f"gate-check: {label}: {len(gates)} gates, {len(port_gates)} port gates, {len(registers)} inner registers, "
+          f"{len(table_gates)} merge tables, {len(runs)} runs, {bad} failed")
     sys.exit(1 if bad else 0)
 
 

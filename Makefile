@@ -139,6 +139,9 @@ include flow/release.mk
 include scripts/checks.mk
 include scripts/views_check.mk
 
+# TIMING NOTES OUTSIDE SIGN-OFF
+include scripts/timing_notes.mk
+
 # HAND-OFF PICTURE AND PIN TABLE
 include scripts/handoff_doc.mk
 

@@ -17,7 +17,7 @@ before the RTL was written, and reported after the first layout of 1.2 had
 been signed off; its three errors were then fixed in the RTL and the
 layout built again (run 18). R46 to R50 are the hazards of release 1.2.1's
 metal-only ECO on the routed 1.2 database (integration notes, section
-Release 1.2.1).
+Release 1.2.1), and R51 a gap found with it.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -341,11 +341,14 @@ planned until that run passes, and then names the run.
        field), and shifts priors silently.
      - Serious
      - None in the RTL: each unit sets its state up at ``start``. The
-       review's assertion that every control register is idle when the
-       gate closes was not added.
-     - Bench formats (three rates of one PPM order back to back), workload
-       and stalls, decoded bit-exact against the model
-     - Passed by the bench runs (run 18); the idle assertion is not written
+       gate check holds a bound assertion that the readers' and writer's
+       control registers (active, word_valid, pending, the in-flight
+       flags, the queue count) are idle at every stop of clk_inner.
+       reads_done and the position counters end a half at their last value
+       and are loaded at ``start``; they are outside the rule.
+     - Gate check in the workload, ahb and framing runs, seen failing on a
+       reader that keeps its last word; bench formats, workload and stalls
+     - Passed (runs 20 and 21)
    * - R32
      - If the extrinsic macros' address and data came straight from the
        readers' and writer's registers, their launchers would sit on
@@ -384,10 +387,11 @@ planned until that run passes, and then names the run.
      - Each port gate also passes the edge after every access (enable
        ``cs | port_selected | ~rst_n``), which closes the row with the chip
        select low, as the free-running clock of 1.1 did.
-     - None of the project's checks or sign-off's can see it: the macro's
-       Verilog and Liberty views hold no wordline. A SPICE run of the whole
-       macro was not finished by the review.
-     - Fixed in the RTL (run 18); uncovered by any test
+     - Gate check: a bound assertion that each port gate passes the edge
+       after every access, seen failing on the second attempt (8955a9c).
+       It checks the rule that closes the row, not the wordline, which no
+       view of the macro holds; no SPICE of the whole macro was run.
+     - Fixed in the RTL (run 18); the rule is checked (runs 20 and 21)
    * - R36
      - Reset and power-up leave a row open: with the port gates closed
        through reset, the macro keeps the state of its last access or of
@@ -395,9 +399,10 @@ planned until that run passes, and then names the run.
      - Blocking
      - Every port gate is open during the clk_dec reset, with the chip
        selects low.
-     - Bench resets (the RTL runs), four-state reset check; neither sees a
-       wordline
-     - Fixed in the RTL (run 18); uncovered by any test
+     - Gate check: every port gate passes every edge while the clk_dec
+       reset is asserted, seen failing on the second attempt; the wordline
+       itself is not seen
+     - Fixed in the RTL (run 18); the rule is checked (runs 20 and 21)
    * - R37
      - The slot banks' port 1 has had its clock tied low since release 1.0,
        so its registered chip select keeps its power-up value for the
@@ -405,9 +410,10 @@ planned until that run passes, and then names the run.
      - Blocking
      - The unused port is clocked during reset alone, with its chip select
        low (gate enable ``~rst_n``).
-     - Gate check (the four gates close outside reset); nothing sees the
-       wordline
-     - Fixed in the RTL (run 18); uncovered by any test
+     - Gate check: the slot banks' port-1 gates pass edges in reset
+       alone (the second attempt has no such gates and fails); the
+       wordline itself is not seen
+     - Fixed in the RTL (run 18); the rule is checked (runs 20 and 21)
    * - R38
      - The 1.1 tree had 0.33 ns under the 3.5 ns insertion limit, and a port
        gate adds 0.40 ns at ss: fed as the pins were, the macro pins would
@@ -432,9 +438,11 @@ planned until that run passes, and then names the run.
      - Warning
      - The specification is corrected. The race is release 1.1's: the port
        clock passes the same edges up to the capture.
-     - Sign-off timing treats dout from the typical view; the race itself is
-       not timed
-     - Uncovered, as in 1.1
+     - ``make timing-notes``: dout's change 1 ns after the rising edge (the
+       kit model's figure) against the read-data registers' late clock and
+       hold, each macro port at ff and ss; an estimate on the typical view
+     - Measured on 1.2 (run 20): +0.939 ns at ff and +1.008 ns at ss at
+       worst, no negative margin; not a sign-off check
    * - R41
      - scan_en's edge at the gates' test enables before the first capture
        is never timed, and there is no capture mode.
@@ -466,10 +474,12 @@ planned until that run passes, and then names the run.
        clock, could not see it.
      - Note
      - None in the RTL: the specification's four events are every term of
-       the table's register logic. A check on clk_dec that no table
-       register would change with the enable low was not written.
-     - Bench runs, bit-exact
-     - Passed by the bench (run 18); the check is not written
+       the table's register logic. The gate check runs a copy of each table
+       on clk_dec and asserts that no register would change at an edge
+       where the table's gate is closed.
+     - Gate check in the workload, ahb and framing runs, seen failing on a
+       table word changed without its load
+     - Passed (runs 20 and 21)
    * - R45
      - A clk_dec reset asserted during an access can cut the macro's pulse
        short and leave a partial write.
@@ -491,7 +501,7 @@ planned until that run passes, and then names the run.
      - ECO stage reports at global route and after extraction (reset
        paths at ss and ff); sign-off slack, recovery, removal and
        electrical at every corner
-     - Planned (run 20)
+     - Passed (runs 20 and 21)
    * - R47
      - The repaired bypass could have the wrong polarity, or keep a path
        from the raw reset: the merged a222oi gives the inverted reset, and a
@@ -504,7 +514,7 @@ planned until that run passes, and then names the run.
      - Sign-off equiv against the synthesis of the patched copy and
        crossings; the four-state reset check on the patched copy;
        gate-level bench
-     - Planned (run 20)
+     - Passed (runs 20 and 21)
    * - R48
      - A pin taken off a net could be left floating, and a cell could be left
        driving nothing.
@@ -514,7 +524,7 @@ planned until that run passes, and then names the run.
        script, ties every input of each cell that it cuts off and removes
        the emptied nets.
      - Sign-off structure (undriven and floating pins) and LVS
-     - Planned (run 20)
+     - Passed (runs 20 and 21)
    * - R49
      - The router moves neighbours and clock trunks to make way for new
        wires, even when they are marked fixed.
@@ -525,7 +535,7 @@ planned until that run passes, and then names the run.
      - Sign-off frozen (clock tree, placement, base layers) and its
        nets_rerouted figure; the own rule check (trunk layers, reserved
        tracks)
-     - Planned (run 20)
+     - Passed (runs 20 and 21)
    * - R50
      - New long wires can break the antenna rule, and a diode would be a
        new cell.
@@ -533,5 +543,14 @@ planned until that run passes, and then names the run.
      - The router cures antennas with jumpers to a higher layer alone.
      - Antenna check in the route session and over the whole database;
        sign-off antenna
-     - Planned (run 20)
-
+     - Passed (runs 20 and 21)
+   * - R51
+     - No bench run raises test_mode, so the bypass's test path (dec_rst_n
+       straight to every clk_dec reset pin) is simulated nowhere; 1.2's
+       mutant 34, the bypass input stuck at 0, survived for that reason.
+     - Note
+     - None in this release: the bench is held by the locked files. In
+       1.2.1 the bypass is a kit cell, which the mutant draw does not enter.
+     - Scan shift check (the netlist in shift, resets held high); crossings
+       and equiv in functional mode
+     - Uncovered

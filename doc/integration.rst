@@ -11,7 +11,42 @@ clocking. These notes cover what the chip top must provide and what it
 receives.
 
 The views listed under Hand-off views are built by make from the routed
-database. Figures name the run that gave them.
+database. Figures name the run that gave them. The current release is 1.2.1;
+its changes against 1.2 are listed first.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with a metal-only ECO on its routed database.
+Synthesis had merged the decoder reset synchronizer's test bypass into one
+a222oi cell with a consensus term (dec_rst_n & stage2), through which
+dec_rst_n reached the whole clk_dec domain past the synchronizer, and the
+1.2 timing models timed dec_rst_n as a synchronous input of both clocks.
+1.2.1 ties that term's two inputs low, to an unused low output of a tie
+cell 15 um away, so the gate is left as exactly the bypass
+(*SCPPM decoder block: specification*, section Test bypass). It also routes
+again the two clock trunk nets that had met2 outside their cells. Five nets
+change, and no cell is added, moved, removed or resized (run 20; release
+run 21).
+
+- **Unchanged against 1.2.** Every cell and its place, the fill, the clock
+  tree, outline, pins and their order, port budgets, power grid, reserved
+  met4 tracks, scan chains, the rule script, the registers and the
+  behaviour at the ports. Power is 118.99 mW on the workload, as 1.2's.
+- **New.** The GDS, netlist, SPEF, LEF and timing models, built by
+  ``make eco-handoff`` into build/flow/handoff_1v2v1/. Of the 244 arcs of
+  each model one moves by more than 0.05 ns and one is gone
+  (``make eco-views-diff``, runs/20_views_diff.txt).
+- **dec_rst_n.** Its only arc is again a recovery check on clk_dec, written
+  in the models as setup_rising: -0.753 ns at ss, -0.444 ns at tt and
+  -0.336 ns at ff (1.2: +9.916, +5.294 and +3.369 ns; 1.1: -0.389 ns at ss).
+  The arc to HCLK that 1.2's models had is gone. Time dec_rst_n as an
+  asynchronous reset, as for 1.1 (Timing models, below).
+- **Spare cells.** The ECO used none, so all 22 groups remain (Spare cells,
+  below). A bypass rebuilt from the nearest group's mux2_2 was built first
+  and missed the slew limit on its 210 um input wire (run 20): a fix that
+  must start near a weak driver may need a spare buffer closer than the
+  groups are.
 
 Release 1.2
 -----------
@@ -55,7 +90,8 @@ and timed like the design's registers (their D and reset held low). That is
 cells (instances ``spare_N_*``). The gates are dont_touch; the flops are not,
 so that repair may size them.
 
-A metal-only fix uses them without moving any cell: the new logic is drawn
+Release 1.2.1 used none of them. A metal-only fix uses them without moving
+any cell: the new logic is drawn
 from the nearest group, each input taken off the group's tie net and wired
 to its source, the output wired to its loads, and only the nets whose pins
 changed are routed again, on met1 to met4 outside the reserved tracks. A
@@ -541,7 +577,8 @@ chip top must constrain these itself:
   scan_out[9], which is launched by HCLK and constrained on clk_dec, and
   there the insertion delay inside its arc makes the model pessimistic.
   Set the clocks as asynchronous groups at the chip top.
-- dec_rst_n has a recovery arc on clk_dec and no removal arc. The block's SDC
+- dec_rst_n has a recovery arc on clk_dec and no removal arc (1.1 and 1.2.1;
+  the 1.2 models were wrong here, see Release 1.2.1). The block's SDC
   bounds it to 12.8 ns and cuts its hold check. Give the chip's path to each
   copy's dec_rst_n a maximum delay of 12.8 ns and no hold check.
 - The models hold no uncertainty, and their clock-to-output arcs no derate:

@@ -229,3 +229,16 @@ area, taps included, without the macros.
      - 618,270
      - as run 18
 
+   * - `20 <20_release_1v2v1_eco.rst>`_
+     - 1.2 (24a088e) with eco/reset_bypass.patch on a copy
+     - Release 1.2.1, metal-only ECO on the routed 1.2 database: the reset
+       bypass's consensus term tied, two trunk nets routed again; the
+       spare-mux rebuild missed the slew limit and was left out; sign-off
+       open on power alone once recorded
+     - 1.443
+     - 0.00
+     - 0.121
+     - 0
+     - 0 router, 0 deck
+     - 618,268
+     - as run 18, no cell added, moved or removed

@@ -51,6 +51,15 @@ with_output_to_variable text {
   report_check_types -scenes func_slow -recovery -removal
   report_check_types -scenes func_fast -recovery -removal
 }
+with_output_to_variable paths {
+  foreach scene {func_slow func_fast} {
+    foreach type {max min} {
+      puts "five worst $type paths, $scene"
+      report_checks -path_delay $type -scenes $scene -group_path_count 5 -format end -digits 3
+    }
+  }
+}
+append text $paths
 set file [open $::env(REPORTS_DIR)/15_spare_route_reset.rpt w]
 puts $file $text
 close $file

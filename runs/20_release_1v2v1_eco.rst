@@ -373,5 +373,6 @@ What was not run or not met
   no simulation; crossings and equiv cover its function in functional mode
   alone, and the scan shift check runs the netlist in shift.
 - Run 19's DEF was not kept; the 1.2 rebuild is compared with it by figures.
-- The layout picture (doc/layout.png) is 1.2's: the ECO changes five nets,
-  which do not show at its scale.
+- doc/layout.png is drawn from 1.2.1's database (``make layout-picture
+  HANDOFF_STAGE=15_spare_route``); the five changed nets do not show at its
+  scale.

@@ -242,3 +242,15 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 618,268
      - as run 18, no cell added, moved or removed
+   * - `21 <21_release_1v2v1.rst>`_
+     - 1939d9c (release 1.2.1)
+     - Release run from a fresh clone: 1.2 rebuilt equal and SIGNOFF OPEN as
+       run 19; 1.2.1 SIGNOFF OPEN on the power goal alone, own checks all
+       pass
+     - 1.443
+     - 0.00
+     - 0.121
+     - 0
+     - 0 router, 0 deck
+     - 618,268
+     - as run 20

@@ -15,20 +15,62 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.2 | 24a088e (build inputs; tag v1.2 on the commit that carries these notes) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
+| 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on the commit that carries these notes) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
+| 1.2 | 24a088e (build inputs; tag v1.2 on 398788f) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
 | 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1, also at the release bars (run 16) |
 | 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
-At HEAD, `make signoff` builds release 1.2. The earlier releases build from
-their own tags, each in a worktree with a build folder of its own:
+At HEAD, `make signoff` builds release 1.2, signs it off, and then builds
+release 1.2.1 on its routed database and signs that off too, with the own
+checks on both databases. The earlier releases build from their commits
+(tags do not travel with every clone), each in a worktree with a build
+folder of its own:
 
-    git worktree add ../scppm-1v1 v1.1     # or v1.0 (commit 9f09d28)
+    git worktree add ../scppm-1v1 e5b0e7a  # 1.1; 1.0 is 9f09d28
     cd ../scppm-1v1 && mkdir -p /var/cache/scppm-1v1 && ln -s /var/cache/scppm-1v1 build
-    make signoff                           # 1.0 and its sign-off; at v1.1 also the ECO and 1.1's
+    make signoff                           # 1.0 and its sign-off; at e5b0e7a also the ECO and 1.1's
 
-At v1.1, `make eco-handoff` alone builds 1.1's views into
+At e5b0e7a, `make eco-handoff` alone builds 1.1's views into
 build/flow/handoff_1v1/. The ECO stages of 1.1 are not in HEAD: they apply
-a patch to 1.0's RTL, which rtl/ now carries.
+a patch to 1.0's RTL, which rtl/ now carries. At HEAD, `make eco-handoff`
+builds 1.2.1's views into build/flow/handoff_1v2v1/ and `make handoff`
+1.2's into build/flow/handoff/.
+
+## Release 1.2.1
+
+Release 1.2 was open on two faults that a chip top would not take. Synthesis
+had merged the decoder reset synchronizer's test bypass (`rst_n = test_mode
+? dec_rst_n : stage2`) into one a222oi with the consensus term `dec_rst_n &
+stage2`, so dec_rst_n reached 1,435 endpoints past the synchronizer in
+functional mode, and 1.2's timing models timed it as a synchronous input of
+both clocks. And 6 shapes of met2 lay outside their cells on two clock trunk
+nets, against the rule that keeps trunks on met3 and met4.
+
+1.2.1 fixes both in metal alone on the routed 1.2 database, which `make`
+rebuilds unchanged (run 20):
+
+- The term's two inputs are tied low to an unused low output of a tie cell
+  15 um away, so the gate is left as exactly the bypass. The RTL patch
+  eco/reset_bypass.patch makes the bypass a kit mux2_2 under dont_touch in
+  the synchronizer's wrapper; make applies it to a copy under build/, and
+  rtl/ stays 1.2's (*SCPPM decoder block: specification*, section Test
+  bypass).
+- The two trunk nets are routed again on met3 and met4 from their pins.
+- Five nets are routed again, in a session in which every other net's
+  wiring is held, and spliced back. No cell is added, moved, removed or
+  resized, so the fill and clock tree are 1.2's.
+
+The issue's first method, a bypass rebuilt from the nearest spare group's
+mux, was built and left out: the group is 150 um from the synchronizer,
+and the weak buffer there drove the 210 um wire at 0.86 to 1.02 ns of slew,
+over the 0.75 ns limit, in every build (run 20). All 22 spare groups remain.
+dec_rst_n's timing arc is again a recovery check on clk_dec alone (-0.753 ns
+at ss), as in 1.1; it is the one arc of the models that moves.
+
+The release run from a fresh clone of 1939d9c (run 21) rebuilt 1.2's
+database byte for byte, and 1.2.1's sign-off ends SIGNOFF OPEN on 1.2's
+power goal alone (118.99 mW against 115), with crossings, the frozen items
+(no cell added, removed or moved) and every own check passing.
 
 ## Release 1.2
 
@@ -72,32 +114,40 @@ clock tree could not balance them.
 ## Targets
 
 Figures of 1.0 come from its release run (run 13, commit 9f09d28), of 1.1
-from its release run (run 16, commit e5b0e7a), and of 1.2 from its release run (run 19, a fresh clone of 24a088e),
-unless the row says otherwise.
+from its release run (run 16, commit e5b0e7a), of 1.2 from its release run
+(run 19, a fresh clone of 24a088e), and of 1.2.1 from its release run (run
+21, a fresh clone of 1939d9c), unless the row says otherwise.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | Check |
-|---|---|---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | slack (ff_n40C_1v95) |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | goals |
-| Pins, pin order | 1.1's | | | equal to 1.1's | make pins-compare |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | make check-rules |
-| Padding violations | 0 | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
-| LVS | clean | clean | clean | clean | lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | coverage |
-| Placed cells, taps and fill aside | 72,000 at most | 58,147 | 58,175 | 57,727, and 220 spare cells | placement |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
-| Every clock gate closed in workload, ahb and framing | above 0 | loader gate 0 | 3 gates | 28 gates, each above 0 | make gate-check |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW | 138.35 mW | 137.57 mW | 118.99 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | Check |
+|---|---|---|---|---|---|---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | slack (ff_n40C_1v95) |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | goals |
+| Pins, pin order | 1.1's, and 1.2's for 1.2.1 | | | equal to 1.1's | equal to 1.2's (frozen) | make pins-compare, frozen |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | clean | clean | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | electrical |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | coverage |
+| Placed cells, taps and fill aside | 72,000 at most | 58,147 | 58,175 | 57,727, and 220 spare cells | 57,727, and 220 spare cells | placement |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
+| Every clock gate closed in workload, ahb and framing | above 0 | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | make gate-check |
+| Cells added, removed, moved against 1.2 | 0 (1.2.1) | | | | 0, 0, 0 (5 nets routed again) | frozen, goals |
+| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | crossings |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | |
+
+Closed in 1.2.1: everything that 1.2 closed, and sign-off's crossings and
+the clock-trunk rule, with no cell added, moved or removed. Open: the power
+goal of 1.2 (118.99 mW against 115), unchanged by a metal-only fix and
+listed in signoff/pending for both configurations.
 
 Closed in 1.2: function, coverage, the mutant bar, timing in both modes at
 every corner, electrical rules, DRC, LVS, antenna, IR drop, the outline
@@ -107,7 +157,8 @@ in signoff/pending with its figure and cause: the power goal (118.99 mW
 against 115, after three attempts), sign-off's crossings item (a consensus
 term that synthesis built into the reset synchronizer's test bypass passes
 dec_rst_n on structurally), and the clock-trunk rule (6 shapes of met2 at
-one inverter's pin). The second attempt passed every check and the power
+one inverter's pin and in one feed net; run 20 found the six on two
+nets). The second attempt passed every check and the power
 goal (113.84 mW, SIGNOFF PASS), but the design review showed its SRAM
 clocks unsafe (Release 1.2, above).
 
@@ -120,9 +171,11 @@ which no change of the design can lower.
 
 ## Hand-off views
 
-`make handoff` builds release 1.2's views into build/flow/handoff/, and
-`make signoff` builds them, runs the sign-off configuration and then the
-project's own checks on the same database. The views are described for the
+`make eco-handoff` builds release 1.2.1's views into
+build/flow/handoff_1v2v1/, and `make handoff` release 1.2's into
+build/flow/handoff/, with the same files. `make signoff` builds both, runs
+each sign-off configuration and then the project's own checks on each
+database. The views are described for the
 chip top in *SCPPM decoder block: integration notes*.
 
 | View | File | Make target |
@@ -148,7 +201,13 @@ chip top in *SCPPM decoder block: integration notes*.
   are fixed in the RTL (the third attempt), and its other rows are covered
   or listed as uncovered in *SCPPM decoder block: design review* (R35 to
   R45, with R29 to R34 from the review of the inner side).
-- The mutant bar passes at 26 of 30. Three mutants of the new gates'
+- Release 1.2.1 catches 27 of 30 mutants on the patched copy (17 of 20 in
+  control logic); its survivors are 1.2's first three below, and the
+  bypass, now a kit cell, draws no mutant (run 20).
+- No bench run raises test_mode, so the reset bypass's test path is
+  simulated nowhere (design review R51); the bench is held by the locked
+  files.
+- The mutant bar passes at 26 of 30 in 1.2. Three mutants of the new gates'
   enables are set aside by the sign-off's rule for clock-gate enables;
   they change power alone in the model, and two would also leave an SRAM
   row open after a read, which no model here shows. The survivors are the
@@ -161,8 +220,14 @@ chip top in *SCPPM decoder block: integration notes*.
   merge-force`, run 15's correction).
 - The fault behind release 1.2's edge after each SRAM access (a row left
   open while its port is stopped) rests on the design review's SPICE of
-  one column of the macro, which is not in the project. No check here can
-  see a wordline, so neither the fault nor its fix is tested.
+  one column of the macro, which is not in the project. The gate check
+  holds the rule that closes the row (each port clocked on the edge after
+  every access and in reset, seen failing on the second attempt), but no
+  check here can see a wordline.
+- The SRAMs' early dout change after a rising edge is timed only as an
+  estimate, from the kit model's arbitrary 1 ns, by `make timing-notes`
+  (+0.939 ns at ff at worst, run 20); sign-off times dout from the falling
+  edge.
 - The SRAM part of the power figure rests on a typical-only view whose
   clock-pin energy does not depend on chip select, so the saving of the
   port gates is an estimate of the view, not of silicon.
@@ -204,13 +269,17 @@ PDK are taken from the machine (`$PDK_ROOT`, `$FLOW_HOME`).
 The test command is `make ci`: sign-off of the sources (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, early sign-off of the placed DEF and the floorplan check.
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, and runs the sign-off configuration and the project's own
-checks on the same database (scan shift, four-state reset, clock tree,
-routed rules, rule script, timing models and the clock-gate check, `make
-own-checks`). `make own-checks-bad` shows each own check failing on a
-planted fault; the gate check's bad input is release 1.1's RTL, taken from
-commit e5b0e7a.
+CI also runs lock, design and bench of the 1.2.1 configuration on the
+patched copy. `make signoff` rebuilds every stage from a clean checkout to
+GDS and the hand-off views of 1.2, runs its sign-off configuration and the
+project's own checks on that database (scan shift, four-state reset, clock
+tree, routed rules, rule script, timing models and the clock-gate check,
+`make own-checks`), then builds 1.2.1 (`make spare-eco spare-route
+eco-handoff`), runs signoff/scppm_decoder_1v2v1.toml and the own checks on
+the ECO database (`make own-checks-1v2v1`). `make own-checks-bad` shows
+each own check failing on a planted fault; the gate check's bad inputs are
+release 1.1's RTL (commit e5b0e7a), release 1.2's second attempt (commit
+8955a9c) and two RTL patches in tests/probes/bad/.
 
 Comparisons with an earlier release, whose views are built from its tag:
 `make pins-compare PINS_REFERENCE_LEF=FILE` (and `pins-compare-bad`), `make
@@ -221,4 +290,8 @@ closed cycles, `make sram-probe` each SRAM port's selected cycles, `make
 merge-probe` the merge tables' events, `make merge-force` the words that
 change with merge table 2's takes forced off, and `make mutant-proof-NAME`
 asks the equivalence tool whether a mutant in tests/mutants/ changes an
-output (run 14). `make layout-picture` redraws doc/layout.png.
+output (run 14). `make layout-picture` redraws doc/layout.png. `make eco-views-diff` lists
+the timing-model arcs of 1.2.1 that move against 1.2's, and `make
+timing-notes` measures the SRAMs' early dout change against the read-data
+registers' hold and breaks the latest clk_dec insertion path down by
+stage.

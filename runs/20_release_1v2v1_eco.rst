@@ -65,7 +65,7 @@ give the true reset to the tree.
 
 Two methods were built, in that order.
 
-**Spare mux.** The issue's method: the nearest spare group's mux2_2 (and its
+**Spare mux.** The planned method: the nearest spare group's mux2_2 (and its
 inverter where polarity needs it) rebuilds the bypass, and the merged cells
 are cut off with their inputs tied. The group is chosen by the sum of
 distances to the bypass's sources and loads; spare_19 (mux at 1009.93,
@@ -367,7 +367,7 @@ What was not run or not met
 ---------------------------
 
 - The power goal: 118.99 mW against 115, 1.2's figure (signoff/pending).
-- The spare-mux method of the issue was built and left out: it missed the
+- The planned spare-mux method was built and left out: it missed the
   slew limit in every build.
 - No bench run raises test_mode, so the bypass's test path is exercised by
   no simulation; crossings and equiv cover its function in functional mode

@@ -60,7 +60,7 @@ rebuilds unchanged (run 20):
   wiring is held, and spliced back. No cell is added, moved, removed or
   resized, so the fill and clock tree are 1.2's.
 
-The issue's first method, a bypass rebuilt from the nearest spare group's
+The first method, a bypass rebuilt from the nearest spare group's
 mux, was built and left out: the group is 150 um from the synchronizer,
 and the weak buffer there drove the 210 um wire at 0.86 to 1.02 ns of slew,
 over the 0.75 ns limit, in every build (run 20). All 22 spare groups remain.

@@ -62,7 +62,7 @@ rebuilds unchanged (run 20):
 
 The first method, a bypass rebuilt from the nearest spare group's
 mux, was built and left out: the group is 150 um from the synchronizer,
-and the weak buffer there drove the 210 um wire at 0.86 to 1.02 ns of slew,
+and the weak buffer there drove the 210 um wire at 0.80 to 1.02 ns of slew,
 over the 0.75 ns limit, in every build (run 20). All 22 spare groups remain.
 dec_rst_n's timing arc is again a recovery check on clk_dec alone (-0.753 ns
 at ss), as in 1.1; it is the one arc of the models that moves.

@@ -123,9 +123,11 @@ Ports
    * - scan_en
      - in
      - 1
-     - static
+     - static in functional mode
      - west
-     - Scan shift enable, also the clock gates' test enable
+     - Scan shift enable, also the clock gates' test enable. Held low in
+       functional mode. In scan test it falls for capture cycles, timed like
+       scan_in
    * - scan_in[11:0]
      - in
      - 12
@@ -158,8 +160,9 @@ with s_last on the last one.
 - No word is ever written above the codeword's count.
 - s_ready is low during dec_rst_n and in the first cycles after it, while the
   slot memory holds a codeword that is still being decoded (from its last
-  word until the output iteration's outer half starts), and for a cycle now
-  and then while the decoder's edge-metric accesses use the slot memory. The
+  word until the output iteration's outer half starts), for a cycle now
+  and then while the decoder's edge-metric accesses use the slot memory,
+  and while a memory test is claimed or runs (section Memory test). The
   source must not expect s_ready to be high in any given cycle.
 
 Data output
@@ -268,6 +271,31 @@ after it.
      - [15:0] the largest number of clk_dec cycles that one iteration of the
        last codeword sent took, from the start of its inner half to the start
        of the next inner half. Zero for a codeword of one iteration
+   * - 0x028
+     - MEMTEST_CONTROL
+     - RW
+     - 0
+     - [0] START, write 1 to request a memory test. Reads 0. [17:8] MASK,
+       bank i is left out of the test when bit i is 1. Other bits read 0. A
+       write while a test is pending or running changes nothing
+   * - 0x02C
+     - MEMTEST_STATUS
+     - RO
+     - 0
+     - [0] RUNNING, a test holds the memories. [1] DONE, a test ran to its
+       end since the last take or clk_dec reset. [2] FAILED, a fail bit below
+       is 1. [3] PENDING, a START is waiting to be acknowledged (live, not
+       copied). [17:8] PORT0_FAIL, bit 8+i is set when bank i's port 0 failed
+       a compare. [29:20] PORT1_FAIL, bit 20+i likewise for port 1. Bits
+       20 to 23 (slot banks' port 1) and bit 17 (metric bank's port 0) always
+       read 0
+   * - 0x030
+     - MEMTEST_FAILURE
+     - RO
+     - 0
+     - The first failure of the last test. [8:0] ADDRESS, [11:9] ELEMENT,
+       [14:12] BACKGROUND, [15] PORT, [19:16] BANK, [31] VALID. All zero
+       until a failure is recorded
 
 The counters and STATUS bits 1 to 16 are kept on clk_dec and copied to HCLK
 by a handshake. A read returns values at most 16 HCLK cycles older than the
@@ -277,6 +305,182 @@ word).
 - IRQ_STATUS bits are set when the copied counters change. When a set and a
   write of 1 to the same bit meet in one cycle, the bit stays set.
 - irq is high while IRQ_STATUS and IRQ_ENABLE share a set bit.
+
+Memory test
+-----------
+
+The block tests its ten SRAM macros on request. The test takes the
+memories once the decoder is idle, writes and reads every word of every
+bank that MASK does not leave out with the March C- algorithm in six data
+backgrounds, and gives the memories back. The specification gives the
+algorithm and the order of the operations (section Memory test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Words
+     - Ports read by the test
+   * - 0 to 3
+     - ``u_slot_ram0`` to ``u_slot_ram3``
+     - 512
+     - Port 0
+   * - 4 to 8
+     - ``u_ext_ram0`` to ``u_ext_ram4``
+     - 512
+     - Port 0 in backgrounds 0, 2 and 4, port 1 in backgrounds 1, 3 and 5
+   * - 9
+     - ``u_metric_ram``
+     - 256
+     - Port 1
+
+MEMTEST_FAILURE names the failing read in the specification's numbering:
+ELEMENT 0 to 5, BACKGROUND 0 to 5, ADDRESS 0 to 511 (0 to 255 in bank 9)
+and the PORT that read. The test raises no interrupt.
+
+Register sequence
+~~~~~~~~~~~~~~~~~
+
+#. Write MEMTEST_CONTROL with START at 1 and MASK set for the banks to
+   leave out. A read of MEMTEST_STATUS right after a taken write returns
+   PENDING at 1.
+#. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
+   memories. A codeword that was being loaded, decoded or sent is finished
+   first.
+#. Wait 16 HCLK cycles, so that the status copy is newer than the take, and
+   read MEMTEST_STATUS until DONE is 1.
+#. FAILED and the fail bits of that read are the result, and
+   MEMTEST_FAILURE holds the first failure, with VALID at 1 when FAILED is
+   1.
+
+The fields other than PENDING are kept on clk_dec and copied to HCLK with
+the counters, so a read returns values at most 16 HCLK cycles old, and
+every field of one read comes from one copy. PENDING is live. Once DONE
+reads 1, MEMTEST_STATUS and MEMTEST_FAILURE hold until the next test takes
+the memories. While dec_rst_n is low, and until the first copy after it,
+the copied fields read 0 like the rest of the copied status.
+
+Run time
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Length
+   * - From the HCLK edge that takes the START to the take, block idle
+     - The fifth or sixth clk_dec edge after it
+   * - From the take to PENDING reading 0
+     - The third or fourth HCLK edge after it
+   * - From the take to the end of the test (RUNNING cleared, DONE set)
+     - 30,724 clk_dec cycles (393.3 us)
+   * - From the end of the test to DONE in the copy
+     - At most 16 HCLK cycles
+   * - s_ready low, test started from an idle block with no slot word offered
+     - 30,726 clk_dec cycles
+
+While a test is claimed or runs, s_ready is low, from the second clk_dec
+edge after the request is seen on clk_dec until the edge after the test
+ends, apart from the loading of a codeword that came first. m_valid is low
+through the test, and m_data, m_last and m_error keep the last word's
+values. The memories hold test patterns afterwards, and the next codeword
+decodes exactly as after a reset.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+A START reaches clk_dec through a two-flop synchronizer. We count clk_dec
+edges from E0, the edge at which the request is first seen there
+(``request_seen`` high), which is the second or third clk_dec edge after
+the HCLK edge that takes the START. The claim starts at E0+1, and the
+loader sees load_enable held low only after that edge. s_ready, if it was
+high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
+
+.. list-table:: START against a codeword's first word, block idle before
+   :header-rows: 1
+
+   * - First word taken at
+     - Outcome
+   * - E0-4 to E0
+     - The codeword is loaded, decoded and sent first. The test takes the
+       memories at the first edge at which the block is idle again.
+   * - E0+1
+     - As above. The claim starts at this edge, but the loader saw
+       load_enable high in the cycle before it.
+   * - E0+2
+     - As above. s_ready falls at this edge but was high in the cycle
+       before it, so the word is taken.
+   * - E0+3 or E0+4 (s_valid first high after E0+2)
+     - The word is not taken, since s_ready is low. The test takes the
+       memories at E0+3 and runs. s_ready rises 30,725 edges after E0+3,
+       and the word is taken at the next edge, so the codeword follows the
+       test.
+
+.. list-table:: Other cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - START while a codeword is decoded or sent
+     - The codeword is finished and sent. A codeword whose first word was
+       taken at E0+2 or earlier, for example in the output iteration, is
+       loaded, decoded and sent too. No other codeword starts, and the test
+       takes the memories once the block is idle.
+   * - START while a START is pending or a test runs
+     - Ignored, START and MASK alike. Writes are taken again two or three
+       HCLK cycles after the test ends, so a START written after a read
+       that returned DONE at 1 is always taken.
+   * - MEMTEST_CONTROL written with START at 0
+     - While a START is pending or a test runs, ignored, and MASK reads back
+       the mask of that test. Otherwise MASK is stored and no test starts.
+   * - MEMTEST_STATUS read while the status changes
+     - All copied fields come from one copy, so RUNNING, DONE, the fail
+       bits and MEMTEST_FAILURE's copy agree with one clk_dec cycle.
+       PENDING may be newer. A fail bit is set one clk_dec cycle before the
+       record, so a copy made in that cycle shows FAILED at 1 with VALID at
+       0. Once DONE reads 1 they agree. Two reads may come from two copies.
+   * - START while the HCLK half of the crossings is in reset
+     - Ignored, and PENDING stays 0. The half is in reset while either reset
+       is low, until two HCLK edges after HRESETn rises, and until two or
+       three HCLK edges after the clk_dec domain leaves reset. After
+       HRESETn alone a START in the first cycle is therefore ignored and
+       one in the second cycle is taken. A START written after a read that
+       returned DEC_RESET at 0 is taken, unless a test is pending or
+       running.
+   * - dec_rst_n alone during a claim or a test
+     - The claim or test is aborted and does not start again. RUNNING,
+       DONE, the fail bits, the record, PENDING and MASK are cleared. The
+       memories' contents are undefined, as after any dec_rst_n, and the
+       next codeword decodes exactly as after a reset.
+   * - dec_rst_n alone, then a START and a codeword's first word, each in
+       the first cycle that can take it
+     - Both are served, the codeword first. Its first word is taken at the
+       second clk_dec edge after the clk_dec domain leaves reset. The START
+       is taken at the third HCLK edge after that at the earliest, since the
+       HCLK half leaves reset after the clk_dec domain, and it is seen on
+       clk_dec two clk_dec edges later still. The codeword is loaded,
+       decoded and sent, and the test runs after it.
+   * - HRESETn alone while a test runs
+     - The test runs to its end. PENDING and MASK read 0. The copied
+       fields read 0 until the first copy after the reset, then show the
+       running test and its result. A START in the first cycle after the
+       reset is ignored. One in the second or third cycle is taken and
+       served by the running test, before the HCLK half sees its
+       acknowledge again: PENDING reads 1 for a few cycles and no second
+       test runs. From the fourth cycle a START is ignored until the test
+       ends.
+   * - HRESETn alone while a START is pending
+     - The request and MASK are cleared and no test runs. The claim is
+       dropped by the fourth clk_dec edge after HRESETn falls, and
+       load_enable is no longer held. If the test would have taken the
+       memories at one of the first three clk_dec edges after HRESETn
+       falls, it may still start, and it then runs to its end with the
+       MASK of its START. DONE and the fail bits keep the values of the
+       last test that ran.
+   * - Both resets together
+     - As dec_rst_n alone. The block starts idle with the reset values of
+       every register, and no test starts.
 
 Resets
 ------
@@ -292,12 +496,15 @@ Resets
      - The whole clk_dec domain: loader, decoders, output, counters and
        status. The HCLK copies of status and counters read zero while it is
        low and until the first copy after it. CONFIG and IRQ_STATUS keep their
-       values, and no interrupt bit is set by the reset.
+       values, and no interrupt bit is set by the reset. A memory test that
+       is claimed or running is aborted and does not start again, and its
+       status, record, request and MASK are cleared.
    * - HRESETn
      - 38.4 ns
      - The register file. A codeword in progress is finished with its own
        configuration. The first copy of status after the reset sets no
-       interrupt bit.
+       interrupt bit. A running memory test runs to its end. A START that
+       is pending is cleared with MASK, and its claim is dropped.
 
 - dec_rst_n alone in mid-input: the words of the interrupted codeword that
   follow the reset end with s_last before the count, so they form a short
@@ -306,7 +513,8 @@ Resets
   without m_last. The frame processor must drop a frame that is cut short
   this way (see the integration notes).
 - HRESETn alone: AHB accesses in the first cycle after it ends are served
-  normally, with the reset values. An event whose copy is still crossing when
+  normally, with the reset values, except a START, which is ignored in that
+  cycle (section Memory test). An event whose copy is still crossing when
   HRESETn falls (up to 16 HCLK cycles before it) may set its IRQ_STATUS bit
   after the reset. Older events never do.
 - dec_rst_n alone within 16 HCLK cycles after an event may lose that event's
@@ -314,3 +522,6 @@ Resets
   crosses.
 - Both together: the block starts idle, with the reset values of every
   register.
+- The minimum lengths hold with the memory test's request crossing and
+  acknowledge in them. Each reset, alone or with the other, and a START or a
+  codeword right after it, has the outcome listed in section Memory test.

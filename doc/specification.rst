@@ -346,6 +346,12 @@ Unit structure
      - Configuration, status and counters on HCLK, with both halves of every
        crossing to clk_dec.
 
+Release 1.3 adds the memory test sequencer ``memory_test``
+(``u_memory_test``), which is not a decoding unit. It sits in the band
+beside the register file's clk_dec side, drives the test multiplexers in
+every SRAM wrapper while a test runs, and is stopped otherwise (section
+Memory test).
+
 A lane serves one slot position of a PPM symbol and forms the branch metrics
 of both start states, for the forward and the backward recursion. At 16
 lanes one PPM-16 symbol is taken each cycle by each recursion.
@@ -634,6 +640,357 @@ The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
 never passes at ``ITER_MAX`` 16 and checks that it leaves within 208,333
 cycles of its last slot word.
 
+Memory test
+-----------
+
+Release 1.3 adds a test of the ten SRAM macros, which software starts
+through the register file (*SCPPM decoder block: ports and registers*,
+section Memory test). The sequencer ``memory_test`` (``u_memory_test``)
+takes the memories from an idle decoder, runs March C- over every bank at
+once in six data backgrounds, and gives the memories back. The wrappers
+compare the read data and keep a fail bit for each tested port, and the
+sequencer records the first failure.
+
+The sequencer runs on clk_dec behind its own gate, ``u_memory_test_gate``
+in the top, which is closed while no test is requested or running
+(section Clock gates). Its states are IDLE, CLAIM (the request is seen and
+the decoder is being stopped) and RUN (the test holds the memories).
+``test_claim`` is high in CLAIM and RUN.
+
+Algorithm
+~~~~~~~~~
+
+Each background B has a pattern P(B). Data 0 is P(B) and data 1 is its
+complement. For B above 0, bit j of P(B) is the complement of bit B-1 of
+the bit number j (at B = 1, bit j is 1 where j is even). Any two bits of a
+word differ in some bit of their bit numbers, so in some background they
+are written with opposite values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background B
+     - P(B), data 0
+     - Bit j of P(B)
+   * - 0
+     - 0x00000000
+     - 0
+   * - 1
+     - 0x55555555
+     - not j[0]
+   * - 2
+     - 0x33333333
+     - not j[1]
+   * - 3
+     - 0x0F0F0F0F
+     - not j[2]
+   * - 4
+     - 0x00FF00FF
+     - not j[3]
+   * - 5
+     - 0x0000FFFF
+     - not j[4]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element E
+     - Address order
+     - Operations at each address
+     - Cycles
+   * - 0
+     - up
+     - w0
+     - 512
+   * - 1
+     - up
+     - r0, w1
+     - 1,024
+   * - 2
+     - up
+     - r1, w0
+     - 1,024
+   * - 3
+     - down
+     - r0, w1
+     - 1,024
+   * - 4
+     - down
+     - r1, w0
+     - 1,024
+   * - 5
+     - up
+     - r0
+     - 512
+
+Up is address 0 to 511 and down is 511 to 0. March C- lets elements 0 and
+5 run in either order, and we run both up. The test runs backgrounds 0 to
+5, and in each background elements 0 to 5, with no idle cycle between
+elements or backgrounds. Every operation takes one cycle and goes to every
+tested bank at once, so a background takes 5,120 cycles and the test
+30,720. A read expects data 0 (r0) or data 1 (r1) of the current
+background.
+
+Banks and ports
+~~~~~~~~~~~~~~~
+
+The bank number is the bit number in MASK, in the fail bits and in the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Words
+     - Writes
+     - Reads in backgrounds 0, 2, 4
+     - Reads in backgrounds 1, 3, 5
+   * - 0 to 3
+     - ``u_slot_ram0`` to ``u_slot_ram3``
+     - 512
+     - Port 0
+     - Port 0
+     - Port 0
+   * - 4 to 8
+     - ``u_ext_ram0`` to ``u_ext_ram4``
+     - 512
+     - Port 0
+     - Port 0
+     - Port 1
+   * - 9
+     - ``u_metric_ram``
+     - 256
+     - Port 0
+     - Port 1
+     - Port 1
+
+The extrinsic banks read on port 1 in every other background, so that port
+1's own address decoder runs through the up and down elements and an
+address fault of that port is found. The metric bank has no read path on
+port 0 (``PORT0_READS`` = 0), so its port 0 only writes and all its reads
+use port 1. The slot banks' port 1 is unused, and no test reads it.
+
+The metric bank takes the low eight bits of the address. It takes no
+access at addresses 256 to 511: its chip selects stay low and it gets no
+compare strobe in those cycles.
+
+Operations and test multiplexers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle of a test the sequencer drives one operation from its
+registers to all ten wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Operation
+     - 1
+     - An operation is issued in this cycle
+   * - Write
+     - 1
+     - Write when high, read when low
+   * - Address
+     - 9
+     - Word address, of which the metric bank takes bits 7 to 0
+   * - Port
+     - 1
+     - High in backgrounds 1, 3 and 5, where the extrinsic banks read on
+       port 1
+   * - Background
+     - 3
+     - B, from which the wrapper forms P(B)
+   * - Inversion
+     - 1
+     - Data 1 when high, data 0 when low
+
+Each wrapper forms its write data from the background and the inversion,
+and its chip selects from the operation, the write bit, its bank's port
+rule from the table above, its own mask bit and, in the metric bank, the
+address range. A masked bank gets no chip select and no compare strobe, so
+it is neither written nor compared and its fail bits stay 0. The mask is
+taken from the register file at the edge at which the test takes the
+memories and is held in the sequencer until the next take.
+
+The test multiplexers sit in each wrapper beside the macro's pins and the
+read-data registers, in front of cs0, we0, addr0, din0, cs1 and addr1. The
+sequencer's select holds them on the test's inputs from the edge at which
+the test takes the memories to the edge at which it releases them, in
+every wrapper, masked or not, so no decoder unit reaches a memory while a
+test runs. The byte masks stay tied high. The port gates' enables take the
+multiplexed chip selects, so the test's accesses pass through the same
+port gates as the decoder's, and a gate that never opens fails the test.
+The multiplexers add one cell level to every macro input path.
+
+A read is followed by the write of the same address in the next cycle, on
+port 0, so no bank reads and writes one word in one cycle during a test
+either.
+
+Compare and first failure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read issued in cycle t is compared as follows:
+
+#. Cycle t: the controls are at the macro pins, and the macro samples them
+   at the edge that ends the cycle.
+#. Cycle t+1: the macro drives dout after the falling edge, and the
+   read-data register loads it at the edge that ends the cycle, as for
+   every read (section SRAM and merge-table clocks).
+#. Cycle t+2: the wrapper compares the read-data register with the expected
+   word. At the edge that ends the cycle it loads the result into the
+   port's fail pulse and sets the port's sticky fail bit if the result is a
+   mismatch.
+#. Cycle t+3: the fail pulse is high. At the edge that ends the cycle the
+   sequencer loads its record.
+
+The sequencer delays the expected background, the inversion and the
+compare strobe of each bank and port by two cycles in its own gated
+registers, so they reach the wrapper in cycle t+2 with the read data. The
+wrapper keeps no expected data, and no 32-bit test bus crosses the macro
+field. Read data are compared only from the read-data register, never on
+dout.
+
+Each wrapper holds a fail pulse and a sticky fail bit for each port that a
+test reads: port 0 of a slot bank, both ports of an extrinsic bank and
+port 1 of the metric bank, 14 ports in all. They run on clk_dec itself
+beside the read-data registers and reset asynchronously on the clk_dec
+reset net. The sticky bits are cleared at the edge at which a test takes
+the memories and by the clk_dec reset, and otherwise only ever set.
+
+The record holds the bank, port, element, background and address of the
+first failing read. The sequencer carries these fields three cycles to
+line up with the fail pulses, and loads the record at the end of the
+first cycle in which any fail pulse is high. When several banks fail in
+that cycle, the lowest bank number is recorded. A bank reads one port in a
+cycle, so its two ports never fail in the same cycle. Later failures set
+their sticky bits and leave the record. The record is cleared at the take
+edge and by the clk_dec reset. Because a sticky bit is set one edge before
+the record, a status copy made in that one cycle shows the fail bit
+without the record.
+
+Hand-over from the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A START reaches clk_dec as ``request_seen``, the output of a two-flop
+synchronizer (section Crossings). We count edges from E0, the clk_dec edge
+at which ``request_seen`` is first high:
+
+#. E0+1: the sequencer passes from IDLE to CLAIM, since ``request_seen`` is
+   high and its acknowledge is low. ``test_claim`` rises, and the top gives
+   the loader ``load_enable & ~test_claim`` in place of iteration control's
+   load_enable.
+#. E0+2: the loader's activity term (s_ready differs from its load_enable)
+   opens its clock, and s_ready falls if it was high. A first word with
+   s_valid high at this edge is still taken, since s_ready was high in the
+   cycle before it.
+#. E0+3 or later: the test takes the memories at the first edge at which
+   ``request_seen`` is high, the loader's activity term is low (state IDLE,
+   no configuration pull in flight, no framing-error pulse, an empty write
+   buffer and s_ready low) and iteration control is IDLE with m_valid low.
+   At that edge (the take edge) the sequencer enters RUN, raises the
+   acknowledge, takes the mask, clears DONE, the fail bits and the record,
+   switches the multiplexers to the test, and issues the first operation in
+   the cycle that follows.
+
+If a codeword's first word was taken at E0+2 or earlier, the loader is not
+idle at E0+3. The codeword is loaded, decoded and sent first, and the test
+takes the memories at the first edge at which the block is idle again. No
+further codeword starts in between, because the held load_enable keeps
+s_ready low once the loader is back in IDLE. While the loader is loading,
+its s_ready follows its buffer as before, so the codeword that won is
+loaded whole.
+
+From E0+2 s_ready stays low until the edge after the test ends, apart from
+the loading of a codeword that won. m_valid stays low through the test,
+since iteration control holds no codeword. If ``request_seen`` is low at an
+edge in CLAIM (HRESETn alone cleared the request before the take), the
+sequencer returns to IDLE with no test run, the claim ends at that edge,
+and s_ready rises at the next.
+
+End of a test
+~~~~~~~~~~~~~
+
+The last read (background 5, element 5, address 511) is issued in the
+cycle that ends 30,720 edges after the take edge, and it is recorded three
+edges later. At the next edge the test ends: the sequencer returns to
+IDLE, the multiplexers and load_enable are released, DONE is set and
+RUNNING is cleared. The acknowledge falls at the same edge, or at the first
+later edge at which ``request_seen`` is low. s_ready rises at the next edge
+when the loader has buffer space, which it always has after a test.
+
+Every word of a tested bank then holds data 0 of background 5,
+0x0000FFFF (words 0 to 255 in the metric bank), unless a fault changed it.
+A masked bank keeps what it held before the test. A test that dec_rst_n
+cuts short leaves undefined contents, as any clk_dec reset does.
+
+The next codeword decodes exactly as after a reset, because the decoder
+never reads a memory word that the same codeword has not written first.
+We rely on these facts from the sections above:
+
+- Slot memory (sections Memories and Port scheduling). The loader writes
+  every word 0 to C-1 of a codeword before iteration control takes it,
+  since a codeword counts as loaded only once its write buffer is empty,
+  and the inner decoder's symbol streams read no other word. Words C to
+  1,919 are never read.
+- Edge metrics (sections Sliding windows and Edge metrics). The first
+  iteration starts every window from all zeros and reads no edge. In a
+  later iteration window w reads edge w+1, which window w+1 wrote in the
+  iteration before, and an inner edge word is always written whole.
+- Extrinsic memory (sections Streams between units and Read-merge-write).
+  In the first iteration the interleaver delivers zero priors without
+  reading the memory, and the inner half writes every word 0 to 503 of
+  every bank whole before the outer half reads any. A merged word takes
+  its other entries from that word. Words 504 to 511 are never read.
+- Metric memory (section Sliding windows). The backward recursion of a
+  window reads only the metrics that the forward recursion wrote for that
+  window in the same half.
+- The merge tables are cleared at every outer start, and every decoder
+  unit tracks its own reads and takes a read-data register only in the
+  cycle in which its own read arrives, never one of the test's.
+
+No decoder register changes during the test apart from the loader's
+s_ready, so the decoder's registers are those of an idle block between two
+codewords. What the memories held before a codeword, whether an earlier
+codeword, a test pattern or the undefined contents after a reset, cannot
+reach its decoding.
+
+Run time
+~~~~~~~~
+
+We count from the take edge T. The operations fill the 30,720 cycles that
+follow the edges T to T+30,719. The last read's data are in the read-data
+register after T+30,721, its compare after T+30,722 and its record after
+T+30,723, and the test ends at T+30,724. The test therefore holds the
+memories for 30,720 + P cycles, where P is the test's drain: the
+read-data register, the compare register, the record and the edge that ends
+the test. The RTL fixes P at 4, so a test holds the memories for 30,724
+cycles (393.3 us).
+
+From an idle block, with no slot word offered, s_ready falls at E0+2 = T-1
+and rises at T+30,725, so it is low for 30,720 + P + 2 = 30,726 cycles. The
+testbench prints this count as ``FIGURE memtest_cycles`` for such a test,
+and it must not exceed 30,726. The claim's first edge (E0+1) does not
+count, because the hold reaches the loader only after it.
+
+From the HCLK edge that takes the START, ``request_seen`` rises at the
+second or third clk_dec edge (E0), so an idle block is taken at the fifth
+or sixth clk_dec edge after the write. A codeword in progress delays the
+take until it has been sent.
+
+What the test leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The byte masks, which are tied high, so the macros' mask logic is only
+  ever seen with every lane written.
+- The slot banks' port 1, which is unused, and the metric bank's port-0
+  read path, which does not exist.
+- The port gates' wordline rule (design review R35). Read data cannot show
+  whether a row stayed open after an access.
+- The decoder's own paths into the test multiplexers, which scan covers.
+
 Clocks, resets and modes
 ------------------------
 
@@ -667,7 +1024,7 @@ Clocks, resets and modes
      - Both at speed, asynchronous
    * - ``shift``
      - 1
-     - 1
+     - 1 to shift, 0 in a capture cycle (section Scan)
      - Both at 50 ns (20 MHz), from one tester clock and in phase
 
 In ``shift`` the two clocks are timed as one, so a chain can pass from one
@@ -685,7 +1042,8 @@ edge that ends cycle t passes. The test enable of every gate is scan_en, so
 every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
 unit gates. Release 1.2 adds one gate for each SRAM port and one for each
 merge table of the interleaver, 28 in all, because the workload's power in
-release 1.1 went mostly to clock edges that did no work (run 17).
+release 1.1 went mostly to clock edges that did no work (run 17). Release
+1.3 adds the memory test's gate, 29 in all.
 
 .. list-table::
    :header-rows: 1
@@ -727,6 +1085,12 @@ release 1.1 went mostly to clock edges that did no work (run 17).
      - ``allocate | load | merge | clear | ~rst_n`` of that table
      - For the edge that ends a cycle in which one of the table's registers
        changes
+   * - ``u_memory_test_gate`` in the top (release 1.3)
+     - ``memory_test``
+     - ``request_seen | acknowledge | (state != IDLE) | ~rst_n``
+     - From the edge after request_seen rises through the claim and the
+       test, until the sequencer is in IDLE with its acknowledge low, and
+       during reset
 
 ``port0_selected`` and ``port1_selected`` are the chip selects registered
 on clk_dec, so each port also sees the edge after every access, with its
@@ -739,7 +1103,9 @@ every port gate is open during the clk_dec reset, and the slot banks' unused
 port 1, tied low in releases 1.0 and 1.1, is clocked during reset with its
 chip select low, so that no row stays open from power-up. The wrappers' read-data
 registers and their ``read_pending`` flags, the interleaver outside its
-tables and its inner side, and iteration control run on clk_dec itself. Gates on the read-data
+tables and its inner side, and iteration control run on clk_dec itself, and
+so do, from release 1.3, the wrappers' fail pulses and sticky fail bits and
+the memory test's request synchronizer. Gates on the read-data
 registers were tried and left out: each drives registers spread along a
 macro's 683 um data face, and the clock tree could not balance them within
 the insertion limit (run 18).
@@ -922,12 +1288,55 @@ clk_dec half is not cleared by HRESETn. Its only state is the loader's
 configuration request, a level that the HCLK half serves again once its
 reset ends, and the status handshake's request, which the HCLK half answers
 again after its reset, so a clear there could not change what either side
-sees. A two-flop synchronizer is certain to see a level only if it lasts
+sees. The memory test's clk_dec half, the request synchronizer and the
+acknowledge, is not cleared by HRESETn either: the synchronizer follows the
+cleared request, and the acknowledge belongs to a test that HRESETn lets
+finish. A two-flop synchronizer is certain to see a level only if it lasts
 three periods of its clock, so each reset lasts at least three periods of
 the other domain's clock: 3 x 20 = 60 ns for dec_rst_n and 3 x 12.8 = 38.4 ns
 for HRESETn. Its own domain needs less, because both resets assert
 asynchronously. What a reset of one domain alone does is specified in
 *SCPPM decoder block: ports and registers*, section Resets.
+
+The memory test (release 1.3) leaves both figures as they are:
+
+- dec_rst_n clears asynchronously the sequencer's state, its acknowledge,
+  its delayed strobes and its status and record, the request
+  synchronizer, and the wrappers' fail pulses and sticky bits, so the test
+  needs no clk_dec edge in reset. The fields that the sequencer delays
+  beside the strobes have no reset and are used only with a strobe. The
+  request and the HCLK half's acknowledge synchronizer clear through
+  ``u_hclk_cross_reset`` as soon as ``u_dec_reset_sync`` asserts, and that
+  half is released two or three HCLK edges after the clk_dec domain. The
+  clk_dec half therefore leaves reset with no request to see, and a request
+  that the reset cut is never served.
+- HRESETn clears the request at once. A START can set it again only once
+  the HCLK half has left reset, two HCLK edges after HRESETn rises, so the
+  request stays low for longer than HRESETn itself. With HRESETn at 38.4 ns
+  or more, that is three clk_dec periods, so ``request_seen`` is certain to
+  fall before the request or ``mask_hold`` can change again. The
+  acknowledge's synchronizer restarts from 0 and shows a running test's
+  acknowledge again two HCLK edges after the HCLK half's release.
+- Both together need the longer figure, 60 ns.
+
+What a reset does to a test:
+
+- dec_rst_n, alone or with HRESETn, aborts a claim or a test. The sequencer
+  returns to IDLE, which releases the multiplexers and load_enable. The
+  acknowledge, RUNNING, DONE, the fail bits and the record are cleared, and
+  the request and MASK are cleared through ``u_hclk_cross_reset``, so no
+  test starts when the reset ends. A START written once the HCLK half has
+  left reset is served normally. The memories' contents are undefined, as
+  after any clk_dec reset.
+- HRESETn alone while a test runs: the test runs to its end and releases
+  the memories as usual. The HCLK copies read 0 until the first copy after
+  the reset and then show the test's status.
+- HRESETn alone while a request waits: the request and MASK are cleared,
+  ``request_seen`` falls at the second or third clk_dec edge after HRESETn
+  falls, and a claim is dropped at the first edge that sees it low. If the
+  take falls on one of the first three clk_dec edges after HRESETn falls,
+  the test may still start, with the mask written with its START, and it
+  then runs to its end.
 
 In test mode every reset synchronizer is bypassed, so that shift never
 resets a flop. The tester holds both resets high while it shifts.
@@ -938,11 +1347,10 @@ Test bypass
 The bypass is a kit mux cell (sky130_fd_sc_hd__mux2_2) inside the
 synchronizer's wrapper, with test_mode on its select, the raw reset on A1
 and the second flop on A0. It is under dont_touch, so synthesis keeps it as
-one cell in every instance of the wrapper. Written as a plain conditional
-assignment, synthesis may merge it with the logic around it. In release 1.2
-it built ``u_dec_reset_sync``'s bypass as one a222oi cell that also holds the
-consensus term dec_rst_n & stage2, so the pin reached the whole clk_dec
-domain past the flops with test_mode at 0.
+one cell in every instance of the wrapper. From release 1.3 the cell
+stands in the RTL of rtl/ for every instance. Written as a plain
+conditional assignment, as in release 1.2, synthesis may merge it with the
+logic around it.
 
 .. list-table::
    :header-rows: 1
@@ -967,16 +1375,12 @@ HRESETn also reaches the register file's HCLK flops directly in both modes,
 as stated above.
 
 In the 1.2 netlist synthesis merged the bypass of ``u_dec_reset_sync``
-alone: an inverter on test_mode, the a222oi, a buffer and an inverter made
-the released reset. ``u_hclk_cross_reset``'s bypass is a mux2 cell by
-itself, which passes nothing from A1 with the select at 0, so it needs no
-fix. Release 1.2.1 takes the change as a metal-only ECO (see the integration
-notes, section Release 1.2.1). The a222oi's consensus term (C1 on dec_rst_n,
-C2 on stage2) is tied low, so what is left of the gate is exactly the
-inverted bypass, and the buffer and inverter behind it restore the
-polarity as before. A bypass rebuilt from the nearest spare group's mux2_2
-was built first, and missed the slew limit on its 210 um input wire. The
-RTL change is kept as a patch outside rtl/, which stays release 1.2's.
+into one a222oi cell that also held the consensus term dec_rst_n & stage2,
+so the pin reached the whole clk_dec domain past the flops with test_mode
+at 0. Release 1.2.1 repaired the built database by a metal-only ECO that
+tied that term low (see the integration notes, section Release 1.2.1), and
+kept the RTL change as a patch outside rtl/. Release 1.3 is built from RTL
+that holds the kit cell, so neither the ECO nor the patch applies to it.
 
 Crossings
 ~~~~~~~~~
@@ -1004,6 +1408,21 @@ Crossings
      - clk_dec, HCLK
      - Request and acknowledge through two-flop synchronizers, with the
        data held while they cross
+   * - Memory test request (release 1.3)
+     - HCLK, clk_dec
+     - Two-flop synchronizer on clk_dec itself (``request_seen``)
+   * - Memory test acknowledge
+     - clk_dec, HCLK
+     - Two-flop synchronizer on HCLK
+   * - Memory test bank mask, 10 bits
+     - HCLK, clk_dec
+     - Qualified by the request. ``mask_hold`` is stable while the request is
+       high, and the sequencer takes it only at the take edge, at which
+       ``request_seen`` is high
+   * - Memory test status
+     - clk_dec, HCLK
+     - In the status and counters copy: RUNNING, DONE, the 14 used fail bits
+       and the record, all from one copy
 
 The loader raises the configuration request with the first accepted word of
 a codeword and holds it until the acknowledge returns. The register file
@@ -1019,6 +1438,41 @@ clk_dec side marks which counters changed since the last copy, and the
 register file sets the matching IRQ_STATUS bits when the copy arrives.
 There is no separate event toggle. The first copy after either reset sets
 no interrupt bit.
+
+The memory test has a request crossing of its own, because CONFIG's
+crossing is pulled by clk_dec only at a codeword's first word and would
+serve a held request again after dec_rst_n. Its HCLK half lies in the
+register file:
+
+- A write of MEMTEST_CONTROL is taken when the HCLK half is out of reset,
+  ``request`` is low and the synchronized acknowledge is low. Otherwise it
+  changes nothing, START and MASK alike.
+- A taken write stores MASK. With START at 1 it also sets ``request`` and
+  loads ``mask_hold`` with the same MASK.
+- ``request`` falls at the HCLK edge after the synchronized acknowledge is
+  first seen high. PENDING in MEMTEST_STATUS is ``request`` itself, and a
+  read right after a taken write of START returns it at 1, as every
+  register reads back a write at once.
+- ``request`` and the stored MASK are cleared by HRESETn and by the clk_dec
+  domain's reset, through ``u_hclk_cross_reset`` like every crossing's
+  HCLK half. ``mask_hold`` has no reset. It changes only at a taken write
+  with START, so it never changes while ``request_seen`` can still be high,
+  not even across a reset (section Resets).
+
+The clk_dec half is ``request_seen``, synchronized on clk_dec itself since
+the sequencer's own clock is stopped while no test is requested, and the
+acknowledge, a register of the sequencer. The acknowledge rises at the take
+edge and falls at the edge that ends the test, or at the first later edge
+at which ``request_seen`` is low. A START is therefore ignored from the
+write that was taken until two or three HCLK edges after the test ends. The
+sequencer enters CLAIM only with the acknowledge low, so a request that
+meets a high acknowledge is served by the test that is running and starts
+no second one.
+
+The test's status is kept on clk_dec and joins the status copy: RUNNING,
+DONE, the fail bits and the record from the sequencer and the wrappers. A
+read of MEMTEST_STATUS or MEMTEST_FAILURE returns the fields of one copy,
+apart from PENDING, which is live.
 
 Edge-metric port
 ~~~~~~~~~~~~~~~~
@@ -1045,6 +1499,25 @@ Each chain takes its flops from west to east. Flops in a channel's capture
 strips, and those of the edge strips with the nearest channel, are taken
 together, from the band outward, so that a chain enters and leaves each
 channel once.
+
+The memory test's flops and the wrappers' new fail pulses and sticky bits
+(release 1.3) join the 12 chains, which stay balanced to within one flop.
+
+From release 1.3 the step from shift to capture is timed. In ``shift``
+scan_en is no longer held at 1. It is an input like every other port in
+that mode, with 10 ns outside the block (a fifth of the 50 ns tester
+period) for its rise and its fall, timed to every scan flop's scan enable
+and to every clock gate's test enable (SCE). Capture cycles run at the
+shift clock, 50 ns on both clocks from the tester's one source, so the
+same mode times the capture cycle and the edges into and out of it, and
+there is no separate capture mode. ``func`` holds scan_en at 0 as before,
+and test_mode stays at 1 through a scan test.
+
+The scan shift simulation also pulls dec_rst_n low with test_mode high and
+checks that every flop whose asynchronous reset is on the clk_dec reset
+net goes to its reset value through the bypass. Flops with no reset, such
+as the wrappers' read-data registers and the loader's write buffer, are not
+part of that check.
 
 Floorplan and clocking
 ----------------------

@@ -19,32 +19,41 @@ RULES_BAD_SOURCE ?= $(RESULTS_DIR)/8_detail_place.odb
 
 # SCAN SHIFT
 # Chains are traced in the netlist, then shifted in the simulator at the shift mode's
-# period with their own lengths.
+# period with their own lengths. The trace also lists the flops whose set or reset pin
+# is on the net behind a reset synchronizer's test bypass, and the simulation then
+# pulls dec_rst_n low with test_mode high and sees each of them reset (review R51).
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_SHIFT_MARGIN = 64
 SCAN_SHIFT_SEED = 1
+SCAN_RESET_SYNCHRONIZERS = u_dec_reset_sync u_ahb_registers.u_hclk_cross_reset
+SCAN_RESET_PORT = dec_rst_n
+SCAN_TEST_PORT = test_mode
 
 # $(call scan_trace,NETLIST,DIR)
-scan_trace = mkdir -p $(2) && rm -f $(2)/chains.txt && \
-  { CHECK_NETLIST=$(1) CHECK_CHAINS=$(2)/chains.txt $(CHECKS_LAYOUT) scripts/scan_shift.tcl > $(2)/trace.log 2>&1; \
-    status=$$?; grep -E '^(PASS|FAIL) |^  chain' $(2)/trace.log || echo "FAIL scan-trace: no verdict, see $(2)/trace.log"; \
+scan_trace = mkdir -p $(2) && rm -f $(2)/chains.txt $(2)/resets.txt $(2)/resets.sv $(2)/bypasses.txt && \
+  { CHECK_NETLIST=$(1) CHECK_CHAINS=$(2)/chains.txt CHECK_RESETS=$(2)/resets.txt CHECK_RESET_MODULE=$(2)/resets.sv \
+      CHECK_BYPASSES=$(2)/bypasses.txt SCAN_RESET_SYNCHRONIZERS="$(SCAN_RESET_SYNCHRONIZERS)" \
+      SCAN_RESET_PORT=$(SCAN_RESET_PORT) SCAN_TEST_PORT=$(SCAN_TEST_PORT) \
+      $(CHECKS_LAYOUT) scripts/scan_shift.tcl > $(2)/trace.log 2>&1; \
+    status=$$?; grep -E '^(PASS|FAIL) |^  (chain|reset)' $(2)/trace.log || echo "FAIL scan-trace: no verdict, see $(2)/trace.log"; \
     test $$status -eq 0 && grep -q '^PASS scan-trace' $(2)/trace.log; }
 
 # $(call scan_sim,NETLIST,DIR)
-scan_sim = { $(call checks_sim,tb/models/*.v $(1) scripts/scan_shift_tb.sv,scan_shift_tb, \
-    +chains=$(2)/chains.txt +margin=$(SCAN_SHIFT_MARGIN) +seed=$(SCAN_SHIFT_SEED)) > $(2)/shift.log 2>&1; \
-    status=$$?; grep -E '^(PASS|FAIL) |^scan-shift:' $(2)/shift.log || echo "FAIL scan-shift: no verdict, see $(2)/shift.log"; \
-    test $$status -eq 0 && grep -q '^scan-shift: .* 0 failed' $(2)/shift.log; }
+scan_sim = { $(call checks_sim,tb/models/*.v $(1) $(2)/resets.sv scripts/scan_shift_tb.sv,scan_shift_tb, \
+    +chains=$(2)/chains.txt +resets=$(2)/resets.txt +margin=$(SCAN_SHIFT_MARGIN) +seed=$(SCAN_SHIFT_SEED)) > $(2)/shift.log 2>&1; \
+    status=$$?; grep -E '^(PASS|FAIL) |^scan-(shift|reset):' $(2)/shift.log || echo "FAIL scan-shift: no verdict, see $(2)/shift.log"; \
+    test $$status -eq 0 && grep -q '^scan-shift: .* 0 failed' $(2)/shift.log && grep -q '^scan-reset: .* 0 failed' $(2)/shift.log; }
 
 scan-shift: $(MACRO_LIB_FILES)
 	@echo "scan-shift: $(SCAN_NETLIST)"
 	@$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
 	@$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
 
-# A flop without its scan enable must fail the shift, and a flop taken off its chain by
-# two swapped scan data nets must fail the trace.
+# A flop without its scan enable must fail the shift, a flop taken off its chain by
+# two swapped scan data nets must fail the trace, and the decoder reset's bypass with its
+# raw reset input tied off must fail the reset step while its chains still shift.
 scan-shift-bad: $(MACRO_LIB_FILES)
-	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap
+	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap $(SCAN_DIR)/stuck
 	@tclsh scripts/scan_shift_bad.tcl cut $(SCAN_NETLIST) $(SCAN_DIR)/cut/netlist.v
 	@$(call scan_trace,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut) > /dev/null
 	@if $(call scan_sim,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut); then exit 1; fi
@@ -52,7 +61,13 @@ scan-shift-bad: $(MACRO_LIB_FILES)
 	@tclsh scripts/scan_shift_bad.tcl swap $(SCAN_NETLIST) $(SCAN_DIR)/swap/netlist.v
 	@if $(call scan_trace,$(SCAN_DIR)/swap/netlist.v,$(SCAN_DIR)/swap); then exit 1; fi
 	@grep -q '^FAIL scan-trace: .* on no chain' $(SCAN_DIR)/swap/trace.log
-	@echo "PASS scan-shift-bad: the cut scan enable failed the shift, the swapped scan data failed the trace"
+	@$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/stuck/source) > /dev/null
+	@tclsh scripts/scan_shift_bad.tcl stuck $(SCAN_NETLIST) $(SCAN_DIR)/stuck/netlist.v $(SCAN_DIR)/stuck/source/bypasses.txt u_dec_reset_sync
+	@$(call scan_trace,$(SCAN_DIR)/stuck/netlist.v,$(SCAN_DIR)/stuck) > /dev/null
+	@if $(call scan_sim,$(SCAN_DIR)/stuck/netlist.v,$(SCAN_DIR)/stuck); then exit 1; fi
+	@grep -q '^scan-shift: .* 0 failed' $(SCAN_DIR)/stuck/shift.log
+	@grep -q '^FAIL scan-reset: u_dec_reset_sync: ' $(SCAN_DIR)/stuck/shift.log
+	@echo "PASS scan-shift-bad: the cut scan enable failed the shift, the swapped scan data failed the trace, the stuck reset bypass failed the reset step"
 
 # X PROPAGATION
 XPROP_DIR = $(CHECKS_DIR)/xprop

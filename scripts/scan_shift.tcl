@@ -189,6 +189,311 @@ foreach row $rows {
 }
 close $channel
 
+# RESETS THROUGH THE TEST BYPASS
+# Each synchronizer's bypass is the one cell that its last stage and the test port
+# both reach through buffers and inverters. Every flop whose asynchronous set or
+# reset pin lies on the bypass output's net, followed through buffers and inverters,
+# is listed with its reset value, for the testbench to see it reset with test_mode high.
+set test_port $::env(SCAN_TEST_PORT)
+set reset_port $::env(SCAN_RESET_PORT)
+
+proc is_repeater {inst} {
+  expr {[kind_of [$inst getMaster]] in {buffer inverter}}
+}
+
+proc is_tie {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Where a net comes from through buffers and inverters: {port NAME PARITY},
+# {pin ITERM PARITY} or {none {} PARITY}
+proc source_of {net} {
+  set parity 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $parity]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [list pin $driver $parity]
+    }
+    if {[kind_of [$inst getMaster]] eq "inverter"} {
+      set parity [expr {!$parity}]
+    }
+    set net [input_net $inst A]
+  }
+  return [list none {} $parity]
+}
+
+# The nets that a net reaches through buffers and inverters, and the repeaters on them
+proc fanout_nets {net} {
+  set nets [list $net]
+  set repeaters 0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        incr repeaters
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $nets $repeaters]
+}
+
+# Asynchronous set and clear pins of a master: {PIN {OUTPUT VALUE}}, from its Liberty arcs
+proc set_clear_pins {master} {
+  global set_clear
+  set name [$master getName]
+  if {![dict exists $set_clear $name]} {
+    set pins [dict create]
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$cell ne "" && ![$master isBlock]} {
+      foreach arcs [$cell timing_arc_sets] {
+        if {[$arcs role] ne "Reg Set/Clr"} {
+          continue
+        }
+        set pin [[$arcs from] name]
+        set output [[$arcs to] name]
+        set value [expr {[[lindex [$arcs timing_arcs] 0] to_edge_name] eq "rise" ? 1 : 0}]
+        if {![dict exists $pins $pin] || $output eq "Q"} {
+          dict set pins $pin [list $output $value]
+        }
+      }
+    }
+    dict set set_clear $name $pins
+  }
+  return [dict get $set_clear $name]
+}
+set set_clear [dict create]
+
+proc is_register {master} {
+  global registers
+  set name [$master getName]
+  if {![dict exists $registers $name]} {
+    set found 0
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$cell ne "" && ![$master isBlock]} {
+      foreach arcs [$cell timing_arc_sets] {
+        if {[$arcs role] eq "Reg Clk to Q"} {
+          set found 1
+        }
+      }
+    }
+    dict set registers $name $found
+  }
+  return [dict get $registers $name]
+}
+set registers [dict create]
+
+# A name as the netlist writes it: the database escapes brackets
+proc plain_name {name} {
+  regsub -all {\\(.)} $name {\1}
+}
+
+proc verilog_name {name} {
+  set plain [plain_name $name]
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $plain]} {
+    return $plain
+  }
+  return "\\$plain "
+}
+
+set checked [dict create]
+set reset_rows {}
+set bypass_rows {}
+foreach synchronizer $::env(SCAN_RESET_SYNCHRONIZERS) {
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[string first "$synchronizer." [$inst getName]] == 0 && [is_register [$inst getMaster]]} {
+      lappend stages $inst
+    }
+  }
+  set last {}
+  foreach stage $stages {
+    set feeds 0
+    foreach other $stages {
+      lassign [source_of [input_net $other D]] type driver
+      if {$type eq "pin" && [$driver getInst] eq $stage} {
+        set feeds 1
+      }
+    }
+    if {!$feeds} {
+      lappend last $stage
+    }
+  }
+  if {[llength $stages] < 2 || [llength $last] != 1} {
+    fail "$synchronizer: [llength $stages] registers, [llength $last] of them last in the chain"
+  }
+  set last [lindex $last 0]
+
+  # The bypass
+  set output_net ""
+  foreach iterm [$last getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set bypass {}
+  foreach net [lindex [fanout_nets $output_net] 0] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_repeater $inst] || [is_register [$inst getMaster]]
+          || [kind_of [$inst getMaster]] eq "latch" || [dict exists $bypass [$inst getName]]} {
+        continue
+      }
+      set roles [dict create stage {} test {} reset {} tie {} other {}]
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} {
+          continue
+        }
+        set pin [[$input getMTerm] getName]
+        if {[$input getNet] eq "NULL"} {
+          dict lappend roles other $pin
+          continue
+        }
+        lassign [source_of [$input getNet]] type source parity
+        if {$type eq "port" && $source eq $test_port} {
+          dict lappend roles test $pin
+        } elseif {$type eq "port" && $source eq $reset_port} {
+          dict lappend roles reset [list $pin $parity]
+        } elseif {$type eq "pin" && [$source getInst] eq $last} {
+          dict lappend roles stage $pin
+        } elseif {$type eq "pin" && [is_tie [$source getInst]]} {
+          dict lappend roles tie $pin
+        } else {
+          dict lappend roles other $pin
+        }
+      }
+      if {[llength [dict get $roles test]]} {
+        dict set bypass [$inst getName] [list $inst $roles]
+      }
+    }
+  }
+  if {[dict size $bypass] != 1} {
+    fail "$synchronizer: [dict size $bypass] cells see both [$last getName] and $test_port, one bypass expected"
+  }
+  lassign [lindex [dict values $bypass] 0] bypass roles
+  set bypass_output ""
+  foreach iterm [$bypass getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set bypass_output [$iterm getNet]
+    }
+  }
+  if {$bypass_output eq ""} {
+    fail "$synchronizer: the bypass [$bypass getName] drives nothing"
+  }
+
+  # The flops on the reset net
+  lassign [fanout_nets $bypass_output] nets repeaters
+  set flops 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set pins [set_clear_pins [$inst getMaster]]
+      if {![$iterm isInputSignal] || ![dict exists $pins $pin]} {
+        continue
+      }
+      lassign [dict get $pins $pin] output value
+      if {[dict exists $checked [$inst getName]]} {
+        fail "$synchronizer: [$inst getName] has a second set or reset pin on a bypassed net"
+      }
+      dict set checked [$inst getName] $synchronizer
+      lappend reset_rows [list $synchronizer [$inst getName] $output $value]
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    fail "$synchronizer: no flop's set or reset pin on the net of the bypass [$bypass getName]"
+  }
+  set described {}
+  foreach {role label} [list test $test_port stage "the last stage" reset $reset_port tie "a tie cell" other "other logic"] {
+    set pins [lmap entry [dict get $roles $role] {lindex $entry 0}]
+    if {[llength $pins]} {
+      lappend described "$label on [join $pins /]"
+    }
+  }
+  puts "  reset $synchronizer: bypass [$bypass getName] ([[$bypass getMaster] getName]), [join $described {, }]; $flops flops on [llength $nets] nets behind $repeaters buffers and inverters"
+  foreach entry [dict get $roles reset] {
+    lassign $entry pin parity
+    lappend bypass_rows [list $synchronizer [plain_name [$bypass getName]] $pin [expr {!$parity}]]
+  }
+}
+
+# Registers left out: those reset from elsewhere (HRESETn, the raw resets of the
+# synchronizers) and those without a reset, such as the wrappers' read-data registers
+set other_reset 0
+set no_reset 0
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]] || [dict exists $checked [$inst getName]]} {
+    continue
+  }
+  if {[dict size [set_clear_pins [$inst getMaster]]]} {
+    incr other_reset
+  } else {
+    incr no_reset
+  }
+}
+puts "  reset: [llength $reset_rows] flops listed, $other_reset reset from elsewhere and $no_reset without a reset left out"
+
+# One line a flop for the testbench (index, reset value, synchronizer, flop and pin),
+# and a module that brings each flop's output out under its index
+set channel [open $::env(CHECK_RESETS) w]
+set index 0
+foreach row $reset_rows {
+  lassign $row synchronizer name output value
+  puts $channel "$index $value $synchronizer [plain_name $name]/$output"
+  incr index
+}
+close $channel
+
+set channel [open $::env(CHECK_RESET_MODULE) w]
+puts $channel "// Written by scripts/scan_shift.tcl from [file tail $netlist]: the outputs of the flops of [file tail $::env(CHECK_RESETS)], in its order"
+puts $channel "module scan_shift_resets;"
+puts $channel "  int count = [llength $reset_rows];"
+puts $channel "  wire \[[expr {max([llength $reset_rows], 1) - 1}]:0\] state;"
+set index 0
+foreach row $reset_rows {
+  lassign $row synchronizer name output value
+  puts $channel "  assign state\[$index\] = scan_shift_tb.dut.[verilog_name $name].$output;"
+  incr index
+}
+puts $channel "endmodule"
+close $channel
+
+# The bypasses' raw reset inputs, for the check's bad input: instance, pin and the
+# value that holds the reset off (the reset port is active low)
+set channel [open $::env(CHECK_BYPASSES) w]
+foreach row $bypass_rows {
+  puts $channel [join $row]
+}
+close $channel
+
 set lengths [lmap row $rows {lindex $row 2}]
 set latches [tcl::mathop::+ {*}[lmap row $rows {lindex $row 3}]]
 puts "PASS scan-trace: [llength $rows] chains over $total scan flops, lockup latches $latches, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

@@ -69,8 +69,33 @@ switch $mode {
     reconnect $second_statement SCD [dict get $first_nets SCD]
     puts "scan_shift_bad: $first_name and $second_name have exchanged their scan data nets"
   }
+  stuck {
+    # The bypass's raw reset input is tied to the value that holds the reset off, from
+    # the trace's table of bypasses (synchronizer, instance, pin, value)
+    lassign [lrange $argv 3 end] bypasses synchronizer
+    set channel [open $bypasses r]
+    set row ""
+    foreach line [split [read $channel] "\n"] {
+      if {[lindex $line 0] eq $synchronizer} {
+        set row $line
+      }
+    }
+    close $channel
+    if {$row eq ""} {
+      puts "scan_shift_bad: $bypasses has no raw reset input of $synchronizer's bypass"
+      exit 1
+    }
+    lassign $row synchronizer name pin value
+    set quoted [regsub -all {[][{}()*+?.\\^$|]} $name {\\&}]
+    if {![regexp "(?:^|\\s)(?:\\\\$quoted |$quoted)\\s*\\((?:\[^;\]*)\\);" $text statement]} {
+      puts "scan_shift_bad: no instance $name in $source"
+      exit 1
+    }
+    reconnect [string trimleft $statement] $pin "1'b$value"
+    puts "scan_shift_bad: $synchronizer's bypass $name has $pin tied to $value"
+  }
   default {
-    puts "scan_shift_bad: mode is cut or swap"
+    puts "scan_shift_bad: mode is cut, swap or stuck"
     exit 1
   }
 }

@@ -11,10 +11,11 @@ module scan_shift_tb;
 
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
+  logic reset_n = 1'b1;
 
   scppm_decoder dut (
     .clk_dec   (tester_clock),
-    .dec_rst_n (1'b1),
+    .dec_rst_n (reset_n),
     .s_valid   (1'b0),
     .s_ready   (),
     .s_data    (32'd0),
@@ -43,6 +44,9 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 
+  // Outputs of the flops behind the reset synchronizers' bypasses, from the trace
+  scan_shift_resets resets ();
+
   // CHAIN TABLE
   int source_bit [CHAINS];
   int length [CHAINS];
@@ -54,6 +58,11 @@ module scan_shift_tb;
   // One 32-bit xorshift sequence a scan input, so that a bit that reaches the wrong
   // output or the wrong cycle mismatches about half the time.
   bit pattern [CHAINS][$];
+
+  // RESET TABLE
+  string reset_synchronizer [$];
+  string reset_flop [$];
+  bit reset_value [$];
 
   function automatic int unsigned xorshift(int unsigned state);
     state ^= state << 13;
@@ -179,10 +188,129 @@ module scan_shift_tb;
     end
     $display("scan-shift: %0d chains, %0d passed, %0d failed, %0d cycles at %0.0f ns", CHAINS, CHAINS - failures, failures,
              cycles + 1, PERIOD);
+
+    reset_through_bypass(margin, failures);
     if (failures > 0) begin
-      $fatal(1, "FAIL scan-shift: %0d chains failed", failures);
+      $fatal(1, "FAIL scan-shift: %0d chains or reset nets failed", failures);
     end
     $finish;
   end
+
+  // RESET THROUGH THE BYPASS
+  // With test_mode high, dec_rst_n low must put every listed flop at its reset value.
+  // Each of the two phases first shifts one value into every chain, so that each flop
+  // holds its other value before one of the resets, and the reset is seen as a change.
+  task automatic reset_through_bypass(input int margin, inout int failures);
+    string resets_file;
+    string synchronizer;
+    string flop;
+    int file;
+    int index;
+    int value;
+    int longest;
+    int passed;
+    logic held [$];
+    bit changed [$];
+    bit wrong [$];
+    string names [$];
+
+    if (!$value$plusargs("resets=%s", resets_file)) begin
+      $fatal(1, "FAIL scan-reset: no reset table given (+resets=FILE)");
+    end
+    file = $fopen(resets_file, "r");
+    if (file == 0) begin
+      $fatal(1, "FAIL scan-reset: cannot read %s", resets_file);
+    end
+    while ($fscanf(file, "%d %d %s %s\n", index, value, synchronizer, flop) == 4) begin
+      if (index != reset_flop.size() || value < 0 || value > 1) begin
+        $fatal(1, "FAIL scan-reset: bad line %0d in %s", reset_flop.size() + 1, resets_file);
+      end
+      reset_synchronizer.push_back(synchronizer);
+      reset_flop.push_back(flop);
+      reset_value.push_back(value[0]);
+    end
+    $fclose(file);
+    if (reset_flop.size() == 0 || reset_flop.size() != resets.count) begin
+      $fatal(1, "FAIL scan-reset: %s lists %0d flops, the trace's module %0d", resets_file, reset_flop.size(), resets.count);
+    end
+
+    longest = 0;
+    foreach (length[chain]) begin
+      longest = length[chain] > longest ? length[chain] : longest;
+    end
+    foreach (reset_flop[flop_index]) begin
+      changed.push_back(1'b0);
+      wrong.push_back(1'b0);
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int cycle = 0; cycle < longest + margin; cycle++) begin
+        @(negedge tester_clock);
+        scan_in = {CHAINS{phase[0]}};
+      end
+      @(negedge tester_clock);
+      held.delete();
+      foreach (reset_flop[flop_index]) begin
+        held.push_back(resets.state[flop_index]);
+      end
+      // Sampled before the next rising edge, and again two edges later
+      reset_n = 1'b0;
+      #(PERIOD / 4);
+      foreach (reset_flop[flop_index]) begin
+        if (resets.state[flop_index] !== reset_value[flop_index]) begin
+          wrong[flop_index] = 1'b1;
+        end else if (held[flop_index] === !reset_value[flop_index]) begin
+          changed[flop_index] = 1'b1;
+        end
+      end
+      repeat (2) @(negedge tester_clock);
+      foreach (reset_flop[flop_index]) begin
+        if (resets.state[flop_index] !== reset_value[flop_index]) begin
+          wrong[flop_index] = 1'b1;
+        end
+      end
+      reset_n = 1'b1;
+    end
+
+    // One verdict a synchronizer
+    foreach (reset_synchronizer[flop_index]) begin
+      if (!(reset_synchronizer[flop_index] inside {names})) begin
+        names.push_back(reset_synchronizer[flop_index]);
+      end
+    end
+    passed = 0;
+    foreach (names[name_index]) begin
+      int flops;
+      int not_reset;
+      int unchanged;
+      string example;
+      flops = 0;
+      not_reset = 0;
+      unchanged = 0;
+      example = "";
+      foreach (reset_flop[flop_index]) begin
+        if (reset_synchronizer[flop_index] != names[name_index]) continue;
+        flops++;
+        if (wrong[flop_index]) begin
+          not_reset++;
+          if (example == "") example = $sformatf("%s (%0d expected)", reset_flop[flop_index], reset_value[flop_index]);
+        end else if (!changed[flop_index]) begin
+          unchanged++;
+          if (example == "") example = $sformatf("%s (never seen at %0d before the reset)", reset_flop[flop_index], !reset_value[flop_index]);
+        end
+      end
+      if (not_reset == 0 && unchanged == 0) begin
+        passed++;
+        $display("PASS scan-reset: %s: %0d flops went to their reset values through the bypass, each from its other value",
+                 names[name_index], flops);
+      end else begin
+        failures++;
+        $display("FAIL scan-reset: %s: %0d of %0d flops not at their reset values with dec_rst_n low and test_mode high, %0d never seen to change, such as %s",
+                 names[name_index], not_reset, flops, unchanged, example);
+      end
+    end
+    $display("scan-reset: %0d synchronizers, %0d flops, %0d passed, %0d failed", names.size(), reset_flop.size(), passed,
+             names.size() - passed);
+  endtask
 
 endmodule

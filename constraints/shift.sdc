@@ -1,6 +1,7 @@
 # CLOCKS
-# The tester drives both clocks from one source in shift, so they are timed together
-# and the lockup latches between the clocks are checked.
+# The tester drives both clocks from one source in shift and capture, so they are
+# timed together: the lockup latches between the clocks and the capture paths across
+# the two trees are checked with their real skew.
 create_clock -name clk_dec -period 50.0 [get_ports clk_dec]
 create_clock -name HCLK -period 50.0 [get_ports HCLK]
 
@@ -10,8 +11,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # MODE
 # Scan test: the reset synchronizer is bypassed, so shift never resets a flop.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift: every scan mux selects its chain input.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free and timed as an input below, so that both of its edges reach
+# every scan mux and every clock gate's test enable within the tester's budget, and the
+# capture cycle between two shifts is timed at the shift clock.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -36,7 +39,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1r
 set_max_transition 0.75 [current_design]
 
 # PORT DELAYS, FROM THE MEAN CLOCK ARRIVAL
-# A fifth of the tester's period on every port
+# A fifth of the tester's period on every port, scan_en included
 source /opt/signoff/sdc.tcl
 set decoder [at_mean_arrival clk_dec]
 set fabric [at_mean_arrival HCLK]

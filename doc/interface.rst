@@ -119,7 +119,9 @@ Ports
      - 1
      - static
      - west
-     - High in scan test. Bypasses the dec_rst_n synchronizer
+     - High in scan test. Bypasses both reset synchronizers, the
+       dec_rst_n synchronizer and the one that releases the crossings' HCLK
+       halves
    * - scan_en
      - in
      - 1
@@ -276,8 +278,9 @@ after it.
      - RW
      - 0
      - [0] START, write 1 to request a memory test. Reads 0. [17:8] MASK,
-       bank i is left out of the test when bit i is 1. Other bits read 0. A
-       write while a test is pending or running changes nothing
+       bank i is left out of the test when bit i is 1, as written with the
+       last START taken. Other bits read 0. A write with START at 0, or
+       while a test is pending or running, changes nothing
    * - 0x02C
      - MEMTEST_STATUS
      - RO
@@ -288,14 +291,14 @@ after it.
        copied). [17:8] PORT0_FAIL, bit 8+i is set when bank i's port 0 failed
        a compare. [29:20] PORT1_FAIL, bit 20+i likewise for port 1. Bits
        20 to 23 (slot banks' port 1) and bit 17 (metric bank's port 0) always
-       read 0
+       read 0, and so do bits 7 to 4, 19, 18, 31 and 30
    * - 0x030
      - MEMTEST_FAILURE
      - RO
      - 0
      - The first failure of the last test. [8:0] ADDRESS, [11:9] ELEMENT,
-       [14:12] BACKGROUND, [15] PORT, [19:16] BANK, [31] VALID. All zero
-       until a failure is recorded
+       [14:12] BACKGROUND, [15] PORT, [19:16] BANK, [31] VALID. Bits 30 to
+       20 read 0. All zero until a failure is recorded
 
 The counters and STATUS bits 1 to 16 are kept on clk_dec and copied to HCLK
 by a handshake. A read returns values at most 16 HCLK cycles older than the
@@ -349,7 +352,9 @@ Register sequence
    memories. A codeword that was being loaded, decoded or sent is finished
    first.
 #. Wait 16 HCLK cycles, so that the status copy is newer than the take, and
-   read MEMTEST_STATUS until DONE is 1.
+   read MEMTEST_STATUS until DONE is 1 or RUNNING is 0. RUNNING and DONE
+   both at 0 mean that dec_rst_n aborted the test, and the test must be
+   started again.
 #. FAILED and the fail bits of that read are the result, and
    MEMTEST_FAILURE holds the first failure, with VALID at 1 when FAILED is
    1.
@@ -374,11 +379,11 @@ Run time
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
-     - 30,724 clk_dec cycles (393.3 us)
+     - 30,723 clk_dec cycles (393.3 us)
    * - From the end of the test to DONE in the copy
      - At most 16 HCLK cycles
    * - s_ready low, test started from an idle block with no slot word offered
-     - 30,726 clk_dec cycles
+     - 30,725 clk_dec cycles
 
 While a test is claimed or runs, s_ready is low, from the second clk_dec
 edge after the request is seen on clk_dec until the edge after the test
@@ -413,7 +418,7 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        before it, so the word is taken.
    * - E0+3 or E0+4 (s_valid first high after E0+2)
      - The word is not taken, since s_ready is low. The test takes the
-       memories at E0+3 and runs. s_ready rises 30,725 edges after E0+3,
+       memories at E0+3 and runs. s_ready rises 30,724 edges after E0+3,
        and the word is taken at the next edge, so the codeword follows the
        test.
 
@@ -432,22 +437,25 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        HCLK cycles after the test ends, so a START written after a read
        that returned DONE at 1 is always taken.
    * - MEMTEST_CONTROL written with START at 0
-     - While a START is pending or a test runs, ignored, and MASK reads back
-       the mask of that test. Otherwise MASK is stored and no test starts.
+     - Ignored. MASK reads back the mask of the last START taken, or 0
+       after a reset.
    * - MEMTEST_STATUS read while the status changes
      - All copied fields come from one copy, so RUNNING, DONE, the fail
        bits and MEMTEST_FAILURE's copy agree with one clk_dec cycle.
        PENDING may be newer. A fail bit is set one clk_dec cycle before the
        record, so a copy made in that cycle shows FAILED at 1 with VALID at
        0. Once DONE reads 1 they agree. Two reads may come from two copies.
-   * - START while the HCLK half of the crossings is in reset
+   * - START while the HCLK half of the crossings is in reset, or just after
      - Ignored, and PENDING stays 0. The half is in reset while either reset
        is low, until two HCLK edges after HRESETn rises, and until two or
-       three HCLK edges after the clk_dec domain leaves reset. After
-       HRESETn alone a START in the first cycle is therefore ignored and
-       one in the second cycle is taken. A START written after a read that
-       returned DEC_RESET at 0 is taken, unless a test is pending or
-       running.
+       three HCLK edges after the clk_dec domain leaves reset. Its
+       acknowledge synchronizer then needs two more HCLK edges to see the
+       real acknowledge, and starts at 1 so that no START is taken before.
+       After HRESETn alone a START whose address phase is in the first
+       three cycles is therefore ignored, and one in the fourth is taken.
+       A START written after a read that returned DEC_RESET at 0 is taken,
+       unless a test is pending or running. Software sees whether a START
+       was taken from PENDING or RUNNING.
    * - dec_rst_n alone during a claim or a test
      - The claim or test is aborted and does not start again. RUNNING,
        DONE, the fail bits, the record, PENDING and MASK are cleared. The
@@ -464,12 +472,10 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
    * - HRESETn alone while a test runs
      - The test runs to its end. PENDING and MASK read 0. The copied
        fields read 0 until the first copy after the reset, then show the
-       running test and its result. A START in the first cycle after the
-       reset is ignored. One in the second or third cycle is taken and
-       served by the running test, before the HCLK half sees its
-       acknowledge again: PENDING reads 1 for a few cycles and no second
-       test runs. From the fourth cycle a START is ignored until the test
-       ends.
+       running test and its result. A START is ignored in the first three
+       cycles after the reset, and from then on until the test ends, since
+       the acknowledge synchronizer starts at 1 and then sees the running
+       test's acknowledge. No second test runs.
    * - HRESETn alone while a START is pending
      - The request and MASK are cleared and no test runs. The claim is
        dropped by the fourth clk_dec edge after HRESETn falls, and
@@ -513,8 +519,8 @@ Resets
   without m_last. The frame processor must drop a frame that is cut short
   this way (see the integration notes).
 - HRESETn alone: AHB accesses in the first cycle after it ends are served
-  normally, with the reset values, except a START, which is ignored in that
-  cycle (section Memory test). An event whose copy is still crossing when
+  normally, with the reset values, except a START, which is ignored in the
+  first three cycles (section Memory test). An event whose copy is still crossing when
   HRESETn falls (up to 16 HCLK cycles before it) may set its IRQ_STATUS bit
   after the reset. Older events never do.
 - dec_rst_n alone within 16 HCLK cycles after an event may lose that event's

@@ -807,10 +807,13 @@ registers to all ten wrappers.
      - 1
      - Data 1 when high, data 0 when low
 
-Each wrapper forms its write data from the background and the inversion,
-and its chip selects from the operation, the write bit, its bank's port
-rule from the table above, its own mask bit and, in the metric bank, the
-address range. A masked bank gets no chip select and no compare strobe, so
+Each wrapper forms its write data from the background and the inversion
+in a small pattern module of its own, and its expected word likewise.
+Synthesis keeps that module's boundary, since flat synthesis would merge
+the ten wrappers' equal pattern logic into one driver and run 32-bit
+buses across the macro field. Each wrapper forms its chip selects from
+the operation, the write bit, its bank's port rule from the table above,
+its own mask bit and, in the metric bank, the address range. A masked bank gets no chip select and no compare strobe, so
 it is neither written nor compared and its fail bits stay 0. The mask is
 taken from the register file at the edge at which the test takes the
 memories and is held in the sequencer until the next take.
@@ -855,13 +858,15 @@ dout.
 
 Each wrapper holds a fail pulse and a sticky fail bit for each port that a
 test reads: port 0 of a slot bank, both ports of an extrinsic bank and
-port 1 of the metric bank, 14 ports in all. They run on clk_dec itself
+port 1 of the metric bank, 15 ports in all. They run on clk_dec itself
 beside the read-data registers and reset asynchronously on the clk_dec
 reset net. The sticky bits are cleared at the edge at which a test takes
 the memories and by the clk_dec reset, and otherwise only ever set.
 
 The record holds the bank, port, element, background and address of the
-first failing read. The sequencer carries these fields three cycles to
+first failing read. Its port is the port that the failing read used: 0 for
+a slot bank, 1 for the metric bank, and the operation's port field for an
+extrinsic bank. The sequencer carries these fields three cycles to
 line up with the fail pulses, and loads the record at the end of the
 first cycle in which any fail pulse is high. When several banks fail in
 that cycle, the lowest bank number is recorded. A bank reads one port in a
@@ -908,14 +913,14 @@ the loading of a codeword that won. m_valid stays low through the test,
 since iteration control holds no codeword. If ``request_seen`` is low at an
 edge in CLAIM (HRESETn alone cleared the request before the take), the
 sequencer returns to IDLE with no test run, the claim ends at that edge,
-and s_ready rises at the next.
+and s_ready rises at the next if iteration control's load_enable is high.
 
 End of a test
 ~~~~~~~~~~~~~
 
 The last read (background 5, element 5, address 511) is issued in the
 cycle that ends 30,720 edges after the take edge, and it is recorded three
-edges later. At the next edge the test ends: the sequencer returns to
+edges later. At that edge the test ends: the sequencer returns to
 IDLE, the multiplexers and load_enable are released, DONE is set and
 RUNNING is cleared. The acknowledge falls at the same edge, or at the first
 later edge at which ``request_seen`` is low. s_ready rises at the next edge
@@ -963,16 +968,15 @@ Run time
 We count from the take edge T. The operations fill the 30,720 cycles that
 follow the edges T to T+30,719. The last read's data are in the read-data
 register after T+30,721, its compare after T+30,722 and its record after
-T+30,723, and the test ends at T+30,724. The test therefore holds the
+T+30,723, and the test ends at that edge. The test therefore holds the
 memories for 30,720 + P cycles, where P is the test's drain: the
-read-data register, the compare register, the record and the edge that ends
-the test. The RTL fixes P at 4, so a test holds the memories for 30,724
-cycles (393.3 us).
+read-data register, the compare register and the record. P is 3, so a test
+holds the memories for 30,723 cycles (393.3 us).
 
 From an idle block, with no slot word offered, s_ready falls at E0+2 = T-1
-and rises at T+30,725, so it is low for 30,720 + P + 2 = 30,726 cycles. The
+and rises at T+30,724, so it is low for 30,720 + P + 2 = 30,725 cycles. The
 testbench prints this count as ``FIGURE memtest_cycles`` for such a test,
-and it must not exceed 30,726. The claim's first edge (E0+1) does not
+and it must not exceed 30,725. The claim's first edge (E0+1) does not
 count, because the hold reaches the loader only after it.
 
 From the HCLK edge that takes the START, ``request_seen`` rises at the
@@ -1315,8 +1319,10 @@ The memory test (release 1.3) leaves both figures as they are:
   request stays low for longer than HRESETn itself. With HRESETn at 38.4 ns
   or more, that is three clk_dec periods, so ``request_seen`` is certain to
   fall before the request or ``mask_hold`` can change again. The
-  acknowledge's synchronizer restarts from 0 and shows a running test's
-  acknowledge again two HCLK edges after the HCLK half's release.
+  acknowledge's synchronizer resets to 1, so that no START is taken until
+  it has sampled the real acknowledge, two HCLK edges after the HCLK
+  half's release. A START that met a running test's acknowledge then would
+  be dropped unserved.
 - Both together need the longer figure, 60 ns.
 
 What a reset does to a test:
@@ -1421,7 +1427,7 @@ Crossings
        ``request_seen`` is high
    * - Memory test status
      - clk_dec, HCLK
-     - In the status and counters copy: RUNNING, DONE, the 14 used fail bits
+     - In the status and counters copy: RUNNING, DONE, the 15 used fail bits
        and the record, all from one copy
 
 The loader raises the configuration request with the first accepted word of
@@ -1444,18 +1450,20 @@ crossing is pulled by clk_dec only at a codeword's first word and would
 serve a held request again after dec_rst_n. Its HCLK half lies in the
 register file:
 
-- A write of MEMTEST_CONTROL is taken when the HCLK half is out of reset,
-  ``request`` is low and the synchronized acknowledge is low. Otherwise it
-  changes nothing, START and MASK alike.
-- A taken write stores MASK. With START at 1 it also sets ``request`` and
-  loads ``mask_hold`` with the same MASK.
+- A write of MEMTEST_CONTROL with START at 1 is taken when the HCLK half
+  is out of reset, ``request`` is low and the synchronized acknowledge is
+  low. It sets ``request`` and loads ``mask_hold`` with its MASK. Any
+  other write changes nothing, START and MASK alike.
+- The synchronized acknowledge resets to 1, so a START is taken only from
+  the third HCLK cycle after the half leaves reset, once the synchronizer
+  has sampled the real acknowledge.
 - ``request`` falls at the HCLK edge after the synchronized acknowledge is
   first seen high. PENDING in MEMTEST_STATUS is ``request`` itself, and a
   read right after a taken write of START returns it at 1, as every
   register reads back a write at once.
-- ``request`` and the stored MASK are cleared by HRESETn and by the clk_dec
-  domain's reset, through ``u_hclk_cross_reset`` like every crossing's
-  HCLK half. ``mask_hold`` has no reset. It changes only at a taken write
+- ``request`` is cleared by HRESETn and by the clk_dec domain's reset,
+  through ``u_hclk_cross_reset`` like every crossing's HCLK half, and MASK
+  then reads 0 until the next taken START. ``mask_hold`` has no reset. It changes only at a taken write
   with START, so it never changes while ``request_seen`` can still be high,
   not even across a reset (section Resets).
 
@@ -1464,10 +1472,8 @@ the sequencer's own clock is stopped while no test is requested, and the
 acknowledge, a register of the sequencer. The acknowledge rises at the take
 edge and falls at the edge that ends the test, or at the first later edge
 at which ``request_seen`` is low. A START is therefore ignored from the
-write that was taken until two or three HCLK edges after the test ends. The
-sequencer enters CLAIM only with the acknowledge low, so a request that
-meets a high acknowledge is served by the test that is running and starts
-no second one.
+write that was taken until two or three HCLK edges after the test ends, and
+no request can meet a running test.
 
 The test's status is kept on clk_dec and joins the status copy: RUNNING,
 DONE, the fail bits and the record from the sequencer and the wrappers. A
@@ -1506,18 +1512,24 @@ The memory test's flops and the wrappers' new fail pulses and sticky bits
 From release 1.3 the step from shift to capture is timed. In ``shift``
 scan_en is no longer held at 1. It is an input like every other port in
 that mode, with 10 ns outside the block (a fifth of the 50 ns tester
-period) for its rise and its fall, timed to every scan flop's scan enable
+period) as its latest and 0 ns as its earliest arrival, for its rise and
+its fall, timed to every scan flop's scan enable
 and to every clock gate's test enable (SCE). Capture cycles run at the
 shift clock, 50 ns on both clocks from the tester's one source, so the
 same mode times the capture cycle and the edges into and out of it, and
 there is no separate capture mode. ``func`` holds scan_en at 0 as before,
 and test_mode stays at 1 through a scan test.
 
-The scan shift simulation also pulls dec_rst_n low with test_mode high and
-checks that every flop whose asynchronous reset is on the clk_dec reset
-net goes to its reset value through the bypass. Flops with no reset, such
-as the wrappers' read-data registers and the loader's write buffer, are not
-part of that check.
+The scan shift simulation also checks both bypasses with test_mode high.
+It pulls dec_rst_n low and checks that every flop whose asynchronous reset
+is on a net behind a synchronizer's bypass goes to its reset value. It then
+raises dec_rst_n with both clocks stopped and checks that every one of
+those reset pins is released at once, with no clock edge. Only the bypass
+does that, since the synchronizer's second flop, which the raw reset also
+clears, would hold the net low until two clock edges had passed. A flush
+of every chain after the release shows that no flop is held in reset.
+Flops with no reset, such as the wrappers' read-data registers and the
+loader's write buffer, are not part of that check.
 
 Floorplan and clocking
 ----------------------

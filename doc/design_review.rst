@@ -17,7 +17,12 @@ before the RTL was written, and reported after the first layout of 1.2 had
 been signed off; its three errors were then fixed in the RTL and the
 layout built again (run 18). R46 to R50 are the hazards of release 1.2.1's
 metal-only ECO on the routed 1.2 database (integration notes, section
-Release 1.2.1), and R51 a gap found with it.
+Release 1.2.1), and R51 a gap found with it. T1 to T7 come from the review
+of release 1.3's plan (memory test and scan capture), and T8 to T15 from a
+review of its specification, made before the RTL landed by a reviewer who
+had no part in it and worked from the requirements and the specification
+alone. The first RTL was written beside that review, and the review's
+fixes went into the specification and the RTL before either landed.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -554,3 +559,141 @@ planned until that run passes, and then names the run.
      - Scan shift check (the netlist in shift, resets held high); crossings
        and equiv in functional mode
      - Uncovered
+   * - T1
+     - s_ready is high in every idle cycle. A test that starts at the edge
+       that also takes a codeword's first word would let the loader write
+       that word into u_slot_ram0 address 0 while the test's first element
+       holds the multiplexers, and clearing load_enable alone does not lower
+       s_ready once the loader is loading.
+     - Serious
+     - The request first holds load_enable low. The test takes the memories
+       two edges later only if the loader is idle with an empty buffer and
+       no pull in flight, and iteration control idle. Otherwise the codeword
+       wins and the request waits.
+     - Bench memtest_start_sweep (START from four cycles before to four
+       after a codeword's first word, each codeword bit-exact, each test
+       passing)
+     - Planned
+   * - T2
+     - A test request built as CONFIG's level would start again after
+       dec_rst_n aborts it, and one built as CONFIG's pull would never reach
+       clk_dec from an idle block.
+     - Serious
+     - START is write-1 into a crossing of its own, which either reset
+       clears. clk_dec acknowledges at the take, and dec_rst_n clears the
+       request.
+     - Bench memtest_dec_reset (dec_rst_n at its minimum length mid-test, no
+       restart, a START and a codeword in the first cycle after)
+     - Planned
+   * - T3
+     - u_metric_ram has no port-0 read path, so every port-0 read of the
+       March elements would compare against zero and fail on a good die.
+     - Serious
+     - The metric bank's reads use port 1, and its port 0 only writes.
+     - Bench memtest_clean (every bank passes)
+     - Planned
+   * - T4
+     - A port-1 read after the last element sees one background in every
+       word, so a port-1 address bit stuck at 0 would pass all six
+       backgrounds.
+     - Serious
+     - In backgrounds 1, 3 and 5 the extrinsic banks read on port 1 through
+       the up and down elements.
+     - Bench memtest_fault with the port-1 address faults address1_ext and
+       address1_down_ext, found with bank, port and address as the model
+       predicts
+     - Planned
+   * - T5
+     - About 3,000 new cells lift the starting utilization in the locked
+       outline from 48.1% to about 50.8%, and placed to about 56%, failing
+       the floorplan check's targets.
+     - Serious
+     - The outline stays. The floorplan check's targets become release 1.3's
+       figures, with that reason, and a trial global route shows that the
+       band routes.
+     - Floorplan check; global route overflow at the first placement
+     - Planned
+   * - T6
+     - Expected-data registers in the wrappers on ungated clk_dec would add
+       0.7 to 1.1 mW, within the spread between layouts of one RTL.
+     - Note
+     - Expected data and strobes are delayed in the gated sequencer. The
+       power goal is 121.5 mW.
+     - Power by part at the workload against release 1.2.1's
+     - Planned
+   * - T7
+     - A bypass check of every clk_dec flop fails on a correct netlist,
+       since the read-data registers and the loader's buffer have no reset.
+     - Note
+     - The check covers the flops whose asynchronous reset is on a net
+       behind a synchronizer's bypass.
+     - Scan shift check with the bypass step, and its bad input with the
+       bypass input stuck
+     - Planned
+   * - T8
+     - The specification counted 14 tested ports. Four slot ports, ten
+       extrinsic ports and the metric bank's port 1 make 15, and a port
+       built without a fail bit would pass any fault.
+     - Minor
+     - 15 in the specification. The model's cases read every kind of port.
+     - Bench memtest_fault (faults on port 0 and port 1 of extrinsic banks,
+       slot banks and the metric bank)
+     - Planned
+   * - T9
+     - With the acknowledge synchronizer restarting from 0 after HRESETn, a
+       START in the second or third cycle after the reset near the end of a
+       test is taken, and a second test starts after PENDING has fallen.
+     - Minor
+     - The acknowledge synchronizer resets to 1, so a START is taken only
+       once it has seen the real acknowledge. A START in the first three
+       cycles after HRESETn is ignored, and none can meet a running test.
+     - Bench memtest_hreset (HRESETn mid-test, START around it)
+     - Planned
+   * - T10
+     - The bypass check by reset alone cannot fail on a broken bypass, since
+       the raw reset also clears the synchronizer's second flop, so the net
+       falls with the select tied to 0.
+     - Minor
+     - The check also releases the reset with both clocks stopped and
+       requires every reset pin behind the bypass to be released at once.
+     - Scan shift check, failing on a netlist with the bypass's select or
+       test input stuck
+     - Planned
+   * - T11
+     - The record's port, taken from the operation's port field, would read
+       0 for the metric bank's failing reads in backgrounds 0, 2 and 4, a
+       port that bank never reads.
+     - Minor
+     - The record's port is the port that the failing read used.
+     - Bench memtest_fault cases metric_word255 and stuck_metric (record
+       port 1)
+     - Planned
+   * - T12
+     - The register sequence polls for DONE, which never comes after
+       dec_rst_n aborts a test.
+     - Minor
+     - The sequence ends when DONE is 1 or RUNNING is 0, and both at 0 mean
+       an abort.
+     - Bench memtest_dec_reset
+     - Planned
+   * - T13
+     - After a claim is dropped, s_ready was said to rise unconditionally,
+       but it stays low while iteration control holds load_enable low.
+     - Note
+     - s_ready rises if load_enable is high.
+     - Bench memtest_hreset (HRESETn while a request waits)
+     - Planned
+   * - T14
+     - Unused bits of MEMTEST_STATUS and MEMTEST_FAILURE had no stated
+       value.
+     - Note
+     - They read 0.
+     - Bench ahb (unlisted bits)
+     - Planned
+   * - T15
+     - The interface's test_mode row named one bypassed synchronizer, while
+       test mode bypasses both.
+     - Note
+     - Both are named.
+     - None needed
+     - Fixed in the interface

@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/ahb_config_crossing.sv",
     "rtl/ahb_status_crossing.sv",
+    "rtl/ahb_memtest_crossing.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/ahb_registers.sv",
     "rtl/clock_gate.sv",
@@ -33,8 +34,10 @@
     "rtl/outer_extrinsic.sv",
     "rtl/outer_decoder.sv",
     "rtl/slot_loader.sv",
+    "rtl/memory_test_pattern.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",
+    "rtl/memory_test.sv",
     "rtl/scppm_decoder.sv"
   ],
   "inc": [],

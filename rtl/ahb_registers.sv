@@ -32,7 +32,12 @@ module ahb_registers
   input  logic [4:0]             cw_iterations,
   input  logic [15:0]            cw_iteration_cycles,
   input  logic                   frame_error,
-  input  logic                   busy
+  input  logic                   busy,
+  output logic                   memtest_request_seen,
+  output logic [9:0]             memtest_mask,        // HCLK, held from START until it is taken
+  input  logic                   memtest_acknowledge,
+  input  logic [29:0]            memtest_status,
+  input  logic [31:0]            memtest_failure
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5C9D_0001;
@@ -48,9 +53,12 @@ module ahb_registers
   localparam logic [9:0] ADDR_LATE_FAILURES    = 10'd7;
   localparam logic [9:0] ADDR_FRAMING_ERRORS   = 10'd8;
   localparam logic [9:0] ADDR_ITERATION_CYCLES = 10'd9;
+  localparam logic [9:0] ADDR_MEMTEST_CONTROL  = 10'd10;
+  localparam logic [9:0] ADDR_MEMTEST_STATUS   = 10'd11;
+  localparam logic [9:0] ADDR_MEMTEST_FAILURE  = 10'd12;
 
   // RESET OF THE HCLK ENDS
-  // The HCLK ends of both crossings clear at once on either reset and release
+  // The HCLK ends of the crossings clear at once on either reset and release
   // two HCLK edges after both have ended.
   logic hclk_cross_rst_n;
   logic dec_in_reset;
@@ -93,6 +101,7 @@ module ahb_registers
   logic                   write_config;
   logic                   write_irq_status;
   logic                   write_irq_enable;
+  logic                   memtest_start;
   logic [1:0]             written_ppm;
   logic [1:0]             written_rate;
   logic [CONFIG_BITS-1:0] config_value;
@@ -106,6 +115,7 @@ module ahb_registers
   assign write_config     = write_pending & (write_address == ADDR_CONFIG);
   assign write_irq_status = write_pending & (write_address == ADDR_IRQ_STATUS);
   assign write_irq_enable = write_pending & (write_address == ADDR_IRQ_ENABLE);
+  assign memtest_start    = write_pending & (write_address == ADDR_MEMTEST_CONTROL) & HWDATA[0];
 
   // code 3 is stored as 2
   assign written_ppm  = (HWDATA[1:0] == 2'd3) ? 2'd2 : HWDATA[1:0];
@@ -157,6 +167,13 @@ module ahb_registers
   logic [4:0]  last_iterations;
   logic        last_error;
   logic        status_busy;
+  logic [29:0] memtest_status_copy;
+  logic [31:0] memtest_failure_copy;
+  logic        memtest_taken;
+  logic        memtest_pending;
+  logic [9:0]  memtest_mask_field;
+  logic [9:0]  memtest_mask_next;
+  logic        memtest_pending_next;
 
   ahb_config_crossing u_config_crossing (
     .HCLK             (HCLK),
@@ -170,27 +187,50 @@ module ahb_registers
   );
 
   ahb_status_crossing u_status_crossing (
-    .clk_dec             (clk_dec),
-    .dec_rst_n           (dec_rst_n),
-    .cw_done             (cw_done),
-    .cw_error            (cw_error),
-    .cw_late_fail        (cw_late_fail),
-    .cw_iterations       (cw_iterations),
-    .cw_iteration_cycles (cw_iteration_cycles),
-    .frame_error         (frame_error),
-    .busy                (busy),
-    .HCLK                (HCLK),
-    .hclk_cross_rst_n    (hclk_cross_rst_n),
-    .codewords           (codewords),
-    .failures            (failures),
-    .late_failures       (late_failures),
-    .framing_errors      (framing_errors),
-    .iteration_cycles    (iteration_cycles),
-    .last_iterations     (last_iterations),
-    .last_error          (last_error),
-    .status_busy         (status_busy),
-    .irq_set             (irq_set)
+    .clk_dec              (clk_dec),
+    .dec_rst_n            (dec_rst_n),
+    .cw_done              (cw_done),
+    .cw_error             (cw_error),
+    .cw_late_fail         (cw_late_fail),
+    .cw_iterations        (cw_iterations),
+    .cw_iteration_cycles  (cw_iteration_cycles),
+    .frame_error          (frame_error),
+    .busy                 (busy),
+    .HCLK                 (HCLK),
+    .hclk_cross_rst_n     (hclk_cross_rst_n),
+    .codewords            (codewords),
+    .failures             (failures),
+    .late_failures        (late_failures),
+    .framing_errors       (framing_errors),
+    .iteration_cycles     (iteration_cycles),
+    .last_iterations      (last_iterations),
+    .last_error           (last_error),
+    .status_busy          (status_busy),
+    .memtest_status       (memtest_status),
+    .memtest_failure      (memtest_failure),
+    .memtest_status_copy  (memtest_status_copy),
+    .memtest_failure_copy (memtest_failure_copy),
+    .irq_set              (irq_set)
   );
+
+  ahb_memtest_crossing u_memtest_crossing (
+    .HCLK             (HCLK),
+    .hclk_cross_rst_n (hclk_cross_rst_n),
+    .start            (memtest_start),
+    .start_mask       (HWDATA[17:8]),
+    .taken            (memtest_taken),
+    .pending          (memtest_pending),
+    .mask_field       (memtest_mask_field),
+    .mask             (memtest_mask),
+    .clk_dec          (clk_dec),
+    .dec_rst_n        (dec_rst_n),
+    .acknowledge      (memtest_acknowledge),
+    .request_seen     (memtest_request_seen)
+  );
+
+  // values at the next edge, for a read right after a START
+  assign memtest_mask_next    = memtest_taken ? HWDATA[17:8] : memtest_mask_field;
+  assign memtest_pending_next = memtest_pending | memtest_taken;
 
   // READ DATA
   // HRDATA is loaded at the end of the address phase from the values that the
@@ -209,6 +249,9 @@ module ahb_registers
       ADDR_LATE_FAILURES:    read_value = late_failures;
       ADDR_FRAMING_ERRORS:   read_value = framing_errors;
       ADDR_ITERATION_CYCLES: read_value = {16'd0, iteration_cycles};
+      ADDR_MEMTEST_CONTROL:  read_value = {14'd0, memtest_mask_next, 8'd0};
+      ADDR_MEMTEST_STATUS:   read_value = {2'd0, memtest_status_copy | {26'd0, memtest_pending_next, 3'd0}};
+      ADDR_MEMTEST_FAILURE:  read_value = memtest_failure_copy;
       default:               read_value = 32'd0;
     endcase
   end

@@ -10,6 +10,10 @@ module ahb_status_crossing (
   input  logic [15:0] cw_iteration_cycles,
   input  logic        frame_error,
   input  logic        busy,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [29:0] memtest_status,      // bits 23 to 17 and 7 to 3 not copied
+  input  logic [31:0] memtest_failure,     // bits 30 to 20 not copied
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // HCLK HALF
   input  logic        HCLK,
@@ -22,10 +26,12 @@ module ahb_status_crossing (
   output logic [4:0]  last_iterations,
   output logic        last_error,
   output logic        status_busy,
+  output logic [29:0] memtest_status_copy,
+  output logic [31:0] memtest_failure_copy,
   output logic [2:0]  irq_set              // framing, failed, done
 );
 
-  localparam int SNAPSHOT_BITS = 4 * 32 + 16 + 5 + 1 + 1;
+  localparam int SNAPSHOT_BITS = 4 * 32 + 16 + 5 + 1 + 1 + 18 + 21;
 
   // LIVE COUNTERS
   logic [31:0] live_codewords;
@@ -114,7 +120,12 @@ module ahb_status_crossing (
                    live_iteration_cycles,
                    live_iterations,
                    live_error,
-                   busy};
+                   busy,
+                   memtest_status[29:24],
+                   memtest_status[16:8],
+                   memtest_status[2:0],
+                   memtest_failure[31],
+                   memtest_failure[19:0]};
     end
   end
 
@@ -156,6 +167,16 @@ module ahb_status_crossing (
   // the first copy after either reset sets no interrupt bit
   assign irq_set = counted_capture ? copy_events : 3'd0;
 
+  // COPIED FIELDS
+  // Only the memory test's defined fields are copied. Its reserved bits and the
+  // fail bits of ports that no test reads are tied to zero here, because
+  // synthesis keeps constant registers.
+  logic [5:0]  copy_port1_fail;
+  logic [8:0]  copy_port0_fail;
+  logic [2:0]  copy_test_state;        // failed, done, running
+  logic        copy_failure_valid;
+  logic [19:0] copy_failure_fields;
+
   assign {codewords,
           failures,
           late_failures,
@@ -163,6 +184,14 @@ module ahb_status_crossing (
           iteration_cycles,
           last_iterations,
           last_error,
-          status_busy} = copy;
+          status_busy,
+          copy_port1_fail,
+          copy_port0_fail,
+          copy_test_state,
+          copy_failure_valid,
+          copy_failure_fields} = copy;
+
+  assign memtest_status_copy  = {copy_port1_fail, 7'd0, copy_port0_fail, 5'd0, copy_test_state};
+  assign memtest_failure_copy = {copy_failure_valid, 11'd0, copy_failure_fields};
 
 endmodule

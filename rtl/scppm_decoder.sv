@@ -216,6 +216,36 @@ module scppm_decoder #(
   logic [4:0][8:0]   ext_addr1;
   logic [4:0][31:0]  ext_rdata1;
 
+  // MEMORY TEST
+  logic              clk_memory_test;
+  logic              memtest_request_seen;
+  logic [9:0]        memtest_mask;
+  logic              memtest_acknowledge;
+  logic [29:0]       memtest_status;
+  logic [31:0]       memtest_failure;
+  logic              test_claim;
+  logic              test_active;
+  logic [9:0]        test_select;         // bank 0-3 slot, 4-8 extrinsic, 9 metric
+  logic              test_we0;
+  logic              test_slot_cs0;
+  logic              test_ext_cs0;
+  logic              test_ext_cs1;
+  logic              test_metric_cs1;
+  logic [8:0]        test_address;
+  logic [4:0]        test_background;
+  logic              test_invert;
+  logic              test_clear;
+  logic              slot_compare_strobe0;
+  logic              ext_compare_strobe0;
+  logic              ext_compare_strobe1;
+  logic              metric_compare_strobe1;
+  logic [4:0]        expected_background;
+  logic              expected_invert;
+  logic [9:0]        fail_pulse0;
+  logic [9:0]        fail_pulse1;
+  logic [9:0]        port0_fail;
+  logic [9:0]        port1_fail;
+
   // SLOT LOADER
   slot_loader u_slot_loader (
     .clk              (clk_loader),
@@ -228,7 +258,7 @@ module scppm_decoder #(
     .cfg_pull_request (cfg_pull_request),
     .cfg_pull_done    (cfg_pull_done),
     .cfg_pulled       (cfg_pulled),
-    .load_enable      (load_enable),
+    .load_enable      (load_enable & ~test_claim),
     .cw_loaded        (cw_loaded),
     .cw_config        (cw_config),
     .cw_take          (cw_take),
@@ -441,7 +471,57 @@ module scppm_decoder #(
     .cw_iterations       (cw_iterations),
     .cw_iteration_cycles (cw_iteration_cycles),
     .frame_error         (frame_error),
-    .busy                (busy)
+    .busy                (busy),
+    .memtest_request_seen(memtest_request_seen),
+    .memtest_mask        (memtest_mask),
+    .memtest_acknowledge (memtest_acknowledge),
+    .memtest_status      (memtest_status),
+    .memtest_failure     (memtest_failure)
+  );
+
+  // MEMORY TEST
+  // The acknowledge is in the enable because it may have to fall in IDLE,
+  // once the request has gone.
+  clock_gate u_memory_test_gate (
+    .clk        (clk_dec),
+    .enable     (memtest_request_seen | test_claim | memtest_acknowledge | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_memory_test)
+  );
+
+  memory_test u_memory_test (
+    .clk                    (clk_memory_test),
+    .rst_n                  (rst_n),
+    .request_seen           (memtest_request_seen),
+    .mask                   (memtest_mask),
+    .acknowledge            (memtest_acknowledge),
+    .loader_active          (loader_active),
+    .decoder_busy           (busy),
+    .m_valid                (m_valid),
+    .test_claim             (test_claim),
+    .test_active            (test_active),
+    .test_select            (test_select),
+    .test_we0               (test_we0),
+    .test_slot_cs0          (test_slot_cs0),
+    .test_ext_cs0           (test_ext_cs0),
+    .test_ext_cs1           (test_ext_cs1),
+    .test_metric_cs1        (test_metric_cs1),
+    .test_address           (test_address),
+    .test_background        (test_background),
+    .test_invert            (test_invert),
+    .test_clear             (test_clear),
+    .slot_compare_strobe0   (slot_compare_strobe0),
+    .ext_compare_strobe0    (ext_compare_strobe0),
+    .ext_compare_strobe1    (ext_compare_strobe1),
+    .metric_compare_strobe1 (metric_compare_strobe1),
+    .expected_background    (expected_background),
+    .expected_invert        (expected_invert),
+    .fail_pulse0            (fail_pulse0),
+    .fail_pulse1            (fail_pulse1),
+    .port0_fail             (port0_fail),
+    .port1_fail             (port1_fail),
+    .status                 (memtest_status),
+    .failure                (memtest_failure)
   );
 
   // EDGE PORT SELECTION
@@ -472,7 +552,24 @@ module scppm_decoder #(
     .rdata0 (slot_rdata[0]),
     .cs1    (1'b0),
     .addr1  (9'd0),
-    .rdata1 ()
+    .rdata1 (),
+    .test_active         (test_active),
+    .test_select         (test_select[0]),
+    .test_cs0            (test_slot_cs0),
+    .test_cs1            (1'b0),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (slot_compare_strobe0),
+    .compare_strobe1     (1'b0),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[0]),
+    .fail_pulse1         (fail_pulse1[0]),
+    .port0_fail          (port0_fail[0]),
+    .port1_fail          (port1_fail[0])
   );
 
   sram_512x32 #(
@@ -488,7 +585,24 @@ module scppm_decoder #(
     .rdata0 (slot_rdata[1]),
     .cs1    (1'b0),
     .addr1  (9'd0),
-    .rdata1 ()
+    .rdata1 (),
+    .test_active         (test_active),
+    .test_select         (test_select[1]),
+    .test_cs0            (test_slot_cs0),
+    .test_cs1            (1'b0),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (slot_compare_strobe0),
+    .compare_strobe1     (1'b0),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[1]),
+    .fail_pulse1         (fail_pulse1[1]),
+    .port0_fail          (port0_fail[1]),
+    .port1_fail          (port1_fail[1])
   );
 
   sram_512x32 #(
@@ -504,7 +618,24 @@ module scppm_decoder #(
     .rdata0 (slot_rdata[2]),
     .cs1    (1'b0),
     .addr1  (9'd0),
-    .rdata1 ()
+    .rdata1 (),
+    .test_active         (test_active),
+    .test_select         (test_select[2]),
+    .test_cs0            (test_slot_cs0),
+    .test_cs1            (1'b0),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (slot_compare_strobe0),
+    .compare_strobe1     (1'b0),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[2]),
+    .fail_pulse1         (fail_pulse1[2]),
+    .port0_fail          (port0_fail[2]),
+    .port1_fail          (port1_fail[2])
   );
 
   sram_512x32 #(
@@ -520,7 +651,24 @@ module scppm_decoder #(
     .rdata0 (slot_rdata[3]),
     .cs1    (1'b0),
     .addr1  (9'd0),
-    .rdata1 ()
+    .rdata1 (),
+    .test_active         (test_active),
+    .test_select         (test_select[3]),
+    .test_cs0            (test_slot_cs0),
+    .test_cs1            (1'b0),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (slot_compare_strobe0),
+    .compare_strobe1     (1'b0),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[3]),
+    .fail_pulse1         (fail_pulse1[3]),
+    .port0_fail          (port0_fail[3]),
+    .port1_fail          (port1_fail[3])
   );
 
   // EXTRINSIC MEMORY
@@ -535,7 +683,24 @@ module scppm_decoder #(
     .rdata0 (ext_rdata0[0]),
     .cs1    (ext_cs1[0]),
     .addr1  (ext_addr1[0]),
-    .rdata1 (ext_rdata1[0])
+    .rdata1 (ext_rdata1[0]),
+    .test_active         (test_active),
+    .test_select         (test_select[4]),
+    .test_cs0            (test_ext_cs0),
+    .test_cs1            (test_ext_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (ext_compare_strobe0),
+    .compare_strobe1     (ext_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[4]),
+    .fail_pulse1         (fail_pulse1[4]),
+    .port0_fail          (port0_fail[4]),
+    .port1_fail          (port1_fail[4])
   );
 
   sram_512x32 u_ext_ram1 (
@@ -549,7 +714,24 @@ module scppm_decoder #(
     .rdata0 (ext_rdata0[1]),
     .cs1    (ext_cs1[1]),
     .addr1  (ext_addr1[1]),
-    .rdata1 (ext_rdata1[1])
+    .rdata1 (ext_rdata1[1]),
+    .test_active         (test_active),
+    .test_select         (test_select[5]),
+    .test_cs0            (test_ext_cs0),
+    .test_cs1            (test_ext_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (ext_compare_strobe0),
+    .compare_strobe1     (ext_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[5]),
+    .fail_pulse1         (fail_pulse1[5]),
+    .port0_fail          (port0_fail[5]),
+    .port1_fail          (port1_fail[5])
   );
 
   sram_512x32 u_ext_ram2 (
@@ -563,7 +745,24 @@ module scppm_decoder #(
     .rdata0 (ext_rdata0[2]),
     .cs1    (ext_cs1[2]),
     .addr1  (ext_addr1[2]),
-    .rdata1 (ext_rdata1[2])
+    .rdata1 (ext_rdata1[2]),
+    .test_active         (test_active),
+    .test_select         (test_select[6]),
+    .test_cs0            (test_ext_cs0),
+    .test_cs1            (test_ext_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (ext_compare_strobe0),
+    .compare_strobe1     (ext_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[6]),
+    .fail_pulse1         (fail_pulse1[6]),
+    .port0_fail          (port0_fail[6]),
+    .port1_fail          (port1_fail[6])
   );
 
   sram_512x32 u_ext_ram3 (
@@ -577,7 +776,24 @@ module scppm_decoder #(
     .rdata0 (ext_rdata0[3]),
     .cs1    (ext_cs1[3]),
     .addr1  (ext_addr1[3]),
-    .rdata1 (ext_rdata1[3])
+    .rdata1 (ext_rdata1[3]),
+    .test_active         (test_active),
+    .test_select         (test_select[7]),
+    .test_cs0            (test_ext_cs0),
+    .test_cs1            (test_ext_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (ext_compare_strobe0),
+    .compare_strobe1     (ext_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[7]),
+    .fail_pulse1         (fail_pulse1[7]),
+    .port0_fail          (port0_fail[7]),
+    .port1_fail          (port1_fail[7])
   );
 
   sram_512x32 u_ext_ram4 (
@@ -591,7 +807,24 @@ module scppm_decoder #(
     .rdata0 (ext_rdata0[4]),
     .cs1    (ext_cs1[4]),
     .addr1  (ext_addr1[4]),
-    .rdata1 (ext_rdata1[4])
+    .rdata1 (ext_rdata1[4]),
+    .test_active         (test_active),
+    .test_select         (test_select[8]),
+    .test_cs0            (test_ext_cs0),
+    .test_cs1            (test_ext_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (ext_compare_strobe0),
+    .compare_strobe1     (ext_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[8]),
+    .fail_pulse1         (fail_pulse1[8]),
+    .port0_fail          (port0_fail[8]),
+    .port1_fail          (port1_fail[8])
   );
 
   // METRIC MEMORY
@@ -608,7 +841,24 @@ module scppm_decoder #(
     .rdata0 (),
     .cs1    (metric_re),
     .addr1  (metric_raddr),
-    .rdata1 (metric_rdata)
+    .rdata1 (metric_rdata),
+    .test_active         (test_active),
+    .test_select         (test_select[9]),
+    .test_cs0            (test_we0),
+    .test_cs1            (test_metric_cs1),
+    .test_we0            (test_we0),
+    .test_address        (test_address),
+    .test_background     (test_background),
+    .test_invert         (test_invert),
+    .test_clear          (test_clear),
+    .compare_strobe0     (1'b0),
+    .compare_strobe1     (metric_compare_strobe1),
+    .expected_background (expected_background),
+    .expected_invert     (expected_invert),
+    .fail_pulse0         (fail_pulse0[9]),
+    .fail_pulse1         (fail_pulse1[9]),
+    .port0_fail          (port0_fail[9]),
+    .port1_fail          (port1_fail[9])
   );
 
   // SCAN OUTPUTS, DRIVEN BY THE CHAINS AFTER STITCHING

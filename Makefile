@@ -132,9 +132,6 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(VIEWS_DIR) $(SYNTH_REPORT_DIR):
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 include flow/backend.mk
 
-# RELEASE 1.2.1
-include flow/release.mk
-
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 include scripts/checks.mk
 include scripts/views_check.mk

@@ -174,9 +174,8 @@ $(HANDOFF_DIR):
 
 # SIGN-OFF
 # Every stage from a clean build to the GDS, the whole sign-off run, then the project's
-# own checks on the same database, the clock tree on the slow corner's extraction;
-# then release 1.2.1's ECO on that database, its sign-off and its own checks
-# (flow/release.mk). Not part of the landing checks.
+# own checks on the same database, the clock tree on the slow corner's extraction. Not
+# part of the landing checks.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 
 signoff-layout: $(HANDOFF_VIEWS)
@@ -192,7 +191,6 @@ signoff: signoff-run
 	  own=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-run-1v2v1; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v2v1 || own=1; \
-	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test "$$(cat $(LOG_DIR)/signoff_1v2v1.status)" -eq 0 \
-	    && test $$own -eq 0
+	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
+
+.PHONY: signoff-layout signoff-run signoff

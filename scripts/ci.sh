@@ -44,14 +44,6 @@ step() {
 # SIGN-OFF ON THE SOURCES
 step signoff-sources signoff run signoff/scppm_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# Release 1.2.1's configuration on the patched copy of the RTL
-if step eco-copy make --no-print-directory eco-rtl; then
-  step signoff-sources-1v2v1 signoff run signoff/scppm_decoder_1v2v1.toml --only lock,design,bench \
-    --out build/signoff-ci-1v2v1
-else
-  record signoff-sources-1v2v1 1 "not run: the patched copy was not made"
-fi
-
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then
   step equivalence make --no-print-directory equiv

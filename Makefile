@@ -88,6 +88,9 @@ timing: $(REPORTS_DIR)/8_timing.rpt
 # The floorplan is held to the utilization target at the start; the placement may add
 # repair buffers, sizing and the scan enable tree on top, up to the growth allowed.
 export CHECK_PLACED_GROWTH = 8
+# Release 1.3 adds the memory test inside the outline that was locked at 48% (design
+# review T5), so the check holds the floorplan to release 1.3's start figure.
+export CHECK_UTILIZATION = 50.4
 
 check-floorplan: $(RESULTS_DIR)/5_pdn.odb $(RESULTS_DIR)/8_detail_place.odb scripts/check_floorplan.tcl
 	CHECK_LAYOUT=$(RESULTS_DIR)/5_pdn.odb CHECK_STAGE=start $(LAYOUT) scripts/check_floorplan.tcl \

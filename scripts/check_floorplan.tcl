@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
   incr count
 }
 set utilization [expr {100.0 * $cells / $rows}]
-set target $::env(CORE_UTILIZATION)
+set target $::env(CHECK_UTILIZATION)
 # The outline is solved to a site's width, and the taps are estimated from their
 # pitch, so the floorplan lands within half a point of the target. Placement repair
 # and the scan enable tree may add up to the placement allowance on top.

@@ -20,8 +20,10 @@ RULES_BAD_SOURCE ?= $(RESULTS_DIR)/8_detail_place.odb
 # SCAN SHIFT
 # Chains are traced in the netlist, then shifted in the simulator at the shift mode's
 # period with their own lengths. The trace also lists the flops whose set or reset pin
-# is on the net behind a reset synchronizer's test bypass, and the simulation then
-# pulls dec_rst_n low with test_mode high and sees each of them reset (review R51).
+# is on the net behind a reset synchronizer's test bypass. With test_mode high, the
+# simulation first pulls dec_rst_n low and sees each of them reset, raises it with the
+# clocks stopped and sees each reset pin released at once, then flushes the chains
+# (review R51).
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_SHIFT_MARGIN = 64
 SCAN_SHIFT_SEED = 1
@@ -50,10 +52,13 @@ scan-shift: $(MACRO_LIB_FILES)
 	@$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
 
 # A flop without its scan enable must fail the shift, a flop taken off its chain by
-# two swapped scan data nets must fail the trace, and the decoder reset's bypass with its
-# raw reset input tied off must fail the reset step while its chains still shift.
+# two swapped scan data nets must fail the trace, the decoder reset's bypass with its
+# raw reset input tied off must fail the reset step while its chains still shift, and
+# with its test input tied to functional mode must fail the release with the clocks
+# stopped (its chains then fail too, since shifting through the synchronizer's flops
+# resets the domain).
 scan-shift-bad: $(MACRO_LIB_FILES)
-	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap $(SCAN_DIR)/stuck
+	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap $(SCAN_DIR)/stuck $(SCAN_DIR)/selected
 	@tclsh scripts/scan_shift_bad.tcl cut $(SCAN_NETLIST) $(SCAN_DIR)/cut/netlist.v
 	@$(call scan_trace,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut) > /dev/null
 	@if $(call scan_sim,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut); then exit 1; fi
@@ -62,12 +67,18 @@ scan-shift-bad: $(MACRO_LIB_FILES)
 	@if $(call scan_trace,$(SCAN_DIR)/swap/netlist.v,$(SCAN_DIR)/swap); then exit 1; fi
 	@grep -q '^FAIL scan-trace: .* on no chain' $(SCAN_DIR)/swap/trace.log
 	@$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/stuck/source) > /dev/null
-	@tclsh scripts/scan_shift_bad.tcl stuck $(SCAN_NETLIST) $(SCAN_DIR)/stuck/netlist.v $(SCAN_DIR)/stuck/source/bypasses.txt u_dec_reset_sync
+	@tclsh scripts/scan_shift_bad.tcl stuck $(SCAN_NETLIST) $(SCAN_DIR)/stuck/netlist.v $(SCAN_DIR)/stuck/source/bypasses.txt \
+	  u_dec_reset_sync reset
 	@$(call scan_trace,$(SCAN_DIR)/stuck/netlist.v,$(SCAN_DIR)/stuck) > /dev/null
 	@if $(call scan_sim,$(SCAN_DIR)/stuck/netlist.v,$(SCAN_DIR)/stuck); then exit 1; fi
 	@grep -q '^scan-shift: .* 0 failed' $(SCAN_DIR)/stuck/shift.log
-	@grep -q '^FAIL scan-reset: u_dec_reset_sync: ' $(SCAN_DIR)/stuck/shift.log
-	@echo "PASS scan-shift-bad: the cut scan enable failed the shift, the swapped scan data failed the trace, the stuck reset bypass failed the reset step"
+	@grep -q '^FAIL scan-reset: u_dec_reset_sync: of [0-9]* flops, [1-9][0-9]* not reset' $(SCAN_DIR)/stuck/shift.log
+	@tclsh scripts/scan_shift_bad.tcl stuck $(SCAN_NETLIST) $(SCAN_DIR)/selected/netlist.v $(SCAN_DIR)/stuck/source/bypasses.txt \
+	  u_dec_reset_sync test
+	@$(call scan_trace,$(SCAN_DIR)/selected/netlist.v,$(SCAN_DIR)/selected) > /dev/null
+	@if $(call scan_sim,$(SCAN_DIR)/selected/netlist.v,$(SCAN_DIR)/selected); then exit 1; fi
+	@grep -q '^FAIL scan-reset: u_dec_reset_sync: .* [1-9][0-9]* not released with the clocks stopped' $(SCAN_DIR)/selected/shift.log
+	@echo "PASS scan-shift-bad: the cut scan enable failed the shift, the swapped scan data failed the trace, the bypass's raw reset tied off failed the reset and its select tied to functional mode failed the release"
 
 # X PROPAGATION
 XPROP_DIR = $(CHECKS_DIR)/xprop

@@ -190,10 +190,13 @@ foreach row $rows {
 close $channel
 
 # RESETS THROUGH THE TEST BYPASS
-# Each synchronizer's bypass is the one cell that its last stage and the test port
-# both reach through buffers and inverters. Every flop whose asynchronous set or
-# reset pin lies on the bypass output's net, followed through buffers and inverters,
-# is listed with its reset value, for the testbench to see it reset with test_mode high.
+# Each synchronizer's bypass is the one cell behind its last stage, through buffers and
+# inverters, that drives set or reset pins; its inputs are named by where they come
+# from, and a test input is not required of it, so that the testbench and not the
+# trace judges a bypass that test_mode does not reach. Every flop whose asynchronous
+# set or reset pin lies on the bypass output's net, followed through buffers and
+# inverters, is listed with its reset value, for the testbench to see it reset and
+# released with test_mode high.
 set test_port $::env(SCAN_TEST_PORT)
 set reset_port $::env(SCAN_RESET_PORT)
 
@@ -265,7 +268,8 @@ proc fanout_nets {net} {
   return [list $nets $repeaters]
 }
 
-# Asynchronous set and clear pins of a master: {PIN {OUTPUT VALUE}}, from its Liberty arcs
+# Asynchronous set and clear pins of a master, from its Liberty arcs: {PIN {OUTPUT
+# VALUE INACTIVE}}, the output, its value in reset and the pin's level out of reset
 proc set_clear_pins {master} {
   global set_clear
   set name [$master getName]
@@ -279,9 +283,11 @@ proc set_clear_pins {master} {
         }
         set pin [[$arcs from] name]
         set output [[$arcs to] name]
-        set value [expr {[[lindex [$arcs timing_arcs] 0] to_edge_name] eq "rise" ? 1 : 0}]
+        set arc [lindex [$arcs timing_arcs] 0]
+        set value [expr {[$arc to_edge_name] eq "rise" ? 1 : 0}]
+        set inactive [expr {[$arc from_edge_name] eq "fall" ? 1 : 0}]
         if {![dict exists $pins $pin] || $output eq "Q"} {
-          dict set pins $pin [list $output $value]
+          dict set pins $pin [list $output $value $inactive]
         }
       }
     }
@@ -290,6 +296,19 @@ proc set_clear_pins {master} {
   return [dict get $set_clear $name]
 }
 set set_clear [dict create]
+
+# Set and clear pins on a net and the nets behind it through buffers and inverters
+proc set_clear_count {net} {
+  set count 0
+  foreach net [lindex [fanout_nets $net] 0] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists [set_clear_pins [[$iterm getInst] getMaster]] [[$iterm getMTerm] getName]]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 
 proc is_register {master} {
   global registers
@@ -351,61 +370,70 @@ foreach synchronizer $::env(SCAN_RESET_SYNCHRONIZERS) {
   }
   set last [lindex $last 0]
 
-  # The bypass
+  # The bypass: the one cell behind the last stage that drives set or reset pins
   set output_net ""
   foreach iterm [$last getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set output_net [$iterm getNet]
     }
   }
-  set bypass {}
+  set candidates [dict create]
   foreach net [lindex [fanout_nets $output_net] 0] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [is_repeater $inst] || [is_register [$inst getMaster]]
-          || [kind_of [$inst getMaster]] eq "latch" || [dict exists $bypass [$inst getName]]} {
+      if {[$iterm isInputSignal] && ![is_repeater $inst] && ![is_register [$inst getMaster]]
+          && [kind_of [$inst getMaster]] ne "latch"} {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set bypasses {}
+  foreach inst [dict values $candidates] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [set_clear_count [$iterm getNet]]} {
+        lappend bypasses $inst
+      }
+    }
+  }
+  if {[llength $bypasses] > 1} {
+    fail "$synchronizer: [llength $bypasses] cells behind [$last getName] drive set or reset pins, one bypass expected"
+  }
+  set roles [dict create stage {} test {} reset {} tie {} other {}]
+  if {[llength $bypasses] == 0} {
+    if {![set_clear_count $output_net]} {
+      fail "$synchronizer: nothing behind [$last getName] drives a set or reset pin"
+    }
+    set bypass $last
+    set bypass_output $output_net
+  } else {
+    set bypass [lindex $bypasses 0]
+    foreach input [$bypass getITerms] {
+      if {![$input isInputSignal]} {
         continue
       }
-      set roles [dict create stage {} test {} reset {} tie {} other {}]
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal]} {
-          continue
-        }
-        set pin [[$input getMTerm] getName]
-        if {[$input getNet] eq "NULL"} {
-          dict lappend roles other $pin
-          continue
-        }
-        lassign [source_of [$input getNet]] type source parity
-        if {$type eq "port" && $source eq $test_port} {
-          dict lappend roles test $pin
-        } elseif {$type eq "port" && $source eq $reset_port} {
-          dict lappend roles reset [list $pin $parity]
-        } elseif {$type eq "pin" && [$source getInst] eq $last} {
-          dict lappend roles stage $pin
-        } elseif {$type eq "pin" && [is_tie [$source getInst]]} {
-          dict lappend roles tie $pin
-        } else {
-          dict lappend roles other $pin
-        }
+      set pin [[$input getMTerm] getName]
+      if {[$input getNet] eq "NULL"} {
+        dict lappend roles other $pin
+        continue
       }
-      if {[llength [dict get $roles test]]} {
-        dict set bypass [$inst getName] [list $inst $roles]
+      lassign [source_of [$input getNet]] type source parity
+      if {$type eq "port" && $source eq $test_port} {
+        dict lappend roles test [list $pin $parity]
+      } elseif {$type eq "port" && $source eq $reset_port} {
+        dict lappend roles reset [list $pin $parity]
+      } elseif {$type eq "pin" && [$source getInst] eq $last} {
+        dict lappend roles stage $pin
+      } elseif {$type eq "pin" && [is_tie [$source getInst]]} {
+        dict lappend roles tie $pin
+      } else {
+        dict lappend roles other $pin
       }
     }
-  }
-  if {[dict size $bypass] != 1} {
-    fail "$synchronizer: [dict size $bypass] cells see both [$last getName] and $test_port, one bypass expected"
-  }
-  lassign [lindex [dict values $bypass] 0] bypass roles
-  set bypass_output ""
-  foreach iterm [$bypass getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set bypass_output [$iterm getNet]
+    foreach iterm [$bypass getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set bypass_output [$iterm getNet]
+      }
     }
-  }
-  if {$bypass_output eq ""} {
-    fail "$synchronizer: the bypass [$bypass getName] drives nothing"
   }
 
   # The flops on the reset net
@@ -419,12 +447,12 @@ foreach synchronizer $::env(SCAN_RESET_SYNCHRONIZERS) {
       if {![$iterm isInputSignal] || ![dict exists $pins $pin]} {
         continue
       }
-      lassign [dict get $pins $pin] output value
+      lassign [dict get $pins $pin] output value inactive
       if {[dict exists $checked [$inst getName]]} {
         fail "$synchronizer: [$inst getName] has a second set or reset pin on a bypassed net"
       }
       dict set checked [$inst getName] $synchronizer
-      lappend reset_rows [list $synchronizer [$inst getName] $output $value]
+      lappend reset_rows [list $synchronizer [$inst getName] $output $value $pin $inactive]
       incr flops
     }
   }
@@ -438,10 +466,18 @@ foreach synchronizer $::env(SCAN_RESET_SYNCHRONIZERS) {
       lappend described "$label on [join $pins /]"
     }
   }
-  puts "  reset $synchronizer: bypass [$bypass getName] ([[$bypass getMaster] getName]), [join $described {, }]; $flops flops on [llength $nets] nets behind $repeaters buffers and inverters"
+  if {$bypass eq $last} {
+    puts "  reset $synchronizer: no bypass, the last stage [$last getName] drives the reset net; $flops flops on [llength $nets] nets behind $repeaters buffers and inverters"
+  } else {
+    puts "  reset $synchronizer: bypass [$bypass getName] ([[$bypass getMaster] getName]), [join $described {, }]; $flops flops on [llength $nets] nets behind $repeaters buffers and inverters"
+  }
   foreach entry [dict get $roles reset] {
     lassign $entry pin parity
-    lappend bypass_rows [list $synchronizer [plain_name [$bypass getName]] $pin [expr {!$parity}]]
+    lappend bypass_rows [list $synchronizer reset [plain_name [$bypass getName]] $pin [expr {!$parity}]]
+  }
+  foreach entry [dict get $roles test] {
+    lassign $entry pin parity
+    lappend bypass_rows [list $synchronizer test [plain_name [$bypass getName]] $pin $parity]
   }
 }
 
@@ -461,33 +497,38 @@ foreach inst [$block getInsts] {
 }
 puts "  reset: [llength $reset_rows] flops listed, $other_reset reset from elsewhere and $no_reset without a reset left out"
 
-# One line a flop for the testbench (index, reset value, synchronizer, flop and pin),
-# and a module that brings each flop's output out under its index
+# One line a flop for the testbench (index, value in reset, reset pin's level out of
+# reset, synchronizer, flop and output), and a module that brings each flop's output
+# and reset pin out under its index
 set channel [open $::env(CHECK_RESETS) w]
 set index 0
 foreach row $reset_rows {
-  lassign $row synchronizer name output value
-  puts $channel "$index $value $synchronizer [plain_name $name]/$output"
+  lassign $row synchronizer name output value pin inactive
+  puts $channel "$index $value $inactive $synchronizer [plain_name $name]/$output"
   incr index
 }
 close $channel
 
 set channel [open $::env(CHECK_RESET_MODULE) w]
-puts $channel "// Written by scripts/scan_shift.tcl from [file tail $netlist]: the outputs of the flops of [file tail $::env(CHECK_RESETS)], in its order"
+puts $channel "// Written by scripts/scan_shift.tcl from [file tail $netlist]: the outputs and reset pins of the flops of [file tail $::env(CHECK_RESETS)], in its order"
 puts $channel "module scan_shift_resets;"
 puts $channel "  int count = [llength $reset_rows];"
 puts $channel "  wire \[[expr {max([llength $reset_rows], 1) - 1}]:0\] state;"
+puts $channel "  wire \[[expr {max([llength $reset_rows], 1) - 1}]:0\] pin;"
 set index 0
 foreach row $reset_rows {
-  lassign $row synchronizer name output value
+  lassign $row synchronizer name output value pin inactive
   puts $channel "  assign state\[$index\] = scan_shift_tb.dut.[verilog_name $name].$output;"
+  puts $channel "  assign pin\[$index\] = scan_shift_tb.dut.[verilog_name $name].$pin;"
   incr index
 }
 puts $channel "endmodule"
 close $channel
 
-# The bypasses' raw reset inputs, for the check's bad input: instance, pin and the
-# value that holds the reset off (the reset port is active low)
+# The bypasses' inputs for the check's bad inputs: synchronizer, role, instance, pin and
+# the value that holds the bypass off (the reset port is active low). A raw reset
+# input so tied keeps the reset away in test mode, and a test input keeps the
+# synchronizer's last stage selected.
 set channel [open $::env(CHECK_BYPASSES) w]
 foreach row $bypass_rows {
   puts $channel [join $row]

@@ -70,29 +70,31 @@ switch $mode {
     puts "scan_shift_bad: $first_name and $second_name have exchanged their scan data nets"
   }
   stuck {
-    # The bypass's raw reset input is tied to the value that holds the reset off, from
-    # the trace's table of bypasses (synchronizer, instance, pin, value)
-    lassign [lrange $argv 3 end] bypasses synchronizer
+    # The bypass's inputs of one role (reset or test) are tied to the values that hold
+    # the bypass off, from the trace's table (synchronizer, role, instance, pin, value)
+    lassign [lrange $argv 3 end] bypasses synchronizer role
     set channel [open $bypasses r]
-    set row ""
+    set rows {}
     foreach line [split [read $channel] "\n"] {
-      if {[lindex $line 0] eq $synchronizer} {
-        set row $line
+      if {[lindex $line 0] eq $synchronizer && [lindex $line 1] eq $role} {
+        lappend rows $line
       }
     }
     close $channel
-    if {$row eq ""} {
-      puts "scan_shift_bad: $bypasses has no raw reset input of $synchronizer's bypass"
+    if {![llength $rows]} {
+      puts "scan_shift_bad: $bypasses has no $role input of $synchronizer's bypass"
       exit 1
     }
-    lassign $row synchronizer name pin value
-    set quoted [regsub -all {[][{}()*+?.\\^$|]} $name {\\&}]
-    if {![regexp "(?:^|\\s)(?:\\\\$quoted |$quoted)\\s*\\((?:\[^;\]*)\\);" $text statement]} {
-      puts "scan_shift_bad: no instance $name in $source"
-      exit 1
+    foreach row $rows {
+      lassign $row synchronizer role name pin value
+      set quoted [regsub -all {[][{}()*+?.\\^$|]} $name {\\&}]
+      if {![regexp "(?:^|\\s)(?:\\\\$quoted |$quoted)\\s*\\((?:\[^;\]*)\\);" $::text statement]} {
+        puts "scan_shift_bad: no instance $name in $source"
+        exit 1
+      }
+      reconnect [string trimleft $statement] $pin "1'b$value"
+      puts "scan_shift_bad: $synchronizer's bypass $name has its $role input $pin tied to $value"
     }
-    reconnect [string trimleft $statement] $pin "1'b$value"
-    puts "scan_shift_bad: $synchronizer's bypass $name has $pin tied to $value"
   }
   default {
     puts "scan_shift_bad: mode is cut, swap or stuck"

@@ -5,16 +5,19 @@ module scan_shift_tb;
   localparam real PERIOD = 50.0;  // shift mode, 20 MHz
 
   // CLOCKS
-  // The tester drives both clocks from one source, so they stay in phase.
+  // The tester drives both clocks from one source, so they stay in phase. The reset
+  // step stops them while tester_clock is low.
   logic tester_clock = 1'b0;
   always #(PERIOD / 2) tester_clock = ~tester_clock;
+  logic clocks_on = 1'b1;
+  wire  test_clock = tester_clock & clocks_on;
 
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   logic reset_n = 1'b1;
 
   scppm_decoder dut (
-    .clk_dec   (tester_clock),
+    .clk_dec   (test_clock),
     .dec_rst_n (reset_n),
     .s_valid   (1'b0),
     .s_ready   (),
@@ -25,7 +28,7 @@ module scan_shift_tb;
     .m_data    (),
     .m_last    (),
     .m_error   (),
-    .HCLK      (tester_clock),
+    .HCLK      (test_clock),
     .HRESETn   (1'b1),
     .HSEL      (1'b0),
     .HADDR     (12'd0),
@@ -44,7 +47,8 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 
-  // Outputs of the flops behind the reset synchronizers' bypasses, from the trace
+  // Outputs and reset pins of the flops behind the reset synchronizers' bypasses,
+  // from the trace
   scan_shift_resets resets ();
 
   // CHAIN TABLE
@@ -63,6 +67,7 @@ module scan_shift_tb;
   string reset_synchronizer [$];
   string reset_flop [$];
   bit reset_value [$];
+  bit release_value [$];
 
   function automatic int unsigned xorshift(int unsigned state);
     state ^= state << 13;
@@ -87,6 +92,7 @@ module scan_shift_tb;
     int mismatches [CHAINS];
     int first_mismatch [CHAINS];
     int failures;
+    int chain_failures;
 
     if (!$value$plusargs("chains=%s", chains_file)) begin
       $fatal(1, "FAIL scan-shift: no chain table given (+chains=FILE)");
@@ -142,10 +148,14 @@ module scan_shift_tb;
       end
     end
 
+    failures = 0;
+    reset_through_bypass(margin, failures);
+
     // SHIFT
-    // Inputs change at the falling edge. Outputs are sampled just before each rising
-    // edge, so the sample before edge n shows the state after n edges, and bit i of an
-    // input's pattern is due at its chain's output before edge i + length.
+    // After the reset step, so that a flop left in reset fails its chain. Inputs change
+    // at the falling edge. Outputs are sampled just before each rising edge, so the
+    // sample before edge n shows the state after n edges, and bit i of an input's
+    // pattern is due at its chain's output before edge i + length.
     foreach (checked[chain]) begin
       checked[chain] = 0;
       mismatches[chain] = 0;
@@ -175,21 +185,20 @@ module scan_shift_tb;
     end
 
     // RESULTS
-    failures = 0;
+    chain_failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] == 0 && checked[chain] > 0) begin
         $display("PASS scan-shift: scan_in[%0d] to scan_out[%0d], %0d flops, lockup latches %0d, %0d bits out after exactly %0d cycles",
                  source_bit[chain], chain, length[chain], latches[chain], checked[chain], length[chain]);
       end else begin
-        failures++;
+        chain_failures++;
         $display("FAIL scan-shift: scan_in[%0d] to scan_out[%0d], %0d flops, %0d of %0d bits wrong, first at cycle %0d",
                  source_bit[chain], chain, length[chain], mismatches[chain], checked[chain], first_mismatch[chain]);
       end
     end
-    $display("scan-shift: %0d chains, %0d passed, %0d failed, %0d cycles at %0.0f ns", CHAINS, CHAINS - failures, failures,
-             cycles + 1, PERIOD);
-
-    reset_through_bypass(margin, failures);
+    $display("scan-shift: %0d chains, %0d passed, %0d failed, %0d cycles at %0.0f ns", CHAINS, CHAINS - chain_failures,
+             chain_failures, cycles + 1, PERIOD);
+    failures += chain_failures;
     if (failures > 0) begin
       $fatal(1, "FAIL scan-shift: %0d chains or reset nets failed", failures);
     end
@@ -197,9 +206,12 @@ module scan_shift_tb;
   end
 
   // RESET THROUGH THE BYPASS
-  // With test_mode high, dec_rst_n low must put every listed flop at its reset value.
-  // Each of the two phases first shifts one value into every chain, so that each flop
-  // holds its other value before one of the resets, and the reset is seen as a change.
+  // With test_mode high, dec_rst_n low must put every listed flop at its reset value,
+  // and raised with both clocks stopped must release every listed reset pin at once,
+  // which only the bypass can do: the synchronizer's second flop, cleared by the raw
+  // reset too, would hold the net until two edges had passed. Each of the two phases
+  // first shifts one value into every chain, so that each flop holds its other value
+  // before one of the resets and the reset is seen as a change.
   task automatic reset_through_bypass(input int margin, inout int failures);
     string resets_file;
     string synchronizer;
@@ -207,11 +219,13 @@ module scan_shift_tb;
     int file;
     int index;
     int value;
+    int inactive;
     int longest;
     int passed;
     logic held [$];
     bit changed [$];
-    bit wrong [$];
+    bit not_reset [$];
+    bit not_released [$];
     string names [$];
 
     if (!$value$plusargs("resets=%s", resets_file)) begin
@@ -221,13 +235,14 @@ module scan_shift_tb;
     if (file == 0) begin
       $fatal(1, "FAIL scan-reset: cannot read %s", resets_file);
     end
-    while ($fscanf(file, "%d %d %s %s\n", index, value, synchronizer, flop) == 4) begin
-      if (index != reset_flop.size() || value < 0 || value > 1) begin
+    while ($fscanf(file, "%d %d %d %s %s\n", index, value, inactive, synchronizer, flop) == 5) begin
+      if (index != reset_flop.size() || value < 0 || value > 1 || inactive < 0 || inactive > 1) begin
         $fatal(1, "FAIL scan-reset: bad line %0d in %s", reset_flop.size() + 1, resets_file);
       end
       reset_synchronizer.push_back(synchronizer);
       reset_flop.push_back(flop);
       reset_value.push_back(value[0]);
+      release_value.push_back(inactive[0]);
     end
     $fclose(file);
     if (reset_flop.size() == 0 || reset_flop.size() != resets.count) begin
@@ -240,7 +255,8 @@ module scan_shift_tb;
     end
     foreach (reset_flop[flop_index]) begin
       changed.push_back(1'b0);
-      wrong.push_back(1'b0);
+      not_reset.push_back(1'b0);
+      not_released.push_back(1'b0);
     end
 
     for (int phase = 0; phase < 2; phase++) begin
@@ -249,27 +265,31 @@ module scan_shift_tb;
         scan_in = {CHAINS{phase[0]}};
       end
       @(negedge tester_clock);
+      clocks_on = 1'b0;
       held.delete();
       foreach (reset_flop[flop_index]) begin
         held.push_back(resets.state[flop_index]);
       end
-      // Sampled before the next rising edge, and again two edges later
+
       reset_n = 1'b0;
-      #(PERIOD / 4);
+      #(PERIOD);
       foreach (reset_flop[flop_index]) begin
-        if (resets.state[flop_index] !== reset_value[flop_index]) begin
-          wrong[flop_index] = 1'b1;
+        if (resets.state[flop_index] !== reset_value[flop_index] || resets.pin[flop_index] !== !release_value[flop_index]) begin
+          not_reset[flop_index] = 1'b1;
         end else if (held[flop_index] === !reset_value[flop_index]) begin
           changed[flop_index] = 1'b1;
         end
       end
-      repeat (2) @(negedge tester_clock);
+
+      reset_n = 1'b1;
+      #(PERIOD / 4);
       foreach (reset_flop[flop_index]) begin
-        if (resets.state[flop_index] !== reset_value[flop_index]) begin
-          wrong[flop_index] = 1'b1;
+        if (resets.pin[flop_index] !== release_value[flop_index]) begin
+          not_released[flop_index] = 1'b1;
         end
       end
-      reset_n = 1'b1;
+      @(negedge tester_clock);
+      clocks_on = 1'b1;
     end
 
     // One verdict a synchronizer
@@ -281,32 +301,38 @@ module scan_shift_tb;
     passed = 0;
     foreach (names[name_index]) begin
       int flops;
-      int not_reset;
+      int unreset;
       int unchanged;
+      int held_in_reset;
       string example;
       flops = 0;
-      not_reset = 0;
+      unreset = 0;
       unchanged = 0;
+      held_in_reset = 0;
       example = "";
       foreach (reset_flop[flop_index]) begin
         if (reset_synchronizer[flop_index] != names[name_index]) continue;
         flops++;
-        if (wrong[flop_index]) begin
-          not_reset++;
-          if (example == "") example = $sformatf("%s (%0d expected)", reset_flop[flop_index], reset_value[flop_index]);
+        if (not_reset[flop_index]) begin
+          unreset++;
+          if (example == "") example = $sformatf("%s not reset (%0d expected)", reset_flop[flop_index], reset_value[flop_index]);
         end else if (!changed[flop_index]) begin
           unchanged++;
-          if (example == "") example = $sformatf("%s (never seen at %0d before the reset)", reset_flop[flop_index], !reset_value[flop_index]);
+          if (example == "") example = $sformatf("%s never seen at %0d before the reset", reset_flop[flop_index], !reset_value[flop_index]);
+        end
+        if (not_released[flop_index]) begin
+          held_in_reset++;
+          if (example == "") example = $sformatf("%s not released with the clocks stopped", reset_flop[flop_index]);
         end
       end
-      if (not_reset == 0 && unchanged == 0) begin
+      if (unreset == 0 && unchanged == 0 && held_in_reset == 0) begin
         passed++;
-        $display("PASS scan-reset: %s: %0d flops went to their reset values through the bypass, each from its other value",
+        $display("PASS scan-reset: %s: %0d flops went to their reset values through the bypass, each from its other value, and were released with the clocks stopped",
                  names[name_index], flops);
       end else begin
         failures++;
-        $display("FAIL scan-reset: %s: %0d of %0d flops not at their reset values with dec_rst_n low and test_mode high, %0d never seen to change, such as %s",
-                 names[name_index], not_reset, flops, unchanged, example);
+        $display("FAIL scan-reset: %s: of %0d flops, %0d not reset with dec_rst_n low and test_mode high, %0d never seen to change, %0d not released with the clocks stopped, such as %s",
+                 names[name_index], flops, unreset, unchanged, held_in_reset, example);
       end
     end
     $display("scan-reset: %0d synchronizers, %0d flops, %0d passed, %0d failed", names.size(), reset_flop.size(), passed,

@@ -206,19 +206,23 @@ clock-tree-hclk: $(MACRO_LIB_FILES)
 	  CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_hclk
 
 # CLOCK GATES
-# The gate probe's five bench runs, judged on the workload, ahb and framing runs:
-# - every gate of tests/probes/clock_gates.txt is closed in some cycles;
+# The gate probe's bench runs, judged on the workload, ahb, framing and memory-test runs:
+# - every gate of tests/probes/clock_gates.txt is closed in some cycles, and the memory
+#   test's gate in every cycle of the workload, which requests no test;
+# - the memory test's clock passes every edge from the request through the claim and the
+#   test, and the memory-test run must claim;
 # - every SRAM port's clock passes the edge after each access and every edge in reset,
-#   and the slot banks' port 1 passes edges in reset alone (design review R35 to R37);
+#   and the slot banks' port 1 passes edges in reset alone (design review R35 to R37),
+#   with accesses taken at the macro's chip select, behind the test multiplexers;
 # - the inner readers' and writer's registers of tests/probes/inner_registers.txt hold
 #   their reset values whenever clk_inner stops (R31);
 # - no merge-table register would change on clk_dec at an edge that its gate stops (R44).
 # The port rules are those that close a row. The wordline itself is in no view of the
 # macro, so no simulation sees it.
 GATE_CHECK_DIR = $(CHECKS_DIR)/gates
-GATE_CHECK_RUNS = workload,ahb,framing
-GATE_CHECK_OLD = e5b0e7a
-GATE_CHECK_SECOND = 8955a9c
+GATE_CHECK_RUNS = workload,ahb,framing,memtest
+GATE_CHECK_WORKLOAD = workload
+GATE_CHECK_MEMORY_TEST = memtest
 GATE_CHECK_BAD = $(GATE_CHECK_DIR)/bad
 
 # $(call gate_check,RTL FILES,DIR,LABEL)
@@ -226,61 +230,83 @@ gate_check = rm -rf $(2) && mkdir -p $(2) && \
   { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-probe BUILD_DIR=$(2) RTL_FILES="$(1)" \
       > $(2)/probe.log 2>&1 || { echo "FAIL gate-check: $(3): the probe failed, see $(2)/probe.log"; false; }; } && \
   python3 scripts/gate_check.py $(2)/gate_probe/summary.txt tests/probes/clock_gates.txt \
-    tests/probes/inner_registers.txt $(GATE_CHECK_RUNS) "$(3)"
+    tests/probes/inner_registers.txt $(GATE_CHECK_RUNS) "$(3)" \
+    --workload $(GATE_CHECK_WORKLOAD) --memory-test $(GATE_CHECK_MEMORY_TEST)
 
-# $(call gate_check_fails,RTL FILES,NAME,LABEL): the check must fail, its lines go to NAME.txt
-gate_check_fails = if $(call gate_check,$(1),$(GATE_CHECK_BAD)/$(2),$(3)) > $(GATE_CHECK_BAD)/$(2).txt; then \
-    cat $(GATE_CHECK_BAD)/$(2).txt; exit 1; fi
+# $(call gate_check_patched,PATCH,NAME): a copy of RTL_FILES, whichever copy of the RTL
+# the check reads, with a patch of tests/probes/bad applied
+gate_check_patched = rm -rf $(GATE_CHECK_BAD)/$(2)_rtl && mkdir -p $(GATE_CHECK_BAD)/$(2)_rtl && \
+  cp $(RTL_FILES) $(GATE_CHECK_BAD)/$(2)_rtl/ && \
+  patch -s -F0 -d $(GATE_CHECK_BAD)/$(2)_rtl -p2 < tests/probes/bad/$(1)
 
-# $(call gate_check_patched,FILE,PATCH,NAME): a copy of one file of RTL_FILES with a
-# patch of tests/probes/bad applied, for whichever copy of the RTL the check reads
-gate_check_patched = mkdir -p $(GATE_CHECK_BAD)/$(3)_rtl && \
-  test -n "$(filter %/$(1),$(RTL_FILES))" && \
-  cp $(filter %/$(1),$(RTL_FILES)) $(GATE_CHECK_BAD)/$(3)_rtl/$(1) && \
-  patch -s $(GATE_CHECK_BAD)/$(3)_rtl/$(1) < tests/probes/bad/$(2)
+# $(call gate_check_fails,NAME,LABEL): the check must fail on the copy NAME, its lines go to NAME.txt
+gate_check_fails = if { $(call gate_check,$(addprefix $(GATE_CHECK_BAD)/$(1)_rtl/,$(notdir $(RTL_FILES))),$(GATE_CHECK_BAD)/$(1),$(2)); } \
+    > $(GATE_CHECK_BAD)/$(1).txt; then cat $(GATE_CHECK_BAD)/$(1).txt; exit 1; fi
 
 gate-check: $(RTL_FILES)
 	@$(call gate_check,$(RTL_FILES),$(GATE_CHECK_DIR)/rtl,RTL) | tee $(GATE_CHECK_DIR).txt
 
+GATE_CHECK_BAD_INPUTS = release ports memory-gate test-ports inner table
+
 gate-check-bad:
-	@for bad in release ports inner table; do \
+	@for bad in $(GATE_CHECK_BAD_INPUTS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gate-check-bad-$$bad || exit 1; \
 	done
 
-# Release 1.1's RTL (commit e5b0e7a, tag v1.1, with its patch) has the three unit gates alone.
+# Release 1.1 had the three unit gates alone. Its RTL (e5b0e7a) lacks the memory test's
+# files, which the file list names, and without them it fails the bench's memory-test
+# run, so the fault is planted in today's RTL: every SRAM port and merge table on
+# clk_dec itself, and the slot banks' port 1 tied low.
 gate-check-bad-release:
-	@rm -rf $(GATE_CHECK_BAD)/release_rtl && mkdir -p $(GATE_CHECK_BAD)/release_rtl
-	@git archive $(GATE_CHECK_OLD) rtl eco | tar -x -C $(GATE_CHECK_BAD)/release_rtl
-	@cd $(GATE_CHECK_BAD)/release_rtl && patch -s -p1 < eco/loader_clock_gate.patch
-	@$(call gate_check_fails,$(addprefix $(GATE_CHECK_BAD)/release_rtl/rtl/,$(notdir $(RTL_FILES))),release,release 1.1 RTL)
-	@grep -q "^FAIL gate-check: release 1.1 RTL: workload: u_ext_ram0.u_port0_gate is missing" $(GATE_CHECK_BAD)/release.txt
-	@grep "missing" $(GATE_CHECK_BAD)/release.txt | wc -l | xargs printf "PASS gate-check-bad: release 1.1's RTL failed, %s gate and run pairs missing\n"
+	@$(call gate_check_patched,unit_gates_only.patch,release)
+	@$(call gate_check_fails,release,unit gates alone)
+	@grep -q "^FAIL gate-check: unit gates alone: workload: u_ext_ram0.u_port0_gate is missing" $(GATE_CHECK_BAD)/release.txt
+	@grep "missing" $(GATE_CHECK_BAD)/release.txt | wc -l | xargs printf "PASS gate-check-bad: the unit gates alone failed, %s gate and run pairs missing\n"
 
-# The second attempt of release 1.2 (commit 8955a9c) gates each port on its chip select
-# alone, and holds the slot banks' port 1 clock low.
+# The second attempt of release 1.2 (commit 8955a9c) gated each port on its chip select
+# alone and held the slot banks' port 1 clock low. Its RTL fails in the same way, so the
+# fault is planted in today's RTL.
 gate-check-bad-ports:
-	@rm -rf $(GATE_CHECK_BAD)/ports_rtl && mkdir -p $(GATE_CHECK_BAD)/ports_rtl
-	@git archive $(GATE_CHECK_SECOND) rtl | tar -x -C $(GATE_CHECK_BAD)/ports_rtl
-	@$(call gate_check_fails,$(addprefix $(GATE_CHECK_BAD)/ports_rtl/rtl/,$(notdir $(RTL_FILES))),ports,release 1.2 second attempt)
-	@grep "^FAIL gate-check: release 1.2 second attempt: workload: u_ext_ram0.u_port0_gate stops the edge after [0-9]* of" $(GATE_CHECK_BAD)/ports.txt
-	@grep "^FAIL gate-check: release 1.2 second attempt: workload: u_ext_ram0.u_port0_gate stops [0-9]* of [0-9]* edges in reset" $(GATE_CHECK_BAD)/ports.txt
-	@echo "PASS gate-check-bad: the second attempt's port gates failed the edge after an access and the edges in reset"
+	@$(call gate_check_patched,port_gates_on_chip_select.patch,ports)
+	@$(call gate_check_fails,ports,port gates on the chip select alone)
+	@grep "^FAIL gate-check: port gates on the chip select alone: workload: u_ext_ram0.u_port0_gate stops the edge after [0-9]* of" $(GATE_CHECK_BAD)/ports.txt
+	@grep "^FAIL gate-check: port gates on the chip select alone: workload: u_ext_ram0.u_port0_gate stops [0-9]* of [0-9]* edges in reset" $(GATE_CHECK_BAD)/ports.txt
+	@grep "^FAIL gate-check: port gates on the chip select alone: memtest: u_ext_ram0.u_port0_gate stops the edge after [0-9]* of" $(GATE_CHECK_BAD)/ports.txt
+	@grep "^FAIL gate-check: port gates on the chip select alone: workload: u_slot_ram0.g_port1.u_port1_gate is missing" $(GATE_CHECK_BAD)/ports.txt
+	@echo "PASS gate-check-bad: port gates on the chip select alone failed the edge after an access, the edges in reset and the slot banks' port 1"
+
+# The memory test's gate with its enable held at 1 clocks the sequencer through the workload.
+gate-check-bad-memory-gate:
+	@$(call gate_check_patched,memory_test_gate_held_open.patch,memory_gate)
+	@$(call gate_check_fails,memory_gate,memory test gate held open)
+	@grep "^FAIL gate-check: memory test gate held open: workload: u_memory_test_gate open in [0-9]* of [0-9]* cycles with no test requested" $(GATE_CHECK_BAD)/memory_gate.txt
+	@echo "PASS gate-check-bad: the memory test's gate held open failed the workload's closed rule"
+
+# The port registers that pass the edge after an access load the decoder's chip selects,
+# not the test multiplexers' outputs. The decoder's runs cannot tell the difference, so
+# only the memory-test run may fail.
+gate-check-bad-test-ports:
+	@$(call gate_check_patched,port_selected_before_test_mux.patch,test_ports)
+	@$(call gate_check_fails,test_ports,edge after an access before the test multiplexer)
+	@grep "^FAIL gate-check: edge after an access before the test multiplexer: memtest: u_ext_ram0.u_port0_gate stops the edge after [0-9]* of" $(GATE_CHECK_BAD)/test_ports.txt
+	@if grep "^FAIL " $(GATE_CHECK_BAD)/test_ports.txt | grep -v ": $(GATE_CHECK_MEMORY_TEST): "; then exit 1; fi
+	@echo "PASS gate-check-bad: the edge after an access taken before the test multiplexer failed in the memory-test run alone"
 
 # The forward reader keeps the last word of each bank valid at the end of a half.
 gate-check-bad-inner:
-	@rm -rf $(GATE_CHECK_BAD)/inner_rtl
-	@$(call gate_check_patched,interleaver_inner_reader.sv,inner_reader_last_word_kept.patch,inner)
-	@$(call gate_check_fails,$(patsubst %/interleaver_inner_reader.sv,$(GATE_CHECK_BAD)/inner_rtl/interleaver_inner_reader.sv,$(RTL_FILES)),inner,reader keeping its last word)
+	@$(call gate_check_patched,inner_reader_last_word_kept.patch,inner)
+	@$(call gate_check_fails,inner,reader keeping its last word)
 	@grep "^FAIL gate-check: reader keeping its last word: workload: u_interleaver.u_inner_forward.word_valid busy at" $(GATE_CHECK_BAD)/inner.txt
 	@echo "PASS gate-check-bad: the reader that keeps its last word failed the idle rule"
 
 # An entry waiting for its read data takes the port's read data at every edge, not at its load.
 gate-check-bad-table:
-	@rm -rf $(GATE_CHECK_BAD)/table_rtl
-	@$(call gate_check_patched,interleaver_merge_table.sv,merge_table_word_without_load.patch,table)
-	@$(call gate_check_fails,$(patsubst %/interleaver_merge_table.sv,$(GATE_CHECK_BAD)/table_rtl/interleaver_merge_table.sv,$(RTL_FILES)),table,table word without its load)
+	@$(call gate_check_patched,merge_table_word_without_load.patch,table)
+	@$(call gate_check_fails,table,table word without its load)
 	@grep "^FAIL gate-check: table word without its load: workload: u_interleaver.g_table\[0\].u_table_gate closed while a table register would change" $(GATE_CHECK_BAD)/table.txt
 	@echo "PASS gate-check-bad: the table whose word changes without a load failed on clk_dec"
+
+.PHONY: gate-check-bad-memory-gate gate-check-bad-test-ports
 
 # ALL
 OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check gate-check

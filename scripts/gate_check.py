@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Clock-gate rules of the specification, judged on the gate probe's bench runs."""
+import argparse
 import re
 import sys
 
 PREFIX = "scppm_decoder_tb.dut."
 NUMBER = r"(-?\d+(?:\.\d+)?)"
-CLOSED = re.compile(r"^(\S+): GATE PROBE (\S+)\.u_gate_monitor cycles (\d+) closed (\d+)$")
+CLOSED = re.compile(r"^(\S+): GATE PROBE (\S+)\.u_gate_monitor cycles (\d+) closed (\d+) first_open " + NUMBER + r"$")
 PORT = re.compile(
     r"^(\S+): GATE PORT (\S+) after_access (\d+) missed (\d+) first_miss " + NUMBER
     + r" in_reset (\d+) missed (\d+) first_miss " + NUMBER
@@ -15,6 +16,9 @@ IDLE = re.compile(
     + r" value '(h[0-9a-fxz]+) idle '(h[0-9a-fxz]+)$")
 TABLE = re.compile(
     r"^(\S+): GATE TABLE (\S+) closed (\d+) changed (\d+) first_change " + NUMBER + r" register (\S+)$")
+CLAIM = re.compile(
+    r"^(\S+): GATE CLAIM (\S+) claimed (\d+) stopped (\d+) first_stop " + NUMBER
+    + r" waiting (\d+) stopped (\d+) first_stop " + NUMBER + r"$")
 
 
 def listed(path):
@@ -27,15 +31,25 @@ def name(path):
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: gate_check.py SUMMARY GATES REGISTERS RUNS LABEL")
-    summary, gates_file, registers_file, runs, label = sys.argv[1:]
-    runs = runs.split(",")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("summary")
+    parser.add_argument("gates_file")
+    parser.add_argument("registers_file")
+    parser.add_argument("runs", help="runs judged, comma-separated")
+    parser.add_argument("label")
+    parser.add_argument("--workload", required=True, help="run in which no memory test is requested")
+    parser.add_argument("--memory-test", required=True, help="run in which a memory test runs")
+    options = parser.parse_args()
+    summary, gates_file, registers_file, label = options.summary, options.gates_file, options.registers_file, options.label
+    runs = options.runs.split(",")
+    for run in (options.workload, options.memory_test):
+        if run not in runs:
+            sys.exit(f"FAIL gate-check: {label}: run {run} is not among the judged runs {options.runs}")
     gates = {row[0]: row[1] if len(row) > 1 else "" for row in listed(gates_file)}
     registers = [row[0] for row in listed(registers_file)]
     if not gates or not registers:
         sys.exit(f"FAIL gate-check: {label}: no gates in {gates_file} or no registers in {registers_file}")
-    kinds = {"unit", "port", "unused-port", "table"}
+    kinds = {"unit", "port", "unused-port", "table", "memory-test"}
     bad = 0
 
     def verdict(passed, text):
@@ -48,9 +62,9 @@ def main():
             verdict(False, f"{gate} has no kind of {', '.join(sorted(kinds))} in {gates_file}")
 
     # SUMMARY LINES
-    closed, ports, idles, tables = {}, {}, {}, {}
+    closed, ports, idles, tables, claims = {}, {}, {}, {}, {}
     for text in open(summary).read().splitlines():
-        for pattern, table in ((CLOSED, closed), (PORT, ports), (IDLE, idles), (TABLE, tables)):
+        for pattern, table in ((CLOSED, closed), (PORT, ports), (IDLE, idles), (TABLE, tables), (CLAIM, claims)):
             match = pattern.match(text)
             if match:
                 table[(match.group(1), name(match.group(2)))] = match.groups()[2:]
@@ -70,19 +84,48 @@ def main():
 
     port_gates = [gate for gate, kind in gates.items() if kind in ("port", "unused-port")]
     table_gates = [gate for gate, kind in gates.items() if kind == "table"]
+    test_gates = [gate for gate, kind in gates.items() if kind == "memory-test"]
     unknown(closed, gates, gates_file)
     unknown(ports, port_gates, f"{gates_file} as a port gate")
     unknown(tables, table_gates, f"{gates_file} as a table gate")
+    unknown(claims, test_gates, f"{gates_file} as a memory-test gate")
     unknown(idles, registers, registers_file)
 
     # GATES CLOSED IN SOME CYCLES
+    # The memory test's gate must be closed in every cycle of the workload.
     for gate in gates:
         for run in runs:
             row = lookup(closed, run, gate)
-            if row:
-                cycles, stopped = int(row[0]), int(row[1])
-                share = 100.0 * stopped / cycles if cycles else 0.0
+            if not row:
+                continue
+            cycles, stopped, first_open = int(row[0]), int(row[1]), row[2]
+            share = 100.0 * stopped / cycles if cycles else 0.0
+            if gates[gate] == "memory-test" and run == options.workload:
+                if cycles and stopped == cycles:
+                    verdict(True, f"{run}: {gate} closed in all {cycles} cycles (100.0%)")
+                else:
+                    verdict(False, f"{run}: {gate} open in {cycles - stopped} of {cycles} cycles with no test requested, first at {first_open} ns")
+            else:
                 verdict(stopped > 0 and cycles > 0, f"{run}: {gate} closed in {stopped} of {cycles} cycles ({share:.1f}%)")
+
+    # MEMORY TEST CLOCKED FROM ITS REQUEST TO ITS END
+    for gate in test_gates:
+        for run in runs:
+            row = lookup(claims, run, gate)
+            if not row:
+                continue
+            claimed, claimed_stopped, claimed_first = int(row[0]), int(row[1]), row[2]
+            waiting, waiting_stopped, waiting_first = int(row[3]), int(row[4]), row[5]
+            if run == options.memory_test and claimed == 0:
+                verdict(False, f"{run}: {gate} saw no claim, so its clock through a test went unchecked")
+            elif claimed_stopped:
+                verdict(False, f"{run}: {gate} stops {claimed_stopped} of {claimed} edges of the claim and the test, first at {claimed_first} ns")
+            elif claimed:
+                verdict(True, f"{run}: {gate} passes each of {claimed} edges of the claim and the test")
+            if waiting_stopped:
+                verdict(False, f"{run}: {gate} stops {waiting_stopped} of {waiting} edges with the request or acknowledge high outside the claim, first at {waiting_first} ns")
+            elif waiting:
+                verdict(True, f"{run}: {gate} passes each of {waiting} edges with the request or acknowledge high outside the claim")
 
     # SRAM PORTS AFTER EACH ACCESS AND IN RESET
     for gate in port_gates:
@@ -143,7 +186,7 @@ def main():
                 verdict(True, f"{run}: {gate} closed only where no table register would change ({stopped} stopped edges)")
 
     print(f"gate-check: {label}: {len(gates)} gates, {len(port_gates)} port gates, {len(registers)} inner registers, "
-          f"{len(table_gates)} merge tables, {len(runs)} runs, {bad} failed")
+          f"{len(table_gates)} merge tables, {len(test_gates)} memory-test gate{'' if len(test_gates) == 1 else 's'}, {len(runs)} runs, {bad} failed")
     sys.exit(1 if bad else 0)
 
 

@@ -11,38 +11,53 @@
   );
 
   // SRAM PORT GATES
-  // Each port is judged at its macro clock pin, which every release has, with the
-  // block's synchronized reset and scan_en taken from the block.
+  // Each port is judged at its macro's clock and chip-select pins, which every
+  // release has, with the block's synchronized reset and scan_en taken from the
+  // block. From release 1.3 the chip select at the pin is the test multiplexer's
+  // output, so the memory test's accesses count as accesses too.
   bind sram_512x32 port_gate_monitor #(.GATE("u_port0_gate")) u_port0_monitor (
-    .clk         (clk),
-    .rst_n       (scppm_decoder_tb.dut.rst_n),
-    .test_enable (scppm_decoder_tb.dut.scan_en),
-    .chip_select (cs0),
-    .port_clk    (u_macro.clk0)
+    .clk           (clk),
+    .rst_n         (scppm_decoder_tb.dut.rst_n),
+    .test_enable   (scppm_decoder_tb.dut.scan_en),
+    .chip_select_n (u_macro.csb0),
+    .port_clk      (u_macro.clk0)
   );
 
   bind sram_512x32 port_gate_monitor #(.GATE("g_port1.u_port1_gate")) u_port1_monitor (
-    .clk         (clk),
-    .rst_n       (scppm_decoder_tb.dut.rst_n),
-    .test_enable (scppm_decoder_tb.dut.scan_en),
-    .chip_select (cs1),
-    .port_clk    (u_macro.clk1)
+    .clk           (clk),
+    .rst_n         (scppm_decoder_tb.dut.rst_n),
+    .test_enable   (scppm_decoder_tb.dut.scan_en),
+    .chip_select_n (u_macro.csb1),
+    .port_clk      (u_macro.clk1)
   );
 
   bind sram_256x32 port_gate_monitor #(.GATE("u_port0_gate")) u_port0_monitor (
-    .clk         (clk),
-    .rst_n       (scppm_decoder_tb.dut.rst_n),
-    .test_enable (scppm_decoder_tb.dut.scan_en),
-    .chip_select (cs0),
-    .port_clk    (u_macro.clk0)
+    .clk           (clk),
+    .rst_n         (scppm_decoder_tb.dut.rst_n),
+    .test_enable   (scppm_decoder_tb.dut.scan_en),
+    .chip_select_n (u_macro.csb0),
+    .port_clk      (u_macro.clk0)
   );
 
   bind sram_256x32 port_gate_monitor #(.GATE("u_port1_gate")) u_port1_monitor (
-    .clk         (clk),
-    .rst_n       (scppm_decoder_tb.dut.rst_n),
+    .clk           (clk),
+    .rst_n         (scppm_decoder_tb.dut.rst_n),
+    .test_enable   (scppm_decoder_tb.dut.scan_en),
+    .chip_select_n (u_macro.csb1),
+    .port_clk      (u_macro.clk1)
+  );
+
+  // MEMORY TEST SEQUENCER
+  // Its clock must pass every edge from the request through the claim and the
+  // test. The closed cycles of its gate come from the gate_monitor above.
+  bind memory_test memory_test_gate_monitor #(.GATE("u_memory_test_gate")) u_memory_test_gate_monitor (
+    .clk         (scppm_decoder_tb.dut.clk_dec),
+    .rst_n       (rst_n),
     .test_enable (scppm_decoder_tb.dut.scan_en),
-    .chip_select (cs1),
-    .port_clk    (u_macro.clk1)
+    .request     (request_seen),
+    .claim       (test_claim),
+    .acknowledge (acknowledge),
+    .unit_clk    (clk)
   );
 
   // INNER SIDE AT EACH STOP OF CLK_INNER

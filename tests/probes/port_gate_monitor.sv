@@ -1,11 +1,11 @@
-// Clock of one SRAM port at its macro pin, against the port gate's rules for accesses and reset.
+// Clock and chip select of one SRAM port at its macro pins, against the port gate's rules for accesses and reset.
 module port_gate_monitor #(
   parameter string GATE = ""
 ) (
   input logic clk,
   input logic rst_n,
   input logic test_enable,
-  input logic chip_select,
+  input logic chip_select_n,
   input logic port_clk
 );
 
@@ -36,7 +36,7 @@ module port_gate_monitor #(
   // EDGE CONDITIONS
   always @(posedge clk) begin
     follows_access = selected;
-    selected = (chip_select === 1'b1);
+    selected = (chip_select_n === 1'b0);
     edge_in_reset = (rst_n === 1'b0);
     edge_outside_reset = (rst_n === 1'b1) && (test_enable === 1'b0);
   end

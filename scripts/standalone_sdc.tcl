@@ -87,7 +87,7 @@ switch $action {
       foreach corner $corners {
         set line "port $port $corner"
         foreach delay {max min} {
-          set ends [find_timing_paths -corner $corner -path_delay $delay $direction [get_ports $port] -group_path_count 1]
+          set ends [find_timing_paths -corner $corner -path_delay $delay $direction [get_ports $port] -group_path_count 1 -sort_by_slack]
           if {[llength $ends]} {
             append line [format " %s %.4f" $delay [get_property [lindex $ends 0] slack]]
           } else {

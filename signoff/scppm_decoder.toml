@@ -70,13 +70,22 @@ reason = "four-phase request and acknowledge of the configuration pull, and the 
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["dec_rst_n"]
 reason = "the decoder reset asserts asynchronously and releases through u_dec_reset_sync"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["u_dec_reset_sync.stage2"]
 reason = "the released decoder reset also clears the HCLK half of the crossings, through u_hclk_cross_reset"
+
+# In test mode both reset synchronizers are bypassed, so that shift never resets a flop.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["dec_rst_n"]
+reason = "test_mode selects each reset synchronizer's bypass, so the tester's dec_rst_n reaches every clk_dec reset pin, the clock gates' reset terms and, through u_hclk_cross_reset, the crossings' HCLK halves directly; the tester holds it high through shift and capture, and the scan shift check sees every flop behind the bypasses reset and released by it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,6 +119,14 @@ modes = ["func"]
 from = ["u_ahb_registers.*"]
 to = ["scan_out"]
 reason = "a scan chain that ends on an HCLK flop of the register file drives its scan output, which is timed on clk_dec and unused in functional mode"
+
+# In shift the chains are read, and both clocks come from the tester's one source.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_ahb_registers.*"]
+to = ["scan_out"]
+reason = "in shift and capture the tester drives HCLK and clk_dec from one source, and the shift constraints time both clocks together, so the last flop of a chain on HCLK reaches its scan output on a timed path with its real skew"
 
 # STRUCTURE
 [[allow]]

@@ -115,6 +115,19 @@ export SPARE_BAND_ROWS = 2
 export SPARE_CHANNEL_MIN_WIDTH = 40
 # Distance from a channel's mouth out into the band to its group
 export SPARE_CHANNEL_DEPTH = 30
+# Every reset synchronizer and every SRAM wrapper has a group within this many um
+# (Manhattan, from the group's centre to the nearest of its cells). Groups are planned
+# with the margin in hand, since legalization moves them.
+export SPARE_SYNCHRONIZERS = u_dec_reset_sync u_ahb_registers.u_hclk_cross_reset
+export SPARE_REACH = 100
+export SPARE_REACH_MARGIN = 20
+# A wrapper's cells count when they stand this close to its macro
+export SPARE_BESIDE_MACRO = 30
+# A group of its own stands this far into the band from the target's cell nearest its middle
+export SPARE_TARGET_DEPTH = 15
+# Width of the rows of a group's block
+export SPARE_GROUP_WIDTH = 30
 export SPARE_GATES = sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 \
-  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__buf_2 \
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__mux2_4
 export SPARE_FLOPS = sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfxtp_1

@@ -465,10 +465,11 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        the first cycle that can take it
      - Both are served, the codeword first. Its first word is taken at the
        second clk_dec edge after the clk_dec domain leaves reset. The START
-       is taken at the third HCLK edge after that at the earliest, since the
-       HCLK half leaves reset after the clk_dec domain, and it is seen on
-       clk_dec two clk_dec edges later still. The codeword is loaded,
-       decoded and sent, and the test runs after it.
+       is taken at the fourth or fifth HCLK edge after that at the earliest,
+       since the HCLK half leaves reset two or three HCLK edges after the
+       clk_dec domain and its acknowledge synchronizer needs two more, and
+       it is seen on clk_dec two or three clk_dec edges later still. The
+       codeword is loaded, decoded and sent, and the test runs after it.
    * - HRESETn alone while a test runs
      - The test runs to its end. PENDING and MASK read 0. The copied
        fields read 0 until the first copy after the reset, then show the

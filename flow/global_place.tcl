@@ -39,6 +39,16 @@ puts "strips: [llength $blockages] partial blockages at $::env(STRIP_DENSITY)% d
 # chains do not pull on the placement; they are stitched by place afterwards.
 # scan_en is left alone here; the scan stage builds its tree by the placed flops.
 set_dont_touch [get_nets scan_en]
+
+# The reset synchronizers' test bypass stays the kit mux that the RTL instantiates,
+# since the specification and the scan check take it as that cell.
+set bypasses [get_cells -hierarchical *u_bypass]
+if {[llength $bypasses] != 2} {
+  error "expected the two reset synchronizers' bypass cells, found [llength $bypasses]"
+}
+set_dont_touch $bypasses
+puts "reset bypasses: [llength $bypasses] set dont_touch"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage

@@ -30,7 +30,9 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
 # Scan flops come only from the scan swap.
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__edf* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
-export SYNTH_KEEP_MODULES = *_prefix_adder
+# Each SRAM wrapper's memory-test pattern stays its own, or the ten equal copies would
+# merge into one driver with 32-bit buses across the macro field.
+export SYNTH_KEEP_MODULES = *_prefix_adder memory_test_pattern
 # Synthesis sees neither the scan flops (0.2 ns more setup and clock to output at the
 # slow corner) nor the placed wires, so it builds against a tighter clock.
 export SYNTH_SCAN_MARGIN = 0.20

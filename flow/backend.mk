@@ -11,7 +11,8 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # CLOCK TREE
 export CLOCK_TRUNK_PORT = clk_dec
-export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkinv_16
+# inv_16 drives the trunk and the root nets 0.11 ns faster than clkinv_16 at ss
+export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__inv_16
 export CLOCK_SPINE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Buffers in each level of the spine, from the root out
 export CLOCK_SPINE = 2
@@ -20,9 +21,9 @@ export CLOCK_LEAF_SINKS = 64
 # The cells that the tree is built of
 export CLOCK_TREE_INVERTERS = sky130_fd_sc_hd__*inv_*
 # Nets of the tree tried for each SRAM port gate, nearest first
-export CLOCK_GATE_TRIALS = 12
-# The buffer that feeds each SRAM port gate from the tree
-export CLOCK_GATE_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GATE_TRIALS = 24
+# The buffers tried for the feed of each SRAM port gate
+export CLOCK_GATE_FEED_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 # How much later than the median branch a weak inverter's registers may come
 export CLOCK_LATE_MARGIN = 0.15
 # How much later than the latest register a hung gate may make the registers below it

@@ -112,8 +112,8 @@ foreach inst [$block getInsts] {
 set master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 foreach mterm [$master getMTerms] {
   switch [$mterm getIoType] {
-    INPUT {set input [$mterm getName]}
-    OUTPUT {set output [$mterm getName]}
+    INPUT {set trunk_input [$mterm getName]}
+    OUTPUT {set trunk_output [$mterm getName]}
   }
 }
 set port [$block findBTerm $::env(CLOCK_TRUNK_PORT)]
@@ -128,14 +128,14 @@ $trunk setSigType CLOCK
 $root_net setSigType CLOCK
 
 set entry [odb::dbInst_create $block $master $::env(CLOCK_TRUNK_PORT)_trunk_entry]
-[$entry findITerm $input] connect $port_net
-[$entry findITerm $output] connect $trunk
+[$entry findITerm $trunk_input] connect $port_net
+[$entry findITerm $trunk_output] connect $trunk
 $entry setLocation [$core xMin] [[$port getBBox] yMin]
 $entry setPlacementStatus PLACED
 
 set root [odb::dbInst_create $block $master $::env(CLOCK_TRUNK_PORT)_trunk_root]
-[$root findITerm $input] connect $trunk
-[$root findITerm $output] connect $root_net
+[$root findITerm $trunk_input] connect $trunk
+[$root findITerm $trunk_output] connect $root_net
 $root setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {($band_low + $band_high) / 2}]
 $root setPlacementStatus PLACED
 
@@ -199,9 +199,31 @@ if {[llength $spine_cells]} {
   }
 }
 
+# ROOT OF THE GATES
+# One inverter at the root drove the spine and the unit and merge-table gates over
+# 2,400 um of wire at 0.46 ns of slew, and took 0.52 ns. The spine's trees are the
+# deepest, and the builder slows the gated trees down to them, so a second inverter
+# beside the root takes the gates, and the root drives the spine alone.
+set root_gates [odb::dbInst_create $block $master $::env(CLOCK_TRUNK_PORT)_trunk_gates]
+set gate_root_net [odb::dbNet_create $block $::env(CLOCK_TRUNK_PORT)_gates]
+$gate_root_net setSigType CLOCK
+[$root_gates findITerm $trunk_input] connect $trunk
+[$root_gates findITerm $trunk_output] connect $gate_root_net
+$root_gates setLocation [[$root getBBox] xMax] [[$root getBBox] yMin]
+$root_gates setPlacementStatus PLACED
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $spine_cells} {
+    $iterm disconnect
+    $iterm connect $gate_root_net
+  }
+}
+lappend spine_nets $gate_root_net
+set root_nets [list $root_net $gate_root_net]
+puts "clock trunk: [expr {[llength [$gate_root_net getITerms]] - 1}] gates on [$root_gates getName], [expr {[llength [$root_net getITerms]] - 1}] spine buffers on [$root getName]"
+
 global_connect
 detailed_placement
-set_dont_touch [get_cells [concat [list [$entry getName] [$root getName]] $spine_cells]]
+set_dont_touch [get_cells [concat [list [$entry getName] [$root getName] [$root_gates getName]] $spine_cells]]
 set_dont_touch [get_nets [lmap net [concat [list $port_net $trunk] $spine_nets] {$net getName}]]
 puts [format "clock trunk: entry at %.1f %.1f, root at %.1f %.1f um, spine of %d buffers" \
   {*}[lmap value [concat [$entry getLocation] [$root getLocation]] {expr {$value / 1000.0}}] [llength $spine_cells]]
@@ -217,7 +239,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] ne $root_net} {
+  if {[$clock_pin getNet] ni $root_nets} {
     lappend leaf_gates [$inst getName]
     $clock_pin disconnect
   }
@@ -308,12 +330,15 @@ puts "clock tree: $resized weak inverters on late branches made size 16"
 # SMALL GATES ON THE TREE
 # Each SRAM port gate is fed by a clock buffer of its own, which stands at the driver of
 # a net of the tree an even number of inverters above the registers and so keeps the
-# clock's polarity: of the nearest such nets, the one that brings the macro pin closest
-# to the registers' mean arrival on both edges, as long as no register below that net
-# comes later than the latest by more than a few picoseconds. The buffer takes the
-# wire to the macro off the tree's net: hung there directly, a gate on a net of a
-# size-4 inverter made the registers below it 0.5 ns late. A gate's own delay is 0.3
-# to 0.5 ns at the slow corner, about two inverters.
+# clock's polarity: of the nearest such nets and the buffer's sizes, the pair that
+# brings the macro pin closest to the registers' mean arrival on both edges, as long as
+# no register below that net comes later than the latest by more than a few
+# picoseconds. The buffer takes the wire to the macro off the tree's net: hung there
+# directly, a gate on a net of a size-4 inverter made the registers below it 0.5 ns
+# late. A gate's own delay is 0.3 to 0.5 ns at the slow corner, about two inverters.
+# Two inverters of the tree move the pin by about 0.4 ns, and the smaller buffers fill
+# the steps between. With one size, twelve nets and one pass, the pins spread from
+# 0.13 ns before the registers' mean to 0.21 ns after it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -480,45 +505,60 @@ proc nearest_nets {inst candidates} {
   return [lmap entry [lsort -integer -index 0 $near] {lindex $entry 1}]
 }
 
-set feed_master [$db findMaster $::env(CLOCK_GATE_FEED_BUFFER)]
+set feed_masters [lmap feed_name $::env(CLOCK_GATE_FEED_BUFFERS) {$db findMaster $feed_name}]
 foreach name $leaf_gates {
-  set inst [$block findInst $name]
-  set feed [odb::dbInst_create $block $feed_master ${name}_feed]
+  set feed [odb::dbInst_create $block [lindex $feed_masters 0] ${name}_feed]
   set feed_net [odb::dbNet_create $block ${name}_feed_clock]
   $feed_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
-  [$inst findITerm CLK] connect $feed_net
-  set feed_pin [$feed findITerm A]
-  set best [list 1e9 ""]
-  foreach net_name [lrange [nearest_nets $inst $candidates] 0 $::env(CLOCK_GATE_TRIALS)-1] {
-    set net [dict get $candidates $net_name]
-    set driver [[net_driver $net] getInst]
-    if {[$feed_pin getNet] ne "NULL"} {
-      $feed_pin disconnect
+  [[$block findInst $name] findITerm CLK] connect $feed_net
+}
+
+# The feeds of later gates load the nets that earlier gates were judged on, so every
+# gate is hung a second time with all the others in place.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach name $leaf_gates {
+    set inst [$block findInst $name]
+    set feed [$block findInst ${name}_feed]
+    set feed_net [$block findNet ${name}_feed_clock]
+    set feed_pin [$feed findITerm A]
+    set best [list 1e9 ""]
+    foreach net_name [lrange [nearest_nets $inst $candidates] 0 $::env(CLOCK_GATE_TRIALS)-1] {
+      set net [dict get $candidates $net_name]
+      set driver [[net_driver $net] getInst]
+      if {[$feed_pin getNet] ne "NULL"} {
+        $feed_pin disconnect
+      }
+      $feed_pin connect $net
+      $feed setLocation {*}[$driver getLocation]
+      $feed setPlacementStatus PLACED
+      estimate_parasitics -placement
+      foreach feed_master $feed_masters {
+        $feed swapMaster $feed_master
+        set miss [expr {max([gate_miss $inst], [net_latest $net] - $latest_limit)}]
+        if {$miss < [lindex $best 0]} {
+          set best [list $miss [$net getName] $feed_master]
+        }
+      }
     }
+    if {[lindex $best 1] eq ""} {
+      stop_flow "no net of the tree for the clock gate $name"
+    }
+    set net [$block findNet [lindex $best 1]]
+    $feed swapMaster [lindex $best 2]
+    $feed_pin disconnect
     $feed_pin connect $net
-    $feed setLocation {*}[$driver getLocation]
-    $feed setPlacementStatus PLACED
+    $feed setLocation {*}[[[net_driver $net] getInst] getLocation]
+    set inverters [inverters_above $feed_net]
+    if {$inverters < 0 || $inverters % 2 != $leaf_parity} {
+      stop_flow "clock gate $name hangs on [lindex $best 1], behind a gate or of the wrong polarity"
+    }
     estimate_parasitics -placement
-    set miss [expr {max([gate_miss $inst], [net_latest $net] - $latest_limit)}]
-    if {$miss < [lindex $best 0]} {
-      set best [list $miss [$net getName]]
+    if {$pass == 2} {
+      puts [format "clock gate %s fed from %s by %s: macro pin %.3f ns rising, %.3f ns falling" $name [lindex $best 1] \
+        [[lindex $best 2] getName] [pin_arrival "$name/GCLK"] [pin_arrival "$name/GCLK" fall]]
     }
   }
-  if {[lindex $best 1] eq ""} {
-    stop_flow "no net of the tree for the clock gate $name"
-  }
-  set net [$block findNet [lindex $best 1]]
-  $feed_pin disconnect
-  $feed_pin connect $net
-  $feed setLocation {*}[[[net_driver $net] getInst] getLocation]
-  set inverters [inverters_above $feed_net]
-  if {$inverters < 0 || $inverters % 2 != $leaf_parity} {
-    stop_flow "clock gate $name hangs on [lindex $best 1], behind a gate or of the wrong polarity"
-  }
-  estimate_parasitics -placement
-  puts [format "clock gate %s fed from %s: macro pin %.3f ns rising, %.3f ns falling" $name [lindex $best 1] \
-    [pin_arrival "$name/GCLK"] [pin_arrival "$name/GCLK" fall]]
 }
 estimate_parasitics -placement
 

@@ -125,9 +125,21 @@ $(HANDOFF_GDS): $(RESULTS_DIR)/$(HANDOFF_STAGE).odb flow/merge_gds.py $(SRAM_ANT
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	cat $(LOG_DIR)/gds.log
 
+# The constraints of each mode as sign-off reads them, with each port budget's reference
+# resolved on the hand-off database at the slow and fast corners, so that a chip top
+# reads them without the sign-off tool. The stage wrote its netlist and both corners'
+# extraction beside its database.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(RESULTS_DIR)/$(HANDOFF_STAGE).odb scripts/standalone_sdc.tcl \
+    $(MACRO_LIB_FILES) | $(HANDOFF_DIR)
+	SDC_ACTION=write SDC_SOURCE=$< SDC_OUTPUT=$@ SDC_NETLIST=$(RESULTS_DIR)/$(HANDOFF_STAGE).v SDC_CORNERS="slow fast" \
+	  SDC_LIB_slow="$(SLOW_LIB_FILES)" SDC_SPEF_slow=$(RESULTS_DIR)/$(HANDOFF_STAGE)_slow.spef \
+	  SDC_LIB_fast="$(FAST_LIB_FILES)" SDC_SPEF_fast=$(RESULTS_DIR)/$(HANDOFF_STAGE)_fast.spef \
+	  sta -no_splash -exit scripts/standalone_sdc.tcl > $(LOG_DIR)/sdc_$*.log 2>&1 || { tail -20 $(LOG_DIR)/sdc_$*.log; exit 1; }
+	grep '^standalone-sdc: ' $(LOG_DIR)/sdc_$*.log
+
 # The timing models take the port drivers from the chip, so the views' SDC drops the
 # block's own driving cells.
-$(HANDOFF_SDC): $(SDC_FILE) | $(HANDOFF_DIR)
+$(HANDOFF_SDC): $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(HANDOFF_STAGE).odb $(HANDOFF_SDC) flow/views.tcl $(LAYOUT_INPUTS)
@@ -140,10 +152,6 @@ ABSTRACT_SUPPLY_LAYER = met5
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(firstword $(VIEW_CORNERS)).lib flow/abstract_tracks.py
 	$(PYTHON_EXE) flow/abstract_tracks.py $(HANDOFF_DIR)/$(DESIGN_NAME).raw.lef $(HANDOFF_DIR)/tracks.txt $@ \
 	  $(ABSTRACT_SUPPLY_LAYER)
-
-# The constraints of each mode as sign-off reads them.
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc | $(HANDOFF_DIR)
-	cp $< $@
 
 # RULE SCRIPT FOR THE CHIP TOP
 # The rules stage's own script, with the settings that it reads from the flow given as

@@ -11,8 +11,121 @@ clocking. These notes cover what the chip top must provide and what it
 receives.
 
 The views listed under Hand-off views are built by make from the routed
-database. Figures name the run that gave them. The current release is 1.2.1;
-its changes against 1.2 are listed first.
+database. Figures name the run that gave them, and those of release 1.3's
+layout are in its release run, run 22. The current release is 1.3; its
+changes against 1.2.1 are listed first.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation of the block, from the RTL on, within
+release 1.2's floorplan. The RTL adds a test of the ten SRAMs that software
+starts through three new registers (*SCPPM decoder block: specification*,
+section Memory test), and each reset synchronizer's test bypass is now a kit
+mux cell in the RTL, so synthesis can no longer merge it with the logic
+around it. The layout times scan_en in shift, plans its spare groups by
+distance, and writes hand-off SDCs that need no sign-off tool. For the chip
+top:
+
+- **Unchanged.** Outline, pins and their order, port budgets, macro places
+  and orientations, the power grid and its met5 feed points, the reserved
+  met4 tracks, the scan ports and the 12 chains, the rule script's rules,
+  the registers up to 0x024, and the behaviour at the ports while no memory
+  test is requested.
+- **Registers.** MEMTEST_CONTROL, MEMTEST_STATUS and MEMTEST_FAILURE at
+  0x028, 0x02C and 0x030 (*SCPPM decoder block: ports and registers*,
+  section Registers). Note that a write of 1 to bit 0 of 0x028, which 1.2.1
+  ignored, now starts a test.
+- **Views.** Every view is new: GDS, LEF abstract, netlist, SPEF, timing
+  models and SDCs. Take the 1.3 models whole. The arcs that move by more
+  than 0.05 ns against 1.2.1's are listed in run 22 (``make views-diff``
+  with 1.2.1's views as the reference). MASK gives HWDATA[15:12] arcs that
+  1.2.1's models did not have.
+- **Clock tree.** Built again, with a second inverter beside the root for
+  the unit and merge-table gates and a clock buffer of its own feeding each
+  SRAM port gate. Its insertion delay and skew at each corner are given in
+  run 22, against the specification's unchanged limits of 3.5 ns and
+  0.6 ns.
+- **Power.** The workload's power with the memory test idle is given in
+  run 22, against the sign-off goal of 121.5 mW, and so is the static IR
+  drop at the feed points.
+- **Spare cells.** A group stands within 100 um of each reset synchronizer
+  and SRAM wrapper, and every group also holds cells of drive 4 (Spare
+  cells, below).
+- **Scan.** scan_en is timed in shift at the tester's budget, and so is the
+  capture cycle (Scan, below).
+- **SDC.** The hand-off SDCs name their reference registers and source
+  nothing from the sign-off tool (Hand-off views, below).
+
+Memory test
+~~~~~~~~~~~
+
+The test writes and reads every word of the ten SRAMs with March C- in six
+data backgrounds and records the first failing read. It runs only while
+the decoder is idle, and it raises no interrupt, so software polls for its
+end. It is meant for production test and for power-up, once the power-up
+sequence under Resets is done and before the first codeword is sent. A
+START that meets a codeword being loaded, decoded or sent waits until that
+codeword has left, and from then on s_ready stays low until the test ends.
+
+The register sequence is the interface's (*SCPPM decoder block: ports and
+registers*, section Memory test):
+
+#. Read STATUS until DEC_RESET is 0.
+#. Write MEMTEST_CONTROL with START (bit 0) at 1 and MASK (bits 17:8) set
+   for any bank to leave out, normally none.
+#. Read MEMTEST_STATUS. PENDING or RUNNING at 1 shows that the START was
+   taken. Both at 0 mean that it was ignored, which happens in the first
+   three HCLK cycles after HRESETn rises, and the write must be repeated.
+#. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
+   memories.
+#. Wait 16 HCLK cycles, then read MEMTEST_STATUS until DONE is 1 or
+   RUNNING is 0. Both at 0 mean that dec_rst_n aborted the test, which must
+   then be started again.
+#. FAILED and the fail bits of that read are the result. MEMTEST_FAILURE
+   holds the first failure, with VALID at 1 when FAILED is 1.
+
+From an idle block the test takes the memories at the fifth or sixth
+clk_dec edge after the START, holds them for 30,723 clk_dec cycles
+(393.3 us), and DONE reaches the status copy at most 16 HCLK cycles
+later. s_ready is low for 30,725 cycles. A codeword in progress adds its
+own decode and output time.
+
+FAILED means that some tested port returned a word other than the one
+expected. The fail bits name each failing bank and port. MEMTEST_FAILURE
+names the first failing read: BANK and PORT the macro and the port that
+read (banks 0 to 3 are ``u_slot_ram0`` to ``u_slot_ram3``, 4 to 8
+``u_ext_ram0`` to ``u_ext_ram4`` and 9 ``u_metric_ram``), ELEMENT and
+BACKGROUND the step of the algorithm, and ADDRESS the word. When banks fail
+in the same cycle the lowest is recorded, and later failures set fail bits
+alone. A status copy made in the one cycle between a fail bit and the
+record shows FAILED at 1 with VALID at 0, so judge the record once DONE
+reads 1.
+
+The test finds these faults at each of the 15 tested ports (port 0 of the
+slot and extrinsic banks, port 1 of the extrinsic banks and of the metric
+bank, whose port 0 only writes):
+
+- stuck-at and transition faults of every cell,
+- address decoder faults, since every element runs up or down through the
+  addresses and the extrinsic banks read on port 1 in every other
+  background,
+- coupling between cells that are written with opposite values, which the
+  six backgrounds give every pair of bits in a word,
+- a port gate that never opens, since the test's accesses pass through the
+  same port gates as the decoder's.
+
+It does not test the byte masks, which are tied high, the slot banks' port
+1, which is unused, or the port gates' wordline rule (*SCPPM decoder block:
+design review*, R35), since read data cannot show whether a row stayed open
+after an access. The decoder's own paths into the test multiplexers are
+covered by scan.
+
+Afterwards every word of a tested bank holds 0x0000FFFF unless a fault
+changed it, and a masked bank keeps its contents. The registers up to
+0x024 keep their values, and the next codeword decodes exactly as after a
+reset. A test cut short by dec_rst_n leaves the memories undefined, as any
+clk_dec reset does.
 
 Release 1.2.1
 -------------
@@ -27,26 +140,26 @@ cell 15 um away, so the gate is left as exactly the bypass
 (*SCPPM decoder block: specification*, section Test bypass). It also routes
 again the two clock trunk nets that had met2 outside their cells. Five nets
 change, and no cell is added, moved, removed or resized (run 20; release
-run 21).
+run 21). Its build inputs are commit 1939d9c. Its ECO stages, patch and
+sign-off configuration are no longer at HEAD, so it builds from that commit
+in a worktree of its own.
 
 - **Unchanged against 1.2.** Every cell and its place, the fill, the clock
   tree, outline, pins and their order, port budgets, power grid, reserved
   met4 tracks, scan chains, the rule script, the registers and the
   behaviour at the ports. Power is 118.99 mW on the workload, as 1.2's.
-- **New.** The GDS, netlist, SPEF, LEF and timing models, built by
-  ``make eco-handoff`` into build/flow/handoff_1v2v1/. Of the 244 arcs of
-  each model one moves by more than 0.05 ns and one is gone
-  (``make eco-views-diff``, runs/20_views_diff.txt).
+- **New.** The GDS, netlist, SPEF, LEF and timing models, which ``make
+  eco-handoff`` at commit 1939d9c builds into build/flow/handoff_1v2v1/. Of
+  the 244 arcs of each model one moves by more than 0.05 ns and one is gone
+  (``make eco-views-diff`` at that commit, run 20).
 - **dec_rst_n.** Its only arc is again a recovery check on clk_dec, written
   in the models as setup_rising: -0.753 ns at ss, -0.444 ns at tt and
   -0.336 ns at ff (1.2: +9.916, +5.294 and +3.369 ns; 1.1: -0.389 ns at ss).
   The arc to HCLK that 1.2's models had is gone. Time dec_rst_n as an
   asynchronous reset, as for 1.1 (Timing models, below).
-- **Spare cells.** The ECO used none, so all 22 groups remain (Spare cells,
-  below). A bypass rebuilt from the nearest group's mux2_2 was built first
-  and missed the slew limit on its 210 um input wire (run 20): a fix that
-  must start near a weak driver may need a spare buffer closer than the
-  groups are.
+- **Spare cells.** The ECO used none, so 1.2.1 keeps 1.2's 22 groups. A
+  bypass rebuilt from the nearest group's mux2_2 was built first and missed
+  the slew limit on its 210 um input wire (run 20).
 
 Release 1.2
 -----------
@@ -54,7 +167,7 @@ Release 1.2
 Release 1.2 is a new implementation of the block from synthesis on, made to
 lower its power: the SRAM ports, the interleaver's merge tables and its
 inner side are clock-gated (*SCPPM decoder block: specification*, section
-Clock gates). For the chip top:
+Clock gates). Its build inputs are commit 24a088e. For the chip top:
 
 - **Unchanged.** Outline, pins and their order (the same shapes as 1.1's,
   ``make pins-compare``), port budgets, macro places and orientations, the
@@ -77,29 +190,6 @@ Clock gates). For the chip top:
   analysis and the power figure both take. The drop at the met5 feed
   points is 0.83%.
 
-Spare cells
-~~~~~~~~~~~
-
-The 1.2 placement carries 22 groups of spare cells, 16 in a grid over the
-logic band and 6 in the band just outside the mouths of the channels 40 um
-wide or more. Each group has one each of nand2_2, nor2_2, inv_2, mux2_2,
-a21oi_2, o21ai_2 and buf_2, a dfrtp_1 and a dfxtp_1, and a conb_1 that ties
-every input low. The flops' clock pins are on clk_dec, so they are clocked
-and timed like the design's registers (their D and reset held low). That is
-154 gates, 44 flops and 22 tie cells, counted apart from the function's
-cells (instances ``spare_N_*``). The gates are dont_touch; the flops are not,
-so that repair may size them.
-
-Release 1.2.1 used none of them. A metal-only fix uses them without moving
-any cell: the new logic is drawn
-from the nearest group, each input taken off the group's tie net and wired
-to its source, the output wired to its loads, and only the nets whose pins
-changed are routed again, on met1 to met4 outside the reserved tracks. A
-spare flop is already on clk_dec; one that must be reset takes its reset
-from the clk_dec reset net in place of the tie. The fix then goes through
-the sign-off configuration with a [frozen] table that keeps placement and
-base layers.
-
 Release 1.1
 -----------
 
@@ -111,9 +201,9 @@ layout had no spare cells, so this is a placement ECO and not a metal-only
 one. 38 cells were added and placed in free sites near the gate, 10 gates
 of the old enable were removed, and 315 nets were routed again. No other
 cell moved or changed size, and the pins, outline, power grid, clock tree,
-reserved tracks and rule script are 1.0's. At tag v1.1, ``make
-eco-handoff`` builds the 1.1 views into build/flow/handoff_1v1/, with the
-same names as 1.0's.
+reserved tracks and rule script are 1.0's. At tag v1.1 (commit e5b0e7a),
+``make eco-handoff`` builds the 1.1 views into build/flow/handoff_1v1/,
+with the same names as 1.0's.
 
 For the chip top the change shows in five arcs of the timing models, which
 move by more than 0.05 ns (``make eco-views-diff`` at tag v1.1, largest table value of
@@ -158,8 +248,8 @@ Pins
 The block is 2,495.26 x 1,782.33 um. Its 188 signal pins lie on three
 edges, and every pin position is listed in *SCPPM decoder block: pins of
 the LEF abstract*, which is generated from the abstract. The budgets are the
-specification's, and the block was closed to them in both modes and at
-every corner (release run).
+specification's, and every release was closed to them in both modes and at
+every corner (release 1.3 in run 22).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +336,8 @@ extraction (make clock-tree, release 1.2, run 19):
 The specification holds clk_dec to 3.5 ns of insertion delay and 0.6 ns of
 skew at every corner. At ss the SRAMs' 20 clock pins, each behind its
 port's gate, see clk_dec from 0.050 ns before to 0.175 ns after the
-registers' mean.
+registers' mean. Release 1.3's tree is new, and its figures are given in
+run 22.
 
 - The port budgets (slot input 5.1 ns, data output 5.8 ns, AHB-Lite 11 ns)
   count from the mean arrival of the clock at the block's registers, not
@@ -291,6 +382,16 @@ in *SCPPM decoder block: ports and registers*, section Resets. Note that
 s_ready stays low for a few clk_dec cycles after dec_rst_n rises, and that
 the first AHB access after HRESETn rises is served normally.
 
+The memory test's request crossing leaves these lengths as they are. A
+reset does this to a test:
+
+- dec_rst_n, alone or with HRESETn, aborts a test that is claimed or
+  running, clears its request, MASK, status and record, and leaves the
+  memories undefined. No test starts when the reset ends.
+- HRESETn alone lets a running test run to its end. A START that is still
+  pending is cleared with MASK and no test runs. A START in the first three
+  HCLK cycles after HRESETn rises is ignored.
+
 At power-up:
 
 1. Hold dec_rst_n and HRESETn low, test_mode and scan_en low.
@@ -299,6 +400,8 @@ At power-up:
 3. Release HRESETn, then write CONFIG and IRQ_ENABLE.
 4. Release dec_rst_n. The block raises s_ready when it can take the first
    word.
+5. To test the memories, run the memory test (Release 1.3, Memory test)
+   before the first codeword is sent.
 
 The two resets may also be released in the other order or together. A
 codeword whose first word arrives before CONFIG is written is decoded with
@@ -312,8 +415,9 @@ Slot synchronizer
   dropped and counted in FRAMING_ERRORS.
 - Once s_valid is high, hold it and s_data until s_ready is high at a clock
   edge. s_ready can stay low for a whole decode, from the last word of one
-  codeword until the output iteration of that codeword starts, so the
-  synchronizer must hold the next codeword or offer it to another copy.
+  codeword until the output iteration of that codeword starts, and through
+  a memory test, so the synchronizer must hold the next codeword or offer
+  it to another copy.
 - The block loads the next codeword during the output iteration's outer
   half. Its decode keeps pace only if the codeword is ready by then
   (specification, section ITER_MAX).
@@ -349,7 +453,7 @@ Interrupts
 irq is a level on HCLK, high while IRQ_STATUS and IRQ_ENABLE share a set
 bit. Software clears a bit by writing 1 to it. Status and counters are
 copied from clk_dec and may be up to 16 HCLK cycles older than the event.
-Neither reset raises an interrupt.
+Neither reset nor the memory test raises an interrupt.
 
 Scan
 ----
@@ -360,17 +464,19 @@ Scan
    * - Item
      - Value
    * - Chains
-     - 12 of 895 or 896 flops (10,746 in all), with one lockup latch where a
-       chain passes from clk_dec to HCLK (make scan-shift on the layout of
-       the release run)
+     - 12, balanced to within one flop, with one lockup latch where a chain
+       passes from clk_dec to HCLK. Release 1.0 had 895 or 896 flops a chain
+       (10,746 in all, run 13). Release 1.3's flops and the wrappers' fail
+       bits join the same chains, and its lengths are given in run 22
    * - Inputs, outputs
      - scan_in[11:0] on the west edge, scan_out[11:0] on the east edge
    * - Controls
-     - test_mode and scan_en, both static and 0 in function
-   * - Shift
-     - test_mode = 1, scan_en = 1, clk_dec and HCLK both at 20 MHz from one
-       tester clock and in phase, 10 ns for scan_in and scan_out outside
-       the block
+     - test_mode, 1 through a scan test and 0 in function. scan_en, 1 to
+       shift, 0 in a capture cycle and 0 in function
+   * - Shift and capture
+     - test_mode = 1, clk_dec and HCLK both at 20 MHz from one tester clock
+       and in phase. 10 ns of the 50 ns cycle outside the block for
+       scan_in, scan_en and scan_out, with 0 ns as the earliest arrival
    * - Resets in test
      - The reset synchronizers are bypassed. Hold dec_rst_n and HRESETn high
        while shifting
@@ -379,6 +485,23 @@ Chains cross between the two clocks through lockup latches, so the tester
 must drive both clocks together. scan_en is also the test enable of every
 clock gate, so gated clocks run throughout shift. Test patterns are not
 part of the hand-off.
+
+From release 1.3 the shift constraints time scan_en like every other input,
+with the tester's budget, at every scan mux and at every clock gate's test
+enable. Both of its edges are checked, so the step into a capture cycle and
+out of it is timed at the shift clock, and there is no separate capture
+mode. Releases up to 1.2.1 held scan_en at 1 in shift, and its edges were
+never timed.
+
+Each synchronizer's bypass (``u_dec_reset_sync`` and
+``u_ahb_registers.u_hclk_cross_reset``) is a kit mux2_2 in the RTL with
+test_mode on its select, under dont_touch in synthesis and placement. In
+test mode dec_rst_n therefore reaches every reset pin behind a bypass
+directly. The scan shift check (``make scan-shift``) shows it on the
+netlist: with test_mode high, dec_rst_n low resets every flop behind a
+bypass, and dec_rst_n raised with both clocks stopped releases all of
+their reset pins at once. The chains are then flushed to show that no flop
+is held in reset. Release 1.3's result is given in run 22.
 
 Power
 -----
@@ -408,18 +531,23 @@ The chip's met5 grid must join every one of these straps at both ends, or
 over the block at points no farther apart, since the block's figures assume
 these 60 points a net and no others.
 
-- The static IR drop of this level is 0.98% on the worse rail (17.6 mV),
-  with 5 mW for each of the ten SRAMs and the logic's power from the
-  workload simulation, measured from the feed points above as ideal
-  sources. It is an estimate, because the SRAMs have only a typical view.
+- The static IR drop of this level on the worse rail was 0.98% (17.6 mV)
+  in release 1.0 and 0.83% in releases 1.2 and 1.2.1 (run 21). Release
+  1.3's is given in run 22. It is taken with 5 mW for each of the ten SRAMs
+  and the logic's power from the workload simulation, measured from the
+  feed points above as ideal sources, and it is an estimate, because the
+  SRAMs have only a typical view.
 - The specification's limit of 2% covers the drop from the chip's pads to
   the block's cells, and the drops of the levels add. The chip top therefore
-  has 1.02% of the supply (18.3 mV at 1.8 V) for its own grid, from the pads
-  to these feed points, at the current of four copies.
-- The workload draws 138.3 mW at tt_025C_1v80 (sign-off power check), of
-  which 83.5 mW is the SRAMs by their model. This is above the 50 mW that
-  the drop analysis assumes for them, so the chip's grid should be sized for
-  the workload figure.
+  has what remains of the 2% after release 1.3's drop for its own grid,
+  from the pads to these feed points, at the current of four copies.
+- The workload drew 118.99 mW at tt_025C_1v80 in releases 1.2 and 1.2.1
+  (sign-off power check, run 21). Release 1.3's figure, with the memory
+  test idle, is given in run 22. The figure holds the SRAMs' own energy as
+  well as the 5 mW each that the drop analysis assumes, so the chip's grid
+  should be sized for the workload figure.
+- A memory test clocks every tested SRAM port in nearly every cycle, and
+  no power figure is taken with one running.
 
 Routing over the block
 ----------------------
@@ -439,14 +567,55 @@ Routing over the block
   inside its east edge, so the chip's met5 reaches into the outline to join
   them.
 
+Spare cells
+-----------
+
+The placement carries groups of spare cells for a metal-only fix after
+hand-off. From release 1.3 they are planned by distance. Groups stand in a
+grid of 8 by 2 over the logic band and just outside the mouth of every
+channel 40 um wide or more, as before, and a group is added beside every
+reset synchronizer (``u_dec_reset_sync``,
+``u_ahb_registers.u_hclk_cross_reset``) and every SRAM wrapper that none of
+these reaches within 100 um. The distance is Manhattan, from a group's
+centre to the nearest cell of the target, and a wrapper counts only its
+cells within 30 um of its macro. After legalization the placement measures
+every target again and stops if one has no group within 100 um. Its report
+build/flow/reports/8_spare_groups.rpt lists each group with its place, what it was
+placed for and its nearest target, and each target with its nearest group
+and distance. Release 1.3's groups and distances are given in run 22.
+
+Each group has one each of nand2_2, nor2_2, inv_2, mux2_2, a21oi_2,
+o21ai_2, buf_2, buf_4, inv_4 and mux2_4, a dfrtp_1 and a dfxtp_1, and a
+conb_1 that ties every input low. The flops' clock pins are on clk_dec, so
+they are clocked and timed like the design's registers (their D and reset
+held low). The cells are counted apart from the function's cells
+(instances ``spare_N_*``). The gates are dont_touch. The flops are not, so
+that repair may size them.
+
+Releases 1.2 and 1.2.1 had 22 groups, in the band grid and at the channel
+mouths alone, and no gate stronger than drive 2. The nearest group stood
+about 150 um from the decoder reset synchronizer, and the bypass that 1.2.1
+first rebuilt from it missed the slew limit (run 20).
+
+A metal-only fix uses the groups without moving any cell. The new logic is
+drawn from the nearest group, each input is taken off the group's tie net
+and wired to its source, the output is wired to its loads, and only the
+nets whose pins changed are routed again, on met1 to met4 outside the
+reserved tracks. A spare flop is already on clk_dec, and one that must be
+reset takes its reset from the clk_dec reset net in place of the tie. The
+fix then goes through the sign-off configuration with a [frozen] table
+that keeps placement and base layers.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.2 into build/flow/handoff/
-from a clean checkout, and ``make signoff`` builds them, runs the sign-off
-configuration and the project's checks on the same database (run 19).
-Releases 1.0 and 1.1 build from their tags (v1.0, v1.1), each in a
-worktree of its own, as the README says.
+``make handoff`` builds the views of release 1.3 into build/flow/handoff/
+from a clean checkout, and ``make signoff`` builds them and runs the
+sign-off configuration and the project's own checks on the same database
+(run 22). The earlier releases build from their commits, each in a
+worktree of its own, as the README says: 1.2.1 from 1939d9c, where ``make
+eco-handoff`` builds its views into build/flow/handoff_1v2v1/, 1.2 from
+24a088e, 1.1 from e5b0e7a and 1.0 from 9f09d28.
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +643,11 @@ worktree of its own, as the README says.
        tt and minimum at ff
    * - SDC
      - scppm_decoder_func.sdc, scppm_decoder_shift.sdc
-     - The constraints of ``func`` and ``shift`` as sign-off reads them. They
-       source the sign-off tool's SDC helper for the budgets' reference pin
+     - The constraints of ``func`` and ``shift`` as sign-off reads them,
+       with clocks propagated and each clock's port budgets referred to a
+       named register, the one nearest the clock's mean arrival on the
+       routed database at the slow and fast corners. They source nothing
+       from the sign-off tool, and hold for this netlist alone
    * - Rule script
      - rules.tcl
      - The manufacturability rules (signal and clock layers, the trunk rule
@@ -502,7 +674,7 @@ die outside the macros, the trunk rule, and the padding of every
 combinational master with five or more signal pins. ``make rules-script``
 runs it in this way, with an empty environment, on the block's floorplan, and
 compares the result with the rules stage (1,803 obstructions and 156 padded
-masters, release run).
+masters, release 1.0, run 13).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -511,7 +683,8 @@ The models carry the clock insertion delay in their arcs: setup and hold
 checks hold the capture latency, clock-to-output arcs the launch latency. Read
 back into the timer, each model was compared with the flat routed netlist at
 its own corner, under the same clocks, uncertainty, port delays and loads
-(``make views-check``, release run). Worst slack in ns at ss_100C_1v60:
+(``make views-check``). Release 1.3's comparison is given in run 22. Worst
+slack in ns at ss_100C_1v60 for release 1.0's models:
 
 .. list-table::
    :header-rows: 1
@@ -578,19 +751,22 @@ chip top must constrain these itself:
   there the insertion delay inside its arc makes the model pessimistic.
   Set the clocks as asynchronous groups at the chip top.
 - dec_rst_n has a recovery arc on clk_dec and no removal arc (1.1 and 1.2.1;
-  the 1.2 models were wrong here, see Release 1.2.1). The block's SDC
-  bounds it to 12.8 ns and cuts its hold check. Give the chip's path to each
-  copy's dec_rst_n a maximum delay of 12.8 ns and no hold check.
+  the 1.2 models were wrong here, see Release 1.2.1). Release 1.3's bypass
+  is a kit cell in the RTL, and its dec_rst_n arcs are given in run 22. The
+  block's SDC bounds it to 12.8 ns and cuts its hold check. Give the chip's
+  path to each copy's dec_rst_n a maximum delay of 12.8 ns and no hold
+  check.
 - The models hold no uncertainty, and their clock-to-output arcs no derate:
   apply the chip's own to the model instances.
 - The models are of ``func`` alone. Hold test_mode and scan_en at 0 by case
   analysis, and time shift from the netlist and SPEF with
-  scppm_decoder_shift.sdc.
+  scppm_decoder_shift.sdc, which times scan_en.
 - The views' SDC leaves out the port driving cells, so that the driver of
   each input is the chip's own.
-- 27 ports have no timing arc, because nothing inside reads them or they
-  are constant: HADDR[1:0], HSIZE, HTRANS[0], 17 HWDATA bits, HREADYOUT,
-  HRESP, test_mode and scan_en.
+- 27 ports had no timing arc up to release 1.2.1, because nothing inside
+  reads them or they are constant: HADDR[1:0], HSIZE, HTRANS[0], 17 HWDATA
+  bits, HREADYOUT, HRESP, test_mode and scan_en. In release 1.3 MASK reads
+  HWDATA[15:12] too, which leaves 13 HWDATA bits and 23 ports.
 
 Estimates
 ---------
@@ -598,10 +774,10 @@ Estimates
 - The SRAMs have only a typical view. Every path through a macro, at every
   corner, and the IR drop rest on it, so those figures are estimates.
 - The models are pessimistic only where an arc carries a clock latency that
-  the block's exceptions would remove (scan_out[9], 0.215 ns at ss). Elsewhere
-  they match the flat netlist.
-- The static IR drop assumes 5 mW for each SRAM, against 83.5 mW for the ten
-  in the workload's power figure.
+  the block's exceptions would remove (scan_out[9], 0.215 ns at ss in
+  release 1.0). Elsewhere they match the flat netlist.
+- The static IR drop takes 5 mW for each SRAM and not their own energy,
+  which was 33.49 mW for the ten in release 1.1's workload (run 17).
 
 Known limitations
 -----------------
@@ -629,4 +805,7 @@ Known limitations
   rate 1/2 (run 12).
 - SRAM figures rest on a typical-only view, and the timing models drop the
   exceptions listed under Timing models.
+- The memory test leaves out the byte masks, the slot banks' port 1 and the
+  port gates' wordline rule (Release 1.3, Memory test).
+- No power figure is taken with a memory test running (Power).
 

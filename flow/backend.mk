@@ -36,6 +36,9 @@ export CTS_DONT_USE = sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd
 export SETUP_MARGIN = 0.05
 export TEST_CONSTANT_PORTS = test_mode scan_en
 export HOLD_MARGIN = 0.1
+# Percent of the slew limit that the routed database's repair keeps free (a slew of
+# 0.7575 ns against 0.75 after the first 1.3 ECO, run 22)
+export ECO_SLEW_MARGIN = 5
 
 # PLACEMENT BEHIND THE TREE
 export NPC_PADDED_CELLS = sky130_fd_sc_hd__and2_0

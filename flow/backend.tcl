@@ -84,13 +84,13 @@ proc load_routed_stage {stage} {
 # The test ports are constants in both modes, so the timer gives the scan enable tree
 # no slew and repair passes over it, while sign-off reads its slew all the same.
 # Repair runs with their case analysis lifted, and the constraints are read again.
-proc repair_design_all_nets {} {
+proc repair_design_all_nets {args} {
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports $::env(TEST_CONSTANT_PORTS)]
   }
   set_mode func
-  repair_design
+  repair_design {*}$args
   read_mode_sdcs
 }
 

@@ -47,7 +47,9 @@ dict for {name net} $antenna_nets {
   hold_net_layers $net $::env(MIN_ROUTING_LAYER)-$::env(ANTENNA_REROUTE_TOP_LAYER)
 }
 puts "eco: [dict size $antenna_nets] nets that the open tool's antenna check names, routed again below met4"
-repair_design_all_nets
+# The new wiring of the edit shifts the extracted slews a little, so the last repair
+# keeps a margin below the limit.
+repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 

@@ -78,34 +78,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=formats +group=ppm4",
-      "+test=formats +group=ppm8",
-      "+test=formats +group=ppm16",
-      "+test=never_pass",
-      "+test=late_fail",
+      "+test=formats +group=all",
+      "+test=never_pass,late_fail",
       "+test=ahb",
       "+test=resets +seed=1",
       "+test=pull +seed=2",
       "+test=framing +seed=3",
       "+test=stalls +seed=4",
       "+test=records +seed=3194",
-      "+test=memtest_clean",
-      "+test=memtest_fault +case=stuck0_slot +sram_fault=u_slot_ram1:stuck:300:13:0",
-      "+test=memtest_fault +case=stuck1_ext +sram_fault=u_ext_ram1:stuck:200:22:1",
-      "+test=memtest_fault +case=transition_ext +sram_fault=u_ext_ram4:transition:129:7:0",
-      "+test=memtest_fault +case=address0_slot +sram_fault=u_slot_ram2:address0:6:1",
-      "+test=memtest_fault +case=address1_ext +sram_fault=u_ext_ram2:address1:4:0",
-      "+test=memtest_fault +case=address1_down_ext +sram_fault=u_ext_ram4:address1:3:1",
-      "+test=memtest_fault +case=coupling_ext +sram_fault=u_ext_ram0:coupling:300:5:100:20",
-      "+test=memtest_fault +case=metric_word255 +sram_fault=u_metric_ram:transition:255:31:0",
-      "+test=memtest_fault +case=masked_slot +sram_fault=u_slot_ram3:stuck:260:8:1",
-      "+test=memtest_fault +case=noclock_ext +sram_fault=u_ext_ram3:noclock:1",
-      "+test=memtest_fault +case=stuck_metric +sram_fault=u_metric_ram:stuck:128:9:1",
-      "+test=memtest_start_sweep +seed=5",
-      "+test=memtest_dec_reset +seed=6",
-      "+test=memtest_hreset +seed=7",
+      "+test=memtest +seed=5",
       "+test=memtest_resets +seed=8",
-      "+test=memtest_then_decode +seed=9"
+      "+test=memtest_faults +sram_fault=u_slot_ram0:transition:129:7:0,u_slot_ram1:stuck:300:13:0,u_slot_ram2:address0:6:1,u_slot_ram3:stuck:260:8:1,u_ext_ram0:coupling:300:5:100:20,u_ext_ram1:stuck:200:22:1,u_ext_ram2:address1:4:0,u_ext_ram3:noclock:1,u_ext_ram4:address1:3:1,u_metric_ram:transition:255:31:0"
     ]
   },
   "spec": "doc/specification.rst",

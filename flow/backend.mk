@@ -36,9 +36,10 @@ export CTS_DONT_USE = sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__inv_1 sky130_fd
 export SETUP_MARGIN = 0.05
 export TEST_CONSTANT_PORTS = test_mode scan_en
 export HOLD_MARGIN = 0.1
-# Percent of the slew limit that the routed database's repair keeps free (a slew of
-# 0.7575 ns against 0.75 after the first 1.3 ECO, run 22)
-export ECO_SLEW_MARGIN = 5
+# Percent of the slew limit that the routed database's repair keeps free. The edit's
+# new wiring read 6% over the repair's estimate on one net in 1.3 (0.756 ns against
+# 0.75 with 5% kept, run 22).
+export ECO_SLEW_MARGIN = 15
 
 # PLACEMENT BEHIND THE TREE
 export NPC_PADDED_CELLS = sky130_fd_sc_hd__and2_0

@@ -52,6 +52,9 @@ puts "eco: [dict size $antenna_nets] nets that the open tool's antenna check nam
 repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+# Timing repair may size a driver again after the slew repair, so slews are repaired
+# once more.
+repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Only new and resized cells move in legalization: the rest are locked around it.
 set changed {}

@@ -94,11 +94,19 @@ $(ANTENNA_OPEN_REPORT): $(RESULTS_DIR)/12_final.odb flow/antenna_check.tcl $(SRA
 export ANTENNA_OPEN_REPORT
 $(eval $(call backend_stage,13_eco,$(RESULTS_DIR)/12_final.odb $(ANTENNA_OPEN_REPORT),eco))
 
+# A second round of the same edit on the first round's database, whose extraction now
+# holds the first round's wiring: the router took some of the first round's new nets
+# twice as far as the repair had estimated them (a buffer's 409 um span routed in
+# 904 um, 0.82 ns of slew, run 22).
+$(RESULTS_DIR)/14_eco.odb: $(RESULTS_DIR)/13_eco.odb flow/eco.tcl $(BACKEND_INPUTS) $(LAYOUT_INPUTS) | $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	ECO_FROM=13_eco ECO_STAGE=14_eco $(ROUTE_LAYOUT) flow/eco.tcl > $(LOG_DIR)/14_eco.log 2>&1 || { tail -30 $(LOG_DIR)/14_eco.log; exit 1; }
+	echo "14_eco done $$(date -u +%FT%TZ)" >> $(LOG_DIR)/stages.txt
+
 cts: $(RESULTS_DIR)/9_cts.odb
 global_route: $(RESULTS_DIR)/10_global_route.odb
 detail_route: $(RESULTS_DIR)/11_detail_route.odb
 final: $(RESULTS_DIR)/12_final.odb
-eco: $(RESULTS_DIR)/13_eco.odb
+eco: $(RESULTS_DIR)/14_eco.odb
 
 .PHONY: cts global_route channels detail_route final eco
 
@@ -117,7 +125,7 @@ $(VIEWS_DIR)/%.gds: $(SRAM_DIR)/gds/%.gds | $(VIEWS_DIR)
 # HAND-OFF VIEWS
 # From the ECO stage, the last routed database.
 export HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_STAGE = 13_eco
+HANDOFF_STAGE = 14_eco
 HANDOFF_SDC = $(HANDOFF_DIR)/func_views.sdc
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt

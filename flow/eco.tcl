@@ -1,6 +1,8 @@
 source flow/load.tcl
 source flow/backend.tcl
-load_routed_stage 12_final
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "12_final"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "13_eco"}]
+load_routed_stage $eco_from
 source flow/rules.tcl
 set_kit_padding
 set_pair_padding
@@ -12,12 +14,12 @@ set block [ord::get_db_block]
 # reads them.
 foreach corner {slow fast} rules {max min} {
   extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS_DIR)/13_eco_$corner.spef
+  write_spef $::env(RESULTS_DIR)/${eco_stage}_$corner.spef
 }
 foreach scene {func_slow shift_slow func_fast shift_fast} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/13_eco_[lindex [split $scene _] 1].spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/${eco_stage}_[lindex [split $scene _] 1].spef
 }
-report_stage 13_eco_before
+report_stage ${eco_stage}_before
 
 # CELLS BEFORE THE EDIT
 remove_fillers
@@ -100,12 +102,12 @@ global_route -end_incremental
 
 # ROUTE
 frame_trunk_cells [clock_trunk_nets]
-detailed_route -output_drc $::env(REPORTS_DIR)/13_eco_route_drc.rpt -or_seed $::env(ROUTE_SEED)
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/13_eco_antenna.rpt]
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antenna.rpt]
 for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(REPORTS_DIR)/13_eco_route_drc.rpt -or_seed $::env(ROUTE_SEED)
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/13_eco_antenna.rpt]
+  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antenna.rpt]
 }
 puts "eco: antenna violations $violations"
 unframe_trunk_cells
@@ -115,13 +117,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supply_pins
 
-save_stage 13_eco
-write_verilog $::env(RESULTS_DIR)/13_eco.v
+save_stage $eco_stage
+write_verilog $::env(RESULTS_DIR)/$eco_stage.v
 foreach corner {slow fast} rules {max min} {
   extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS_DIR)/13_eco_$corner.spef
+  write_spef $::env(RESULTS_DIR)/${eco_stage}_$corner.spef
 }
 foreach scene {func_slow shift_slow func_fast shift_fast} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/13_eco_[lindex [split $scene _] 1].spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/${eco_stage}_[lindex [split $scene _] 1].spef
 }
-report_stage 13_eco
+report_stage $eco_stage

@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/scppm_decoder.v"
-def = "build/flow/results/13_eco.def"
+def = "build/flow/results/14_eco.def"
 gds = "build/flow/handoff/scppm_decoder.gds"
 
 # MODES

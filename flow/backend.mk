@@ -40,6 +40,8 @@ export HOLD_MARGIN = 0.1
 # new wiring read 6% over the repair's estimate on one net in 1.3 (0.756 ns against
 # 0.75 with 5% kept, run 22).
 export ECO_SLEW_MARGIN = 15
+# The constraints' design limit on slew, which the second round holds with that margin
+export ECO_MAX_TRANSITION = 0.75
 
 # PLACEMENT BEHIND THE TREE
 export NPC_PADDED_CELLS = sky130_fd_sc_hd__and2_0
@@ -94,12 +96,13 @@ $(ANTENNA_OPEN_REPORT): $(RESULTS_DIR)/12_final.odb flow/antenna_check.tcl $(SRA
 export ANTENNA_OPEN_REPORT
 $(eval $(call backend_stage,13_eco,$(RESULTS_DIR)/12_final.odb $(ANTENNA_OPEN_REPORT),eco))
 
-# A second round of the same edit on the first round's database, whose extraction now
-# holds the first round's wiring: the router took some of the first round's new nets
-# twice as far as the repair had estimated them (a buffer's 409 um span routed in
-# 904 um, 0.82 ns of slew, run 22).
+# A second round on the first round's database, whose extraction holds the first
+# round's wiring: the router took some of the first round's new nets twice as far as
+# the repair had estimated them (a buffer's 409 um span routed in 904 um, 0.82 ns of
+# slew, run 22). It only sizes the drivers of the slews left near the limit, since a
+# further repair buffered them again and the router took the new nets as far.
 $(RESULTS_DIR)/14_eco.odb: $(RESULTS_DIR)/13_eco.odb flow/eco.tcl $(BACKEND_INPUTS) $(LAYOUT_INPUTS) | $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	ECO_FROM=13_eco ECO_STAGE=14_eco $(ROUTE_LAYOUT) flow/eco.tcl > $(LOG_DIR)/14_eco.log 2>&1 || { tail -30 $(LOG_DIR)/14_eco.log; exit 1; }
+	ECO_FROM=13_eco ECO_STAGE=14_eco ECO_RESIZE_ONLY=1 $(ROUTE_LAYOUT) flow/eco.tcl > $(LOG_DIR)/14_eco.log 2>&1 || { tail -30 $(LOG_DIR)/14_eco.log; exit 1; }
 	echo "14_eco done $$(date -u +%FT%TZ)" >> $(LOG_DIR)/stages.txt
 
 cts: $(RESULTS_DIR)/9_cts.odb

@@ -49,14 +49,47 @@ dict for {name net} $antenna_nets {
   hold_net_layers $net $::env(MIN_ROUTING_LAYER)-$::env(ANTENNA_REROUTE_TOP_LAYER)
 }
 puts "eco: [dict size $antenna_nets] nets that the open tool's antenna check names, routed again below met4"
-# The new wiring of the edit shifts the extracted slews a little, so the last repair
-# keeps a margin below the limit.
-repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
-# Timing repair may size a driver again after the slew repair, so slews are repaired
-# once more.
-repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
+if {[info exists ::env(ECO_RESIZE_ONLY)]} {
+  # Second round: the slews that the first round's wiring left near or over the limit
+  # are cured by the strongest drive of their driver's cell alone. A new buffer can
+  # be legalized far from its net and routed round the channels.
+  set_max_transition [expr {$::env(ECO_MAX_TRANSITION) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  read_mode_sdcs
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    set strongest $master
+    foreach cell [get_lib_cells */${base}_*] {
+      set other [get_name $cell]
+      if {[regexp "^${base}_(\\d+)\$" $other -> drive] && $drive > $size} {
+        set size $drive
+        set strongest $other
+      }
+    }
+    if {$strongest ne $master} {
+      replace_cell $name $strongest
+    }
+    puts "eco: slew at $name ($master) cured by $strongest"
+  }
+} else {
+  # The new wiring of the edit shifts the extracted slews, so the repair keeps a margin
+  # below the limit, and repairs slews again after timing repair, which may size a
+  # driver down.
+  repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+  repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
+}
 
 # Only new and resized cells move in legalization: the rest are locked around it.
 set changed {}

@@ -14,6 +14,8 @@ UNITS = [
     ("interleaver inner readers and writer", re.compile(r"^u_interleaver\.u_inner_(forward|backward|writer)\.")),
     ("interleaver merge tables", re.compile(r"^u_interleaver\.g_table\[\d\]\.")),
     ("register file and crossings", re.compile(r"^u_ahb_registers\.")),
+    ("memory test sequencer", re.compile(r"^u_memory_test\.")),
+    ("SRAM wrappers", re.compile(r"^u_(slot_ram\d|ext_ram\d|metric_ram)\.")),
 ]
 
 

@@ -1,19 +1,4 @@
 name,figure,value
-scppm_decoder,bench_iteration_cycles,12480
-scppm_decoder,cell_area_um2,618268
-scppm_decoder,core_area_um2,4.35525e+06
-scppm_decoder,die_area_um2,4.44738e+06
-scppm_decoder,die_aspect_ratio,1.4
-scppm_decoder,excepted_endpoints,6642
-scppm_decoder,exceptions,12
-scppm_decoder,hold_slack_ns,0.12059
-scppm_decoder,max_delays_ns,62.8
-scppm_decoder,period_ns,12.8
-scppm_decoder,power_mw,118.991
-scppm_decoder,setup_slack_ns,1.4431
-scppm_decoder,synth_cells,46225
-scppm_decoder,timed_endpoints,47574
-scppm_decoder,wire_length_um,3.36281e+06
 scppm_decoder_1v1,bench_iteration_cycles,12480
 scppm_decoder_1v1,cell_area_um2,615517
 scppm_decoder_1v1,core_area_um2,4.35525e+06
@@ -29,18 +14,19 @@ scppm_decoder_1v1,setup_slack_ns,1.11884
 scppm_decoder_1v1,synth_cells,45864
 scppm_decoder_1v1,timed_endpoints,47464
 scppm_decoder_1v1,wire_length_um,3.33189e+06
-scppm_decoder_1v2v1,bench_iteration_cycles,12480
-scppm_decoder_1v2v1,cell_area_um2,618268
-scppm_decoder_1v2v1,core_area_um2,4.35525e+06
-scppm_decoder_1v2v1,die_area_um2,4.44738e+06
-scppm_decoder_1v2v1,die_aspect_ratio,1.4
-scppm_decoder_1v2v1,excepted_endpoints,3666
-scppm_decoder_1v2v1,exceptions,12
-scppm_decoder_1v2v1,hold_slack_ns,0.12059
-scppm_decoder_1v2v1,max_delays_ns,62.8
-scppm_decoder_1v2v1,period_ns,12.8
-scppm_decoder_1v2v1,power_mw,118.991
-scppm_decoder_1v2v1,setup_slack_ns,1.4431
-scppm_decoder_1v2v1,synth_cells,46273
-scppm_decoder_1v2v1,timed_endpoints,47573
-scppm_decoder_1v2v1,wire_length_um,3.36279e+06
+scppm_decoder,bench_iteration_cycles,12480
+scppm_decoder,bench_memtest_cycles,30725
+scppm_decoder,cell_area_um2,666378
+scppm_decoder,core_area_um2,4.35525e+06
+scppm_decoder,die_area_um2,4.44738e+06
+scppm_decoder,die_aspect_ratio,1.4
+scppm_decoder,excepted_endpoints,4276
+scppm_decoder,exceptions,11
+scppm_decoder,hold_slack_ns,0.1167
+scppm_decoder,max_delays_ns,62.8
+scppm_decoder,period_ns,12.8
+scppm_decoder,power_mw,120.941
+scppm_decoder,setup_slack_ns,1.40331
+scppm_decoder,synth_cells,48903
+scppm_decoder,timed_endpoints,60296
+scppm_decoder,wire_length_um,3.71356e+06

@@ -369,10 +369,11 @@ planned until that run passes, and then names the run.
      - scan_en's fall from shift to capture at the gates' test-enable pins
        is not timed: shift holds it at 1 and func at 0.
      - Note
-     - None in this release; the tester gives scan_en whole shift periods,
-       which the specification does not state.
-     - None
-     - Uncovered
+     - Release 1.3: scan_en is an input with the tester's budget in shift,
+       both edges, at every scan mux and clock gate's test enable, and
+       capture runs at the shift clock (specification, section Scan).
+     - Sign-off slack in shift
+     - Passed (run 22)
    * - R34
      - The reviewed excerpt held the section Streams between units twice.
      - Note
@@ -452,17 +453,19 @@ planned until that run passes, and then names the run.
      - scan_en's edge at the gates' test enables before the first capture
        is never timed, and there is no capture mode.
      - Warning
-     - None in this release (as R33).
-     - None
-     - Uncovered
+     - Release 1.3, as R33.
+     - Sign-off slack in shift
+     - Passed (run 22)
    * - R42
      - Faults on the SRAM port gates cannot be seen by scan, since the
        macros are black boxes to it.
      - Note
-     - A functional memory test or BIST would cover them; the project has
-       neither.
-     - None
-     - Uncovered
+     - Release 1.3 adds a memory test whose accesses pass through the port
+       gates, so a gate that never opens fails it (specification, section
+       Memory test).
+     - Bench memtest_faults (a port-1 clock held off in u_ext_ram3, found
+       with its record)
+     - Passed (run 22)
    * - R43
      - The port gates' saving rests on the macros' Liberty, which charges
        13.8 pJ on every clock edge whatever the chip select; the kit's
@@ -554,11 +557,12 @@ planned until that run passes, and then names the run.
        straight to every clk_dec reset pin) is simulated nowhere; 1.2's
        mutant 34, the bypass input stuck at 0, survived for that reason.
      - Note
-     - None in this release: the bench is held by the locked files. In
-       1.2.1 the bypass is a kit cell, which the mutant draw does not enter.
-     - Scan shift check (the netlist in shift, resets held high); crossings
-       and equiv in functional mode
-     - Uncovered
+     - Release 1.3: the scan shift check pulls dec_rst_n with test_mode high
+       and sees every flop behind each bypass reset, then released with
+       the clocks stopped.
+     - Scan shift check, failing on a netlist with the bypass's test input
+       or select stuck (scan-shift-bad)
+     - Passed (run 22)
    * - T1
      - s_ready is high in every idle cycle. A test that starts at the edge
        that also takes a codeword's first word would let the loader write
@@ -570,10 +574,9 @@ planned until that run passes, and then names the run.
        two edges later only if the loader is idle with an empty buffer and
        no pull in flight, and iteration control idle. Otherwise the codeword
        wins and the request waits.
-     - Bench memtest_start_sweep (START from four cycles before to four
-       after a codeword's first word, each codeword bit-exact, each test
-       passing)
-     - Planned
+     - Bench memtest (START from four cycles before to four after a
+       codeword's first word, each codeword bit-exact, each test passing)
+     - Passed (run 22)
    * - T2
      - A test request built as CONFIG's level would start again after
        dec_rst_n aborts it, and one built as CONFIG's pull would never reach
@@ -582,16 +585,16 @@ planned until that run passes, and then names the run.
      - START is write-1 into a crossing of its own, which either reset
        clears. clk_dec acknowledges at the take, and dec_rst_n clears the
        request.
-     - Bench memtest_dec_reset (dec_rst_n at its minimum length mid-test, no
+     - Bench memtest_resets (dec_rst_n at its minimum length mid-test, no
        restart, a START and a codeword in the first cycle after)
-     - Planned
+     - Passed (run 22)
    * - T3
      - u_metric_ram has no port-0 read path, so every port-0 read of the
        March elements would compare against zero and fail on a good die.
      - Serious
      - The metric bank's reads use port 1, and its port 0 only writes.
-     - Bench memtest_clean (every bank passes)
-     - Planned
+     - Bench memtest (clean test of every bank)
+     - Passed (run 22)
    * - T4
      - A port-1 read after the last element sees one background in every
        word, so a port-1 address bit stuck at 0 would pass all six
@@ -599,20 +602,19 @@ planned until that run passes, and then names the run.
      - Serious
      - In backgrounds 1, 3 and 5 the extrinsic banks read on port 1 through
        the up and down elements.
-     - Bench memtest_fault with the port-1 address faults address1_ext and
-       address1_down_ext, found with bank, port and address as the model
-       predicts
-     - Planned
+     - Bench memtest_faults (port-1 address faults in u_ext_ram2 and
+       u_ext_ram4, found with bank, port and address as the model predicts)
+     - Passed (run 22)
    * - T5
      - About 3,000 new cells lift the starting utilization in the locked
        outline from 48.1% to about 50.8%, and placed to about 56%, failing
        the floorplan check's targets.
      - Serious
-     - The outline stays. The floorplan check's targets become release 1.3's
-       figures, with that reason, and a trial global route shows that the
-       band routes.
+     - The outline stays. The floorplan check's target becomes release 1.3's
+       start figure, 50.4%, with that reason, and a trial global route shows
+       that the band routes.
      - Floorplan check; global route overflow at the first placement
-     - Planned
+     - Passed: 50.43% and 56.58%, no overflow (run 22)
    * - T6
      - Expected-data registers in the wrappers on ungated clk_dec would add
        0.7 to 1.1 mW, within the spread between layouts of one RTL.
@@ -620,7 +622,8 @@ planned until that run passes, and then names the run.
      - Expected data and strobes are delayed in the gated sequencer. The
        power goal is 121.5 mW.
      - Power by part at the workload against release 1.2.1's
-     - Planned
+     - Passed: 120.94 mW, the sequencer's gate closed at the workload (run
+       22)
    * - T7
      - A bypass check of every clk_dec flop fails on a correct netlist,
        since the read-data registers and the loader's buffer have no reset.
@@ -629,16 +632,16 @@ planned until that run passes, and then names the run.
        behind a synchronizer's bypass.
      - Scan shift check with the bypass step, and its bad input with the
        bypass input stuck
-     - Planned
+     - Passed (run 22)
    * - T8
      - The specification counted 14 tested ports. Four slot ports, ten
        extrinsic ports and the metric bank's port 1 make 15, and a port
        built without a fail bit would pass any fault.
      - Minor
-     - 15 in the specification. The model's cases read every kind of port.
-     - Bench memtest_fault (faults on port 0 and port 1 of extrinsic banks,
+     - 15 in the specification. The fault run reads every kind of port.
+     - Bench memtest_faults (faults on port 0 and port 1 of extrinsic banks,
        slot banks and the metric bank)
-     - Planned
+     - Passed (run 22)
    * - T9
      - With the acknowledge synchronizer restarting from 0 after HRESETn, a
        START in the second or third cycle after the reset near the end of a
@@ -647,8 +650,9 @@ planned until that run passes, and then names the run.
      - The acknowledge synchronizer resets to 1, so a START is taken only
        once it has seen the real acknowledge. A START in the first three
        cycles after HRESETn is ignored, and none can meet a running test.
-     - Bench memtest_hreset (HRESETn mid-test, START around it)
-     - Planned
+     - Bench memtest_resets (HRESETn just before a test's end, STARTs in the
+       second and third cycles after it)
+     - Passed (run 22)
    * - T10
      - The bypass check by reset alone cannot fail on a broken bypass, since
        the raw reset also clears the synchronizer's second flop, so the net
@@ -658,38 +662,38 @@ planned until that run passes, and then names the run.
        requires every reset pin behind the bypass to be released at once.
      - Scan shift check, failing on a netlist with the bypass's select or
        test input stuck
-     - Planned
+     - Passed (run 22)
    * - T11
      - The record's port, taken from the operation's port field, would read
        0 for the metric bank's failing reads in backgrounds 0, 2 and 4, a
        port that bank never reads.
      - Minor
      - The record's port is the port that the failing read used.
-     - Bench memtest_fault cases metric_word255 and stuck_metric (record
-       port 1)
-     - Planned
+     - Bench memtest_faults (the metric bank's word-255 fault, record port
+       1)
+     - Passed (run 22)
    * - T12
      - The register sequence polls for DONE, which never comes after
        dec_rst_n aborts a test.
      - Minor
      - The sequence ends when DONE is 1 or RUNNING is 0, and both at 0 mean
        an abort.
-     - Bench memtest_dec_reset
-     - Planned
+     - Bench memtest_resets (status after dec_rst_n mid-test)
+     - Passed (run 22)
    * - T13
      - After a claim is dropped, s_ready was said to rise unconditionally,
        but it stays low while iteration control holds load_enable low.
      - Note
      - s_ready rises if load_enable is high.
-     - Bench memtest_hreset (HRESETn while a request waits)
-     - Planned
+     - Bench memtest_resets (HRESETn while a request waits)
+     - Passed (run 22)
    * - T14
      - Unused bits of MEMTEST_STATUS and MEMTEST_FAILURE had no stated
        value.
      - Note
      - They read 0.
-     - Bench ahb (unlisted bits)
-     - Planned
+     - Bench memtest runs (every read of the three registers)
+     - Passed (run 22)
    * - T15
      - The interface's test_mode row named one bypassed synchronizer, while
        test mode bypasses both.

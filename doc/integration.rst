@@ -11,8 +11,9 @@ clocking. These notes cover what the chip top must provide and what it
 receives.
 
 The views listed under Hand-off views are built by make from the routed
-database. Figures name the run that gave them, and those of release 1.3's
-layout are in its release run, run 22. The current release is 1.3; its
+database. Figures name the run that gave them; those of release 1.3's
+layout come from its working build (run 22), and its release run from a
+fresh clone is run 23. The current release is 1.3; its
 changes against 1.2.1 are listed first.
 
 Release 1.3
@@ -37,18 +38,21 @@ top:
   section Registers). Note that a write of 1 to bit 0 of 0x028, which 1.2.1
   ignored, now starts a test.
 - **Views.** Every view is new: GDS, LEF abstract, netlist, SPEF, timing
-  models and SDCs. Take the 1.3 models whole. The arcs that move by more
-  than 0.05 ns against 1.2.1's are listed in run 22 (``make views-diff``
-  with 1.2.1's views as the reference). MASK gives HWDATA[15:12] arcs that
-  1.2.1's models did not have.
+  models and SDCs. Take the 1.3 models whole. 219 of the 244 arcs at ss_100C_1v60 move by more than
+  0.05 ns against 1.2.1's (179 at tt, 142 at ff), listed in
+  runs/22_views_diff.txt (``make views-diff`` with 1.2.1's views as the
+  reference). MASK gives HWDATA[15:12] eight arcs that 1.2.1's models did
+  not have. HCLK's tree is later, so the AHB inputs' setup arcs grow by up
+  to 1.28 ns, inside their 11 ns budget, and dec_rst_n's recovery arc on
+  clk_dec moves from -0.753 to -0.052 ns at ss.
 - **Clock tree.** Built again, with a second inverter beside the root for
   the unit and merge-table gates and a clock buffer of its own feeding each
-  SRAM port gate. Its insertion delay and skew at each corner are given in
-  run 22, against the specification's unchanged limits of 3.5 ns and
-  0.6 ns.
-- **Power.** The workload's power with the memory test idle is given in
-  run 22, against the sign-off goal of 121.5 mW, and so is the static IR
-  drop at the feed points.
+  SRAM port gate. clk_dec's insertion delay is 3.178 / 1.749 / 1.179 ns and its skew over
+  registers and SRAM pins 0.332 / 0.184 / 0.135 ns at ss / tt / ff (run
+  22), against the specification's unchanged limits of 3.5 ns and 0.6 ns.
+- **Power.** The workload draws 120.94 mW with the memory test idle
+  (sign-off goal 121.5 mW; 1.2.1: 118.99 mW), and the static IR drop at
+  the feed points is 0.83% (run 22).
 - **Spare cells.** A group stands within 100 um of each reset synchronizer
   and SRAM wrapper, and every group also holds cells of drive 4 (Spare
   cells, below).
@@ -249,7 +253,7 @@ The block is 2,495.26 x 1,782.33 um. Its 188 signal pins lie on three
 edges, and every pin position is listed in *SCPPM decoder block: pins of
 the LEF abstract*, which is generated from the abstract. The budgets are the
 specification's, and every release was closed to them in both modes and at
-every corner (release 1.3 in run 22).
+every corner (release 1.3: sign-off slack, run 22).
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +340,8 @@ extraction (make clock-tree, release 1.2, run 19):
 The specification holds clk_dec to 3.5 ns of insertion delay and 0.6 ns of
 skew at every corner. At ss the SRAMs' 20 clock pins, each behind its
 port's gate, see clk_dec from 0.050 ns before to 0.175 ns after the
-registers' mean. Release 1.3's tree is new, and its figures are given in
-run 22.
+registers' mean. Release 1.3's tree is new: 3.178 ns of insertion and
+0.332 ns of skew at ss over registers and SRAM pins (run 22).
 
 - The port budgets (slot input 5.1 ns, data output 5.8 ns, AHB-Lite 11 ns)
   count from the mean arrival of the clock at the block's registers, not
@@ -467,7 +471,7 @@ Scan
      - 12, balanced to within one flop, with one lockup latch where a chain
        passes from clk_dec to HCLK. Release 1.0 had 895 or 896 flops a chain
        (10,746 in all, run 13). Release 1.3's flops and the wrappers' fail
-       bits join the same chains, and its lengths are given in run 22
+       bits join the same chains, 920 or 921 flops a chain (11,046 in all, run 22)
    * - Inputs, outputs
      - scan_in[11:0] on the west edge, scan_out[11:0] on the east edge
    * - Controls
@@ -501,7 +505,9 @@ directly. The scan shift check (``make scan-shift``) shows it on the
 netlist: with test_mode high, dec_rst_n low resets every flop behind a
 bypass, and dec_rst_n raised with both clocks stopped releases all of
 their reset pins at once. The chains are then flushed to show that no flop
-is held in reset. Release 1.3's result is given in run 22.
+is held in reset. In release 1.3 it saw 1,667 flops behind
+``u_dec_reset_sync`` and 208 behind ``u_hclk_cross_reset`` reset and
+released (run 22).
 
 Power
 -----
@@ -532,8 +538,8 @@ over the block at points no farther apart, since the block's figures assume
 these 60 points a net and no others.
 
 - The static IR drop of this level on the worse rail was 0.98% (17.6 mV)
-  in release 1.0 and 0.83% in releases 1.2 and 1.2.1 (run 21). Release
-  1.3's is given in run 22. It is taken with 5 mW for each of the ten SRAMs
+  in release 1.0 and 0.83% in releases 1.2, 1.2.1 (run 21) and 1.3 (15 mV,
+  run 22). It is taken with 5 mW for each of the ten SRAMs
   and the logic's power from the workload simulation, measured from the
   feed points above as ideal sources, and it is an estimate, because the
   SRAMs have only a typical view.
@@ -542,8 +548,8 @@ these 60 points a net and no others.
   has what remains of the 2% after release 1.3's drop for its own grid,
   from the pads to these feed points, at the current of four copies.
 - The workload drew 118.99 mW at tt_025C_1v80 in releases 1.2 and 1.2.1
-  (sign-off power check, run 21). Release 1.3's figure, with the memory
-  test idle, is given in run 22. The figure holds the SRAMs' own energy as
+  (sign-off power check, run 21), and 120.94 mW in release 1.3 with the
+  memory test idle (run 22). The figure holds the SRAMs' own energy as
   well as the 5 mW each that the drop analysis assumes, so the chip's grid
   should be sized for the workload figure.
 - A memory test clocks every tested SRAM port in nearly every cycle, and
@@ -582,7 +588,170 @@ cells within 30 um of its macro. After legalization the placement measures
 every target again and stops if one has no group within 100 um. Its report
 build/flow/reports/8_spare_groups.rpt lists each group with its place, what it was
 placed for and its nearest target, and each target with its nearest group
-and distance. Release 1.3's groups and distances are given in run 22.
+and distance. Release 1.3 has 28 groups (run 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x, y (um)
+     - Placed for
+     - Nearest target, distance (um)
+   * - spare_0
+     - 164.4, 806.1
+     - band
+     - u_slot_ram0, 104.0
+   * - spare_1
+     - 163.2, 973.4
+     - band
+     - u_ext_ram0, 134.5
+   * - spare_2
+     - 475.0, 808.2
+     - band
+     - u_slot_ram0, 144.4
+   * - spare_3
+     - 476.2, 973.0
+     - band
+     - u_ext_ram1, 190.4
+   * - spare_4
+     - 783.2, 807.5
+     - band
+     - u_slot_ram1, 186.3
+   * - spare_5
+     - 782.0, 972.0
+     - band
+     - u_dec_reset_sync, 197.6
+   * - spare_6
+     - 1093.4, 807.1
+     - band
+     - u_hclk_cross_reset, 199.0
+   * - spare_7
+     - 1091.7, 972.0
+     - band
+     - u_hclk_cross_reset, 33.5
+   * - spare_8
+     - 1401.9, 807.3
+     - band
+     - u_slot_ram2, 252.3
+   * - spare_9
+     - 1400.8, 972.2
+     - band
+     - u_ext_ram2, 172.5
+   * - spare_10
+     - 1710.1, 807.7
+     - band
+     - u_slot_ram2, 188.6
+   * - spare_11
+     - 1711.1, 972.8
+     - band
+     - u_ext_ram3, 82.2
+   * - spare_12
+     - 2020.0, 808.2
+     - band
+     - u_slot_ram3, 143.7
+   * - spare_13
+     - 2019.2, 972.2
+     - band
+     - u_ext_ram3, 107.6
+   * - spare_14
+     - 2330.3, 807.7
+     - band
+     - u_slot_ram3, 96.4
+   * - spare_15
+     - 2329.4, 972.2
+     - band
+     - u_ext_ram4, 79.5
+   * - spare_16
+     - 995.5, 749.6
+     - channel
+     - u_slot_ram1, 102.3
+   * - spare_17
+     - 1500.4, 750.2
+     - channel
+     - u_slot_ram2, 96.6
+   * - spare_18
+     - 512.1, 1029.9
+     - channel
+     - u_ext_ram1, 97.6
+   * - spare_19
+     - 997.1, 1029.1
+     - channel
+     - u_ext_ram1, 18.4
+   * - spare_20
+     - 1490.3, 1029.3
+     - channel
+     - u_ext_ram2, 83.2
+   * - spare_21
+     - 1982.9, 1029.9
+     - channel
+     - u_ext_ram3, 13.6
+   * - spare_22
+     - 346.8, 1034.5
+     - u_ext_ram0
+     - u_ext_ram0, 18.9
+   * - spare_23
+     - 1400.2, 563.6
+     - u_metric_ram
+     - u_metric_ram, 16.1
+   * - spare_24
+     - 388.2, 762.5
+     - u_slot_ram0
+     - u_slot_ram0, 14.3
+   * - spare_25
+     - 897.1, 748.9
+     - u_slot_ram1
+     - u_slot_ram1, 13.8
+   * - spare_26
+     - 1582.2, 752.5
+     - u_slot_ram2
+     - u_slot_ram2, 17.2
+   * - spare_27
+     - 2085.7, 742.0
+     - u_slot_ram3
+     - u_slot_ram3, 11.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Nearest group
+     - Distance (um)
+   * - u_dec_reset_sync
+     - spare_19
+     - 60.5
+   * - u_ahb_registers.u_hclk_cross_reset
+     - spare_7
+     - 33.5
+   * - u_ext_ram0
+     - spare_22
+     - 18.9
+   * - u_ext_ram1
+     - spare_19
+     - 18.4
+   * - u_ext_ram2
+     - spare_7
+     - 73.8
+   * - u_ext_ram3
+     - spare_21
+     - 13.6
+   * - u_ext_ram4
+     - spare_15
+     - 79.5
+   * - u_metric_ram
+     - spare_23
+     - 16.1
+   * - u_slot_ram0
+     - spare_24
+     - 14.3
+   * - u_slot_ram1
+     - spare_25
+     - 13.8
+   * - u_slot_ram2
+     - spare_26
+     - 17.2
+   * - u_slot_ram3
+     - spare_27
+     - 11.9
 
 Each group has one each of nand2_2, nor2_2, inv_2, mux2_2, a21oi_2,
 o21ai_2, buf_2, buf_4, inv_4 and mux2_4, a dfrtp_1 and a dfxtp_1, and a
@@ -612,7 +781,7 @@ Hand-off views
 ``make handoff`` builds the views of release 1.3 into build/flow/handoff/
 from a clean checkout, and ``make signoff`` builds them and runs the
 sign-off configuration and the project's own checks on the same database
-(run 22). The earlier releases build from their commits, each in a
+(runs 22 and 23). The earlier releases build from their commits, each in a
 worktree of its own, as the README says: 1.2.1 from 1939d9c, where ``make
 eco-handoff`` builds its views into build/flow/handoff_1v2v1/, 1.2 from
 24a088e, 1.1 from e5b0e7a and 1.0 from 9f09d28.
@@ -683,7 +852,8 @@ The models carry the clock insertion delay in their arcs: setup and hold
 checks hold the capture latency, clock-to-output arcs the launch latency. Read
 back into the timer, each model was compared with the flat routed netlist at
 its own corner, under the same clocks, uncertainty, port delays and loads
-(``make views-check``). Release 1.3's comparison is given in run 22. Worst
+(``make views-check``). Release 1.3's models lie within 0.02 ns of the
+flat netlist or below it at every corner, 163 timed ports (run 22). Worst
 slack in ns at ss_100C_1v60 for release 1.0's models:
 
 .. list-table::
@@ -752,7 +922,8 @@ chip top must constrain these itself:
   Set the clocks as asynchronous groups at the chip top.
 - dec_rst_n has a recovery arc on clk_dec and no removal arc (1.1 and 1.2.1;
   the 1.2 models were wrong here, see Release 1.2.1). Release 1.3's bypass
-  is a kit cell in the RTL, and its dec_rst_n arcs are given in run 22. The
+  is a kit cell in the RTL, and its recovery arc reads -0.052 ns at ss
+  (runs/22_views_diff.txt). The
   block's SDC bounds it to 12.8 ns and cuts its hold check. Give the chip's
   path to each copy's dec_rst_n a maximum delay of 12.8 ns and no hold
   check.

@@ -254,3 +254,15 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 618,268
      - as run 20
+   * - `22 <22_release_1v3.rst>`_
+     - 4d30a6b (RTL) to c54805d (release 1.3's working build)
+     - Trial placement and global route of the 1.3 netlist; whole sign-off
+       of the first pass (FAIL on one slew and the gate-level fault runs);
+       second ECO round sizing drivers, electrical and slack then pass
+     - 1.403
+     - 0.00
+     - 0.117
+     - 0
+     - 0 router, 0 deck
+     - 666,378
+     - 50.43% at the floorplan, 56.58% placed

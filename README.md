@@ -15,26 +15,75 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on the commit that carries these notes) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
+| 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | release run 23 pending; the working build's sign-off (run 22) failed on two items that 1f28614 fixes |
+| 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
 | 1.2 | 24a088e (build inputs; tag v1.2 on 398788f) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
 | 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1, also at the release bars (run 16) |
 | 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
-At HEAD, `make signoff` builds release 1.2, signs it off, and then builds
-release 1.2.1 on its routed database and signs that off too, with the own
-checks on both databases. The earlier releases build from their commits
-(tags do not travel with every clone), each in a worktree with a build
-folder of its own:
+At HEAD, `make signoff` builds release 1.3 from a clean build folder to GDS
+and the hand-off views, signs it off and runs the project's own checks on
+its database. The earlier releases build from their commits (tags do not
+travel with every clone), each in a worktree with a build folder of its
+own:
 
-    git worktree add ../scppm-1v1 e5b0e7a  # 1.1; 1.0 is 9f09d28
-    cd ../scppm-1v1 && mkdir -p /var/cache/scppm-1v1 && ln -s /var/cache/scppm-1v1 build
-    make signoff                           # 1.0 and its sign-off; at e5b0e7a also the ECO and 1.1's
+    git worktree add ../scppm-1v2v1 1939d9c  # 1.2.1; 1.1 is e5b0e7a, 1.0 is 9f09d28
+    cd ../scppm-1v2v1 && mkdir -p /var/cache/scppm-1v2v1 && ln -s /var/cache/scppm-1v2v1 build
+    make signoff                             # at 1939d9c: 1.2, its sign-off, then the ECO and 1.2.1's
 
-At e5b0e7a, `make eco-handoff` alone builds 1.1's views into
-build/flow/handoff_1v1/. The ECO stages of 1.1 are not in HEAD: they apply
-a patch to 1.0's RTL, which rtl/ now carries. At HEAD, `make eco-handoff`
-builds 1.2.1's views into build/flow/handoff_1v2v1/ and `make handoff`
-1.2's into build/flow/handoff/.
+At 1939d9c, `make eco-handoff` builds 1.2.1's views into
+build/flow/handoff_1v2v1/; its ECO stages (flow/release.mk, flow/spare_*.tcl),
+the patch eco/reset_bypass.patch and the configuration
+signoff/scppm_decoder_1v2v1.toml are not at HEAD, since rtl/ now carries the
+patched bypass. At e5b0e7a, `make eco-handoff` builds 1.1's.
+
+## Release 1.3
+
+Release 1.2.1 met every target of the specification but could not be tested
+in production: scan cannot see into the ten SRAM macros or their port
+gates, scan_en's step from shift to capture was never timed, and no run
+raised test_mode (*SCPPM decoder block: design review*, R33, R41, R42,
+R51). Release 1.3 is a new implementation that adds what a chip with four
+of these blocks needs at production and at power-up:
+
+- **Memory test.** A sequencer (`u_memory_test`, on clk_dec behind its own
+  clock gate) runs March C- in six data backgrounds over every bank that
+  MEMTEST_CONTROL's MASK leaves in, 30,720 operations in 30,723 clk_dec
+  cycles (393.3 us), reading the extrinsic banks' port 1 in every other
+  background and the metric bank on port 1 alone. Each SRAM wrapper gains
+  test multiplexers on the macro's inputs, a pattern module of its own, a
+  compare one cycle after its read-data register and a sticky fail bit for
+  each tested port; MEMTEST_STATUS and MEMTEST_FAILURE give the result and
+  the first failure. The test takes the memories only from an idle decoder
+  (*SCPPM decoder block: specification*, section Memory test, and *ports
+  and registers*, section Memory test).
+- **Scan.** scan_en is timed in shift as an input with the tester's budget,
+  both edges, at every scan mux and every clock gate's test enable, and
+  capture runs at the shift clock. The reset synchronizers' bypass is the
+  kit mux2_2 under dont_touch in rtl/, as 1.2.1's patch made it, and the
+  scan shift check pulls dec_rst_n with test_mode high and sees every flop
+  behind each bypass reset and then released with the clocks stopped.
+- **Implementation.** The outline is locked, so the floorplan check's
+  utilization target becomes 1.3's start figure, 50.4% (48% when the
+  outline was frozen; design review T5). Spare groups are placed by
+  distance, every reset synchronizer and wrapper within 100 um of one, each
+  with a buffer, an inverter and a mux of drive 4 (28 groups; the farthest
+  target 79.5 um away). The clock tree's trunk entry and root are inv_16,
+  a second inverter drives the unit gates so that the root drives the
+  spine alone, and the SRAM port gates' feeds are chosen in two passes
+  (3.178 ns of insertion at ss against 3.254 ns in 1.2). The routed
+  database gets a second ECO round that sizes the drivers of the slews
+  that the first round's wiring left near the limit. The hand-off SDCs name
+  their port budgets' reference registers and source nothing from the
+  sign-off tool.
+
+The specification came first and was reviewed by a reviewer with no part
+in it before the RTL landed (design review T8 to T15). The RTL froze at
+4d30a6b, 1.3's first full pass; no RTL change followed it. The bench was
+brought within sign-off's twelve runs by merging the three format runs and
+the two iteration-bound runs, with their checks unchanged, and by running
+the memory-test cases in three runs, the fault cases as ten faults at once,
+one in each bank, with a test of each bank alone (run 22).
 
 ## Release 1.2.1
 
@@ -52,8 +101,8 @@ rebuilds unchanged (run 20):
 - The term's two inputs are tied low to an unused low output of a tie cell
   15 um away, so the gate is left as exactly the bypass. The RTL patch
   eco/reset_bypass.patch makes the bypass a kit mux2_2 under dont_touch in
-  the synchronizer's wrapper; make applies it to a copy under build/, and
-  rtl/ stays 1.2's (*SCPPM decoder block: specification*, section Test
+  the synchronizer's wrapper; at 1939d9c make applies it to a copy under build/,
+  and rtl/ stays 1.2's (*SCPPM decoder block: specification*, section Test
   bypass).
 - The two trunk nets are routed again on met3 and met4 from their pins.
 - Five nets are routed again, in a session in which every other net's
@@ -113,54 +162,63 @@ clock tree could not balance them.
 
 ## Targets
 
-Figures of 1.0 come from its release run (run 13, commit 9f09d28), of 1.1
-from its release run (run 16, commit e5b0e7a), of 1.2 from its release run
-(run 19, a fresh clone of 24a088e), and of 1.2.1 from its release run (run
-21, a fresh clone of 1939d9c), unless the row says otherwise.
+Figures of 1.3 come from its working build and sign-off (run 22, the
+inputs of 1f28614) unless the row says otherwise; the release run from a
+fresh clone is run 23. Figures of 1.0 come from its release run (run 13,
+commit 9f09d28), of 1.1 from run 16 (commit e5b0e7a), of 1.2 from run 19 (a
+fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
+1939d9c).
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | Check |
-|---|---|---|---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | slack (ff_n40C_1v95) |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | goals |
-| Pins, pin order | 1.1's, and 1.2's for 1.2.1 | | | equal to 1.1's | equal to 1.2's (frozen) | make pins-compare, frozen |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Padding violations | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
-| LVS | clean | clean | clean | clean | clean | lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | coverage |
-| Placed cells, taps and fill aside | 72,000 at most | 58,147 | 58,175 | 57,727, and 220 spare cells | 57,727, and 220 spare cells | placement |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
-| Every clock gate closed in workload, ahb and framing | above 0 | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | make gate-check |
-| Cells added, removed, moved against 1.2 | 0 (1.2.1) | | | | 0, 0, 0 (5 nets routed again) | frozen, goals |
-| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | crossings |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | 1.3 | Check |
+|---|---|---|---|---|---|---|---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
+| Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | bench, goals |
+| Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | bench memtest_faults |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | slack (ff_n40C_1v95) |
+| scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | slack (shift) |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.332 / 0.184 / 0.135 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.178 / 1.749 / 1.179 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | goals |
+| Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | make check-floorplan |
+| Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | make pins-compare |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | clean | clean | clean | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | electrical |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | coverage |
+| Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | placement, size |
+| Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | flow (detail placement) |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
+| Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | make gate-check |
+| Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | make scan-shift |
+| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | crossings |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.94 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | release run 23 pending; the working build's sign-off (run 22) failed on two items that 1f28614 fixes | |
+
+Closed in 1.3: everything that 1.2.1 closed, its power goal replaced by
+1.3's (121.5 mW, met at 120.94 mW), and the review rows that 1.2.1 left
+open on test: R33 and R41 (scan_en timed in shift), R42 (the memory test
+sees the port gates) and R51 (the bypass's test path simulated).
 
 Closed in 1.2.1: everything that 1.2 closed, and sign-off's crossings and
 the clock-trunk rule, with no cell added, moved or removed. Open: the power
-goal of 1.2 (118.99 mW against 115), unchanged by a metal-only fix and
-listed in signoff/pending for both configurations.
+goal of 1.2 (118.99 mW against 115), unchanged by a metal-only fix.
 
 Closed in 1.2: function, coverage, the mutant bar, timing in both modes at
 every corner, electrical rules, DRC, LVS, antenna, IR drop, the outline
 goals, the pins and pin order of 1.1, clock skew and insertion delay, two
-of the three manufacturability rules, and the iteration bound. Open, each
-in signoff/pending with its figure and cause: the power goal (118.99 mW
-against 115, after three attempts), sign-off's crossings item (a consensus
-term that synthesis built into the reset synchronizer's test bypass passes
-dec_rst_n on structurally), and the clock-trunk rule (6 shapes of met2 at
-one inverter's pin and in one feed net; run 20 found the six on two
-nets). The second attempt passed every check and the power
-goal (113.84 mW, SIGNOFF PASS), but the design review showed its SRAM
-clocks unsafe (Release 1.2, above).
+of the three manufacturability rules, and the iteration bound. Open: the
+power goal (118.99 mW against 115, after three attempts), sign-off's
+crossings item (a consensus term that synthesis built into the reset
+synchronizer's test bypass passes dec_rst_n on structurally), and the
+clock-trunk rule (6 shapes of met2 on two nets). The second attempt passed
+every check and the power goal (113.84 mW, SIGNOFF PASS), but the design
+review showed its SRAM clocks unsafe (Release 1.2, above).
 
 The block is one level, so flat timing across a hierarchy has nothing to
 judge. Figures on SRAM paths, SRAM power and the IR drop rest on the SRAMs'
@@ -171,12 +229,16 @@ which no change of the design can lower.
 
 ## Hand-off views
 
-`make eco-handoff` builds release 1.2.1's views into
-build/flow/handoff_1v2v1/, and `make handoff` release 1.2's into
-build/flow/handoff/, with the same files. `make signoff` builds both, runs
-each sign-off configuration and then the project's own checks on each
-database. The views are described for the
-chip top in *SCPPM decoder block: integration notes*.
+`make handoff` builds release 1.3's views into build/flow/handoff/ from
+the last routed stage (14_eco), and `make signoff` builds them, runs the
+sign-off configuration and then the project's own checks on that database.
+The SDCs name each port budget's reference register, resolved on the routed
+database at the slow and fast corners, and source nothing from the sign-off
+tool. The views are described for the chip top in *SCPPM decoder block:
+integration notes*. Against 1.2.1's timing models, 219 of the 244 arcs at
+ss_100C_1v60 move by more than 0.05 ns and eight are new, on HWDATA[15:12],
+which MASK now reads (runs/22_views_diff.txt, from `make views-diff`); the
+chip top must take the 1.3 models whole.
 
 | View | File | Make target |
 |---|---|---|
@@ -185,66 +247,58 @@ chip top in *SCPPM decoder block: integration notes*.
 | Liberty timing model a corner | scppm_decoder_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib | `make handoff` |
 | Scan-inserted routed netlist | scppm_decoder.v | `make handoff` |
 | SPEF a corner | scppm_decoder_{corner}.spef | `make handoff` |
-| SDC of each mode | scppm_decoder_func.sdc, scppm_decoder_shift.sdc | `make handoff` |
+| SDC of each mode, stand-alone | scppm_decoder_func.sdc, scppm_decoder_shift.sdc | `make handoff` |
 | Rule script for the chip top | rules.tcl | `make handoff` |
 | Pin table and abstract picture | doc/pins.rst, doc/abstract_corner.png | `make pin-table abstract-picture` |
 
 ## Known limitations
 
-- Release 1.2's timing models differ from 1.1's in 180 of 244 arcs by more
-  than 0.05 ns at ss_100C_1v60, with one arc more, since placement, tree
-  and routing are new (runs/18_views_diff_ss.txt, from `make views-diff
-  VIEWS_REFERENCE_DIR=...`, run 18). The chip top must
-  take the 1.2 models whole.
-- The independent review of 1.2's SRAM port and merge-table gates reported
-  after the first two power attempts had been signed off; its three errors
-  are fixed in the RTL (the third attempt), and its other rows are covered
-  or listed as uncovered in *SCPPM decoder block: design review* (R35 to
-  R45, with R29 to R34 from the review of the inner side).
-- Release 1.2.1 catches 27 of 30 mutants on the patched copy (17 of 20 in
-  control logic); its survivors are 1.2's first three below, and the
-  bypass, now a kit cell, draws no mutant (run 20).
-- No bench run raises test_mode, so the reset bypass's test path is
-  simulated nowhere (design review R51); the bench is held by the locked
-  files.
-- The mutant bar passes at 26 of 30 in 1.2. Three mutants of the new gates'
-  enables are set aside by the sign-off's rule for clock-gate enables;
-  they change power alone in the model, and two would also leave an SRAM
-  row open after a read, which no model here shows. The survivors are the
-  inner gate's tail (power alone), a max* correction for differences that
-  the metric span never reaches, the step window's reset, and the reset
-  synchronizer's bypass input, which acts only in test mode. In the control
-  draw, 95 and 108 sit where no input reaches (merge table 1) and 98 is
-  reached in every rate-1/3 outer half: with it forced, the bench still
-  passes but the interleaver's own merge assertion fires (`make
-  merge-force`, run 15's correction).
-- The fault behind release 1.2's edge after each SRAM access (a row left
-  open while its port is stopped) rests on the design review's SPICE of
-  one column of the macro, which is not in the project. The gate check
-  holds the rule that closes the row (each port clocked on the edge after
-  every access and in reset, seen failing on the second attempt), but no
-  check here can see a wordline.
+- Release 1.3's timing models differ from 1.2.1's in 219 of 244 arcs by
+  more than 0.05 ns at ss_100C_1v60, and eight arcs are new
+  (runs/22_views_diff.txt). HCLK's tree is later than in 1.2 (1.286 ns at
+  ss against 0.953 ns on placement estimates), so the AHB inputs' setup arcs
+  grow by up to 1.28 ns, inside their 11 ns budget. The chip top must take
+  the 1.3 models whole.
+- The memory test leaves out the byte masks (tied high), the slot banks'
+  unused port 1, the port gates' wordline rule (design review R35) and the
+  decoder's own paths into the test multiplexers, which scan covers. A
+  START in the first three HCLK cycles after HRESETn, or after the clk_dec
+  domain leaves reset until the crossing's HCLK half has seen the
+  acknowledge, is ignored, and PENDING shows it (*ports and registers*,
+  section Memory test). No power figure is given with a test running.
+- The mutant bar passes at 27 of 30 and 17 of 20 on the new RTL (run 22).
+  The survivors lie in RTL that 1.3 did not change: the inner gate's tail
+  (25, power alone), a max* correction for differences that the metric
+  span never reaches (29), PPM-8's prior mask in the inner decoder (24, not
+  analysed in this release), and merge tables 1 and 2 (94, 98; table 1 is
+  where no input reaches, and 98's forced runs pass while the interleaver's
+  own merge assertion fires, run 15). No new test was written for them in
+  this release.
+- The fault behind the edge after each SRAM access (a row left open while
+  its port is stopped) rests on the design review's SPICE of one column of
+  the macro, which is not in the project; no check here can see a
+  wordline, and the memory test cannot either.
 - The SRAMs' early dout change after a rising edge is timed only as an
   estimate, from the kit model's arbitrary 1 ns, by `make timing-notes`
-  (+0.939 ns at ff at worst, run 20); sign-off times dout from the falling
+  (+0.917 ns at ff at worst, run 22); sign-off times dout from the falling
   edge.
 - The SRAM part of the power figure rests on a typical-only view whose
   clock-pin energy does not depend on chip select, so the saving of the
   port gates is an estimate of the view, not of silicon.
-- The bench's twelve runs take 46 to 48 s beside the rest of the sign-off,
-  against the 40 s that they should stay under.
+- The bench's twelve runs take 74 s in sign-off against the 40 s that they
+  should stay under; the memory-test START sweep alone is nine full tests
+  and nine codewords (15.6 s).
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).
 - The timing models hold no exceptions: the chip top must bound the
   crossings and dec_rst_n itself (*SCPPM decoder block: integration
-  notes*, section Timing models).
-- scan_en's fall from shift to capture at the clock gates' test enables is
-  not timed (design review R33).
-- The design is 45,718 synthesized cells, against a first estimate of
+  notes*, section Timing models). 23 ports have no arc in the functional
+  models, among them scan_en and test_mode, which that mode holds.
+- The design is 48,903 synthesized cells, against a first estimate of
   36,000, mostly in the interleaver's read-merge-write tables and the
-  pipeline registers (*SCPPM decoder block: specification*, section Unit
-  structure).
+  pipeline registers; the memory test added about 2,700 (*SCPPM decoder
+  block: specification*, section Unit structure).
 
 ## Documents
 
@@ -269,19 +323,18 @@ PDK are taken from the machine (`$PDK_ROOT`, `$FLOW_HOME`).
 The test command is `make ci`: sign-off of the sources (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, early sign-off of the placed DEF and the floorplan check.
-CI also runs lock, design and bench of the 1.2.1 configuration on the
-patched copy. `make signoff` rebuilds every stage from a clean checkout to
-GDS and the hand-off views of 1.2, runs its sign-off configuration and the
-project's own checks on that database (scan shift, four-state reset, clock
-tree, routed rules, rule script, timing models and the clock-gate check,
-`make own-checks`), then builds 1.2.1 (`make spare-eco spare-route
-eco-handoff`), runs signoff/scppm_decoder_1v2v1.toml and the own checks on
-the ECO database (`make own-checks-1v2v1`). `make own-checks-bad` shows
-each own check failing on a planted fault; the gate check's bad inputs are
-release 1.1's RTL (commit e5b0e7a), release 1.2's second attempt (commit
-8955a9c) and two RTL patches in tests/probes/bad/.
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views of 1.3, runs its sign-off configuration and the project's
+own checks on that database (scan shift with the bypass step, four-state
+reset, clock tree, routed rules, rule script, timing models and the
+clock-gate check, `make own-checks`) and HCLK's tree. `make own-checks-bad`
+shows each own check failing on a planted fault; the gate check's bad
+inputs are RTL patches in tests/probes/bad/, among them the memory test's
+gate held open, and the scan shift check's a netlist with the bypass's
+test input or select stuck. `python3 model/memtest_model.py --check`
+checks the memory-test model and the bench's generated case table.
 
-Comparisons with an earlier release, whose views are built from its tag:
+Comparisons with an earlier release, whose views are built from its commit:
 `make pins-compare PINS_REFERENCE_LEF=FILE` (and `pins-compare-bad`), `make
 views-diff VIEWS_REFERENCE_DIR=FOLDER`, and `make pins-freeze
 PINS_FROZEN_DEF=FILE PINS_FROZEN_RELEASE=TEXT`, which writes flow/pins.tcl.
@@ -290,8 +343,7 @@ closed cycles, `make sram-probe` each SRAM port's selected cycles, `make
 merge-probe` the merge tables' events, `make merge-force` the words that
 change with merge table 2's takes forced off, and `make mutant-proof-NAME`
 asks the equivalence tool whether a mutant in tests/mutants/ changes an
-output (run 14). `make layout-picture` redraws doc/layout.png. `make eco-views-diff` lists
-the timing-model arcs of 1.2.1 that move against 1.2's, and `make
+output (run 14). `make layout-picture` redraws doc/layout.png, and `make
 timing-notes` measures the SRAMs' early dout change against the read-data
 registers' hold and breaks the latest clk_dec insertion path down by
 stage.

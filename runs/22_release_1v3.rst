@@ -70,7 +70,12 @@ Whole run on the first-pass build (``signoff run ... --record``, -j 8,
   macro ``\u_u_ext_ram0.u_macro``, which the SRAM models' fault hook did not
   match, so the gate-level runs took no fault and found nothing. The hook
   now also takes an underscore before the wrapper's name (1f28614). The
-  RTL runs passed in every build.
+  RTL runs passed in every build. Sign-off's own build and run commands
+  (the .cmd files of its gate-level check), repeated by hand with the
+  corrected models on the first pass's final netlist, gave BENCH PASS for
+  memtest_faults from all ones and from a random start (seed 7), each of
+  the ten faults taken by its macro (``sram_fault: u_ext_ram1:stuck:200:22:1
+  taken by scppm_decoder_tb.dut.u_u_ext_ram1.u_macro``).
 - **Slew.** One net read 0.756 ns after the ECO stage. Keeping 5% and then
   15% of the limit in the ECO's repair did not cure it, because the router
   took some of the repair's new nets about twice as far as the repair had
@@ -201,6 +206,7 @@ test was written for them (README, Known limitations).
 Not run
 -------
 
-- The gate-level fault runs with the corrected hook were not repeated in a
-  whole sign-off before the release run; run 23 has them.
+- The gate-level runs with the corrected hook were not repeated in a
+  whole sign-off before the release run, apart from the two runs above;
+  run 23 has them.
 - No power figure with a test running.

@@ -1304,11 +1304,10 @@ asynchronously. What a reset of one domain alone does is specified in
 
 The memory test (release 1.3) leaves both figures as they are:
 
-- dec_rst_n clears asynchronously the sequencer's state, its acknowledge,
-  its delayed strobes and its status and record, the request
-  synchronizer, and the wrappers' fail pulses and sticky bits, so the test
-  needs no clk_dec edge in reset. The fields that the sequencer delays
-  beside the strobes have no reset and are used only with a strobe. The
+- dec_rst_n clears asynchronously every register of the sequencer, its
+  acknowledge, delayed strobes and fields, status and record among them,
+  the request synchronizer, and the wrappers' fail pulses and sticky bits,
+  so the test needs no clk_dec edge in reset. The
   request and the HCLK half's acknowledge synchronizer clear through
   ``u_hclk_cross_reset`` as soon as ``u_dec_reset_sync`` asserts, and that
   half is released two or three HCLK edges after the clk_dec domain. The
@@ -1543,7 +1542,9 @@ later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. One has been made since, at commit f6656ae after run
 07: the two identical register FIFO modules became one, and the top gained
 assertions for the clock-gate rule. Synthesis gave the same netlist, and the
-iteration figure stayed at 12,480 cycles.
+iteration figure stayed at 12,480 cycles. Release 1.3's RTL froze at commit
+4d30a6b, after its first full pass through layout and sign-off (run 22);
+no RTL change has followed it.
 
 Figures in this section were computed from the kit's views: macro sizes and
 pin positions from the SRAM LEF files, and track pitches and layer

@@ -266,3 +266,14 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 666,378
      - 50.43% at the floorplan, 56.58% placed
+   * - `23 <23_release_1v3.rst>`_
+     - 1f28614 (release 1.3)
+     - Release run from a fresh clone: SIGNOFF PASS, every own check passes,
+       the routed DEF byte for byte run 22's
+     - 1.403
+     - 0.00
+     - 0.117
+     - 0
+     - 0 router, 0 deck
+     - 666,378
+     - 50.43% at the floorplan, 56.58% placed

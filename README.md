@@ -15,7 +15,7 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | release run 23 pending; the working build's sign-off (run 22) failed on two items that 1f28614 fixes |
+| 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | SIGNOFF PASS, every own check passing (release run 23) |
 | 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
 | 1.2 | 24a088e (build inputs; tag v1.2 on 398788f) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
 | 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1, also at the release bars (run 16) |
@@ -71,7 +71,7 @@ of these blocks needs at production and at power-up:
   target 79.5 um away). The clock tree's trunk entry and root are inv_16,
   a second inverter drives the unit gates so that the root drives the
   spine alone, and the SRAM port gates' feeds are chosen in two passes
-  (3.178 ns of insertion at ss against 3.254 ns in 1.2). The routed
+  (3.177 ns of insertion at ss against 3.254 ns in 1.2). The routed
   database gets a second ECO round that sizes the drivers of the slews
   that the first round's wiring left near the limit. The hand-off SDCs name
   their port budgets' reference registers and source nothing from the
@@ -148,7 +148,7 @@ metal-only fix, 220 cells counted apart from the function's (*SCPPM decoder
 block: integration notes*, section Spare cells).
 
 The workload's power falls to 118.99 mW, which misses the goal of 115 mW
-(signoff/pending). Two earlier attempts met more of it: 116.28 mW with the
+(listed in signoff/pending at 24a088e). Two earlier attempts met more of it: 116.28 mW with the
 port and table gates alone, and 113.84 mW with the inner side added, which
 passed every check. But the independent review of the SRAM gates then
 showed that a port whose clock stops after an access keeps its row's
@@ -162,9 +162,9 @@ clock tree could not balance them.
 
 ## Targets
 
-Figures of 1.3 come from its working build and sign-off (run 22, the
-inputs of 1f28614) unless the row says otherwise; the release run from a
-fresh clone is run 23. Figures of 1.0 come from its release run (run 13,
+Figures of 1.3 come from its release run (run 23, a fresh clone of
+1f28614), whose routed DEF is byte for byte the working build's, or from
+that working build (run 22) where the release run gives no figure. Figures of 1.0 come from its release run (run 13,
 commit 9f09d28), of 1.1 from run 16 (commit e5b0e7a), of 1.2 from run 19 (a
 fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 1939d9c).
@@ -177,8 +177,8 @@ fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 | Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | slack (func, ss_100C_1v60) |
 | Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | slack (ff_n40C_1v95) |
 | scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | slack (shift) |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.332 / 0.184 / 0.135 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.178 / 1.749 / 1.179 ns | make clock-tree |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | make clock-tree |
 | Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | goals |
 | Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | make check-floorplan |
 | Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | make pins-compare |
@@ -197,13 +197,17 @@ fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 | Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | make gate-check |
 | Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | make scan-shift |
 | dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | crossings |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.94 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | release run 23 pending; the working build's sign-off (run 22) failed on two items that 1f28614 fixes | |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | |
 
-Closed in 1.3: everything that 1.2.1 closed, its power goal replaced by
-1.3's (121.5 mW, met at 120.94 mW), and the review rows that 1.2.1 left
-open on test: R33 and R41 (scan_en timed in shift), R42 (the memory test
-sees the port gates) and R51 (the bypass's test path simulated).
+Closed in 1.3, SIGNOFF PASS from a fresh clone with every own check
+passing (run 23): everything that 1.2.1 closed, its power goal replaced by
+1.3's (121.5 mW, met at 120.96 mW), the memory test's run time and fault
+cases, and the review rows that 1.2.1 left open on test: R33 and R41
+(scan_en timed in shift), R42 (the memory test sees the port gates) and
+R51 (the bypass's test path simulated). signoff/pending is empty. Left as
+they are, and listed below: mutant survivors without a new test, and the
+bench's 74 s against 40 s.
 
 Closed in 1.2.1: everything that 1.2 closed, and sign-off's crossings and
 the clock-trunk rule, with no cell added, moved or removed. Open: the power

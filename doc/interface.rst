@@ -279,16 +279,18 @@ after it.
      - 0
      - [0] START, write 1 to request a memory test. Reads 0. [17:8] MASK,
        bank i is left out of the test when bit i is 1, as written with the
-       last START taken. Other bits read 0. A write with START at 0, or
-       while a test is pending or running, changes nothing
+       last START served. Other bits read 0. A write with START at 0
+       changes nothing. A write of START is served unless PENDING reads 1
+       or a running test shows RUNNING at 1, in which case it changes
+       nothing (section Memory test)
    * - 0x02C
      - MEMTEST_STATUS
      - RO
      - 0
      - [0] RUNNING, a test holds the memories. [1] DONE, a test ran to its
        end since the last take or clk_dec reset. [2] FAILED, a fail bit below
-       is 1. [3] PENDING, a START is waiting to be acknowledged (live, not
-       copied). [17:8] PORT0_FAIL, bit 8+i is set when bank i's port 0 failed
+       is 1. [3] PENDING, a START was served and its test has not yet
+       taken the memories (live, not copied). [17:8] PORT0_FAIL, bit 8+i is set when bank i's port 0 failed
        a compare. [29:20] PORT1_FAIL, bit 20+i likewise for port 1. Bits
        20 to 23 (slot banks' port 1) and bit 17 (metric bank's port 0) always
        read 0, and so do bits 7 to 4, 19, 18, 31 and 30
@@ -346,8 +348,10 @@ Register sequence
 ~~~~~~~~~~~~~~~~~
 
 #. Write MEMTEST_CONTROL with START at 1 and MASK set for the banks to
-   leave out. A read of MEMTEST_STATUS right after a taken write returns
-   PENDING at 1.
+   leave out. A read of MEMTEST_STATUS right after the write returns
+   PENDING at 1. The write may follow the release of either reset or both
+   in the next cycle, as at power-up: the START then waits in the register
+   file until the crossing can take it, with PENDING at 1.
 #. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
    memories. A codeword that was being loaded, decoded or sent is finished
    first.
@@ -374,8 +378,13 @@ Run time
 
    * - Interval
      - Length
-   * - From the HCLK edge that takes the START to the take, block idle
+   * - From the HCLK edge that takes the START, or hands a waiting START
+       over, to the take, block idle
      - The fifth or sixth clk_dec edge after it
+   * - From a START that waits to the edge that hands it over, block idle
+     - The fifth HCLK edge after HRESETn rises, or the fifth or sixth
+       after the clk_dec domain leaves reset, whichever is later; the
+       edge of the write if that is later still
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
@@ -398,7 +407,7 @@ Where requests meet
 A START reaches clk_dec through a two-flop synchronizer. We count clk_dec
 edges from E0, the edge at which the request is first seen there
 (``request_seen`` high), which is the second or third clk_dec edge after
-the HCLK edge that takes the START. The claim starts at E0+1, and the
+the HCLK edge that takes the START or hands a waiting START over. The claim starts at E0+1, and the
 loader sees load_enable held low only after that edge. s_ready, if it was
 high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
 
@@ -432,10 +441,21 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        taken at E0+2 or earlier, for example in the output iteration, is
        loaded, decoded and sent too. No other codeword starts, and the test
        takes the memories once the block is idle.
-   * - START while a START is pending or a test runs
+   * - START while PENDING reads 1, or while a test runs and the status
+       copy shows RUNNING at 1
      - Ignored, START and MASK alike. Writes are taken again two or three
        HCLK cycles after the test ends, so a START written after a read
        that returned DONE at 1 is always taken.
+   * - START while a test runs that no read shows yet: after HRESETn
+       alone, until the first status copy after it; or in the up to 16
+       HCLK cycles between the edge at which PENDING falls and the first
+       copy that shows RUNNING
+     - Waits in the register file, with PENDING at 1 and MASK as written.
+       It is handed over at the third or fourth HCLK edge after the
+       running test ends, and its own test then runs with its own MASK.
+       PENDING stays 1 until that test takes the memories, so the
+       register sequence returns that test's result, never the running
+       one's.
    * - MEMTEST_CONTROL written with START at 0
      - Ignored. MASK reads back the mask of the last START taken, or 0
        after a reset.
@@ -445,49 +465,113 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        PENDING may be newer. A fail bit is set one clk_dec cycle before the
        record, so a copy made in that cycle shows FAILED at 1 with VALID at
        0. Once DONE reads 1 they agree. Two reads may come from two copies.
-   * - START while the HCLK half of the crossings is in reset, or just after
-     - Ignored, and PENDING stays 0. The half is in reset while either reset
-       is low, until two HCLK edges after HRESETn rises, and until two or
-       three HCLK edges after the clk_dec domain leaves reset. Its
-       acknowledge synchronizer then needs two more HCLK edges to see the
-       real acknowledge, and starts at 1 so that no START is taken before.
-       After HRESETn alone a START whose address phase is in the first
-       three cycles is therefore ignored, and one in the fourth is taken.
-       A START written after a read that returned DEC_RESET at 0 is taken,
-       unless a test is pending or running. Software sees whether a START
-       was taken from PENDING or RUNNING.
-   * - dec_rst_n alone during a claim or a test
+   * - START while the HCLK half of the crossings is in reset, or before
+       its acknowledge synchronizer has seen the real acknowledge
+     - Served. The half is in reset while either reset is low, until two
+       HCLK edges after HRESETn rises, and until two or three HCLK edges
+       after the clk_dec domain leaves reset. Its acknowledge synchronizer
+       starts at 1 and sees the real acknowledge two HCLK edges after the
+       half's release. A START written before then waits in the register
+       file, with PENDING at 1 and MASK as written from the write, and is
+       handed over at the first HCLK edge at which the synchronized
+       acknowledge reads 0. The bus is never held. Table *START after a
+       reset* gives each cycle.
+   * - dec_rst_n alone during a claim or a test, or while a START is
+       pending in the crossing
      - The claim or test is aborted and does not start again. RUNNING,
-       DONE, the fail bits, the record, PENDING and MASK are cleared. The
-       memories' contents are undefined, as after any dec_rst_n, and the
-       next codeword decodes exactly as after a reset.
+       DONE, the fail bits, the record, the crossing's request and MASK
+       are cleared, and PENDING reads 0. A START that waits in the
+       register file is kept: PENDING stays 1, MASK keeps its value, and
+       it is handed over and served after the reset. The memories'
+       contents are undefined, as after any dec_rst_n, and the next
+       codeword decodes exactly as after a reset.
+   * - dec_rst_n falls, or reaches the HCLK half, in the cycle of the HCLK
+       edge that takes a START or hands a waiting one over
+     - Either outcome may occur. If the reset reaches the half before
+       that edge, the START waits (or goes on waiting) and is served after
+       the reset. If it reaches the half after that edge, it clears the
+       request that the edge set, as any pending request, and the START is
+       not served: PENDING and MASK read 0, and RUNNING and DONE stay 0,
+       which the register sequence reads as an abort.
    * - dec_rst_n alone, then a START and a codeword's first word, each in
        the first cycle that can take it
      - Both are served, the codeword first. Its first word is taken at the
        second clk_dec edge after the clk_dec domain leaves reset. The START
-       is taken at the fourth or fifth HCLK edge after that at the earliest,
-       since the HCLK half leaves reset two or three HCLK edges after the
-       clk_dec domain and its acknowledge synchronizer needs two more, and
-       it is seen on clk_dec two or three clk_dec edges later still. The
-       codeword is loaded, decoded and sent, and the test runs after it.
+       can be written in any cycle, also while dec_rst_n is low; it waits
+       and is handed over at the fifth or sixth HCLK edge after the clk_dec
+       domain leaves reset, since the HCLK half leaves reset two or three
+       HCLK edges after the clk_dec domain and its acknowledge synchronizer
+       needs two more, and it is seen on clk_dec two or three clk_dec edges
+       later still. The codeword is loaded, decoded and sent, and the test
+       runs after it.
    * - HRESETn alone while a test runs
-     - The test runs to its end. PENDING and MASK read 0. The copied
-       fields read 0 until the first copy after the reset, then show the
-       running test and its result. A START is ignored in the first three
-       cycles after the reset, and from then on until the test ends, since
-       the acknowledge synchronizer starts at 1 and then sees the running
-       test's acknowledge. No second test runs.
-   * - HRESETn alone while a START is pending
-     - The request and MASK are cleared and no test runs. The claim is
-       dropped by the fourth clk_dec edge after HRESETn falls, and
-       load_enable is no longer held. If the test would have taken the
-       memories at one of the first three clk_dec edges after HRESETn
-       falls, it may still start, and it then runs to its end with the
-       MASK of its START. DONE and the fail bits keep the values of the
-       last test that ran.
+     - The test runs to its end. PENDING and MASK read 0 until a START is
+       written. The copied fields read 0 until the first copy after the
+       reset, then show the running test and its result. A START written
+       before a read can show RUNNING at 1 waits and is served after the
+       running test, as in the row above: PENDING stays 1 until its own
+       test takes the memories, and DONE, the fail bits and the record
+       are then its own test's. Once RUNNING reads 1, a START is ignored
+       until the test ends.
+   * - HRESETn alone while a START is pending or waits
+     - The request, the waiting START and MASK are cleared and no test
+       runs. The claim is dropped by the fourth clk_dec edge after HRESETn
+       falls, and load_enable is no longer held. If the test would have
+       taken the memories at one of the first three clk_dec edges after
+       HRESETn falls, it may still start, and it then runs to its end with
+       the MASK of its START; a START written after the reset is then
+       served after it, as in the row above. DONE and the fail bits keep
+       the values of the last test that ran.
    * - Both resets together
-     - As dec_rst_n alone. The block starts idle with the reset values of
-       every register, and no test starts.
+     - As dec_rst_n alone, with the waiting START cleared too. The block
+       starts idle with the reset values of every register, and no test
+       starts until a START is written.
+
+.. list-table:: START after a reset (release 1.3.1)
+   :header-rows: 1
+
+   * - Reset, and when START is written
+     - Served
+     - PENDING, MASK, RUNNING and DONE meanwhile
+   * - HRESETn alone or with dec_rst_n, while it is low
+     - No transfer: the bus is in reset
+     - All read 0 (RUNNING and DONE until the first copy after the reset)
+   * - HRESETn alone, block idle: write in any of the ten cycles after it
+       rises, or later
+     - Yes. Written before the fifth HCLK edge after HRESETn rises, it
+       waits and is handed over at that edge; from then on it is taken
+       at its own edge, as in release 1.3
+     - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
+       until the first status copy after the reset (the fifth HCLK edge
+       after HRESETn rises at the earliest), then the copy: RUNNING 1 once
+       the test runs
+   * - HRESETn alone, a test running: write in any of the ten cycles
+       after it rises
+     - Yes, after the running test, unless a read at that time can
+       already show RUNNING at 1 (row above the table), in which case it
+       is ignored
+     - PENDING 1 and MASK as written until its own test takes the
+       memories. RUNNING 0 until the first copy, then 1 for the running
+       test and for its own; DONE as the copies show
+   * - dec_rst_n alone: write while it is low, or in any of the ten
+       cycles after the clk_dec domain leaves reset
+     - Yes. It waits and is handed over at the fifth or sixth HCLK edge
+       after the clk_dec domain leaves reset, or taken at its own edge
+       once the synchronized acknowledge reads 0
+     - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
+       until the first copy after the reset, then the copy
+   * - dec_rst_n alone: write in the cycle in which it falls, or while the
+       request of an earlier START is still pending when it falls
+     - Either outcome (row *dec_rst_n falls ... in the cycle of the HCLK
+       edge that takes a START*); a request already set when it falls is
+       cleared, as in release 1.3
+     - If cleared: PENDING and MASK 0, RUNNING and DONE 0. If it waits: as
+       the row above
+   * - Both together, released in either order: write in any of the ten
+       cycles after HRESETn rises
+     - Yes. It waits and is handed over at the fifth HCLK edge after the
+       later release (the sixth too when the clk_dec domain is the later)
+     - As dec_rst_n alone
 
 Resets
 ------
@@ -511,7 +595,7 @@ Resets
      - The register file. A codeword in progress is finished with its own
        configuration. The first copy of status after the reset sets no
        interrupt bit. A running memory test runs to its end. A START that
-       is pending is cleared with MASK, and its claim is dropped.
+       is pending or waits is cleared with MASK, and its claim is dropped.
 
 - dec_rst_n alone in mid-input: the words of the interrupted codeword that
   follow the reset end with s_last before the count, so they form a short
@@ -520,15 +604,17 @@ Resets
   without m_last. The frame processor must drop a frame that is cut short
   this way (see the integration notes).
 - HRESETn alone: AHB accesses in the first cycle after it ends are served
-  normally, with the reset values, except a START, which is ignored in the
-  first three cycles (section Memory test). An event whose copy is still crossing when
+  normally, with the reset values. A START written then waits in the
+  register file and is served (section Memory test). An event whose copy is still crossing when
   HRESETn falls (up to 16 HCLK cycles before it) may set its IRQ_STATUS bit
   after the reset. Older events never do.
 - dec_rst_n alone within 16 HCLK cycles after an event may lose that event's
   interrupt bit, because the reset clears the counters before their copy
   crosses.
 - Both together: the block starts idle, with the reset values of every
-  register.
-- The minimum lengths hold with the memory test's request crossing and
-  acknowledge in them. Each reset, alone or with the other, and a START or a
+  register. A START written in the first cycle after both have ended is
+  served.
+- The minimum lengths hold with the memory test's request crossing,
+  acknowledge and waiting START in them (release 1.3.1 leaves both
+  figures unchanged; the specification gives the reasons). Each reset, alone or with the other, and a START or a
   codeword right after it, has the outcome listed in section Memory test.

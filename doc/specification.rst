@@ -1317,12 +1317,33 @@ The memory test (release 1.3) leaves both figures as they are:
   the HCLK half has left reset, two HCLK edges after HRESETn rises, so the
   request stays low for longer than HRESETn itself. With HRESETn at 38.4 ns
   or more, that is three clk_dec periods, so ``request_seen`` is certain to
-  fall before the request or ``mask_hold`` can change again. The
-  acknowledge's synchronizer resets to 1, so that no START is taken until
-  it has sampled the real acknowledge, two HCLK edges after the HCLK
-  half's release. A START that met a running test's acknowledge then would
-  be dropped unserved.
+  fall before the request can change again. The acknowledge's
+  synchronizer resets to 1, so that no request is set until it has
+  sampled the real acknowledge, two HCLK edges after the HCLK half's
+  release. A START written before then waits in the register file
+  (section Crossings) and is handed over afterwards.
 - Both together need the longer figure, 60 ns.
+
+Release 1.3.1 adds the waiting START (``waiting``, one register on HCLK)
+and leaves both figures as they are:
+
+- ``waiting`` is cleared by HRESETn alone, directly, like every register of
+  the register file, so it needs no edge of the other clock in reset and
+  no longer HRESETn.
+- ``mask_hold`` can now change at a write that waits, also while the HCLK
+  half is in reset. After HRESETn alone the first such write ends at the
+  second HCLK edge after HRESETn rises at the earliest, that is at least
+  38.4 + 20 ns after it fell, while ``request_seen`` has fallen within
+  three clk_dec periods (38.4 ns) of the fall, and the last take that the
+  old request can cause is at the third clk_dec edge after it. While
+  dec_rst_n holds the clk_dec domain in reset, no take can happen at all.
+  A write that waits otherwise happens only with the request low and the
+  acknowledge high, that is while a test runs, which took its mask at its
+  take edge.
+- The hand-over needs the HCLK half out of reset and the synchronized
+  acknowledge at 0, which the existing figures give: dec_rst_n at 60 ns is
+  certain to reach the half through ``u_hclk_cross_reset``, and the
+  synchronizer is cleared to 1 with it.
 
 What a reset does to a test:
 
@@ -1330,12 +1351,14 @@ What a reset does to a test:
   returns to IDLE, which releases the multiplexers and load_enable. The
   acknowledge, RUNNING, DONE, the fail bits and the record are cleared, and
   the request and MASK are cleared through ``u_hclk_cross_reset``, so no
-  test starts when the reset ends. A START written once the HCLK half has
-  left reset is served normally. The memories' contents are undefined, as
-  after any clk_dec reset.
+  test starts when the reset ends. A START that waits in the register file
+  is kept through dec_rst_n alone and is handed over after it; a START
+  written while dec_rst_n is low, or after it, waits and is served. The
+  memories' contents are undefined, as after any clk_dec reset.
 - HRESETn alone while a test runs: the test runs to its end and releases
   the memories as usual. The HCLK copies read 0 until the first copy after
-  the reset and then show the test's status.
+  the reset and then show the test's status. A START written before a
+  copy shows RUNNING waits and is handed over after that test.
 - HRESETn alone while a request waits: the request and MASK are cleared,
   ``request_seen`` falls at the second or third clk_dec edge after HRESETn
   falls, and a claim is dropped at the first edge that sees it low. If the
@@ -1449,30 +1472,58 @@ crossing is pulled by clk_dec only at a codeword's first word and would
 serve a held request again after dec_rst_n. Its HCLK half lies in the
 register file:
 
-- A write of MEMTEST_CONTROL with START at 1 is taken when the HCLK half
-  is out of reset, ``request`` is low and the synchronized acknowledge is
-  low. It sets ``request`` and loads ``mask_hold`` with its MASK. Any
-  other write changes nothing, START and MASK alike.
-- The synchronized acknowledge resets to 1, so a START is taken only from
-  the third HCLK cycle after the half leaves reset, once the synchronizer
-  has sampled the real acknowledge.
+- A write of MEMTEST_CONTROL with START at 1 is taken when ``request``
+  and ``waiting`` are low and the synchronized acknowledge is low, which
+  it never is while the half is in reset. It sets ``request`` and loads
+  ``mask_hold`` with its MASK.
+- Release 1.3.1: a write of START that meets ``request`` and ``waiting``
+  low and the synchronized acknowledge high, while the status copy's
+  RUNNING is 0, sets ``waiting`` and loads ``mask_hold``. The
+  synchronized acknowledge is high while the half is in reset, for two
+  HCLK edges after its release (it resets to 1), and while a test holds
+  the acknowledge. RUNNING in the copy is 0 while the half is in reset and
+  until the first copy after it, and when the copy predates a take. So
+  such a START is one that the half cannot take and whose refusal no read
+  would show.
+- Any other write of START changes nothing, START and MASK alike: one that
+  meets ``request`` or ``waiting`` high (PENDING reads 1), or the
+  synchronized acknowledge high while the copy shows RUNNING at 1.
+- ``waiting`` hands over at the first HCLK edge at which it is high and
+  ``request`` and the synchronized acknowledge are low: that edge sets
+  ``request`` and clears ``waiting``. The half is then out of reset, and
+  the synchronizer shows the real acknowledge, so no test holds the
+  memories and the request is served like a taken START. A START that
+  the half can take sets ``request`` directly, never through ``waiting``,
+  so an idle block's START reaches clk_dec at release 1.3's edges.
 - ``request`` falls at the HCLK edge after the synchronized acknowledge is
-  first seen high. PENDING in MEMTEST_STATUS is ``request`` itself, and a
-  read right after a taken write of START returns it at 1, as every
-  register reads back a write at once.
+  first seen high. PENDING in MEMTEST_STATUS is ``request`` or
+  ``waiting``, and a read right after a served write of START returns it
+  at 1, as every register reads back a write at once.
 - ``request`` is cleared by HRESETn and by the clk_dec domain's reset,
-  through ``u_hclk_cross_reset`` like every crossing's HCLK half, and MASK
-  then reads 0 until the next taken START. ``mask_hold`` has no reset. It changes only at a taken write
-  with START, so it never changes while ``request_seen`` can still be high,
-  not even across a reset (section Resets).
+  through ``u_hclk_cross_reset`` like every crossing's HCLK half.
+  ``waiting`` is cleared by HRESETn alone, so a START that waits is kept
+  through the clk_dec domain's reset. MASK reads ``mask_hold`` while
+  ``waiting`` is high or once a request was set since the half's last
+  reset, and 0 otherwise. ``mask_hold`` has no reset. It changes only at
+  a write of START that is taken or waits, so it never changes while
+  ``request_seen`` can still be high before a take, not even across a
+  reset (section Resets).
+- If dec_rst_n reaches the half through ``u_hclk_cross_reset`` in the
+  cycle of a hand-over, it may do so before the edge, so that ``waiting``
+  stays and the START is served after the reset, or after it, so that it
+  clears the request that the edge set, and the START is not served; the
+  register sequence reads that as an abort. Both outcomes are allowed. The
+  same holds for a START taken directly in the cycle in which dec_rst_n
+  falls.
 
 The clk_dec half is ``request_seen``, synchronized on clk_dec itself since
 the sequencer's own clock is stopped while no test is requested, and the
 acknowledge, a register of the sequencer. The acknowledge rises at the take
 edge and falls at the edge that ends the test, or at the first later edge
-at which ``request_seen`` is low. A START is therefore ignored from the
-write that was taken until two or three HCLK edges after the test ends, and
-no request can meet a running test.
+at which ``request_seen`` is low. No request is therefore set from the
+write that was taken until two or three HCLK edges after the test ends,
+and no request can meet a running test. A START written meanwhile waits
+only while no read shows the test (above); otherwise it is ignored.
 
 The test's status is kept on clk_dec and joins the status copy: RUNNING,
 DONE, the fail bits and the record from the sequencer and the wrappers. A

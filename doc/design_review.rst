@@ -22,7 +22,13 @@ of release 1.3's plan (memory test and scan capture), and T8 to T15 from a
 review of its specification, made before the RTL landed by a reviewer who
 had no part in it and worked from the requirements and the specification
 alone. The first RTL was written beside that review, and the review's
-fixes went into the specification and the RTL before either landed.
+fixes went into the specification and the RTL before either landed. L1
+comes from a reading of release 1.3 as built, and U1 to U5 from the review
+of release 1.3.1's plan. V1 to V12 come from two reviews of 1.3.1's
+specification, made before its RTL patch landed, each by a reviewer who had
+no part in the change and worked from the requirements and the changed
+sections alone. Their first finding changed the design: a START that meets
+a running test now waits in every case.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -701,3 +707,190 @@ planned until that run passes, and then names the run.
      - Both are named.
      - None needed
      - Fixed in the interface
+   * - L1
+     - Both resets released, then START in the first HCLK cycle: the write
+       completes OKAY, the crossing's acknowledge synchronizer still holds its
+       reset value of 1, and the START is dropped. The same happens while
+       dec_rst_n is low and until the fifth or sixth HCLK edge after the
+       clk_dec domain leaves reset. The register sequence reads RUNNING and
+       DONE at 0 as an abort. R7's fault on a new register.
+     - Serious
+     - Release 1.3.1: a START that the crossing cannot take waits in the
+       register file (``waiting``) and is handed over when it can. The
+       interface rows of 1.3 that stated the loss are withdrawn.
+     - Bench memtest_start: START in each HCLK cycle after each reset at its
+       minimum length, alone and together, each served
+     - Planned
+   * - U1
+     - A test with MASK 0x00F runs, HRESETn alone falls, and START with MASK 0
+       is written in the first cycle after. Ignored once the acknowledge shows
+       the old test, the register sequence returns the old test's DONE and fail
+       bits, so banks 0 to 3 read as passed but were never tested.
+     - Serious
+     - A START written after HRESETn is served after the running test, and
+       PENDING stays 1 until its own test takes the memories (with V1, in every
+       cycle).
+     - Bench memtest_start: HRESETn alone during a test, START in each of the
+       first cycles after it, each served with its own MASK and result
+     - Planned
+   * - U2
+     - The stitch puts every HCLK flop at the end of the last chain behind its
+       lockup latch, which holds 920 flops against 921. A flop on another chain
+       needs new lockup latches, and two new flops make the spread two.
+     - Minor
+     - One new HCLK scan flop, joining the end of the last chain.
+     - Scan shift check on the ECO database; floorplan check's chain balance
+     - Planned
+   * - U3
+     - With every START going through the waiting bit, an idle block's START
+       reaches the request one HCLK cycle later, and the run-time and START-
+       against-first-word figures move.
+     - Minor
+     - A START that the crossing can take sets the request directly. Only one
+       that it cannot take waits.
+     - Bench memtest unchanged (START sweep around a codeword's first word,
+       FIGURE memtest_cycles)
+     - Planned
+   * - U4
+     - dec_rst_n reaches the crossing's reset in the setup window of the hand-
+       over edge, and ``waiting`` may clear while the request stays in reset,
+       so a START that never reached the crossing is lost.
+     - Minor
+     - The interface gives both outcomes at that edge. The register sequence
+       reads a lost START as an abort.
+     - Bench memtest_start: dec_rst_n at seeded points around the hand-over,
+       each outcome one of the two stated
+     - Planned
+   * - U5
+     - The sign-off's frozen clock-tree item counts an added flop, and its
+       placement item a removed cell, so a frozen table without exceptions
+       fails on a correct ECO.
+     - Note
+     - The new flop and every removed gate are listed as exceptions with their
+       reasons.
+     - Sign-off of the 1.3.1 configuration (frozen)
+     - Planned
+   * - V1
+     - A test with MASK 0x00F runs and HRESETn alone falls. Once the first
+       status copy shows RUNNING, a START with MASK 0 was still ignored in the
+       first specification of 1.3.1. The read after it gives PENDING 0 and
+       RUNNING 1, step 2 of the register sequence passes at once and step 3
+       returns the old test's result. The same happens for a START written one
+       or two cycles after a test ends while the copy still shows RUNNING.
+     - Serious
+     - Design: a START that meets ``request`` and ``waiting`` low and the
+       synchronized acknowledge high always waits, with no term from the status
+       copy. A START is ignored only while another is pending, which PENDING
+       shows.
+     - Bench memtest_start: HRESETn alone during a MASK 0x00F test with a fault
+       in bank 0, START with MASK 0 in every HCLK cycle from the first to the
+       fortieth after the reset, and START right after a test ends, each
+       reporting its own test
+     - Planned
+   * - V2
+     - The integration notes' register sequence and reset list, and row T9's
+       fix, still say that a START in the first three cycles after HRESETn is
+       ignored, and take RUNNING at 1 as proof that a START was taken.
+     - Minor
+     - Integration notes rewritten from the interface for release 1.3.1. T9's
+       outcome is replaced by L1 for 1.3.1.
+     - None needed
+     - Fixed in the integration notes
+   * - V3
+     - MASK after dec_rst_n was stated three ways (cleared, 0 after a reset,
+       kept with a waiting START), and the rule for an ignored START named the
+       copy's RUNNING.
+     - Minor
+     - One rule: MASK reads ``mask_hold`` while ``waiting`` is high or once a
+       request was set since the half's last reset, and 0 otherwise. A START is
+       ignored only while PENDING reads 1.
+     - Bench memtest_start: dec_rst_n with a START waiting, MASK read back
+       throughout
+     - Planned
+   * - V4
+     - Edge statements: a hand-over at the write's own edge cannot happen; with
+       both resets the later release must be the clk_dec domain's (fifth to
+       seventh HCLK edge after HRESETn when both pins rise together); a write
+       at or after the hand-over edge is taken at its own edge.
+     - Minor
+     - Run time row and table START after a reset corrected.
+     - Bench memtest_start: both resets released together and in each order,
+       START ending at each edge from the first to the tenth, hand-over edge
+       and E0 checked
+     - Planned
+   * - V5
+     - Software that writes START and polls PENDING before it releases
+       dec_rst_n never returns, since PENDING stays 1 while dec_rst_n is held.
+     - Minor
+     - Step 2 of the register sequence says that PENDING stays 1 while
+       DEC_RESET reads 1 and that dec_rst_n must be released.
+     - Bench memtest_start: START with dec_rst_n held low, PENDING 1
+       throughout, then served
+     - Planned
+   * - V6
+     - dec_rst_n reaches the HCLK half in the setup window of a write of START
+       that meets a pending request. The request clears at once, the write may
+       then wait, and the ten ``mask_hold`` bits settle independently, so the
+       test may run with a MASK that mixes the two writes.
+     - Minor
+     - The outcome is stated, and step 1 of the register sequence reads MASK
+       back.
+     - Bench memtest_start: dec_rst_n at seeded points around a START edge with
+       a request pending, the served MASK one that a read returns
+     - Planned
+   * - V7
+     - ``waiting`` and the ``mask_hold`` enables are endpoints of
+       ``u_hclk_cross_reset``'s asynchronous assertion, which no crossing text
+       named, and a write after the clk_dec domain's reset may change
+       ``mask_hold`` while the half is still in reset.
+     - Note
+     - Specification, section Crossings, states the endpoints and why the
+       change is safe (``request_seen`` has been low since the reset began).
+     - As V6
+     - Planned
+   * - V8
+     - PENDING reads 1 both for a START that waits (kept through dec_rst_n) and
+       for one handed to the crossing (cleared by it), and step 2 took PENDING
+       at 0 as a take.
+     - Note
+     - The interface says which START dec_rst_n clears, and step 2 says that
+       PENDING at 0 may also mean a START cleared by dec_rst_n, which step 3
+       reads as an abort.
+     - Bench memtest_start: dec_rst_n at seeded points while a START is pending
+       and while one waits
+     - Planned
+   * - V9
+     - A read right after a write of START loads HRDATA at the edge that
+       decides the write, so PENDING read back depends on that decision.
+     - Note
+     - With V1 every START that is not ignored sets ``request`` or ``waiting``
+       at that edge, and the read value is formed from the same decision, so
+       the read returns PENDING at 1. An ignored START meets PENDING at 1 too.
+     - Bench memtest_start: back-to-back write and read of START in the take,
+       wait and ignore cases
+     - Planned
+   * - V10
+     - A bus master that keeps running across HRESETn alone with a START
+       pending gets the last test's DONE and fail bits.
+     - Note
+     - The register sequence starts again at step 1 after HRESETn.
+     - None needed
+     - Fixed in the interface
+   * - V11
+     - After a test ends s_ready rises at the next edge, while a waiting START
+       is handed over only at the third or fourth HCLK edge after the end, so a
+       codeword offered through the test is taken first and PENDING may stay 1
+       for a codeword's decode.
+     - Note
+     - Stated in the interface's row for a START while a test runs.
+     - Bench memtest_start: s_valid held high through a test with a START
+       waiting
+     - Planned
+   * - V12
+     - In the first specification the choice between waiting and ignoring
+       relied on the first status copy after HRESETn coming no earlier than the
+       synchronizer's real acknowledge, which section Crossings did not state.
+     - Note
+     - None needed after V1: the decision no longer reads the status copy.
+     - None needed
+     - Closed by V1

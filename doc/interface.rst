@@ -279,10 +279,10 @@ after it.
      - 0
      - [0] START, write 1 to request a memory test. Reads 0. [17:8] MASK,
        bank i is left out of the test when bit i is 1, as written with the
-       last START served. Other bits read 0. A write with START at 0
-       changes nothing. A write of START is served unless PENDING reads 1
-       or a running test shows RUNNING at 1, in which case it changes
-       nothing (section Memory test)
+       START that waits or was served last. Other bits read 0. A write
+       with START at 0 changes nothing. A write of START is served unless
+       another START is pending (PENDING reads 1), in which case it
+       changes nothing (section Memory test)
    * - 0x02C
      - MEMTEST_STATUS
      - RO
@@ -348,20 +348,28 @@ Register sequence
 ~~~~~~~~~~~~~~~~~
 
 #. Write MEMTEST_CONTROL with START at 1 and MASK set for the banks to
-   leave out. A read of MEMTEST_STATUS right after the write returns
-   PENDING at 1. The write may follow the release of either reset or both
-   in the next cycle, as at power-up: the START then waits in the register
-   file until the crossing can take it, with PENDING at 1.
+   leave out. The write may come in the first cycle after either reset or
+   both, as at power-up, and while a test runs: the START then waits in
+   the register file until the crossing can take it. A read of
+   MEMTEST_STATUS and MEMTEST_CONTROL after the write returns PENDING at 1
+   and the MASK written. A different MASK means that another START was
+   pending and this one was ignored.
 #. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
-   memories. A codeword that was being loaded, decoded or sent is finished
-   first.
+   memories, unless dec_rst_n cleared the START, which step 3 reads as an
+   abort. A running test, or a codeword that was being loaded, decoded or
+   sent, is finished first. PENDING also stays 1 while dec_rst_n is held
+   low (DEC_RESET reads 1), so dec_rst_n must be released for the test to
+   start.
 #. Wait 16 HCLK cycles, so that the status copy is newer than the take, and
    read MEMTEST_STATUS until DONE is 1 or RUNNING is 0. RUNNING and DONE
-   both at 0 mean that dec_rst_n aborted the test, and the test must be
-   started again.
+   both at 0 mean that dec_rst_n aborted the test or cleared the START,
+   and the test must be started again.
 #. FAILED and the fail bits of that read are the result, and
    MEMTEST_FAILURE holds the first failure, with VALID at 1 when FAILED is
    1.
+
+After HRESETn the sequence starts again at step 1, since the reset clears a
+START that waits or is pending.
 
 The fields other than PENDING are kept on clk_dec and copied to HCLK with
 the counters, so a read returns values at most 16 HCLK cycles old, and
@@ -381,10 +389,11 @@ Run time
    * - From the HCLK edge that takes the START, or hands a waiting START
        over, to the take, block idle
      - The fifth or sixth clk_dec edge after it
-   * - From a START that waits to the edge that hands it over, block idle
+   * - From a START written after a reset to the edge that hands it
+       over, block idle
      - The fifth HCLK edge after HRESETn rises, or the fifth or sixth
-       after the clk_dec domain leaves reset, whichever is later; the
-       edge of the write if that is later still
+       after the clk_dec domain leaves reset, whichever is later. A START
+       written at or after that edge is taken at its own edge
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
@@ -441,24 +450,20 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        taken at E0+2 or earlier, for example in the output iteration, is
        loaded, decoded and sent too. No other codeword starts, and the test
        takes the memories once the block is idle.
-   * - START while PENDING reads 1, or while a test runs and the status
-       copy shows RUNNING at 1
-     - Ignored, START and MASK alike. Writes are taken again two or three
-       HCLK cycles after the test ends, so a START written after a read
-       that returned DONE at 1 is always taken.
-   * - START while a test runs that no read shows yet: after HRESETn
-       alone, until the first status copy after it; or in the up to 16
-       HCLK cycles between the edge at which PENDING falls and the first
-       copy that shows RUNNING
+   * - START while another START is pending (PENDING reads 1)
+     - Ignored, START and MASK alike. MASK reads back the pending START's
+       mask.
+   * - START while a test runs, whether RUNNING shows it yet or not
      - Waits in the register file, with PENDING at 1 and MASK as written.
        It is handed over at the third or fourth HCLK edge after the
        running test ends, and its own test then runs with its own MASK.
        PENDING stays 1 until that test takes the memories, so the
        register sequence returns that test's result, never the running
-       one's.
+       one's. s_ready rises at the edge after the running test ends, so a
+       codeword offered then is taken first, as in the row above.
    * - MEMTEST_CONTROL written with START at 0
-     - Ignored. MASK reads back the mask of the last START taken, or 0
-       after a reset.
+     - Ignored. MASK reads back the mask of the START that waits or was
+       served last, or 0 after a reset that cleared it.
    * - MEMTEST_STATUS read while the status changes
      - All copied fields come from one copy, so RUNNING, DONE, the fail
        bits and MEMTEST_FAILURE's copy agree with one clk_dec cycle.
@@ -482,9 +487,12 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        DONE, the fail bits, the record, the crossing's request and MASK
        are cleared, and PENDING reads 0. A START that waits in the
        register file is kept: PENDING stays 1, MASK keeps its value, and
-       it is handed over and served after the reset. The memories'
-       contents are undefined, as after any dec_rst_n, and the next
-       codeword decodes exactly as after a reset.
+       it is handed over and served after the reset. A START is therefore
+       lost to dec_rst_n only once it was handed to the crossing and its
+       test has not yet taken the memories, and the register sequence
+       reads that as an abort. The memories' contents are undefined, as
+       after any dec_rst_n, and the next codeword decodes exactly as after
+       a reset.
    * - dec_rst_n falls, or reaches the HCLK half, in the cycle of the HCLK
        edge that takes a START or hands a waiting one over
      - Either outcome may occur. If the reset reaches the half before
@@ -493,6 +501,12 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        request that the edge set, as any pending request, and the START is
        not served: PENDING and MASK read 0, and RUNNING and DONE stay 0,
        which the register sequence reads as an abort.
+   * - dec_rst_n reaches the HCLK half in the cycle of a write of START
+       that meets a pending START
+     - The pending request is cleared. The written START is ignored, or
+       waits and is served after the reset. If it waits, MASK may hold a
+       mix of the bits of both writes, and the test uses the MASK that a
+       read then returns.
    * - dec_rst_n alone, then a START and a codeword's first word, each in
        the first cycle that can take it
      - Both are served, the codeword first. Its first word is taken at the
@@ -508,11 +522,9 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
      - The test runs to its end. PENDING and MASK read 0 until a START is
        written. The copied fields read 0 until the first copy after the
        reset, then show the running test and its result. A START written
-       before a read can show RUNNING at 1 waits and is served after the
-       running test, as in the row above: PENDING stays 1 until its own
-       test takes the memories, and DONE, the fail bits and the record
-       are then its own test's. Once RUNNING reads 1, a START is ignored
-       until the test ends.
+       in any cycle after the reset waits and is served after the running
+       test: PENDING stays 1 until its own test takes the memories, and
+       DONE, the fail bits and the record are then its own test's.
    * - HRESETn alone while a START is pending or waits
      - The request, the waiting START and MASK are cleared and no test
        runs. The claim is dropped by the fourth clk_dec edge after HRESETn
@@ -546,18 +558,17 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        after HRESETn rises at the earliest), then the copy: RUNNING 1 once
        the test runs
    * - HRESETn alone, a test running: write in any of the ten cycles
-       after it rises
-     - Yes, after the running test, unless a read at that time can
-       already show RUNNING at 1 (row above the table), in which case it
-       is ignored
+       after it rises, or later
+     - Yes, after the running test. It is handed over at the third or
+       fourth HCLK edge after that test ends
      - PENDING 1 and MASK as written until its own test takes the
        memories. RUNNING 0 until the first copy, then 1 for the running
        test and for its own; DONE as the copies show
    * - dec_rst_n alone: write while it is low, or in any of the ten
        cycles after the clk_dec domain leaves reset
-     - Yes. It waits and is handed over at the fifth or sixth HCLK edge
-       after the clk_dec domain leaves reset, or taken at its own edge
-       once the synchronized acknowledge reads 0
+     - Yes. Written before the fifth or sixth HCLK edge after the clk_dec
+       domain leaves reset, it waits and is handed over at that edge. A
+       write at or after it is taken at its own edge
      - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
        until the first copy after the reset, then the copy
    * - dec_rst_n alone: write in the cycle in which it falls, or while the
@@ -569,8 +580,11 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        the row above
    * - Both together, released in either order: write in any of the ten
        cycles after HRESETn rises
-     - Yes. It waits and is handed over at the fifth HCLK edge after the
-       later release (the sixth too when the clk_dec domain is the later)
+     - Yes. Written before the hand-over edge, it waits and is handed over
+       at the fifth HCLK edge after HRESETn rises or the fifth or sixth
+       after the clk_dec domain leaves reset, whichever is later (the
+       fifth to seventh after HRESETn when both pins rise together). A
+       write at or after that edge is taken at its own edge
      - As dec_rst_n alone
 
 Resets
@@ -589,7 +603,8 @@ Resets
        low and until the first copy after it. CONFIG and IRQ_STATUS keep their
        values, and no interrupt bit is set by the reset. A memory test that
        is claimed or running is aborted and does not start again, and its
-       status, record, request and MASK are cleared.
+       status, record and request are cleared, with MASK unless a START
+       waits in the register file, which is kept and served after it.
    * - HRESETn
      - 38.4 ns
      - The register file. A codeword in progress is finished with its own

@@ -979,9 +979,10 @@ testbench prints this count as ``FIGURE memtest_cycles`` for such a test,
 and it must not exceed 30,725. The claim's first edge (E0+1) does not
 count, because the hold reaches the loader only after it.
 
-From the HCLK edge that takes the START, ``request_seen`` rises at the
-second or third clk_dec edge (E0), so an idle block is taken at the fifth
-or sixth clk_dec edge after the write. A codeword in progress delays the
+From the HCLK edge that takes the START, or hands a waiting one over,
+``request_seen`` rises at the second or third clk_dec edge (E0), so an
+idle block is taken at the fifth or sixth clk_dec edge after that HCLK
+edge. A codeword in progress delays the
 take until it has been sent.
 
 What the test leaves out
@@ -1352,14 +1353,16 @@ What a reset does to a test:
   acknowledge, RUNNING, DONE, the fail bits and the record are cleared, and
   the request and MASK are cleared through ``u_hclk_cross_reset``, so no
   test starts when the reset ends. A START that waits in the register file
-  is kept through dec_rst_n alone and is handed over after it; a START
-  written while dec_rst_n is low, or after it, waits and is served. The
-  memories' contents are undefined, as after any clk_dec reset.
+  is kept through dec_rst_n alone and is handed over after it. A START
+  written while dec_rst_n is low, or after it until the synchronized
+  acknowledge reads 0, waits and is served, and a later one is taken
+  directly. The memories' contents are undefined, as after any clk_dec
+  reset.
 - HRESETn alone while a test runs: the test runs to its end and releases
   the memories as usual. The HCLK copies read 0 until the first copy after
-  the reset and then show the test's status. A START written before a
-  copy shows RUNNING waits and is handed over after that test.
-- HRESETn alone while a request waits: the request and MASK are cleared,
+  the reset and then show the test's status. A START written after the
+  reset waits and is handed over after that test.
+- HRESETn alone while a request is pending: the request and MASK are cleared,
   ``request_seen`` falls at the second or third clk_dec edge after HRESETn
   falls, and a claim is dropped at the first edge that sees it low. If the
   take falls on one of the first three clk_dec edges after HRESETn falls,
@@ -1477,17 +1480,13 @@ register file:
   it never is while the half is in reset. It sets ``request`` and loads
   ``mask_hold`` with its MASK.
 - Release 1.3.1: a write of START that meets ``request`` and ``waiting``
-  low and the synchronized acknowledge high, while the status copy's
-  RUNNING is 0, sets ``waiting`` and loads ``mask_hold``. The
-  synchronized acknowledge is high while the half is in reset, for two
-  HCLK edges after its release (it resets to 1), and while a test holds
-  the acknowledge. RUNNING in the copy is 0 while the half is in reset and
-  until the first copy after it, and when the copy predates a take. So
-  such a START is one that the half cannot take and whose refusal no read
-  would show.
+  low and the synchronized acknowledge high sets ``waiting`` and loads
+  ``mask_hold``. The synchronized acknowledge is high while the half is
+  in reset, for two HCLK edges after its release (it resets to 1), and
+  while a test holds the acknowledge, so such a START is one that the
+  half cannot take yet.
 - Any other write of START changes nothing, START and MASK alike: one that
-  meets ``request`` or ``waiting`` high (PENDING reads 1), or the
-  synchronized acknowledge high while the copy shows RUNNING at 1.
+  meets ``request`` or ``waiting`` high, which PENDING shows.
 - ``waiting`` hands over at the first HCLK edge at which it is high and
   ``request`` and the synchronized acknowledge are low: that edge sets
   ``request`` and clears ``waiting``. The half is then out of reset, and
@@ -1507,7 +1506,9 @@ register file:
   reset, and 0 otherwise. ``mask_hold`` has no reset. It changes only at
   a write of START that is taken or waits, so it never changes while
   ``request_seen`` can still be high before a take, not even across a
-  reset (section Resets).
+  reset (section Resets). After the clk_dec domain's reset a write may
+  change it while the half is still in reset, which is safe because
+  ``request_seen`` has been low since that reset began.
 - If dec_rst_n reaches the half through ``u_hclk_cross_reset`` in the
   cycle of a hand-over, it may do so before the edge, so that ``waiting``
   stays and the START is served after the reset, or after it, so that it
@@ -1515,6 +1516,15 @@ register file:
   register sequence reads that as an abort. Both outcomes are allowed. The
   same holds for a START taken directly in the cycle in which dec_rst_n
   falls.
+- ``u_hclk_cross_reset`` asserts asynchronously, so ``request``, the
+  acknowledge synchronizer and therefore the decision of a write, the
+  set of ``waiting`` and the load enable of ``mask_hold``, are endpoints of
+  the clk_dec domain's reset. A reset that reaches the half in the cycle
+  of a write of START that meets a pending request clears that request,
+  and the write is ignored or waits. If it waits, the ten ``mask_hold``
+  bits may each have taken the old or the new value, and the test then
+  runs with the MASK that a read returns. The interface states these
+  outcomes.
 
 The clk_dec half is ``request_seen``, synchronized on clk_dec itself since
 the sequencer's own clock is stopped while no test is requested, and the
@@ -1523,7 +1533,7 @@ edge and falls at the edge that ends the test, or at the first later edge
 at which ``request_seen`` is low. No request is therefore set from the
 write that was taken until two or three HCLK edges after the test ends,
 and no request can meet a running test. A START written meanwhile waits
-only while no read shows the test (above); otherwise it is ignored.
+(above), unless another one is pending.
 
 The test's status is kept on clk_dec and joins the status copy: RUNNING,
 DONE, the fail bits and the record from the sequencer and the wrappers. A

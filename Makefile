@@ -42,6 +42,7 @@ include tools/gate_probe.mk
 include tools/merge_probe.mk
 include tools/sram_probe.mk
 include tools/merge_force.mk
+include tools/prior_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -277,3 +277,14 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 666,378
      - 50.43% at the floorplan, 56.58% placed
+   * - `24 <24_prior_mask_mutant.rst>`_
+     - 4d30a6b (release 1.3)
+     - Simulation only: mutant 24 (PPM-8 prior mask) reached by no input,
+       probe on the RTL and the mutated copy equal at every port
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -

@@ -273,8 +273,9 @@ chip top must take the 1.3 models whole.
 - The mutant bar passes at 27 of 30 and 17 of 20 on the new RTL (run 22).
   The survivors lie in RTL that 1.3 did not change: the inner gate's tail
   (25, power alone), a max* correction for differences that the metric
-  span never reaches (29), PPM-8's prior mask in the inner decoder (24, not
-  analysed in this release), and merge tables 1 and 2 (94, 98; table 1 is
+  span never reaches (29), PPM-8's prior mask in the inner decoder (24,
+  where no input reaches, because the readers never fill a PPM-8 prior's
+  fourth entry, run 24), and merge tables 1 and 2 (94, 98; table 1 is
   where no input reaches, and 98's forced runs pass while the interleaver's
   own merge assertion fires, run 15). No new test was written for them in
   this release.

@@ -198,8 +198,9 @@ $(HANDOFF_DIR):
 
 # SIGN-OFF
 # Every stage from a clean build to the GDS, the whole sign-off run, then the project's
-# own checks on the same database, the clock tree on the slow corner's extraction. Not
-# part of the landing checks.
+# own checks on the same database, the clock tree on the slow corner's extraction, and
+# then the same for release 1.3.1's ECO (flow/release.mk). Not part of the landing
+# checks.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 
 signoff-layout: $(HANDOFF_VIEWS)
@@ -215,6 +216,9 @@ signoff: signoff-run
 	  own=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
 	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
-	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-run-1v3v1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v3v1 || own=1; \
+	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test "$$(cat $(LOG_DIR)/signoff_1v3v1.status)" -eq 0 \
+	    && test $$own -eq 0
 
 .PHONY: signoff-layout signoff-run signoff

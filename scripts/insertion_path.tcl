@@ -65,8 +65,8 @@ foreach {title macro gated} {"latest SRAM clock pin" 1 any "latest register belo
 }
 
 # THE TIMER'S OWN PATH
-# The clock path of a path that the latest register launches, as the timer reports
-# it. The port's arrival there holds the delay of the constraints' driving cell, which
+# The clock path of a path that the latest register launches to another register, as
+# the timer reports it (a path to a scan output takes the clock as ideal). The port's arrival there holds the delay of the constraints' driving cell, which
 # the port's pin property leaves to the port wire.
 set register_sink ""
 foreach sink $sinks {
@@ -80,7 +80,8 @@ if {$register_sink eq ""} {
 }
 set register [file dirname [lindex $register_sink 1]]
 with_output_to_variable json {
-  report_checks -path_delay max -from [sta::find_pin [lindex $register_sink 1]] -group_path_count 1 -format json -digits 6
+  report_checks -path_delay max -from [sta::find_pin [lindex $register_sink 1]] -to [all_registers -data_pins] \
+    -group_path_count 1 -format json -digits 6
 }
 set from [string first {"source_clock_path": [} $json]
 set to [string first "\n  \]," $json $from]

@@ -17,7 +17,7 @@ ECO_SYNTH_NETLIST = $(ECO_BUILD_DIR)/synth/$(DESIGN_NAME).v
 
 # The bench's change is a patch of a copy of tb/ too, and its new runs join the list.
 ECO_BENCH_PATCH = eco/start_wait_bench.patch
-ECO_BENCH_RUNS = "+test=memtest_start +seed=11"
+ECO_BENCH_RUNS = "+test=memtest_start +seed=11 +sram_fault=u_slot_ram1:stuck:300:13:0"
 
 # The patched copies, and a design description that names them in place of rtl/ and tb/
 $(ECO_DIR)/patched: $(ECO_PATCH) design.json $(BASE_RTL_FILES)

@@ -11,13 +11,51 @@ clocking. These notes cover what the chip top must provide and what it
 receives.
 
 The views listed under Hand-off views are built by make from the routed
-database. Figures name the run that gave them; those of release 1.3's
-layout come from its working build (run 22), and its release run from a
-fresh clone is run 23. The current release is 1.3; its
-changes against 1.2.1 are listed first.
+database. Figures name the run that gave them; those of release 1.3.1's
+ECO come from its working build (run 25), and those of release 1.3's layout
+from run 22. The current release is 1.3.1, a functional ECO on the routed
+1.3 database; its changes against 1.3 are listed first. Release 1.3's views
+should not be used for new work.
 
-Release 1.3
------------
+Release 1.3.1
+-------------
+
+Release 1.3 accepted a write of START and then dropped it while the memory
+test's crossing was in reset or had not yet seen its acknowledge, which is
+exactly when boot software starts the test after releasing both resets.
+Release 1.3.1 keeps such a START in a new register of the register file
+(``waiting``, on HCLK, cleared by HRESETn alone) and hands it over once the
+crossing can take it, and a START that meets a running test now waits for
+that test to end instead of being ignored (*SCPPM decoder block: ports and
+registers*, section Memory test). The interface rows of 1.3 that stated
+the loss are withdrawn. For the chip top:
+
+- **Unchanged.** Outline, pins and their order, port budgets, the power
+  grid, the 12 scan chains and their ports, the clock tree apart from one
+  new HCLK sink, every cell of 1.3 other than the 93 gates that the ECO
+  removed, and the behaviour while no START meets a reset or a test.
+- **Power-up.** Both resets released, then START in the next cycle, is now
+  served (Resets, below).
+- **Views.** Take the 1.3.1 views whole. The arcs that move by more than
+  0.05 ns against 1.3's are listed in runs/25_views_diff.txt (``make
+  eco-views-diff``).
+- **Scan.** The new register joins the end of the chain from scan_in[0] to
+  scan_out[9], behind 1.3's last HCLK flop, so that chain holds 921 flops
+  like six others and the scan_out port is now driven from the new flop.
+  The spare groups' flops are on clk_dec and have no scan input, so the
+  flop is a new scan cell rather than a spare; the nearest spare group is
+  107 um from the register file, and the new gates stand 85 um from its
+  middle on average, so no spare gate was nearer than a new cell.
+- **Timing.** Setup slack +1.387 ns and hold +0.117 ns at sign-off (1.3:
+  +1.403 and +0.117 ns). 35 arcs at ss_100C_1v60 move by more than 0.05 ns:
+  scan_out[9]'s clock-to-output by +1.40 ns, since the new register now
+  drives it, the AHB inputs' setup arcs by up to +0.63 ns (HWDATA[0]) and
+  HRDATA's outputs by up to +0.14 ns, all inside their budgets. HCLK's
+  latest sink is now the new register, at 1.336 ns at ss (1.3: 1.286 ns),
+  and HCLK's skew 0.263 ns (1.3: 0.214 ns). clk_dec's tree is 1.3's.
+- **Power.** 121.00 mW on the workload with the test idle (goal 121.5 mW;
+  1.3: 120.96 mW).
+
 
 Release 1.3 is a new implementation of the block, from the RTL on, within
 release 1.2's floorplan. The RTL adds a test of the ten SRAMs that software
@@ -75,17 +113,19 @@ codeword has left, and from then on s_ready stays low until the test ends.
 The register sequence is the interface's (*SCPPM decoder block: ports and
 registers*, section Memory test):
 
-#. Read STATUS until DEC_RESET is 0.
 #. Write MEMTEST_CONTROL with START (bit 0) at 1 and MASK (bits 17:8) set
-   for any bank to leave out, normally none.
-#. Read MEMTEST_STATUS. PENDING or RUNNING at 1 shows that the START was
-   taken. Both at 0 mean that it was ignored, which happens in the first
-   three HCLK cycles after HRESETn rises, and the write must be repeated.
+   for any bank to leave out, normally none. Release 1.3.1 takes the write
+   in any cycle after the resets, also in the first one.
+#. Read MEMTEST_STATUS and MEMTEST_CONTROL. PENDING reads 1 and MASK the
+   value written. Another MASK means that a START from elsewhere was
+   pending and this one was ignored.
 #. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
-   memories.
+   memories, or dec_rst_n cleared the START. PENDING stays 1 while
+   dec_rst_n is held low and while a running test or a codeword in
+   progress finishes.
 #. Wait 16 HCLK cycles, then read MEMTEST_STATUS until DONE is 1 or
-   RUNNING is 0. Both at 0 mean that dec_rst_n aborted the test, which must
-   then be started again.
+   RUNNING is 0. Both at 0 mean that dec_rst_n aborted the test or cleared
+   the START, which must then be started again.
 #. FAILED and the fail bits of that read are the result. MEMTEST_FAILURE
    holds the first failure, with VALID at 1 when FAILED is 1.
 
@@ -393,8 +433,10 @@ reset does this to a test:
   running, clears its request, MASK, status and record, and leaves the
   memories undefined. No test starts when the reset ends.
 - HRESETn alone lets a running test run to its end. A START that is still
-  pending is cleared with MASK and no test runs. A START in the first three
-  HCLK cycles after HRESETn rises is ignored.
+  pending or waits is cleared with MASK and no test runs. From release
+  1.3.1 a START written in any cycle after HRESETn rises is served, after
+  the running test if there is one. In release 1.3 a START in the first
+  three HCLK cycles after HRESETn rose was ignored.
 
 At power-up:
 
@@ -405,7 +447,12 @@ At power-up:
 4. Release dec_rst_n. The block raises s_ready when it can take the first
    word.
 5. To test the memories, run the memory test (Release 1.3, Memory test)
-   before the first codeword is sent.
+   before the first codeword is sent. From release 1.3.1 the START may be
+   written in the first HCLK cycle after both resets are released, or even
+   while dec_rst_n is still low: it waits in the register file and the test
+   runs once the clk_dec domain is out of reset. With release 1.3 it had
+   to wait until a read of STATUS returned DEC_RESET at 0 and three more
+   HCLK cycles had passed after HRESETn.
 
 The two resets may also be released in the other order or together. A
 codeword whose first word arrives before CONFIG is written is decoded with

@@ -493,16 +493,17 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        reads that as an abort. The memories' contents are undefined, as
        after any dec_rst_n, and the next codeword decodes exactly as after
        a reset.
-   * - dec_rst_n falls, or reaches the HCLK half, in the cycle of the HCLK
-       edge that takes a START or hands a waiting one over
+   * - dec_rst_n falls, or reaches the HCLK half, within the setup and hold
+       window of the HCLK edge that takes a START or hands a waiting one
+       over
      - Either outcome may occur. If the reset reaches the half before
        that edge, the START waits (or goes on waiting) and is served after
        the reset. If it reaches the half after that edge, it clears the
        request that the edge set, as any pending request, and the START is
        not served: PENDING and MASK read 0, and RUNNING and DONE stay 0,
        which the register sequence reads as an abort.
-   * - dec_rst_n reaches the HCLK half in the cycle of a write of START
-       that meets a pending START
+   * - dec_rst_n reaches the HCLK half within the setup and hold window of
+       a write of START that meets a pending START
      - The pending request is cleared. The written START is ignored, or
        waits and is served after the reset. If it waits, MASK may hold a
        mix of the bits of both writes, and the test uses the MASK that a
@@ -571,8 +572,9 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        write at or after it is taken at its own edge
      - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
        until the first copy after the reset, then the copy
-   * - dec_rst_n alone: write in the cycle in which it falls, or while the
-       request of an earlier START is still pending when it falls
+   * - dec_rst_n alone: a write whose edge meets the fall within its setup
+       and hold window, or while the request of an earlier START is still
+       pending when it falls
      - Either outcome (row *dec_rst_n falls ... in the cycle of the HCLK
        edge that takes a START*); a request already set when it falls is
        cleared, as in release 1.3

@@ -15,9 +15,12 @@ ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_BUILD_DIR = $(ECO_DIR)/flow
 ECO_SYNTH_NETLIST = $(ECO_BUILD_DIR)/synth/$(DESIGN_NAME).v
 
-# The bench's change is a patch of a copy of tb/ too, and its new runs join the list.
+# The bench's change is a patch of a copy of tb/ too, and its new run joins the list.
+# Sign-off takes twelve runs at most, so release 1.3's pull and stalls runs share one
+# line, each with its own seed as before.
 ECO_BENCH_PATCH = eco/start_wait_bench.patch
-ECO_BENCH_RUNS = "+test=memtest_start +seed=11 +sram_fault=u_slot_ram1:stuck:300:13:0"
+ECO_BENCH_MERGED = "+test=pull +seed=2" "+test=stalls +seed=4"
+ECO_BENCH_RUNS = "+test=pull,stalls +seed=2 +second_seed=4" "+test=memtest_start +seed=11 +sram_fault=u_slot_ram1:stuck:300:13:0"
 
 # The patched copies, and a design description that names them in place of rtl/ and tb/
 $(ECO_DIR)/patched: $(ECO_PATCH) design.json $(BASE_RTL_FILES)
@@ -38,8 +41,9 @@ $(ECO_DESIGN): $(ECO_DIR)/patched $(ECO_DIR)/bench_patched design.json flow/rele
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = ["$(ECO_SRC_DIR)/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = ["$(ECO_SRC_DIR)/" + f for f in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"] += sys.argv[2:]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_BENCH_RUNS)
+	  merged = sys.argv[2:4]; assert all(run in d["bench"]["plusargs"] for run in merged); \
+	  d["bench"]["plusargs"] = [run for run in d["bench"]["plusargs"] if run not in merged] + sys.argv[4:]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_BENCH_MERGED) $(ECO_BENCH_RUNS)
 
 eco-rtl: $(ECO_DESIGN)
 

@@ -288,3 +288,16 @@ area, taps included, without the macros.
      -
      -
      -
+   * - `25 <25_eco_1v3v1.rst>`_
+     - 1.3's RTL with eco/start_wait.patch (release 1.3.1)
+     - Functional ECO on the routed 1.3 database (16_logic_eco): 73 gates and
+       a scan flop added, 93 gates removed, no 1.3 cell moved; partial and
+       stopped sign-off runs pass every check they reached but the bench's
+       run count, fixed after it
+     - 1.387
+     - 0.00
+     - 0.117
+     - 0
+     - 0 router, 0 deck
+     - 666,921
+     - 1.3's placement

@@ -15,6 +15,7 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.3.1 | dd047ab (build inputs) | Functional ECO on the routed 1.3 database: a START that the memory test's crossing cannot take waits in a new HCLK register and is served, also after either reset and during a running test; 73 gates and one scan flop added, 93 gates removed | @VERDICT@ (release run 26) |
 | 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | SIGNOFF PASS, every own check passing (release run 23) |
 | 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
 | 1.2 | 24a088e (build inputs; tag v1.2 on 398788f) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
@@ -23,7 +24,10 @@ product's manufacturability rules.
 
 At HEAD, `make signoff` builds release 1.3 from a clean build folder to GDS
 and the hand-off views, signs it off and runs the project's own checks on
-its database. The earlier releases build from their commits (tags do not
+its database, then builds release 1.3.1's ECO on that routed database,
+signs it off with signoff/scppm_decoder_1v3v1.toml and runs the own checks
+and the pin comparison against 1.3 on it. `make eco-handoff` builds 1.3.1's
+views into build/flow/handoff_1v3v1/. The earlier releases build from their commits (tags do not
 travel with every clone), each in a worktree with a build folder of its
 own:
 
@@ -36,6 +40,48 @@ build/flow/handoff_1v2v1/; its ECO stages (flow/release.mk, flow/spare_*.tcl),
 the patch eco/reset_bypass.patch and the configuration
 signoff/scppm_decoder_1v2v1.toml are not at HEAD, since rtl/ now carries the
 patched bypass. At e5b0e7a, `make eco-handoff` builds 1.1's.
+
+## Release 1.3.1
+
+Release 1.3 accepted a write of START with an OKAY response and then
+dropped it while the memory test's crossing was in reset, or until its
+acknowledge synchronizer, which resets to 1, had seen the real
+acknowledge: in the first three HCLK cycles after HRESETn and for four or
+five after the clk_dec domain left reset. Boot software that releases both
+resets and then starts the test lost it and read an abort (*SCPPM decoder
+block: design review*, L1). 1.3.1 fixes the RTL, not the interface text:
+
+- **Function.** A START that the crossing cannot take sets ``waiting``, a
+  new register on HCLK cleared by HRESETn alone, with MASK loaded and
+  PENDING at 1 from the write, and is handed over at the first HCLK edge at
+  which the synchronized acknowledge is low. A START that the crossing can
+  take sets the request directly, so an idle block's figures are 1.3's. A
+  START that meets a running test waits for it (review V1), and only one
+  that meets a pending START is ignored. The interface rows of 1.3 that
+  stated the loss are withdrawn (*ports and registers*, section Memory
+  test, table START after a reset).
+- **ECO.** eco/start_wait.patch on a copy of rtl/ is synthesized, and
+  ``make eco-plan`` finds the 23 register inputs whose function changed and
+  the new register, brings in their cones and reuses every routed net that
+  the solver proves equal (51). The stages 15_logic_eco and 16_logic_eco
+  add 73 gates and the register, remove 93 gates, legalize the new cells
+  with every 1.3 cell locked, route the changed nets and, in a second round
+  on the extracted wiring, cure the slews that the new wires left (run 25).
+  The register joins the end of the last chain, which then holds 921 flops
+  like six others. Sign-off's frozen table holds ports, pins, pin order,
+  outline, clock tree and placement to 1.3's, except the new register and
+  the removed gates.
+- **Bench.** eco/start_wait_bench.patch adds the run memtest_start: START
+  after each reset in every HCLK cycle from its fall to the tenth after its
+  release, HRESETn during a test, dec_rst_n around a hand-over. It fails on
+  1.3's RTL at the first START after each reset. 1.3's pull and stalls runs
+  share a line in 1.3.1's design description, so the bench stays within
+  twelve runs.
+- **HCLK's tree.** It grew from 1.027 ns at ss in 1.2 to 1.286 ns in 1.3
+  because the register file moved 186 um west of the HCLK pin and the tree
+  went from four to six inverters; in 1.3.1 the new register is the latest
+  sink at 1.336 ns (run 25 gives the stages and what a later
+  implementation should do).
 
 ## Release 1.3
 
@@ -162,43 +208,46 @@ clock tree could not balance them.
 
 ## Targets
 
-Figures of 1.3 come from its release run (run 23, a fresh clone of
+Figures of 1.3.1 come from its release run (run 26, a fresh clone of
+dd047ab), or from the working build (run 25) where the release run gives
+no figure. Figures of 1.3 come from its release run (run 23, a fresh clone of
 1f28614), whose routed DEF is byte for byte the working build's, or from
 that working build (run 22) where the release run gives no figure. Figures of 1.0 come from its release run (run 13,
 commit 9f09d28), of 1.1 from run 16 (commit e5b0e7a), of 1.2 from run 19 (a
 fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 1939d9c).
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | 1.3 | Check |
-|---|---|---|---|---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
-| Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | bench, goals |
-| Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | bench memtest_faults |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | slack (ff_n40C_1v95) |
-| scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | slack (shift) |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | goals |
-| Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | make check-floorplan |
-| Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | make pins-compare |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
-| LVS | clean | clean | clean | clean | clean | clean | lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | coverage |
-| Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | placement, size |
-| Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | flow (detail placement) |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
-| Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | make gate-check |
-| Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | make scan-shift |
-| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | crossings |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | 1.3 | 1.3.1 | Check |
+|---|---|---|---|---|---|---|---|---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
+| Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | 30,725 | bench, goals |
+| START after a reset, in every HCLK cycle to the tenth after its release, served | 1.3.1: every case the specification serves | | | | | fails | @START@ | bench memtest_start |
+| Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | as 1.3 (memtest_faults unchanged) | bench memtest_faults |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | @SETUP@ | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | @HOLD@ | slack (ff_n40C_1v95) |
+| scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | timed in shift (slack passes) | slack (shift) |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | 0.327 / 0.184 / 0.135 ns | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | 3.181 / 1.752 / 1.181 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | as locked | goals |
+| Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | 1.3's placement, 115 cells added and 93 removed | make check-floorplan |
+| Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | equal to 1.3's | make pins-compare |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | @IR@ | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | 0 (279 trunk nets) | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | @DRC@ | routing, drc |
+| LVS | clean | clean | clean | clean | clean | clean | @LVS@ | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | no misses after the second ECO round | electrical |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | @MUT@ | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | @COV@ | coverage |
+| Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | 1.3's with 115 added and 93 removed | placement, size |
+| Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | 1.3's, none used | flow (detail placement) |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
+| Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | as 1.3 | make gate-check |
+| Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | 1,667 and 208 flops | make scan-shift |
+| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | yes | crossings |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | @POWER@ | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | @VERDICT@ | |
 
 Closed in 1.3, SIGNOFF PASS from a fresh clone with every own check
 passing (run 23): everything that 1.2.1 closed, its power goal replaced by
@@ -265,11 +314,14 @@ chip top must take the 1.3 models whole.
   the 1.3 models whole.
 - The memory test leaves out the byte masks (tied high), the slot banks'
   unused port 1, the port gates' wordline rule (design review R35) and the
-  decoder's own paths into the test multiplexers, which scan covers. A
-  START in the first three HCLK cycles after HRESETn, or after the clk_dec
-  domain leaves reset until the crossing's HCLK half has seen the
-  acknowledge, is ignored, and PENDING shows it (*ports and registers*,
-  section Memory test). No power figure is given with a test running.
+  decoder's own paths into the test multiplexers, which scan covers. In
+  release 1.3 a START in the first three HCLK cycles after HRESETn, or
+  after the clk_dec domain left reset until the crossing's HCLK half had
+  seen the acknowledge, was dropped; release 1.3.1 serves it. A START that
+  dec_rst_n meets in the setup and hold window of the edge that hands it
+  over may be served or cleared, and one already handed to the crossing is
+  cleared by dec_rst_n; the register sequence reads both as an abort. No
+  power figure is given with a test running.
 - The mutant bar passes at 27 of 30 and 17 of 20 on the new RTL (run 22).
   The survivors lie in RTL that 1.3 did not change: the inner gate's tail
   (25, power alone), a max* correction for differences that the metric
@@ -292,7 +344,15 @@ chip top must take the 1.3 models whole.
   port gates is an estimate of the view, not of silicon.
 - The bench's twelve runs take 74 s in sign-off against the 40 s that they
   should stay under; the memory-test START sweep alone is nine full tests
-  and nine codewords (15.6 s).
+  and nine codewords (15.6 s). 1.3.1's bench, with the memory-test START
+  run (about 50 full tests), takes about 100 s (run 25).
+- 1.3.1's mutant draw leaves 2 (the loader's word_index never reset) and
+  109 (a merge table's head match) alive besides 25, 29, 94 and 98; they got
+  no new test (run 25).
+- 1.3.1's timing models move 35 arcs at ss by more than 0.05 ns against
+  1.3's, scan_out[9]'s clock-to-output by +1.40 ns and the AHB setup arcs
+  by up to +0.63 ns (runs/25_views_diff.txt). Release 1.3's views should not
+  be used for new work.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).

@@ -1,19 +1,4 @@
 name,figure,value
-scppm_decoder_1v1,bench_iteration_cycles,12480
-scppm_decoder_1v1,cell_area_um2,615517
-scppm_decoder_1v1,core_area_um2,4.35525e+06
-scppm_decoder_1v1,die_area_um2,4.44738e+06
-scppm_decoder_1v1,die_aspect_ratio,1.4
-scppm_decoder_1v1,excepted_endpoints,3618
-scppm_decoder_1v1,exceptions,12
-scppm_decoder_1v1,hold_slack_ns,0.137642
-scppm_decoder_1v1,max_delays_ns,62.8
-scppm_decoder_1v1,period_ns,12.8
-scppm_decoder_1v1,power_mw,137.572
-scppm_decoder_1v1,setup_slack_ns,1.11884
-scppm_decoder_1v1,synth_cells,45864
-scppm_decoder_1v1,timed_endpoints,47464
-scppm_decoder_1v1,wire_length_um,3.33189e+06
 scppm_decoder,bench_iteration_cycles,12480
 scppm_decoder,bench_memtest_cycles,30725
 scppm_decoder,cell_area_um2,666378
@@ -30,3 +15,34 @@ scppm_decoder,setup_slack_ns,1.40331
 scppm_decoder,synth_cells,48903
 scppm_decoder,timed_endpoints,60296
 scppm_decoder,wire_length_um,3.71356e+06
+scppm_decoder_1v1,bench_iteration_cycles,12480
+scppm_decoder_1v1,cell_area_um2,615517
+scppm_decoder_1v1,core_area_um2,4.35525e+06
+scppm_decoder_1v1,die_area_um2,4.44738e+06
+scppm_decoder_1v1,die_aspect_ratio,1.4
+scppm_decoder_1v1,excepted_endpoints,3618
+scppm_decoder_1v1,exceptions,12
+scppm_decoder_1v1,hold_slack_ns,0.137642
+scppm_decoder_1v1,max_delays_ns,62.8
+scppm_decoder_1v1,period_ns,12.8
+scppm_decoder_1v1,power_mw,137.572
+scppm_decoder_1v1,setup_slack_ns,1.11884
+scppm_decoder_1v1,synth_cells,45864
+scppm_decoder_1v1,timed_endpoints,47464
+scppm_decoder_1v1,wire_length_um,3.33189e+06
+scppm_decoder_1v3v1,bench_iteration_cycles,12480
+scppm_decoder_1v3v1,bench_memtest_cycles,30725
+scppm_decoder_1v3v1,cell_area_um2,666921
+scppm_decoder_1v3v1,core_area_um2,4.35525e+06
+scppm_decoder_1v3v1,die_area_um2,4.44738e+06
+scppm_decoder_1v3v1,die_aspect_ratio,1.4
+scppm_decoder_1v3v1,excepted_endpoints,4276
+scppm_decoder_1v3v1,exceptions,11
+scppm_decoder_1v3v1,hold_slack_ns,0.116686
+scppm_decoder_1v3v1,max_delays_ns,62.8
+scppm_decoder_1v3v1,period_ns,12.8
+scppm_decoder_1v3v1,power_mw,120.997
+scppm_decoder_1v3v1,setup_slack_ns,1.38665
+scppm_decoder_1v3v1,synth_cells,49157
+scppm_decoder_1v3v1,timed_endpoints,60303
+scppm_decoder_1v3v1,wire_length_um,3.72457e+06

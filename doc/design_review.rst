@@ -720,7 +720,7 @@ planned until that run passes, and then names the run.
        interface rows of 1.3 that stated the loss are withdrawn.
      - Bench memtest_start: START in each HCLK cycle after each reset at its
        minimum length, alone and together, each served
-     - Planned
+     - Passed (run 26)
    * - U1
      - A test with MASK 0x00F runs, HRESETn alone falls, and START with MASK 0
        is written in the first cycle after. Ignored once the acknowledge shows
@@ -732,7 +732,7 @@ planned until that run passes, and then names the run.
        cycle).
      - Bench memtest_start: HRESETn alone during a test, START in each of the
        first cycles after it, each served with its own MASK and result
-     - Planned
+     - Passed (run 26)
    * - U2
      - The stitch puts every HCLK flop at the end of the last chain behind its
        lockup latch, which holds 920 flops against 921. A flop on another chain
@@ -740,7 +740,7 @@ planned until that run passes, and then names the run.
      - Minor
      - One new HCLK scan flop, joining the end of the last chain.
      - Scan shift check on the ECO database; floorplan check's chain balance
-     - Planned
+     - Passed (run 26)
    * - U3
      - With every START going through the waiting bit, an idle block's START
        reaches the request one HCLK cycle later, and the run-time and START-
@@ -750,7 +750,7 @@ planned until that run passes, and then names the run.
        that it cannot take waits.
      - Bench memtest unchanged (START sweep around a codeword's first word,
        FIGURE memtest_cycles)
-     - Planned
+     - Passed (run 26)
    * - U4
      - dec_rst_n reaches the crossing's reset in the setup window of the hand-
        over edge, and ``waiting`` may clear while the request stays in reset,
@@ -760,7 +760,7 @@ planned until that run passes, and then names the run.
        reads a lost START as an abort.
      - Bench memtest_start: dec_rst_n at seeded points around the hand-over,
        each outcome one of the two stated
-     - Planned
+     - Passed (run 26)
    * - U5
      - The sign-off's frozen clock-tree item counts an added flop, and its
        placement item a removed cell, so a frozen table without exceptions
@@ -769,7 +769,7 @@ planned until that run passes, and then names the run.
      - The new flop and every removed gate are listed as exceptions with their
        reasons.
      - Sign-off of the 1.3.1 configuration (frozen)
-     - Planned
+     - Passed (run 26)
    * - V1
      - A test with MASK 0x00F runs and HRESETn alone falls. Once the first
        status copy shows RUNNING, a START with MASK 0 was still ignored in the
@@ -786,7 +786,7 @@ planned until that run passes, and then names the run.
        in bank 0, START with MASK 0 in every HCLK cycle from the first to the
        fortieth after the reset, and START right after a test ends, each
        reporting its own test
-     - Planned
+     - Passed (run 26)
    * - V2
      - The integration notes' register sequence and reset list, and row T9's
        fix, still say that a START in the first three cycles after HRESETn is
@@ -806,7 +806,7 @@ planned until that run passes, and then names the run.
        ignored only while PENDING reads 1.
      - Bench memtest_start: dec_rst_n with a START waiting, MASK read back
        throughout
-     - Planned
+     - Passed (run 26)
    * - V4
      - Edge statements: a hand-over at the write's own edge cannot happen; with
        both resets the later release must be the clk_dec domain's (fifth to
@@ -817,7 +817,7 @@ planned until that run passes, and then names the run.
      - Bench memtest_start: both resets released together and in each order,
        START ending at each edge from the first to the tenth, hand-over edge
        and E0 checked
-     - Planned
+     - Passed (run 26)
    * - V5
      - Software that writes START and polls PENDING before it releases
        dec_rst_n never returns, since PENDING stays 1 while dec_rst_n is held.
@@ -826,7 +826,7 @@ planned until that run passes, and then names the run.
        DEC_RESET reads 1 and that dec_rst_n must be released.
      - Bench memtest_start: START with dec_rst_n held low, PENDING 1
        throughout, then served
-     - Planned
+     - Passed (run 26), with dec_rst_n at its minimum length, not held for long
    * - V6
      - dec_rst_n reaches the HCLK half in the setup window of a write of START
        that meets a pending request. The request clears at once, the write may
@@ -837,7 +837,7 @@ planned until that run passes, and then names the run.
        back.
      - Bench memtest_start: dec_rst_n at seeded points around a START edge with
        a request pending, the served MASK one that a read returns
-     - Planned
+     - Not run: no bench case asserts dec_rst_n around a write of START that meets a pending one
    * - V7
      - ``waiting`` and the ``mask_hold`` enables are endpoints of
        ``u_hclk_cross_reset``'s asynchronous assertion, which no crossing text
@@ -847,7 +847,7 @@ planned until that run passes, and then names the run.
      - Specification, section Crossings, states the endpoints and why the
        change is safe (``request_seen`` has been low since the reset began).
      - As V6
-     - Planned
+     - Not run: no bench case asserts dec_rst_n around a write of START
    * - V8
      - PENDING reads 1 both for a START that waits (kept through dec_rst_n) and
        for one handed to the crossing (cleared by it), and step 2 took PENDING
@@ -858,7 +858,7 @@ planned until that run passes, and then names the run.
        reads as an abort.
      - Bench memtest_start: dec_rst_n at seeded points while a START is pending
        and while one waits
-     - Planned
+     - Passed (run 26): dec_rst_n alone from start states with a START pending and with one waiting
    * - V9
      - A read right after a write of START loads HRDATA at the edge that
        decides the write, so PENDING read back depends on that decision.
@@ -868,7 +868,7 @@ planned until that run passes, and then names the run.
        the read returns PENDING at 1. An ignored START meets PENDING at 1 too.
      - Bench memtest_start: back-to-back write and read of START in the take,
        wait and ignore cases
-     - Planned
+     - Passed (run 26) for the take and wait cases; the ignore case is read back in memtest, not back to back
    * - V10
      - A bus master that keeps running across HRESETn alone with a START
        pending gets the last test's DONE and fail bits.
@@ -885,7 +885,7 @@ planned until that run passes, and then names the run.
      - Stated in the interface's row for a START while a test runs.
      - Bench memtest_start: s_valid held high through a test with a START
        waiting
-     - Planned
+     - Not run: no bench case holds s_valid through a test with a START waiting
    * - V12
      - In the first specification the choice between waiting and ignoring
        relied on the first status copy after HRESETn coming no earlier than the

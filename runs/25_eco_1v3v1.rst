@@ -213,8 +213,12 @@ Sign-off's default draw over the patched RTL catches 27 of 30 and 17 of 20
 (one equivalent in each draw), as 1.3's. The survivors are 2 (the loader's
 ``word_index`` never reset), 25 (the inner gate's tail), 29 (a max*
 correction at a span the metrics never reach), and 94, 98 and 109 (merge
-tables). 2 and 109 are new to this draw and got no test here. Mutant 24 of
-1.3's draw, the PPM-8 prior mask, is reached by no input (run 24).
+tables). 2 and 109 are new to this draw and got no test here. In the
+release run (run 26) mutant 2 was judged equivalent and 31 (the extrinsic
+steps' window never reset) survived instead; why the verdicts of these two
+never-reset mutants differ between runs was not analysed. Mutant 24 of
+1.3's draw, the PPM-8 prior mask, is judged equivalent in this draw, as run
+24 argued.
 
 HCLK's tree
 -----------

@@ -301,3 +301,15 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 666,921
      - 1.3's placement
+   * - `26 <26_release_1v3v1.rst>`_
+     - 1.3 and 1.3 with eco/start_wait.patch (releases 1.3 and 1.3.1)
+     - Release run from a fresh clone of dd047ab: 1.3 and 1.3.1 both SIGNOFF
+       PASS with every own check passing, every routed DEF byte for byte
+       runs 23 and 25's, pins of 1.3.1 equal to 1.3's
+     - 1.387
+     - 0.00
+     - 0.117
+     - 0
+     - 0 router, 0 deck
+     - 666,921
+     - 1.3's placement

@@ -15,7 +15,7 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.3.1 | dd047ab (build inputs) | Functional ECO on the routed 1.3 database: a START that the memory test's crossing cannot take waits in a new HCLK register and is served, also after either reset and during a running test; 73 gates and one scan flop added, 93 gates removed | @VERDICT@ (release run 26) |
+| 1.3.1 | dd047ab (build inputs) | Functional ECO on the routed 1.3 database: a START that the memory test's crossing cannot take waits in a new HCLK register and is served, also after either reset and during a running test; 73 gates and one scan flop added, 93 gates removed | SIGNOFF PASS, every own check passing (release run 26) |
 | 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | SIGNOFF PASS, every own check passing (release run 23) |
 | 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
 | 1.2 | 24a088e (build inputs; tag v1.2 on 398788f) | New implementation, same pins, outline and budgets: SRAM ports, merge tables and the interleaver's inner side clock-gated | SIGNOFF OPEN: power goal and crossings (run 19) |
@@ -221,33 +221,41 @@ fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 |---|---|---|---|---|---|---|---|---|
 | Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
 | Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | 30,725 | bench, goals |
-| START after a reset, in every HCLK cycle to the tenth after its release, served | 1.3.1: every case the specification serves | | | | | fails | @START@ | bench memtest_start |
+| START after a reset, in every HCLK cycle to the tenth after its release, served | 1.3.1: every case the specification serves | | | | | fails | every case served; 1.3's RTL fails at the first START after each reset (run 25) | bench memtest_start |
 | Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | as 1.3 (memtest_faults unchanged) | bench memtest_faults |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | @SETUP@ | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | @HOLD@ | slack (ff_n40C_1v95) |
+| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | +1.387 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | +0.117 ns | slack (ff_n40C_1v95) |
 | scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | timed in shift (slack passes) | slack (shift) |
 | clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | 0.327 / 0.184 / 0.135 ns | make clock-tree |
 | clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | 3.181 / 1.752 / 1.181 ns | make clock-tree |
 | Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | as locked | goals |
 | Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | 1.3's placement, 115 cells added and 93 removed | make check-floorplan |
 | Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | equal to 1.3's | make pins-compare |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | @IR@ | ir |
+| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | 0.83% | ir |
 | Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | 0 (279 trunk nets) | make check-rules |
 | Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
 | Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | @DRC@ | routing, drc |
-| LVS | clean | clean | clean | clean | clean | clean | @LVS@ | lvs |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | clean | clean | clean | clean | lvs |
 | Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | no misses after the second ECO round | electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | @MUT@ | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | @COV@ | coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | 99.4% and 99.2% | coverage |
 | Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | 1.3's with 115 added and 93 removed | placement, size |
 | Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | 1.3's, none used | flow (detail placement) |
 | Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
 | Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | as 1.3 | make gate-check |
 | Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | 1,667 and 208 flops | make scan-shift |
 | dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | yes | crossings |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | @POWER@ | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | @VERDICT@ | |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | 121.00 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | SIGNOFF PASS, every own check passing, pins equal to 1.3's (release run 26) | |
+
+Closed in 1.3.1, SIGNOFF PASS from a fresh clone with every own check
+passing and pins equal to 1.3's (run 26): everything that 1.3 closed, and
+design review L1 (a START after either reset is served), U1 to U5 and the
+1.3.1 review's V1, V3 to V5, V8 and V9; 1.3 rebuilds byte for byte and
+passes in the same run. signoff/pending is empty. Left as they are, and
+listed below: V6, V7 and V11 have no bench case, mutant survivors without a
+new test, the bench's 87 s against 40 s, and CI's 32 min against 20.
 
 Closed in 1.3, SIGNOFF PASS from a fresh clone with every own check
 passing (run 23): everything that 1.2.1 closed, its power goal replaced by
@@ -346,9 +354,13 @@ chip top must take the 1.3 models whole.
   should stay under; the memory-test START sweep alone is nine full tests
   and nine codewords (15.6 s). 1.3.1's bench, with the memory-test START
   run (about 50 full tests), takes about 100 s (run 25).
-- 1.3.1's mutant draw leaves 2 (the loader's word_index never reset) and
-  109 (a merge table's head match) alive besides 25, 29, 94 and 98; they got
-  no new test (run 25).
+- 1.3.1's mutant draw over the patched RTL leaves 31 (the extrinsic
+  steps' window never reset) and 109 (a merge table's head match) alive
+  besides 25, 29, 94 and 98 (release run 26; in run 25 mutant 2, the
+  loader's word_index never reset, survived and 31 was caught; why the two
+  never-reset mutants' verdicts differ between the runs was not analysed).
+  They got no new test. Mutant 24 of 1.3's draw is judged equivalent in 1.3.1's, as run
+  24 argued.
 - 1.3.1's timing models move 35 arcs at ss by more than 0.05 ns against
   1.3's, scan_out[9]'s clock-to-output by +1.40 ns and the AHB setup arcs
   by up to +0.63 ns (runs/25_views_diff.txt). Release 1.3's views should not

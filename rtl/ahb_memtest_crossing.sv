@@ -1,11 +1,14 @@
-// Memory test request from HCLK to clk_dec, with the bank mask held while it waits.
+// Memory test request from HCLK to clk_dec, with the bank mask held while it waits,
+// and a waiting bit for a START that the crossing cannot take yet.
 module ahb_memtest_crossing (
   // HCLK HALF
   input  logic       HCLK,
+  input  logic       HRESETn,
   input  logic       hclk_cross_rst_n,   // HRESETn or the clk_dec reset
   input  logic       start,              // a write of 1 to START
   input  logic [9:0] start_mask,
-  output logic       taken,              // that write is accepted in this cycle
+  output logic       taken,              // that write sets the request in this cycle
+  output logic       queued,             // that write waits in the register file
   output logic       pending,
   output logic [9:0] mask_field,         // MASK as read, zero after a reset
   output logic [9:0] mask,
@@ -18,14 +21,16 @@ module ahb_memtest_crossing (
 );
 
   logic       request;
+  logic       waiting;
   logic       acknowledge_sync;
+  logic       hand_over;
   logic       mask_valid;
   logic [9:0] mask_hold;
 
   // HCLK HALF
-  // The acknowledge synchronizer resets to 1, so that no START is taken before
+  // The acknowledge synchronizer resets to 1, so that no request is set before
   // it has seen the acknowledge. A test that HRESETn alone left running still
-  // holds the acknowledge, and a request taken then would be dropped unserved.
+  // holds the acknowledge, and a request set then would be dropped unserved.
   synchronizer #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -35,13 +40,20 @@ module ahb_memtest_crossing (
     .q     (acknowledge_sync)
   );
 
-  assign taken = start & ~request & ~acknowledge_sync;
+  // A START sets the request when the half can take it. One that meets the
+  // acknowledge, or the half in reset, where the acknowledge synchronizer
+  // reads 1, waits in the register file and is handed over once the
+  // synchronized acknowledge is low. Only a START that meets another one
+  // pending is ignored, which PENDING shows.
+  assign taken     = start & ~request & ~waiting & ~acknowledge_sync;
+  assign queued    = start & ~request & ~waiting & acknowledge_sync;
+  assign hand_over = waiting & ~request & ~acknowledge_sync;
 
   always_ff @(posedge HCLK or negedge hclk_cross_rst_n) begin
     if (!hclk_cross_rst_n) begin
       request    <= 1'b0;
       mask_valid <= 1'b0;
-    end else if (taken) begin
+    end else if (taken || hand_over) begin
       request    <= 1'b1;
       mask_valid <= 1'b1;
     end else if (acknowledge_sync) begin
@@ -49,17 +61,29 @@ module ahb_memtest_crossing (
     end
   end
 
+  // The waiting bit is cleared by HRESETn alone, so that it keeps a START
+  // through the clk_dec domain's reset.
+  always_ff @(posedge HCLK or negedge HRESETn) begin
+    if (!HRESETn) begin
+      waiting <= 1'b0;
+    end else if (queued) begin
+      waiting <= 1'b1;
+    end else if (hand_over) begin
+      waiting <= 1'b0;
+    end
+  end
+
   // The held mask has no reset. A reset that clears the request leaves
   // request_seen high for two more clk_dec edges, in which the test may still
   // take the mask, so the mask must not change then.
   always_ff @(posedge HCLK) begin
-    if (taken) begin
+    if (taken || queued) begin
       mask_hold <= start_mask;
     end
   end
 
-  assign pending    = request;
-  assign mask_field = mask_valid ? mask_hold : 10'd0;
+  assign pending    = request | waiting;
+  assign mask_field = (mask_valid | waiting) ? mask_hold : 10'd0;
   assign mask       = mask_hold;
 
   // CLK_DEC HALF

@@ -170,6 +170,7 @@ module ahb_registers
   logic [29:0] memtest_status_copy;
   logic [31:0] memtest_failure_copy;
   logic        memtest_taken;
+  logic        memtest_queued;
   logic        memtest_pending;
   logic [9:0]  memtest_mask_field;
   logic [9:0]  memtest_mask_next;
@@ -215,10 +216,12 @@ module ahb_registers
 
   ahb_memtest_crossing u_memtest_crossing (
     .HCLK             (HCLK),
+    .HRESETn          (HRESETn),
     .hclk_cross_rst_n (hclk_cross_rst_n),
     .start            (memtest_start),
     .start_mask       (HWDATA[17:8]),
     .taken            (memtest_taken),
+    .queued           (memtest_queued),
     .pending          (memtest_pending),
     .mask_field       (memtest_mask_field),
     .mask             (memtest_mask),
@@ -229,8 +232,8 @@ module ahb_registers
   );
 
   // values at the next edge, for a read right after a START
-  assign memtest_mask_next    = memtest_taken ? HWDATA[17:8] : memtest_mask_field;
-  assign memtest_pending_next = memtest_pending | memtest_taken;
+  assign memtest_mask_next    = (memtest_taken | memtest_queued) ? HWDATA[17:8] : memtest_mask_field;
+  assign memtest_pending_next = memtest_pending | memtest_taken | memtest_queued;
 
   // READ DATA
   // HRDATA is loaded at the end of the address phase from the values that the

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk_dec -period 12.8 [get_ports clk_dec]
+# clk_dec at 93.75 MHz: the 3.0 GHz slot rate divided by 32 (10.6667 ns), rounded down
+# to the picosecond, so the constraint is never looser than the clock.
+create_clock -name clk_dec -period 10.666 [get_ports clk_dec]
 create_clock -name HCLK -period 20.0 [get_ports HCLK]
 
 set_clock_uncertainty -setup 0.38 [all_clocks]
@@ -67,17 +69,19 @@ set_output_delay {*}$decoder -min 0.0 [get_ports {scan_out[*]}]
 
 # DECODER RESET
 # dec_rst_n asserts asynchronously and releases through the reset synchronizer, so its
-# assertion is bounded to one decoder period and has no hold check.
-set_max_delay 12.8 -from [get_ports dec_rst_n]
+# assertion is bounded to one decoder period (10.666 ns at 93.75 MHz) and has no hold
+# check.
+set_max_delay 10.666 -from [get_ports dec_rst_n]
 # Asynchronous assertion: hold does not apply to a path without a launching clock.
 set_false_path -hold -from [get_ports dec_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # Every path between the clocks ends in a two-flop synchronizer or in data that a
-# synchronized handshake qualifies, so each is bounded to one decoder period.
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks HCLK]
-# Bounded crossing into the decoder clock, as above.
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks clk_dec]
+# synchronized handshake qualifies, so each is bounded to one decoder period, the
+# shorter of the two clocks' periods (10.666 ns at 93.75 MHz, against HCLK's 20 ns).
+set_max_delay 10.666 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks HCLK]
+# Bounded crossing into the decoder clock, as above: one decoder period, 10.666 ns.
+set_max_delay 10.666 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks clk_dec]
 # Hold between asynchronous clocks has no meaning for a synchronized crossing.
 set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks HCLK]
 # Hold between asynchronous clocks has no meaning for a synchronized crossing.

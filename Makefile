@@ -136,9 +136,6 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(VIEWS_DIR) $(SYNTH_REPORT_DIR):
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 include flow/backend.mk
 
-# RELEASE 1.3.1, A FUNCTIONAL ECO ON THE ROUTED 1.3 DATABASE
-include flow/release.mk
-
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 include scripts/checks.mk
 include scripts/views_check.mk

@@ -42,20 +42,12 @@ step() {
 }
 
 # SIGN-OFF ON THE SOURCES
-# Release 1.3.1's checks on its patched copy run beside the rest, since they wait on
-# the simulator's build alone.
-(
-  make --no-print-directory eco-rtl && \
-    signoff run signoff/scppm_decoder_1v3v1.toml --only lock,design,bench --out build/signoff-ci-1v3v1
-) > "$LOGS/signoff-sources-1v3v1.log" 2>&1 &
-eco_sources=$!
-eco_start=$SECONDS
-step signoff-sources signoff run signoff/scppm_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-sources signoff run signoff/scppm_decoder_94mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then
   step equivalence make --no-print-directory equiv
-  step signoff-early signoff run signoff/scppm_decoder.toml --early build/flow/results/8_detail_place.def \
+  step signoff-early signoff run signoff/scppm_decoder_94mhz.toml --early build/flow/results/8_detail_place.def \
     --out build/signoff-early
 
   # Each floorplan item counts alone
@@ -72,11 +64,6 @@ else
     record "$key" 1 "not run: the flow failed"
   done
 fi
-
-wait "$eco_sources"
-eco_status=$?
-record signoff-sources-1v3v1 "$eco_status" \
-  "$(grep -v '^make' "$LOGS/signoff-sources-1v3v1.log" | tail -1) ($((SECONDS - eco_start)) s until checked, $LOGS/signoff-sources-1v3v1.log)"
 
 if [ "${#unlisted[@]}" -gt 0 ]; then
   echo "failures not listed in signoff/pending: ${unlisted[*]}"

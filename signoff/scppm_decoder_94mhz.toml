@@ -1,6 +1,6 @@
-# SIGN-OFF OF RELEASE 1.3: the locked limits, modes, macros, scan, port budgets,
-# crossings, structure, mutants, power and the release's goals.
-include = "signoff/scppm_decoder.limits.toml"
+# SIGN-OFF OF RELEASE 1.4: the 93.75 MHz grade. The locked limits, with release
+# 1.3.1's modes, macros, scan, port budgets, crossings, structure and mutants.
+include = "signoff/scppm_decoder_94mhz.limits.toml"
 design = "design.json"
 
 [files]
@@ -90,14 +90,14 @@ reason = "test_mode selects each reset synchronizer's bypass, so the tester's de
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_registers.u_memtest_crossing.request", "u_memory_test.acknowledge"]
-reason = "four-phase request and acknowledge of the memory test's START"
+reason = "four-phase request and acknowledge of the memory test's START; a START that the crossing cannot take waits in u_ahb_registers.u_memtest_crossing.waiting, an HCLK register with HCLK inputs alone, and sets the request at the HCLK edge that hands it over"
 
 # Words held in one clock while a synchronized handshake tells the other to take them.
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.u_memtest_crossing.mask_hold"]
 to = ["u_memory_test.test_select"]
-reason = "the held mask changes only at a START taken while no request is pending, so it is stable while request_seen is high, and the memory test takes it only at the take edge, with request_seen high"
+reason = "the held mask changes only at a START that is taken or waits, while no request is pending and none waits, so it is stable while request_seen is high, and the memory test takes it only at the take edge, with request_seen high"
 
 [[crossing]]
 scheme = "qualified"
@@ -226,13 +226,15 @@ sources.VSS = [
   ["met5", 11.12, 1741.67], ["met5", 2484.84, 1741.67],
 ]
 
-# TARGETS OF RELEASE 1.3
-# Power at the workload, typical corner, with the memory test idle: release 1.2.1's
-# 118.99 mW, about 1 mW for the test multiplexers on the macro inputs, and 1.5 mW
-# for the spread between layouts of one RTL (138.3 to 140.4 mW in runs 05 to 13).
+# TARGETS OF RELEASE 1.4
+# Power at the workload, typical corner, with the memory test idle. Release 1.3's
+# goal of 121.5 mW was 71.5 mW of cells, the SRAMs' own Liberty energy included, and
+# 50 mW of SRAM allowance. Both scale with the clock by 93.75 / 78.125 = 1.2, to 85.8
+# and 60 mW, and 4.2 mW (about 5% of the cells' part) is kept for the stronger
+# drivers and repair buffers of the shorter period.
 [[goal]]
 figure = "power_mw"
-max = 121.5
+max = 150.0
 
 # The specification's run time of a test from an idle block: s_ready is low for
 # 30,720 operation cycles, the drain of 3 and 2 cycles of claim.

@@ -3,6 +3,9 @@ export DESIGN_NAME = scppm_decoder
 export LANES ?= 16
 export SDC_FILE = constraints/func.sdc
 export NUM_CORES ?= 4
+# clk_dec's period, for the own checks' and probes' simulations; the constraints give
+# it to the flow
+export DEC_PERIOD_NS = 10.666
 
 # KIT
 export PLATFORM = sky130hd

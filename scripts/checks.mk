@@ -85,7 +85,7 @@ XPROP_DIR = $(CHECKS_DIR)/xprop
 
 # $(call xprop_sim,RTL FILES,DIR)
 xprop_sim = mkdir -p $(2) && \
-  { $(call checks_sim,$(1) tb/models/*.v scripts/xprop_tb.sv,xprop_tb,) > $(2)/xprop.log 2>&1; \
+  { $(call checks_sim,-DDEC_PERIOD_NS=$(DEC_PERIOD_NS) $(1) tb/models/*.v scripts/xprop_tb.sv,xprop_tb,) > $(2)/xprop.log 2>&1; \
     status=$$?; grep -E '^(PASS|FAIL) |^xprop:' $(2)/xprop.log || echo "FAIL xprop: no verdict, see $(2)/xprop.log"; \
     test $$status -eq 0 && grep -q '^xprop: .* passed' $(2)/xprop.log; }
 

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module xprop_tb;
 
-  localparam real DEC_PERIOD  = 12.8;
+  localparam real DEC_PERIOD  = `DEC_PERIOD_NS;
   localparam real HCLK_PERIOD = 20.0;
   localparam real DEC_RESET   = 60.0;  // minimum lengths, from the specification
   localparam real HCLK_RESET  = 38.4;

@@ -16,7 +16,7 @@ GATE_PROBE_MONITORS = tests/probes/gate_monitor.sv tests/probes/port_gate_monito
 define gate_probe_run
 	$(SIM_EXE) sim --threads $(GATE_PROBE_THREADS) --build-threads $(GATE_PROBE_THREADS) --timescale 1ns/1ps \
 	  $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/models/*.v $(GATE_PROBE_MONITORS) $(GATE_PROBE_DIR)/probed_tb.sv \
-	  --top scppm_decoder_tb $(1) +period_ns=12.8 > $(GATE_PROBE_DIR)/$(2).log 2>&1 \
+	  --top scppm_decoder_tb $(1) +period_ns=$(DEC_PERIOD_NS) > $(GATE_PROBE_DIR)/$(2).log 2>&1 \
 	  || { tail -5 $(GATE_PROBE_DIR)/$(2).log; exit 1; }
 	grep -q "^BENCH PASS" $(GATE_PROBE_DIR)/$(2).log || { echo "$(2): no BENCH PASS"; exit 1; }
 	grep -E "^GATE (PROBE|PORT|CLAIM|IDLE|TABLE) " $(GATE_PROBE_DIR)/$(2).log | sed "s|^|$(2): |" | tee -a $(GATE_PROBE_DIR)/summary.txt | grep -c . > /dev/null

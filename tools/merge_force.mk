@@ -13,7 +13,7 @@ MERGE_FORCE_CHECK = interleaver: bank 2 word [0-9]* merged from a copy older tha
 # $(call merge_force_sim,PLUSARGS,NAME)
 merge_force_sim = $(SIM_EXE) sim --threads $(MERGE_FORCE_THREADS) --build-threads $(MERGE_FORCE_THREADS) \
   --error-exit 0 --timescale 1ns/1ps $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/models/*.v \
-  $(MERGE_FORCE_DIR)/forced_tb.sv --top scppm_decoder_tb $(1) +period_ns=12.8 \
+  $(MERGE_FORCE_DIR)/forced_tb.sv --top scppm_decoder_tb $(1) +period_ns=$(DEC_PERIOD_NS) \
   +write_log=$(MERGE_FORCE_DIR)/$(2).writes > $(MERGE_FORCE_DIR)/$(2).log 2>&1
 
 # $(call merge_force_run,PLUSARGS,NAME)
@@ -77,7 +77,7 @@ merge-force-bad: design.json $(RTL_FILES) tb/scppm_decoder_tb.sv tests/probes/me
 	{ head -n -1 tb/scppm_decoder_tb.sv; cat tests/probes/merge_force.svh; echo endmodule; } > $(MERGE_FORCE_BAD_DIR)/forced_tb.sv
 	$(SIM_EXE) sim --threads $(MERGE_FORCE_THREADS) --build-threads $(MERGE_FORCE_THREADS) --timescale 1ns/1ps \
 	  $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/models/*.v $(MERGE_FORCE_BAD_DIR)/forced_tb.sv --top scppm_decoder_tb \
-	  +test=formats +group=ppm4 +period_ns=12.8 +write_log=$(MERGE_FORCE_BAD_DIR)/reference.writes \
+	  +test=formats +group=ppm4 +period_ns=$(DEC_PERIOD_NS) +write_log=$(MERGE_FORCE_BAD_DIR)/reference.writes \
 	  > $(MERGE_FORCE_BAD_DIR)/reference.log 2>&1 || { tail -5 $(MERGE_FORCE_BAD_DIR)/reference.log; exit 1; }
 	grep -q "^BENCH PASS" $(MERGE_FORCE_BAD_DIR)/reference.log
 

@@ -6,7 +6,7 @@ MERGE_PROBE_THREADS ?= 4
 define merge_probe_run
 	$(SIM_EXE) sim --threads $(MERGE_PROBE_THREADS) --build-threads $(MERGE_PROBE_THREADS) --timescale 1ns/1ps \
 	  $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/models/*.v $(MERGE_PROBE_DIR)/probed_tb.sv --top scppm_decoder_tb \
-	  $(1) +period_ns=12.8 > $(MERGE_PROBE_DIR)/$(2).log 2>&1 \
+	  $(1) +period_ns=$(DEC_PERIOD_NS) > $(MERGE_PROBE_DIR)/$(2).log 2>&1 \
 	  || { tail -5 $(MERGE_PROBE_DIR)/$(2).log; exit 1; }
 	grep -q "^BENCH PASS" $(MERGE_PROBE_DIR)/$(2).log || { echo "$(2): no BENCH PASS"; exit 1; }
 	test $$(grep -c "^MERGE PROBE table" $(MERGE_PROBE_DIR)/$(2).log) -eq 5 || { echo "$(2): not five table lines"; exit 1; }

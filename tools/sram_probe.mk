@@ -11,7 +11,7 @@ SRAM_PROBE_THREADS ?= 4
 define sram_probe_run
 	$(SIM_EXE) sim --threads $(SRAM_PROBE_THREADS) --build-threads $(SRAM_PROBE_THREADS) --timescale 1ns/1ps \
 	  $(CHECKS_CELL_MODELS) $(SRAM_PROBE_RTL_FILES) tb/models/*.v $(SRAM_PROBE_DIR)/probed_tb.sv \
-	  --top scppm_decoder_tb $(1) +period_ns=12.8 > $(SRAM_PROBE_DIR)/$(2).log 2>&1 \
+	  --top scppm_decoder_tb $(1) +period_ns=$(DEC_PERIOD_NS) > $(SRAM_PROBE_DIR)/$(2).log 2>&1 \
 	  || { tail -5 $(SRAM_PROBE_DIR)/$(2).log; exit 1; }
 	grep -q "^BENCH PASS" $(SRAM_PROBE_DIR)/$(2).log || { echo "$(2): no BENCH PASS"; exit 1; }
 	test $$(grep -c "^SRAM PROBE u_" $(SRAM_PROBE_DIR)/$(2).log) -eq 16 || { echo "$(2): not 16 port lines"; exit 1; }

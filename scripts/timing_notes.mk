@@ -67,3 +67,21 @@ insertion-path:
 timing-notes: dout-hold insertion-path
 
 .PHONY: dout-hold insertion-path timing-notes
+
+# WORST PATHS BY CLASS
+# Register to register by unit, the state-metric recursions, resets, SRAM reads and the
+# port groups, at the slow corner, and the endpoints near the worst. A placed stage is
+# judged on its placement's estimate; give PATHS_SPEF for a routed one.
+PATHS_STAGE ?= 8_detail_place
+PATHS_SPEF ?=
+PATHS_NEAR = 0.75
+PATHS_REPORT = $(REPORTS_DIR)/$(PATHS_STAGE)_path_classes.rpt
+
+path-classes: $(RESULTS_DIR)/$(PATHS_STAGE).odb scripts/path_classes.tcl
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_SPEF=$(PATHS_SPEF) PATHS_NEAR=$(PATHS_NEAR) PATHS_REPORT=$(PATHS_REPORT) \
+	  $(LAYOUT) scripts/path_classes.tcl > $(LOG_DIR)/$(PATHS_STAGE)_path_classes.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(PATHS_STAGE)_path_classes.log; exit 1; }
+	! grep '^FAIL ' $(LOG_DIR)/$(PATHS_STAGE)_path_classes.log
+	cat $(PATHS_REPORT)
+
+.PHONY: path-classes

@@ -43,6 +43,7 @@ include tools/merge_probe.mk
 include tools/sram_probe.mk
 include tools/merge_force.mk
 include tools/prior_probe.mk
+include tools/iteration_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

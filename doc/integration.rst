@@ -12,10 +12,40 @@ receives.
 
 The views listed under Hand-off views are built by make from the routed
 database. Figures name the run that gave them; those of release 1.3.1's
-ECO come from its working build (run 25), and those of release 1.3's layout
-from run 22. The current release is 1.3.1, a functional ECO on the routed
-1.3 database; its changes against 1.3 are listed first. Release 1.3's views
-should not be used for new work.
+ECO come from its working build (run 25), which its release run 26 rebuilt
+byte for byte, and those of release 1.3's layout from run 22. Release 1.4
+is the block for the 93.75 MHz grade, and release 1.3.1, a functional ECO
+on the routed 1.3 database, stays the release for 78.125 MHz. Their
+changes are listed first, the newer first. Release 1.3's views should not
+be used for new work.
+
+Release 1.4
+-----------
+
+Release 1.4 runs clk_dec at 93.75 MHz, the 3.0 GHz slot rate of a receiver
+derivative divided by 32, for four copies that take up to 1,800 codewords
+a second. Each copy then has 2.22 ms a codeword, the same 208,333 clk_dec
+cycles as at 78.125 MHz (*SCPPM decoder block: specification*, section The
+93.75 MHz grade). Its views are those of the 93.75 MHz grade. Release 1.3.1
+stays the signed-off release of the 78.125 MHz grade, and its views remain
+the ones for a chip that runs clk_dec at that clock. For the chip top:
+
+- **Unchanged.** Function, ports and registers (1.3.1's, with the waiting
+  START), outline, pins and their order, the power grid and its met5 feed
+  points, the reserved met4 tracks, the 12 scan chains and their ports,
+  the rule script's rules, HCLK at 50 MHz, the shift clock at 20 MHz and
+  both minimum reset lengths (Resets, below).
+- **Clock.** clk_dec is constrained at 10.666 ns, its period of 32/3 ns
+  rounded down to the picosecond. The port budgets keep their values in
+  ns, so the chip's side of each path has the time that it had with 1.3.1.
+- **Constraints.** The crossings and dec_rst_n's assertion are bounded to
+  one clk_dec period, 10.666 ns (Timing models, below).
+- **Cycle figures.** Every figure in clk_dec cycles is 1.3.1's, among them
+  the ITER_MAX table and the memory test's 30,723 cycles, so in time each
+  is five sixths of its length at 78.125 MHz. A memory test holds the
+  memories for 327.7 us.
+- **Power.** The IR-drop analysis takes 6 mW for each SRAM, and the
+  workload's power with the memory test idle is held at most 150 mW.
 
 Release 1.3.1
 -------------
@@ -131,9 +161,9 @@ registers*, section Memory test):
 
 From an idle block the test takes the memories at the fifth or sixth
 clk_dec edge after the START, holds them for 30,723 clk_dec cycles
-(393.3 us), and DONE reaches the status copy at most 16 HCLK cycles
-later. s_ready is low for 30,725 cycles. A codeword in progress adds its
-own decode and output time.
+(393.3 us at 78.125 MHz, 327.7 us in release 1.4), and DONE reaches the
+status copy at most 16 HCLK cycles later. s_ready is low for 30,725
+cycles. A codeword in progress adds its own decode and output time.
 
 FAILED means that some tested port returned a word other than the one
 expected. The fail bits name each failing bank and port. MEMTEST_FAILURE
@@ -292,8 +322,8 @@ Pins
 The block is 2,495.26 x 1,782.33 um. Its 188 signal pins lie on three
 edges, and every pin position is listed in *SCPPM decoder block: pins of
 the LEF abstract*, which is generated from the abstract. The budgets are the
-specification's, and every release was closed to them in both modes and at
-every corner (release 1.3: sign-off slack, run 22).
+specification's, and every release up to 1.3.1 was closed to them in both
+modes and at every corner (release 1.3: sign-off slack, run 22).
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +367,10 @@ shift, every port has 10 ns of the 50 ns tester cycle.
 Clocks
 ------
 
-clk_dec runs at 78.125 MHz and HCLK at 50 MHz, with no phase relation
-between them. Each copy's clk_dec enters on the west edge at the logic band,
-on met3, and HCLK on the north edge over the AHB channel, on met4 between two
-reserved tracks. From the pin, clk_dec runs on a met3 trunk at double
+clk_dec runs at 78.125 MHz (93.75 MHz in release 1.4) and HCLK at 50 MHz,
+with no phase relation between them. Each copy's clk_dec enters on the
+west edge at the logic band, on met3, and HCLK on the north edge over the
+AHB channel, on met4 between two reserved tracks. From the pin, clk_dec runs on a met3 trunk at double
 spacing to the middle of the band, where its tree starts. The tree was built
 and measured on the routed block, with each corner's own cells and
 extraction (make clock-tree, release 1.2, run 19):
@@ -408,14 +438,16 @@ Resets
    * - dec_rst_n
      - Asynchronous. The block synchronizes its release to clk_dec, two
        clk_dec edges after the pin rises.
-     - 60 ns (three HCLK periods, five clk_dec cycles)
+     - 60 ns (three HCLK periods, and 4.7 clk_dec periods at 78.125 MHz or
+       5.6 at 93.75 MHz)
      - The whole clk_dec domain (loader, decoders, output, counters and
        status) and, through a synchronizer on HCLK, the HCLK half of every
        crossing. CONFIG and IRQ_STATUS keep their values.
    * - HRESETn
      - Released in step with HCLK, within the 11 ns AHB input budget. It
        reaches the HCLK flops without a synchronizer.
-     - 38.4 ns (three clk_dec periods), so two HCLK cycles
+     - 38.4 ns (three clk_dec periods at 78.125 MHz and 3.6 at 93.75 MHz),
+       so two HCLK cycles
      - The register file and the HCLK half of every crossing. A codeword in
        progress is finished with its own configuration.
 
@@ -496,7 +528,8 @@ Configuration
   block counts words by the format.
 - Program ITER_MAX (CONFIG[11:8] holds ITER_MAX - 1) no higher than the
   specification's ITER_MAX table gives for the format, or a codeword that
-  never passes its CRC takes longer than the 2.67 ms that each copy has.
+  never passes its CRC takes longer than the 208,333 cycles that each copy
+  has (2.67 ms at 78.125 MHz, 2.22 ms at 93.75 MHz).
 
 Interrupts
 ----------
@@ -825,13 +858,15 @@ that keeps placement and base layers.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.3 into build/flow/handoff/
-from a clean checkout, and ``make signoff`` builds them and runs the
-sign-off configuration and the project's own checks on the same database
-(runs 22 and 23). The earlier releases build from their commits, each in a
-worktree of its own, as the README says: 1.2.1 from 1939d9c, where ``make
-eco-handoff`` builds its views into build/flow/handoff_1v2v1/, 1.2 from
-24a088e, 1.1 from e5b0e7a and 1.0 from 9f09d28.
+``make handoff`` builds the views of release 1.4 into build/flow/handoff/
+from a clean checkout, and ``make signoff`` builds them and runs release
+1.4's sign-off configuration and the project's own checks on the same
+database. The earlier releases build from their commits, each in a
+worktree of its own, as the README says: 1.3 and 1.3.1 from 9bf5b36, where
+``make handoff`` builds 1.3's views and ``make eco-handoff`` 1.3.1's into
+build/flow/handoff_1v3v1/ (runs 22, 23 and 26), 1.2.1 from 1939d9c, where
+``make eco-handoff`` builds its views into build/flow/handoff_1v2v1/, 1.2
+from 24a088e, 1.1 from e5b0e7a and 1.0 from 9f09d28.
 
 .. list-table::
    :header-rows: 1
@@ -961,8 +996,9 @@ it is 0.215 ns pessimistic at ss.
 The models cannot carry everything that the block's constraints say. The
 chip top must constrain these itself:
 
-- The two clocks are asynchronous. The block's SDC bounds the crossings with
-  ``set_max_delay 12.8 -ignore_clock_latency`` and cuts their hold checks.
+- The two clocks are asynchronous. The block's SDC bounds the crossings to
+  one clk_dec period with ``set_max_delay -ignore_clock_latency`` (12.8 ns
+  in release 1.3.1, 10.666 ns in release 1.4) and cuts their hold checks.
   The models hold no exception. The only crossing seen at a port is
   scan_out[9], which is launched by HCLK and constrained on clk_dec, and
   there the insertion delay inside its arc makes the model pessimistic.
@@ -971,9 +1007,10 @@ chip top must constrain these itself:
   the 1.2 models were wrong here, see Release 1.2.1). Release 1.3's bypass
   is a kit cell in the RTL, and its recovery arc reads -0.052 ns at ss
   (runs/22_views_diff.txt). The
-  block's SDC bounds it to 12.8 ns and cuts its hold check. Give the chip's
-  path to each copy's dec_rst_n a maximum delay of 12.8 ns and no hold
-  check.
+  block's SDC bounds it to one clk_dec period and cuts its hold check.
+  Give the chip's path to each copy's dec_rst_n a maximum delay of one
+  clk_dec period (12.8 ns for release 1.3.1, 10.666 ns for release 1.4)
+  and no hold check.
 - The models hold no uncertainty, and their clock-to-output arcs no derate:
   apply the chip's own to the model instances.
 - The models are of ``func`` alone. Hold test_mode and scan_en at 0 by case
@@ -994,8 +1031,9 @@ Estimates
 - The models are pessimistic only where an arc carries a clock latency that
   the block's exceptions would remove (scan_out[9], 0.215 ns at ss in
   release 1.0). Elsewhere they match the flat netlist.
-- The static IR drop takes 5 mW for each SRAM and not their own energy,
-  which was 33.49 mW for the ten in release 1.1's workload (run 17).
+- The static IR drop takes 5 mW for each SRAM (6 mW in release 1.4) and
+  not their own energy, which was 33.49 mW for the ten in release 1.1's
+  workload (run 17).
 
 Known limitations
 -----------------

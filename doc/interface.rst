@@ -1,9 +1,9 @@
 SCPPM decoder block: ports and registers
 ========================================
 
-The block has two clocks. clk_dec (78.125 MHz) runs the decoder and both
-streams, and HCLK (50 MHz, asynchronous to clk_dec) runs the AHB-Lite
-register file. Each has its own reset.
+The block has two clocks. clk_dec (78.125 MHz, or 93.75 MHz in release
+1.4) runs the decoder and both streams, and HCLK (50 MHz, asynchronous to
+clk_dec) runs the AHB-Lite register file. Each has its own reset.
 
 Ports
 -----
@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - Decoder clock, 12.8 ns
+     - Decoder clock, 12.8 ns (10.666 ns in release 1.4)
    * - dec_rst_n
      - in
      - 1
@@ -397,7 +397,8 @@ Run time
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
-     - 30,723 clk_dec cycles (393.3 us)
+     - 30,723 clk_dec cycles (393.3 us at 78.125 MHz, 327.7 us at
+       93.75 MHz)
    * - From the end of the test to DONE in the copy
      - At most 16 HCLK cycles
    * - s_ready low, test started from an idle block with no slot word offered
@@ -632,6 +633,7 @@ Resets
   register. A START written in the first cycle after both have ended is
   served.
 - The minimum lengths hold with the memory test's request crossing,
-  acknowledge and waiting START in them (release 1.3.1 leaves both
-  figures unchanged; the specification gives the reasons). Each reset, alone or with the other, and a START or a
+  acknowledge and waiting START in them, at either clk_dec frequency
+  (releases 1.3.1 and 1.4 leave both figures unchanged; the specification
+  gives the reasons). Each reset, alone or with the other, and a START or a
   codeword right after it, has the outcome listed in section Memory test.

@@ -13,7 +13,8 @@ or the iteration limit is reached.
 
 The chip carries four blocks that take codewords in turn at up to 1,500
 codewords a second, so one block must finish a codeword in 2.67 ms, which is
-208,333 cycles of clk_dec at 78.125 MHz.
+208,333 cycles of clk_dec at 78.125 MHz. A faster grade runs clk_dec at
+93.75 MHz with the same deadline in cycles (section The 93.75 MHz grade).
 
 The block is hardened flat as one level, ``scppm_decoder``.
 
@@ -520,76 +521,219 @@ a whole word, and no bank is busy on either port for more than a fifth of
 the cycles.
 
 The schedule model (model/schedule_model.py) counts this schedule cycle by
-cycle, with the metric memory's two-cycle read, the bank rules above, a
-12-cycle extrinsic pipeline and two turnarounds of 30 cycles. Its figures,
-from the run at the commit that added this table:
+cycle, unit by unit as the RTL is built: the loader's two slot streams with
+their one shared read a cycle, the inner decoder's input registers and window
+gates, the interleaver's permutation generators, prior queues and merge
+tables, the outer decoder's alpha reader and output queue, and iteration
+control's handshakes. A half is counted from the cycle of its start pulse to
+the cycle in which iteration control sees it complete, and a turnaround from
+there to the next start pulse. The latencies that it takes from the RTL are
+these:
+
+.. list-table:: Latencies of the schedule model
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+     - Cause in the RTL
+   * - Turnaround
+     - 2
+     - iteration_control moves to TO_OUTER or TO_INNER when it sees the
+       last done pulse and raises the start pulse one cycle later
+   * - End of a half
+     - 2
+     - The interleaver raises inner_done or outer_done two cycles after its
+       last extrinsic write (inner_last_written, outer_last_written), and the
+       inner decoder's done follows its last extrinsic pop by as much
+   * - Slot streams start
+     - 1
+     - loader_stream sets running at inner_start, so the first read is granted
+       in the next cycle
+   * - Slot read
+     - 3, then 3 more to the recursion
+     - Grant to read_return through slot_cs, the macro and its read-data
+       register; then the word buffer, the item register and the inner
+       decoder's input register. A stream holds 4 words granted and not yet
+       passed to the item register
+   * - Forward window ready
+     - 5
+     - A window's last forward symbol counts in fwd_ready_windows at stage 4
+       of inner_recursion, so its first backward symbol can be taken 5 cycles
+       after it
+   * - Inner extrinsic
+     - 11 (13 on 8 lanes)
+     - Backward take to the extrinsic pop: the step at stage 6, the
+       extrinsic pipeline of inner_extrinsic (4 stages after the step, 6 on
+       8 lanes) and the extrinsic queue
+   * - Outer prior read
+     - 3, then 3 more to the step
+     - Read decision to the capture register through ext_cs and the macro;
+       then the interleaver's queue of 7 steps, the outer decoder's input
+       queue of 2 and its branch stage
+   * - Outer window ready
+     - 2, then 4 to the alpha queue
+     - metric_we and windows_written after the forward step that closes a
+       window; then metric_re, the metric memory and the alpha queue of 6
+   * - Outer extrinsic
+     - 4
+     - Backward step to the merged write: 3 stages of outer_extrinsic and the
+       output queue of 8
+   * - Merge tables
+     - 6 words a bank
+     - A merge read waits while its bank's table is full or the bank is
+       written in that cycle
+   * - Window records
+     - 2
+     - The forward permutation generator holds at a window top while both
+       records are waiting for the backward generator
+   * - CRC
+     - 1 + one a 16-step group
+     - The outer half is complete when the CRC has read the last window's
+       groups up to step K + 31, one group a cycle from the cycle after the
+       last decision (3, 1 and 6 groups at rates 1/3, 1/2 and 2/3)
+
+The model also counts the inner decoder's edge-metric reads and writes. It
+leaves out the outer decoder's start values and edge writes, which come once
+in a window of at least 48 steps and take a few cycles each. The inner edge
+metrics, the extrinsic, alpha and output queues and the window records have
+slack in every format, so a change of one cycle or one entry there leaves
+every figure as it is. The model's figures and the RTL's are equal for
+every format and lane count. The RTL figures come from the iteration probe
+(tests/probes/iteration_probe.svh), which runs the testbench's formats run in
+the simulator at 16 and at 8 lanes and times each half from iteration
+control. Both are from the run at commit 0e6cfe9, where every iteration of a
+codeword, the first included, took the same number of cycles:
 
 .. list-table:: Cycles of one iteration, schedule model
    :header-rows: 1
 
    * - Format
      - Inner half, 16 lanes
+     - Inner half, 8 lanes
      - Outer half
-     - Iteration, 16 lanes
-     - Iteration, 8 lanes
+     - Iteration, 16 lanes, model
+     - Iteration, 16 lanes, RTL
+     - Iteration, 8 lanes, model
+     - Iteration, 8 lanes, RTL
    * - PPM-16, rate 1/3
-     - 3,917
-     - 10,210
-     - 14,187
-     - 18,027
+     - 3,987
+     - 7,829
+     - 10,248
+     - 14,239
+     - 14,239
+     - 18,081
+     - 18,081
    * - PPM-16, rate 1/2
-     - 3,917
-     - 8,367
-     - 12,344
-     - 16,184
+     - 3,987
+     - 7,829
+     - 8,489
+     - 12,480
+     - 12,480
+     - 16,322
+     - 16,322
    * - PPM-16, rate 2/3
-     - 3,917
-     - 10,379
-     - 14,356
-     - 18,196
+     - 3,987
+     - 7,829
+     - 10,279
+     - 14,270
+     - 14,270
+     - 18,112
+     - 18,112
    * - PPM-8, rate 1/3
-     - 5,197
-     - 10,210
-     - 15,467
-     - 15,467
+     - 5,267
+     - 5,269
+     - 10,248
+     - 15,519
+     - 15,519
+     - 15,521
+     - 15,521
    * - PPM-8, rate 1/2
-     - 5,197
-     - 8,367
-     - 13,624
-     - 13,624
+     - 5,267
+     - 5,269
+     - 8,489
+     - 13,760
+     - 13,760
+     - 13,762
+     - 13,762
    * - PPM-8, rate 2/3
-     - 5,197
-     - 10,379
-     - 15,636
-     - 15,636
+     - 5,267
+     - 5,269
+     - 10,279
+     - 15,550
+     - 15,550
+     - 15,552
+     - 15,552
    * - PPM-4, rate 1/3
-     - 7,757
-     - 10,210
-     - 18,027
-     - 18,027
+     - 7,827
+     - 7,829
+     - 10,248
+     - 18,079
+     - 18,079
+     - 18,081
+     - 18,081
    * - PPM-4, rate 1/2
-     - 7,757
-     - 8,367
-     - 16,184
-     - 16,184
+     - 7,827
+     - 7,829
+     - 8,489
+     - 16,320
+     - 16,320
+     - 16,322
+     - 16,322
    * - PPM-4, rate 2/3
-     - 7,757
-     - 10,379
-     - 18,196
-     - 18,196
+     - 7,827
+     - 7,829
+     - 10,279
+     - 18,110
+     - 18,110
+     - 18,112
+     - 18,112
 
-At PPM-4 and PPM-8 a symbol fits in 8 lanes, so the lane count changes
-nothing there. At rate 1/2 the outer half has 665 bank stalls and 647 cycles
-in which the forward recursion waits at a window for the backward
-recursion; the plan's allowance of 300 stall cycles was too small, and the
-iteration still meets the bound of 12,500 cycles at 16 lanes by 1.2%, and of
-16,500 at 8 lanes by 1.9%.
+At PPM-4 and PPM-8 a symbol fits in 8 lanes, so the lane count adds only the
+two extra extrinsic stages of the 8-lane build. The outer half does not depend
+on the PPM order. At rate 1/2 a merge read is held in 785 cycles, on a
+written or full bank, and a forward read in 9. The iteration meets the bound
+of 12,500 cycles at 16 lanes by 20 cycles (0.16%), and of 16,500 at 8 lanes
+by 178.
 
-The RTL takes 12,480 cycles an iteration at PPM-16 and rate 1/2 (register
-ITERATION_CYCLES in the testbench's workload run), 136 more than the model:
-its inner half has a longer pipeline (3,983 cycles without stalls) and its
-outer half takes 8,489. That leaves 20 cycles to the bound, so any change of
-a pipeline's length must be checked against this figure.
+With 20 cycles left, a pipeline stage is judged in the model before it goes
+into the RTL. Four options add a stage of N cycles, and the model then prints
+every format with the cycles that the stage adds:
+
+.. list-table:: Cost of a one-cycle stage, schedule model
+   :header-rows: 1
+
+   * - Option
+     - Where the stage lies
+     - Cycles added
+     - PPM-16, rate 1/2, 16 lanes
+   * - ``--inner-window 1``
+     - Between a window's last forward symbol and its first backward symbol,
+       such as the metric memory read or the forward window count
+     - 32 in every format
+     - 12,512, misses the bound by 12
+   * - ``--outer-window 1``
+     - Between the metric write that closes an outer window and its first
+       alpha read
+     - 1 at rates 1/3 and 1/2, 39 at rate 2/3
+     - 12,481
+   * - ``--inner-half 1``
+     - Once in the inner half, such as an extrinsic pipeline stage
+     - 1
+     - 12,481
+   * - ``--outer-half 1``
+     - Once in the outer half
+     - 1
+     - 12,481
+
+A stage on the inner window path costs a cycle in every second window rather
+than every window, because the forward recursion may run one window ahead of
+the backward recursion's last one, so half the delay is hidden. An outer
+window stage is hidden where the bank stalls already hold the backward
+recursion, which is not the case at rate 2/3. The two window figures were
+also measured on copies of the RTL with the stage put in (the forward window
+count and windows_written each delayed by one register), which gave 12,512
+and 12,481 cycles at PPM-16, rate 1/2, as the model does. Those copies are
+not kept.
 
 ITER_MAX
 --------
@@ -971,7 +1115,8 @@ register after T+30,721, its compare after T+30,722 and its record after
 T+30,723, and the test ends at that edge. The test therefore holds the
 memories for 30,720 + P cycles, where P is the test's drain: the
 read-data register, the compare register and the record. P is 3, so a test
-holds the memories for 30,723 cycles (393.3 us).
+holds the memories for 30,723 cycles (393.3 us at 78.125 MHz, 327.7 us at
+93.75 MHz).
 
 From an idle block, with no slot word offered, s_ready falls at E0+2 = T-1
 and rises at T+30,724, so it is low for 30,720 + P + 2 = 30,725 cycles. The
@@ -1007,7 +1152,8 @@ Clocks, resets and modes
      - Enters
      - Clocks
    * - clk_dec
-     - 12.8 ns (78.125 MHz, the 2.5 GHz slot rate divided by 32)
+     - 12.8 ns (78.125 MHz, the 2.5 GHz slot rate divided by 32), or
+       10.666 ns in the 93.75 MHz grade
      - West edge
      - Every unit but the register file, all ten SRAMs, and the clk_dec half
        of every crossing
@@ -1036,6 +1182,162 @@ In ``shift`` the two clocks are timed as one, so a chain can pass from one
 domain to the other through a lockup latch. scan_in and scan_out have 10 ns
 outside the block in that mode. In ``func``, test_mode and scan_en are held
 at zero.
+
+The 93.75 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+A receiver derivative runs its slot synchronizer at 3.0 GHz, and its
+clk_dec is that slot rate divided by 32, 93.75 MHz. The period is
+32 / 3.0 GHz = 10.667 ns, which the constraints give as 10.666 ns, rounded
+down to the picosecond so that they are never looser than the clock. The four blocks
+then take up to 1,800 codewords a second, so each must finish a codeword
+in 4/1,800 s = 2.22 ms. At 93.75 MHz that is 208,333 cycles (208,333.3,
+rounded down), the same deadline in cycles as at 78.125 MHz, because the
+slot rate and the codeword rate both grow by 1.2. Every cycle figure of
+this document therefore holds in both grades, among them the bound of
+12,500 cycles an iteration at PPM-16 and rate 1/2 with 16 lanes, the
+``ITER_MAX`` table and the memory test's 30,723 cycles. Where a figure in
+time differs between the grades, both are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_dec period
+     - Codewords a second, four blocks
+     - Deadline of a codeword
+     - Release
+   * - 78.125 MHz
+     - 12.8 ns
+     - 1,500
+     - 2.67 ms, 208,333 cycles
+     - 1.3.1
+   * - 93.75 MHz
+     - 10.666 ns
+     - 1,800
+     - 2.22 ms, 208,333 cycles
+     - 1.4
+
+Release 1.3.1 stays the signed-off release of the 78.125 MHz grade and
+builds from its own commit. Release 1.4 is a new implementation for the
+93.75 MHz grade with 1.3.1's function, ports, registers, pins, outline,
+macro places and orientations, power grid, reserved tracks and 12 chains.
+HCLK stays at 50 MHz and the shift clock at 20 MHz. The port budgets keep
+their values in ns (5.1 ns for ``s_*``, 5.8 ns for ``m_*``, 11 ns for
+AHB-Lite), so the stream ports leave the block 2.134 ns less of each
+clk_dec period.
+
+Timing budget
+^^^^^^^^^^^^^
+
+The table gives each path class's slack at ss at 12.8 ns, the part of the
+period that the path needs, and what that leaves at 10.666 ns. The first
+row is release 1.3.1's worst slack at sign-off (run 26). The runs of
+releases 1.3 and 1.3.1 record only that figure, so the recovery and SRAM
+rows come from release 1.2's five worst paths (run 18, rebuilt in release
+run 19), whose worst ran from stage 7 of the inner extrinsic to the
+pattern maxima of stage 8. The port rows use release 1.3's timing models
+at ss (run 22, the largest table value of each arc, so pessimistic), with
+each budget counted from the mean clock arrival at the registers (2.85 to
+3.18 ns) and 0.38 ns of uncertainty, and they take the favourable end of
+that range. All port figures are therefore projections, not layout
+results.
+
+.. list-table:: Setup and recovery by path class, ss
+   :header-rows: 1
+
+   * - Path class
+     - Slack at 12.8 ns
+     - Period needed
+     - Slack at 10.666 ns, projected
+   * - Register to register, worst
+     - +1.387 ns
+     - 11.413 ns
+     - -0.747 ns
+   * - Reset recovery from ``u_dec_reset_sync`` to the interleaver's port
+       registers
+     - +1.463 ns
+     - 11.337 ns
+     - -0.671 ns
+   * - SRAM read from the falling edge to the read-data register, against
+       the half period (6.4 ns, 5.333 ns), estimate
+     - +1.461 ns
+     - 4.939 ns of the half period
+     - +0.394 ns
+   * - s_ready output, 5.1 ns budget (model arc 8.860 ns from the clock
+       port, 5.68 ns after the latest mean arrival)
+     - +1.640 ns
+     - 11.160 ns
+     - -0.494 ns
+   * - s_valid setup at the loader's clock gate, 5.1 ns budget (model arc
+       2.864 ns)
+     - +1.606 ns
+     - 11.194 ns
+     - -0.528 ns
+   * - Data outputs m_valid, m_last and m_error, 5.8 ns budget (model
+       arcs 7.585 to 7.652 ns)
+     - +2.148 ns
+     - 10.652 ns
+     - +0.014 ns, before derates
+
+- Both full-cycle classes must gain at least 0.75 ns, and every path
+  within 0.75 ns of the worst at 12.8 ns joins them. A trial of release
+  1.3.1's RTL at 10.666 ns through synthesis and placement lists those
+  paths by class before any RTL change.
+- The port rows fail for a physical reason, which no RTL change reaches.
+  The s_ready register drives its pin over about 5.7 ns of path, and the
+  loader's clock gate sits near the root of the tree, so its enable, which
+  takes s_valid with no register in between (section The loader's clock),
+  is checked against an early clock. A copy of the s_ready register beside
+  the west pins drives the port alone, the loader's gate is fed from a late
+  branch of the tree with the s_valid term beside it, and the ``m_*``
+  registers stand beside the east pins. The layout measures the port paths
+  against the budgets, not the models.
+- No stage is added to the decoder reset. ``u_dec_reset_sync`` keeps its
+  two flops, so the clk_dec domain leaves reset at the second clk_dec edge
+  after dec_rst_n rises and a codeword's first word can be taken at the
+  fourth, as the testbench checks. The recovery paths are met in the
+  distribution instead, with the synchronizer beside the middle of the
+  band and a buffered reset tree. A copy of the second flop near far
+  registers takes the first flop's output after a full period, has its own
+  bypass mux under dont_touch, and joins the scan shift check's bypass step
+  (section Test bypass).
+- The half-cycle SRAM read is the grade's floor. It needs 4.939 ns of the
+  half period on the typical-only view, so a clock above about 101 MHz
+  (2 x 4.939 = 9.878 ns) would need the read captured a cycle later. Its
+  figures remain estimates.
+- Each decoder's state-metric recursion stays one cycle. At 12.8 ns it was
+  not among the five worst paths (run 18). If it binds at 10.666 ns, it is
+  restructured within the cycle (the compare formed in parallel with the
+  sums, the correction read in parallel with the select, parallel-prefix
+  adders) and never split, because a two-cycle recursion would halve the
+  rate of every half.
+- The limits of 0.6 ns of skew and 3.5 ns of insertion delay stand. The
+  skew limit is now 5.6% of the period, so the tree aims at release
+  1.3.1's 0.327 ns at ss (run 26).
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+An SRAM's power grows with its access rate, which grows with the clock by
+93.75 / 78.125 = 1.2. The allowance for each SRAM, in the IR-drop analysis
+and in the power figure alike, is therefore 5 x 1.2 = 6 mW, 60 mW for the
+ten, and the static IR-drop limit of 2% on each rail is checked with it.
+
+Power at the workload with the memory test idle is held at most 150 mW.
+The goal of releases 1.3 and 1.3.1, 121.5 mW, is 71.5 mW of cells (the
+SRAMs' own Liberty energy included) and 50 mW of SRAM allowance. Both
+scale with the clock, to 85.8 mW and 60 mW, and the 4.2 mW left (4.9% of
+the 85.8 mW) is for the pipeline registers and the stronger drivers of the
+shorter period.
+
+Added pipeline stages
+^^^^^^^^^^^^^^^^^^^^^
+
+No pipeline stage has been added for release 1.4. The RTL leaves 20
+cycles of an iteration to the bound (section Iteration schedule and cycle
+budget), so any stage that is added is listed here with its unit and its
+cost in cycles of one iteration at PPM-16 and rate 1/2.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1115,8 +1417,9 @@ registers were tried and left out: each drives registers spread along a
 macro's 683 um data face, and the clock tree could not balance them within
 the insertion limit (run 18).
 Note that s_valid enters the loader's gate enable with no register in
-between, so its 5.1 ns input budget leaves 7.7 ns, less uncertainty and the
-gate's setup, to reach the gate.
+between, so its 5.1 ns input budget leaves 7.7 ns at 78.125 MHz and
+5.566 ns at 93.75 MHz, less uncertainty and the gate's setup, to reach the
+gate.
 
 Every gate is open while the clk_dec reset is asserted. A reset that is
 already low at power-up has no falling edge, and a register behind a stopped
@@ -1300,8 +1603,15 @@ finish. A two-flop synchronizer is certain to see a level only if it lasts
 three periods of its clock, so each reset lasts at least three periods of
 the other domain's clock: 3 x 20 = 60 ns for dec_rst_n and 3 x 12.8 = 38.4 ns
 for HRESETn. Its own domain needs less, because both resets assert
-asynchronously. What a reset of one domain alone does is specified in
-*SCPPM decoder block: ports and registers*, section Resets.
+asynchronously. The figures are the same in both grades. The 60 ns of
+dec_rst_n count HCLK periods, which do not change. At 93.75 MHz three
+clk_dec periods are 3 x 10.666 = 31.998 ns, about 32.0 ns, but HRESETn
+keeps 38.4 ns, which is 3.6 clk_dec periods there and so still enough. We
+keep the longer figure because the testbench applies HRESETn for exactly
+38.4 ns, so a shorter minimum would stand untested, and because the chip
+top then needs one figure for either grade. What a reset of one domain
+alone does is specified in *SCPPM decoder block: ports and registers*,
+section Resets.
 
 The memory test (release 1.3) leaves both figures as they are:
 
@@ -1317,8 +1627,9 @@ The memory test (release 1.3) leaves both figures as they are:
 - HRESETn clears the request at once. A START can set it again only once
   the HCLK half has left reset, two HCLK edges after HRESETn rises, so the
   request stays low for longer than HRESETn itself. With HRESETn at 38.4 ns
-  or more, that is three clk_dec periods, so ``request_seen`` is certain to
-  fall before the request can change again. The acknowledge's
+  or more, that is at least three clk_dec periods in either grade, so
+  ``request_seen`` is certain to fall before the request can change
+  again. The acknowledge's
   synchronizer resets to 1, so that no request is set until it has
   sampled the real acknowledge, two HCLK edges after the HCLK half's
   release. A START written before then waits in the register file
@@ -1334,9 +1645,10 @@ and leaves both figures as they are:
 - ``mask_hold`` can now change at a write that waits, also while the HCLK
   half is in reset. After HRESETn alone the first such write ends at the
   second HCLK edge after HRESETn rises at the earliest, that is at least
-  38.4 + 20 ns after it fell, while ``request_seen`` has fallen within
-  three clk_dec periods (38.4 ns) of the fall, and the last take that the
-  old request can cause is at the third clk_dec edge after it. While
+  38.4 + 20 = 58.4 ns after it fell, while ``request_seen`` has fallen
+  within three clk_dec periods of the fall (38.4 ns, or 32.0 ns at
+  93.75 MHz), and the last take that the old request can cause is at the
+  third clk_dec edge after it. While
   dec_rst_n holds the clk_dec domain in reset, no take can happen at all.
   A write that waits otherwise happens only with the request low and the
   acknowledge high, that is while a test runs, which took its mask at its
@@ -1539,6 +1851,47 @@ The test's status is kept on clk_dec and joins the status copy: RUNNING,
 DONE, the fail bits and the record from the sequencer and the wrappers. A
 read of MEMTEST_STATUS or MEMTEST_FAILURE returns the fields of one copy,
 apart from PENDING, which is live.
+
+Every crossing counts edges of the clock on each side, so its figures in
+edges and cycles hold in both grades. An HCLK period is 1.5625 clk_dec
+periods at 78.125 MHz and 1.875 at 93.75 MHz, so an interval that also
+counts clk_dec edges is shorter in the faster grade. The table gives the
+longest that each interval can be, rounded to 0.1 ns. The constraints
+bound every path between the clocks to one clk_dec period, the shorter of
+the two, 12.8 ns or 10.666 ns.
+
+.. list-table:: Crossing intervals, upper bounds
+   :header-rows: 1
+
+   * - Interval
+     - Edges
+     - 78.125 MHz
+     - 93.75 MHz
+   * - HCLK edge that sets the memory test's request to the take, block idle
+     - Fifth or sixth clk_dec edge
+     - 76.8 ns
+     - 64.0 ns
+   * - First slot word to the HCLK edge that copies CONFIG
+     - One clk_dec edge to the crossing's request, then the fourth or
+       fifth HCLK edge
+     - 112.8 ns
+     - 110.7 ns
+   * - First slot word to the codeword's load copy
+     - As above, the acknowledge at the fifth or sixth HCLK edge after the
+       request, then the fourth or fifth clk_dec edge after it
+     - 196.8 ns
+     - 184.0 ns
+   * - Event on clk_dec to the status copy that shows it
+     - The snapshot taken at the event's own edge, which misses it,
+       arrives at the third or fourth HCLK edge. The next is taken at the
+       third or fourth clk_dec edge after that and arrives at the third or
+       fourth HCLK edge after it
+     - 211.2 ns
+     - 202.7 ns
+
+Both grades therefore stay within the interface's figures of 12 HCLK
+cycles (240 ns) for a CONFIG write that a codeword may or may not take and
+16 HCLK cycles (320 ns) for the age of the status copy.
 
 Edge-metric port
 ~~~~~~~~~~~~~~~~
@@ -1959,7 +2312,8 @@ Power grid
   strap lands on each. A row's macros share these edges, apart from the
   metric memory's north edge, which gets a short pair of its own.
 - The static IR drop must stay within 2% of the supply on each rail, with
-  5 mW for each SRAM. The drops of the levels add, so the block is measured
+  5 mW for each SRAM at 78.125 MHz and 6 mW at 93.75 MHz (section The
+  93.75 MHz grade). The drops of the levels add, so the block is measured
   from its met5 straps as ideal sources, and the chip top's grid has what
   the block leaves of the 2%.
 

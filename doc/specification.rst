@@ -1250,68 +1250,70 @@ results.
      - Slack at 12.8 ns
      - Period needed
      - Slack at 10.666 ns, projected
+     - Slack at 10.666 ns, routed trial (run 27)
    * - Register to register, worst
      - +1.387 ns
      - 11.413 ns
      - -0.747 ns
+     - +0.707 ns
    * - Reset recovery from ``u_dec_reset_sync`` to the interleaver's port
        registers
      - +1.463 ns
      - 11.337 ns
      - -0.671 ns
+     - +2.870 ns
    * - SRAM read from the falling edge to the read-data register, against
        the half period (6.4 ns, 5.333 ns), estimate
      - +1.461 ns
      - 4.939 ns of the half period
      - +0.394 ns
+     - +1.698 ns
    * - s_ready output, 5.1 ns budget (model arc 8.860 ns from the clock
        port, 5.68 ns after the latest mean arrival)
      - +1.640 ns
      - 11.160 ns
      - -0.494 ns
+     - +1.980 ns
    * - s_valid setup at the loader's clock gate, 5.1 ns budget (model arc
        2.864 ns)
      - +1.606 ns
      - 11.194 ns
      - -0.528 ns
+     - +0.790 ns
    * - Data outputs m_valid, m_last and m_error, 5.8 ns budget (model
        arcs 7.585 to 7.652 ns)
      - +2.148 ns
      - 10.652 ns
      - +0.014 ns, before derates
+     - +2.905 ns
 
-- Both full-cycle classes must gain at least 0.75 ns, and every path
-  within 0.75 ns of the worst at 12.8 ns joins them. A trial of release
-  1.3.1's RTL at 10.666 ns through synthesis and placement lists those
-  paths by class before any RTL change.
-- The port rows fail for a physical reason, which no RTL change reaches.
-  The s_ready register drives its pin over about 5.7 ns of path, and the
-  loader's clock gate sits near the root of the tree, so its enable, which
-  takes s_valid with no register in between (section The loader's clock),
-  is checked against an early clock. A copy of the s_ready register beside
-  the west pins drives the port alone, the loader's gate is fed from a late
-  branch of the tree with the s_valid term beside it, and the ``m_*``
-  registers stand beside the east pins. The layout measures the port paths
-  against the budgets, not the models.
+- The trial of release 1.3.1's RTL at 10.666 ns (run 27) met every class
+  through placement and routing with no RTL or floorplan change. Synthesis
+  maps the RTL for the shorter clock and the flow's repair sizes the rest,
+  so the projection from paths built for 12.8 ns does not hold. The worst
+  routed path runs from the metric memory's read register into the inner
+  extrinsic's state sums at +0.707 ns, and 1,041 endpoints lie within
+  0.75 ns of it.
+- The port paths have their budgets with margin where placement puts
+  their registers (s_valid +0.790 ns, s_ready +1.980 ns, ``m_*``
+  +2.905 ns), so no port register is copied or placed by hand and the
+  loader's clock gate stays on the tree as the clock-tree stage puts it.
+  The layout measures the port paths against the budgets, counted from the
+  mean register clock arrival, not against the models.
 - No stage is added to the decoder reset. ``u_dec_reset_sync`` keeps its
   two flops, so the clk_dec domain leaves reset at the second clk_dec edge
   after dec_rst_n rises and a codeword's first word can be taken at the
-  fourth, as the testbench checks. The recovery paths are met in the
-  distribution instead, with the synchronizer beside the middle of the
-  band and a buffered reset tree. A copy of the second flop near far
-  registers takes the first flop's output after a full period, has its own
-  bypass mux under dont_touch, and joins the scan shift check's bypass step
-  (section Test bypass).
+  fourth, as the testbench checks. Its recovery paths are met by the
+  buffered reset tree that repair builds (+2.870 ns routed), so the second
+  flop is not copied.
 - The half-cycle SRAM read is the grade's floor. It needs 4.939 ns of the
   half period on the typical-only view, so a clock above about 101 MHz
   (2 x 4.939 = 9.878 ns) would need the read captured a cycle later. Its
   figures remain estimates.
-- Each decoder's state-metric recursion stays one cycle. At 12.8 ns it was
-  not among the five worst paths (run 18). If it binds at 10.666 ns, it is
-  restructured within the cycle (the compare formed in parallel with the
-  sums, the correction read in parallel with the select, parallel-prefix
-  adders) and never split, because a two-cycle recursion would halve the
-  rate of every half.
+- Each decoder's state-metric recursion stays one cycle, because a
+  two-cycle recursion would halve the rate of every half. At 10.666 ns the
+  four recursions have +0.844 to +1.144 ns routed (run 27), so none is
+  restructured.
 - The limits of 0.6 ns of skew and 3.5 ns of insertion delay stand. The
   skew limit is now 5.6% of the period, so the tree aims at release
   1.3.1's 0.327 ns at ss (run 26).
@@ -1957,8 +1959,10 @@ named in its commit. One has been made since, at commit f6656ae after run
 07: the two identical register FIFO modules became one, and the top gained
 assertions for the clock-gate rule. Synthesis gave the same netlist, and the
 iteration figure stayed at 12,480 cycles. Release 1.3's RTL froze at commit
-4d30a6b, after its first full pass through layout and sign-off (run 22);
-no RTL change has followed it.
+4d30a6b, after its first full pass through layout and sign-off (run 22).
+Release 1.3.1 changed it as a patch on the routed database, and release
+1.4 takes that patch into the RTL (commit 0e6cfe9) with no other change,
+since its trial at 10.666 ns asked for none (run 27).
 
 Figures in this section were computed from the kit's views: macro sizes and
 pin positions from the SRAM LEF files, and track pitches and layer

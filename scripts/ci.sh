@@ -42,7 +42,11 @@ step() {
 }
 
 # SIGN-OFF ON THE SOURCES
-step signoff-sources signoff run signoff/scppm_decoder_94mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+# It waits on the simulator's build and the mutants, so it runs beside the flow.
+signoff run signoff/scppm_decoder_94mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci \
+  > "$LOGS/signoff-sources.log" 2>&1 &
+sources=$!
+sources_start=$SECONDS
 
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then
@@ -64,6 +68,11 @@ else
     record "$key" 1 "not run: the flow failed"
   done
 fi
+
+wait "$sources"
+sources_status=$?
+record signoff-sources "$sources_status" \
+  "$(tail -1 "$LOGS/signoff-sources.log") ($((SECONDS - sources_start)) s, $LOGS/signoff-sources.log)"
 
 if [ "${#unlisted[@]}" -gt 0 ]; then
   echo "failures not listed in signoff/pending: ${unlisted[*]}"

@@ -274,7 +274,7 @@ module xprop_tb;
     if (failures > 0) begin
       $fatal(1, "FAIL xprop: %0d of 4 reset phases failed", failures);
     end
-    $display("xprop: 4 reset phases passed");
+    $display("xprop: 4 reset phases passed, clk_dec period %0.3f ns", DEC_PERIOD);
     $finish;
   end
 

@@ -729,11 +729,7 @@ A stage on the inner window path costs a cycle in every second window rather
 than every window, because the forward recursion may run one window ahead of
 the backward recursion's last one, so half the delay is hidden. An outer
 window stage is hidden where the bank stalls already hold the backward
-recursion, which is not the case at rate 2/3. The two window figures were
-also measured on copies of the RTL with the stage put in (the forward window
-count and windows_written each delayed by one register), which gave 12,512
-and 12,481 cycles at PPM-16, rate 1/2, as the model does. Those copies are
-not kept.
+recursion, which is not the case at rate 2/3.
 
 ITER_MAX
 --------
@@ -1419,9 +1415,11 @@ registers were tried and left out: each drives registers spread along a
 macro's 683 um data face, and the clock tree could not balance them within
 the insertion limit (run 18).
 Note that s_valid enters the loader's gate enable with no register in
-between, so its 5.1 ns input budget leaves 7.7 ns at 78.125 MHz and
-5.566 ns at 93.75 MHz, less uncertainty and the gate's setup, to reach the
-gate.
+between. Its 5.1 ns input budget counts from the registers' mean clock
+arrival, while the loader's gate hangs near the root of the tree and is
+clocked about 2.0 ns earlier at ss (run 27), so the enable has about 5.7 ns
+at 78.125 MHz and 3.5 ns at 93.75 MHz, less uncertainty and the gate's
+setup, to reach the gate.
 
 Every gate is open while the clk_dec reset is asserted. A reset that is
 already low at power-up has no falling edge, and a register behind a stopped

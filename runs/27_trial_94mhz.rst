@@ -23,10 +23,11 @@ Synthesis and placement
 
 Synthesis gave 1,889 cells more than at 12.8 ns (48,913) for the same
 11,046 registers. Its estimate names HRESETn's recovery into the register
-file, a path that starts at the AHB budget of 11 ns and that the layout
-meets by 4.9 ns once the tree is built (below); its next path, the memory
-test's compare into a fail bit, is estimated at -0.25 ns and placed at
-+0.96 ns. The placement (8_detail_place, clocks ideal, the placement's
+file through the reset synchronizer's test bypass, a path that functional
+mode's case analysis disables, so the layout's timer has no such path
+(HRESETn's recovery into the register file proper is +4.907 ns routed,
+below). Its next path, the memory test's compare into a fail bit, is
+estimated at -0.25 ns and placed at +0.96 ns. The placement (8_detail_place, clocks ideal, the placement's
 estimate of the wires) meets every clk_dec path:
 
 .. list-table:: Worst path of each class, placed (8_detail_place, ss, clocks ideal)
@@ -166,6 +167,21 @@ each would cost cycles, scan or a new bypass for nothing measured. The
 20 cycles of margin to the 12,500-cycle bound stay as they are. The full
 flow and sign-off of this RTL follow as release 1.4 (run 28).
 
-Not checked here: power, IR drop, the own checks and the bench on the
-netlists, which the full sign-off runs; the SRAM figures rest on the
+The clock tree was not judged here, and the trial's tree fails the
+project's own check (``make clock-tree`` on this database, read after this
+record was first written): 0.841 ns of clk_dec skew at ss between register
+and SRAM clock pins, 0.527 ns among the registers alone, against the
+0.6 ns limit and 1.3.1's 0.327 ns. Sign-off's clocks check, which holds
+port-path registers near the mean, passes with 0.558 ns. The cause and
+the fix are in run 28; neither is an RTL change.
+
+The figures in the tables come from scripts/path_classes.tcl, which read
++0.707 ns for the worst path where sign-off's timer reads +0.694 ns on the
+same path. The script then had no class for the clock gates' enables or
+the scan ports in functional mode, and its register-to-register rows took
+in crossing paths from HCLK; it has both classes and clk_dec launches
+alone since.
+
+Not checked here: power, IR drop, the other own checks and the bench on
+the netlists, which the full sign-off runs; the SRAM figures rest on the
 typical-only view.

@@ -56,13 +56,13 @@ foreach inst [get_cells *] {
     lappend units $unit
   }
 }
-puts $report "\nregister to register, clk_dec, worst path ending in each unit"
+puts $report "\nregister to register, launched on clk_dec, worst path ending in each unit"
 foreach unit [lsort $units] {
   set ends [get_pins -quiet -hierarchical "$unit.*/D"]
   if {[llength $ends] == 0} {
     continue
   }
-  write_class $report $unit [find_timing_paths -from [all_registers -clock_pins] -to $ends \
+  write_class $report $unit [find_timing_paths -from [all_registers -clock clk_dec -clock_pins] -to $ends \
     -path_delay max -group_path_count 1]
 }
 
@@ -107,6 +107,19 @@ write_class $report "SRAM inputs, worst of ten macros" \
   [find_timing_paths -to [get_pins -of_objects $macros -filter "direction == input"] \
     -path_delay max -group_path_count 1]
 
+# CLOCK GATE ENABLES
+puts $report "\nclock gate enables"
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"]
+write_class $report "unit and table gates" \
+  [find_timing_paths -to [get_pins -of_objects [get_cells $gate_cells -filter "full_name !~ *ram*"] -filter "direction == input && name == GATE"] \
+    -path_delay max -group_path_count 1]
+write_class $report "SRAM port gates" \
+  [find_timing_paths -to [get_pins -of_objects [get_cells $gate_cells -filter "full_name =~ *ram*"] -filter "direction == input && name == GATE"] \
+    -path_delay max -group_path_count 1]
+write_class $report "loader gate, from s_valid" \
+  [find_timing_paths -from [get_ports s_valid] -to [get_pins -hierarchical u_loader_gate.u_cell/GATE] \
+    -path_delay max -group_path_count 1]
+
 # PORT GROUPS
 # The constraints count each budget from the mean register clock arrival.
 puts $report "\nport groups against their budgets"
@@ -117,6 +130,8 @@ foreach {label ports direction} {
   "m_valid, m_data, m_last, m_error (5.8 ns)" {m_valid m_data[*] m_last m_error} out
   "AHB inputs (11.0 ns)"                      {HSEL HADDR[*] HTRANS[*] HWRITE HSIZE[*] HWDATA[*] HREADY} in
   "AHB outputs and irq (11.0 ns)"             {HRDATA[*] HREADYOUT HRESP irq} out
+  "scan inputs in func (5.1 ns)"              {scan_in[*]} in
+  "scan outputs in func (5.8 ns)"             {scan_out[*]} out
 } {
   if {$direction eq "in"} {
     set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1]

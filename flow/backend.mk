@@ -24,6 +24,10 @@ export CLOCK_TREE_INVERTERS = sky130_fd_sc_hd__*inv_*
 export CLOCK_GATE_TRIALS = 24
 # The buffers tried for the feed of each SRAM port gate
 export CLOCK_GATE_FEED_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+# Slew at a port gate's clock pin, estimated at placement, above which a feed is not
+# tried: the second ECO round sizes drivers above 0.64 ns (15% under the 0.75 ns
+# limit), and routed feed slews came up to 0.12 ns above their estimates
+export CLOCK_GATE_FEED_MAX_SLEW = 0.5
 # How much later than the median branch a weak inverter's registers may come
 export CLOCK_LATE_MARGIN = 0.15
 # How much later than the latest register a hung gate may make the registers below it

@@ -338,7 +338,10 @@ puts "clock tree: $resized weak inverters on late branches made size 16"
 # late. A gate's own delay is 0.3 to 0.5 ns at the slow corner, about two inverters.
 # Two inverters of the tree move the pin by about 0.4 ns, and the smaller buffers fill
 # the steps between. With one size, twelve nets and one pass, the pins spread from
-# 0.13 ns before the registers' mean to 0.21 ns after it.
+# 0.13 ns before the registers' mean to 0.21 ns after it. A feed whose slew the routed
+# database's repair would cure is not tried, since the cure moves the pin: at
+# 10.666 ns four clkbuf_4 feeds on 1,200 um of wire came in at 0.83 to 0.88 ns of
+# slew, were sized up in the second ECO round, and took their macro pins 0.5 ns early.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -535,6 +538,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       estimate_parasitics -placement
       foreach feed_master $feed_masters {
         $feed swapMaster $feed_master
+        if {[get_property [get_pins "$name/CLK"] slew_max_rise] > $::env(CLOCK_GATE_FEED_MAX_SLEW)} {
+          continue
+        }
         set miss [expr {max([gate_miss $inst], [net_latest $net] - $latest_limit)}]
         if {$miss < [lindex $best 0]} {
           set best [list $miss [$net getName] $feed_master]

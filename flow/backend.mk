@@ -47,6 +47,11 @@ export ECO_SLEW_MARGIN = 15
 # The constraints' design limit on slew, which the second round holds with that margin
 export ECO_MAX_TRANSITION = 0.75
 
+# Margin of the lower layers blocked round a trunk net's stray shape while it is routed
+# again, and the rounds tried; 1 um reached a neighbour's pin access
+export CLOCK_TRUNK_STRAY_MARGIN = 0.2
+export CLOCK_TRUNK_STRAY_ROUNDS = 3
+
 # PLACEMENT BEHIND THE TREE
 export NPC_PADDED_CELLS = sky130_fd_sc_hd__and2_0
 

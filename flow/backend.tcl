@@ -241,6 +241,102 @@ proc clip_frame {side supplies layer column} {
   }]
 }
 
+# TRUNK STRAYS
+# The router can still take a trunk net down to met1 or met2 outside its own cells
+# where the trunk layers above are taken: at 10.666 ns it ran one 2 um down on met1
+# across a neighbouring tree inverter (run 28). Such a net loses its wire and is
+# routed again with the lower layers blocked over each stray shape and a margin round
+# it. The blockages then go, and the router mends what it left against them.
+proc trunk_strays {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+  set strays {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set pieces {}
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend pieces [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } else {
+      lappend pieces [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    foreach piece $pieces {
+      lassign $piece layer x1 y1 x2 y2
+      if {[$layer getType] ne "ROUTING" || [$layer getName] in $::env(CLOCK_TRUNK_LAYERS)} {
+        continue
+      }
+      set inside 0
+      foreach box $boxes {
+        if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend strays [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $strays
+}
+
+proc repair_trunk_strays {drc_report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [expr {int($::env(CLOCK_TRUNK_STRAY_MARGIN) * [$block getDbUnitsPerMicron])}]
+  for {set round 1} {$round <= $::env(CLOCK_TRUNK_STRAY_ROUNDS)} {incr round} {
+    set blockages {}
+    set nets {}
+    foreach net [clock_trunk_nets] {
+      set strays [trunk_strays $net]
+      if {![llength $strays]} {
+        continue
+      }
+      lappend nets $net
+      foreach stray $strays {
+        lassign $stray x1 y1 x2 y2
+        foreach layer $::env(CLOCK_TRUNK_FRAME_LAYERS) {
+          lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        }
+      }
+    }
+    puts "clock trunks: round $round, [llength $nets] nets with wire off the trunk layers outside their cells[expr {[llength $nets] ? ": [join [lmap net $nets {$net getName}] {, }]" : ""}]"
+    if {![llength $nets]} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -or_seed $::env(ROUTE_SEED)
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    detailed_route -output_drc $drc_report -or_seed $::env(ROUTE_SEED)
+  }
+  foreach net [clock_trunk_nets] {
+    if {[llength [trunk_strays $net]]} {
+      stop_flow "clock trunk [$net getName] still has wire off the trunk layers outside its cells"
+    }
+  }
+}
+
 proc unframe_trunk_cells {} {
   set removed 0
   foreach obstruction [[ord::get_db_block] getObstructions] {

@@ -22,6 +22,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr ro
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/11_antenna.rpt]
 }
 puts "antenna violations after detailed routing: $violations"
+repair_trunk_strays $::env(REPORTS_DIR)/11_route_drc.rpt
 unframe_trunk_cells
 
 check_supply_pins

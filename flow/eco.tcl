@@ -143,6 +143,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr ro
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antenna.rpt]
 }
 puts "eco: antenna violations $violations"
+repair_trunk_strays $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt
 unframe_trunk_cells
 
 # FILL

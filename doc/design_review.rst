@@ -28,7 +28,11 @@ of release 1.3.1's plan. V1 to V12 come from two reviews of 1.3.1's
 specification, made before its RTL patch landed, each by a reviewer who had
 no part in the change and worked from the requirements and the changed
 sections alone. Their first finding changed the design: a START that meets
-a running test now waits in every case.
+a running test now waits in every case. M1 to M4 come from a reading of
+release 1.3.1 as built, W1 to W5 from the review of release 1.4's plan for
+the 93.75 MHz grade, and X1 to X7 from a review of 1.4's specification and
+its trial at 10.666 ns (run 27), made before the layout was closed by a
+reviewer who had no part in either.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -894,3 +898,162 @@ planned until that run passes, and then names the run.
      - None needed after V1: the decision no longer reads the status copy.
      - None needed
      - Closed by V1
+   * - M1
+     - Review rows V6, V7 and V11 have no bench case, and V5 is run only at
+       dec_rst_n's minimum length, so dec_rst_n around a START that meets a
+       pending one and s_valid held through a test with a START waiting are
+       stated outcomes that no run shows.
+     - Minor
+     - Bench cases in the next functional release. The bench is held
+       unchanged for the 93.75 MHz grade.
+     - Bench memtest_start with the cases of V5 to V7 and V11
+     - Open: the bench is held for release 1.4
+   * - M2
+     - V6's stated outcome is a MASK that mixes the bits of two writes when
+       dec_rst_n's asynchronous assertion reaches the crossing in the setup
+       window of a START that meets a pending one, because ``mask_hold`` has
+       no reset and its enable reads the reset ``request``. That is neither
+       write's value.
+     - Minor
+     - A reset-qualified enable, or a MASK taken from one write alone, in the
+       next functional release.
+     - As M1
+     - Open: the bench and the function are held for release 1.4
+   * - M3
+     - Mutant survivors 31 and 109 of 1.3.1's draw have no test, and the
+       verdicts of mutants 2 and 31 differed between two runs of one draw, so
+       some verdict depends on something that the draw does not fix.
+     - Note
+     - The cause is analysed for release 1.4 with no bench change; tests for
+       the survivors come with the next functional release.
+     - Mutant runs of one draw repeated (run 28)
+     - Cause found (run 29): mutant 2's proof needs 21 to 24 s of sign-off's 24 s limit and is stopped when it shares a core, and mutant 31 is drawn only when 2 is proved; the score is 27 of 30 either way. No test added, the bench being held
+   * - M4
+     - CI took 32 min against the aim of about 20, of which release 1.3.1's
+       lock, design and bench added about 10.
+     - Note
+     - CI checks one configuration, and the sources' sign-off runs beside
+       the flow to placement.
+     - CI time in the runs table
+     - CI runs one configuration, the sources' sign-off beside the flow; its time is in run 30
+   * - W1
+     - A stage added to the decoder reset releases the domain one edge later,
+       so the first word after dec_rst_n is taken at release + 5, and the
+       bench's exact checks (release + 4, in memtest_resets and twice in
+       memtest_start) fail. A stage behind the synchronizer's bypass would
+       also reset flops in shift.
+     - Serious
+     - No reset stage. The recovery paths are met by the buffered reset tree
+       (+2.870 ns routed in the trial), so the second stage is not copied.
+     - Bench memtest_resets and memtest_start at 10.666 ns; scan shift
+       check's bypass step
+     - Passed (run 28): memtest_resets and memtest_start at 10.666 ns; scan shift check's bypass step, 1,667 and 208 flops
+   * - W2
+     - At 10.666 ns, from 1.3's model arcs and the mean register clock
+       arrival, s_ready's output, s_valid's setup at the loader's gate and
+       m_error were projected at -0.49, -0.53 and +0.02 ns, paths that no RTL
+       change reaches.
+     - Serious
+     - Measured at the trial's placement and routing against sign-off's
+       budgets: every port path has margin with the registers where
+       placement puts them (run 27), so no register is copied or placed by
+       hand.
+     - Sign-off port budgets in func at ss; the trial record's port rows
+     - Passed (run 28): sign-off slack in func at ss; port paths +0.612 to +5.248 ns against their budgets
+   * - W3
+     - The functional SDC's clock, the crossings' and dec_rst_n's bounds, the
+       own checks' clk_dec period, the integration notes' figures, the
+       HRESETn length derivation and the memory test's 393.3 us all read
+       the old clock.
+     - Minor
+     - Each is derived again for 10.666 ns: constraints, one period setting
+       for the own checks and probes, the specification, interface and
+       integration notes with both grades' figures.
+     - Sign-off sdc and constrained checks; the own checks' logs show
+       10.666 ns
+     - Passed (run 28): sign-off sdc and constrained; the four-state reset check reads clk_dec period 10.666 ns, the gate check's bench runs at 10.666 ns
+   * - W4
+     - The schedule model gave 12,344 cycles where the RTL takes 12,480, so a
+       stage costing a cycle per inner window passes the model at 12,407 and
+       takes 12,543 on the RTL.
+     - Minor
+     - The model gains the RTL's pipeline and handshake cycles and matches
+       the RTL in every format and lane count, and counts a proposed stage.
+     - ``make iteration-probe`` (model against the RTL, every format) and
+       its bad inputs
+     - Passed: 18 of 18 rows equal, four bad inputs refused (commit f986b67)
+   * - W5
+     - The 71.5 mW called logic includes the SRAMs' own Liberty energy, and 5%
+       of 85.8 mW is 4.29, not 4.2.
+     - Note
+     - Wording corrected; the 150 mW goal stands, since both parts scale
+       with the clock.
+     - Power at the workload
+     - Passed (run 28): 144.89 mW, of which 84.89 mW cells and SRAM Liberty energy
+   * - X1
+     - The trial's routed tree fails the clk_dec skew limit by the project's
+       own check: 0.841 ns at ss between register and SRAM clock pins
+       (0.527 ns among registers), against 0.6 ns and 1.3.1's 0.327 ns. Four
+       port-1 clock pins arrive 0.6 ns before the registers' mean, and the
+       trial record did not say so.
+     - Serious
+     - Two causes in the clock-tree stage, both fixed there. Four port-gate
+       feeds were clkbuf_4 on 1,200 um of wire at 0.83 to 0.88 ns of slew,
+       which the second ECO round sized up, taking their pins 0.5 ns early:
+       a feed above 0.5 ns of estimated slew is no longer tried. The tree
+       builder launched the memory test's 139 registers 0.35 ns early for
+       timing: it now builds without looking at the data paths.
+     - ``make clock-tree`` at ss, tt and ff on the routed database
+     - Passed (run 28): 0.550, 0.280 and 0.180 ns at ss, tt and ff, limit 0.6 ns; 1.3.1's 0.327 ns not reached
+   * - X2
+     - The specification's budget table gave the s_valid row +0.790 ns,
+       which is s_valid to the s_ready register; the loader gate's own
+       enable check had +1.196 ns.
+     - Minor
+     - The row gives the gate's enable check, from the path classes' gate
+       class.
+     - ``make path-classes`` on the routed database
+     - Fixed in the specification: +0.975 ns at the gate (run 28)
+   * - X3
+     - The path-class script had no class for the clock gates' enables or
+       the scan ports in functional mode (scan_out[9] +0.811 ns was the
+       second tightest port path), and its register-to-register rows took in
+       HCLK crossings.
+     - Minor
+     - Classes for unit, table and SRAM port gates, the loader gate from
+       s_valid, and scan ports in func; register rows launched on clk_dec
+       alone.
+     - ``make path-classes`` on the routed database
+     - Passed (run 28): gate classes, scan_out[9] +0.628 ns
+   * - X4
+     - The specification said s_valid's budget leaves 5.566 ns to reach the
+       loader's gate at 93.75 MHz, but the gate is clocked about 2 ns before
+       the registers' mean, from which the budget counts, so the room is
+       about 3.5 ns before uncertainty and setup.
+     - Minor
+     - Section Clock gates gives the room from the gate's own clock.
+     - Timing of s_valid to the loader gate's enable at ss
+     - Fixed in the specification; +0.975 ns at ss (run 28)
+   * - X5
+     - The trial record read synthesis's worst path (HRESETn into the register
+       file) as met by 4.9 ns in layout, but that path runs through the reset
+       synchronizer's bypass, which functional mode disables, and the 4.9 ns
+       belongs to another path.
+     - Note
+     - Record corrected.
+     - None needed
+     - Fixed in run 27
+   * - X6
+     - The specification cited measurements on RTL copies with a stage put
+       in that no record or probe keeps.
+     - Note
+     - The sentence is removed. The model's stage figures stand on their own.
+     - None needed
+     - Fixed in the specification
+   * - X7
+     - The specification quoted the path-class script's +0.707 ns for the
+       worst path, where sign-off reads +0.694 ns on the same database.
+     - Note
+     - The routed column quotes sign-off's figures.
+     - Sign-off slack
+     - Fixed in the specification: sign-off's +0.637 ns (run 28)

@@ -1237,7 +1237,10 @@ at ss (run 22, the largest table value of each arc, so pessimistic), with
 each budget counted from the mean clock arrival at the registers (2.85 to
 3.18 ns) and 0.38 ns of uncertainty, and they take the favourable end of
 that range. All port figures are therefore projections, not layout
-results.
+results. The last column is release 1.4's routed database: its first row
+is sign-off's worst setup slack, and the others are the worst paths of
+their class on the same database with its slow extraction, the s_valid
+row at the loader gate's own enable check.
 
 .. list-table:: Setup and recovery by path class, ss
    :header-rows: 1
@@ -1246,53 +1249,53 @@ results.
      - Slack at 12.8 ns
      - Period needed
      - Slack at 10.666 ns, projected
-     - Slack at 10.666 ns, routed trial (run 27)
+     - Slack at 10.666 ns, release 1.4 routed (run 28)
    * - Register to register, worst
      - +1.387 ns
      - 11.413 ns
      - -0.747 ns
-     - +0.707 ns
+     - +0.637 ns
    * - Reset recovery from ``u_dec_reset_sync`` to the interleaver's port
        registers
      - +1.463 ns
      - 11.337 ns
      - -0.671 ns
-     - +2.870 ns
+     - +2.850 ns
    * - SRAM read from the falling edge to the read-data register, against
        the half period (6.4 ns, 5.333 ns), estimate
      - +1.461 ns
      - 4.939 ns of the half period
      - +0.394 ns
-     - +1.698 ns
+     - +1.159 ns
    * - s_ready output, 5.1 ns budget (model arc 8.860 ns from the clock
        port, 5.68 ns after the latest mean arrival)
      - +1.640 ns
      - 11.160 ns
      - -0.494 ns
-     - +1.980 ns
+     - +2.473 ns
    * - s_valid setup at the loader's clock gate, 5.1 ns budget (model arc
        2.864 ns)
      - +1.606 ns
      - 11.194 ns
      - -0.528 ns
-     - +0.790 ns
+     - +0.975 ns
    * - Data outputs m_valid, m_last and m_error, 5.8 ns budget (model
        arcs 7.585 to 7.652 ns)
      - +2.148 ns
      - 10.652 ns
      - +0.014 ns, before derates
-     - +2.905 ns
+     - +2.873 ns
 
 - The trial of release 1.3.1's RTL at 10.666 ns (run 27) met every class
   through placement and routing with no RTL or floorplan change. Synthesis
   maps the RTL for the shorter clock and the flow's repair sizes the rest,
-  so the projection from paths built for 12.8 ns does not hold. The worst
-  routed path runs from the metric memory's read register into the inner
-  extrinsic's state sums at +0.707 ns, and 1,041 endpoints lie within
-  0.75 ns of it.
+  so the projection from paths built for 12.8 ns does not hold. In release
+  1.4 the worst path runs into the outer decoder's forward recursion
+  (+0.637 ns at sign-off), and 645 endpoints lie within 0.75 ns of the
+  worst (run 28).
 - The port paths have their budgets with margin where placement puts
-  their registers (s_valid +0.790 ns, s_ready +1.980 ns, ``m_*``
-  +2.905 ns), so no port register is copied or placed by hand and the
+  their registers (s_valid +0.612 ns to the s_ready register and +0.975 ns
+  to the loader gate, s_ready +2.473 ns, ``m_*`` +2.873 ns, run 28), so no port register is copied or placed by hand and the
   loader's clock gate stays on the tree as the clock-tree stage puts it.
   The layout measures the port paths against the budgets, counted from the
   mean register clock arrival, not against the models.
@@ -1300,19 +1303,21 @@ results.
   two flops, so the clk_dec domain leaves reset at the second clk_dec edge
   after dec_rst_n rises and a codeword's first word can be taken at the
   fourth, as the testbench checks. Its recovery paths are met by the
-  buffered reset tree that repair builds (+2.870 ns routed), so the second
-  flop is not copied.
+  buffered reset tree that repair builds (+2.850 ns routed, run 28), so
+  the second flop is not copied.
 - The half-cycle SRAM read is the grade's floor. It needs 4.939 ns of the
   half period on the typical-only view, so a clock above about 101 MHz
   (2 x 4.939 = 9.878 ns) would need the read captured a cycle later. Its
   figures remain estimates.
 - Each decoder's state-metric recursion stays one cycle, because a
   two-cycle recursion would halve the rate of every half. At 10.666 ns the
-  four recursions have +0.844 to +1.144 ns routed (run 27), so none is
+  four recursions have +0.654 to +0.954 ns routed (run 28), so none is
   restructured.
 - The limits of 0.6 ns of skew and 3.5 ns of insertion delay stand. The
   skew limit is now 5.6% of the period, so the tree aims at release
-  1.3.1's 0.327 ns at ss (run 26).
+  1.3.1's 0.327 ns at ss (run 26). Release 1.4's tree reaches 0.550 ns at
+  ss with a latest arrival of 3.153 ns (run 28), within the limits but
+  not at the aim.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -1327,7 +1332,10 @@ The goal of releases 1.3 and 1.3.1, 121.5 mW, is 71.5 mW of cells (the
 SRAMs' own Liberty energy included) and 50 mW of SRAM allowance. Both
 scale with the clock, to 85.8 mW and 60 mW, and the 4.2 mW left (4.9% of
 the 85.8 mW) is for the pipeline registers and the stronger drivers of the
-shorter period.
+shorter period. Release 1.4 draws 144.89 mW at the workload: 84.89 mW of
+cells and SRAM Liberty energy (22.08 mW of it the SRAMs') and the 60 mW
+allowance. Its static drop is 0.996% on VDD and 0.993% on VSS, both worst
+at u_ext_ram2 (run 28).
 
 Added pipeline stages
 ^^^^^^^^^^^^^^^^^^^^^

@@ -313,3 +313,38 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 666,921
      - 1.3's placement
+   * - `27 <27_trial_94mhz.rst>`_
+     - 1.3.1's RTL with the waiting START in rtl/, at 10.666 ns (release 1.4)
+     - Trial through placement and routing to 14_eco; worst paths by class
+       against the plan's projection, every class met with no RTL change;
+       the own clock-tree check fails (0.841 ns at ss)
+     - 0.694
+     - 0.00
+     - 0.125
+     - 0
+     - 0 router, deck not run
+     - not measured
+     - not measured
+   * - `28 <28_closure_94mhz.rst>`_
+     - As run 27 (release 1.4)
+     - Working build to GDS: clock-tree feeds and builder mended, trunk
+       strays routed again; SIGNOFF PASS with every own check passing, pins
+       equal to 1.3.1's, record rows written
+     - 0.637
+     - 0.00
+     - 0.145
+     - 0
+     - 0 router, 0 deck
+     - 670,049
+     - 50.88% start, 56.79% placed
+   * - `29 <29_mutant_verdicts.rst>`_
+     - 1.3.1's patched RTL, bench at 10.666 ns
+     - Mutants check alone, repeated proofs of mutants 2 and 31: the
+       verdicts depend on one proof's processor time
+     -
+     -
+     -
+     -
+     -
+     -
+     -

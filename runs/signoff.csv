@@ -46,3 +46,19 @@ scppm_decoder_1v3v1,setup_slack_ns,1.38665
 scppm_decoder_1v3v1,synth_cells,49157
 scppm_decoder_1v3v1,timed_endpoints,60303
 scppm_decoder_1v3v1,wire_length_um,3.72457e+06
+scppm_decoder_94mhz,bench_iteration_cycles,12480
+scppm_decoder_94mhz,bench_memtest_cycles,30725
+scppm_decoder_94mhz,cell_area_um2,670049
+scppm_decoder_94mhz,core_area_um2,4.35525e+06
+scppm_decoder_94mhz,die_area_um2,4.44738e+06
+scppm_decoder_94mhz,die_aspect_ratio,1.4
+scppm_decoder_94mhz,excepted_endpoints,4278
+scppm_decoder_94mhz,exceptions,11
+scppm_decoder_94mhz,hold_slack_ns,0.144779
+scppm_decoder_94mhz,max_delays_ns,60.666
+scppm_decoder_94mhz,period_ns,10.666
+scppm_decoder_94mhz,power_mw,144.885
+scppm_decoder_94mhz,setup_slack_ns,0.636676
+scppm_decoder_94mhz,synth_cells,50792
+scppm_decoder_94mhz,timed_endpoints,60299
+scppm_decoder_94mhz,wire_length_um,3.77617e+06

@@ -6,8 +6,9 @@ deep-space optical receiver chip, which carries four copies. It iterates an
 accumulate-PPM BCJR and a four-state convolutional BCJR through the
 standard's quadratic permutation interleaver, stops early on the CRC-32, and
 streams the decoded bits to the frame processor. It is hardened flat on
-sky130 (sky130_fd_sc_hd) at 78.125 MHz, with ten SRAM macros, under the
-product's manufacturability rules.
+sky130 (sky130_fd_sc_hd), with ten SRAM macros, under the product's
+manufacturability rules: release 1.4 at 93.75 MHz, and release 1.3.1 at
+78.125 MHz.
 
 ![Routed block](doc/layout.png)
 
@@ -15,6 +16,7 @@ product's manufacturability rules.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.4 | HEAD (build inputs; release run 30 to name the commit) | New implementation for the 93.75 MHz grade (clk_dec 10.666 ns) on 1.3.1's function, pins, outline, macro places, power grid and chains: the waiting START in rtl/, constraints and own checks at the new period, the clock tree's gate feeds and builder mended, clock trunks kept on met3 and met4 by a second route | SIGNOFF PASS in the working build, every own check passing, pins equal to 1.3.1's (run 28); release run 30 from a fresh clone to follow |
 | 1.3.1 | dd047ab (build inputs) | Functional ECO on the routed 1.3 database: a START that the memory test's crossing cannot take waits in a new HCLK register and is served, also after either reset and during a running test; 73 gates and one scan flop added, 93 gates removed | SIGNOFF PASS, every own check passing (release run 26) |
 | 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | SIGNOFF PASS, every own check passing (release run 23) |
 | 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
@@ -22,24 +24,79 @@ product's manufacturability rules.
 | 1.1 | e5b0e7a (tag v1.1) | Functional ECO on the routed 1.0 database: the loader's clock gate closes | SIGNOFF PASS, configuration scppm_decoder_1v1, also at the release bars (run 16) |
 | 1.0 | 9f09d28 (tag v1.0) | First hand-off | SIGNOFF OPEN, mutant bar (run 13) |
 
-At HEAD, `make signoff` builds release 1.3 from a clean build folder to GDS
-and the hand-off views, signs it off and runs the project's own checks on
-its database, then builds release 1.3.1's ECO on that routed database,
-signs it off with signoff/scppm_decoder_1v3v1.toml and runs the own checks
-and the pin comparison against 1.3 on it. `make eco-handoff` builds 1.3.1's
-views into build/flow/handoff_1v3v1/. The earlier releases build from their commits (tags do not
-travel with every clone), each in a worktree with a build folder of its
-own:
+Each grade has its release, and the chip takes the views of the one that
+matches its clk_dec:
 
-    git worktree add ../scppm-1v2v1 1939d9c  # 1.2.1; 1.1 is e5b0e7a, 1.0 is 9f09d28
-    cd ../scppm-1v2v1 && mkdir -p /var/cache/scppm-1v2v1 && ln -s /var/cache/scppm-1v2v1 build
-    make signoff                             # at 1939d9c: 1.2, its sign-off, then the ECO and 1.2.1's
+| Grade | clk_dec | Release | Configuration |
+|---|---|---|---|
+| 93.75 MHz | 10.666 ns | 1.4 | signoff/scppm_decoder_94mhz.toml, at HEAD |
+| 78.125 MHz | 12.8 ns | 1.3.1 | signoff/scppm_decoder_1v3v1.toml, at 9bf5b36 |
 
-At 1939d9c, `make eco-handoff` builds 1.2.1's views into
-build/flow/handoff_1v2v1/; its ECO stages (flow/release.mk, flow/spare_*.tcl),
-the patch eco/reset_bypass.patch and the configuration
-signoff/scppm_decoder_1v2v1.toml are not at HEAD, since rtl/ now carries the
-patched bypass. At e5b0e7a, `make eco-handoff` builds 1.1's.
+At HEAD, `make signoff` builds release 1.4 from a clean build folder to GDS
+and the hand-off views, signs it off with signoff/scppm_decoder_94mhz.toml,
+runs the project's own checks on its database and compares its pins with
+a reference release's abstract (`PINS_REFERENCE_LEF=FILE`, 1.3.1's). The
+earlier releases build from their commits (tags do not travel with every
+clone), each in a worktree with a build folder of its own. Releases 1.3 and
+1.3.1 build from 9bf5b36, and their sign-off records are runs 23 and 26:
+
+    git worktree add ../scppm-1v3v1 9bf5b36   # 1.3 and 1.3.1; 1.2.1 is 1939d9c, 1.1 e5b0e7a, 1.0 9f09d28
+    cd ../scppm-1v3v1 && mkdir -p /var/cache/scppm-1v3v1 && ln -s /var/cache/scppm-1v3v1 build
+    make signoff                              # at 9bf5b36: 1.3, its sign-off, then the ECO and 1.3.1's
+    make eco-handoff                          # 1.3.1's views into build/flow/handoff_1v3v1/
+
+At 9bf5b36, `make handoff` builds 1.3's views and `make eco-handoff`
+1.3.1's; 1.3's and 1.3.1's configurations, 1.3.1's ECO stages
+(flow/release.mk, flow/logic_eco.tcl, scripts/logic_eco.py) and its patches
+in eco/ are not at HEAD, since rtl/ and tb/ now carry the patches. At
+1939d9c, `make signoff` builds 1.2 and 1.2.1 and `make eco-handoff` 1.2.1's
+views; at e5b0e7a, `make eco-handoff` builds 1.1's.
+
+## Release 1.4
+
+A receiver derivative runs its slot synchronizer at 3.0 GHz, so four
+blocks take up to 1,800 codewords a second and each has 2.22 ms a
+codeword. At clk_dec = 3.0 GHz / 32 = 93.75 MHz that is the same 208,333
+cycles as at 78.125 MHz, so every cycle figure of the specification
+stands (*SCPPM decoder block: specification*, section The 93.75 MHz
+grade). Release 1.4 closes the block at that clock; 1.3.1 stays the
+78.125 MHz release.
+
+- **Function and bench.** 1.3.1's waiting START moves into rtl/ as it
+  stood in eco/start_wait.patch (0e6cfe9), and tb/ is 1.3.1's bench with
+  its patch folded in, held unchanged. design.json runs 1.3.1's twelve
+  bench lines, each with `+period_ns=10.666`. No other RTL change was made.
+- **Trial (run 27).** The RTL went through synthesis, placement and
+  routing at 10.666 ns before any change. The plan's projection from
+  1.3.1's paths (the inner extrinsic's pattern maxima at -0.75 ns, reset
+  recovery at -0.67 ns, s_ready and s_valid at the loader's gate about
+  -0.5 ns) did not hold: synthesized and repaired for the shorter clock,
+  every class met, the port paths with 0.6 to 2.9 ns of their budgets
+  left. No pipeline stage, reset stage, copied register or hand-placed
+  port register was added, so the iteration keeps its 12,480 cycles.
+- **Clock tree (run 28).** The trial's tree failed the project's skew
+  limit (0.841 ns at ss against 0.6 ns), found by a review of the trial
+  (design review X1). Four SRAM port-gate feeds had been chosen at 0.83 to
+  0.88 ns of slew, and the routed database's second ECO round sized them
+  up, taking their macro pins 0.5 ns early: a feed above 0.5 ns of
+  estimated slew is no longer tried. The tree builder had launched the
+  memory test's 139 registers 0.35 ns early, spending skew on timing: it
+  now builds without looking at the data paths. Skew is 0.550 ns at ss,
+  within the limit but above 1.3.1's 0.327 ns (Known limitations).
+- **Clock trunks (run 28).** The router took one trunk net 2 um down to
+  met1 across a neighbouring tree inverter. Routing now routes such a net
+  again with the lower layers blocked over its stray shapes.
+- **Period.** The constraints, the crossings' and dec_rst_n's bounds, the
+  own checks' and probes' clk_dec period (one setting, `DEC_PERIOD_NS`)
+  and every document figure in time that counts clk_dec cycles are derived
+  again for 10.666 ns, with both grades' figures where they differ.
+- **Schedule model.** The model now counts the RTL's pipeline and
+  handshake cycles and equals the RTL in every format and lane count
+  (12,480 at PPM-16, rate 1/2, 16 lanes), checked by `make
+  iteration-probe`, and it prices a proposed stage (design review W4).
+- **Power.** The SRAM allowance is 6 mW a macro, scaled with the access
+  rate, and the goal at the workload is 150 mW (specification, section
+  Power and IR drop).
 
 ## Release 1.3.1
 
@@ -208,7 +265,9 @@ clock tree could not balance them.
 
 ## Targets
 
-Figures of 1.3.1 come from its release run (run 26, a fresh clone of
+Figures of 1.4 come from its working build (run 28); the release run
+from a fresh clone (run 30) is to follow. Figures of
+1.3.1 come from its release run (run 26, a fresh clone of
 dd047ab), or from the working build (run 25) where the release run gives
 no figure. Figures of 1.3 come from its release run (run 23, a fresh clone of
 1f28614), whose routed DEF is byte for byte the working build's, or from
@@ -217,37 +276,48 @@ commit 9f09d28), of 1.1 from run 16 (commit e5b0e7a), of 1.2 from run 19 (a
 fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 1939d9c).
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | 1.3 | 1.3.1 | Check |
-|---|---|---|---|---|---|---|---|---|
-| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
-| Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | 30,725 | bench, goals |
-| START after a reset, in every HCLK cycle to the tenth after its release, served | 1.3.1: every case the specification serves | | | | | fails | every case served; 1.3's RTL fails at the first START after each reset (run 25) | bench memtest_start |
-| Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | as 1.3 (memtest_faults unchanged) | bench memtest_faults |
-| Setup, clk_dec 12.8 ns and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | +1.387 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | +0.117 ns | slack (ff_n40C_1v95) |
-| scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | timed in shift (slack passes) | slack (shift) |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | 0.327 / 0.184 / 0.135 ns | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | 3.181 / 1.752 / 1.181 ns | make clock-tree |
-| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | as locked | goals |
-| Utilization at the start and placed | 48 +- 0.5% (1.3: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | 1.3's placement, 115 cells added and 93 removed | make check-floorplan |
-| Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | equal to 1.3's | make pins-compare |
-| Static IR drop per rail, 5 mW per SRAM | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | 0.83% | ir |
-| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | 0 (279 trunk nets) | make check-rules |
-| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
-| LVS | clean | clean | clean | clean | clean | clean | clean | lvs |
-| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | no misses after the second ECO round | electrical |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | 99.4% and 99.2% | coverage |
-| Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | 1.3's with 115 added and 93 removed | placement, size |
-| Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | 1.3's, none used | flow (detail placement) |
-| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
-| Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | as 1.3 | make gate-check |
-| Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | 1,667 and 208 flops | make scan-shift |
-| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | yes | crossings |
-| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | 121.00 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | SIGNOFF PASS, every own check passing, pins equal to 1.3's (release run 26) | |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.2.1 | 1.3 | 1.3.1 | 1.4 | Check |
+|---|---|---|---|---|---|---|---| --- |---|
+| Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | 12,480 | bench |
+| Memory test, s_ready low for a test from an idle block | 1.3: at most 30,725 cycles | | | | | 30,725 | 30,725 | 30,725 | bench, goals |
+| START after a reset, in every HCLK cycle to the tenth after its release, served | 1.3.1: every case the specification serves | | | | | fails | every case served; 1.3's RTL fails at the first START after each reset (run 25) | every case served at 10.666 ns | bench memtest_start |
+| Memory-test faults found as the model predicts | every case | | | | | 10 faults, one a bank, with each bank's record; the masked bank's fault not reported | as 1.3 (memtest_faults unchanged) | as 1.3.1, at 10.666 ns | bench memtest_faults |
+| Setup, clk_dec 12.8 ns (1.4: 10.666 ns) and HCLK 20 ns, 5% OCV | slack at least 0 | +1.12 ns | +1.12 ns | +1.443 ns | +1.443 ns | +1.403 ns | +1.387 ns | +0.637 ns at 10.666 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.137 ns | +0.138 ns | +0.121 ns | +0.121 ns | +0.117 ns | +0.117 ns | +0.145 ns | slack (ff_n40C_1v95) |
+| scan_en from shift to capture, both edges | timed, slack at least 0 | untimed | untimed | untimed | untimed | timed in shift (slack passes) | timed in shift (slack passes) | timed in shift (slack passes) | slack (shift) |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.269 / 0.135 / 0.092 ns (registers) | 0.267 / 0.134 / 0.092 ns (registers) | 0.466 / 0.252 / 0.180 ns | 0.466 / 0.252 / 0.180 ns | 0.327 / 0.183 / 0.135 ns | 0.327 / 0.184 / 0.135 ns | 0.550 / 0.280 / 0.180 ns (aim 0.33 ns at ss not reached) | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns (1.3: 3.35 ns planned) | 3.160 / 1.760 / 1.184 ns | 3.173 / 1.767 / 1.188 ns | 3.254 / 1.815 / 1.220 ns | 3.254 / 1.815 / 1.220 ns | 3.177 / 1.750 / 1.180 ns | 3.181 / 1.752 / 1.181 ns | 3.153 / 1.744 / 1.164 ns | make clock-tree |
+| Outline (locked) | 2,495.26 x 1,782.33 um, 1.4:1 | as locked | as locked | as locked | as locked | as locked | as locked | as locked | goals |
+| Utilization at the start and placed | 48 +- 0.5% (1.3 and 1.4: 50.4 +- 0.5%), placed 8 points more at most | 48% | 48% | 48% | 48% | 50.43% and 56.58% | 1.3's placement, 115 cells added and 93 removed | 50.88% and 56.79% | make check-floorplan |
+| Pins, pin order | the previous release's | | | equal to 1.1's | equal to 1.2's (frozen) | equal to 1.2.1's | equal to 1.3's | equal to 1.3.1's | make pins-compare |
+| Static IR drop per rail, 5 mW per SRAM (1.4: 6 mW) | at most 2% | 0.98% | 0.97% | 0.83% | 0.83% | 0.83% | 0.83% | 0.996% (6 mW per SRAM) | ir |
+| Clock-trunk wire outside met3 and met4 | 0 | 0 (235 trunk nets) | 0 (235 trunk nets) | 6 met2 shapes (2.32 um), open | 0 (245 trunk nets) | 0 (279 trunk nets) | 0 (279 trunk nets) | 0 (296 trunk nets) | make check-rules |
+| Block wiring on reserved met4 tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make check-rules |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | routing, drc |
+| LVS | clean | clean | clean | clean | clean | clean | clean | clean | lvs |
+| Slew, capacitance, fanout | Liberty and SDC limits | no misses | no misses | no misses | no misses | no misses after the second ECO round | no misses after the second ECO round | no misses after the second ECO round | electrical |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | 99.5% and 99.2% | 99.6% and 99.3% | 99.6% and 99.4% | 99.4% and 99.2% | 99.4% and 99.2% | 99.4% and 99.2% | coverage |
+| Cells | 72,000 at most | 58,147 placed | 58,175 placed | 57,727 placed, and 220 spare cells | 57,727 placed, and 220 spare cells | 48,507 with buffers and ties aside (sign-off size; 48,903 synthesized), and 364 spare cells | 1.3's with 115 added and 93 removed | 50,309 with buffers and ties aside (sign-off size; 50,792 synthesized), 64,764 placed | placement, size |
+| Spare group within 100 um of every reset synchronizer and SRAM wrapper | 1.3 | | | | | 28 groups, farthest target 79.5 um | 1.3's, none used | 29 groups, farthest target 75.6 um | flow (detail placement) |
+| Timing models against the flat routed netlist | not optimistic by more than 0.02 ns | within 0.005 ns or pessimistic | within 0.005 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | within 0.02 ns or pessimistic | make views-check |
+| Clock gates closed in workload, ahb and framing | above 0; the memory test's always | loader gate 0 | 3 gates | 28 gates, each above 0 | 28 gates, each above 0; port, inner-side and table rules hold | 29 gates; the memory test's closed in every workload cycle; port rules hold in the memory-test run | as 1.3 | as 1.3, at 10.666 ns | make gate-check |
+| Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | 1,667 and 208 flops | 1,667 and 208 flops | make scan-shift |
+| dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | yes | yes | crossings |
+| Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW; 1.4: at most 150 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | 121.00 mW | 144.89 mW | power, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | SIGNOFF PASS, every own check passing, pins equal to 1.3's (release run 26) | SIGNOFF PASS, every own check passing, pins equal to 1.3.1's (working build, run 28) | |
+
+Closed in 1.4, SIGNOFF PASS in the working build with every own check
+passing and pins equal to 1.3.1's (run 28): everything that 1.3.1 closed, now at
+93.75 MHz, with the bench held and passing at 10.666 ns on the RTL and both
+netlists, pins equal to 1.3.1's, and design review W1 to W5 and X1 to X7
+(the 1.4 review's clock tree, path classes and document faults).
+signoff/pending is empty. Left as they are, and listed below: the clock
+tree's skew of 0.550 ns at ss against 1.3.1's 0.327 ns (within the 0.6 ns
+limit), M1 and M2 (bench cases and MASK rule for the next functional
+release, since the bench is held), mutant survivors without a new test,
+the bench's run time against 40 s, and CI's time against 20 min.
 
 Closed in 1.3.1, SIGNOFF PASS from a fresh clone with every own check
 passing and pins equal to 1.3's (run 26): everything that 1.3 closed, and
@@ -290,16 +360,17 @@ which no change of the design can lower.
 
 ## Hand-off views
 
-`make handoff` builds release 1.3's views into build/flow/handoff/ from
+`make handoff` builds release 1.4's views into build/flow/handoff/ from
 the last routed stage (14_eco), and `make signoff` builds them, runs the
 sign-off configuration and then the project's own checks on that database.
 The SDCs name each port budget's reference register, resolved on the routed
 database at the slow and fast corners, and source nothing from the sign-off
 tool. The views are described for the chip top in *SCPPM decoder block:
-integration notes*. Against 1.2.1's timing models, 219 of the 244 arcs at
-ss_100C_1v60 move by more than 0.05 ns and eight are new, on HWDATA[15:12],
-which MASK now reads (runs/22_views_diff.txt, from `make views-diff`); the
-chip top must take the 1.3 models whole.
+integration notes*. They are for the 93.75 MHz grade; a chip that runs
+clk_dec at 78.125 MHz takes 1.3.1's, built from 9bf5b36. Against 1.3.1's
+timing models, 220 of the 252 arcs at ss_100C_1v60 move by more than
+0.05 ns and none is new (runs/28_views_diff.txt, from `make views-diff`);
+the chip top must take the 1.4 models whole.
 
 | View | File | Make target |
 |---|---|---|
@@ -314,57 +385,50 @@ chip top must take the 1.3 models whole.
 
 ## Known limitations
 
-- Release 1.3's timing models differ from 1.2.1's in 219 of 244 arcs by
-  more than 0.05 ns at ss_100C_1v60, and eight arcs are new
-  (runs/22_views_diff.txt). HCLK's tree is later than in 1.2 (1.286 ns at
-  ss against 0.953 ns on placement estimates), so the AHB inputs' setup arcs
-  grow by up to 1.28 ns, inside their 11 ns budget. The chip top must take
-  the 1.3 models whole.
+- Release 1.4's clk_dec tree has 0.550 ns of skew at ss (0.280 ns at tt,
+  0.180 ns at ff), within the 0.6 ns limit but not at the aim of 1.3.1's
+  0.327 ns. The spread lies among the leaves: u_ext_ram0's port-1
+  read-data registers 0.3 ns early on a leaf of five sinks, u_slot_ram0's
+  read-data registers and three spare flops late behind a chain of size-2
+  inverters. Three changes of the tree stage moved no sink and were left
+  out (run 28).
+- Release 1.4's timing models differ from 1.3.1's in 220 of 252 arcs at
+  ss_100C_1v60 by more than 0.05 ns (runs/28_views_diff.txt). The chip top
+  must take the 1.4 models whole, and 1.3.1's views stay the ones for
+  78.125 MHz.
+- The bench is held for the 93.75 MHz grade, so design review M1 and M2
+  stay open: V6, V7 and V11 have no bench case, V5 runs at dec_rst_n's
+  minimum length only, and V6's MASK can mix two writes when dec_rst_n
+  meets a START that meets a pending one.
+- The mutant bar passes at 27 of 30 and 17 of 20 on the 1.4 RTL, with
+  survivors 25, 29, 31, 94, 98 and 109 as in release run 26. Mutants 2
+  and 31 (registers never reset, neither reachable by any input) share one
+  place in the draw: mutant 2's proof that it changes no output needs 21
+  to 24 s of sign-off's 24 s limit and is stopped when it shares a core,
+  and 31 is drawn only when 2 is proved, so the survivor list can differ
+  between runs while the score stays (run 29). No new test was written,
+  the bench being held.
 - The memory test leaves out the byte masks (tied high), the slot banks'
   unused port 1, the port gates' wordline rule (design review R35) and the
-  decoder's own paths into the test multiplexers, which scan covers. In
-  release 1.3 a START in the first three HCLK cycles after HRESETn, or
-  after the clk_dec domain left reset until the crossing's HCLK half had
-  seen the acknowledge, was dropped; release 1.3.1 serves it. A START that
-  dec_rst_n meets in the setup and hold window of the edge that hands it
-  over may be served or cleared, and one already handed to the crossing is
-  cleared by dec_rst_n; the register sequence reads both as an abort. No
-  power figure is given with a test running.
-- The mutant bar passes at 27 of 30 and 17 of 20 on the new RTL (run 22).
-  The survivors lie in RTL that 1.3 did not change: the inner gate's tail
-  (25, power alone), a max* correction for differences that the metric
-  span never reaches (29), PPM-8's prior mask in the inner decoder (24,
-  where no input reaches, because the readers never fill a PPM-8 prior's
-  fourth entry, run 24), and merge tables 1 and 2 (94, 98; table 1 is
-  where no input reaches, and 98's forced runs pass while the interleaver's
-  own merge assertion fires, run 15). No new test was written for them in
-  this release.
+  decoder's own paths into the test multiplexers, which scan covers. A
+  START that dec_rst_n meets in the setup and hold window of the edge that
+  hands it over may be served or cleared, and one already handed to the
+  crossing is cleared by dec_rst_n; the register sequence reads both as an
+  abort. No power figure is given with a test running.
 - The fault behind the edge after each SRAM access (a row left open while
   its port is stopped) rests on the design review's SPICE of one column of
   the macro, which is not in the project; no check here can see a
   wordline, and the memory test cannot either.
 - The SRAMs' early dout change after a rising edge is timed only as an
-  estimate, from the kit model's arbitrary 1 ns, by `make timing-notes`
-  (+0.917 ns at ff at worst, run 22); sign-off times dout from the falling
-  edge.
+  estimate, from the kit model's arbitrary 1 ns, by `make timing-notes`;
+  sign-off times dout from the falling edge. The half-period SRAM read is
+  the 93.75 MHz grade's floor (+1.159 ns at ss, on the typical-only view).
 - The SRAM part of the power figure rests on a typical-only view whose
-  clock-pin energy does not depend on chip select, so the saving of the
-  port gates is an estimate of the view, not of silicon.
-- The bench's twelve runs take 74 s in sign-off against the 40 s that they
-  should stay under; the memory-test START sweep alone is nine full tests
-  and nine codewords (15.6 s). 1.3.1's bench, with the memory-test START
-  run (about 50 full tests), takes about 100 s (run 25).
-- 1.3.1's mutant draw over the patched RTL leaves 31 (the extrinsic
-  steps' window never reset) and 109 (a merge table's head match) alive
-  besides 25, 29, 94 and 98 (release run 26; in run 25 mutant 2, the
-  loader's word_index never reset, survived and 31 was caught; why the two
-  never-reset mutants' verdicts differ between the runs was not analysed).
-  They got no new test. Mutant 24 of 1.3's draw is judged equivalent in 1.3.1's, as run
-  24 argued.
-- 1.3.1's timing models move 35 arcs at ss by more than 0.05 ns against
-  1.3's, scan_out[9]'s clock-to-output by +1.40 ns and the AHB setup arcs
-  by up to +0.63 ns (runs/25_views_diff.txt). Release 1.3's views should not
-  be used for new work.
+  clock-pin energy does not depend on chip select, and 60 mW of the
+  144.89 mW is the locked allowance of 6 mW a macro.
+- The bench's twelve runs take 78 s in sign-off at 10.666 ns against the
+  40 s that they should stay under; the memory-test START run alone is
+  about 50 full tests.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).
@@ -372,10 +436,13 @@ chip top must take the 1.3 models whole.
   crossings and dec_rst_n itself (*SCPPM decoder block: integration
   notes*, section Timing models). 23 ports have no arc in the functional
   models, among them scan_en and test_mode, which that mode holds.
-- The design is 48,903 synthesized cells, against a first estimate of
-  36,000, mostly in the interleaver's read-merge-write tables and the
-  pipeline registers; the memory test added about 2,700 (*SCPPM decoder
+- The design is 50,792 synthesized cells at 10.666 ns (48,903 at 12.8 ns),
+  against a first estimate of 36,000, mostly in the interleaver's
+  read-merge-write tables and the pipeline registers (*SCPPM decoder
   block: specification*, section Unit structure).
+- CI takes longer than the aim of about 20 min (a run beside the working
+  build's sign-off took over 25 min; run 30 gives the figure); the sources' sign-off
+  (bench build, twelve runs, coverage and the mutant draw) is most of it.
 
 ## Documents
 
@@ -399,12 +466,18 @@ PDK are taken from the machine (`$PDK_ROOT`, `$FLOW_HOME`).
 
 The test command is `make ci`: sign-off of the sources (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence proof of the
-placed netlist, early sign-off of the placed DEF and the floorplan check.
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views of 1.3, runs its sign-off configuration and the project's
-own checks on that database (scan shift with the bypass step, four-state
-reset, clock tree, routed rules, rule script, timing models and the
-clock-gate check, `make own-checks`) and HCLK's tree. `make own-checks-bad`
+placed netlist, early sign-off of the placed DEF and the floorplan check,
+with the sources' sign-off running beside the flow. `make signoff
+PINS_REFERENCE_LEF=FILE` rebuilds every stage from a clean checkout to GDS
+and the hand-off views of 1.4, runs its sign-off configuration and the
+project's own checks on that database (scan shift with the bypass step,
+four-state reset, clock tree, routed rules, rule script, timing models and
+the clock-gate check, `make own-checks`), HCLK's tree and the pin
+comparison against the reference abstract (1.3.1's, from `make
+eco-handoff` at 9bf5b36). `make path-classes PATHS_STAGE=14_eco
+PATHS_SPEF=FILE` lists the worst path of each class, and `make
+iteration-probe` checks the schedule model against the RTL in every
+format. `make own-checks-bad`
 shows each own check failing on a planted fault; the gate check's bad
 inputs are RTL patches in tests/probes/bad/, among them the memory test's
 gate held open, and the scan shift check's a netlist with the bypass's

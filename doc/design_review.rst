@@ -947,7 +947,7 @@ planned until that run passes, and then names the run.
        (+2.870 ns routed in the trial), so the second stage is not copied.
      - Bench memtest_resets and memtest_start at 10.666 ns; scan shift
        check's bypass step
-     - Passed (run 28): memtest_resets and memtest_start at 10.666 ns; scan shift check's bypass step, 1,667 and 208 flops
+     - Passed (runs 28 and 30): memtest_resets and memtest_start at 10.666 ns; scan shift check's bypass step, 1,667 and 208 flops
    * - W2
      - At 10.666 ns, from 1.3's model arcs and the mean register clock
        arrival, s_ready's output, s_valid's setup at the loader's gate and
@@ -959,7 +959,7 @@ planned until that run passes, and then names the run.
        placement puts them (run 27), so no register is copied or placed by
        hand.
      - Sign-off port budgets in func at ss; the trial record's port rows
-     - Passed (run 28): sign-off slack in func at ss; port paths +0.612 to +5.248 ns against their budgets
+     - Passed (runs 28 and 30): sign-off slack in func at ss; port paths +0.612 to +5.248 ns against their budgets
    * - W3
      - The functional SDC's clock, the crossings' and dec_rst_n's bounds, the
        own checks' clk_dec period, the integration notes' figures, the
@@ -971,7 +971,7 @@ planned until that run passes, and then names the run.
        integration notes with both grades' figures.
      - Sign-off sdc and constrained checks; the own checks' logs show
        10.666 ns
-     - Passed (run 28): sign-off sdc and constrained; the four-state reset check reads clk_dec period 10.666 ns, the gate check's bench runs at 10.666 ns
+     - Passed (runs 28 and 30): sign-off sdc and constrained; the four-state reset check reads clk_dec period 10.666 ns, the gate check's bench runs at 10.666 ns
    * - W4
      - The schedule model gave 12,344 cycles where the RTL takes 12,480, so a
        stage costing a cycle per inner window passes the model at 12,407 and
@@ -989,7 +989,7 @@ planned until that run passes, and then names the run.
      - Wording corrected; the 150 mW goal stands, since both parts scale
        with the clock.
      - Power at the workload
-     - Passed (run 28): 144.89 mW, of which 84.89 mW cells and SRAM Liberty energy
+     - Passed (runs 28 and 30): 144.89 mW, of which 84.89 mW cells and SRAM Liberty energy
    * - X1
      - The trial's routed tree fails the clk_dec skew limit by the project's
        own check: 0.841 ns at ss between register and SRAM clock pins
@@ -1004,7 +1004,7 @@ planned until that run passes, and then names the run.
        builder launched the memory test's 139 registers 0.35 ns early for
        timing: it now builds without looking at the data paths.
      - ``make clock-tree`` at ss, tt and ff on the routed database
-     - Passed (run 28): 0.550, 0.280 and 0.180 ns at ss, tt and ff, limit 0.6 ns; 1.3.1's 0.327 ns not reached
+     - Passed (runs 28 and 30): 0.550, 0.280 and 0.180 ns at ss, tt and ff, limit 0.6 ns; 1.3.1's 0.327 ns not reached
    * - X2
      - The specification's budget table gave the s_valid row +0.790 ns,
        which is s_valid to the s_ready register; the loader gate's own

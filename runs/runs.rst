@@ -348,3 +348,15 @@ area, taps included, without the macros.
      -
      -
      -
+   * - `30 <30_release_1v4.rst>`_
+     - As run 27 (release 1.4)
+     - Release run from a fresh clone of f5210ff: SIGNOFF PASS (30 passed,
+       record 18 of 18), every own check passing, pins equal to 1.3.1's,
+       routed DEF byte for byte run 28's
+     - 0.637
+     - 0.00
+     - 0.145
+     - 0
+     - 0 router, 0 deck
+     - 670,049
+     - 50.88% start, 56.79% placed

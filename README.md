@@ -16,7 +16,7 @@ manufacturability rules: release 1.4 at 93.75 MHz, and release 1.3.1 at
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.4 | HEAD (build inputs; release run 30 to name the commit) | New implementation for the 93.75 MHz grade (clk_dec 10.666 ns) on 1.3.1's function, pins, outline, macro places, power grid and chains: the waiting START in rtl/, constraints and own checks at the new period, the clock tree's gate feeds and builder mended, clock trunks kept on met3 and met4 by a second route | SIGNOFF PASS in the working build, every own check passing, pins equal to 1.3.1's (run 28); release run 30 from a fresh clone to follow |
+| 1.4 | f5210ff (build inputs) | New implementation for the 93.75 MHz grade (clk_dec 10.666 ns) on 1.3.1's function, pins, outline, macro places, power grid and chains: the waiting START in rtl/, constraints and own checks at the new period, the clock tree's gate feeds and builder mended, clock trunks kept on met3 and met4 by a second route | SIGNOFF PASS, every own check passing, pins equal to 1.3.1's (release run 30) |
 | 1.3.1 | dd047ab (build inputs) | Functional ECO on the routed 1.3 database: a START that the memory test's crossing cannot take waits in a new HCLK register and is served, also after either reset and during a running test; 73 gates and one scan flop added, 93 gates removed | SIGNOFF PASS, every own check passing (release run 26) |
 | 1.3 | 1f28614 (build inputs) | New implementation on 1.2's pins, outline, budgets, macro places, power grid and chains: memory self-test of the ten SRAMs, scan_en timed from shift to capture, the reset bypass a kit cell in the RTL, spare groups by distance, stand-alone hand-off SDCs | SIGNOFF PASS, every own check passing (release run 23) |
 | 1.2.1 | 1939d9c (build inputs; tag v1.2.1 on cb7d090) | Metal-only ECO on the routed 1.2 database: the reset bypass's consensus term tied low, two clock trunk nets routed again on met3 and met4; no cell added, moved or removed | SIGNOFF OPEN: power goal alone (run 21) |
@@ -265,8 +265,9 @@ clock tree could not balance them.
 
 ## Targets
 
-Figures of 1.4 come from its working build (run 28); the release run
-from a fresh clone (run 30) is to follow. Figures of
+Figures of 1.4 come from its release run (run 30, a fresh clone of
+f5210ff), whose routed DEF is byte for byte the working build's, or from
+that working build (run 28) where the release run gives no figure. Figures of
 1.3.1 come from its release run (run 26, a fresh clone of
 dd047ab), or from the working build (run 25) where the release run gives
 no figure. Figures of 1.3 come from its release run (run 23, a fresh clone of
@@ -306,10 +307,10 @@ fresh clone of 24a088e), and of 1.2.1 from run 21 (a fresh clone of
 | Reset bypass seen resetting and releasing with test_mode high | every flop behind it | | | | | 1,667 and 208 flops | 1,667 and 208 flops | 1,667 and 208 flops | make scan-shift |
 | dec_rst_n reaches only its synchronizer in func | crossings | yes | yes | no, open | yes | yes | yes | yes | crossings |
 | Power, workload at tt_025C_1v80 | 1.2: at most 115 mW; 1.3: at most 121.5 mW; 1.4: at most 150 mW | 138.35 mW | 137.57 mW | 118.99 mW | 118.99 mW | 120.96 mW | 121.00 mW | 144.89 mW | power, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | SIGNOFF PASS, every own check passing, pins equal to 1.3's (release run 26) | SIGNOFF PASS, every own check passing, pins equal to 1.3.1's (working build, run 28) | |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: mutants | SIGNOFF PASS | SIGNOFF OPEN: power goal and crossings (run 19) | SIGNOFF OPEN: power goal alone (run 21) | SIGNOFF PASS, every own check passing (release run 23) | SIGNOFF PASS, every own check passing, pins equal to 1.3's (release run 26) | SIGNOFF PASS, every own check passing, pins equal to 1.3.1's (release run 30) | |
 
-Closed in 1.4, SIGNOFF PASS in the working build with every own check
-passing and pins equal to 1.3.1's (run 28): everything that 1.3.1 closed, now at
+Closed in 1.4, SIGNOFF PASS from a fresh clone with every own check
+passing and pins equal to 1.3.1's (run 30): everything that 1.3.1 closed, now at
 93.75 MHz, with the bench held and passing at 10.666 ns on the RTL and both
 netlists, pins equal to 1.3.1's, and design review W1 to W5 and X1 to X7
 (the 1.4 review's clock tree, path classes and document faults).

@@ -935,7 +935,7 @@ planned until that run passes, and then names the run.
      - CI checks one configuration, and the sources' sign-off runs beside
        the flow to placement.
      - CI time in the runs table
-     - CI runs one configuration, the sources' sign-off beside the flow; its time is in run 30
+     - Partly closed (run 30): CI runs one configuration, the sources' sign-off beside the flow, and takes 32 min alone on the machine, most of it the bench model's build; no check was left out
    * - W1
      - A stage added to the decoder reset releases the domain one edge later,
        so the first word after dec_rst_n is taken at release + 5, and the

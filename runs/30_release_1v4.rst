@@ -68,7 +68,13 @@ CI
 ``.ci/run`` on a fresh clone of 51cc4bd with an empty HOME, run beside the
 working build's sign-off and this run's first stages (later commits change
 records and documents alone): 22 passed, 0 failed, 32 min, of which the sources' sign-off took 1,935 s (the bench's build
-1,639 s of it, with the mutants check after). @CIALONE@
+1,639 s of it, with the mutants check after). A second run alone on the machine, on a fresh
+clone of 9b0a3fb (later commits change records and documents alone) with
+an empty environment but PATH, took 32 min: 22 passed, 0 failed. The
+sources' sign-off is most of it; its bench check alone took 1,540 s, nearly
+all of it the bench model's build, and the flow to placement, the
+equivalence proof and the early sign-off took about 2 min beside it. No
+check can be left out to reach the aim of about 20 min.
 
 Not checked
 -----------

@@ -74,9 +74,9 @@ grade). Release 1.4 closes the block at that clock; 1.3.1 stays the
   every class met, the port paths with 0.6 to 2.9 ns of their budgets
   left. No pipeline stage, reset stage, copied register or hand-placed
   port register was added, so the iteration keeps its 12,480 cycles.
-- **Clock tree (run 28).** The trial's tree failed the project's skew
-  limit (0.841 ns at ss against 0.6 ns), found by a review of the trial
-  (design review X1). Four SRAM port-gate feeds had been chosen at 0.83 to
+- **Clock tree (run 28).** The trial's tree failed the project's own
+  clock-tree check (0.841 ns of skew at ss against 0.6 ns; design review
+  X1). Four SRAM port-gate feeds had been chosen at 0.83 to
   0.88 ns of slew, and the routed database's second ECO round sized them
   up, taking their macro pins 0.5 ns early: a feed above 0.5 ns of
   estimated slew is no longer tried. The tree builder had launched the
@@ -318,7 +318,7 @@ signoff/pending is empty. Left as they are, and listed below: the clock
 tree's skew of 0.550 ns at ss against 1.3.1's 0.327 ns (within the 0.6 ns
 limit), M1 and M2 (bench cases and MASK rule for the next functional
 release, since the bench is held), mutant survivors without a new test,
-the bench's run time against 40 s, and CI's time against 20 min.
+the bench's run time against 40 s, and CI's 32 min against 20.
 
 Closed in 1.3.1, SIGNOFF PASS from a fresh clone with every own check
 passing and pins equal to 1.3's (run 26): everything that 1.3 closed, and
@@ -441,9 +441,10 @@ the chip top must take the 1.4 models whole.
   against a first estimate of 36,000, mostly in the interleaver's
   read-merge-write tables and the pipeline registers (*SCPPM decoder
   block: specification*, section Unit structure).
-- CI takes longer than the aim of about 20 min (a run beside the working
-  build's sign-off took over 25 min; run 30 gives the figure); the sources' sign-off
-  (bench build, twelve runs, coverage and the mutant draw) is most of it.
+- CI takes 32 min against the aim of about 20, on one configuration and
+  alone on the machine (run 30). The sources' sign-off is most of it, its
+  bench model's build about 25 min, and the flow runs beside it; no check
+  was left out to shorten it.
 
 ## Documents
 

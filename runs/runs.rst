@@ -352,7 +352,8 @@ area, taps included, without the macros.
      - As run 27 (release 1.4)
      - Release run from a fresh clone of f5210ff: SIGNOFF PASS (30 passed,
        record 18 of 18), every own check passing, pins equal to 1.3.1's,
-       routed DEF byte for byte run 28's
+       routed DEF byte for byte run 28's; CI on one configuration, alone,
+       32 min, 22 passed
      - 0.637
      - 0.00
      - 0.145

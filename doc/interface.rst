@@ -349,21 +349,22 @@ Register sequence
 
 #. Write MEMTEST_CONTROL with START at 1 and MASK set for the banks to
    leave out. The write may come in the first cycle after either reset or
-   both, as at power-up, and while a test runs: the START then waits in
-   the register file until the crossing can take it. A read of
+   both, as at power-up, while dec_rst_n is low, and while a test runs:
+   the START then waits in the register file until the crossing can take
+   it, or is taken and held until the clk_dec domain leaves reset. A read of
    MEMTEST_STATUS and MEMTEST_CONTROL after the write returns PENDING at 1
    and the MASK written. A different MASK means that another START was
    pending and this one was ignored.
 #. Read MEMTEST_STATUS until PENDING is 0. The test then holds the
-   memories, unless dec_rst_n cleared the START, which step 3 reads as an
-   abort. A running test, or a codeword that was being loaded, decoded or
+   memories, unless dec_rst_n has aborted it since, which step 3 reads as
+   an abort. A running test, or a codeword that was being loaded, decoded or
    sent, is finished first. PENDING also stays 1 while dec_rst_n is held
    low (DEC_RESET reads 1), so dec_rst_n must be released for the test to
    start.
 #. Wait 16 HCLK cycles, so that the status copy is newer than the take, and
    read MEMTEST_STATUS until DONE is 1 or RUNNING is 0. RUNNING and DONE
-   both at 0 mean that dec_rst_n aborted the test or cleared the START,
-   and the test must be started again.
+   both at 0 mean that dec_rst_n aborted the test, and the test must be
+   started again.
 #. FAILED and the fail bits of that read are the result, and
    MEMTEST_FAILURE holds the first failure, with VALID at 1 when FAILED is
    1.
@@ -389,11 +390,15 @@ Run time
    * - From the HCLK edge that takes the START, or hands a waiting START
        over, to the take, block idle
      - The fifth or sixth clk_dec edge after it
-   * - From a START written after a reset to the edge that hands it
+   * - From a START written after HRESETn to the edge that hands it
        over, block idle
-     - The fifth HCLK edge after HRESETn rises, or the fifth or sixth
-       after the clk_dec domain leaves reset, whichever is later. A START
-       written at or after that edge is taken at its own edge
+     - The third HCLK edge after HRESETn rises. A START written at or
+       after that edge is taken at its own edge
+   * - From a START written while dec_rst_n is low, or after it, to the
+       take, block idle before the reset
+     - The START is taken at its own edge. The take is at the fifth or
+       sixth clk_dec edge after that edge, or at the seventh clk_dec edge
+       after dec_rst_n rises, whichever is later
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
@@ -417,7 +422,9 @@ Where requests meet
 A START reaches clk_dec through a two-flop synchronizer. We count clk_dec
 edges from E0, the edge at which the request is first seen there
 (``request_seen`` high), which is the second or third clk_dec edge after
-the HCLK edge that takes the START or hands a waiting START over. The claim starts at E0+1, and the
+the HCLK edge that takes the START or hands a waiting START over, and for
+a request set while the clk_dec domain is in reset the second clk_dec edge
+after the domain leaves reset. The claim starts at E0+1, and the
 loader sees load_enable held low only after that edge. s_ready, if it was
 high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
 
@@ -471,55 +478,58 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        PENDING may be newer. A fail bit is set one clk_dec cycle before the
        record, so a copy made in that cycle shows FAILED at 1 with VALID at
        0. Once DONE reads 1 they agree. Two reads may come from two copies.
-   * - START while the HCLK half of the crossings is in reset, or before
-       its acknowledge synchronizer has seen the real acknowledge
-     - Served. The half is in reset while either reset is low, until two
-       HCLK edges after HRESETn rises, and until two or three HCLK edges
-       after the clk_dec domain leaves reset. Its acknowledge synchronizer
-       starts at 1 and sees the real acknowledge two HCLK edges after the
-       half's release. A START written before then waits in the register
-       file, with PENDING at 1 and MASK as written from the write, and is
-       handed over at the first HCLK edge at which the synchronized
-       acknowledge reads 0. The bus is never held. Table *START after a
+   * - START in the first two HCLK cycles after HRESETn rises, before the
+       acknowledge synchronizer has sampled the real acknowledge
+     - Served. The synchronizer starts at 1 and shows the real acknowledge
+       from the second HCLK edge after HRESETn rises. A START written
+       before then waits in the register file, with PENDING at 1 and MASK
+       as written, and is handed over at the first HCLK edge at which the
+       synchronized acknowledge reads 0, the third after HRESETn rises
+       when no test runs. The bus is never held. Table *START after a
        reset* gives each cycle.
-   * - dec_rst_n alone during a claim or a test, or while a START is
-       pending in the crossing
-     - The claim or test is aborted and does not start again. RUNNING,
-       DONE, the fail bits, the record, the crossing's request and MASK
-       are cleared, and PENDING reads 0. A START that waits in the
-       register file is kept: PENDING stays 1, MASK keeps its value, and
-       it is handed over and served after the reset. A START is therefore
-       lost to dec_rst_n only once it was handed to the crossing and its
-       test has not yet taken the memories, and the register sequence
-       reads that as an abort. The memories' contents are undefined, as
-       after any dec_rst_n, and the next codeword decodes exactly as after
-       a reset.
-   * - dec_rst_n falls, or reaches the HCLK half, within the setup and hold
-       window of the HCLK edge that takes a START or hands a waiting one
-       over
-     - Either outcome may occur. If the reset reaches the half before
-       that edge, the START waits (or goes on waiting) and is served after
-       the reset. If it reaches the half after that edge, it clears the
-       request that the edge set, as any pending request, and the START is
-       not served: PENDING and MASK read 0, and RUNNING and DONE stay 0,
-       which the register sequence reads as an abort.
-   * - dec_rst_n reaches the HCLK half within the setup and hold window of
-       a write of START that meets a pending START
-     - The pending request is cleared. The written START is ignored, or
-       waits and is served after the reset. If it waits, MASK may hold a
-       mix of the bits of both writes, and the test uses the MASK that a
-       read then returns.
+   * - dec_rst_n alone while a START is pending in the crossing or waits
+     - Kept. PENDING stays 1 and MASK keeps its value while dec_rst_n is
+       low, and the START is served once, with its own MASK, after the
+       clk_dec domain leaves reset (``request_seen`` at the second
+       clk_dec edge after the domain's release).
+   * - dec_rst_n alone during a claim, or during a test whose take the
+       HCLK half has not yet seen (PENDING still 1)
+     - The claim or test is aborted, and the START's request stays set,
+       so its test runs again, once, after the reset, with the same MASK.
+   * - dec_rst_n alone during a test whose take the HCLK half has seen
+       (PENDING 0)
+     - The test is aborted and does not start again. RUNNING, DONE, the
+       fail bits and the record are cleared, MASK keeps its value, and the
+       register sequence reads an abort. Whether the half has seen the take
+       is decided at the HCLK edge at which its acknowledge synchronizer
+       first takes the acknowledge in. When dec_rst_n falls in the setup
+       and hold window of that edge, either of the two rows applies.
+   * - START written while dec_rst_n is low, or in any cycle after it
+     - Served once, with its own MASK, unless another START is pending. A
+       START that meets the acknowledge of a test that the reset aborted
+       (the first two or three HCLK edges after dec_rst_n falls) waits and
+       is handed over once the synchronized acknowledge reads 0. Any other
+       is taken at its own edge. Either way its test starts only after the
+       clk_dec domain leaves reset. The memories' contents are undefined
+       after the reset, and the next codeword decodes exactly as after a
+       reset.
+   * - dec_rst_n falls in the setup and hold window of the HCLK edge that
+       decides a write of START, takes a START or hands a waiting one over
+     - No other outcome than above. The write's decision, ``request``,
+       ``waiting`` and MASK are taken from registers that dec_rst_n does
+       not reset and from the synchronized acknowledge, so MASK always
+       holds exactly one write's value (releases 1.3 to 1.4 could lose the
+       START or mix two writes' MASK bits here).
    * - dec_rst_n alone, then a START and a codeword's first word, each in
        the first cycle that can take it
      - Both are served, the codeword first. Its first word is taken at the
        second clk_dec edge after the clk_dec domain leaves reset. The START
-       can be written in any cycle, also while dec_rst_n is low; it waits
-       and is handed over at the fifth or sixth HCLK edge after the clk_dec
-       domain leaves reset, since the HCLK half leaves reset two or three
-       HCLK edges after the clk_dec domain and its acknowledge synchronizer
-       needs two more, and it is seen on clk_dec two or three clk_dec edges
-       later still. The codeword is loaded, decoded and sent, and the test
-       runs after it.
+       can be written in any cycle, also while dec_rst_n is low. It is
+       taken at once (or waits two or three HCLK edges if a test was
+       aborted) and is seen on clk_dec at the second clk_dec edge after
+       the domain leaves reset, too late for the codeword's first word,
+       which the loader has taken by then. The codeword is loaded, decoded
+       and sent, and the test runs after it.
    * - HRESETn alone while a test runs
      - The test runs to its end. PENDING and MASK read 0 until a START is
        written. The copied fields read 0 until the first copy after the
@@ -537,11 +547,11 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        served after it, as in the row above. DONE and the fail bits keep
        the values of the last test that ran.
    * - Both resets together
-     - As dec_rst_n alone, with the waiting START cleared too. The block
-       starts idle with the reset values of every register, and no test
-       starts until a START is written.
+     - As dec_rst_n alone, with the pending or waiting START and MASK
+       cleared by HRESETn. The block starts idle with the reset values of
+       every register, and no test starts until a START is written.
 
-.. list-table:: START after a reset (release 1.3.1)
+.. list-table:: START after a reset (release 1.4.1)
    :header-rows: 1
 
    * - Reset, and when START is written
@@ -552,42 +562,45 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
      - All read 0 (RUNNING and DONE until the first copy after the reset)
    * - HRESETn alone, block idle: write in any of the ten cycles after it
        rises, or later
-     - Yes. Written before the fifth HCLK edge after HRESETn rises, it
-       waits and is handed over at that edge; from then on it is taken
-       at its own edge, as in release 1.3
+     - Yes. Written before the third HCLK edge after HRESETn rises, it
+       waits and is handed over at that edge. From then on it is taken at
+       its own edge, as in release 1.3
      - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
-       until the first status copy after the reset (the fifth HCLK edge
-       after HRESETn rises at the earliest), then the copy: RUNNING 1 once
-       the test runs
+       until the first status copy after the reset, then the copy:
+       RUNNING 1 once the test runs
    * - HRESETn alone, a test running: write in any of the ten cycles
        after it rises, or later
      - Yes, after the running test. It is handed over at the third or
        fourth HCLK edge after that test ends
      - PENDING 1 and MASK as written until its own test takes the
        memories. RUNNING 0 until the first copy, then 1 for the running
-       test and for its own; DONE as the copies show
-   * - dec_rst_n alone: write while it is low, or in any of the ten
-       cycles after the clk_dec domain leaves reset
-     - Yes. Written before the fifth or sixth HCLK edge after the clk_dec
-       domain leaves reset, it waits and is handed over at that edge. A
-       write at or after it is taken at its own edge
+       test and for its own. DONE as the copies show
+   * - dec_rst_n alone, block idle: write in any cycle while it is low,
+       or after it
+     - Yes. Taken at its own edge, and its test starts after the clk_dec
+       domain leaves reset (table *Run time*)
      - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
        until the first copy after the reset, then the copy
-   * - dec_rst_n alone: a write whose edge meets the fall within its setup
-       and hold window, or while the request of an earlier START is still
-       pending when it falls
-     - Either outcome (row *dec_rst_n falls ... in the cycle of the HCLK
-       edge that takes a START*); a request already set when it falls is
-       cleared, as in release 1.3
-     - If cleared: PENDING and MASK 0, RUNNING and DONE 0. If it waits: as
-       the row above
+   * - dec_rst_n alone, falling during a test: write in any cycle from the
+       fall, while it is low, or after it
+     - Yes. Written while the synchronized acknowledge still shows the
+       aborted test (up to the third HCLK edge after the fall), it waits
+       and is handed over at the first edge at which that reads 0. Later
+       it is taken at its own edge. Its test starts after the clk_dec
+       domain leaves reset
+     - As the row above
+   * - dec_rst_n alone, falling while a START is pending or waits: a
+       further write in any cycle
+     - The pending START is kept and served after the reset with its own
+       MASK. The further write is ignored while PENDING reads 1, and
+       served as above once PENDING reads 0
+     - PENDING 1 and MASK of the pending START until its test takes the
+       memories
    * - Both together, released in either order: write in any of the ten
        cycles after HRESETn rises
-     - Yes. Written before the hand-over edge, it waits and is handed over
-       at the fifth HCLK edge after HRESETn rises or the fifth or sixth
-       after the clk_dec domain leaves reset, whichever is later (the
-       fifth to seventh after HRESETn when both pins rise together). A
-       write at or after that edge is taken at its own edge
+     - Yes. Written before the third HCLK edge after HRESETn rises, it
+       waits and is handed over at that edge, and later it is taken at its
+       own edge. Its test starts after the clk_dec domain leaves reset
      - As dec_rst_n alone
 
 Resets
@@ -605,9 +618,11 @@ Resets
        status. The HCLK copies of status and counters read zero while it is
        low and until the first copy after it. CONFIG and IRQ_STATUS keep their
        values, and no interrupt bit is set by the reset. A memory test that
-       is claimed or running is aborted and does not start again, and its
-       status, record and request are cleared, with MASK unless a START
-       waits in the register file, which is kept and served after it.
+       is claimed or running is aborted, and its status and record are
+       cleared. A START that the register file holds, pending or waiting,
+       is kept with its MASK and served after the reset, so a test whose
+       take the register file had not yet seen runs again (section Memory
+       test).
    * - HRESETn
      - 38.4 ns
      - The register file. A codeword in progress is finished with its own
@@ -634,6 +649,6 @@ Resets
   served.
 - The minimum lengths hold with the memory test's request crossing,
   acknowledge and waiting START in them, at either clk_dec frequency
-  (releases 1.3.1 and 1.4 leave both figures unchanged; the specification
+  (releases 1.3.1 to 1.4.1 leave both figures unchanged; the specification
   gives the reasons). Each reset, alone or with the other, and a START or a
   codeword right after it, has the outcome listed in section Memory test.

@@ -1598,8 +1598,12 @@ releases it in step with HCLK. Its recovery and removal are timed on HCLK
 within the AHB input budget. A synchronizer there would release the register
 file one or two cycles after the bus and lose the first access.
 
-The HCLK half of every crossing is held in reset while either domain is: it
-takes the clk_dec domain's reset through a reset synchronizer on HCLK. The
+The HCLK halves of the configuration and status crossings are held in reset
+while either domain is: they take the clk_dec domain's reset through a
+reset synchronizer on HCLK (``u_hclk_cross_reset``). The memory test's HCLK
+half is the exception from release 1.4.1 on. It is reset by HRESETn alone,
+like the rest of the register file, and learns of dec_rst_n only as data,
+through its acknowledge synchronizer (section Crossings). The
 clk_dec half is not cleared by HRESETn. Its only state is the loader's
 configuration request, a level that the HCLK half serves again once its
 reset ends, and the status handshake's request, which the HCLK half answers
@@ -1621,63 +1625,56 @@ top then needs one figure for either grade. What a reset of one domain
 alone does is specified in *SCPPM decoder block: ports and registers*,
 section Resets.
 
-The memory test (release 1.3) leaves both figures as they are:
+The memory test leaves both figures as they are. We checked them again for
+release 1.4.1, whose HCLK half no longer takes the clk_dec domain's reset:
 
 - dec_rst_n clears asynchronously every register of the sequencer, its
   acknowledge, delayed strobes and fields, status and record among them,
   the request synchronizer, and the wrappers' fail pulses and sticky bits,
-  so the test needs no clk_dec edge in reset. The
-  request and the HCLK half's acknowledge synchronizer clear through
-  ``u_hclk_cross_reset`` as soon as ``u_dec_reset_sync`` asserts, and that
-  half is released two or three HCLK edges after the clk_dec domain. The
-  clk_dec half therefore leaves reset with no request to see, and a request
-  that the reset cut is never served.
-- HRESETn clears the request at once. A START can set it again only once
-  the HCLK half has left reset, two HCLK edges after HRESETn rises, so the
-  request stays low for longer than HRESETn itself. With HRESETn at 38.4 ns
-  or more, that is at least three clk_dec periods in either grade, so
-  ``request_seen`` is certain to fall before the request can change
-  again. The acknowledge's
-  synchronizer resets to 1, so that no request is set until it has
-  sampled the real acknowledge, two HCLK edges after the HCLK half's
-  release. A START written before then waits in the register file
+  so the test needs no clk_dec edge in reset.
+- The HCLK half sees a test's acknowledge through its synchronizer. If
+  the synchronizer's first flop took the acknowledge in at the last HCLK
+  edge before dec_rst_n falls, or at the first edge after it when the fall
+  meets that edge's setup and hold window, ``request`` clears two HCLK
+  edges later, so within 60 ns of the fall. The clk_dec domain samples the
+  request again only from the third clk_dec edge after dec_rst_n rises, at
+  least 60 + 2 x 10.666 = 81.3 ns after the fall, so such a test is never
+  started again. A test whose acknowledge the half has not taken in keeps
+  its request and is served again after the reset. dec_rst_n at 60 ns
+  therefore gives each test exactly one of the two outcomes.
+- HRESETn clears ``request``, ``mask_valid``, ``waiting`` and the
+  acknowledge synchronizer (to 1) at once. A START can set the request
+  again only at the third HCLK edge after HRESETn rises, so the request
+  stays low for HRESETn's length and at least two HCLK periods more. With
+  HRESETn at 38.4 ns, that is more than three clk_dec periods in either
+  grade, so ``request_seen`` is certain to fall before the request can rise
+  again. The synchronizer's reset value of 1 holds back every START until
+  it has sampled the real acknowledge, at the second HCLK edge after
+  HRESETn rises, since a test that HRESETn alone left running still holds
+  the acknowledge. A START written before then waits in the register file
   (section Crossings) and is handed over afterwards.
-- Both together need the longer figure, 60 ns.
-
-Release 1.3.1 adds the waiting START (``waiting``, one register on HCLK)
-and leaves both figures as they are:
-
-- ``waiting`` is cleared by HRESETn alone, directly, like every register of
-  the register file, so it needs no edge of the other clock in reset and
-  no longer HRESETn.
-- ``mask_hold`` can now change at a write that waits, also while the HCLK
-  half is in reset. After HRESETn alone the first such write ends at the
-  second HCLK edge after HRESETn rises at the earliest, that is at least
-  38.4 + 20 = 58.4 ns after it fell, while ``request_seen`` has fallen
-  within three clk_dec periods of the fall (38.4 ns, or 32.0 ns at
+- ``mask_hold`` changes only at a write of START that meets ``request`` and
+  ``waiting`` low. After HRESETn alone the first such write is decided at
+  the second HCLK edge after HRESETn rises at the earliest, that is at
+  least 38.4 + 20 = 58.4 ns after it fell, while ``request_seen`` has
+  fallen within three clk_dec periods of the fall (38.4 ns, or 32.0 ns at
   93.75 MHz), and the last take that the old request can cause is at the
-  third clk_dec edge after it. While
-  dec_rst_n holds the clk_dec domain in reset, no take can happen at all.
-  A write that waits otherwise happens only with the request low and the
-  acknowledge high, that is while a test runs, which took its mask at its
-  take edge.
-- The hand-over needs the HCLK half out of reset and the synchronized
-  acknowledge at 0, which the existing figures give: dec_rst_n at 60 ns is
-  certain to reach the half through ``u_hclk_cross_reset``, and the
-  synchronizer is cleared to 1 with it.
+  third clk_dec edge after it. dec_rst_n no longer clears the request, so
+  it opens no such window.
+- Both together need the longer figure, 60 ns.
 
 What a reset does to a test:
 
 - dec_rst_n, alone or with HRESETn, aborts a claim or a test. The sequencer
   returns to IDLE, which releases the multiplexers and load_enable. The
-  acknowledge, RUNNING, DONE, the fail bits and the record are cleared, and
-  the request and MASK are cleared through ``u_hclk_cross_reset``, so no
-  test starts when the reset ends. A START that waits in the register file
-  is kept through dec_rst_n alone and is handed over after it. A START
-  written while dec_rst_n is low, or after it until the synchronized
-  acknowledge reads 0, waits and is served, and a later one is taken
-  directly. The memories' contents are undefined, as after any clk_dec
-  reset.
+  acknowledge, RUNNING, DONE, the fail bits and the record are cleared.
+  From release 1.4.1 on, dec_rst_n alone leaves the HCLK half as it is: a
+  START that the crossing holds (``request`` high, or ``waiting``) is kept
+  and served after the reset, with its own MASK, and so is a START written
+  while dec_rst_n is low. A test that the reset ends before the HCLK half
+  has seen its acknowledge is run again after the reset. A test that the
+  half has seen taken ends as an abort. MASK keeps its value. The
+  memories' contents are undefined, as after any clk_dec reset.
 - HRESETn alone while a test runs: the test runs to its end and releases
   the memories as usual. The HCLK copies read 0 until the first copy after
   the reset and then show the test's status. A START written after the
@@ -1688,6 +1685,12 @@ What a reset does to a test:
   take falls on one of the first three clk_dec edges after HRESETn falls,
   the test may still start, with the mask written with its START, and it
   then runs to its end.
+
+In releases 1.3 to 1.4 the memory test's ``request`` and acknowledge
+synchronizer were cleared through ``u_hclk_cross_reset``, so dec_rst_n
+cleared a START that the crossing held, and its asynchronous assertion
+could reach the decision of a write of START inside the setup window of
+the deciding edge (design review, rows M2 and Y1).
 
 In test mode every reset synchronizer is bypassed, so that shift never
 resets a flop. The tester holds both resets high while it shifts.
@@ -1746,8 +1749,8 @@ Crossings
      - pin, clk_dec
      - Reset synchronizer, bypassed in test mode
    * - clk_dec domain reset
-     - clk_dec, HCLK half of the crossings
-     - Reset synchronizer
+     - clk_dec, HCLK halves of the configuration and status crossings
+     - Reset synchronizer (``u_hclk_cross_reset``)
    * - Configuration request
      - clk_dec, HCLK
      - Two-flop synchronizer
@@ -1793,58 +1796,56 @@ no interrupt bit.
 The memory test has a request crossing of its own, because CONFIG's
 crossing is pulled by clk_dec only at a codeword's first word and would
 serve a held request again after dec_rst_n. Its HCLK half lies in the
-register file:
+register file. From release 1.4.1 on, ``request``, ``mask_valid`` and the
+acknowledge synchronizer are reset by HRESETn alone, like ``waiting`` and
+every other register of the register file, and ``mask_hold`` has no
+reset. dec_rst_n reaches the half only as data: it clears the memory
+test's acknowledge, which the synchronizer follows. Every decision of the
+half is therefore taken from registers of one reset domain and from the
+synchronizer's output:
 
 - A write of MEMTEST_CONTROL with START at 1 is taken when ``request``
-  and ``waiting`` are low and the synchronized acknowledge is low, which
-  it never is while the half is in reset. It sets ``request`` and loads
-  ``mask_hold`` with its MASK.
-- Release 1.3.1: a write of START that meets ``request`` and ``waiting``
-  low and the synchronized acknowledge high sets ``waiting`` and loads
-  ``mask_hold``. The synchronized acknowledge is high while the half is
-  in reset, for two HCLK edges after its release (it resets to 1), and
-  while a test holds the acknowledge, so such a START is one that the
-  half cannot take yet.
+  and ``waiting`` are low and the synchronized acknowledge is low. It sets
+  ``request`` and ``mask_valid`` and loads ``mask_hold`` with its MASK.
+- A write of START that meets ``request`` and ``waiting`` low and the
+  synchronized acknowledge high sets ``waiting`` and loads ``mask_hold``.
+  The synchronized acknowledge is high for two HCLK edges after HRESETn
+  rises (it resets to 1), while a test holds the acknowledge, and for two
+  or three HCLK edges after the acknowledge falls, so such a START is one
+  that the half cannot take yet.
 - Any other write of START changes nothing, START and MASK alike: one that
   meets ``request`` or ``waiting`` high, which PENDING shows.
 - ``waiting`` hands over at the first HCLK edge at which it is high and
   ``request`` and the synchronized acknowledge are low: that edge sets
-  ``request`` and clears ``waiting``. The half is then out of reset, and
-  the synchronizer shows the real acknowledge, so no test holds the
-  memories and the request is served like a taken START. A START that
-  the half can take sets ``request`` directly, never through ``waiting``,
-  so an idle block's START reaches clk_dec at release 1.3's edges.
+  ``request`` and clears ``waiting``. No test holds the memories then, so
+  the request is served like a taken START. A START that the half can
+  take sets ``request`` directly, never through ``waiting``, so an idle
+  block's START reaches clk_dec at release 1.3's edges.
 - ``request`` falls at the HCLK edge after the synchronized acknowledge is
   first seen high. PENDING in MEMTEST_STATUS is ``request`` or
   ``waiting``, and a read right after a served write of START returns it
   at 1, as every register reads back a write at once.
-- ``request`` is cleared by HRESETn and by the clk_dec domain's reset,
-  through ``u_hclk_cross_reset`` like every crossing's HCLK half.
-  ``waiting`` is cleared by HRESETn alone, so a START that waits is kept
-  through the clk_dec domain's reset. MASK reads ``mask_hold`` while
-  ``waiting`` is high or once a request was set since the half's last
-  reset, and 0 otherwise. ``mask_hold`` has no reset. It changes only at
-  a write of START that is taken or waits, so it never changes while
-  ``request_seen`` can still be high before a take, not even across a
-  reset (section Resets). After the clk_dec domain's reset a write may
-  change it while the half is still in reset, which is safe because
-  ``request_seen`` has been low since that reset began.
-- If dec_rst_n reaches the half through ``u_hclk_cross_reset`` in the
-  cycle of a hand-over, it may do so before the edge, so that ``waiting``
-  stays and the START is served after the reset, or after it, so that it
-  clears the request that the edge set, and the START is not served; the
-  register sequence reads that as an abort. Both outcomes are allowed. The
-  same holds for a START taken directly in the cycle in which dec_rst_n
-  falls.
-- ``u_hclk_cross_reset`` asserts asynchronously, so ``request``, the
-  acknowledge synchronizer and therefore the decision of a write, the
-  set of ``waiting`` and the load enable of ``mask_hold``, are endpoints of
-  the clk_dec domain's reset. A reset that reaches the half in the cycle
-  of a write of START that meets a pending request clears that request,
-  and the write is ignored or waits. If it waits, the ten ``mask_hold``
-  bits may each have taken the old or the new value, and the test then
-  runs with the MASK that a read returns. The interface states these
-  outcomes.
+- The clk_dec domain's reset leaves ``request`` and ``waiting`` as they
+  are. A request that is high when dec_rst_n falls is served once the
+  clk_dec domain has left reset: the request synchronizer on clk_dec is
+  held low in reset and sees the request at the second clk_dec edge after
+  the domain's release. A START written while dec_rst_n is low is taken or
+  waits as above, and is served in the same way.
+- MASK reads ``mask_hold`` while ``waiting`` or ``mask_valid`` is high, and
+  0 after HRESETn until the first START that is taken or waits.
+  ``mask_hold`` changes only at a write of START that is taken or waits,
+  that is only with ``request`` low, so it never changes while
+  ``request_seen`` can still be high before a take (section Resets). Its
+  enable is decided from ``request``, ``waiting``, the register file's
+  write decode and the synchronized acknowledge, none of which a reset of
+  another domain can change in the setup window of the deciding edge, so
+  the ten bits always take one write's value.
+
+In releases 1.3 to 1.4 ``request``, ``mask_valid`` and the acknowledge
+synchronizer were cleared through ``u_hclk_cross_reset``. A dec_rst_n that
+fell in the setup window of a write of START that met a pending request
+could leave ``mask_hold`` with the bits of two writes, and a START that the
+crossing held was lost to the reset.
 
 The clk_dec half is ``request_seen``, synchronized on clk_dec itself since
 the sequencer's own clock is stopped while no test is requested, and the

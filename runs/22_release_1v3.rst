@@ -5,8 +5,8 @@ Release 1.3 adds a March C- memory test of the ten SRAMs and times scan_en
 from shift to capture, as a new implementation on release 1.2.1's pins,
 outline, macro places, power grid, reserved tracks and chains. This record
 covers the builds that decided the release, from the first synthesis to
-the working build whose figures the README gives. The release run from a
-fresh clone is run 23.
+the working build whose figures the release history gives. The release
+run from a fresh clone is run 23.
 
 Builds
 ------

@@ -367,7 +367,9 @@ Register sequence
    started again.
 #. FAILED and the fail bits of that read are the result, and
    MEMTEST_FAILURE holds the first failure, with VALID at 1 when FAILED is
-   1.
+   1. Read both registers a second time and take the result only when both
+   reads are equal, since a read in the cycle in which dec_rst_n falls may
+   mix the copy with zeros (section Memory test, table *Other cases*).
 
 After HRESETn the sequence starts again at step 1, since the reset clears a
 START that waits or is pending.
@@ -398,7 +400,8 @@ Run time
        take, block idle before the reset
      - The START is taken at its own edge. The take is at the fifth or
        sixth clk_dec edge after that edge, or at the seventh clk_dec edge
-       after dec_rst_n rises, whichever is later
+       after dec_rst_n rises (the eighth when the rise meets the setup and
+       hold window of the first clk_dec edge), whichever is later
    * - From the take to PENDING reading 0
      - The third or fourth HCLK edge after it
    * - From the take to the end of the test (RUNNING cleared, DONE set)
@@ -472,6 +475,12 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
    * - MEMTEST_CONTROL written with START at 0
      - Ignored. MASK reads back the mask of the START that waits or was
        served last, or 0 after a reset that cleared it.
+   * - MEMTEST_STATUS or MEMTEST_FAILURE read in the HCLK cycle in which
+       dec_rst_n falls
+     - The reset clears the copy asynchronously, so each copied bit of
+       that read may be the copy's or 0, for example DONE at 1 with FAILED
+       and the fail bits at 0. Step 4 of the register sequence therefore
+       takes a result only from two equal reads.
    * - MEMTEST_STATUS read while the status changes
      - All copied fields come from one copy, so RUNNING, DONE, the fail
        bits and MEMTEST_FAILURE's copy agree with one clk_dec cycle.
@@ -492,24 +501,29 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        low, and the START is served once, with its own MASK, after the
        clk_dec domain leaves reset (``request_seen`` at the second
        clk_dec edge after the domain's release).
-   * - dec_rst_n alone during a claim, or during a test whose take the
-       HCLK half has not yet seen (PENDING still 1)
+   * - dec_rst_n alone during a claim, or during a test whose acknowledge
+       the HCLK half's synchronizer had not taken in when the acknowledge
+       fell
      - The claim or test is aborted, and the START's request stays set,
        so its test runs again, once, after the reset, with the same MASK.
-   * - dec_rst_n alone during a test whose take the HCLK half has seen
-       (PENDING 0)
+   * - dec_rst_n alone during a test whose acknowledge the synchronizer had
+       taken in
      - The test is aborted and does not start again. RUNNING, DONE, the
        fail bits and the record are cleared, MASK keeps its value, and the
-       register sequence reads an abort. Whether the half has seen the take
-       is decided at the HCLK edge at which its acknowledge synchronizer
-       first takes the acknowledge in. When dec_rst_n falls in the setup
-       and hold window of that edge, either of the two rows applies.
+       register sequence reads an abort. The synchronizer's first flop
+       takes the acknowledge in at the first HCLK edge after the take, and
+       PENDING falls two HCLK edges later, so PENDING may still read 1
+       when the outcome is already an abort. When the acknowledge falls in
+       the setup and hold window of that edge, either of the two rows
+       applies.
    * - START written while dec_rst_n is low, or in any cycle after it
-     - Served once, with its own MASK, unless another START is pending. A
-       START that meets the acknowledge of a test that the reset aborted
-       (the first two or three HCLK edges after dec_rst_n falls) waits and
-       is handed over once the synchronized acknowledge reads 0. Any other
-       is taken at its own edge. Either way its test starts only after the
+     - Served once, with its own MASK, unless another START is pending,
+       such as the request of a test that the reset ends before the HCLK
+       half has taken its acknowledge in (row above): the write is then
+       ignored. A START that meets the acknowledge of a test that the
+       reset aborted waits and is handed over at the third (or fourth)
+       HCLK edge after dec_rst_n falls, whichever edge decided the write.
+       Any other is taken at its own edge. Either way its test starts only after the
        clk_dec domain leaves reset. The memories' contents are undefined
        after the reset, and the next codeword decodes exactly as after a
        reset.
@@ -524,10 +538,11 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        the first cycle that can take it
      - Both are served, the codeword first. Its first word is taken at the
        second clk_dec edge after the clk_dec domain leaves reset. The START
-       can be written in any cycle, also while dec_rst_n is low. It is
-       taken at once (or waits two or three HCLK edges if a test was
-       aborted) and is seen on clk_dec at the second clk_dec edge after
-       the domain leaves reset, too late for the codeword's first word,
+       can be written in any cycle, also while dec_rst_n is low, and is
+       served unless another START is pending. It is taken at once (or, if
+       the reset aborted a test, waits until the third or fourth HCLK edge
+       after dec_rst_n falls) and is seen on clk_dec at the second clk_dec
+       edge after the domain leaves reset, too late for the codeword's first word,
        which the loader has taken by then. The codeword is loaded, decoded
        and sent, and the test runs after it.
    * - HRESETn alone while a test runs
@@ -543,8 +558,10 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        falls, and load_enable is no longer held. If the test would have
        taken the memories at one of the first three clk_dec edges after
        HRESETn falls, it may still start, and it then runs to its end with
-       the MASK of its START; a START written after the reset is then
-       served after it, as in the row above. DONE and the fail bits keep
+       the MASK of its START (a mix of two writes' MASK bits if HRESETn
+       fell at the edge that decided a second write of START, a result
+       that no register sequence reads); a START written after the reset
+       is then served after it, as in the row above. DONE and the fail bits keep
        the values of the last test that ran.
    * - Both resets together
      - As dec_rst_n alone, with the pending or waiting START and MASK
@@ -581,13 +598,15 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        domain leaves reset (table *Run time*)
      - PENDING 1 and MASK as written from the write. RUNNING and DONE 0
        until the first copy after the reset, then the copy
-   * - dec_rst_n alone, falling during a test: write in any cycle from the
-       fall, while it is low, or after it
+   * - dec_rst_n alone, falling during a test whose acknowledge the HCLK
+       half has taken in: write in any cycle from the fall, while it is
+       low, or after it
      - Yes. Written while the synchronized acknowledge still shows the
-       aborted test (up to the third HCLK edge after the fall), it waits
-       and is handed over at the first edge at which that reads 0. Later
-       it is taken at its own edge. Its test starts after the clk_dec
-       domain leaves reset
+       aborted test, it waits and is handed over at the third (or fourth)
+       HCLK edge after the fall. Later it is taken at its own edge. Its
+       test starts after the clk_dec domain leaves reset. If the half had
+       not taken the acknowledge in, the test's own request is still
+       pending and the write is ignored (row below)
      - As the row above
    * - dec_rst_n alone, falling while a START is pending or waits: a
        further write in any cycle

@@ -1123,8 +1123,11 @@ count, because the hold reaches the loader only after it.
 From the HCLK edge that takes the START, or hands a waiting one over,
 ``request_seen`` rises at the second or third clk_dec edge (E0), so an
 idle block is taken at the fifth or sixth clk_dec edge after that HCLK
-edge. A codeword in progress delays the
-take until it has been sent.
+edge. A request that is high while the clk_dec domain is in reset is seen
+at the second clk_dec edge after the domain leaves reset, and taken three
+edges later, at the seventh clk_dec edge after dec_rst_n rises (the eighth
+when the rise meets the setup and hold window of the first edge). A
+codeword in progress delays the take until it has been sent.
 
 What the test leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1336,6 +1339,27 @@ shorter period. Release 1.4 draws 144.89 mW at the workload: 84.89 mW of
 cells and SRAM Liberty energy (22.08 mW of it the SRAMs') and the 60 mW
 allowance. Its static drop is 0.996% on VDD and 0.993% on VSS, both worst
 at u_ext_ram2 (run 28).
+
+Both grades from one database (release 1.4.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4.1 is one routed database, one netlist and one GDS for both
+grades: the functional ECO of section Crossings on the routed 1.4 database.
+A block closed at 10.666 ns meets the 12.8 ns limits on the same wires.
+Every setup path gains 2.134 ns, hold does not depend on the period, the
+port budgets are the same in nanoseconds, and the bounds of one decoder
+period (dec_rst_n's assertion and the crossings) grow to 12.8 ns. Each
+grade is signed off with its own functional constraints, which differ in
+the clock and in those bounds alone, and runs the testbench at its own
+period. Shift is one mode for both grades.
+
+At 78.125 MHz the SRAM allowance is the requirements' 5 mW a macro, 50 mW
+for the ten, and the power goal is the 121.5 mW that releases 1.3 and
+1.3.1 were held to. Release 1.4's 84.89 mW of cells and SRAM Liberty energy
+scale with the clock to 84.89 x 78.125 / 93.75 = 70.74 mW. The HCLK domain
+does not scale, so we expect 120.8 to 121.2 mW with the allowance. The
+workload's stimulus stays as it is, so that the figure is comparable with
+1.3.1's 121.00 mW.
 
 Added pipeline stages
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1634,9 +1658,10 @@ release 1.4.1, whose HCLK half no longer takes the clk_dec domain's reset:
   so the test needs no clk_dec edge in reset.
 - The HCLK half sees a test's acknowledge through its synchronizer. If
   the synchronizer's first flop took the acknowledge in at the last HCLK
-  edge before dec_rst_n falls, or at the first edge after it when the fall
-  meets that edge's setup and hold window, ``request`` clears two HCLK
-  edges later, so within 60 ns of the fall. The clk_dec domain samples the
+  edge before the acknowledge falls, or at the first edge after it when the
+  fall meets that edge's setup and hold window, ``request`` clears two HCLK
+  edges later, so within 60 ns of dec_rst_n's fall (the acknowledge falls
+  a few nanoseconds after the pin). The clk_dec domain samples the
   request again only from the third clk_dec edge after dec_rst_n rises, at
   least 60 + 2 x 10.666 = 81.3 ns after the fall, so such a test is never
   started again. A test whose acknowledge the half has not taken in keeps
@@ -1655,7 +1680,8 @@ release 1.4.1, whose HCLK half no longer takes the clk_dec domain's reset:
   (section Crossings) and is handed over afterwards.
 - ``mask_hold`` changes only at a write of START that meets ``request`` and
   ``waiting`` low. After HRESETn alone the first such write is decided at
-  the second HCLK edge after HRESETn rises at the earliest, that is at
+  the second HCLK edge after HRESETn rises at the earliest (apart from a
+  write that HRESETn's assertion cuts, section Crossings), that is at
   least 38.4 + 20 = 58.4 ns after it fell, while ``request_seen`` has
   fallen within three clk_dec periods of the fall (38.4 ns, or 32.0 ns at
   93.75 MHz), and the last take that the old request can cause is at the
@@ -1723,7 +1749,8 @@ logic around it.
      - dec_rst_n & HRESETn, the first taken from ``u_dec_reset_sync``'s
        output
      - RESET_B of the two synchronizer flops, and the mux's A1
-     - The reset pins of the crossings' HCLK halves, through the mux
+     - The reset pins of the configuration and status crossings' HCLK
+       halves and of ``dec_in_reset``, through the mux
 
 HRESETn also reaches the register file's HCLK flops directly in both modes,
 as stated above.
@@ -1837,9 +1864,13 @@ synchronizer's output:
   that is only with ``request`` low, so it never changes while
   ``request_seen`` can still be high before a take (section Resets). Its
   enable is decided from ``request``, ``waiting``, the register file's
-  write decode and the synchronized acknowledge, none of which a reset of
-  another domain can change in the setup window of the deciding edge, so
-  the ten bits always take one write's value.
+  write decode and the synchronized acknowledge, none of which dec_rst_n
+  can change in the setup window of the deciding edge, so the ten bits take
+  one write's value. The one exception is HRESETn asserted in that window,
+  which clears the register file with ``mask_valid``, so that MASK reads 0
+  afterwards. A test that the old request still starts (section Resets)
+  may then take a mix of two writes' MASK bits, and no register sequence
+  reads its result, since HRESETn restarts the sequence.
 
 In releases 1.3 to 1.4 ``request``, ``mask_valid`` and the acknowledge
 synchronizer were cleared through ``u_hclk_cross_reset``. A dec_rst_n that
@@ -1851,7 +1882,8 @@ The clk_dec half is ``request_seen``, synchronized on clk_dec itself since
 the sequencer's own clock is stopped while no test is requested, and the
 acknowledge, a register of the sequencer. The acknowledge rises at the take
 edge and falls at the edge that ends the test, or at the first later edge
-at which ``request_seen`` is low. No request is therefore set from the
+at which ``request_seen`` is low. dec_rst_n clears it asynchronously, a
+few nanoseconds after the pin falls, through ``u_dec_reset_sync``. No request is therefore set from the
 write that was taken until two or three HCLK edges after the test ends,
 and no request can meet a running test. A START written meanwhile waits
 (above), unless another one is pending.
@@ -1877,6 +1909,7 @@ the two, 12.8 ns or 10.666 ns.
      - 78.125 MHz
      - 93.75 MHz
    * - HCLK edge that sets the memory test's request to the take, block idle
+       and out of reset
      - Fifth or sixth clk_dec edge
      - 76.8 ns
      - 64.0 ns

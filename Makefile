@@ -137,6 +137,12 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(VIEWS_DIR) $(SYNTH_REPORT_DIR):
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 include flow/backend.mk
 
+# RELEASE 1.4.1, A FUNCTIONAL ECO ON THE ROUTED 1.4 DATABASE FOR BOTH GRADES
+include flow/release.mk
+
+# SIGN-OFF OF BOTH RELEASES
+include flow/signoff.mk
+
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 include scripts/checks.mk
 include scripts/views_check.mk

@@ -44,6 +44,12 @@ if {!$second_round} {
   set file [open $::env(RESULTS_DIR)/${eco_from}_cells.txt]
   set eco_new_cells [split [string trim [read $file]] "\n"]
   close $file
+  set file [open $::env(RESULTS_DIR)/${eco_from}_nets.txt]
+  set first_round_nets [dict create]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set first_round_nets $name 1
+  }
+  close $file
   set eco_rerouted {}
 }
 
@@ -69,6 +75,11 @@ if {$second_round} {
   set done [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    # An output port's own slew reads against the margin too. Its driver is a
+    # routed cell with no new reader, which this step leaves alone.
+    if {[get_ports -quiet [string map {[ \\[ ] \\]} $pin]] ne ""} {
       continue
     }
     set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
@@ -117,6 +128,9 @@ if {$second_round} {
         -buffer_name eco_split -net_name eco_split_net]
       dict set new_cells [get_full_name $buffer] 1
       puts "logic-eco: [llength $readers] new readers of [$net getName] behind a buffer of their own"
+    } elseif {![dict exists $first_round_nets [$net getName]]} {
+      # A net that the first round did not route again keeps its routed wires.
+      puts "logic-eco: slew on [$net getName] as routed before the ECO, left as it is"
     } else {
       set box [$driver getBBox]
       set buffer [insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
@@ -163,6 +177,11 @@ if {!$second_round} {
   set split [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    # An output port's own slew reads against the margin too. Its driver is a
+    # routed cell with no new reader, which this step leaves alone.
+    if {[get_ports -quiet [string map {[ \\[ ] \\]} $pin]] ne ""} {
       continue
     }
     set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]

@@ -161,10 +161,15 @@ eco-handoff: $(RESULTS_DIR)/$(ECO_FINAL_STAGE).odb
 ECO_FROZEN_EXCEPT = $(ECO_DIR)/frozen_except.txt
 ECO_CONFIGS = signoff/$(DESIGN_NAME)_1v4v1_94mhz.toml signoff/$(DESIGN_NAME).toml
 
+# The list holds as many names as the plan's summary counts, which may be none.
 $(ECO_FROZEN_EXCEPT): $(RESULTS_DIR)/$(ECO_FINAL_STAGE).odb $(ECO_PLAN_REPORT)
 	{ sed -n 's/^  new register \([^ ]*\) .*/\1/p' $(ECO_PLAN_REPORT); \
 	  sed -n 's/^  removed \(diode \)\{0,1\}\([^ ]*\).*/\2/p' $(ECO_PLAN_REPORT); } \
 	  | awk 'NF && !seen[$$0]++' > $@
+	expected=$$(sed -n 's/^logic-eco: [0-9]* new gates, \([0-9]*\) new registers, \([0-9]*\) gates removed, \([0-9]*\) diodes removed.*/\1 + \2 + \3/p' \
+	  $(ECO_PLAN_REPORT)); \
+	  test -n "$$expected" || { echo "FAIL frozen-except: no summary in $(ECO_PLAN_REPORT)"; rm -f $@; exit 1; }; \
+	  test "$$(wc -l < $@)" -eq "$$(($$expected))" || { echo "FAIL frozen-except: $$(wc -l < $@) names, the plan counts $$expected"; rm -f $@; exit 1; }
 
 eco-frozen-except: $(ECO_FROZEN_EXCEPT)
 	for config in $(ECO_CONFIGS); do \

@@ -5,6 +5,11 @@ source flow/load.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 set views $::env(HANDOFF_DIR)
+# A grade's own models take a name of their own and write no corner-free view.
+set name $::env(DESIGN_NAME)
+if {[info exists ::env(VIEW_NAME)]} {
+  set name $::env(VIEW_NAME)
+}
 
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach view $::env(MACRO_LIB_FILES) {
@@ -16,19 +21,22 @@ read_constraints $::env(VIEW_SDC)
 
 # PARASITICS
 # The kit's rules for this corner: maximum RC at the slow corner, minimum at the fast one.
-set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
-write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+# A grade's own models read the extraction that the design's own models wrote.
+if {$name eq $::env(DESIGN_NAME)} {
+  set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+  extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+  write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+}
 
 # The extraction reaches the timer only through the SPEF, so it is read back, or the
 # model would be written from wires of no delay.
 read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
 # The slow session also writes the corner-free views.
-if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
+if {$corner eq [lindex $::env(VIEW_CORNERS) 0] && $name eq $::env(DESIGN_NAME)} {
   write_verilog $views/$::env(DESIGN_NAME).v
   write_abstract_lef $views/$::env(DESIGN_NAME).raw.lef
 

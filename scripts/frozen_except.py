@@ -16,8 +16,6 @@ def main():
         sys.exit(__doc__.strip())
     list_path, config_path = arguments
     wanted = [line.strip() for line in open(list_path) if line.strip()]
-    if not wanted:
-        sys.exit(f"FAIL frozen-except: {list_path} is empty")
     text = open(config_path).read()
     present = tomllib.loads(text).get("frozen", {}).get("except")
     if present is None:

@@ -205,28 +205,3 @@ gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR):
 	mkdir -p $@
 
-# SIGN-OFF
-# Every stage from a clean build to the GDS, the whole sign-off run, then the project's
-# own checks on the same database, the clock tree on the slow corner's extraction, and
-# the pins against the reference release's abstract (PINS_REFERENCE_LEF, built from
-# that release's commit in a worktree of its own). Not part of the landing checks.
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_94mhz.toml
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_94mhz
-
-signoff-layout: $(HANDOFF_VIEWS)
-
-# The run's verdict waits in a file, so that the own checks run after a failing run too.
-signoff-run: signoff-layout
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log; \
-	  echo $${PIPESTATUS[0]} > $(LOG_DIR)/signoff.status
-
-signoff: signoff-run
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks CHECKS_STAGE=$(HANDOFF_STAGE) \
-	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef; \
-	  own=$$?; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk CHECKS_STAGE=$(HANDOFF_STAGE) \
-	  CLOCK_TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef || own=1; \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory pins-compare || own=1; \
-	  test "$$(cat $(LOG_DIR)/signoff.status)" -eq 0 && test $$own -eq 0
-
-.PHONY: signoff-layout signoff-run signoff

@@ -42,11 +42,19 @@ step() {
 }
 
 # SIGN-OFF ON THE SOURCES
-# It waits on the simulator's build and the mutants, so it runs beside the flow.
-signoff run signoff/scppm_decoder_94mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci \
-  > "$LOGS/signoff-sources.log" 2>&1 &
+# Release 1.4.1's sources are the patched copies of rtl/ and tb/, which make writes with
+# each grade's design description. Its sign-off on them waits on the simulator's build
+# and the mutants, so it runs beside the flow.
+step eco-sources make --no-print-directory eco-rtl
+signoff run signoff/scppm_decoder_1v4v1_94mhz.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-ci > "$LOGS/signoff-sources.log" 2>&1 &
 sources=$!
 sources_start=$SECONDS
+
+# The lock of the other configurations: release 1.4's and 1.4.1's at 78.125 MHz
+for config in scppm_decoder_94mhz scppm_decoder; do
+  step "lock-$config" signoff run "signoff/$config.toml" --only lock --out "build/signoff-lock-$config"
+done
 
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then

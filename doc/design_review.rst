@@ -32,7 +32,12 @@ a running test now waits in every case. M1 to M4 come from a reading of
 release 1.3.1 as built, W1 to W5 from the review of release 1.4's plan for
 the 93.75 MHz grade, and X1 to X7 from a review of 1.4's specification and
 its trial at 10.666 ns (run 27), made before the layout was closed by a
-reviewer who had no part in either.
+reviewer who had no part in either. P1 to P4 come from a reading of
+release 1.4 as built, Y1 to Y5 from the review of release 1.4.1's plan, and
+Z1 to Z11 from a review of 1.4.1's specification, made before the RTL patch
+was written by a reviewer who had no part in it and worked the changed
+sections through concrete cases, some of them in a simulation of the
+register file with the planned change.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -1057,3 +1062,190 @@ planned until that run passes, and then names the run.
      - The routed column quotes sign-off's figures.
      - Sign-off slack
      - Fixed in the specification: sign-off's +0.637 ns (run 28)
+   * - P1
+     - The main branch signs off the 93.75 MHz limits alone. The 78.125 MHz
+       grade, the requirements' grade, is signed off only at release 1.3.1's
+       commit, which keeps M2's mixed MASK, so no release of that grade has
+       the fix and ``make signoff`` on the main branch never includes the
+       requirements' limits.
+     - Serious
+     - Release 1.4.1 signs off one database against both grades' limits
+       from the main branch, the 78.125 MHz configuration named after the
+       block so that the lock requires the requirements' limits.
+     - Release run of 1.4.1: SIGNOFF PASS for both configurations
+     - Planned
+   * - P2
+     - The README had 501 lines, seven release sections and a target table
+       of ten columns, so a chip integrator read past six superseded
+       releases to find the current figures.
+     - Minor
+     - A short README for the current release of each grade. The history
+       of 1.0 to 1.4 and their targets are in *SCPPM decoder block: release
+       history*.
+     - None needed
+     - Fixed (README of release 1.4.1)
+   * - P3
+     - clk_dec skew is 0.550 ns at ss against the 0.6 ns limit, from
+       leaf-level spread that three changes of the clock-tree stage did not
+       move.
+     - Note
+     - An ECO holds the tree, so this stays until the next new
+       implementation.
+     - ``make clock-tree``
+     - Open: 1.4.1 keeps 1.4's tree
+   * - P4
+     - The bench model's build took about 25 of CI's 32 minutes, and the
+       twelve bench runs 68 to 78 s against sign-off's 40 s, and neither
+       cause had been found.
+     - Minor
+     - Causes found from the build's and runs' logs and fixed where they lie
+       (run 31).
+     - CI time and bench time in the runs table
+     - Planned
+   * - Y1
+     - A first fix asserted the decoder reset's term of the memory-test
+       crossing's HCLK half at an HCLK edge through its synchronizer. With
+       the block idle, dec_rst_n falls after HCLK edge e0, a START written in
+       the cycle that ends at e1 is taken, PENDING reads 1, and at e2 the
+       half's reset clears the request: a START lost after an OKAY response.
+       A decision taken from HCLK state alone learns of the reset as late.
+     - Serious
+     - The memory-test crossing's HCLK half is reset by HRESETn alone, and
+       dec_rst_n reaches it only through the acknowledge synchronizer. A
+       START held through dec_rst_n is kept and served after it. A test that
+       dec_rst_n ends before the half has taken its acknowledge in runs
+       again.
+     - Bench (ECO patch): START written in each HCLK cycle from dec_rst_n's
+       fall to its release and after, idle, with a START pending and with a
+       test running, each served once with its own MASK
+     - Planned
+   * - Y2
+     - A structural check that names a reset domain by its reset net sees
+       the same nets in 1.4's and 1.4.1's netlists, so it cannot fail on
+       1.4, and it lists every reset-free datapath register of clk_dec.
+     - Minor
+     - A flop's reset domain is the set of reset ports that reach its reset
+       pin through reset synchronizers, never through a data pin. Reset-free
+       flops are listed by group with a reason (specification, section
+       Reset domains).
+     - ``make reset-domains``: passes on 1.4.1's netlist, fails on 1.4's
+     - Planned
+   * - Y3
+     - A first plan gave mutant 2's proof more room through a configuration
+       setting, which does not lengthen the proof's limit, so its verdict
+       would still follow the machine's load (run 29).
+     - Minor
+     - Dropped. The release run runs alone and its record gives the load.
+       Neither the design nor the draw is changed for a mutant.
+     - Mutant verdicts of the release run
+     - Planned
+   * - Y4
+     - The chains are 921 and 920 flops with HCLK flops at the tail of one
+       chain only, so a fix that adds two HCLK flops leaves 922 against 920.
+     - Note
+     - The fix adds no flop.
+     - Scan trace on 1.4.1's database
+     - Planned
+   * - Y5
+     - Power at 78.125 MHz is expected at 120.8 to 121.2 mW against the
+       121.5 mW goal, and new bench cases in the workload run would move it.
+     - Note
+     - The workload's stimulus stays as it is (specification, section Both
+       grades from one database). If the goal is missed, 1.3.1 stays the
+       78.125 MHz release.
+     - Power of the 78.125 MHz configuration
+     - Planned
+   * - Z1
+     - The integration notes still gave 1.4's dec_rst_n outcome (the
+       request and MASK cleared, no test after the reset). With 1.4.1 a
+       START held behind a codeword is served after a 60 ns dec_rst_n, and
+       s_ready then stays low for 30,725 cycles.
+     - Minor
+     - Integration notes rewritten for 1.4.1, with a warning that s_ready
+       may stay low for about 0.33 ms after dec_rst_n when a START was held.
+     - Bench (ECO patch): a START held through dec_rst_n is served once
+     - Planned
+   * - Z2
+     - A read of MEMTEST_STATUS whose HRDATA edge meets dec_rst_n's fall can
+       capture DONE at 1 with FAILED and the fail bits at 0, because the
+       reset clears the status copy asynchronously, bit by bit. Step 4 of the
+       register sequence read that as a pass.
+     - Minor
+     - The outcome is stated (interface, section Memory test) and step 4
+       takes a result only from two equal reads. The status copy keeps its
+       reset; the pair is listed as a reset-domain crossing.
+     - ``make reset-domains`` lists HRDATA against the status copy
+     - Planned
+   * - Z3
+     - ``mask_hold`` has no reset and samples registers that HRESETn clears
+       asynchronously, so an HRESETn asserted at the edge that decides a
+       second write of START can leave a mix of two writes, which a test
+       that the old request still starts may take.
+     - Minor
+     - Stated in the specification and interface: MASK reads 0 after
+       HRESETn, and no register sequence reads that test's result.
+     - ``make reset-domains`` (flops without a reset, by group)
+     - Planned
+   * - Z4
+     - The bench's existing memory-test runs expect 1.4's outcomes (MASK 0
+       after dec_rst_n, a START behind a codeword cleared by it, the
+       hand-over at the fifth HCLK edge after HRESETn), which 1.4.1 changes.
+     - Minor
+     - The ECO's bench patch changes those checks to 1.4.1's outcomes, and
+       fails on 1.4's RTL.
+     - Bench on the patched RTL; the bench patch on 1.4's RTL fails
+     - Planned
+   * - Z5
+     - PENDING does not mark where a test run again ends and an abort
+       begins: the outcome is decided at the edge at which the synchronizer
+       takes the acknowledge in, and PENDING falls two HCLK edges later.
+     - Minor
+     - The interface rows state the decision edge instead.
+     - Bench (ECO patch) sweep of dec_rst_n around the take
+     - Fixed in the interface
+   * - Z6
+     - Two rows said that a START written after dec_rst_n is served where
+       the test's own pending request makes it ignored, and gave the
+       hand-over as two or three edges where it is the third or fourth
+       after the fall.
+     - Minor
+     - Rows qualified.
+     - As Z5
+     - Fixed in the interface
+   * - Z7
+     - The Test bypass table, the run time of a take after a reset and the
+       acknowledge paragraph still read as before 1.4.1.
+     - Minor
+     - Mended.
+     - None needed
+     - Fixed in the specification
+   * - Z8
+     - The specification cited rows Y1 and M2 before this table held Y1.
+     - Note
+     - Rows P1 to P4 and Y1 to Y5 added here.
+     - None needed
+     - Fixed
+   * - Z9
+     - The race is at the acknowledge, which falls a few nanoseconds after
+       dec_rst_n, not at the pin.
+     - Note
+     - Wording mended. The margins hold (fall to PENDING 0 at most 40 ns).
+     - None needed
+     - Fixed in the specification
+   * - Z10
+     - The seventh clk_dec edge after dec_rst_n rises assumes that the
+       reset synchronizer releases in two edges. A rise in the window of the
+       first edge takes one more.
+     - Note
+     - Seventh or eighth edge.
+     - None needed
+     - Fixed in the specification and interface
+   * - Z11
+     - The crossing's port for the crossing reset becomes unused, and four
+       flops leave ``u_hclk_cross_reset`` for HRESETn, so the scan reset
+       count and HRESETn's recovery endpoints change.
+     - Note
+     - The port is removed in the patch. The scan shift check counts the
+       flops behind each bypass from the netlist.
+     - Scan shift check on 1.4.1's database; sign-off slack
+     - Planned

@@ -16,6 +16,7 @@ CLOCK_TREE_LAYOUT ?= $(RESULTS_DIR)/$(CHECKS_STAGE).odb
 CLOCK_TREE_SPEF ?= $(wildcard $(basename $(CLOCK_TREE_LAYOUT)).spef)
 RULES_LAYOUT ?= $(RESULTS_DIR)/$(CHECKS_STAGE).odb
 RULES_BAD_SOURCE ?= $(RESULTS_DIR)/8_detail_place.odb
+RESET_DOMAINS_NETLIST ?= $(RESULTS_DIR)/$(CHECKS_STAGE).v
 
 # SCAN SHIFT
 # Chains are traced in the netlist, then shifted in the simulator at the shift mode's
@@ -308,6 +309,43 @@ gate-check-bad-table:
 
 .PHONY: gate-check-bad-memory-gate gate-check-bad-test-ports
 
+# RESET DOMAINS
+# Each flop's clock and reset domain are traced in the netlist in functional mode, and
+# the flops that sample a flop of their own clock that another reset clears, and the
+# flops without a reset, are compared with the specification's tables.
+RESET_DOMAINS_DIR = $(CHECKS_DIR)/reset_domains
+RESET_DOMAINS_SPECIFICATION = doc/specification.rst
+RESET_DOMAINS_CLOCKS = clk_dec HCLK
+RESET_DOMAINS_RESETS = dec_rst_n HRESETn
+RESET_DOMAINS_CONSTANTS = test_mode=0 scan_en=0
+
+# $(call reset_domains,NETLIST,LOG)
+reset_domains = mkdir -p $(dir $(2)) && \
+  { python3 scripts/reset_domains.py $(1) $(RESET_DOMAINS_SPECIFICATION) --top $(DESIGN_NAME) \
+      --liberty $(CHECKS_CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(addprefix --macro-liberty ,$(MACRO_LIB_FILES)) \
+      $(addprefix --clock ,$(RESET_DOMAINS_CLOCKS)) $(addprefix --reset ,$(RESET_DOMAINS_RESETS)) \
+      $(addprefix --constant ,$(RESET_DOMAINS_CONSTANTS)) > $(2) 2>&1; \
+    status=$$?; grep -E '^(PASS|FAIL) ' $(2) || echo "FAIL reset-domains: no verdict, see $(2)"; \
+    test $$status -eq 0 && grep -q '^PASS reset-domains' $(2); }
+
+reset-domains: $(MACRO_LIB_FILES)
+	@echo "reset-domains: $(RESET_DOMAINS_NETLIST)"
+	@$(call reset_domains,$(RESET_DOMAINS_NETLIST),$(RESET_DOMAINS_DIR)/netlist.log)
+
+# The memory-test request back on the crossings' reset, as in release 1.4 (review M2),
+# must fail on waiting and mask_hold, which then sample it across reset domains.
+RESET_DOMAINS_BAD = $(RESET_DOMAINS_DIR)/bad
+
+reset-domains-bad: $(MACRO_LIB_FILES)
+	@mkdir -p $(RESET_DOMAINS_BAD)
+	@python3 scripts/reset_domains_bad.py $(RESET_DOMAINS_NETLIST) $(RESET_DOMAINS_BAD)/netlist.v
+	@if $(call reset_domains,$(RESET_DOMAINS_BAD)/netlist.v,$(RESET_DOMAINS_BAD)/netlist.log) > $(RESET_DOMAINS_BAD).txt; then exit 1; fi
+	@grep -q '^FAIL reset-domains: u_ahb_registers.u_memtest_crossing.waiting\S* (HRESETn) samples .*u_memtest_crossing.request' \
+	  $(RESET_DOMAINS_BAD).txt
+	@grep -q '^FAIL reset-domains: u_ahb_registers.u_memtest_crossing.mask_hold\S* (none) samples .*u_memtest_crossing.request' \
+	  $(RESET_DOMAINS_BAD).txt
+	@echo "PASS reset-domains-bad: the memory-test request on the crossings' reset failed at waiting and mask_hold"
+
 # ALL
 OWN_CHECKS = scan-shift xprop clock-tree check-rules rules-script views-check gate-check
 
@@ -328,4 +366,4 @@ own-checks-bad:
 
 .PHONY: scan-shift scan-shift-bad xprop xprop-bad clock-tree clock-tree-bad clock-tree-hclk check-rules check-rules-bad \
   rules-script rules-script-bad gate-check gate-check-bad gate-check-bad-release gate-check-bad-ports \
-  gate-check-bad-inner gate-check-bad-table own-checks own-checks-bad
+  gate-check-bad-inner gate-check-bad-table reset-domains reset-domains-bad own-checks own-checks-bad

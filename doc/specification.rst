@@ -1901,6 +1901,148 @@ Both grades therefore stay within the interface's figures of 12 HCLK
 cycles (240 ns) for a CONFIG write that a codeword may or may not take and
 16 HCLK cycles (320 ns) for the age of the status copy.
 
+Reset domains
+~~~~~~~~~~~~~
+
+A flop's reset domain is the set of reset ports that clear it
+asynchronously. It is traced from the flop's reset or set pin back through
+logic, with test_mode and scan_en at 0, and through reset synchronizers. At
+a synchronizer's flop the trace goes on from that flop's own reset pin,
+never from its data pin. The block has three reset domains, and some flops
+have no reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+   * - dec_rst_n
+     - Every clk_dec flop with a reset, through ``u_dec_reset_sync``
+   * - dec_rst_n, HRESETn
+     - ``u_hclk_cross_reset`` and what its output clears: the HCLK halves
+       of the configuration and status crossings, and ``dec_in_reset``
+   * - HRESETn
+     - The rest of the register file, and from release 1.4.1 the HCLK half
+       of the memory-test crossing (``request``, ``mask_valid`` and
+       ``u_acknowledge_sync``) beside ``waiting``
+   * - none
+     - Data registers of clk_dec, and ``hold`` and ``mask_hold`` on HCLK
+
+A reset-domain crossing is a flop that samples, through the logic of its
+data or enable, a flop of the same clock that a reset not its own clears.
+That reset may arrive in the setup window of the receiving flop's edge, and
+no synchronizer or timing check covers a race inside one clock, so each
+crossing is listed with its outcome. A flop of the other clock is a
+clock-domain crossing (section Crossings) and is not listed here.
+
+A flop without a reset has no domain of its own. Where its cone holds flops
+of one domain alone, the reset that can disturb it also clears the state
+that would use its value, so it is a crossing only where its cone holds
+flops of two different domains. It is then listed with each flop of the
+cone that a reset can clear while another flop of the cone keeps its value.
+The data registers of clk_dec sample flops of the dec_rst_n domain alone,
+so none of them is a crossing.
+
+In release 1.4 the memory-test crossing's ``request`` and acknowledge
+synchronizer were on ``u_hclk_cross_reset``, and ``waiting`` and the
+enable of ``mask_hold`` sampled them, which is how MASK could mix the bits
+of two writes (design review M2). From release 1.4.1 they are in the
+HRESETn domain with ``waiting``, so neither is a crossing, and the tables
+below describe release 1.4.1.
+
+The check ``make reset-domains`` traces every flop and latch of a
+netlist in this way and compares what it finds with the two tables below,
+whose cells give flop names as glob patterns that match the synthesized and
+the routed netlist. It fails on a crossing that no row lists, a row that
+matches no crossing, a receiving flop whose domain differs from its row,
+a flop without a reset that no group holds, and a group that matches no
+flop. Flops and latches whose output no pin reads in functional mode (the
+spare cells and the scan lock-up latches, which drive a scan data input
+alone) take part in no crossing and are left out.
+
+.. list-table:: Reset-domain crossings
+   :header-rows: 1
+
+   * - Receiving flops
+     - Reset domain
+     - Samples
+     - Outcome
+   * - ``u_ahb_registers.HRDATA*``
+     - HRESETn
+     - ``u_ahb_registers.u_status_crossing.copy[*``
+     - A read whose address phase ends at the HCLK edge at which dec_rst_n
+       clears the status copy may return each copied bit as its old value
+       or 0. Later reads return 0 until the first copy after the reset.
+   * - ``u_ahb_registers.HRDATA*``
+     - HRESETn
+     - ``u_ahb_registers.dec_in_reset*``
+     - A read of STATUS at the HCLK edge at which dec_rst_n reaches
+       ``u_hclk_cross_reset`` may return DEC_RESET as 0 or 1. Later reads
+       return 1 while the HCLK halves are held in reset.
+   * - ``u_ahb_registers.HRDATA*``
+     - HRESETn
+     - ``u_ahb_registers.u_status_crossing.counted_capture*``,
+       ``u_ahb_registers.u_status_crossing.copy_events*``
+     - A read of IRQ_STATUS at the edge at which a copy arrives and
+       dec_rst_n clears it may return each interrupt bit of that copy as
+       set or clear.
+   * - ``u_ahb_registers.irq_status*``
+     - HRESETn
+     - ``u_ahb_registers.u_status_crossing.counted_capture*``,
+       ``u_ahb_registers.u_status_crossing.copy_events*``
+     - Each interrupt bit that such a copy would set may be set or lost, as
+       the interface allows for an event shortly before dec_rst_n.
+   * - ``u_ahb_registers.irq$*``
+     - HRESETn
+     - ``u_ahb_registers.u_status_crossing.counted_capture*``,
+       ``u_ahb_registers.u_status_crossing.copy_events*``
+     - irq may then rise one HCLK cycle after the IRQ_STATUS bit, or pulse
+       for one cycle with no bit set.
+   * - ``u_ahb_registers.u_config_crossing.hold*``
+     - none
+     - ``u_ahb_registers.u_config_crossing.load_hold*``
+     - A reset at the load edge may leave ``hold`` with a mix of the old
+       and new CONFIG. The same reset clears ``hold_loaded``, so that value
+       is never acknowledged, and the next pull loads ``hold`` again.
+
+.. list-table:: Flops without a reset
+   :header-rows: 1
+
+   * - Flops
+     - Reason
+   * - ``u_ahb_registers.u_config_crossing.hold*``
+     - CONFIG held for the loader's pull. It loads one cycle before
+       ``hold_loaded`` rises, and clk_dec takes it only after the
+       acknowledge that follows.
+   * - ``u_ahb_registers.u_memtest_crossing.mask_hold*``
+     - MASK as written with a START that is taken or waits. Its enable
+       samples flops of the HRESETn domain alone, and MASK reads it only
+       while ``waiting`` or ``mask_valid`` is set, so it reads 0 after
+       HRESETn.
+   * - ``u_ext_ram*``, ``u_slot_ram*``, ``u_metric_ram.*``
+     - Read data and access flags of the SRAM wrappers. The flags take the
+       chip selects at every clk_dec edge, and the read data are used only
+       by the unit that issued the read, in the cycle its own reset
+       pipeline expects them.
+   * - ``u_slot_loader.*``
+     - Entries of the loader's input and stream buffers and its write data,
+       read only under counts and valid bits that dec_rst_n clears.
+   * - ``u_inner_decoder.*``
+     - Pipeline data, metrics and queue entries of the inner decoder, used
+       only under the stages' valid bits and the queue's count, which
+       dec_rst_n clears.
+   * - ``u_interleaver.*``
+     - Address steps, queue entries, merge-table entries and the readers'
+       and writer's words, used only under valid bits, counts and table
+       pointers that dec_rst_n clears. The readers and writer set theirs up
+       at each inner_start.
+   * - ``u_outer_decoder.*``
+     - Metrics, branch metrics, pipeline data and queue entries of the outer
+       decoder, used only under valid bits and counts that dec_rst_n clears.
+   * - ``u_iteration_control.*``
+     - Decision bits of the two output windows, read only while the
+       window's full bit, which dec_rst_n clears, is set.
+
 Edge-metric port
 ~~~~~~~~~~~~~~~~
 

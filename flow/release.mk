@@ -204,12 +204,26 @@ signoff-run-1v4v1: signoff-layout-1v4v1
 own-checks-1v4v1: $(ECO_DIR)/patched
 	@own=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks $(ECO_CHECKS) \
-	  OWN_CHECKS="$(OWN_CHECKS) reset-domains" || own=1; \
+	  OWN_CHECKS="$(OWN_CHECKS) reset-domains reset-domains-bad reset-domains-1v4" || own=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks $(ECO_CHECKS_78MHZ) \
 	  OWN_CHECKS="$(ECO_PERIOD_CHECKS)" || own=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-tree-hclk $(ECO_CHECKS) || own=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory pins-compare-1v4v1 || own=1; \
 	test $$own -eq 0
+
+# Release 1.4's routed netlist, whose memory-test crossing still takes the crossings'
+# reset, must fail the reset-domain check on that crossing alone.
+reset-domains-1v4: $(MACRO_LIB_FILES)
+	@mkdir -p $(RESET_DOMAINS_DIR)
+	@if $(call reset_domains,$(RESULTS_DIR)/$(ECO_FROM).v,$(RESET_DOMAINS_DIR)/release_1v4.log) \
+	  > $(RESET_DOMAINS_DIR)/release_1v4.txt; then exit 1; fi
+	@grep -q '^FAIL reset-domains: u_ahb_registers.u_memtest_crossing.waiting\S* (HRESETn) samples' \
+	  $(RESET_DOMAINS_DIR)/release_1v4.txt
+	@if grep '^FAIL reset-domains: ' $(RESET_DOMAINS_DIR)/release_1v4.txt | grep -v 'u_memtest_crossing\|HRDATA\|differences from'; then exit 1; fi
+	@echo "PASS reset-domains-1v4: release 1.4's netlist failed on the memory-test crossing alone," \
+	  "$$(grep -c '^FAIL reset-domains: u_' $(RESET_DOMAINS_DIR)/release_1v4.txt) flops"
+
+.PHONY: reset-domains-1v4
 
 # Pins, outline and edge order of 1.4.1 against 1.4's abstract of the same build
 pins-compare-1v4v1: eco-handoff handoff

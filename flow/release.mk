@@ -219,7 +219,7 @@ reset-domains-1v4: $(MACRO_LIB_FILES)
 	  > $(RESET_DOMAINS_DIR)/release_1v4.txt; then exit 1; fi
 	@grep -q '^FAIL reset-domains: u_ahb_registers.u_memtest_crossing.waiting\S* (HRESETn) samples' \
 	  $(RESET_DOMAINS_DIR)/release_1v4.txt
-	@if grep '^FAIL reset-domains: ' $(RESET_DOMAINS_DIR)/release_1v4.txt | grep -v 'u_memtest_crossing\|HRDATA\|differences from'; then exit 1; fi
+	@if grep '^FAIL reset-domains: ' $(RESET_DOMAINS_DIR)/release_1v4.txt | grep -v 'u_memtest_crossing\|differences from'; then exit 1; fi
 	@echo "PASS reset-domains-1v4: release 1.4's netlist failed on the memory-test crossing alone," \
 	  "$$(grep -c '^FAIL reset-domains: u_' $(RESET_DOMAINS_DIR)/release_1v4.txt) flops"
 

@@ -361,3 +361,17 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 670,049
      - 50.88% start, 56.79% placed
+   * - `31 <31_bench_time.rst>`_
+     - As run 27 (release 1.4); bench b769727
+     - Bench check 2,000 s to 92 s, the model's build about 1,970 s to
+       70 s (each test forked as a process of its own, failures printed by
+       one process), same port values in all twelve runs; runs unchanged at
+       78 s of processor time at best, about 44 % of it the SRAM models'
+       delays; coverage 99.437 % and 99.179 % before and after; CI not run
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -427,9 +427,11 @@ the chip top must take the 1.4 models whole.
 - The SRAM part of the power figure rests on a typical-only view whose
   clock-pin energy does not depend on chip select, and 60 mW of the
   144.89 mW is the locked allowance of 6 mW a macro.
-- The bench's twelve runs take 78 s in sign-off at 10.666 ns against the
-  40 s that they should stay under; the memory-test START run alone is
-  about 50 full tests.
+- The bench's twelve runs take 78 s of processor time at best at 10.666 ns
+  against the 40 s that they should stay under (run 31). The time is in
+  cycles, 5.3 M in all (the memory-test START run alone is about 50 full
+  tests), and about 44 % of it in the SRAM models' 1 ns and 3 ns output
+  delays, which are kept as the macros' read timing.
 - The extrinsic and decision trees use max rather than max*. The model
   measured a loss of at most 0.033 dB (PPM-4, rate 1/3) and none at PPM-16,
   rate 1/2 (run record *Run 12: decoding loss of the max trees*).
@@ -441,10 +443,10 @@ the chip top must take the 1.4 models whole.
   against a first estimate of 36,000, mostly in the interleaver's
   read-merge-write tables and the pipeline registers (*SCPPM decoder
   block: specification*, section Unit structure).
-- CI takes 32 min against the aim of about 20, on one configuration and
-  alone on the machine (run 30). The sources' sign-off is most of it, its
-  bench model's build about 25 min, and the flow runs beside it; no check
-  was left out to shorten it.
+- CI took 32 min against the aim of about 20, on one configuration and
+  alone on the machine (run 30), most of it the bench model's build in the
+  sources' sign-off. That build now takes about 70 s instead of 25 min or
+  more (run 31), and CI has not been timed again since.
 
 ## Documents
 

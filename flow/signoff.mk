@@ -1,11 +1,13 @@
 # SIGN-OFF
 # Every stage from a clean build to the GDS of release 1.4 and of its ECO, release
-# 1.4.1, then the sign-off runs: 1.4's beside 1.4.1's two grades, which follow each
-# other, since two runs at a time fit the machine's memory. The project's own checks
-# follow on each database: 1.4's with its pins against the reference release's abstract
-# (PINS_REFERENCE_LEF, built from that release's commit in a worktree of its own), and
-# 1.4.1's (flow/release.mk). Each run's verdict waits in a file, so that the own checks
-# run after a failing run too. Not part of the landing checks.
+# 1.4.1, then the sign-off runs one after another: 1.4's, and 1.4.1's at 93.75 MHz and
+# at 78.125 MHz. They run alone, since the mutants' proofs and the RTL check's reading
+# run against time limits that a second run beside them pushed over (run 34). The
+# project's own checks follow on each database: 1.4's with its pins against the
+# reference release's abstract (PINS_REFERENCE_LEF, built from that release's commit in
+# a worktree of its own), and 1.4.1's (flow/release.mk). Each run's verdict waits in a
+# file, so that the own checks run after a failing run too. Not part of the landing
+# checks.
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_94mhz.toml
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_94mhz
 
@@ -25,10 +27,8 @@ own-checks-1v4:
 	test $$own -eq 0
 
 signoff: signoff-layout signoff-layout-1v4v1
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-run > $(LOG_DIR)/signoff_1v4_make.log 2>&1 & \
-	  first=$$!; \
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-run; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-run-1v4v1; \
-	  wait $$first; cat $(LOG_DIR)/signoff_1v4_make.log; \
 	  own=0; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v4 || own=1; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks-1v4v1 || own=1; \

@@ -29,6 +29,7 @@ CASES = [
     ("workload_a", 2, 1, 16, 3.0, 0.05, 113, "pass"),
     ("workload_b", 2, 1, 16, 3.0, 0.05, 114, "pass"),
     ("late_fail", 2, 1, 16, 1.3, 0.01, 123157, "late"),
+    ("merge_take", 0, 0, 2, 1.0, 0.05, 8097, "take"),
 ]
 
 # Marginal channels for the late-failure search. The seed of late_fail came from
@@ -43,6 +44,29 @@ LATE_FAILURE_CHANNELS = [
     (2, 0, 1.5, 0.05),
     (1, 2, 2.4, 0.05),
 ]
+
+
+# A rate-1/3 outer half reads both entries of bank 2, word 369 (coded bits 13,072 and
+# 13,817) before it writes the first, so bank 2's merge table must pass the first
+# merged entry on to the second. Without that the second write puts back the inner
+# extrinsic of coded bit 13,072 after every outer half. merge_take is an ITER_MAX 2
+# codeword whose output words change when that happens.
+LOST_TAKE_POSITION = int(model.PERMUTATION[13072])
+LOST_TAKE_WORDS = 2
+
+
+class LostTake(model.Decoder):
+    def outer_half(self, iteration):
+        kept = self.ext[LOST_TAKE_POSITION]
+        decisions = super().outer_half(iteration)
+        if self.fmt.rate_code == 0:
+            self.ext[LOST_TAKE_POSITION] = kept
+        return decisions
+
+
+def words_changed_by_lost_take(fmt, weight, iter_max, slot_words, result):
+    lost = LostTake(fmt, weight, iter_max).decode(slot_words)
+    return sum(word != other for word, other in zip(result.output, lost.output))
 
 
 def decode(fmt, iter_max, signal, background, seed):
@@ -62,6 +86,8 @@ def outcome_holds(outcome, iter_max, result, errors):
         return result.m_error == 1 and result.output_iteration == iter_max and not any(result.passes)
     if outcome == "late":
         return result.late_failure == 1 and result.output_iteration <= MAX_ITERATIONS_IN_CASE
+    if outcome == "take":
+        return result.m_error == 1 and result.output_iteration == iter_max
     raise ValueError(outcome)
 
 
@@ -142,6 +168,9 @@ def main():
         fmt = model.Format(ppm, rate)
         weight, slot_words, result, errors = decode(fmt, iter_max, signal, background, seed)
         holds = outcome_holds(outcome, iter_max, result, errors)
+        if outcome == "take":
+            changed = words_changed_by_lost_take(fmt, weight, iter_max, slot_words, result)
+            holds = holds and changed >= LOST_TAKE_WORDS
         if holds:
             write_case(name, fmt, iter_max, signal, background, seed, weight, slot_words, result)
         else:
@@ -150,6 +179,8 @@ def main():
             name, fmt.name, signal, background, weight,
             "".join("P" if passed else "F" for passed in result.passes), result.output_iteration,
             result.m_error, result.late_failure, errors, "written" if holds else "NOT WRITTEN, outcome is not " + outcome))
+        if outcome == "take":
+            print("%-17s %d output words change without the take of bank 2, word 369" % (name, changed))
     return 1 if misses else 0
 
 

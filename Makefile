@@ -44,6 +44,7 @@ include tools/sram_probe.mk
 include tools/merge_force.mk
 include tools/prior_probe.mk
 include tools/iteration_probe.mk
+include tools/survivor_probe.mk
 
 synth: $(SYNTH_NETLIST)
 

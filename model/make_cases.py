@@ -150,15 +150,39 @@ def search(seconds, workers):
     print("searched %d codewords" % decoded)
 
 
+# LOST-TAKE SEARCH
+# Seeds in order on merge_take's channel, each codeword decoded with and without the
+# take. --search-lost-take 8000 150 found 34 that change, two of them (8080 and 8097)
+# in three output words, the most, and merge_take has the second.
+def lost_take_changes(seed):
+    fmt = model.Format(0, 0)
+    weight, slot_words, result, errors = decode(fmt, 2, 1.0, 0.05, seed)
+    return seed, words_changed_by_lost_take(fmt, weight, 2, slot_words, result)
+
+
+def search_lost_take(first, count, workers):
+    changed = 0
+    with multiprocessing.Pool(workers) as pool:
+        for seed, words in pool.imap(lost_take_changes, range(first, first + count)):
+            if words:
+                changed += 1
+                print("seed %d: %d output words change" % (seed, words), flush=True)
+    print("%d of %d codewords change" % (changed, count))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--search-late-failure", type=float, metavar="SECONDS")
+    parser.add_argument("--search-lost-take", type=int, nargs=2, metavar=("FIRST_SEED", "COUNT"))
     parser.add_argument("--processes", type=int, default=8)
     arguments = parser.parse_args()
 
     if arguments.search_late_failure:
         search(arguments.search_late_failure, min(arguments.processes, 8))
+        return 0
+    if arguments.search_lost_take:
+        search_lost_take(*arguments.search_lost_take, min(arguments.processes, 8))
         return 0
 
     misses = 0

@@ -72,7 +72,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/vectors"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -7,7 +7,7 @@ FIELDS = (
     "max_star_forward", "max_star_backward", "max_star_near_top",
     "window_reads", "window_mismatch", "window_unset",
     "table1_takes", "table1_loads", "table1_load_merge", "table1_late_loads", "table1_merge_unmarked",
-    "table2_takes",
+    "table2_takes", "table2_decode_entry5", "table2_output_entry5",
 )
 SIGNATURES = ("dec", "ahb", "sram")
 
@@ -32,6 +32,7 @@ INVARIANTS = (
     ("window_mismatch", "intakes with the window register off its count"),
     ("table1_takes", "takes in merge table 1"),
     ("table1_late_loads", "loads into a table 1 entry already marked loaded"),
+    ("table2_decode_entry5", "takes due at entry 5 of merge table 2 in a decoding outer half"),
 )
 
 # What the unmutated copy never shows.

@@ -143,7 +143,12 @@
   // MERGE TABLES
   // Takes (a merge into another entry of the head's word), loads, loads in a cycle
   // with a merge, loads into an entry already marked loaded, and merges of an entry
-  // not marked loaded, by table.
+  // not marked loaded, by table. Table 2's takes due at entry 5 are also counted
+  // apart, in decoding outer halves and in output ones, whose writes are never read.
+  // They are formed here from the table's signals, so a copy that drops them still
+  // counts them.
+  int table2_decode_entry5 = 0;
+  int table2_output_entry5 = 0;
   int table_takes [5];
   int table_loads [5];
   int table_load_merge [5];
@@ -162,6 +167,16 @@
     always @(posedge dut.u_interleaver.clk) begin
       if (dut.u_interleaver.g_table[b].u_table.rst_n === 1'b1 && dut.u_interleaver.g_table[b].u_table.clear === 1'b0) begin
         table_takes[b] += $countones(dut.u_interleaver.g_table[b].u_table.takes_merge);
+        if (b == 2 && dut.u_interleaver.g_table[b].u_table.merge === 1'b1
+            && dut.u_interleaver.g_table[b].u_table.entry_valid[5] === 1'b1
+            && dut.u_interleaver.g_table[b].u_table.head_same_word[5] === 1'b1
+            && dut.u_interleaver.g_table[b].u_table.head != 3'd5) begin
+          if (dut.u_iteration_control.output_iteration === 1'b1) begin
+            table2_output_entry5++;
+          end else begin
+            table2_decode_entry5++;
+          end
+        end
         if (dut.u_interleaver.g_table[b].u_table.load === 1'b1) begin
           table_loads[b]++;
           if (dut.u_interleaver.g_table[b].u_table.merge === 1'b1) begin
@@ -227,8 +242,8 @@
   end
 
   final begin
-    $display("SURVIVOR PROBE inner_extra_edges %0d inner_missing_edges %0d inner_busy_extra %0d max_star_forward %0d max_star_backward %0d max_star_near_top %0d window_reads %0d window_mismatch %0d window_unset %0d table1_takes %0d table1_loads %0d table1_load_merge %0d table1_late_loads %0d table1_merge_unmarked %0d table2_takes %0d signatures %016h %016h %016h",
+    $display("SURVIVOR PROBE inner_extra_edges %0d inner_missing_edges %0d inner_busy_extra %0d max_star_forward %0d max_star_backward %0d max_star_near_top %0d window_reads %0d window_mismatch %0d window_unset %0d table1_takes %0d table1_loads %0d table1_load_merge %0d table1_late_loads %0d table1_merge_unmarked %0d table2_takes %0d table2_decode_entry5 %0d table2_output_entry5 %0d signatures %016h %016h %016h",
              inner_extra_edges, inner_missing_edges, inner_busy_extra, max_star_forward, max_star_backward, max_star_near_top,
              window_reads, window_mismatch, window_unset, table_takes[1], table_loads[1], table_load_merge[1],
-             table_late_loads[1], table_merge_unmarked[1], table_takes[2], dec_signature, ahb_signature, sram_signature);
+             table_late_loads[1], table_merge_unmarked[1], table_takes[2], table2_decode_entry5, table2_output_entry5, dec_signature, ahb_signature, sram_signature);
   end

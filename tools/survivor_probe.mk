@@ -1,25 +1,27 @@
 # SURVIVOR PROBE (a measurement, not among the own checks)
 # The bench with tests/probes/survivor_probe.svh put in, run in poppy on the RTL and
-# on a copy with each surviving mutant of release 1.4's draw that no input reaches
-# (25, 29, 31, 94 and 109), all without the RTL's assertions, as the sign-off reads
+# on a copy with each surviving mutant of release 1.4's draw (25, 29, 31, 94, 98 and
+# 109, none of which an input reaches), all without the RTL's assertions, as the sign-off reads
 # the RTL for its mutants. scripts/compare_survivor_probe.py passes only if every copy
 # gives the RTL's port and SRAM signatures in every run, the invariants behind each
 # analysis hold, and each copy shows its mutant acting. Run it with make -j4.
 SURVIVOR_PROBE_DIR = build/survivor_probe
 SURVIVOR_PROBE_THREADS ?= 1
 
-SURVIVOR_PROBE_MUTANTS = mutant25 mutant29 mutant31 mutant94 mutant109
+SURVIVOR_PROBE_MUTANTS = mutant25 mutant29 mutant31 mutant94 mutant98 mutant109
 survivor_patch_mutant25 = tests/mutants/mutant25_inner_enable_tail.patch
 survivor_patch_mutant29 = tests/mutants/mutant29_backward_small_negative.patch
 survivor_patch_mutant31 = tests/mutants/mutant26_step_window_reset.patch
 survivor_patch_mutant94 = tests/mutants/mutant94_table1_loaded_never_set.patch
+survivor_patch_mutant98 = tests/mutants/mutant98_table2_entry5_takes.patch
 survivor_patch_mutant109 = tests/mutants/mutant109_table1_loaded_merge.patch
 
-SURVIVOR_PROBE_RUNS = formats resets stalls memtest_resets
+SURVIVOR_PROBE_RUNS = formats resets stalls memtest_resets merge_take
 survivor_run_formats = +test=formats +group=all
 survivor_run_resets = +test=resets +seed=1
 survivor_run_stalls = +test=stalls +seed=4
 survivor_run_memtest_resets = +test=memtest_resets +seed=8
+survivor_run_merge_take = +test=merge_take
 
 # Every register that the resets leave alone starts at random, for the lost reset of 31.
 survivor_run_random = +test=resets +seed=1
@@ -63,16 +65,17 @@ survivor-probe: $(foreach case,$(SURVIVOR_PROBE_CASES),$(SURVIVOR_PROBE_DIR)/$(c
 	python3 scripts/compare_survivor_probe.py $(SURVIVOR_PROBE_DIR)/summary.txt
 
 # BAD INPUTS
-# Each fault breaks one invariant that an analysis rests on, and mutant 98, which
-# merge_take reaches, breaks the signatures. Each runs beside the RTL and must be
-# refused for its own reason. Doctored lines must be refused by the comparison.
+# Each fault breaks one invariant that an analysis rests on, and a merge table 2 that
+# takes no merge at all breaks the signatures on merge_take. Each runs beside the RTL
+# and must be refused for its own reason. Doctored lines must be refused by the
+# comparison.
 survivor_patch_bad_inner = $(survivor_patch_mutant25) tests/probes/bad/inner_reader_last_word_kept.patch
 survivor_patch_bad_span = tests/probes/bad/edge_restored_scaled.patch
 survivor_patch_bad_window = tests/probes/bad/step_window_kept.patch
 survivor_patch_bad_table = tests/probes/bad/merge_table_low_address.patch
-survivor_patch_bad_reachable = tests/mutants/mutant98_table2_takes.patch
+survivor_patch_bad_entries = tests/probes/bad/merge_table_entries_shifted.patch $(survivor_patch_mutant98)
+survivor_patch_bad_reachable = tests/mutants/table2_takes_off.patch
 survivor_run_ppm4 = +test=formats +group=ppm4
-survivor_run_merge_take = +test=merge_take
 
 # $(call survivor_bad_line,RUN,COPY,LABEL,FILE): the run on the copy, its probe line labelled and added
 # to bad/FILE.txt, whatever the bench's verdict
@@ -97,7 +100,7 @@ define survivor_doctored
 endef
 
 survivor-probe-bad: $(SURVIVOR_PROBE_DIR)/probed_tb.sv $(SURVIVOR_PROBE_DIR)/rtl/copied \
-  $(foreach copy,inner span window table reachable,$(SURVIVOR_PROBE_DIR)/bad_$(copy)/copied) scripts/compare_survivor_probe.py
+  $(foreach copy,inner span window table entries reachable,$(SURVIVOR_PROBE_DIR)/bad_$(copy)/copied) scripts/compare_survivor_probe.py
 	rm -rf $(SURVIVOR_PROBE_DIR)/bad && mkdir -p $(SURVIVOR_PROBE_DIR)/bad
 	$(call survivor_bad_line,ppm4,rtl,rtl,ppm4_rtl)
 	$(call survivor_bad_line,merge_take,rtl,rtl,merge_take_rtl)
@@ -115,9 +118,12 @@ survivor-probe-bad: $(SURVIVOR_PROBE_DIR)/probed_tb.sv $(SURVIVOR_PROBE_DIR)/rtl
 	cp $(SURVIVOR_PROBE_DIR)/bad/ppm4_rtl.txt $(SURVIVOR_PROBE_DIR)/bad/table.txt
 	$(call survivor_bad_line,ppm4,bad_table,low_address,table)
 	$(call survivor_refused,table,low_address: FAIL.*takes in merge table 1)
+	cp $(SURVIVOR_PROBE_DIR)/bad/merge_take_rtl.txt $(SURVIVOR_PROBE_DIR)/bad/entries.txt
+	$(call survivor_bad_line,merge_take,bad_entries,mutant98,entries)
+	$(call survivor_refused,entries,mutant98: FAIL.*takes due at entry 5 of merge table 2 in a decoding outer half.*dec signature differs)
 	cp $(SURVIVOR_PROBE_DIR)/bad/merge_take_rtl.txt $(SURVIVOR_PROBE_DIR)/bad/reachable.txt
-	$(call survivor_bad_line,merge_take,bad_reachable,mutant98,reachable)
-	$(call survivor_refused,reachable,mutant98: FAIL.*dec signature differs)
+	$(call survivor_bad_line,merge_take,bad_reachable,takes_off,reachable)
+	$(call survivor_refused,reachable,takes_off: FAIL.*dec signature differs)
 
 # doctored lines
 	{ cat $(SURVIVOR_PROBE_DIR)/bad/ppm4_rtl.txt; sed 's/ rtl: / mutant29: /' $(SURVIVOR_PROBE_DIR)/bad/ppm4_rtl.txt; } \

@@ -912,7 +912,7 @@ planned until that run passes, and then names the run.
      - Bench cases in the next functional release. The bench is held
        unchanged for the 93.75 MHz grade.
      - Bench memtest_start with the cases of V5 to V7 and V11
-     - Open: the bench is held for release 1.4
+     - Closed (run 33): V5 with dec_rst_n held for 20 times its minimum and V11 in tb/, V6 and V7 at eight seeded points in the ECO bench patch, all passing on 1.4.1 at both periods
    * - M2
      - V6's stated outcome is a MASK that mixes the bits of two writes when
        dec_rst_n's asynchronous assertion reaches the crossing in the setup
@@ -923,7 +923,7 @@ planned until that run passes, and then names the run.
      - A reset-qualified enable, or a MASK taken from one write alone, in the
        next functional release.
      - As M1
-     - Open: the bench and the function are held for release 1.4
+     - Closed by release 1.4.1 (runs 34 and 35): the crossing half reset by HRESETn alone; the reset-domain check passes on 1.4.1 and fails on 1.4 at waiting and mask_hold
    * - M3
      - Mutant survivors 31 and 109 of 1.3.1's draw have no test, and the
        verdicts of mutants 2 and 31 differed between two runs of one draw, so
@@ -932,7 +932,7 @@ planned until that run passes, and then names the run.
      - The cause is analysed for release 1.4 with no bench change; tests for
        the survivors come with the next functional release.
      - Mutant runs of one draw repeated (run 28)
-     - Cause found (run 29): mutant 2's proof needs 21 to 24 s of sign-off's 24 s limit and is stopped when it shares a core, and mutant 31 is drawn only when 2 is proved; the score is 27 of 30 either way. No test added, the bench being held
+     - Cause found (run 29): mutant 2's proof needs 21 to 24 s of sign-off's 24 s limit and is stopped when it shares a core, and mutant 31 is drawn only when 2 is proved; the score is 27 of 30 either way. Run 32: no input reaches any survivor of 1.4's draw (25, 29, 31, 94, 98, 109), shown by analysis and the survivor probe with its bad inputs; the bench's merge_take tests merge table 2's take, which no drawn mutant removes; the score stays 27 of 30 and 17 of 20
    * - M4
      - CI took 32 min against the aim of about 20, of which release 1.3.1's
        lock, design and bench added about 10.
@@ -1083,7 +1083,7 @@ planned until that run passes, and then names the run.
        of 1.0 to 1.4 and their targets are in *SCPPM decoder block: release
        history*.
      - None needed
-     - Fixed (README of release 1.4.1)
+     - Fixed: README of release 1.4.1, history in its own document
    * - P3
      - clk_dec skew is 0.550 ns at ss against the 0.6 ns limit, from
        leaf-level spread that three changes of the clock-tree stage did not
@@ -1101,7 +1101,7 @@ planned until that run passes, and then names the run.
      - Causes found from the build's and runs' logs and fixed where they lie
        (run 31).
      - CI time and bench time in the runs table
-     - Planned
+     - Build cause found and fixed (run 31): the bench's main process held every test, compiled as one function of 328,632 lines; each test forked, the build from 33 min to about 1.5 min. Run time not fixed: 44% of it is the SRAM models' output delays, kept as the macros' timing
    * - Y1
      - A first fix asserted the decoder reset's term of the memory-test
        crossing's HCLK half at an HCLK edge through its synchronizer. With
@@ -1118,7 +1118,7 @@ planned until that run passes, and then names the run.
      - Bench (ECO patch): START written in each HCLK cycle from dec_rst_n's
        fall to its release and after, idle, with a START pending and with a
        test running, each served once with its own MASK
-     - Planned
+     - Passed (run 33): START at each HCLK edge through dec_rst_n in three states, each served once with its own MASK on 1.4.1, failing on 1.4
    * - Y2
      - A structural check that names a reset domain by its reset net sees
        the same nets in 1.4's and 1.4.1's netlists, so it cannot fail on
@@ -1129,7 +1129,7 @@ planned until that run passes, and then names the run.
        flops are listed by group with a reason (specification, section
        Reset domains).
      - ``make reset-domains``: passes on 1.4.1's netlist, fails on 1.4's
-     - Planned
+     - Passed (run 34): make reset-domains passes on 1.4.1's routed netlist and fails on 1.4's at the memory-test crossing alone
    * - Y3
      - A first plan gave mutant 2's proof more room through a configuration
        setting, which does not lengthen the proof's limit, so its verdict
@@ -1145,7 +1145,7 @@ planned until that run passes, and then names the run.
      - Note
      - The fix adds no flop.
      - Scan trace on 1.4.1's database
-     - Planned
+     - Passed (run 34): 12 chains of 920 and 921 flops, no flop added
    * - Y5
      - Power at 78.125 MHz is expected at 120.8 to 121.2 mW against the
        121.5 mW goal, and new bench cases in the workload run would move it.
@@ -1154,7 +1154,7 @@ planned until that run passes, and then names the run.
        grades from one database). If the goal is missed, 1.3.1 stays the
        78.125 MHz release.
      - Power of the 78.125 MHz configuration
-     - Planned
+     - Passed (run 34): 120.99 mW at 78.125 MHz against 121.5 mW
    * - Z1
      - The integration notes still gave 1.4's dec_rst_n outcome (the
        request and MASK cleared, no test after the reset). With 1.4.1 a
@@ -1164,7 +1164,7 @@ planned until that run passes, and then names the run.
      - Integration notes rewritten for 1.4.1, with a warning that s_ready
        may stay low for about 0.33 ms after dec_rst_n when a START was held.
      - Bench (ECO patch): a START held through dec_rst_n is served once
-     - Planned
+     - Fixed in the integration notes (sections Release 1.4.1 and Resets); bench case of run 33
    * - Z2
      - A read of MEMTEST_STATUS whose HRDATA edge meets dec_rst_n's fall can
        capture DONE at 1 with FAILED and the fail bits at 0, because the
@@ -1175,7 +1175,7 @@ planned until that run passes, and then names the run.
        takes a result only from two equal reads. The status copy keeps its
        reset; the pair is listed as a reset-domain crossing.
      - ``make reset-domains`` lists HRDATA against the status copy
-     - Planned
+     - Fixed in the interface; make reset-domains lists HRDATA against the status copy (run 34)
    * - Z3
      - ``mask_hold`` has no reset and samples registers that HRESETn clears
        asynchronously, so an HRESETn asserted at the edge that decides a
@@ -1185,7 +1185,7 @@ planned until that run passes, and then names the run.
      - Stated in the specification and interface: MASK reads 0 after
        HRESETn, and no register sequence reads that test's result.
      - ``make reset-domains`` (flops without a reset, by group)
-     - Planned
+     - Fixed in the specification and interface; mask_hold is listed among the flops without a reset (run 34)
    * - Z4
      - The bench's existing memory-test runs expect 1.4's outcomes (MASK 0
        after dec_rst_n, a START behind a codeword cleared by it, the
@@ -1194,7 +1194,7 @@ planned until that run passes, and then names the run.
      - The ECO's bench patch changes those checks to 1.4.1's outcomes, and
        fails on 1.4's RTL.
      - Bench on the patched RTL; the bench patch on 1.4's RTL fails
-     - Planned
+     - Passed (run 33): the bench patch carries 1.4.1's outcomes and fails on 1.4's RTL
    * - Z5
      - PENDING does not mark where a test run again ends and an abort
        begins: the outcome is decided at the edge at which the synchronizer
@@ -1248,4 +1248,4 @@ planned until that run passes, and then names the run.
      - The port is removed in the patch. The scan shift check counts the
        flops behind each bypass from the netlist.
      - Scan shift check on 1.4.1's database; sign-off slack
-     - Planned
+     - Passed (run 34): scan reset count behind u_hclk_cross_reset 204 (208 in 1.4); the port removed; sign-off slack

@@ -375,3 +375,41 @@ area, taps included, without the macros.
      -
      -
      -
+   * - `32 <32_mutant_survivors.rst>`_
+     - As run 27 (release 1.4), bench with merge_take
+     - Mutants check alone, twice: no survivor (25, 29, 31, 94, 98, 109) is
+       reached from the ports, by analysis and the survivor probe; 27 of 30
+       and 17 of 20 before and after
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `33 <33_memtest_reset_cases.rst>`_
+     - 1.4 and the memory-test crossing reset by HRESETn alone
+     - Bench cases V5 (dec_rst_n at 20 times its minimum) and V11 in tb/,
+       passing on both; V6, V7 and the START sweep through dec_rst_n (35
+       cases) in the ECO's bench patch, failing on 1.4 and passing on the
+       change at 10.666 and 12.8 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `34 <34_eco_1v4v1.rst>`_
+     - 1.4 with eco/memtest_reset_domain.patch (release 1.4.1)
+     - Logic ECO on the routed 1.4 database: four reset pins moved to
+       HRESETn's net, two nets routed again, no cell added or removed;
+       working build's sign-off at both grades, 29 passed each, the RTL
+       check timed out under load; own checks passing; record rows
+     - +0.637 at 10.666 ns, +2.241 at 12.8 ns
+     - 0.00
+     - 0.145
+     - 0
+     - 0 router, 0 deck
+     - 670,049
+     - as 1.4

@@ -1073,7 +1073,7 @@ planned until that run passes, and then names the run.
        from the main branch, the 78.125 MHz configuration named after the
        block so that the lock requires the requirements' limits.
      - Release run of 1.4.1: SIGNOFF PASS for both configurations
-     - Planned
+     - Passed (run 35): SIGNOFF PASS for 1.4.1 at 93.75 MHz and for signoff/scppm_decoder.toml at 78.125 MHz with the requirements' limits, from one clone of the main branch
    * - P2
      - The README had 501 lines, seven release sections and a target table
        of ten columns, so a chip integrator read past six superseded
@@ -1138,7 +1138,7 @@ planned until that run passes, and then names the run.
      - Dropped. The release run runs alone and its record gives the load.
        Neither the design nor the draw is changed for a mutant.
      - Mutant verdicts of the release run
-     - Planned
+     - Passed (run 35): the release run ran its three sign-offs one after another at a load average of 9 to 15; mutant 2 was proved in all three
    * - Y4
      - The chains are 921 and 920 flops with HCLK flops at the tail of one
        chain only, so a fix that adds two HCLK flops leaves 922 against 920.

@@ -1,13 +1,13 @@
 SCPPM decoder block: release history
 ====================================
 
-The block has had seven releases. Releases 1.0, 1.2, 1.3 and 1.4 are new
-implementations from synthesis on. Releases 1.1, 1.2.1 and 1.3.1 are ECOs on
-the routed database of the release before, which make rebuilds unchanged
-from the same commit. Every release was built and signed off from a fresh
-clone of its commit, and that release run is the record of its figures.
-Release 1.4 is the release of the 93.75 MHz grade and 1.3.1 that of the
-78.125 MHz grade, and the README gives their figures side by side.
+The block has had eight releases. Releases 1.0, 1.2, 1.3 and 1.4 are new
+implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1 are
+ECOs on the routed database of the release before, which make rebuilds
+unchanged from the same commit. Every release was built and signed off from
+a fresh clone of its commit, and that release run is the record of its
+figures. Release 1.4.1 is the release of both grades, and the README gives
+its figures.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,14 @@ Release 1.4 is the release of the 93.75 MHz grade and 1.3.1 that of the
      - Commit
      - Change
      - Sign-off
+   * - 1.4.1
+     - 2f62f73 (build inputs)
+     - Functional ECO on the routed 1.4 database, one database for both
+       grades. The memory-test crossing's HCLK half is reset by HRESETn
+       alone; four reset pins moved to HRESETn's net, no cell added or
+       removed. Configurations for 93.75 MHz and for 78.125 MHz, the latter
+       with the requirements' limits
+     - SIGNOFF PASS at 93.75 MHz and at 78.125 MHz, every own check passing, pins equal to 1.4's (release run 35)
    * - 1.4
      - f5210ff (build inputs)
      - New implementation for the 93.75 MHz grade (clk_dec 10.666 ns) on

@@ -940,7 +940,7 @@ planned until that run passes, and then names the run.
      - CI checks one configuration, and the sources' sign-off runs beside
        the flow to placement.
      - CI time in the runs table
-     - Partly closed (run 30): CI runs one configuration, the sources' sign-off beside the flow, and takes 32 min alone on the machine, most of it the bench model's build; no check was left out
+     - Closed (run 35): CI takes 11 min 28 s alone with every check, the bench model's build cut by run 31
    * - W1
      - A stage added to the decoder reset releases the domain one edge later,
        so the first word after dec_rst_n is taken at release + 5, and the
@@ -1101,7 +1101,7 @@ planned until that run passes, and then names the run.
      - Causes found from the build's and runs' logs and fixed where they lie
        (run 31).
      - CI time and bench time in the runs table
-     - Build cause found and fixed (run 31): the bench's main process held every test, compiled as one function of 328,632 lines; each test forked, the build from 33 min to about 1.5 min. Run time not fixed: 44% of it is the SRAM models' output delays, kept as the macros' timing
+     - Build cause found and fixed (run 31): the bench's main process held every test, compiled as one function of 328,632 lines; each test forked, the build from 33 min to about 1.5 min, CI 11.5 min (run 35). Run time not fixed: 44% of it is the SRAM models' output delays, kept as the macros' timing
    * - Y1
      - A first fix asserted the decoder reset's term of the memory-test
        crossing's HCLK half at an HCLK edge through its synchronizer. With

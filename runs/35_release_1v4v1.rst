@@ -94,6 +94,18 @@ Release 1.4.1, on 16_logic_eco::
   PASS clock-skew: HCLK at ss_100C_1v60, 0.036 ns between register clock pins, limit 0.6 ns
   compare_pins: PASS pins, directions, uses, shapes, outline, edge order and pin tables equal   (against 1.4)
 
+CI
+--
+
+``.ci/run`` on a fresh clone of c0735d3 with an empty HOME, alone on the
+machine after the release run: 25 passed, 0 failed, 11 min 28 s. The
+sources' sign-off of 1.4.1 at 93.75 MHz (lock, design, bench, coverage,
+mutants) took 684 s of it, beside the flow to placement (25 s), the
+equivalence proof (18 s) and the early sign-off (61 s). Commits after
+2f62f73 change records, documents and the survivor probe alone; the probe
+and its bad inputs passed on c0735d3 (``make -j4 survivor-probe
+survivor-probe-bad``).
+
 Not checked
 -----------
 

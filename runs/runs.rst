@@ -418,7 +418,8 @@ area, taps included, without the macros.
      - Release run from a fresh clone of 2f62f73: SIGNOFF PASS for 1.4 (30
        passed), 1.4.1 at 93.75 MHz and 1.4.1 at 78.125 MHz (31 passed each,
        record 18 of 18), every own check passing, pins of 1.4.1 equal to
-       1.4's, both routed DEFs byte for byte run 34's; 88 min
+       1.4's, both routed DEFs byte for byte run 34's; 88 min. CI on
+       c0735d3 alone: 25 passed, 11.5 min
      - +0.637 at 10.666 ns, +2.241 at 12.8 ns
      - 0.00
      - 0.145

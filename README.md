@@ -124,7 +124,8 @@ history*, section Building an earlier release).
 - The bench's twelve runs take 88 s in sign-off at 10.666 ns and 103 s at
   12.8 ns against 40 s (run 35). About 44% of the time is the SRAM models'
   output delays, kept as the macros' timing (run 31). The bench model's build
-  went from 33 min to about 1.5 min (run 31).
+  went from 33 min to about 1.5 min (run 31), and CI takes 11.5 min
+  (run 35).
 - The block is one level, so flat timing across a hierarchy is not judged.
 
 ## Documents

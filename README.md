@@ -6,7 +6,7 @@ codewords (15,120 coded bits, PPM-4, -8 and -16, outer rates 1/3, 1/2 and
 2/3) by iterating an accumulate-PPM BCJR and a four-state convolutional BCJR
 through the standard's quadratic permutation interleaver, and stops early
 on the CRC-32. The block is hardened flat on sky130 (sky130_fd_sc_hd) with
-ten SRAM macros and 50,792 synthesized cells (run 30), under the product's
+ten SRAM macros and 50,792 synthesized cells (run 35), under the product's
 manufacturability rules: clock trunks on met3 and met4 alone at double
 spacing, one site of padding on each side of every combinational cell with
 five or more signal pins, and one met4 track in four left free for the

@@ -58,8 +58,8 @@ module ahb_registers
   localparam logic [9:0] ADDR_MEMTEST_FAILURE  = 10'd12;
 
   // RESET OF THE HCLK ENDS
-  // The HCLK ends of the crossings clear at once on either reset and release
-  // two HCLK edges after both have ended.
+  // The HCLK ends of the configuration and status crossings clear at once on
+  // either reset and release two HCLK edges after both have ended.
   logic hclk_cross_rst_n;
   logic dec_in_reset;
 
@@ -217,7 +217,6 @@ module ahb_registers
   ahb_memtest_crossing u_memtest_crossing (
     .HCLK             (HCLK),
     .HRESETn          (HRESETn),
-    .hclk_cross_rst_n (hclk_cross_rst_n),
     .start            (memtest_start),
     .start_mask       (HWDATA[17:8]),
     .taken            (memtest_taken),

@@ -42,19 +42,16 @@ step() {
 }
 
 # SIGN-OFF ON THE SOURCES
-# Release 1.4.1's sources are the patched copies of rtl/ and tb/, which make writes with
-# each grade's design description. Its sign-off on them waits on the simulator's build
+# At 93.75 MHz, the grade whose period is the shorter. It waits on the simulator's build
 # and the mutants, so it runs beside the flow.
-step eco-sources make --no-print-directory eco-rtl
-signoff run signoff/scppm_decoder_1v4v1_94mhz.toml --only lock,design,bench,coverage,mutants \
+signoff run signoff/scppm_decoder_94mhz.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci > "$LOGS/signoff-sources.log" 2>&1 &
 sources=$!
 sources_start=$SECONDS
 
-# The lock of the other configurations: release 1.4's and 1.4.1's at 78.125 MHz
-for config in scppm_decoder_94mhz scppm_decoder; do
-  step "lock-$config" signoff run "signoff/$config.toml" --only lock --out "build/signoff-lock-$config"
-done
+# The lock of the 78.125 MHz configuration, whose design description make writes
+step design-78mhz make --no-print-directory design-78mhz
+step lock-scppm_decoder signoff run signoff/scppm_decoder.toml --only lock --out build/signoff-lock-scppm_decoder
 
 # FLOW THROUGH PLACEMENT
 if step flow make --no-print-directory place timing; then

@@ -1,25 +1,14 @@
-# SIGN-OFF OF RELEASE 1.4.1 AT 78.125 MHZ, the requirements' grade: the same database,
+# SIGN-OFF OF RELEASE 1.5 AT 78.125 MHZ, the requirements' grade: the same database,
 # netlist and GDS as the 93.75 MHz configuration, against the requirements' limits with
 # the 78.125 MHz functional constraints and bench period. Shift, macros, scan, port
 # budgets, crossings and structure are shared with the other grade.
 include = "signoff/scppm_decoder.limits.toml"
-design = "build/eco_1v4v1/design_78mhz.json"
+design = "build/design_78mhz.json"
 
 [files]
-synth = "build/eco_1v4v1/flow/synth/scppm_decoder.v"
-def = "build/flow/results/16_logic_eco.def"
-gds = "build/flow/handoff_1v4v1/scppm_decoder.gds"
-
-# What the ECO keeps of the routed 1.4 database. The placement loses the gates that the
-# plan removes and gains the cells that it adds; every other cell of 1.4 stays in its
-# place, and no register is added, so the clock tree and the chains are 1.4's.
-[frozen]
-start = "build/flow/results/14_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# made by 'make eco-frozen-except WRITE=1' from the ECO plan's report
-except = [
-]
-reason = "the gates of the old register inputs that drive nothing after the ECO (the plan's report lists each with its cell)"
+synth = "build/flow/synth/scppm_decoder.v"
+def = "build/flow/results/14_eco.def"
+gds = "build/flow/handoff/scppm_decoder.gds"
 
 # MODES
 [[mode]]
@@ -239,7 +228,7 @@ sources.VSS = [
   ["met5", 11.12, 1741.67], ["met5", 2484.84, 1741.67],
 ]
 
-# TARGETS OF RELEASE 1.4.1 AT 78.125 MHZ
+# TARGETS OF RELEASE 1.5 AT 78.125 MHZ, as release 1.4.1
 # Power at the workload, typical corner, with the memory test idle: the 78.125 MHz
 # chip's budget that releases 1.3 and 1.3.1 were held to (release 1.2.1's 118.99 mW,
 # about 1 mW for the test multiplexers on the macro inputs, and 1.5 mW for the spread

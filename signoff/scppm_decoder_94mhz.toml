@@ -1,5 +1,5 @@
-# SIGN-OFF OF RELEASE 1.4: the 93.75 MHz grade. The locked limits, with release
-# 1.3.1's modes, macros, scan, port budgets, crossings, structure and mutants.
+# SIGN-OFF OF RELEASE 1.5 AT 93.75 MHZ. The locked 93.75 MHz limits, with the modes,
+# macros, scan, port budgets, crossings, structure and power goal of release 1.4.1.
 include = "signoff/scppm_decoder_94mhz.limits.toml"
 design = "design.json"
 
@@ -78,19 +78,19 @@ reason = "the decoder reset asserts asynchronously and releases through u_dec_re
 scheme = "reset"
 modes = ["func"]
 from = ["u_dec_reset_sync.stage2"]
-reason = "the released decoder reset also clears the HCLK half of the crossings, through u_hclk_cross_reset"
+reason = "the released decoder reset also clears the HCLK halves of the configuration and status crossings, through u_hclk_cross_reset"
 
 # In test mode both reset synchronizers are bypassed, so that shift never resets a flop.
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["dec_rst_n"]
-reason = "test_mode selects each reset synchronizer's bypass, so the tester's dec_rst_n reaches every clk_dec reset pin, the clock gates' reset terms and, through u_hclk_cross_reset, the crossings' HCLK halves directly; the tester holds it high through shift and capture, and the scan shift check sees every flop behind the bypasses reset and released by it"
+reason = "test_mode selects each reset synchronizer's bypass, so the tester's dec_rst_n reaches every clk_dec reset pin, the clock gates' reset terms and, through u_hclk_cross_reset, the configuration and status crossings' HCLK halves directly; the tester holds it high through shift and capture, and the scan shift check sees every flop behind the bypasses reset and released by it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_registers.u_memtest_crossing.request", "u_memory_test.acknowledge"]
-reason = "four-phase request and acknowledge of the memory test's START; a START that the crossing cannot take waits in u_ahb_registers.u_memtest_crossing.waiting, an HCLK register with HCLK inputs alone, and sets the request at the HCLK edge that hands it over"
+reason = "four-phase request and acknowledge of the memory test's START; the request, the waiting START (u_ahb_registers.u_memtest_crossing.waiting) and the acknowledge synchronizer are HCLK registers reset by HRESETn alone, and the decoder reset reaches them only through the acknowledge, which it clears"
 
 # Words held in one clock while a synchronized handshake tells the other to take them.
 [[crossing]]
@@ -226,7 +226,7 @@ sources.VSS = [
   ["met5", 11.12, 1741.67], ["met5", 2484.84, 1741.67],
 ]
 
-# TARGETS OF RELEASE 1.4
+# TARGETS OF RELEASE 1.5 AT 93.75 MHZ, as releases 1.4 and 1.4.1
 # Power at the workload, typical corner, with the memory test idle. Release 1.3's
 # goal of 121.5 mW was 71.5 mW of cells, the SRAMs' own Liberty energy included, and
 # 50 mW of SRAM allowance. Both scale with the clock by 93.75 / 78.125 = 1.2, to 85.8

@@ -161,13 +161,18 @@ planned until that run passes, and then names the run.
      - Bench resets (dec_rst_n in mid-output)
      - Passed: resets run (release run, run 13)
    * - R12
-     - A CRC that passes and then fails in the output iteration sends a
-       correct codeword flagged.
-     - Minor
-     - None to the decision, which must rest on the data sent. The case is
-       counted in LATE_FAILURES.
-     - Bench late_fail
-     - Passed: late_fail run (release run, run 13)
+     - A CRC that passes and then fails in the output iteration, when that
+       is the iteration after the pass, sends the failing iteration's
+       decisions with m_error, so a decoded codeword is lost.
+     - Major
+     - The codeword is decoded a second time up to the passing iteration,
+       which is the output iteration, so the decisions that passed leave
+       without m_error (specification, section Iterations and output). The
+       ITER_MAX table takes the second decode. LATE_FAILURES counts a second
+       decode that fails, which only a fault gives.
+     - Bench late_fail (passes in iteration 5, fails in 6: the transmitted
+       bits without m_error)
+     - Open
    * - R13
      - The channel below the AHB pins had to carry about 203 nets (a port-0
        face, a port-1 face and 89 AHB ports) in 60 um, which holds about

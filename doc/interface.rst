@@ -83,7 +83,10 @@ Ports
      - 1
      - clk_dec
      - east
-     - With m_last: the output iteration's CRC failed. Zero on other words
+     - With m_last: the output iteration's CRC failed, so no iteration
+       below ITER_MAX passed, or a fault stopped the second decode from
+       passing again (specification, section Iterations and output). Zero
+       on other words
    * - HCLK
      - in
      - 1
@@ -231,8 +234,8 @@ after it.
      - RO
      - 0x00000001
      - [0] DEC_RESET, the clk_dec domain is in reset. [1] BUSY, a codeword is
-       being decoded or sent. [12:8] LAST_ITERATIONS, iterations of the last
-       codeword sent, the output iteration included. [16] LAST_ERROR, m_error
+       being decoded or sent. [12:8] LAST_ITERATIONS, the output iteration of the last
+       codeword sent: its first passing iteration, or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
    * - 0x00C
      - IRQ_STATUS
@@ -259,8 +262,9 @@ after it.
      - LATE_FAILURES
      - RO
      - 0
-     - Codewords whose CRC passed in the iteration before the output
-       iteration and failed in the output iteration
+     - Codewords decoded a second time after a pass whose output iteration
+       then failed its CRC. The specified arithmetic repeats the passing
+       decisions, so only a fault of a memory or of the logic counts here
    * - 0x020
      - FRAMING_ERRORS
      - RO
@@ -272,7 +276,8 @@ after it.
      - 0
      - [15:0] the largest number of clk_dec cycles that one iteration of the
        last codeword sent took, from the start of its inner half to the start
-       of the next inner half. Zero for a codeword of one iteration
+       of the next inner half, the second decode's iterations included. Zero
+       for a codeword that ran one iteration (ITER_MAX 1)
    * - 0x028
      - MEMTEST_CONTROL
      - RW

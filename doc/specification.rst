@@ -252,17 +252,37 @@ One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
 order, and the iteration passes if it ends at zero.
 
-- If iteration i passes and i is below ``ITER_MAX``, iteration i+1 is the
-  output iteration. If no iteration passes before ``ITER_MAX``, iteration
+- The first iteration that passes, iteration i, decodes the codeword. If i is
+  below ``ITER_MAX``, the decoder decodes the codeword a second time from its
+  first iteration, and iteration i of the second decode is the output
+  iteration. If no iteration below ``ITER_MAX`` passes, iteration
   ``ITER_MAX`` is the output iteration.
 - The output iteration's outer half streams the K information decisions out.
   Decision t is bit t mod 32 of output word t div 32. The last word is filled
   with zeros above K, and carries m_last.
 - m_error is high on the last word when the output iteration's own CRC failed.
-  A codeword whose CRC passed in the iteration before the output iteration and
-  failed in the output iteration is also counted as a late failure.
 - ``ITER_MAX`` is programmed from 1 to 16. At 1, the first iteration is the
   output iteration.
+
+The second decode gives the decisions that passed, bit for bit. An iteration
+depends only on the slot words, the configuration and the halves before it
+in the same decode, because the first iteration reads neither the extrinsic
+memory nor an edge metric. Its iteration i therefore passes again, and its
+output leaves without m_error. Only a fault of a memory or of the logic can
+make it fail. The codeword then leaves with m_error and is also counted as a
+late failure.
+
+The decisions that passed can't be kept instead. No memory has room for the
+K decisions (10,046 bits at rate 2/3) through the outer half that makes them,
+because the slot banks still hold the codeword for a further inner half and
+every extrinsic entry is still needed if the CRC fails. At PPM-16 the slot
+banks hold 1,890 slot words and 100 edge words of their 2,048, and the spare
+bits of all ten macros come to about 8,700. Registers for 10,046 bits would
+add about 0.26 mm2 of scan flops to the 0.67 mm2 of cells in a placeable area
+of 1.17 mm2, inside the outline locked at RTL freeze.
+
+A codeword whose first pass is in iteration i below ``ITER_MAX`` takes 2i
+iterations, and any other codeword takes ``ITER_MAX`` iterations.
 
 Memories
 --------
@@ -734,51 +754,78 @@ recursion, which is not the case at rate 2/3.
 ITER_MAX
 --------
 
-A block must finish a codeword every 208,333 cycles. The largest
-``ITER_MAX`` that keeps this rate is the whole part of (208,333 - C) / I,
-at most 16, where C is the codeword's slot word count (its load can't
-overlap a decoding when the slot synchronizer delivers it late) and I the
-iteration's cycles from the table above. The block does not enforce it:
-software programs ``ITER_MAX`` from this table. An output that m_ready holds
-back lengthens the output iteration, and the table assumes that it does not.
+A block must finish a codeword every 208,333 cycles. A codeword may take
+N = (208,333 - C) / I iterations, rounded down, where C is the codeword's
+slot word count (its load can't overlap a decoding when the slot
+synchronizer delivers it late) and I the iteration's cycles from the table
+above. The most iterations at a given ``ITER_MAX`` are those of a first pass
+in iteration ``ITER_MAX`` - 1, which is decoded again up to that iteration:
+2 (``ITER_MAX`` - 1), or ``ITER_MAX`` where that is more. The largest
+``ITER_MAX`` that keeps the rate is therefore the whole part of N / 2 + 1,
+at most 16 (``ITER_MAX`` 1 takes one iteration). The block does not enforce
+it: software programs ``ITER_MAX`` from this table. An output that m_ready
+holds back lengthens the output iteration, and the table assumes that it
+does not.
 
 .. list-table:: Largest ITER_MAX, schedule model
    :header-rows: 1
 
    * - Format
-     - 16 lanes
-     - 8 lanes
+     - N, 16 lanes
+     - ITER_MAX, 16 lanes
+     - N, 8 lanes
+     - ITER_MAX, 8 lanes
    * - PPM-16, rate 1/3
      - 14
+     - 8
      - 11
+     - 6
    * - PPM-16, rate 1/2
      - 16
+     - 9
      - 12
+     - 7
    * - PPM-16, rate 2/3
      - 14
+     - 8
      - 11
+     - 6
    * - PPM-8, rate 1/3
      - 13
+     - 7
      - 13
+     - 7
    * - PPM-8, rate 1/2
      - 15
+     - 8
      - 15
+     - 8
    * - PPM-8, rate 2/3
      - 13
+     - 7
      - 13
+     - 7
    * - PPM-4, rate 1/3
      - 11
+     - 6
      - 11
+     - 6
    * - PPM-4, rate 1/2
      - 12
+     - 7
      - 12
+     - 7
    * - PPM-4, rate 2/3
      - 11
+     - 6
      - 11
+     - 6
 
 The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
 never passes at ``ITER_MAX`` 16 and checks that it leaves within 208,333
-cycles of its last slot word.
+cycles of its last slot word. Its 16 iterations are as many as the most
+that the table allows in that format, a first pass in iteration 8 at
+``ITER_MAX`` 9.
 
 Memory test
 -----------

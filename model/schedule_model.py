@@ -427,8 +427,15 @@ def iteration_cycles(fmt, lanes, stage, outers):
     return inner, outer, inner + outer + TURNAROUNDS * TURNAROUND
 
 
+# A first pass in iteration ITER_MAX - 1 runs the most iterations: the codeword is
+# decoded again up to that iteration.
+def iterations_run(iter_max):
+    return max(iter_max, 2 * (iter_max - 1))
+
+
 def iter_max(fmt, cycles):
-    return min(ITER_MAX_LIMIT, (CODEWORD_CYCLES - fmt.slot_words) // cycles)
+    fits = (CODEWORD_CYCLES - fmt.slot_words) // cycles
+    return max(count for count in range(1, ITER_MAX_LIMIT + 1) if iterations_run(count) <= fits)
 
 
 def schedule(stage):
@@ -532,7 +539,8 @@ def main():
     print()
 
     # ITER_MAX
-    print("ITER_MAX: whole part of (%d - C) / iteration cycles, at most %d" % (CODEWORD_CYCLES, ITER_MAX_LIMIT))
+    print("ITER_MAX: the largest whose most iterations, max(ITER_MAX, 2 (ITER_MAX - 1)), fit in (%d - C) / "
+          "iteration cycles, at most %d" % (CODEWORD_CYCLES, ITER_MAX_LIMIT))
     print()
     print("%-10s %6s %10s %10s" % ("Format", "C", "16 lanes", "8 lanes"))
     for fmt in formats:

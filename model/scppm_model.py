@@ -282,11 +282,13 @@ class Trace:
 
     def __init__(self, directory):
         self.directory = directory
+        self.decode = "iter"
         os.makedirs(directory, exist_ok=True)
 
+    # the second decode's files begin "again"
     def write(self, iteration, half, stream, items):
         digits = -(-self.WIDTHS[stream] // 4)
-        name = "iter%02d_%s_%s.hex" % (iteration, half, stream)
+        name = "%s%02d_%s_%s.hex" % (self.decode, iteration, half, stream)
         with open(os.path.join(self.directory, name), "w") as handle:
             handle.write("".join("%0*x\n" % (digits, item) for item in items))
 
@@ -295,7 +297,9 @@ class Trace:
 class Result:
     def __init__(self):
         self.passes = []
+        self.first_pass = 0
         self.output_iteration = 0
+        self.iterations_run = 0
         self.m_error = 0
         self.late_failure = 0
         self.output = []
@@ -332,7 +336,7 @@ class Decoder:
             memory[EDGE_BASE_WORD + OUTER_EDGE_INDEX + window] = pack(self.outer_edges[window], 10)
         return [int(word) for word in memory.reshape(SLOT_BANK_WORDS, 4).T.reshape(-1)]
 
-    def decode(self, slot_words):
+    def load(self, slot_words):
         fmt = self.fmt
         assert len(slot_words) == fmt.slot_words
         self.slot_words = list(slot_words)
@@ -342,23 +346,47 @@ class Decoder:
         self.inner_edges = [0] * INNER_WINDOWS
         self.outer_edges = [(0, 0, 0)] * fmt.outer_windows
 
-        result = Result()
-        output_iteration = self.iter_max
-        for iteration in range(1, self.iter_max + 1):
-            self.inner_half(iteration)
-            decisions = self.outer_half(iteration)
-            passed = crc_register(decisions[:fmt.info_bits + CRC_BITS]) == 0
-            result.passes.append(passed)
-            if iteration == output_iteration:
-                break
-            if passed:
-                output_iteration = iteration + 1
+    def iteration(self, iteration):
+        self.inner_half(iteration)
+        decisions = self.outer_half(iteration)
+        passed = crc_register(decisions[:self.fmt.info_bits + CRC_BITS]) == 0
+        return decisions, passed
 
-        result.output_iteration = output_iteration
-        result.m_error = 0 if result.passes[-1] else 1
-        result.late_failure = int(output_iteration > 1 and result.passes[-2] and not result.passes[-1])
+    # CRC verdicts of the first iterations, without the early stop
+    def passes(self, slot_words, count):
+        self.load(slot_words)
+        return [self.iteration(iteration)[1] for iteration in range(1, count + 1)]
+
+    # The second decode keeps the extrinsic memory and the edge metrics that the first
+    # left, as the RTL does, and must give the passing decisions again.
+    def decode(self, slot_words):
+        self.load(slot_words)
+        result = Result()
+        for iteration in range(1, self.iter_max + 1):
+            decisions, passed = self.iteration(iteration)
+            result.passes.append(passed)
+            if passed or iteration == self.iter_max:
+                break
+        result.iterations_run = iteration
+
+        if passed and iteration < self.iter_max:
+            result.first_pass = iteration
+            passing = decisions
+            if self.trace:
+                self.trace.decode = "again"
+            for again in range(1, iteration + 1):
+                decisions, passed = self.iteration(again)
+            if self.trace:
+                self.trace.decode = "iter"
+            result.iterations_run += iteration
+            if not np.array_equal(decisions, passing):
+                raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
+
+        result.output_iteration = iteration
+        result.m_error = 0 if passed else 1
+        result.late_failure = int(result.first_pass > 0 and not passed)
         result.decisions = decisions
-        result.output = output_words(fmt, decisions)
+        result.output = output_words(self.fmt, decisions)
         return result
 
     def inner_half(self, iteration):
@@ -537,7 +565,17 @@ class Decoder:
 
 
 # TEST CASES
+# Header words: CONFIG, slot words, output words, m_error, output iteration, late
+# failure, seed, signal and background photons in thousandths, case format, iterations
+# run. Cases of format 0, the locked set, were written when the iteration after the
+# first pass was the output iteration: their fifth word is that iteration, or ITER_MAX,
+# and the format has no iterations run.
 CASE_HEADER_WORDS = 16
+CASE_FORMAT = 1
+
+
+class AmbiguousCase(ValueError):
+    pass
 
 
 def read_case(path):
@@ -558,9 +596,30 @@ def read_case(path):
         "seed": words[6],
         "signal": words[7] / 1000,
         "background": words[8] / 1000,
+        "format": words[9],
+        "iterations_run": words[10],
     }
     assert len(case["output"]) == words[2]
+    assert case["format"] in (0, CASE_FORMAT), "case format %d" % case["format"]
     return case
+
+
+# The output iteration and the iterations run that a case expects. A format-0 case
+# whose fifth word is ITER_MAX without m_error may have passed first in either of the
+# last two iterations, and one with a late failure expects the old output, so neither
+# can be read.
+def expected_iterations(case):
+    if case["format"] == CASE_FORMAT:
+        return case["iterations"], case["iterations_run"]
+    iter_max = ((case["config"] >> 8) & 15) + 1
+    after_pass = case["iterations"]
+    if case["late_failure"]:
+        raise AmbiguousCase("a late failure of format 0 expects the output iteration of release 1.4.1")
+    if case["m_error"] or iter_max == 1:
+        return iter_max, iter_max
+    if after_pass < iter_max:
+        return after_pass - 1, 2 * (after_pass - 1)
+    raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 
 
 def decode_case(case, trace=None):
@@ -574,10 +633,17 @@ def compare(case, result):
     mismatches = []
     if result.output != case["output"]:
         mismatches.append("output words")
-    for key, value in (("m_error", result.m_error), ("iterations", result.output_iteration),
-                       ("late_failure", result.late_failure)):
-        if value != case[key]:
-            mismatches.append("%s %d, expected %d" % (key, value, case[key]))
+    try:
+        output_iteration, iterations_run = expected_iterations(case)
+    except AmbiguousCase as error:
+        return mismatches + ["case can't be read: %s" % error]
+    late_failure = case["late_failure"] if case["format"] == CASE_FORMAT else 0
+    for key, value, expected in (("m_error", result.m_error, case["m_error"]),
+                                 ("output iteration", result.output_iteration, output_iteration),
+                                 ("iterations run", result.iterations_run, iterations_run),
+                                 ("late failure", result.late_failure, late_failure)):
+        if value != expected:
+            mismatches.append("%s %d, expected %d" % (key, value, expected))
     return mismatches
 
 
@@ -596,8 +662,8 @@ def main():
         trace = Trace(arguments.out)
     fmt, result = decode_case(case, trace)
     mismatches = compare(case, result)
-    print("%s: %s, iterations %d, CRC %s, m_error %d, late failure %d" % (
-        os.path.basename(arguments.case), fmt.name, result.output_iteration,
+    print("%s: %s, output iteration %d, %d iterations run, CRC %s, m_error %d, late failure %d" % (
+        os.path.basename(arguments.case), fmt.name, result.output_iteration, result.iterations_run,
         "".join("P" if passed else "F" for passed in result.passes), result.m_error, result.late_failure))
     for mismatch in mismatches:
         print("MISMATCH %s" % mismatch)

@@ -64,10 +64,10 @@ module iteration_control
   control_state_t state;
   logic [1:0]     inner_tail;           // cycles of inner clock left after its half
   logic [1:0]     outer_tail;
-  logic [3:0]     iter_max_minus_one;
+  logic [3:0]     final_minus_one;      // output iteration less one
   logic [4:0]     iteration;
   logic           output_iteration;
-  logic           passed_before;
+  logic           repeating;            // second decode after a pass
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
   logic           inner_complete;
@@ -90,11 +90,11 @@ module iteration_control
       ppm                 <= PPM16;
       rate                <= RATE_1_2;
       weight              <= '0;
-      iter_max_minus_one  <= '0;
+      final_minus_one     <= '0;
       iteration           <= '0;
       first_iteration     <= 1'b0;
       output_iteration    <= 1'b0;
-      passed_before       <= 1'b0;
+      repeating           <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -133,11 +133,11 @@ module iteration_control
           if (cw_loaded) begin
             cw_take            <= 1'b1;
             load_enable        <= 1'b0;
-            {weight, iter_max_minus_one, rate, ppm} <= cw_config;
+            {weight, final_minus_one, rate, ppm} <= cw_config;
             iteration          <= 5'd1;
             first_iteration    <= 1'b1;
             output_iteration   <= (cw_config[7:4] == 4'd0);
-            passed_before      <= 1'b0;
+            repeating          <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -177,12 +177,21 @@ module iteration_control
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
-              cw_late_fail  <= passed_before & ~crc_pass;
+              cw_late_fail  <= repeating & ~crc_pass;
               cw_iterations <= iteration;
               state         <= IDLE;
+            end else if (crc_pass && !repeating) begin
+              // No memory keeps an iteration's decisions, so the codeword is decoded
+              // again from its first iteration and the passing one is the output.
+              repeating          <= 1'b1;
+              final_minus_one    <= iteration[3:0] - 4'd1;
+              output_iteration   <= (iteration == 5'd1);
+              iteration          <= 5'd1;
+              first_iteration    <= 1'b1;
+              inner_clock_enable <= 1'b1;
+              state              <= TO_INNER;
             end else begin
-              passed_before      <= crc_pass;
-              output_iteration   <= crc_pass | (iteration[3:0] == iter_max_minus_one);
+              output_iteration   <= (iteration[3:0] == final_minus_one);
               iteration          <= iteration + 5'd1;
               first_iteration    <= 1'b0;
               inner_clock_enable <= 1'b1;
@@ -207,19 +216,26 @@ module iteration_control
   assign busy = (state != IDLE);
 
   // ITERATION CYCLES
-  // Cycles from one inner start to the next, the largest within the codeword.
+  // Cycles from one inner start to the next, the largest within the codeword, the
+  // iterations of a second decode included.
   logic [15:0] cycle_count;
   logic [15:0] cycle_largest;
+  logic        cycle_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count   <= '0;
       cycle_largest <= '0;
+      cycle_started <= 1'b0;
     end else begin
       if (cw_take) begin
         cycle_largest <= '0;
-      end else if (inner_start && !first_iteration && cycle_count > cycle_largest) begin
-        cycle_largest <= cycle_count;
+        cycle_started <= 1'b0;
+      end else if (inner_start) begin
+        cycle_started <= 1'b1;
+        if (cycle_started && cycle_count > cycle_largest) begin
+          cycle_largest <= cycle_count;
+        end
       end
       if (inner_start) begin
         cycle_count <= 16'd1;

@@ -175,7 +175,8 @@ Data output
 
 A codeword leaves as ceil(K/32) words (157, 236 or 314 for rates 1/3, 1/2
 and 2/3), with m_last on the last word. m_data, m_last and m_error hold
-while m_valid is high and m_ready is low. While m_valid is low they keep the
+while m_valid is high and m_ready is low. Once m_valid is high it stays
+high until its word is taken, unless dec_rst_n falls. While m_valid is low they keep the
 values of the last word sent, and they are zero from dec_rst_n until the
 first word after it. m_ready may stay low for any time; the decoder then
 stalls and loses nothing.
@@ -194,6 +195,9 @@ being decoded or sent never changes them.
 - A CONFIG write that completes within 12 HCLK cycles after the first word
   is accepted may or may not be taken by that codeword; the order is free.
   Later writes are taken by the next codeword.
+- A request is open from the acceptance of the codeword's first word until
+  the codeword has taken the value, at most 12 HCLK cycles later while
+  HRESETn stays high.
 - If HRESETn falls while a request is open, the request stays open and is
   answered after HRESETn rises, so the codeword takes the reset values of
   CONFIG.
@@ -228,13 +232,16 @@ after it.
      - 0x00100F12
      - [1:0] PPM code (0 PPM-4, 1 PPM-8, 2 PPM-16), [5:4] rate code (0 1/3,
        1 1/2, 2 2/3), [11:8] ITER_MAX - 1, [21:16] slot weight W. A write of 3
-       to either code stores 2. Other bits read zero
+       to either code stores 2. W from 6 to 63; with a smaller W even an
+       error-free codeword may fail its CRC (run 36). Other bits read zero
    * - 0x008
      - STATUS
      - RO
      - 0x00000001
-     - [0] DEC_RESET, the clk_dec domain is in reset. [1] BUSY, a codeword is
-       being decoded or sent. [12:8] LAST_ITERATIONS, the output iteration of the last
+     - [0] DEC_RESET, 1 while either reset is low and for three HCLK cycles
+       after both are high. [1] BUSY, 1 from the start of a loaded
+       codeword's first inner half to the end of its output iteration, and
+       0 while a codeword only loads. [12:8] LAST_ITERATIONS, the output iteration of the last
        codeword sent: its first passing iteration, or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
    * - 0x00C
@@ -247,7 +254,8 @@ after it.
      - IRQ_ENABLE
      - RW
      - 0
-     - Enables for the bits of IRQ_STATUS
+     - Enables for the bits of IRQ_STATUS. Bits 2 to 0. Other bits read
+       zero
    * - 0x014
      - CODEWORDS
      - RO
@@ -309,8 +317,9 @@ after it.
 
 The counters and STATUS bits 1 to 16 are kept on clk_dec and copied to HCLK
 by a handshake. A read returns values at most 16 HCLK cycles older than the
-event (the last word of a codeword leaving, or the dropped codeword's last
-word).
+event (the last word of a codeword leaving, or the word with s_last that
+ends a dropped codeword). The first copy after either reset arrives within
+16 HCLK cycles after the reset ends.
 
 - IRQ_STATUS bits are set when the copied counters change. When a set and a
   write of 1 to the same bit meet in one cycle, the bit stays set.
@@ -442,8 +451,10 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
    * - First word taken at
      - Outcome
    * - E0-4 to E0
-     - The codeword is loaded, decoded and sent first. The test takes the
-       memories at the first edge at which the block is idle again.
+     - The codeword is loaded, decoded and sent first. The block is idle
+       again, and the test takes the memories, at the second clk_dec edge
+       after the edge that takes the frame's last word, however long
+       m_ready holds that word back.
    * - E0+1
      - As above. The claim starts at this edge, but the loader saw
        load_enable high in the cycle before it.
@@ -640,7 +651,8 @@ Resets
      - 60 ns
      - The whole clk_dec domain: loader, decoders, output, counters and
        status. The HCLK copies of status and counters read zero while it is
-       low and until the first copy after it. CONFIG and IRQ_STATUS keep their
+       low and until the first copy after it, which arrives within 16 HCLK
+       cycles after the reset ends. CONFIG and IRQ_STATUS keep their
        values, and no interrupt bit is set by the reset. A memory test that
        is claimed or running is aborted, and its status and record are
        cleared. A START that the register file holds, pending or waiting,
@@ -650,8 +662,10 @@ Resets
    * - HRESETn
      - 38.4 ns
      - The register file. A codeword in progress is finished with its own
-       configuration. The first copy of status after the reset sets no
-       interrupt bit. A running memory test runs to its end. A START that
+       configuration, unless its CONFIG request is still open when HRESETn
+       falls (section Configuration). The first copy of status after the
+       reset sets no interrupt bit. Every event after the reset ends sets
+       its bit. A running memory test runs to its end. A START that
        is pending or waits is cleared with MASK, and its claim is dropped.
 
 - dec_rst_n alone in mid-input: the words of the interrupted codeword that

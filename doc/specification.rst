@@ -1257,17 +1257,17 @@ time differs between the grades, both are given.
      - 12.8 ns
      - 1,500
      - 2.67 ms, 208,333 cycles
-     - 1.3.1
+     - 1.4.1
    * - 93.75 MHz
      - 10.666 ns
      - 1,800
      - 2.22 ms, 208,333 cycles
-     - 1.4
+     - 1.4.1
 
-Release 1.3.1 stays the signed-off release of the 78.125 MHz grade and
-builds from its own commit. Release 1.4 is a new implementation for the
-93.75 MHz grade with 1.3.1's function, ports, registers, pins, outline,
-macro places and orientations, power grid, reserved tracks and 12 chains.
+Release 1.4.1 serves both grades (section Both grades from one database).
+Release 1.4 was a new implementation for the 93.75 MHz grade with 1.3.1's
+function, ports, registers, pins, outline, macro places and orientations,
+power grid, reserved tracks and 12 chains.
 HCLK stays at 50 MHz and the shift clock at 20 MHz. The port budgets keep
 their values in ns (5.1 ns for ``s_*``, 5.8 ns for ``m_*``, 11 ns for
 AHB-Lite), so the stream ports leave the block 2.134 ns less of each
@@ -2422,7 +2422,9 @@ excluded, over the placeable area. Placeable is the band, the two edge
 strips, the pocket above the metric memory and the capture strips. Macros,
 their halos, the channels outside the capture strips and the back-to-back
 gaps are not. The outline is solved so that the scan-inserted netlist starts
-at 48% of the placeable area.
+at 48% of the placeable area. Release 1.3 added the memory test inside the
+outline locked at RTL freeze, so the floorplan check holds the start to
+50.4% with 0.5% either way, and release 1.4.1 starts at 50.88% (run 36).
 
 The north row sets the least core width, 2,471.7 um, at which the 1.4:1 die
 gives B = 330.3 um:

@@ -427,3 +427,15 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 670,049
      - as 1.4
+   * - `36 <36_document_figures.rst>`_
+     - c6c332a
+     - Release 1.4.1 rebuilt to its views, DEFs byte for byte run 35's;
+       slot weight floor from the model (W 6 on 36 error-free codewords of
+       each format)
+     - as run 35
+     - as run 35
+     - as run 35
+     - as run 35
+     - as run 35
+     - 670,049, as run 35
+     - 50.88% at the floorplan, 56.79% placed

@@ -46,6 +46,7 @@ Figures come from the release run of 1.4.1 (run 35) unless a run is named.
 | Static IR drop per rail | at most 2% | 0.996% at 6 mW a SRAM (run 35) | 0.831% at 5 mW a SRAM (run 35) | ir |
 | clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.550 / 0.280 / 0.180 ns, 1.4's tree (run 35) | the same tree | make clock-tree |
 | clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.153 / 1.744 / 1.164 ns (run 35) | the same tree | make clock-tree |
+| Starting utilization | 48% | 50.88% (run 36): the outline locked at RTL freeze for 48% took release 1.3's memory test, so the floorplan is held to 50.4% ± 0.5% | the same database | make check-floorplan |
 | Outline, pins and pin order | 2,495.26 x 1,782.33 um (1.4:1), 1.4's pins | as locked, pins equal to 1.4's (run 35) | the same database | goals, make pins-compare |
 | Reset-domain crossings | as the specification lists them | 221 pairs at 50 flops, as listed; 1.4's netlist fails (run 35) | the same netlist | make reset-domains |
 | Trunk wire off met3 and met4, wiring on reserved met4 tracks, padding violations | 0, 0, 0 | 0, 0, 0 (run 35) | the same database | make check-rules |

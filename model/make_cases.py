@@ -14,8 +14,8 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take"}
-WRITTEN_CASES = {"late_fail", "merge_take"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last"}
+WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
 # name, PPM code, rate code, ITER_MAX, signal photons, background photons, seed, expected outcome
@@ -36,6 +36,9 @@ CASES = [
     ("workload_b", 2, 1, 16, 3.0, 0.05, 114, "pass"),
     ("late_fail", 2, 1, 16, 1.3, 0.01, 123157, "late"),
     ("merge_take", 0, 0, 2, 1.0, 0.05, 8097, "take"),
+    ("pass_first", 0, 1, 16, 6.0, 0.0, 4000, "first"),
+    ("pass_before_last", 0, 1, 3, 2.0, 0.05, 102, "before_last"),
+    ("pass_at_last", 0, 1, 2, 2.0, 0.05, 102, "at_last"),
 ]
 
 # Marginal channels for the late-failure search. The seed of late_fail came from
@@ -101,6 +104,12 @@ def outcome_holds(outcome, iter_max, result, errors, late):
         return late and result.m_error == 0 and errors == 0 and result.first_pass <= MAX_ITERATIONS_IN_CASE - 1
     if outcome == "take":
         return result.m_error == 1 and result.output_iteration == iter_max
+    if outcome == "first":
+        return result.m_error == 0 and result.first_pass == 1 and errors == 0
+    if outcome == "before_last":
+        return result.m_error == 0 and result.first_pass == iter_max - 1 and errors == 0
+    if outcome == "at_last":
+        return result.m_error == 0 and result.first_pass == 0 and result.passes == [False] * (iter_max - 1) + [True]
     raise ValueError(outcome)
 
 

@@ -46,6 +46,8 @@ export HOLD_MARGIN = 0.1
 export ECO_SLEW_MARGIN = 15
 # The constraints' design limit on slew, which the second round holds with that margin
 export ECO_MAX_TRANSITION = 0.75
+# Reads of the slews on the second round's own wiring, the first included
+export ECO_RESIZE_ROUNDS = 3
 
 # Margin of the lower layers blocked round a trunk net's stray shape while it is routed
 # again, and the rounds tried; 1 um reached a neighbour's pin access

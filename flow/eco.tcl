@@ -21,12 +21,119 @@ foreach scene {func_slow shift_slow func_fast shift_fast} {
 }
 report_stage ${eco_stage}_before
 
+# SIZING OF SLOW DRIVERS
+# The drivers of the slews over the limit, less the margin, each replaced by the
+# strongest drive of its cell. A new buffer can be legalized far from its net and
+# routed round the channels, so this adds none.
+proc slow_drivers {} {
+  set_max_transition [expr {$::env(ECO_MAX_TRANSITION) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  read_mode_sdcs
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc size_up {names} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    set strongest $master
+    foreach cell [get_lib_cells */${base}_*] {
+      set other [get_name $cell]
+      if {[regexp "^${base}_(\\d+)\$" $other -> drive] && $drive > $size} {
+        set size $drive
+        set strongest $other
+      }
+    }
+    if {$strongest ne $master} {
+      replace_cell $name $strongest
+      incr sized
+    }
+    puts "eco: slew at $name ($master) cured by $strongest"
+  }
+  return $sized
+}
+
+# Cells of the block with their masters, places and placement states
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+# Only new and resized cells move in legalization: the rest are locked around it. Nets
+# whose pins changed or moved lose their wires, with the nets given, and are routed
+# again.
+proc legalize_and_route {before extra_nets stage} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement -verbose
+
+  set rerouted $extra_nets
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set removed [expr {[dict size $before] - ([llength [$block getInsts]] - [llength $changed])}]
+  puts "eco: [llength $changed] new or resized cells, $removed removed, [dict size $rerouted] nets to route again"
+  rule_clock_trunks
+  protect_clock_nets
+  global_route -end_incremental
+
+  frame_trunk_cells [clock_trunk_nets]
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antenna.rpt]
+  for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antenna.rpt]
+  }
+  puts "eco: antenna violations $violations"
+  repair_trunk_strays $::env(REPORTS_DIR)/${stage}_route_drc.rpt
+  unframe_trunk_cells
+}
+
 # CELLS BEFORE THE EDIT
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set before [cell_states]
 
 # EDIT
 # Sizing and buffering alone, so that logic and pin order stay as routed.
@@ -50,37 +157,8 @@ dict for {name net} $antenna_nets {
 }
 puts "eco: [dict size $antenna_nets] nets that the open tool's antenna check names, routed again below met4"
 if {[info exists ::env(ECO_RESIZE_ONLY)]} {
-  # Second round: the slews that the first round's wiring left near or over the limit
-  # are cured by the strongest drive of their driver's cell alone. A new buffer can
-  # be legalized far from its net and routed round the channels.
-  set_max_transition [expr {$::env(ECO_MAX_TRANSITION) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  read_mode_sdcs
-  set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-  }
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $master -> base size]} continue
-    set strongest $master
-    foreach cell [get_lib_cells */${base}_*] {
-      set other [get_name $cell]
-      if {[regexp "^${base}_(\\d+)\$" $other -> drive] && $drive > $size} {
-        set size $drive
-        set strongest $other
-      }
-    }
-    if {$strongest ne $master} {
-      replace_cell $name $strongest
-    }
-    puts "eco: slew at $name ($master) cured by $strongest"
-  }
+  # Second round: the slews that the first round's wiring left near or over the limit.
+  size_up [slow_drivers]
 } else {
   # The new wiring of the edit shifts the extracted slews, so the repair keeps a margin
   # below the limit, and repairs slews again after timing repair, which may size a
@@ -90,61 +168,35 @@ if {[info exists ::env(ECO_RESIZE_ONLY)]} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
   repair_design_all_nets -slew_margin $::env(ECO_SLEW_MARGIN)
 }
+legalize_and_route $before $antenna_nets $eco_stage
 
-# Only new and resized cells move in legalization: the rest are locked around it.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+# SLEWS AFTER THE ROUTE
+# While it repairs a neighbour, the router can take a net that it was not asked to
+# route again round a crowded channel (run 37: a two-pin net of an a22o_1 from 83 um to
+# about 400 um, 1.28 ns at ss). The second round reads the slews again on the new
+# wiring and sizes up their drivers, up to ECO_RESIZE_ROUNDS times.
+if {[info exists ::env(ECO_RESIZE_ONLY)]} {
+  for {set round 2} {$round <= $::env(ECO_RESIZE_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+    write_spef $::env(RESULTS_DIR)/${eco_stage}_slow.spef
+    foreach scene {func_slow shift_slow} {
+      read_spef -corner $scene $::env(RESULTS_DIR)/${eco_stage}_slow.spef
     }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted $antenna_nets
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
+    set drivers [slow_drivers]
+    puts "eco: round $round, [llength $drivers] drivers of slews over the limit less the margin"
+    if {[llength $drivers] == 0} {
+      break
     }
+    set before [cell_states]
+    global_route -start_incremental
+    if {[size_up $drivers] == 0} {
+      global_route -end_incremental
+      puts "eco: round $round, every driver is at its strongest drive"
+      break
+    }
+    legalize_and_route $before [dict create] $eco_stage
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set removed [expr {[dict size $before] - ([llength [$block getInsts]] - [llength $changed])}]
-puts "eco: [llength $changed] new or resized cells, $removed removed, [dict size $rerouted] nets to route again"
-rule_clock_trunks
-protect_clock_nets
-global_route -end_incremental
-
-# ROUTE
-frame_trunk_cells [clock_trunk_nets]
-detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antenna.rpt]
-for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt -or_seed $::env(ROUTE_SEED)
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stage}_antenna.rpt]
-}
-puts "eco: antenna violations $violations"
-repair_trunk_strays $::env(REPORTS_DIR)/${eco_stage}_route_drc.rpt
-unframe_trunk_cells
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -37,7 +37,11 @@ release 1.4 as built, Y1 to Y5 from the review of release 1.4.1's plan, and
 Z1 to Z11 from a review of 1.4.1's specification, made before the RTL patch
 was written by a reviewer who had no part in it and worked the changed
 sections through concrete cases, some of them in a simulation of the
-register file with the planned change.
+register file with the planned change. S1 to S7 come from two reviews of
+release 1.5's specification and RTL change (the second decode), made after
+the change landed and before its layout was signed off, each by a reviewer
+who had no part in it and worked cases through the changed sections, the
+models and simulations of the RTL.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -342,7 +346,7 @@ planned until that run passes, and then names the run.
        one cycle; the writer's ``write_last`` is a decode of its stream
        handshake, which the writer's start clears (specification, SRAM and
        merge-table clocks).
-     - Bench workload (four iterations a codeword, back to back),
+     - Bench workload (six iterations a codeword, back to back),
        never_pass (16 iterations), formats, late_fail
      - Passed: every bench run of the second attempt (run 18)
    * - R30
@@ -1253,4 +1257,69 @@ planned until that run passes, and then names the run.
      - The port is removed in the patch. The scan shift check counts the
        flops behind each bypass from the netlist.
      - Scan shift check on 1.4.1's database; sign-off slack
-     - Passed (run 34): scan reset count behind u_hclk_cross_reset 204 (208 in 1.4); the port removed; sign-off slack
+     - Passed (run 34): scan reset count behind u_hclk_cross_reset 204 (208 in 1.4); the port removed; sign-off slack   * - S1
+     - The bench read the locked cases' header as the output iteration, so
+       with the second decode it expected LAST_ITERATIONS 3 where 2 was
+       read (fmt_ppm4_r13), a late failure in late_fail, and four
+       iterations of workload time where six ran.
+     - Blocking
+     - The bench reads each case's format word: format 1 gives the output
+       iteration and the iterations run, and a locked format-0 header is
+       read as the model reads it, or fails.
+     - Every bench line, both periods
+     - Passed (run 37)
+   * - S2
+     - The table falls from N to N/2 + 1, so codewords that need more
+       iterations than the new table allows are lost: at PPM-16, rate 1/2
+       on 16 lanes, 42 of 200 at 1.75 signal photons, none before.
+     - Major
+     - None in the design. Keeping the decisions needs memory that the
+       plan does not have at PPM-16, and a second decode only where 2i is
+       within ITER_MAX would leave the late failure in the late passes,
+       which this change removes. The cost is stated (specification,
+       section ITER_MAX).
+     - Model, model/iteration_cost.py
+     - Open: measured (run 37)
+   * - S3
+     - CONFIG's reset value has ITER_MAX 16, above every row of the new
+       table. A codeword that takes the reset values, as one does whose
+       CONFIG request is open when HRESETn falls, and passes first in
+       iteration 10 or later misses the deadline.
+     - Major
+     - The register map is kept. The integration notes say to write CONFIG
+       before the first codeword after HRESETn.
+     - None
+     - Open
+   * - S4
+     - A second decode whose output iteration fails, with m_error and a
+       LATE_FAILURES count, can't be reached from the ports without a
+       fault, and the SRAM models start every fault at time zero, which
+       both decodes see alike.
+     - Minor
+     - None. The outcome is specified.
+     - None
+     - Open: no bench case
+   * - S5
+     - At PPM-4 and PPM-8 the slot words above the codeword could keep the
+       passing decisions, so the text that no memory has room held at
+       PPM-16 alone.
+     - Minor
+     - The specification limits the reason to PPM-16 and gives why one
+       mechanism serves every format.
+     - None needed
+     - Fixed in the specification
+   * - S6
+     - The text said that the first iteration reads no extrinsic memory,
+       but its outer half reads every entry that its inner half wrote.
+     - Minor
+     - The reason is the list of section End of a test. The model's check
+       of the second decode is stated as a check of the model alone.
+     - None needed
+     - Fixed in the specification
+   * - S7
+     - No case passed first in iteration 1, in ITER_MAX - 1 or in ITER_MAX,
+       the three ends of the new control.
+     - Minor
+     - pass_first, pass_before_last and pass_at_last in tests/vectors.
+     - Bench never_pass,late_fail line
+     - Passed (run 37)

@@ -264,22 +264,30 @@ order, and the iteration passes if it ends at zero.
 - ``ITER_MAX`` is programmed from 1 to 16. At 1, the first iteration is the
   output iteration.
 
-The second decode gives the decisions that passed, bit for bit. An iteration
-depends only on the slot words, the configuration and the halves before it
-in the same decode, because the first iteration reads neither the extrinsic
-memory nor an edge metric. Its iteration i therefore passes again, and its
-output leaves without m_error. Only a fault of a memory or of the logic can
-make it fail. The codeword then leaves with m_error and is also counted as a
-late failure.
+The second decode gives the decisions that passed, bit for bit, because
+what the memories and the decoder's registers hold before a codeword's
+first iteration can't reach its decoding (section End of a test lists the
+reasons). Its iteration i therefore passes again, and its output leaves
+without m_error. Only a fault of a memory or of the logic can make it
+fail. The codeword then leaves with m_error and is also counted as a late
+failure. The reference model decodes a second time from the memories that
+the first decode left and stops with an error if the output differs, which
+shows the model's own halves free of old contents, not the RTL's. The
+testbench compares the RTL's output with the model's.
 
-The decisions that passed can't be kept instead. No memory has room for the
-K decisions (10,046 bits at rate 2/3) through the outer half that makes them,
-because the slot banks still hold the codeword for a further inner half and
-every extrinsic entry is still needed if the CRC fails. At PPM-16 the slot
-banks hold 1,890 slot words and 100 edge words of their 2,048, and the spare
-bits of all ten macros come to about 8,700. Registers for 10,046 bits would
-add about 0.26 mm2 of scan flops to the 0.67 mm2 of cells in a placeable area
-of 1.17 mm2, inside the outline locked at RTL freeze.
+The decisions that passed can't be kept instead at PPM-16. No memory has
+room for the K decisions (10,046 bits at rate 2/3) through the outer half
+that makes them, because the slot banks still hold the codeword for a
+further inner half and every extrinsic entry is still needed if the CRC
+fails. At PPM-16 the slot banks hold 1,890 slot words and 100 edge words of
+their 2,048, and the spare bits of all ten macros come to about 8,700.
+Registers for 10,046 bits would add about 0.26 mm2 of scan flops to the
+0.67 mm2 of cells in a placeable area of 1.17 mm2, inside the outline
+locked at RTL freeze. At PPM-4 and PPM-8 the slot words above the codeword
+(975 and 660 words below the edge metrics) could hold them. We use the
+second decode in every format, so that one mechanism serves all nine and
+the next codeword's load never meets stored decisions when the format
+changes.
 
 A codeword whose first pass is in iteration i below ``ITER_MAX`` takes 2i
 iterations, and any other codeword takes ``ITER_MAX`` iterations.
@@ -820,6 +828,17 @@ does not.
      - 6
      - 11
      - 6
+
+The second decode roughly halves the table, and the codewords that need
+more iterations than the table now allows are lost. At PPM-16, rate 1/2 on
+16 lanes, with 0.05 background photons a slot, the model lost 42 of 200
+codewords at 1.75 signal photons and 11 of 200 at 1.8 at ``ITER_MAX`` 9,
+where ``ITER_MAX`` 16 with the iteration after the first pass as the output
+had lost none, and neither lost any at 1.9 (run 37). The threshold moves
+by about 0.1 signal photons, about 0.3 dB. An ``ITER_MAX`` above the table
+decodes those codewords, but one whose first pass comes late then misses
+the deadline, so the slot synchronizer must be able to offer the next
+codeword to another copy.
 
 The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
 never passes at ``ITER_MAX`` 16 and checks that it leaves within 208,333

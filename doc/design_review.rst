@@ -176,7 +176,7 @@ planned until that run passes, and then names the run.
        decode that fails, which only a fault gives.
      - Bench late_fail (passes in iteration 5, fails in 6: the transmitted
        bits without m_error)
-     - Open
+     - Passed: late_fail run at both periods (runs 37 and 38)
    * - R13
      - The channel below the AHB pins had to carry about 203 nets (a port-0
        face, a port-1 face and 89 AHB ports) in 60 um, which holds about
@@ -1101,7 +1101,7 @@ planned until that run passes, and then names the run.
      - An ECO holds the tree, so this stays until the next new
        implementation.
      - ``make clock-tree``
-     - Open: 1.4.1 keeps 1.4's tree
+     - Closed by release 1.5's new tree: 0.391 ns at ss (run 38)
    * - P4
      - The bench model's build took about 25 of CI's 32 minutes, and the
        twelve bench runs 68 to 78 s against sign-off's 40 s, and neither

@@ -1,12 +1,12 @@
 SCPPM decoder block: release history
 ====================================
 
-The block has had eight releases. Releases 1.0, 1.2, 1.3 and 1.4 are new
-implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1 are
-ECOs on the routed database of the release before, which make rebuilds
+The block has had nine releases. Releases 1.0, 1.2, 1.3, 1.4 and 1.5 are
+new implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1
+are ECOs on the routed database of the release before, which make rebuilds
 unchanged from the same commit. Every release was built and signed off from
 a fresh clone of its commit, and that release run is the record of its
-figures. Release 1.4.1 is the release of both grades, and the README gives
+figures. Release 1.5 is the release of both grades, and the README gives
 its figures.
 
 .. list-table::
@@ -16,8 +16,17 @@ its figures.
      - Commit
      - Change
      - Sign-off
+   * - 1.5
+     - 851a917 (build inputs)
+     - New implementation for both grades from the RTL. A codeword whose CRC
+       passes first in iteration i below ITER_MAX is decoded a second time
+       up to i, so the passing decisions leave without m_error, and the
+       ITER_MAX table falls to N / 2 + 1. 1.4.1's memory-test crossing in
+       rtl/, the second ECO round reads its own slews again
+     - SIGNOFF PASS at 93.75 MHz and at 78.125 MHz, every own check passing,
+       pins equal to 1.4.1's (release run 38)
    * - 1.4.1
-     - 2f62f73 (build inputs)
+     - 2f62f73 (build inputs; c6c332a builds it)
      - Functional ECO on the routed 1.4 database, one database for both
        grades. The memory-test crossing's HCLK half is reset by HRESETn
        alone; four reset pins moved to HRESETn's net, no cell added or
@@ -85,6 +94,10 @@ every clone, in a worktree with a build folder of its own::
    * - Commit
      - ``make signoff`` builds and signs off
      - Hand-off views
+   * - c6c332a
+     - 1.4, then the ECO and 1.4.1 at both grades
+     - ``make handoff`` for 1.4, ``make eco-handoff`` for 1.4.1 into
+       build/flow/handoff_1v4v1/
    * - 9bf5b36
      - 1.3, then the ECO and 1.3.1
      - ``make handoff`` for 1.3, ``make eco-handoff`` for 1.3.1 into
@@ -102,10 +115,52 @@ every clone, in a worktree with a build folder of its own::
      - 1.0
      - ``make handoff``
 
-The configurations of 1.3 and 1.3.1, 1.3.1's ECO stages (flow/release.mk,
-flow/logic_eco.tcl, scripts/logic_eco.py) and its patches in eco/ are at
-9bf5b36 and not on the main branch, whose rtl/ and tb/ carry the patches.
-The main branch builds release 1.4.
+The configurations of 1.3 and 1.3.1 and 1.3.1's patches are at 9bf5b36 and
+not on the main branch. 1.4.1's ECO stages (flow/release.mk,
+flow/logic_eco.tcl, scripts/logic_eco.py, scripts/spef_without.py,
+scripts/frozen_except.py) and its patches in eco/ stay on the main branch,
+outside its build and CI, and run at c6c332a; rtl/ and tb/ carry the
+patches. The main branch builds release 1.5.
+
+Release 1.5
+-----------
+
+Release 1.4.1 sent the decisions of the iteration after the first pass, so a
+codeword whose next iteration failed its CRC left with m_error and wrong
+bits although an iteration had decoded it (late_fail: iteration 5 passes, 6
+fails, one bit wrong). No memory of the plan can keep the decisions at
+PPM-16 while the CRC is checked, so release 1.5 decodes such a codeword a
+second time up to the passing iteration and sends that iteration's
+decisions (*Run 37: the second decode, its reviews and its first layout*).
+
+- **Function.** rtl/ takes 1.4.1's memory-test patch as it stood, and
+  iteration control the second decode. LAST_ITERATIONS is the output
+  iteration, LATE_FAILURES counts a second decode that fails (a fault
+  alone), ITERATION_CYCLES counts every iteration. The ITER_MAX table falls
+  to N / 2 + 1 (9 at PPM-16, rate 1/2 on 16 lanes), which costs about
+  0.3 dB of threshold (design review S2).
+- **Model and bench.** The model decodes a second time and checks that it
+  repeats the passing decisions. late_fail was written again from its
+  channel and seed and expects the transmitted bits without m_error. Case
+  headers gain a format word, the locked ones being read by the old rule,
+  and three vectors run a first pass in iteration 1, in ITER_MAX - 1 and in
+  ITER_MAX.
+- **Layout.** A new layout from the RTL on 1.4.1's floorplan, at 10.666 ns
+  for both grades. The second ECO round now reads the slews of its own
+  wiring again and sizes their drivers up, after its route had taken a
+  neighbour's net to 1.22 ns (run 37).
+- **Build.** ``make signoff`` builds the one database and signs it off at
+  both grades. 1.4.1's ECO stages and patches stay in the tree, outside the
+  build and CI, and run at c6c332a.
+
+The release run from a fresh clone of 851a917 gives SIGNOFF PASS at both
+grades with every own check passing and pins equal to 1.4.1's, and its
+routed DEF is byte for byte the working build's (*Run 38: release run of
+1.5 at both grades*). clk_dec's new tree has 0.391 ns of skew at ss (1.4.1:
+0.550 ns). signoff/pending is empty. Left as they are: the table's cost
+(design review S2), CONFIG's reset ITER_MAX above the table (S3), no bench
+case of a failing second decode (S4), the bench's runs at 128 and 146 s
+against 40 s, and the limitations that the README lists.
 
 Release 1.4
 -----------

@@ -439,3 +439,31 @@ area, taps included, without the macros.
      - as run 35
      - 670,049, as run 35
      - 50.88% at the floorplan, 56.79% placed
+   * - `37 <37_second_decode.rst>`_
+     - 365af36 (the second decode), 372a159 (ECO round)
+     - Model and bench of the second decode, two reviews (S1 to S7), the
+       first layout: one slew miss at 1.22 ns after the second ECO round's
+       route, cured by reading the slews again; then both --record
+       sign-offs SIGNOFF PASS (29 passed each), own checks passing, pins
+       equal to 1.4.1's
+     - +0.765 at 10.666 ns
+     - 0.00
+     - 0.130
+     - 0
+     - 0 router, 0 deck
+     - 675,056
+     - 50.87% at the floorplan, 56.80% placed
+   * - `38 <38_release_1v5.rst>`_
+     - 851a917 (release 1.5)
+     - Release run from a fresh clone of 851a917: SIGNOFF PASS at 93.75 MHz
+       and at 78.125 MHz (30 passed each, record 18 of 18), every own check
+       passing, pins equal to 1.4.1's, 14_eco.def byte for byte run 37's;
+       72 min. CI on the same commit: 24 passed, 13 min
+     - +0.765 at 10.666 ns, +2.102 at 12.8 ns
+     - 0.00
+     - 0.130
+     - 0
+     - 0 router, 0 deck
+     - 675,056
+     - 50.87% at the floorplan, 56.80% placed
+

@@ -1,8 +1,8 @@
 SCPPM decoder block: ports and registers
 ========================================
 
-The block has two clocks. clk_dec (78.125 MHz, or 93.75 MHz in release
-1.4) runs the decoder and both streams, and HCLK (50 MHz, asynchronous to
+The block has two clocks. clk_dec (78.125 MHz, or 93.75 MHz in the faster
+grade) runs the decoder and both streams, and HCLK (50 MHz, asynchronous to
 clk_dec) runs the AHB-Lite register file. Each has its own reset.
 
 Ports
@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - Decoder clock, 12.8 ns (10.666 ns in release 1.4)
+     - Decoder clock, 12.8 ns (10.666 ns in the 93.75 MHz grade)
    * - dec_rst_n
      - in
      - 1
@@ -584,7 +584,7 @@ high, falls at E0+2. The test takes the memories at E0+3 at the earliest.
        cleared by HRESETn. The block starts idle with the reset values of
        every register, and no test starts until a START is written.
 
-.. list-table:: START after a reset (release 1.4.1)
+.. list-table:: START after a reset
    :header-rows: 1
 
    * - Reset, and when START is written
@@ -687,6 +687,6 @@ Resets
   served.
 - The minimum lengths hold with the memory test's request crossing,
   acknowledge and waiting START in them, at either clk_dec frequency
-  (releases 1.3.1 to 1.4.1 leave both figures unchanged; the specification
+  (releases 1.3.1 to 1.5 leave both figures unchanged; the specification
   gives the reasons). Each reset, alone or with the other, and a START or a
   codeword right after it, has the outcome listed in section Memory test.

@@ -405,9 +405,9 @@ planned size is now the measured one:
    * - First synthesis, RTL f42beb5
      - 45,348 (10,747 registers)
      - run 01
-   * - Synthesis of the current RTL, f6656ae
-     - 46,086 (10,746 registers)
-     - make synth
+   * - Synthesis of release 1.5's RTL, 851a917
+     - 50,565 (11,048 registers)
+     - make synth, run 38
    * - Placed cells of the routed block, taps and fill aside
      - 58,147
      - sign-off run final-3

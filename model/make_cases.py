@@ -41,8 +41,9 @@ CASES = [
     ("pass_at_last", 0, 1, 2, 2.0, 0.05, 102, "at_last"),
 ]
 
-# Marginal channels for the late-failure search. The seed of late_fail came from
-# --search-late-failure 1140 --processes 8, which tried 27,863 codewords and found three.: PPM code, rate code, signal, background
+# Marginal channels for the late-failure search (PPM code, rate code, signal,
+# background). The seed of late_fail came from --search-late-failure 1140 --processes 8,
+# which tried 27,863 codewords and found three.
 LATE_FAILURE_CHANNELS = [
     (2, 1, 1.9, 0.05),
     (2, 1, 2.0, 0.05),
@@ -86,7 +87,8 @@ def decode(fmt, iter_max, signal, background, seed):
     return weight, slot_words, result, errors
 
 
-# A late failure passes first in an iteration below ITER_MAX and fails in the next one.
+# late_fail's codeword passes first below ITER_MAX, and the next iteration, which the
+# block does not run, would fail.
 def next_iteration_fails(fmt, weight, iter_max, slot_words, result):
     if not result.first_pass or result.first_pass >= iter_max:
         return False
@@ -109,7 +111,7 @@ def outcome_holds(outcome, iter_max, result, errors, late):
     if outcome == "before_last":
         return result.m_error == 0 and result.first_pass == iter_max - 1 and errors == 0
     if outcome == "at_last":
-        return result.m_error == 0 and result.first_pass == 0 and result.passes == [False] * (iter_max - 1) + [True]
+        return result.m_error == 0 and result.first_pass == iter_max and errors == 0
     raise ValueError(outcome)
 
 

@@ -3,6 +3,7 @@ import multiprocessing
 import os
 import sys
 import time
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -14,7 +15,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -39,6 +40,7 @@ CASES = [
     ("pass_first", 0, 1, 16, 6.0, 0.0, 4000, "first"),
     ("pass_before_last", 0, 1, 3, 2.0, 0.05, 102, "before_last"),
     ("pass_at_last", 0, 1, 2, 2.0, 0.05, 102, "at_last"),
+    ("pass_late", 2, 1, 16, 1.75, 0.05, 9000, "late_pass"),
 ]
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,
@@ -110,6 +112,9 @@ def outcome_holds(outcome, iter_max, result, errors, late):
         return result.m_error == 0 and result.first_pass == 1 and errors == 0
     if outcome == "before_last":
         return result.m_error == 0 and result.first_pass == iter_max - 1 and errors == 0
+    if outcome == "late_pass":
+        return (result.m_error == 0 and LATE_PASS_FIRST <= result.first_pass < iter_max and errors == 0
+                and not late)
     if outcome == "at_last":
         return result.m_error == 0 and result.first_pass == iter_max and errors == 0
     raise ValueError(outcome)
@@ -196,11 +201,44 @@ def search_lost_take(first, count, workers):
     print("%d of %d codewords change" % (changed, count))
 
 
+# LATE-PASS SEARCH
+# Seeds in order on pass_late's channel at ITER_MAX 16. A codeword that passes first in
+# iteration 9 or later is decoded one iteration further, to see whether that one passes.
+# --search-late-pass 9000 40 --processes 4 tried seeds 9000 to 9039: 19 pass first in
+# iteration 9 or later (12 of them in 9), each passes again in the next iteration and
+# has no bit errors, and pass_late takes the first, seed 9000.
+LATE_PASS_CHANNEL = (2, 1, 1.75, 0.05)
+LATE_PASS_FIRST = 9
+LATE_PASS_ITER_MAX = 16
+
+
+def late_pass_verdict(seed):
+    ppm, rate, signal, background = LATE_PASS_CHANNEL
+    fmt = model.Format(ppm, rate)
+    weight, slot_words, result, errors = decode(fmt, LATE_PASS_ITER_MAX, signal, background, seed)
+    late = next_iteration_fails(fmt, weight, LATE_PASS_ITER_MAX, slot_words, result)
+    return seed, result.first_pass, late, errors
+
+
+def search_late_pass(first, count, workers):
+    first_passes = defaultdict(int)
+    with multiprocessing.Pool(workers) as pool:
+        for seed, first_pass, late, errors in pool.imap(late_pass_verdict, range(first, first + count)):
+            first_passes[first_pass] += 1
+            if first_pass >= LATE_PASS_FIRST:
+                print("seed %d: first pass in iteration %d, next iteration %s, %d bit errors" % (
+                    seed, first_pass, "fails" if late else "passes", errors), flush=True)
+    print("first passes of %d codewords: %s" % (count, ", ".join(
+        "%s %d" % ("none" if iteration == 0 else "iteration %d" % iteration, first_passes[iteration])
+        for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--search-late-failure", type=float, metavar="SECONDS")
     parser.add_argument("--search-lost-take", type=int, nargs=2, metavar=("FIRST_SEED", "COUNT"))
+    parser.add_argument("--search-late-pass", type=int, nargs=2, metavar=("FIRST_SEED", "COUNT"))
     parser.add_argument("--processes", type=int, default=8)
     arguments = parser.parse_args()
 
@@ -209,6 +247,9 @@ def main():
         return 0
     if arguments.search_lost_take:
         search_lost_take(*arguments.search_lost_take, min(arguments.processes, 8))
+        return 0
+    if arguments.search_late_pass:
+        search_late_pass(*arguments.search_late_pass, min(arguments.processes, 8))
         return 0
 
     misses = 0

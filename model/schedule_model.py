@@ -427,15 +427,10 @@ def iteration_cycles(fmt, lanes, stage, outers):
     return inner, outer, inner + outer + TURNAROUNDS * TURNAROUND
 
 
-# A first pass in iteration ITER_MAX - 1 runs the most iterations: the codeword is
-# decoded again up to that iteration.
-def iterations_run(iter_max):
-    return max(iter_max, 2 * (iter_max - 1))
-
-
+# A codeword runs at most ITER_MAX iterations. The remainder is left for the output.
 def iter_max(fmt, cycles):
-    fits = (CODEWORD_CYCLES - fmt.slot_words) // cycles
-    return max(count for count in range(1, ITER_MAX_LIMIT + 1) if iterations_run(count) <= fits)
+    count = min(ITER_MAX_LIMIT, (CODEWORD_CYCLES - fmt.slot_words) // cycles)
+    return count, CODEWORD_CYCLES - fmt.slot_words - count * cycles
 
 
 def schedule(stage):
@@ -539,13 +534,14 @@ def main():
     print()
 
     # ITER_MAX
-    print("ITER_MAX: the largest whose most iterations, max(ITER_MAX, 2 (ITER_MAX - 1)), fit in (%d - C) / "
-          "iteration cycles, at most %d" % (CODEWORD_CYCLES, ITER_MAX_LIMIT))
+    print("ITER_MAX: whole part of (%d - C) / iteration cycles, at most %d, and the remainder "
+          "%d - C - ITER_MAX x iteration cycles" % (CODEWORD_CYCLES, ITER_MAX_LIMIT, CODEWORD_CYCLES))
     print()
-    print("%-10s %6s %10s %10s" % ("Format", "C", "16 lanes", "8 lanes"))
+    print("%-10s %6s %10s %10s %10s %10s" % ("Format", "C", "16 lanes", "Remainder", "8 lanes", "Remainder"))
     for fmt in formats:
         limits = [iter_max(fmt, rows[fmt.ppm_code, fmt.rate_code, lanes][2]) for lanes in LANE_COUNTS]
-        print("%-10s %6d %10d %10d" % (fmt.name, fmt.slot_words, limits[0], limits[1]))
+        print("%-10s %6d %10d %10d %10d %10d" % (fmt.name, fmt.slot_words, limits[0][0], limits[0][1],
+                                                 limits[1][0], limits[1][1]))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
-"""Codewords lost at the ITER_MAX table's largest value, before and after the second decode.
-Run `python3 model/iteration_cost.py` for PPM-16, rate 1/2 on 16 lanes (about ten minutes on
+"""Codewords lost, first-pass iterations and the codeword deadline at the ITER_MAX table's value.
+Run `python3 model/iteration_cost.py` for PPM-16, rate 1/2 on 16 lanes (about a minute on
 four processes)."""
 
 import argparse
@@ -9,62 +9,74 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import schedule_model
 import scppm_model as model
 
-ITERATIONS = 16
+LANES = 16
+# output words and pipeline, the specification's bound
+OUTPUT_CYCLES = 320
 
 
-# CRC verdicts of 16 iterations of a first decode, without the early stop
-def verdicts(arguments):
-    ppm, rate, signal, background, seed = arguments
+def iteration_cycles(fmt):
+    inner = schedule_model.inner_half(fmt, LANES)
+    outer = schedule_model.outer_half(fmt)[0]
+    return inner + outer + schedule_model.TURNAROUNDS * schedule_model.TURNAROUND
+
+
+def decode(arguments):
+    ppm, rate, signal, background, seed, iter_max = arguments
     fmt = model.Format(ppm, rate)
     weight = model.channel_weight(signal, background)
     info, slot_words = model.make_codeword(fmt, signal, background, seed)
-    return signal, model.Decoder(fmt, weight, ITERATIONS).passes(slot_words, ITERATIONS)
-
-
-# The iteration after the first pass was the output iteration, and its CRC decided m_error.
-def lost_before(passes, iter_max):
-    first = next((index + 1 for index, passed in enumerate(passes[:iter_max]) if passed), 0)
-    if first == 0:
-        return True
-    if first == iter_max:
-        return False
-    return not passes[first]
-
-
-# The first passing iteration is the output.
-def lost_after(passes, iter_max):
-    return not any(passes[:iter_max])
+    result = model.Decoder(fmt, weight, iter_max).decode(slot_words)
+    errors = int((result.decisions[:fmt.info_bits] != info).sum())
+    return signal, result.first_pass, result.iterations_run, result.m_error, errors
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--codewords", type=int, default=200)
-    parser.add_argument("--signals", type=float, nargs="+", default=(1.75, 1.8, 1.9))
+    parser.add_argument("--signals", type=float, nargs="+", default=(1.75, 1.8))
     parser.add_argument("--background", type=float, default=0.05)
     parser.add_argument("--first-seed", type=int, default=30000)
-    parser.add_argument("--before", type=int, default=16, help="largest ITER_MAX before the second decode")
-    parser.add_argument("--after", type=int, default=9, help="largest ITER_MAX with the second decode")
     arguments = parser.parse_args()
 
-    jobs = [(2, 1, signal, arguments.background, arguments.first_seed + index)
-            for signal in arguments.signals for index in range(arguments.codewords)]
-    with multiprocessing.Pool(arguments.processes) as pool:
-        results = pool.map(verdicts, jobs)
+    fmt = model.Format(2, 1)
+    cycles = iteration_cycles(fmt)
+    iter_max, remainder = schedule_model.iter_max(fmt, cycles)
 
-    print("PPM-16, rate 1/2, background %.3f, %d codewords a channel, seeds from %d" % (
-        arguments.background, arguments.codewords, arguments.first_seed))
-    print("%-8s %22s %22s %22s" % ("Signal", "lost, ITER_MAX %d before" % arguments.before,
-                                   "lost, ITER_MAX %d after" % arguments.after,
-                                   "lost, ITER_MAX %d after" % arguments.before))
+    jobs = [(2, 1, signal, arguments.background, arguments.first_seed + index, iter_max)
+            for signal in arguments.signals for index in range(arguments.codewords)]
+    with multiprocessing.Pool(min(arguments.processes, 4)) as pool:
+        results = pool.map(decode, jobs)
+
+    print("PPM-16, rate 1/2, %d lanes, background %.3f, %d codewords a channel, seeds from %d" % (
+        LANES, arguments.background, arguments.codewords, arguments.first_seed))
+    print("ITER_MAX %d from the schedule model: %d cycles an iteration, %d slot words, remainder %d" % (
+        iter_max, cycles, fmt.slot_words, remainder))
+    print("A codeword takes its slot words, its iterations run and %d output cycles, against %d." % (
+        OUTPUT_CYCLES, schedule_model.CODEWORD_CYCLES))
+    print()
+
+    # LOST AND LATE CODEWORDS
+    print("%-8s %6s %20s %14s %12s" % ("Signal", "Lost", "Passed, bits wrong", "Most cycles", "Past limit"))
     for signal in arguments.signals:
-        runs = [passes for value, passes in results if value == signal]
-        print("%-8.2f %22d %22d %22d" % (
-            signal, sum(lost_before(passes, arguments.before) for passes in runs),
-            sum(lost_after(passes, arguments.after) for passes in runs),
-            sum(lost_after(passes, arguments.before) for passes in runs)))
+        runs = [run for run in results if run[0] == signal]
+        taken = [fmt.slot_words + iterations * cycles + OUTPUT_CYCLES for _, _, iterations, _, _ in runs]
+        print("%-8.2f %6d %20d %14d %12d" % (
+            signal, sum(m_error for _, _, _, m_error, _ in runs),
+            sum(1 for _, _, _, m_error, errors in runs if not m_error and errors),
+            max(taken), sum(total > schedule_model.CODEWORD_CYCLES for total in taken)))
+    print()
+
+    # FIRST-PASS ITERATIONS
+    print("Codewords by first-pass iteration (none: no pass within ITER_MAX)")
+    print("%-8s" % "Signal" + "".join("%5d" % iteration for iteration in range(1, iter_max + 1)) + "%6s" % "none")
+    for signal in arguments.signals:
+        first_passes = [first for value, first, _, _, _ in results if value == signal]
+        print("%-8.2f" % signal + "".join("%5d" % first_passes.count(iteration)
+                                          for iteration in range(1, iter_max + 1)) + "%6d" % first_passes.count(0))
     return 0
 
 

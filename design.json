@@ -25,7 +25,6 @@
     "rtl/interleaver_qpp_backward.sv",
     "rtl/interleaver_qpp_forward.sv",
     "rtl/interleaver.sv",
-    "rtl/decision_store.sv",
     "rtl/iteration_decisions.sv",
     "rtl/iteration_control.sv",
     "rtl/loader_input.sv",

@@ -4,7 +4,6 @@ module iteration_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_enable,
 
   // CODEWORD HAND-OVER
   input  logic                   cw_loaded,
@@ -59,8 +58,7 @@ module iteration_control
     INNER_RUN,
     TO_OUTER,
     OUTER_RUN,
-    TO_INNER,
-    OUTPUT
+    TO_INNER
   } control_state_t;
 
   control_state_t state;
@@ -68,15 +66,14 @@ module iteration_control
   logic [1:0]     outer_tail;
   logic [3:0]     final_minus_one;      // output iteration less one
   logic [4:0]     iteration;
-  logic           output_iteration;     // ITER_MAX reached
+  logic           output_iteration;
+  logic           repeating;            // second decode after a pass
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
   logic           inner_complete;
   logic           outer_complete;
   logic           crc_pass;
   logic           decisions_finished;
-  logic           send;
-  logic           sent;
 
   assign inner_complete = (inner_done_seen[0] | inner_decoder_done) & (inner_done_seen[1] | inner_interleaver_done);
   assign outer_complete = (outer_done_seen[0] | outer_decoder_done) & (outer_done_seen[1] | outer_interleaver_done);
@@ -97,7 +94,7 @@ module iteration_control
       iteration           <= '0;
       first_iteration     <= 1'b0;
       output_iteration    <= 1'b0;
-      send                <= 1'b0;
+      repeating           <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -109,13 +106,13 @@ module iteration_control
       metric_select_outer <= 1'b0;
       cw_done             <= 1'b0;
       cw_error            <= 1'b0;
+      cw_late_fail        <= 1'b0;
       cw_iterations       <= '0;
     end else begin
       cw_take     <= 1'b0;
       inner_start <= 1'b0;
       outer_start <= 1'b0;
       cw_done     <= 1'b0;
-      send        <= 1'b0;
 
       // enable tails
       if (inner_tail != 2'd0) begin
@@ -140,6 +137,7 @@ module iteration_control
             iteration          <= 5'd1;
             first_iteration    <= 1'b1;
             output_iteration   <= (cw_config[7:4] == 4'd0);
+            repeating          <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -158,7 +156,7 @@ module iteration_control
             metric_select_outer <= 1'b1;
             outer_clock_enable  <= 1'b1;
             state               <= TO_OUTER;
-            // the slot memory is free once the last inner half is done
+            // the slot memory is free once the output iteration's inner half is done
             if (output_iteration) begin
               load_enable <= 1'b1;
             end
@@ -176,12 +174,22 @@ module iteration_control
           if (outer_complete && decisions_finished) begin
             outer_tail          <= 2'd2;
             metric_select_outer <= 1'b0;
-            if (output_iteration || crc_pass) begin
-              send          <= 1'b1;
-              load_enable   <= 1'b1;
+            if (output_iteration) begin
+              cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
+              cw_late_fail  <= repeating & ~crc_pass;
               cw_iterations <= iteration;
-              state         <= OUTPUT;
+              state         <= IDLE;
+            end else if (crc_pass && !repeating) begin
+              // No memory keeps an iteration's decisions, so the codeword is decoded
+              // again from its first iteration and the passing one is the output.
+              repeating          <= 1'b1;
+              final_minus_one    <= iteration[3:0] - 4'd1;
+              output_iteration   <= (iteration == 5'd1);
+              iteration          <= 5'd1;
+              first_iteration    <= 1'b1;
+              inner_clock_enable <= 1'b1;
+              state              <= TO_INNER;
             end else begin
               output_iteration   <= (iteration[3:0] == final_minus_one);
               iteration          <= iteration + 5'd1;
@@ -198,14 +206,6 @@ module iteration_control
           state           <= INNER_RUN;
         end
 
-        // the next codeword's outer half would overwrite the store
-        OUTPUT: begin
-          if (sent) begin
-            cw_done <= 1'b1;
-            state   <= IDLE;
-          end
-        end
-
         default: begin
           state <= IDLE;
         end
@@ -213,11 +213,11 @@ module iteration_control
     end
   end
 
-  assign busy         = (state != IDLE);
-  assign cw_late_fail = 1'b0;
+  assign busy = (state != IDLE);
 
   // ITERATION CYCLES
-  // Cycles from one inner start to the next, the largest within the codeword
+  // Cycles from one inner start to the next, the largest within the codeword, the
+  // iterations of a second decode included.
   logic [15:0] cycle_count;
   logic [15:0] cycle_largest;
   logic        cycle_started;
@@ -251,10 +251,9 @@ module iteration_control
   iteration_decisions u_decisions (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_enable      (test_enable),
     .start            (outer_start),
     .rate             (rate),
-    .send             (send),
+    .output_iteration (output_iteration),
     .decision_valid   (decision_valid),
     .decision_ready   (decision_ready),
     .decision_step    (decision_step),
@@ -265,8 +264,7 @@ module iteration_control
     .m_last           (m_last),
     .m_error          (m_error),
     .crc_pass         (crc_pass),
-    .finished         (decisions_finished),
-    .sent             (sent)
+    .finished         (decisions_finished)
   );
 
 endmodule

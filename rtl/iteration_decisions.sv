@@ -1,13 +1,12 @@
-// Decision reordering, CRC-32 check, the decision store and the output stream.
+// Decision reordering, CRC-32 check and packing of the output words.
 module iteration_decisions
   import scppm_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
   input  logic        start,
   input  logic [1:0]  rate,
-  input  logic        send,
+  input  logic        output_iteration,
 
   // DECISIONS, BACKWARD ORDER PER WINDOW
   input  logic        decision_valid,
@@ -23,8 +22,7 @@ module iteration_decisions
   output logic        m_error,
 
   output logic        crc_pass,
-  output logic        finished,
-  output logic        sent
+  output logic        finished
 );
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h2004_4009;
@@ -116,14 +114,21 @@ module iteration_decisions
   logic [31:0] chunk;
   logic [15:0] half_bits;
   logic        final_half;
+  logic        output_chunk;
   logic        half_read;
   logic [31:0] crc;
   logic        crc_done;
+  logic        hold_valid;
+  logic        hold_last;
+  logic [31:0] hold_data;
+  logic        hold_move;
+  logic        last_sent;
 
-  assign chunk      = window_bits[read_half[3]][32 * read_half[2:1] +: 32];
-  assign half_bits  = read_half[0] ? chunk[31:16] : chunk[15:0];
-  assign final_half = (read_half == crc_last_half(rate));
-  assign half_read  = ~crc_done & window_full[read_half[3]];
+  assign chunk        = window_bits[read_half[3]][32 * read_half[2:1] +: 32];
+  assign half_bits    = read_half[0] ? chunk[31:16] : chunk[15:0];
+  assign final_half   = (read_half == crc_last_half(rate));
+  assign output_chunk = output_iteration & ~read_half[0] & (read_half[9:1] <= last_output_chunk(rate));
+  assign half_read    = ~crc_done & window_full[read_half[3]] & ~(output_chunk & hold_valid);
 
   always_comb begin
     window_release = 2'd0;
@@ -149,45 +154,26 @@ module iteration_decisions
   end
 
   assign crc_pass = (crc == 32'd0);
-  assign finished = crc_done;
-
-  // DECISION STORE
-  // Each output word enters the store as its chunk is read, so the store always
-  // holds the words of the last outer half. The output reads the oldest word and
-  // shifts, and an outer half never starts while words are being sent.
-  logic        store_push;
-  logic        store_pop;
-  logic [31:0] push_word;
-  logic [31:0] tail_word;
-  logic [8:0]  words_left;
-  logic        sending;
-
-  assign store_push = half_read & ~read_half[0] & (read_half[9:1] <= last_output_chunk(rate));
-  assign push_word  = (read_half[9:1] == last_output_chunk(rate)) ? (chunk & last_word_mask(rate)) : chunk;
-  assign store_pop  = sending & (~m_valid | m_ready);
-
-  decision_store u_store (
-    .clk        (clk),
-    .test_enable(test_enable),
-    .rate       (rate),
-    .shift      (store_push | store_pop),
-    .shift_data (push_word),
-    .tail_data  (tail_word)
-  );
 
   // OUTPUT WORDS
+  // The last word waits in the hold register until the CRC over steps K to
+  // K+31 is known, because m_error goes with it.
+  assign hold_move = hold_valid & (~hold_last | crc_done) & (~m_valid | m_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sending    <= 1'b0;
-      words_left <= '0;
-    end else if (send) begin
-      sending    <= 1'b1;
-      words_left <= last_output_chunk(rate) + 9'd1;
-    end else if (store_pop) begin
-      words_left <= words_left - 9'd1;
-      if (words_left == 9'd1) begin
-        sending <= 1'b0;
-      end
+      hold_valid <= 1'b0;
+      hold_last  <= 1'b0;
+      hold_data  <= '0;
+    end else if (start) begin
+      hold_valid <= 1'b0;
+      hold_last  <= 1'b0;
+    end else if (half_read && output_chunk) begin
+      hold_valid <= 1'b1;
+      hold_last  <= (read_half[9:1] == last_output_chunk(rate));
+      hold_data  <= (read_half[9:1] == last_output_chunk(rate)) ? (chunk & last_word_mask(rate)) : chunk;
+    end else if (hold_move) begin
+      hold_valid <= 1'b0;
     end
   end
 
@@ -197,17 +183,27 @@ module iteration_decisions
       m_data  <= '0;
       m_last  <= 1'b0;
       m_error <= 1'b0;
-    end else if (store_pop) begin
+    end else if (hold_move) begin
       m_valid <= 1'b1;
-      m_data  <= tail_word;
-      m_last  <= (words_left == 9'd1);
-      m_error <= (words_left == 9'd1) & ~crc_pass;
+      m_data  <= hold_data;
+      m_last  <= hold_last;
+      m_error <= hold_last & ~crc_pass;
     end else if (m_ready) begin
       m_valid <= 1'b0;
     end
   end
 
-  assign sent = m_valid & m_ready & m_last;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_sent <= 1'b0;
+    end else if (start) begin
+      last_sent <= 1'b0;
+    end else if (m_valid && m_ready && m_last) begin
+      last_sent <= 1'b1;
+    end
+  end
+
+  assign finished = crc_done & (~output_iteration | last_sent);
 
   // ORDER CHECK
 `ifndef SYNTHESIS

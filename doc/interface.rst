@@ -83,8 +83,10 @@ Ports
      - 1
      - clk_dec
      - east
-     - With m_last: no iteration up to ITER_MAX passed its CRC
-       (specification, section Iterations and output). Zero on other words
+     - With m_last: the output iteration's CRC failed, so no iteration
+       below ITER_MAX passed, or a fault stopped the second decode from
+       passing again (specification, section Iterations and output). Zero
+       on other words
    * - HCLK
      - in
      - 1
@@ -162,11 +164,8 @@ with s_last on the last one.
   to and including the next word with s_last.
 - No word is ever written above the codeword's count.
 - s_ready is low during dec_rst_n and in the first cycles after it, while the
-  slot memory holds a codeword, from its last word until that codeword's
-  output iteration is known (the end of the inner half of iteration
-  ITER_MAX, or the end of the outer half whose CRC passes). A loaded
-  codeword starts its decoding only once the last output word of the
-  codeword before it has been taken. s_ready is also low for a cycle now
+  slot memory holds a codeword that is still being decoded (from its last
+  word until the output iteration's outer half starts), for a cycle now
   and then while the decoder's edge-metric accesses use the slot memory,
   and while a memory test is claimed or runs (section Memory test). The
   source must not expect s_ready to be high in any given cycle.
@@ -241,7 +240,7 @@ after it.
      - 0x00000001
      - [0] DEC_RESET, 1 while either reset is low and for three HCLK cycles
        after both are high. [1] BUSY, 1 from the start of a loaded
-       codeword's first inner half until its last output word is taken, and
+       codeword's first inner half to the end of its output iteration, and
        0 while a codeword only loads. [12:8] LAST_ITERATIONS, the output iteration of the last
        codeword sent: its first passing iteration, or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
@@ -271,8 +270,9 @@ after it.
      - LATE_FAILURES
      - RO
      - 0
-     - Always zero. The output is the stored decisions of the iteration
-       whose CRC passed, so no codeword fails after a pass
+     - Codewords decoded a second time after a pass whose output iteration
+       then failed its CRC. The specified arithmetic repeats the passing
+       decisions, so only a fault of a memory or of the logic counts here
    * - 0x020
      - FRAMING_ERRORS
      - RO
@@ -284,7 +284,8 @@ after it.
      - 0
      - [15:0] the largest number of clk_dec cycles that one iteration of the
        last codeword sent took, from the start of its inner half to the start
-       of the next inner half. Zero for a codeword that ran one iteration
+       of the next inner half, the second decode's iterations included. Zero
+       for a codeword that ran one iteration (ITER_MAX 1)
    * - 0x028
      - MEMTEST_CONTROL
      - RW

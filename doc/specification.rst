@@ -252,38 +252,45 @@ One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
 order, and the iteration passes if it ends at zero.
 
-- Every outer half writes its K information decisions into the decision
-  store in natural order. Decision t is bit t mod 32 of word t div 32, and
-  the last word is filled with zeros above K.
-- Decoding stops at the first iteration that passes, which is the output
-  iteration. If none of iterations 1 to ``ITER_MAX`` passes, iteration
+- The first iteration that passes, iteration i, decodes the codeword. If i is
+  below ``ITER_MAX``, the decoder decodes the codeword a second time from its
+  first iteration, and iteration i of the second decode is the output
+  iteration. If no iteration below ``ITER_MAX`` passes, iteration
   ``ITER_MAX`` is the output iteration.
-- Once the output iteration's CRC is known, the output stream sends the
-  stored words, word 0 first, and the last word carries m_last.
-- m_error is high on the last word when no iteration passed.
+- The output iteration's outer half streams the K information decisions out.
+  Decision t is bit t mod 32 of output word t div 32. The last word is filled
+  with zeros above K, and carries m_last.
+- m_error is high on the last word when the output iteration's own CRC failed.
 - ``ITER_MAX`` is programmed from 1 to 16. At 1, the first iteration is the
   output iteration.
 
-The store holds the decisions that the CRC has just checked, so a codeword
-that passes leaves with exactly the decisions that passed. A codeword whose
-first pass is in iteration i takes i iterations. The next codeword's first
-outer half writes the store, so its decoding starts only after the last
-word has been taken. Its slot words may load while the output is sent,
-since the slot memory is free once the output iteration is known.
+The second decode gives the decisions that passed, bit for bit, because
+what the memories and the decoder's registers hold before a codeword's
+first iteration can't reach its decoding (section End of a test lists the
+reasons). Its iteration i therefore passes again, and its output leaves
+without m_error. Only a fault of a memory or of the logic can make it
+fail. The codeword then leaves with m_error and is also counted as a late
+failure. The reference model decodes a second time from the memories that
+the first decode left and stops with an error if the output differs, which
+shows the model's own halves free of old contents, not the RTL's. The
+testbench compares the RTL's output with the model's.
 
-The store is 314 words of 32 bits in scan flops (10,048 bits, ceil(K/32)
-words at rate 2/3), in ``iteration_decisions``. No memory of the plan can
-hold the decisions through the outer half that makes them. At PPM-16 the
-slot banks still hold the codeword for a further inner half if the CRC
-fails, and every extrinsic entry is still needed then. Whole free words
-come to 58 slot words and 40 extrinsic words at rate 2/3, and the spare bits
-of all ten macros to about 8,700, against K = 10,046. The store is a shift
-register of three segments of 157, 79 and 78 words, each behind its own
-clock gate, so a rate uses only the segments that it needs. Each word that
-the outer half writes enters at word 0 and moves the others up by one, and
-the output reads word ceil(K/32) - 1 and moves them up again. Its 10,048
-flops take 0.26 mm2, so the block starts at a higher utilization than the
-48% that the outline was sized for (section Outline and band).
+The decisions that passed can't be kept instead at PPM-16. No memory has
+room for the K decisions (10,046 bits at rate 2/3) through the outer half
+that makes them, because the slot banks still hold the codeword for a
+further inner half and every extrinsic entry is still needed if the CRC
+fails. At PPM-16 the slot banks hold 1,890 slot words and 100 edge words of
+their 2,048, and the spare bits of all ten macros come to about 8,700.
+Registers for 10,046 bits would add about 0.26 mm2 of scan flops to the
+0.67 mm2 of cells in a placeable area of 1.17 mm2, inside the outline
+locked at RTL freeze. At PPM-4 and PPM-8 the slot words above the codeword
+(975 and 660 words below the edge metrics) could hold them. We use the
+second decode in every format, so that one mechanism serves all nine and
+the next codeword's load never meets stored decisions when the format
+changes.
+
+A codeword whose first pass is in iteration i below ``ITER_MAX`` takes 2i
+iterations, and any other codeword takes ``ITER_MAX`` iterations.
 
 Memories
 --------
@@ -756,79 +763,88 @@ ITER_MAX
 --------
 
 A block must finish a codeword every 208,333 cycles. A codeword may take
-N = (208,333 - C) / I iterations, rounded down and at most 16, where C is
-the codeword's slot word count (its load can't overlap a decoding when the
-slot synchronizer delivers it late) and I the iteration's cycles from the
-table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
-iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
-N. The output then adds ceil(K/32) words, one a cycle while m_ready is high,
-and a few cycles of pipeline, at most 320 cycles, which fits in every row's
-remainder 208,333 - C - N I (643 cycles at the least, PPM-8 rate 1/2 on 8
-lanes). The block does not enforce the table: software programs
-``ITER_MAX`` from it. An output that m_ready holds back lengthens the
-output, and the table assumes that it does not.
+N = (208,333 - C) / I iterations, rounded down, where C is the codeword's
+slot word count (its load can't overlap a decoding when the slot
+synchronizer delivers it late) and I the iteration's cycles from the table
+above. The most iterations at a given ``ITER_MAX`` are those of a first pass
+in iteration ``ITER_MAX`` - 1, which is decoded again up to that iteration:
+2 (``ITER_MAX`` - 1), or ``ITER_MAX`` where that is more. The largest
+``ITER_MAX`` that keeps the rate is therefore the whole part of N / 2 + 1,
+at most 16 (``ITER_MAX`` 1 takes one iteration). The block does not enforce
+it: software programs ``ITER_MAX`` from this table. An output that m_ready
+holds back lengthens the output iteration, and the table assumes that it
+does not.
 
 .. list-table:: Largest ITER_MAX, schedule model
    :header-rows: 1
 
    * - Format
+     - N, 16 lanes
      - ITER_MAX, 16 lanes
-     - Remainder, 16 lanes
+     - N, 8 lanes
      - ITER_MAX, 8 lanes
-     - Remainder, 8 lanes
    * - PPM-16, rate 1/3
      - 14
-     - 7,097
+     - 8
      - 11
-     - 7,552
+     - 6
    * - PPM-16, rate 1/2
      - 16
-     - 6,763
+     - 9
      - 12
-     - 10,579
+     - 7
    * - PPM-16, rate 2/3
      - 14
-     - 6,663
+     - 8
      - 11
-     - 7,211
+     - 6
    * - PPM-8, rate 1/3
      - 13
-     - 5,326
+     - 7
      - 13
-     - 5,300
+     - 7
    * - PPM-8, rate 1/2
      - 15
-     - 673
+     - 8
      - 15
-     - 643
+     - 8
    * - PPM-8, rate 2/3
      - 13
-     - 4,923
+     - 7
      - 13
-     - 4,897
+     - 7
    * - PPM-4, rate 1/3
      - 11
-     - 8,519
+     - 6
      - 11
-     - 8,497
+     - 6
    * - PPM-4, rate 1/2
      - 12
-     - 11,548
+     - 7
      - 12
-     - 11,524
+     - 7
    * - PPM-4, rate 2/3
      - 11
-     - 8,178
+     - 6
      - 11
-     - 8,156
+     - 6
 
-CONFIG's reset value, ``ITER_MAX`` 16, is the row of PPM-16, rate 1/2 on 16
-lanes, and lies above every other row.
+The second decode roughly halves the table, and the codewords that need
+more iterations than the table now allows are lost. At PPM-16, rate 1/2 on
+16 lanes, with 0.05 background photons a slot, the model lost 42 of 200
+codewords at 1.75 signal photons and 11 of 200 at 1.8 at ``ITER_MAX`` 9,
+where ``ITER_MAX`` 16 with the iteration after the first pass as the output
+had lost none, and neither lost any at 1.9 (run 37). The threshold moves
+by about 0.1 signal photons, about 0.3 dB. An ``ITER_MAX`` above the table
+decodes those codewords, but one whose first pass comes late then misses
+the deadline, so the slot synchronizer must be able to offer the next
+codeword to another copy.
 
 The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
-never passes at ``ITER_MAX`` 16, and its pass_late run one whose CRC first
-passes in iteration 9 at ``ITER_MAX`` 16. Each checks that the last word
-leaves within 208,333 cycles of the last slot word.
+never passes at ``ITER_MAX`` 16 and checks that it leaves within 208,333
+cycles of its last slot word. Its 16 iterations are as many as the most
+that the table allows in that format, a first pass in iteration 8 at
+``ITER_MAX`` 9.
 
 Memory test
 -----------

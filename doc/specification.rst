@@ -250,47 +250,49 @@ Iterations and output
 
 One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
-order, and the iteration passes if it ends at zero.
+order, and the iteration passes if it ends at zero. Decoding stops at the
+first iteration that passes, iteration i, and the output iteration follows
+from i and ``ITER_MAX``:
 
-- The first iteration that passes, iteration i, decodes the codeword. If i is
-  below ``ITER_MAX``, the decoder decodes the codeword a second time from its
-  first iteration, and iteration i of the second decode is the output
-  iteration. If no iteration below ``ITER_MAX`` passes, iteration
-  ``ITER_MAX`` is the output iteration.
-- The output iteration's outer half streams the K information decisions out.
-  Decision t is bit t mod 32 of output word t div 32. The last word is filled
-  with zeros above K, and carries m_last.
-- m_error is high on the last word when the output iteration's own CRC failed.
-- ``ITER_MAX`` is programmed from 1 to 16. At 1, the first iteration is the
+- If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
+  time from its first iteration, and iteration i of the second decode is
+  the output iteration.
+- If i is below ``ITER_MAX`` and 2i is above it, iteration i+1 is the output
+  iteration.
+- If no iteration below ``ITER_MAX`` passes, iteration ``ITER_MAX`` is the
   output iteration.
+
+The output iteration's outer half streams the K information decisions out.
+Decision t is bit t mod 32 of output word t div 32. The last word is filled
+with zeros above K, and carries m_last. m_error is high on the last word
+when the output iteration's own CRC failed. ``ITER_MAX`` is programmed from
+1 to 16, and at 1 the first iteration is the output iteration.
+
+A codeword takes 2i, i+1 or ``ITER_MAX`` iterations by these rules, never
+more than ``ITER_MAX``, so the table of section ITER_MAX keeps the rate for
+every first pass.
 
 The second decode gives the decisions that passed, bit for bit, because
 what the memories and the decoder's registers hold before a codeword's
 first iteration can't reach its decoding (section End of a test lists the
-reasons). Its iteration i therefore passes again, and its output leaves
-without m_error. Only a fault of a memory or of the logic can make it
-fail. The codeword then leaves with m_error and is also counted as a late
-failure. The reference model decodes a second time from the memories that
-the first decode left and stops with an error if the output differs, which
-shows the model's own halves free of old contents, not the RTL's. The
-testbench compares the RTL's output with the model's.
+reasons). Its iteration i therefore passes again, and only a fault of a
+memory or of the logic can make it fail. A first pass later than half of
+``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
+fail its CRC where iteration i passed. Such a codeword leaves with m_error,
+and LATE_FAILURES counts it with any second decode that fails. At PPM-16,
+rate 1/2 on 16 lanes this can happen only for a first pass in iterations 9
+to 15.
 
-The decisions that passed can't be kept instead at PPM-16. No memory has
-room for the K decisions (10,046 bits at rate 2/3) through the outer half
-that makes them, because the slot banks still hold the codeword for a
+The decisions that passed can't be kept instead. No memory has room for
+the K decisions (10,046 bits at rate 2/3) through the outer half that makes
+them at PPM-16, because the slot banks still hold the codeword for a
 further inner half and every extrinsic entry is still needed if the CRC
-fails. At PPM-16 the slot banks hold 1,890 slot words and 100 edge words of
-their 2,048, and the spare bits of all ten macros come to about 8,700.
-Registers for 10,046 bits would add about 0.26 mm2 of scan flops to the
-0.67 mm2 of cells in a placeable area of 1.17 mm2, inside the outline
-locked at RTL freeze. At PPM-4 and PPM-8 the slot words above the codeword
-(975 and 660 words below the edge metrics) could hold them. We use the
-second decode in every format, so that one mechanism serves all nine and
-the next codeword's load never meets stored decisions when the format
-changes.
-
-A codeword whose first pass is in iteration i below ``ITER_MAX`` takes 2i
-iterations, and any other codeword takes ``ITER_MAX`` iterations.
+fails. Whole free words come to 58 slot words and 40 extrinsic words at
+rate 2/3, and the spare bits of all ten macros to about 8,700. A store of
+314 words of 32 bits in scan flops was laid out in the locked outline: it
+raised the planned utilization from 50.87% to 73.6%, global routing found
+62% of the die above what detailed routing can fill, and the clock tree
+reached 4.06 ns against the 3.5 ns insertion limit (run 39).
 
 Memories
 --------
@@ -763,88 +765,56 @@ ITER_MAX
 --------
 
 A block must finish a codeword every 208,333 cycles. A codeword may take
-N = (208,333 - C) / I iterations, rounded down, where C is the codeword's
-slot word count (its load can't overlap a decoding when the slot
-synchronizer delivers it late) and I the iteration's cycles from the table
-above. The most iterations at a given ``ITER_MAX`` are those of a first pass
-in iteration ``ITER_MAX`` - 1, which is decoded again up to that iteration:
-2 (``ITER_MAX`` - 1), or ``ITER_MAX`` where that is more. The largest
-``ITER_MAX`` that keeps the rate is therefore the whole part of N / 2 + 1,
-at most 16 (``ITER_MAX`` 1 takes one iteration). The block does not enforce
-it: software programs ``ITER_MAX`` from this table. An output that m_ready
-holds back lengthens the output iteration, and the table assumes that it
-does not.
+N = (208,333 - C) / I iterations, rounded down and at most 16, where C is
+the codeword's slot word count (its load can't overlap a decoding when the
+slot synchronizer delivers it late) and I the iteration's cycles from the
+table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
+iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
+N. The block does not enforce it: software programs ``ITER_MAX`` from this
+table. An output that m_ready holds back lengthens the output iteration,
+and the table assumes that it does not.
 
 .. list-table:: Largest ITER_MAX, schedule model
    :header-rows: 1
 
    * - Format
-     - N, 16 lanes
      - ITER_MAX, 16 lanes
-     - N, 8 lanes
      - ITER_MAX, 8 lanes
    * - PPM-16, rate 1/3
      - 14
-     - 8
      - 11
-     - 6
    * - PPM-16, rate 1/2
      - 16
-     - 9
      - 12
-     - 7
    * - PPM-16, rate 2/3
      - 14
-     - 8
      - 11
-     - 6
    * - PPM-8, rate 1/3
      - 13
-     - 7
      - 13
-     - 7
    * - PPM-8, rate 1/2
      - 15
-     - 8
      - 15
-     - 8
    * - PPM-8, rate 2/3
      - 13
-     - 7
      - 13
-     - 7
    * - PPM-4, rate 1/3
      - 11
-     - 6
      - 11
-     - 6
    * - PPM-4, rate 1/2
      - 12
-     - 7
      - 12
-     - 7
    * - PPM-4, rate 2/3
      - 11
-     - 6
      - 11
-     - 6
 
-The second decode roughly halves the table, and the codewords that need
-more iterations than the table now allows are lost. At PPM-16, rate 1/2 on
-16 lanes, with 0.05 background photons a slot, the model lost 42 of 200
-codewords at 1.75 signal photons and 11 of 200 at 1.8 at ``ITER_MAX`` 9,
-where ``ITER_MAX`` 16 with the iteration after the first pass as the output
-had lost none, and neither lost any at 1.9 (run 37). The threshold moves
-by about 0.1 signal photons, about 0.3 dB. An ``ITER_MAX`` above the table
-decodes those codewords, but one whose first pass comes late then misses
-the deadline, so the slot synchronizer must be able to offer the next
-codeword to another copy.
+CONFIG's reset value, ``ITER_MAX`` 16, is the row of PPM-16, rate 1/2 on 16
+lanes, and lies above every other row.
 
 The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
-never passes at ``ITER_MAX`` 16 and checks that it leaves within 208,333
-cycles of its last slot word. Its 16 iterations are as many as the most
-that the table allows in that format, a first pass in iteration 8 at
-``ITER_MAX`` 9.
+never passes at ``ITER_MAX`` 16, and its pass_late run one whose CRC first
+passes in iteration 9 at ``ITER_MAX`` 16. Each checks that the last word
+leaves within 208,333 cycles of the last slot word.
 
 Memory test
 -----------

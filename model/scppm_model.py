@@ -282,11 +282,13 @@ class Trace:
 
     def __init__(self, directory):
         self.directory = directory
+        self.decode = "iter"
         os.makedirs(directory, exist_ok=True)
 
+    # the second decode's files begin "again"
     def write(self, iteration, half, stream, items):
         digits = -(-self.WIDTHS[stream] // 4)
-        name = "iter%02d_%s_%s.hex" % (iteration, half, stream)
+        name = "%s%02d_%s_%s.hex" % (self.decode, iteration, half, stream)
         with open(os.path.join(self.directory, name), "w") as handle:
             handle.write("".join("%0*x\n" % (digits, item) for item in items))
 
@@ -299,7 +301,7 @@ class Result:
         self.output_iteration = 0
         self.iterations_run = 0
         self.m_error = 0
-        self.late_failure = 0       # never counted, kept for the case header
+        self.late_failure = 0
         self.output = []
         self.decisions = None
 
@@ -355,7 +357,8 @@ class Decoder:
         self.load(slot_words)
         return [self.iteration(iteration)[1] for iteration in range(1, count + 1)]
 
-    # The first passing iteration's decisions are the output, and decoding stops there.
+    # The second decode keeps the extrinsic memory and the edge metrics that the first
+    # left, as the RTL does, and must give the passing decisions again.
     def decode(self, slot_words):
         self.load(slot_words)
         result = Result()
@@ -364,11 +367,24 @@ class Decoder:
             result.passes.append(passed)
             if passed or iteration == self.iter_max:
                 break
-
-        result.first_pass = iteration if passed else 0
-        result.output_iteration = iteration
         result.iterations_run = iteration
+
+        if passed and iteration < self.iter_max:
+            result.first_pass = iteration
+            passing = decisions
+            if self.trace:
+                self.trace.decode = "again"
+            for again in range(1, iteration + 1):
+                decisions, passed = self.iteration(again)
+            if self.trace:
+                self.trace.decode = "iter"
+            result.iterations_run += iteration
+            if not np.array_equal(decisions, passing):
+                raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
+
+        result.output_iteration = iteration
         result.m_error = 0 if passed else 1
+        result.late_failure = int(result.first_pass > 0 and not passed)
         result.decisions = decisions
         result.output = output_words(self.fmt, decisions)
         return result
@@ -550,10 +566,10 @@ class Decoder:
 
 # TEST CASES
 # Header words: CONFIG, slot words, output words, m_error, output iteration, late
-# failure (now always zero), seed, signal and background photons in thousandths, case
-# format, iterations run. Cases of format 0, the locked set, were written when the
-# iteration after the first pass was the output iteration: their fifth word is that
-# iteration, or ITER_MAX, and the format has no iterations run.
+# failure, seed, signal and background photons in thousandths, case format, iterations
+# run. Cases of format 0, the locked set, were written when the iteration after the
+# first pass was the output iteration: their fifth word is that iteration, or ITER_MAX,
+# and the format has no iterations run.
 CASE_HEADER_WORDS = 16
 CASE_FORMAT = 1
 
@@ -588,10 +604,10 @@ def read_case(path):
     return case
 
 
-# The output iteration and the iterations run that a case expects. Both are the first
-# pass, or ITER_MAX. A format-0 case whose fifth word is ITER_MAX without m_error may
-# have passed first in either of the last two iterations, and one with a late failure
-# expects the old output, so neither can be read.
+# The output iteration and the iterations run that a case expects. A format-0 case
+# whose fifth word is ITER_MAX without m_error may have passed first in either of the
+# last two iterations, and one with a late failure expects the old output, so neither
+# can be read.
 def expected_iterations(case):
     if case["format"] == CASE_FORMAT:
         return case["iterations"], case["iterations_run"]
@@ -602,7 +618,7 @@ def expected_iterations(case):
     if case["m_error"] or iter_max == 1:
         return iter_max, iter_max
     if after_pass < iter_max:
-        return after_pass - 1, after_pass - 1
+        return after_pass - 1, 2 * (after_pass - 1)
     raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 
 

@@ -1,4 +1,5 @@
-"""Codewords lost, first-pass iterations and the codeword deadline at the ITER_MAX table's value.
+"""Codewords lost, late failures, first-pass iterations and the codeword deadline at the ITER_MAX
+table's value.
 Run `python3 model/iteration_cost.py` for PPM-16, rate 1/2 on 16 lanes (about a minute on
 four processes)."""
 
@@ -13,8 +14,6 @@ import schedule_model
 import scppm_model as model
 
 LANES = 16
-# output words and pipeline, the specification's bound
-OUTPUT_CYCLES = 320
 
 
 def iteration_cycles(fmt):
@@ -30,7 +29,7 @@ def decode(arguments):
     info, slot_words = model.make_codeword(fmt, signal, background, seed)
     result = model.Decoder(fmt, weight, iter_max).decode(slot_words)
     errors = int((result.decisions[:fmt.info_bits] != info).sum())
-    return signal, result.first_pass, result.iterations_run, result.m_error, errors
+    return signal, result.first_pass, result.iterations_run, result.m_error, errors, result.late_failure
 
 
 def main():
@@ -55,18 +54,20 @@ def main():
         LANES, arguments.background, arguments.codewords, arguments.first_seed))
     print("ITER_MAX %d from the schedule model: %d cycles an iteration, %d slot words, remainder %d" % (
         iter_max, cycles, fmt.slot_words, remainder))
-    print("A codeword takes its slot words, its iterations run and %d output cycles, against %d." % (
-        OUTPUT_CYCLES, schedule_model.CODEWORD_CYCLES))
+    print("A codeword takes its slot words and its iterations run, whose last outer half sends the output,"
+          " against %d." % schedule_model.CODEWORD_CYCLES)
     print()
 
     # LOST AND LATE CODEWORDS
-    print("%-8s %6s %20s %14s %12s" % ("Signal", "Lost", "Passed, bits wrong", "Most cycles", "Past limit"))
+    # A late failure is a first pass after half of ITER_MAX whose next iteration fails.
+    print("%-8s %6s %14s %20s %14s %12s" % (
+        "Signal", "Lost", "Late failures", "Passed, bits wrong", "Most cycles", "Past limit"))
     for signal in arguments.signals:
         runs = [run for run in results if run[0] == signal]
-        taken = [fmt.slot_words + iterations * cycles + OUTPUT_CYCLES for _, _, iterations, _, _ in runs]
-        print("%-8.2f %6d %20d %14d %12d" % (
-            signal, sum(m_error for _, _, _, m_error, _ in runs),
-            sum(1 for _, _, _, m_error, errors in runs if not m_error and errors),
+        taken = [fmt.slot_words + run[2] * cycles for run in runs]
+        print("%-8.2f %6d %14d %20d %14d %12d" % (
+            signal, sum(run[3] for run in runs), sum(run[5] for run in runs),
+            sum(1 for run in runs if not run[3] and run[4]),
             max(taken), sum(total > schedule_model.CODEWORD_CYCLES for total in taken)))
     print()
 
@@ -74,7 +75,7 @@ def main():
     print("Codewords by first-pass iteration (none: no pass within ITER_MAX)")
     print("%-8s" % "Signal" + "".join("%5d" % iteration for iteration in range(1, iter_max + 1)) + "%6s" % "none")
     for signal in arguments.signals:
-        first_passes = [first for value, first, _, _, _ in results if value == signal]
+        first_passes = [run[1] for run in results if run[0] == signal]
         print("%-8.2f" % signal + "".join("%5d" % first_passes.count(iteration)
                                           for iteration in range(1, iter_max + 1)) + "%6d" % first_passes.count(0))
     return 0

@@ -357,8 +357,10 @@ class Decoder:
         self.load(slot_words)
         return [self.iteration(iteration)[1] for iteration in range(1, count + 1)]
 
-    # The second decode keeps the extrinsic memory and the edge metrics that the first
-    # left, as the RTL does, and must give the passing decisions again.
+    # A first pass in iteration i is decoded a second time up to i where 2i fits in
+    # ITER_MAX, and otherwise iteration i+1 is the output. The second decode keeps the
+    # extrinsic memory and the edge metrics that the first left, as the RTL does, and
+    # must give the passing decisions again.
     def decode(self, slot_words):
         self.load(slot_words)
         result = Result()
@@ -368,9 +370,9 @@ class Decoder:
             if passed or iteration == self.iter_max:
                 break
         result.iterations_run = iteration
+        result.first_pass = iteration if passed else 0
 
-        if passed and iteration < self.iter_max:
-            result.first_pass = iteration
+        if passed and 2 * iteration <= self.iter_max:
             passing = decisions
             if self.trace:
                 self.trace.decode = "again"
@@ -381,6 +383,11 @@ class Decoder:
             result.iterations_run += iteration
             if not np.array_equal(decisions, passing):
                 raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
+        elif passed and iteration < self.iter_max:
+            iteration += 1
+            decisions, passed = self.iteration(iteration)
+            result.passes.append(passed)
+            result.iterations_run = iteration
 
         result.output_iteration = iteration
         result.m_error = 0 if passed else 1
@@ -618,7 +625,10 @@ def expected_iterations(case):
     if case["m_error"] or iter_max == 1:
         return iter_max, iter_max
     if after_pass < iter_max:
-        return after_pass - 1, 2 * (after_pass - 1)
+        first_pass = after_pass - 1
+        if 2 * first_pass <= iter_max:
+            return first_pass, 2 * first_pass
+        return after_pass, after_pass
     raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 
 

@@ -15,7 +15,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -42,6 +42,7 @@ CASES = [
     ("pass_at_last", 0, 1, 2, 2.0, 0.05, 102, "at_last"),
     ("pass_late", 2, 1, 16, 1.75, 0.05, 9000, "late_pass"),
     ("late_fail_max9", 2, 1, 9, 1.3, 0.01, 123157, "late_after_half"),
+    ("never_pass_ppm8", 1, 1, 15, 0.0, 0.2, 115, "never"),
 ]
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,

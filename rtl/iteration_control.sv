@@ -68,6 +68,8 @@ module iteration_control
   logic [4:0]     iteration;
   logic           output_iteration;
   logic           repeating;            // second decode after a pass
+  logic           after_pass;           // output iteration follows a pass
+  logic           decode_again;         // 2i within ITER_MAX
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
   logic           inner_complete;
@@ -95,6 +97,7 @@ module iteration_control
       first_iteration     <= 1'b0;
       output_iteration    <= 1'b0;
       repeating           <= 1'b0;
+      after_pass          <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -138,6 +141,7 @@ module iteration_control
             first_iteration    <= 1'b1;
             output_iteration   <= (cw_config[7:4] == 4'd0);
             repeating          <= 1'b0;
+            after_pass         <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -177,10 +181,10 @@ module iteration_control
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
-              cw_late_fail  <= repeating & ~crc_pass;
+              cw_late_fail  <= (repeating | after_pass) & ~crc_pass;
               cw_iterations <= iteration;
               state         <= IDLE;
-            end else if (crc_pass && !repeating) begin
+            end else if (crc_pass && !repeating && decode_again) begin
               // No memory keeps an iteration's decisions, so the codeword is decoded
               // again from its first iteration and the passing one is the output.
               repeating          <= 1'b1;
@@ -188,6 +192,14 @@ module iteration_control
               output_iteration   <= (iteration == 5'd1);
               iteration          <= 5'd1;
               first_iteration    <= 1'b1;
+              inner_clock_enable <= 1'b1;
+              state              <= TO_INNER;
+            end else if (crc_pass && !repeating) begin
+              // a second decode would pass ITER_MAX, so the next iteration is the output
+              after_pass         <= 1'b1;
+              output_iteration   <= 1'b1;
+              iteration          <= iteration + 5'd1;
+              first_iteration    <= 1'b0;
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
             end else begin
@@ -212,6 +224,9 @@ module iteration_control
       endcase
     end
   end
+
+  // ITER_MAX is final_minus_one + 1 until a second decode starts
+  assign decode_again = ({iteration, 1'b0} <= {1'b0, final_minus_one} + 6'd1);
 
   assign busy = (state != IDLE);
 

@@ -41,7 +41,9 @@ register file with the planned change. S1 to S7 come from two reviews of
 release 1.5's specification and RTL change (the second decode), made after
 the change landed and before its layout was signed off, each by a reviewer
 who had no part in it and worked cases through the changed sections, the
-models and simulations of the RTL.
+models and simulations of the RTL. Q1 to Q6 come from a review of the
+decision store of run 39, made before its layout by a reviewer who had no
+part in it, and HYBRID_ROWS.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -1277,28 +1279,33 @@ planned until that run passes, and then names the run.
        plan does not have at PPM-16, and a second decode only where 2i is
        within ITER_MAX would leave the late failure in the late passes,
        which this change removes. The cost is stated (specification,
-       section ITER_MAX).
+       section ITER_MAX). From release 1.6 a second decode is made only
+       where 2i is within ITER_MAX and the table is N again (Q7).
      - Model, model/iteration_cost.py
-     - Open: measured (run 37)
+     - Closed (run 40): 0 of 200 lost at 1.75 and at 1.8 signal photons,
+       ITER_MAX 16
    * - S3
      - CONFIG's reset value has ITER_MAX 16, above every row of the new
        table. A codeword that takes the reset values, as one does whose
        CONFIG request is open when HRESETn falls, and passes first in
        iteration 10 or later misses the deadline.
      - Major
-     - The register map is kept. The integration notes say to write CONFIG
-       before the first codeword after HRESETn.
-     - None
-     - Open
+     - The register map is kept. From release 1.6 the table's top row,
+       PPM-16 rate 1/2 on 16 lanes, is 16 again, and every codeword takes
+       at most ITER_MAX iterations.
+     - Bench pass_late at ITER_MAX 16
+     - Closed (run 40) at 16 lanes. At 8 lanes the top row is 12
    * - S4
      - A second decode whose output iteration fails, with m_error and a
        LATE_FAILURES count, can't be reached from the ports without a
        fault, and the SRAM models start every fault at time zero, which
        both decodes see alike.
      - Minor
-     - None. The outcome is specified.
-     - None
-     - Open: no bench case
+     - None. The outcome is specified. From release 1.6 a late failure
+       without a fault is reached after a first pass later than half of
+       ITER_MAX (late_fail_max9), which counts in LATE_FAILURES.
+     - Bench late_fail_max9
+     - Open for the second decode; LATE_FAILURES tested (run 40)
    * - S5
      - At PPM-4 and PPM-8 the slot words above the codeword could keep the
        passing decisions, so the text that no memory has room held at
@@ -1323,3 +1330,62 @@ planned until that run passes, and then names the run.
      - pass_first, pass_before_last and pass_at_last in tests/vectors.
      - Bench never_pass,late_fail line
      - Passed (run 37)
+   * - Q1
+     - The decision store's 10,048 scan flops (0.26 mm2) raise the start
+       from 50.87% to about 73% of the placeable area and the placed
+       cells to about 80%, in the outline locked at RTL freeze.
+     - Serious
+     - Shown by layout: global routing found 62% of the die above what
+       detailed routing can fill, and the tree reached 4.06 ns to the
+       store. The store was taken out (Q7).
+     - Layout to global routing
+     - Shown (run 39); store removed
+   * - Q2
+     - The store's three clock gates had no ``~rst_n`` term, against the
+       rule that every gate is open during the clk_dec reset.
+     - Minor
+     - None: the store was taken out.
+     - None
+     - Not applicable
+   * - Q3
+     - ``cw_late_fail`` was tied low with the store, so LATE_FAILURES
+       could never count and a mutant there could not be caught.
+     - Minor
+     - None: the store was taken out, and LATE_FAILURES counts again.
+     - None
+     - Not applicable
+   * - Q4
+     - The loader's clock section still said that the next codeword loads
+       in the output iteration's outer half, which the store changed.
+     - Minor
+     - None: with the store taken out the text holds again.
+     - None
+     - Not applicable
+   * - Q5
+     - never_pass and pass_late run PPM-16 rate 1/2 on 16 lanes, 6,763
+       cycles within the deadline. The tightest row, PPM-8 rate 1/2, has
+       673, so an iteration 30 cycles longer there would pass both runs.
+     - Minor
+     - never_pass_ppm8 in tests/vectors: a PPM-8 rate 1/2 codeword that
+       never passes at ITER_MAX 15, checked against 208,333 - C cycles.
+     - Bench never_pass line
+     - NEVER_PPM8_STATUS
+   * - Q6
+     - A mutant that opened the store's second and third segments at every
+       rate could not be seen at the ports.
+     - Minor
+     - None: the store was taken out.
+     - None
+     - Not applicable
+   * - Q7
+     - Release 1.6's rule: a first pass in iteration i later than half of
+       ITER_MAX sends iteration i+1, which can fail its CRC where i passed.
+       late_fail's codeword at ITER_MAX 9 passes in 5 and leaves with
+       m_error and one wrong bit after iteration 6.
+     - Major
+     - None within the plan's memories and the locked outline (run 39). A
+       second decode there would pass ITER_MAX. The codeword is flagged
+       and counted, and the model found no such codeword among 400 at
+       1.75 and 1.8 signal photons at ITER_MAX 16 (run 40).
+     - Bench late_fail_max9
+     - Open

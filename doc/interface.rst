@@ -83,10 +83,11 @@ Ports
      - 1
      - clk_dec
      - east
-     - With m_last: the output iteration's CRC failed, so no iteration
-       below ITER_MAX passed, or a fault stopped the second decode from
-       passing again (specification, section Iterations and output). Zero
-       on other words
+     - With m_last: the output iteration's CRC failed. No iteration below
+       ITER_MAX passed, or the iteration after a first pass later than half
+       of ITER_MAX failed, or a fault stopped a second decode from passing
+       again (specification, section Iterations and output). Zero on other
+       words
    * - HCLK
      - in
      - 1
@@ -242,7 +243,8 @@ after it.
        after both are high. [1] BUSY, 1 from the start of a loaded
        codeword's first inner half to the end of its output iteration, and
        0 while a codeword only loads. [12:8] LAST_ITERATIONS, the output iteration of the last
-       codeword sent: its first passing iteration, or ITER_MAX. [16] LAST_ERROR, m_error
+       codeword sent: its first passing iteration, the iteration after it,
+       or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
    * - 0x00C
      - IRQ_STATUS
@@ -270,9 +272,10 @@ after it.
      - LATE_FAILURES
      - RO
      - 0
-     - Codewords decoded a second time after a pass whose output iteration
-       then failed its CRC. The specified arithmetic repeats the passing
-       decisions, so only a fault of a memory or of the logic counts here
+     - Codewords whose output iteration failed its CRC after an earlier
+       iteration had passed: the iteration after a first pass later than
+       half of ITER_MAX, or a second decode, which only a fault of a memory
+       or of the logic can make fail
    * - 0x020
      - FRAMING_ERRORS
      - RO

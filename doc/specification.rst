@@ -279,9 +279,12 @@ reasons). Its iteration i therefore passes again, and only a fault of a
 memory or of the logic can make it fail. A first pass later than half of
 ``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
 fail its CRC where iteration i passed. Such a codeword leaves with m_error,
-and LATE_FAILURES counts it with any second decode that fails. At PPM-16,
-rate 1/2 on 16 lanes this can happen only for a first pass in iterations 9
-to 15.
+and LATE_FAILURES counts it with any second decode that fails. At
+``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15.
+At PPM-16, rate 1/2 on 16 lanes and ``ITER_MAX`` 16 the model found no
+such codeword, and none lost, among 200 codewords at 1.75 and 200 at 1.8
+signal photons with 0.05 background photons a slot, where the first passes
+spread from iteration 6 to 14 (run 40, model/iteration_cost.py).
 
 The decisions that passed can't be kept instead. No memory has room for
 the K decisions (10,046 bits at rate 2/3) through the outer half that makes
@@ -407,9 +410,9 @@ planned size is now the measured one:
    * - First synthesis, RTL f42beb5
      - 45,348 (10,747 registers)
      - run 01
-   * - Synthesis of release 1.5's RTL, 851a917
-     - 50,565 (11,048 registers)
-     - make synth, run 38
+   * - Synthesis of release 1.6's RTL, 12ae6a1
+     - 51,058 (11,047 registers)
+     - make synth, run 40
    * - Placed cells of the routed block, taps and fill aside
      - 58,147
      - sign-off run final-3
@@ -814,7 +817,10 @@ lanes, and lies above every other row.
 The testbench's never_pass run decodes a PPM-16, rate 1/2 codeword that
 never passes at ``ITER_MAX`` 16, and its pass_late run one whose CRC first
 passes in iteration 9 at ``ITER_MAX`` 16. Each checks that the last word
-leaves within 208,333 cycles of the last slot word.
+leaves within 208,333 cycles of the last slot word. never_pass_ppm8 decodes
+a PPM-8, rate 1/2 codeword that never passes at ``ITER_MAX`` 15, the row
+with the least to spare, and checks the last word against 208,333 - C =
+207,073 cycles.
 
 Memory test
 -----------

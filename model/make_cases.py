@@ -15,7 +15,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8", "late_fail_max10"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -43,6 +43,7 @@ CASES = [
     ("pass_late", 2, 1, 16, 1.75, 0.05, 9000, "late_pass"),
     ("late_fail_max9", 2, 1, 9, 1.3, 0.01, 123157, "late_after_half"),
     ("never_pass_ppm8", 1, 1, 15, 0.0, 0.2, 115, "never"),
+    ("late_fail_max10", 2, 1, 10, 1.3, 0.01, 123157, "again_at_half"),
 ]
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,
@@ -120,6 +121,9 @@ def outcome_holds(outcome, iter_max, result, errors, late):
     if outcome == "late_after_half":
         return (result.m_error == 1 and result.late_failure == 1 and 2 * result.first_pass > iter_max
                 and result.output_iteration == result.first_pass + 1)
+    if outcome == "again_at_half":
+        return (result.m_error == 0 and errors == 0 and late and 2 * result.first_pass == iter_max
+                and result.output_iteration == result.first_pass and result.iterations_run == iter_max)
     if outcome == "at_last":
         return result.m_error == 0 and result.first_pass == iter_max and errors == 0
     raise ValueError(outcome)

@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload +period_ns=10.666",
       "+test=formats +group=all +period_ns=10.666",
-      "+test=never_pass,late_fail,late_fail_max9,pass_late,never_pass_ppm8 +period_ns=10.666",
+      "+test=never_pass,late_fail,late_fail_max9,pass_late,never_pass_ppm8,late_fail_max10 +period_ns=10.666",
       "+test=ahb +period_ns=10.666",
       "+test=resets +seed=1 +period_ns=10.666",
       "+test=framing +seed=3 +period_ns=10.666",

@@ -250,9 +250,8 @@ Iterations and output
 
 One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
-order, and the iteration passes if it ends at zero. Decoding stops at the
-first iteration that passes, iteration i, and the output iteration follows
-from i and ``ITER_MAX``:
+order, and the iteration passes if it ends at zero. The first iteration
+that passes, iteration i, and ``ITER_MAX`` decide the output iteration:
 
 - If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
   time from its first iteration, and iteration i of the second decode is
@@ -280,7 +279,9 @@ memory or of the logic can make it fail. A first pass later than half of
 ``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
 fail its CRC where iteration i passed. Such a codeword leaves with m_error,
 and LATE_FAILURES counts it with any second decode that fails. At
-``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15.
+``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15,
+and in general from the whole part of ``ITER_MAX`` / 2, plus one, to
+``ITER_MAX`` - 1.
 At PPM-16, rate 1/2 on 16 lanes and ``ITER_MAX`` 16 the model found no
 such codeword, and none lost, among 200 codewords at 1.75 and 200 at 1.8
 signal photons with 0.05 background photons a slot, where the first passes
@@ -2582,3 +2583,14 @@ tightens it, and the chip top receives it with the views.
 Signals route on met1 to met4 only. The routed database must show zero
 clock-tree wire outside met3 and met4, zero block wiring on reserved tracks
 and zero padding violations.
+
+Some of the kit's cells hold a li1-to-met1 contact in their GDS that their
+LEF leaves out (41 contacts in 24 masters, such as one on the li1 port of
+SET_B in sdfstp), so the router can't see it. A
+router contact placed across one merges with it into a contact longer than
+the kit's 0.17 um (DRC rule ct.1_b). After each ECO route the flow lists
+the router's contacts that overlap such a contact without matching it,
+blocks the contact layer 0.2 um around each, routes those nets again and
+stops if one is left. The list comes from the kit's GDS and LEF at build
+time (flow/hidden_contacts.py). Run 40's first layout had four, on two
+reset nets at SET_B of sdfstp cells, which the kit's deck found.

@@ -52,6 +52,11 @@ export ECO_RESIZE_ROUNDS = 3
 # Margin of the lower layers blocked round a trunk net's stray shape while it is routed
 # again, and the rounds tried; 1 um reached a neighbour's pin access
 export CLOCK_TRUNK_STRAY_MARGIN = 0.2
+# Contacts of the cells' GDS that their LEF leaves out, and the contact blockage's
+# reach beyond one while a net that clashed with it is routed again (the contact
+# spacing is 0.19 um)
+export HIDDEN_CONTACTS = $(VIEWS_DIR)/hidden_contacts.txt
+export HIDDEN_CONTACT_MARGIN = 0.2
 export CLOCK_TRUNK_STRAY_ROUNDS = 3
 
 # PLACEMENT BEHIND THE TREE
@@ -105,14 +110,14 @@ $(ANTENNA_OPEN_REPORT): $(RESULTS_DIR)/12_final.odb flow/antenna_check.tcl $(SRA
 	grep "ANT-000[12]" $(LOG_DIR)/12_antenna_open.log || true
 
 export ANTENNA_OPEN_REPORT
-$(eval $(call backend_stage,13_eco,$(RESULTS_DIR)/12_final.odb $(ANTENNA_OPEN_REPORT),eco))
+$(eval $(call backend_stage,13_eco,$(RESULTS_DIR)/12_final.odb $(ANTENNA_OPEN_REPORT) $(HIDDEN_CONTACTS),eco))
 
 # A second round on the first round's database, whose extraction holds the first
 # round's wiring: the router took some of the first round's new nets twice as far as
 # the repair had estimated them (a buffer's 409 um span routed in 904 um, 0.82 ns of
 # slew, run 22). It only sizes the drivers of the slews left near the limit, since a
 # further repair buffered them again and the router took the new nets as far.
-$(RESULTS_DIR)/14_eco.odb: $(RESULTS_DIR)/13_eco.odb flow/eco.tcl $(BACKEND_INPUTS) $(LAYOUT_INPUTS) | $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+$(RESULTS_DIR)/14_eco.odb: $(RESULTS_DIR)/13_eco.odb $(HIDDEN_CONTACTS) flow/eco.tcl $(BACKEND_INPUTS) $(LAYOUT_INPUTS) | $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	ECO_FROM=13_eco ECO_STAGE=14_eco ECO_RESIZE_ONLY=1 $(ROUTE_LAYOUT) flow/eco.tcl > $(LOG_DIR)/14_eco.log 2>&1 || { tail -30 $(LOG_DIR)/14_eco.log; exit 1; }
 	echo "14_eco done $$(date -u +%FT%TZ)" >> $(LOG_DIR)/stages.txt
 
@@ -142,6 +147,9 @@ export HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_STAGE = 14_eco
 HANDOFF_SDC = $(HANDOFF_DIR)/func_views.sdc
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(HIDDEN_CONTACTS): flow/hidden_contacts.py $(SC_LEF) $(CELL_GDS) | $(VIEWS_DIR)
+	$(PYTHON_EXE) flow/hidden_contacts.py $(SC_LEF) $(CELL_GDS) $@
 GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 HANDOFF_GDS = $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 

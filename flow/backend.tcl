@@ -439,3 +439,140 @@ proc report_stage {stage} {
   close $file
   puts [join [lrange [split $text "\n"] 0 60] "\n"]
 }
+
+# HIDDEN CONTACTS
+# Router vias whose contact overlaps a contact that a cell's GDS holds and its LEF leaves
+# out, without matching it. Their union is longer than the kit's contact (ct.1_b: four in
+# run 40, each on the li1 port of SET_B of a sdfstp cell).
+proc hidden_contact_boxes {} {
+  set block [ord::get_db_block]
+  set contacts [dict create]
+  set file [open $::env(HIDDEN_CONTACTS)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 5} {
+      dict lappend contacts [lindex $line 0] [lrange $line 1 4]
+    }
+  }
+  close $file
+  if {![dict size $contacts]} {
+    stop_flow "no hidden contacts in $::env(HIDDEN_CONTACTS)"
+  }
+
+  # Boxes in the block, in buckets of 10 um
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $contacts $master]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach contact [dict get $contacts $master] {
+      lassign $contact x1 y1 x2 y2
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      set box [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] \
+        [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMin] + $y2}]]
+      dict lappend boxes [expr {[lindex $box 0] / 10000}],[expr {[lindex $box 1] / 10000}] $box
+    }
+  }
+  return $boxes
+}
+
+proc hidden_contact_clashes {boxes} {
+  set block [ord::get_db_block]
+  set clashes {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach cut [$via getBoxes] {
+        set layer [$cut getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "mcon"} {
+          continue
+        }
+        set cx1 [expr {$x + [$cut xMin]}]
+        set cy1 [expr {$y + [$cut yMin]}]
+        set cx2 [expr {$x + [$cut xMax]}]
+        set cy2 [expr {$y + [$cut yMax]}]
+        set buckets {}
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            lappend buckets [expr {$cx1 / 10000 + $dx}],[expr {$cy1 / 10000 + $dy}]
+          }
+        }
+        foreach bucket $buckets {
+          if {![dict exists $boxes $bucket]} {
+            continue
+          }
+          foreach box [dict get $boxes $bucket] {
+            lassign $box hx1 hy1 hx2 hy2
+            set overlaps [expr {$cx1 < $hx2 && $hx1 < $cx2 && $cy1 < $hy2 && $hy1 < $cy2}]
+            set same [expr {$cx1 == $hx1 && $cy1 == $hy1 && $cx2 == $hx2 && $cy2 == $hy2}]
+            if {$overlaps && !$same} {
+              lappend clashes [list $net $box]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $clashes
+}
+
+# Each clash's net is routed again with a contact blockage over the hidden contact and
+# its spacing, so that the router reaches the pin another way.
+proc repair_hidden_contacts {drc_report} {
+  set block [ord::get_db_block]
+  set mcon [[ord::get_db_tech] findLayer mcon]
+  set margin [expr {int($::env(HIDDEN_CONTACT_MARGIN) * [$block getDbUnitsPerMicron])}]
+  set boxes [hidden_contact_boxes]
+  set clashes [hidden_contact_clashes $boxes]
+  puts "hidden contacts: [llength $clashes] router contacts overlap one[expr {[llength $clashes] ? ": [join [lmap clash $clashes {[lindex $clash 0] getName}] {, }]" : ""}]"
+  if {![llength $clashes]} {
+    return
+  }
+  set blockages {}
+  set nets [dict create]
+  foreach clash $clashes {
+    lassign $clash net box
+    lassign $box x1 y1 x2 y2
+    lappend blockages [odb::dbObstruction_create $block $mcon \
+      [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    dict set nets [$net getName] $net
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -or_seed $::env(ROUTE_SEED)
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  detailed_route -output_drc $drc_report -or_seed $::env(ROUTE_SEED)
+  set left [hidden_contact_clashes $boxes]
+  if {[llength $left]} {
+    stop_flow "[llength $left] router contacts still overlap a hidden contact"
+  }
+  puts "hidden contacts: [dict size $nets] nets routed again, none left"
+}

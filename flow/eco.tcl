@@ -128,6 +128,7 @@ proc legalize_and_route {before extra_nets stage} {
   }
   puts "eco: antenna violations $violations"
   repair_trunk_strays $::env(REPORTS_DIR)/${stage}_route_drc.rpt
+  repair_hidden_contacts $::env(REPORTS_DIR)/${stage}_route_drc.rpt
   unframe_trunk_cells
 }
 

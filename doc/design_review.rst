@@ -43,7 +43,10 @@ the change landed and before its layout was signed off, each by a reviewer
 who had no part in it and worked cases through the changed sections, the
 models and simulations of the RTL. Q1 to Q6 come from a review of the
 decision store of run 39, made before its layout by a reviewer who had no
-part in it, and HYBRID_ROWS.
+part in it, and Q8 to Q13 from a review of release 1.6's rule, its RTL and
+its model, made before its layout was signed off by a reviewer who had no
+part in it, with a simulation of iteration control alone over every
+ITER_MAX and first pass.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -1369,7 +1372,7 @@ planned until that run passes, and then names the run.
      - never_pass_ppm8 in tests/vectors: a PPM-8 rate 1/2 codeword that
        never passes at ITER_MAX 15, checked against 208,333 - C cycles.
      - Bench never_pass line
-     - NEVER_PPM8_STATUS
+     - Passed (run 40): 206,404 cycles against 207,073
    * - Q6
      - A mutant that opened the store's second and third segments at every
        rate could not be seen at the ports.
@@ -1389,3 +1392,54 @@ planned until that run passes, and then names the run.
        1.75 and 1.8 signal photons at ITER_MAX 16 (run 40).
      - Bench late_fail_max9
      - Open
+   * - Q8
+     - The bench still expected release 1.5's iterations: pass_before_last
+       failed on the new RTL and vectors, and a format-1 header with a late
+       failure or with i+1 iterations was refused.
+     - Major
+     - The bench reads headers by the new rule and expects
+       pass_before_last's output iteration 3 of 3.
+     - Every bench line
+     - Passed (run 40)
+   * - Q9
+     - Three mutants of the changed lines passed every bench line: ``<``
+       for ``<=`` in decode_again, a second decode up to ITER_MAX - 2,
+       which misses the deadline with pass_late, and ``after_pass`` left
+       out of the late-failure count.
+     - Serious
+     - pass_late, late_fail_max9 and late_fail_max10 (2i equal to ITER_MAX)
+       in the never_pass line. Each of the three mutants fails one of them.
+     - Bench never_pass line on each mutant
+     - Passed (run 40)
+   * - Q10
+     - The specification named a pass_late run of the bench that did not
+       exist yet.
+     - Major
+     - The run was added (Q9).
+     - Bench never_pass line
+     - Passed (run 40)
+   * - Q11
+     - The text gave the first passes that can fail late as 9 to 15 in one
+       format, which holds only at ITER_MAX 16, and said that decoding stops
+       at the first pass before running iteration i+1.
+     - Minor
+     - The range is given by ITER_MAX and the first sentence reworded.
+     - None needed
+     - Fixed in the specification
+   * - Q12
+     - The integration notes and the README still gave release 1.5's halved
+       table and its LATE_FAILURES, so software would give up the
+       iterations that the change restores.
+     - Major
+     - Both describe release 1.6.
+     - None needed
+     - Fixed in the documents
+   * - Q13
+     - The bench read a locked format-0 header with a pass before ITER_MAX
+       as a second decode, where the model reads a pass later than half of
+       ITER_MAX as output iteration i+1.
+     - Minor
+     - The bench reads format 0 by the model's rule. No locked case passes
+       that late.
+     - Every bench line
+     - Passed (run 40)

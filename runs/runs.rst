@@ -467,3 +467,17 @@ area, taps included, without the macros.
      - 675,056
      - 50.87% at the floorplan, 56.80% placed
 
+   * - `39 <39_decision_store.rst>`_
+     - 24fc912 (decision store)
+     - A register store for the decisions of each outer half, 314 words of 32
+       bits, laid out in the locked outline to global routing, which failed:
+       62% of the die above what detailed routing can fill, 5,254 nets
+       across the band's edge against 3,675 tracks, the tree 4.06 ns to the
+       store. The store was taken out
+     - not timed
+     - not timed
+     - not timed
+     - failed, 61.8% of the die above capacity
+     - not routed
+     - 925,234
+     - 73.6% at the floorplan, 79.2% placed

@@ -1,12 +1,12 @@
 SCPPM decoder block: release history
 ====================================
 
-The block has had nine releases. Releases 1.0, 1.2, 1.3, 1.4 and 1.5 are
-new implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1
+The block has had ten releases. Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6
+are new implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1
 are ECOs on the routed database of the release before, which make rebuilds
 unchanged from the same commit. Every release was built and signed off from
 a fresh clone of its commit, and that release run is the record of its
-figures. Release 1.5 is the release of both grades, and the README gives
+figures. Release 1.6 is the release of both grades, and the README gives
 its figures.
 
 .. list-table::
@@ -16,6 +16,15 @@ its figures.
      - Commit
      - Change
      - Sign-off
+   * - 1.6
+     - 2095386 (build inputs)
+     - New implementation for both grades from the RTL. A first pass in
+       iteration i is decoded a second time only where 2i is within
+       ITER_MAX, and otherwise iteration i+1 is the output iteration, so
+       the ITER_MAX table is N again. Nets whose router contact overlaps a
+       contact that the cell's LEF leaves out are routed again
+     - SIGNOFF PASS at 93.75 MHz and at 78.125 MHz, every own check passing,
+       pins equal to 1.5's (release run 41)
    * - 1.5
      - 851a917 (build inputs)
      - New implementation for both grades from the RTL. A codeword whose CRC
@@ -120,7 +129,43 @@ not on the main branch. 1.4.1's ECO stages (flow/release.mk,
 flow/logic_eco.tcl, scripts/logic_eco.py, scripts/spef_without.py,
 scripts/frozen_except.py) and its patches in eco/ stay on the main branch,
 outside its build and CI, and run at c6c332a; rtl/ and tb/ carry the
-patches. The main branch builds release 1.5.
+patches. The main branch builds release 1.6.
+
+Release 1.6
+-----------
+
+Release 1.5's second decode made a first pass in iteration i cost 2i
+iterations, so its ITER_MAX table was about half of 1.4.1's and codewords
+that needed more iterations were lost (42 of 200 at 1.75 signal photons
+at PPM-16, rate 1/2 on 16 lanes). A register store for the decisions, so
+that decoding could stop at the first pass, did not route in the locked
+outline (*Run 39: a decision store in registers, laid out and taken out*).
+Release 1.6 keeps the second decode where 2i is within ITER_MAX and sends
+iteration i+1 otherwise (*Run 40: the second decode where it fits, and a
+contact that the LEF hides*).
+
+- **Function.** No codeword takes more than ITER_MAX iterations, and the
+  table is N = (208,333 - C) / I again. A first pass later than half of
+  ITER_MAX whose next iteration fails leaves with m_error and counts in
+  LATE_FAILURES (design review Q7, open).
+- **Model and bench.** The model follows the rule. pass_late (a first pass
+  in iteration 9 at ITER_MAX 16, which release 1.5 sent after 224,644
+  cycles), late_fail_max9, late_fail_max10 and never_pass_ppm8 join the
+  never_pass line.
+- **Layout.** A new layout from the RTL on 1.5's floorplan and pins. After
+  each ECO route the flow routes again the nets whose contact overlaps a
+  contact that a cell's GDS holds and its LEF leaves out, which the kit's
+  DRC deck had found four times on the first layout.
+
+The release run from a fresh clone of 2095386 gives SIGNOFF PASS at both
+grades with every own check passing and pins equal to 1.5's, and its
+routed DEF is byte for byte that of run 40's repaired copy, whose DRC had
+passed (*Run 41: release run of 1.6 at both grades*). signoff/pending is
+empty. Left as they are: the late failure after a first pass later than
+half of ITER_MAX (design review Q7), no bench case of a failing second
+decode (S4), CONFIG's reset ITER_MAX above the 8-lane table, the bench's
+runs at 162 and 146 s against 40 s, and the limitations that the README
+lists.
 
 Release 1.5
 -----------

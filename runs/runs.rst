@@ -481,3 +481,30 @@ area, taps included, without the macros.
      - not routed
      - 925,234
      - 73.6% at the floorplan, 79.2% placed
+   * - `40 <40_second_decode_where_it_fits.rst>`_
+     - 12ae6a1 (second decode where 2i fits), 6524b80 (contact repair)
+     - Model, bench (pass_late, late_fail_max9, late_fail_max10,
+       never_pass_ppm8) and a review (Q8 to Q13); layout on 1.5's floorplan
+       and both --record sign-offs: 28 passed each, DRC failed on four
+       contacts that merged with contacts hidden from the cell LEF, cured by
+       routing their two nets again (DRC passed on the repaired GDS)
+     - +0.480 at 10.666 ns, +1.547 at 12.8 ns
+     - 0.00
+     - 0.133
+     - 0
+     - 8 deck markers (ct.1_b), then 0
+     - 668,190
+     - 50.9% at the floorplan
+   * - `41 <41_release_1v6.rst>`_
+     - 2095386 (release 1.6)
+     - Release run from a fresh clone of 2095386: SIGNOFF PASS at 93.75 MHz
+       and at 78.125 MHz (30 passed each, record 18 of 18), every own check
+       passing and failing on its planted faults, pins equal to 1.5's,
+       14_eco.def byte for byte run 40's repaired copy; 81 min
+     - +0.487 at 10.666 ns, +1.554 at 12.8 ns
+     - 0.00
+     - 0.133
+     - 0
+     - 0 router, 0 deck
+     - 668,190
+     - 50.96% at the floorplan

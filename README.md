@@ -6,7 +6,7 @@ codewords (15,120 coded bits, PPM-4, -8 and -16, outer rates 1/3, 1/2 and
 2/3) by iterating an accumulate-PPM BCJR and a four-state convolutional BCJR
 through the standard's quadratic permutation interleaver, and stops early
 on the CRC-32. The block is hardened flat on sky130 (sky130_fd_sc_hd) with
-ten SRAM macros and 50,565 synthesized cells (run 38), under the product's
+ten SRAM macros and 51,048 synthesized cells (run 41), under the product's
 manufacturability rules: clock trunks on met3 and met4 alone at double
 spacing, one site of padding on each side of every combinational cell with
 five or more signal pins, and one met4 track in four left free for the
@@ -18,46 +18,49 @@ chip's routing.
 
 | Grade | clk_dec | Release | Sign-off configuration | Sign-off |
 |---|---|---|---|---|
-| 93.75 MHz | 10.666 ns | 1.5 | signoff/scppm_decoder_94mhz.toml | SIGNOFF PASS, 30 passed (run 38) |
-| 78.125 MHz, the requirements' grade | 12.8 ns | 1.5 | signoff/scppm_decoder.toml | SIGNOFF PASS, 30 passed (run 38) |
+| 93.75 MHz | 10.666 ns | 1.6 | signoff/scppm_decoder_94mhz.toml | SIGNOFF PASS, 30 passed (run 41) |
+| 78.125 MHz, the requirements' grade | 12.8 ns | 1.6 | signoff/scppm_decoder.toml | SIGNOFF PASS, 30 passed (run 41) |
 
-Release 1.5 is one routed database, netlist and GDS for both grades, laid
-out from the RTL at 10.666 ns on 1.4.1's floorplan and pins. It sends the
-decisions of the iteration whose CRC passed: a codeword whose first pass
-comes in iteration i below ITER_MAX is decoded a second time up to iteration
-i, and that iteration's outer half streams the output without m_error. The
-ITER_MAX table falls to about half (*SCPPM decoder block: specification*,
-sections Iterations and output and ITER_MAX). Each grade has its own
-functional constraints and timing models, and the chip takes the files of
-its grade (*SCPPM decoder block: integration notes*, section Release 1.5).
-Earlier releases are in *SCPPM decoder block: release history*.
+Release 1.6 is one routed database, netlist and GDS for both grades, laid
+out from the RTL at 10.666 ns on 1.5's floorplan and pins. A codeword whose
+CRC first passes in iteration i is decoded a second time up to iteration i
+where 2i is within ITER_MAX, so that exactly the passing decisions leave,
+and otherwise iteration i+1 is the output iteration. No codeword takes more
+than ITER_MAX iterations, so the ITER_MAX table is N = (208,333 - C) / I
+(16 at PPM-16, rate 1/2 on 16 lanes), as in release 1.4.1 (*SCPPM decoder
+block: specification*, sections Iterations and output and ITER_MAX). Each
+grade has its own functional constraints and timing models, and the chip
+takes the files of its grade (*SCPPM decoder block: integration notes*,
+section Release 1.6). Earlier releases are in *SCPPM decoder block: release
+history*.
 
 ## Targets and results
 
-Figures come from the release run of 1.5 (run 38) unless a run is named.
+Figures come from the release run of 1.6 (run 41, a fresh clone of
+2095386) unless a run is named.
 
 | Target | Limit | 93.75 MHz | 78.125 MHz | Check |
 |---|---|---|---|---|
 | Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | bench |
-| Decisions sent after a CRC pass | those of the passing iteration, without m_error | late_fail and every case | late_fail and every case | bench |
-| A codeword within 208,333 cycles at the ITER_MAX table | at most 208,333 cycles | 199,684 for 16 iterations (never_pass) | the same cycles | bench |
+| Decisions sent after a CRC pass | those of the passing iteration, without m_error | every case but late_fail_max9 (a first pass after half of ITER_MAX whose next iteration fails: m_error, one bit wrong, open) | the same | bench |
+| A codeword within 208,333 cycles at the ITER_MAX table | at most 208,333 cycles less its load | 199,684 for 16 iterations (never_pass), 124,804 for a first pass in 9 (pass_late), 206,404 of 207,073 at PPM-8 rate 1/2 (never_pass_ppm8) | the same cycles | bench |
 | s_ready low for a memory test from an idle block | at most 30,725 cycles | 30,725 | 30,725 | bench, goals |
-| Setup, 5% OCV, HCLK 20 ns | slack at least 0 | +0.765 ns | +2.102 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.130 ns | +0.130 ns | slack (ff_n40C_1v95) |
-| Power, workload at tt_025C_1v80 | 150 mW at 93.75 MHz, 121.5 mW at 78.125 MHz | 144.61 mW | 120.77 mW | power, goals |
-| Static IR drop per rail | at most 2% | 1.000% at 6 mW a SRAM | 0.835% at 5 mW a SRAM | ir |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.391 / 0.199 / 0.160 ns | the same tree | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.243 / 1.802 / 1.211 ns | the same tree | make clock-tree |
-| Starting utilization | 48% | 50.87%: the outline locked at RTL freeze for 48% took release 1.3's memory test, so the floorplan is held to 50.4% ± 0.5% | the same database | make check-floorplan |
-| Outline, pins and pin order | 2,495.26 x 1,782.33 um (1.4:1), 1.4.1's pins | as locked, pins equal to 1.4.1's | the same database | goals, make pins-compare |
+| Setup, 5% OCV, HCLK 20 ns | slack at least 0 | +0.487 ns | +1.554 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.133 ns | +0.133 ns | slack (ff_n40C_1v95) |
+| Power, workload at tt_025C_1v80 | 150 mW at 93.75 MHz, 121.5 mW at 78.125 MHz | 144.98 mW | 121.07 mW | power, goals |
+| Static IR drop per rail | at most 2% | 0.995% at 6 mW a SRAM | 0.831% at 5 mW a SRAM | ir |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.482 / 0.285 / 0.190 ns | the same tree | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.086 / 1.709 / 1.131 ns | the same tree | make clock-tree |
+| Starting utilization | 48% | 50.96% (CI on 2095386): the outline locked at RTL freeze for 48% took release 1.3's memory test, and 1.6's netlist has 483 cells more than 1.5's, so the floorplan is held to 50.9% ± 0.5% | the same database | make check-floorplan |
+| Outline, pins and pin order | 2,495.26 x 1,782.33 um (1.4:1), 1.5's pins | as locked, pins equal to 1.5's | the same database | goals, make pins-compare |
 | Reset-domain crossings | as the specification lists them | 221 at 50 flops, as listed | the same netlist | make reset-domains |
 | Trunk wire off met3 and met4, wiring on reserved met4 tracks, padding violations | 0, 0, 0 | 0, 0, 0 | the same database | make check-rules |
 | Router and DRC markers, LVS | 0 and 0, clean | 0 and 0, clean | 0 and 0, clean | routing, drc, lvs |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.35% and 99.08% | 99.35% and 99.08% | coverage |
-| Cells | at most 72,000 | 50,565 synthesized | the same | size |
-| Bench runs, sum | 40 s | 128 s | 146 s | bench |
-| Sign-off and own checks | SIGNOFF PASS, every own check passing | SIGNOFF PASS with 30 passed, record 18 of 18; own checks 9 of 9 and HCLK's tree; pins equal to 1.4.1's | SIGNOFF PASS with 30 passed, record 18 of 18; four-state reset and gate check at 12.8 ns | signoff, make own-checks-release |
+| Coverage, lines and branches | 90% | 99.44% and 99.18% | 99.44% and 99.18% | coverage |
+| Cells | at most 72,000 | 51,048 synthesized | the same | size |
+| Bench runs, sum | 40 s | 162 s | 146 s | bench |
+| Sign-off and own checks | SIGNOFF PASS, every own check passing | SIGNOFF PASS with 30 passed, record 18 of 18; own checks 9 of 9 and HCLK's tree; pins equal to 1.5's | SIGNOFF PASS with 30 passed, record 18 of 18; four-state reset and gate check at 12.8 ns | signoff, make own-checks-release |
 
 ## Build and sign-off
 
@@ -75,7 +78,7 @@ flow. A failing check fails the run unless signoff/pending lists it.
 
 | Command | Result |
 |---|---|
-| `make signoff PINS_REFERENCE_LEF=FILE` | Release 1.5 from a clean build folder to GDS and the views of both grades, the sign-off at each grade one after another, the own checks, and the pins against the reference abstract (1.4.1's, built at c6c332a) |
+| `make signoff PINS_REFERENCE_LEF=FILE` | Release 1.6 from a clean build folder to GDS and the views of both grades, the sign-off at each grade one after another, the own checks, and the pins against the reference abstract (1.5's, built at 3c15d42 with `make handoff`) |
 | `make handoff handoff-78mhz` | Hand-off views of both grades in build/flow/handoff/ |
 | `make own-checks-release`, `reset-domains`, `reset-domains-bad` | The own checks at each grade's period where the period enters, the reset-domain check against the specification's tables and its planted fault |
 | `make own-checks`, `make own-checks-bad` | Scan shift with the bypass step, four-state reset, clock tree, routed rules, rule script, timing models and clock gates, and each failing on a planted fault (the gate check's faults are RTL patches in tests/probes/bad/) |
@@ -96,16 +99,18 @@ release).
 
 ## Known limitations
 
-- The second decode halves the ITER_MAX table (9 at PPM-16, rate 1/2 on
-  16 lanes, was 16), and codewords that need more iterations are lost:
-  42 of 200 at 1.75 signal photons, none before (run 37, design review
-  S2). Keeping the decisions needs memory that the plan does not have at
-  PPM-16.
-- CONFIG's reset value has ITER_MAX 16, above every row of the table, so a
-  codeword that takes the reset values can miss the deadline (review S3).
-- No bench case reaches a second decode that fails, with m_error and a
-  LATE_FAILURES count, because the SRAM models start every fault at time
-  zero, which both decodes see alike (review S4).
+- A first pass in iteration i later than half of ITER_MAX sends iteration
+  i+1, which can fail its CRC where i passed (late_fail's codeword at
+  ITER_MAX 9: m_error and one wrong bit, design review Q7). The model found
+  no such codeword among 400 at 1.75 and 1.8 signal photons at ITER_MAX 16
+  (run 40). Keeping the passing decisions needs memory that the plan does
+  not have at PPM-16, and a store of 10,048 scan flops did not route in the
+  locked outline (run 39).
+- No bench case reaches a second decode that fails, which needs a fault,
+  because the SRAM models start every fault at time zero and both decodes
+  see it alike (review S4).
+- CONFIG's reset ITER_MAX 16 lies above every row of the 8-lane table, so
+  an 8-lane build must have CONFIG written before its first codeword.
 - The timing models hold no exceptions, so the chip top bounds the
   crossings and dec_rst_n itself, and 23 ports have no functional arc
   (*SCPPM decoder block: integration notes*, section Timing models).
@@ -115,10 +120,12 @@ release).
   (``mask_hold``). Each outcome is stated (*SCPPM decoder block:
   specification*, section Reset domains), and step 4 of the register
   sequence takes a test's result from two equal reads.
-- Mutants 2, 25, 29, 94, 98 and 109 survive. No input of the ports reaches
-  25, 29, 94, 98 or 109 (run 32, by analysis and the survivor probe), and
-  2, whose proof needs 21 to 24 s of sign-off's 24 s limit, survives in
-  place of 31 when the proof is stopped (run 29).
+- Mutants 2, 25, 29, 95, 99 and 110 survive (95, 99 and 110 are the
+  mutations that were numbered 94, 98 and 109 before release 1.6's RTL).
+  No input of the ports reaches 25, 29, 95, 99 or 110 (run 32, by analysis
+  and the survivor probe), and 2, whose proof needs 21 to 24 s of
+  sign-off's 24 s limit, survives in place of 31 when the proof is stopped
+  (run 29).
 - The memory test leaves out the byte masks (tied high), the slot banks'
   unused port 1 and the decoder's paths into the test multiplexers. No check
   sees the port gates' wordline rule (design review R35), which rests on
@@ -129,13 +136,14 @@ release).
   timing-notes`. The locked SRAM allowance is 60 mW of the power at
   93.75 MHz and 50 mW at 78.125 MHz.
 - The extrinsic and decision trees use max rather than max* (at most
-  0.033 dB lost, run 12). The design holds 50,565 synthesized cells against
+  0.033 dB lost, run 12). The design holds 51,048 synthesized cells against
   a first estimate of 36,000 (*SCPPM decoder block: specification*,
   section Unit structure).
-- The bench's twelve runs take 128 s in sign-off at 10.666 ns and 146 s at
-  12.8 ns against 40 s. The second decode lengthens every passing case,
-  and about 44% of the time is the SRAM models' output delays, kept as the
-  macros' timing (run 31).
+- The bench's twelve runs take 162 s in sign-off at 10.666 ns and 146 s
+  at 12.8 ns against 40 s. The second decode lengthens every early passing
+  case, the never_pass line decodes six long codewords, and about 44% of
+  the time is the SRAM models' output delays, kept as the macros' timing
+  (run 31).
 - The block is one level, so flat timing across a hierarchy is not judged.
 
 ## Documents

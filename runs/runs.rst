@@ -507,4 +507,4 @@ area, taps included, without the macros.
      - 0
      - 0 router, 0 deck
      - 668,190
-     - 50.96% at the floorplan
+     - 50.96% at the floorplan, 56.99% placed (CI)

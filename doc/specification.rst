@@ -414,9 +414,10 @@ planned size is now the measured one:
    * - Synthesis of release 1.6's RTL, 12ae6a1
      - 51,048 (11,047 registers)
      - sign-off's size check, run 41
-   * - Placed cells of the routed block, taps and fill aside
-     - 58,147
-     - sign-off run final-3
+   * - Placed cells of release 1.6's routed block, taps, fill and macros
+       aside
+     - 63,984
+     - 14_eco.def of run 41
    * - Ceiling
      - 72,000
      - this specification

@@ -250,53 +250,117 @@ Iterations and output
 
 One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
-order, and the iteration passes if it ends at zero. The first iteration
-that passes, iteration i, and ``ITER_MAX`` decide the output iteration:
+order, and the iteration passes if it ends at zero. Every outer half also
+keeps its decisions in the decision store (section Decision store). The
+first iteration that passes, iteration i, and ``ITER_MAX`` decide the
+output:
 
 - If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
   time from its first iteration, and iteration i of the second decode is
   the output iteration.
-- If i is below ``ITER_MAX`` and 2i is above it, iteration i+1 is the output
-  iteration.
+- If i is below ``ITER_MAX`` and 2i is above it, the decisions of
+  iteration i are read back from the decision store and sent. No further
+  iteration runs.
 - If no iteration below ``ITER_MAX`` passes, iteration ``ITER_MAX`` is the
   output iteration.
 
-The output iteration's outer half streams the K information decisions out.
-Decision t is bit t mod 32 of output word t div 32. The last word is filled
-with zeros above K, and carries m_last. m_error is high on the last word
-when the output iteration's own CRC failed. ``ITER_MAX`` is programmed from
-1 to 16, and at 1 the first iteration is the output iteration.
+The output iteration's outer half, or the read-back, streams the K
+information decisions out. Decision t is bit t mod 32 of output word
+t div 32. The last word is filled with zeros above K, and carries m_last.
+m_error is high on the last word when the output's CRC failed: the output
+iteration's own CRC, or for a read-back the CRC run again over the K+32
+decisions read back. ``ITER_MAX`` is programmed from 1 to 16, and at 1 the
+first iteration is the output iteration.
 
-A codeword takes 2i, i+1 or ``ITER_MAX`` iterations by these rules, never
-more than ``ITER_MAX``, so the table of section ITER_MAX keeps the rate for
-every first pass.
+A codeword runs 2i, i or ``ITER_MAX`` iterations by these rules, never more
+than ``ITER_MAX``. A read-back follows an iteration below ``ITER_MAX`` and
+takes fewer cycles than an iteration, so the table of section ITER_MAX
+keeps the rate for every first pass.
 
-The second decode gives the decisions that passed, bit for bit, because
-what the memories and the decoder's registers hold before a codeword's
-first iteration can't reach its decoding (section End of a test lists the
-reasons). Its iteration i therefore passes again, and only a fault of a
-memory or of the logic can make it fail. A first pass later than half of
-``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
-fail its CRC where iteration i passed. Such a codeword leaves with m_error,
-and LATE_FAILURES counts it with any second decode that fails. At
-``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15,
-and in general from the whole part of ``ITER_MAX`` / 2, plus one, to
-``ITER_MAX`` - 1.
-At PPM-16, rate 1/2 on 16 lanes and ``ITER_MAX`` 16 the model found no
-such codeword, and none lost, among 200 codewords at 1.75 and 200 at 1.8
-signal photons with 0.05 background photons a slot, where the first passes
-spread from iteration 6 to 14 (run 40, model/iteration_cost.py).
+Both ways send the decisions that passed, bit for bit. The second decode
+repeats them because what the memories and the decoder's registers hold
+before a codeword's first iteration can't reach its decoding (section End
+of a test lists the reasons), so its iteration i passes again. The
+read-back returns the copy that iteration i wrote. Only a fault of a memory
+or of the logic can make either fail its CRC, and LATE_FAILURES counts such
+a codeword.
 
-The decisions that passed can't be kept instead. No memory has room for
-the K decisions (10,046 bits at rate 2/3) through the outer half that makes
-them at PPM-16, because the slot banks still hold the codeword for a
-further inner half and every extrinsic entry is still needed if the CRC
-fails. Whole free words come to 58 slot words and 40 extrinsic words at
-rate 2/3, and the spare bits of all ten macros to about 8,700. A store of
-314 words of 32 bits in scan flops was laid out in the locked outline: it
-raised the planned utilization from 50.87% to 73.6%, global routing found
-62% of the die above what detailed routing can fill, and the clock tree
-reached 4.06 ns against the 3.5 ns insertion limit (run 39).
+Decision store
+~~~~~~~~~~~~~~
+
+The store holds one outer half's decisions of steps 0 to K+31 in memory
+bits and registers that no later half of the codeword reads before the
+store is read back. It has two parts.
+
+- Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
+  ((11 n mod 30) div 5) for the coded bit n at i = pi(n), because 30
+  divides 15,120 and 210. When the outer half merges the extrinsic of a
+  coded bit with s equal to 0 or 1, the merged word also takes the
+  decision of that coded bit's step in bit 30 + s. Every entry is merged
+  once an outer half, so after the half each such bit holds the decision of
+  the step that owns its entry. A step with a coded bit at s 0 or 1 is
+  placed.
+- The decisions of the other steps, the unplaced ones, in increasing step
+  order, 32 to a store word: unplaced decision u (counted from 0) is bit
+  u mod 32 of store word u div 32. Store words 0 to 99 are registers in
+  iteration control. Store word j from 100 is slot word 1,890 + (j - 100)
+  for j below 130, and slot word 2,020 + (j - 130) from 130 to 157.
+
+Whether a step is placed depends only on n mod 30, so the pattern repeats
+every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
+enumerates it:
+
+.. list-table:: Decision store sizes
+   :header-rows: 1
+
+   * - Rate
+     - Steps 0 to K+31
+     - Placed
+     - Unplaced
+     - Store words
+     - Slot words used
+   * - 1/3
+     - 5,038
+     - 4,534
+     - 504
+     - 16
+     - none
+   * - 1/2
+     - 7,558
+     - 5,039
+     - 2,519
+     - 79
+     - none
+   * - 2/3
+     - 10,078
+     - 5,039
+     - 5,039
+     - 158
+     - 1,890 to 1,919, 2,020 to 2,047
+
+The slot words lie above the largest codeword (1,890 words) and apart from
+the edge metrics of every rate (words 1,920 to 2,019 at rate 2/3), and bits
+31 and 30 of the extrinsic memory are never read by a decoding half. The
+inner half writes whole words with both bits zero. The registers are a
+shift register of 100 words: a new store word enters at word 0 and every
+word moves up one. The read-back first shifts the store until the half's
+first store word is at word 99, and then takes word 99 and shifts once for
+each store word that it uses.
+
+Iteration control sends the store words to the registers and the slot
+memory as the CRC reads each window, and stops sending once the half is
+complete. Slot writes that are still waiting then are dropped, unless the
+read-back follows, which waits for them.
+
+The read-back runs the interleaver's forward generator over the steps as
+in an outer half, reading port 1 of the extrinsic banks, with no merge,
+no write and the outer decoder stopped. Step t's decision is bit 30 + s of
+the word of its first coded bit at s 0 or 1, or else the next unplaced
+decision. Iteration control packs the decisions of steps 0 to K-1 into
+output words, runs the CRC over steps 0 to K+31, and sends the last word
+with m_error when that CRC fails. s_ready may rise from the start of the
+read-back, as it does for an output iteration's outer half, since the
+slot store words lie above every codeword.
 
 Memories
 --------
@@ -318,7 +382,8 @@ Every SRAM is reached through a wrapper (``sram_512x32``, ``sram_256x32``).
    * - ``u_ext_ram0`` to ``u_ext_ram4``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Extrinsic entry i at bank i mod 5, address i div 30, bits 5s+4 to 5s
-       with s = (i div 5) mod 6. Bits 31 and 30 are zero.
+       with s = (i div 5) mod 6. Bits 31 and 30 hold decisions of the last
+       outer half (section Decision store).
      - Port 0 writes, and reads when it does not write. Port 1 reads.
    * - ``u_metric_ram``
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -1123,7 +1188,8 @@ We rely on these facts from the sections above:
   every word 0 to C-1 of a codeword before iteration control takes it,
   since a codeword counts as loaded only once its write buffer is empty,
   and the inner decoder's symbol streams read no other word. Words C to
-  1,919 are never read.
+  1,889 are never read, and the read-back reads words 1,890 to 1,919 and
+  2,020 to 2,047 only after the outer half before it wrote them.
 - Edge metrics (sections Sliding windows and Edge metrics). The first
   iteration starts every window from all zeros and reads no edge. In a
   later iteration window w reads edge w+1, which window w+1 wrote in the

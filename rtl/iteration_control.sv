@@ -4,6 +4,7 @@ module iteration_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   // CODEWORD HAND-OVER
   input  logic                   cw_loaded,
@@ -36,6 +37,22 @@ module iteration_control
   input  logic [13:0]            decision_step,
   input  logic                   decision_bit,
 
+  // READ-BACK STREAM
+  output logic                   readback_start,
+  output logic                   readback_stop,
+  input  logic                   readback_valid,
+  output logic                   readback_ready,
+  input  logic                   readback_placed,
+  input  logic                   readback_decision,
+
+  // DECISION STORE SLOT WORDS
+  output logic                   store_request,
+  output logic                   store_write,
+  output logic [10:0]            store_word,
+  output logic [31:0]            store_wdata,
+  input  logic                   store_done,
+  input  logic [31:0]            store_rdata,
+
   // DATA OUTPUT
   output logic                   m_valid,
   input  logic                   m_ready,
@@ -58,7 +75,9 @@ module iteration_control
     INNER_RUN,
     TO_OUTER,
     OUTER_RUN,
-    TO_INNER
+    TO_INNER,
+    READBACK_PREPARE,
+    READBACK_RUN
   } control_state_t;
 
   control_state_t state;
@@ -68,7 +87,6 @@ module iteration_control
   logic [4:0]     iteration;
   logic           output_iteration;
   logic           repeating;            // second decode after a pass
-  logic           after_pass;           // output iteration follows a pass
   logic           decode_again;         // 2i within ITER_MAX
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
@@ -76,6 +94,13 @@ module iteration_control
   logic           outer_complete;
   logic           crc_pass;
   logic           decisions_finished;
+  logic           readback;
+  logic           store_cancel;
+  logic           store_prepare;
+  logic           store_prepared;
+  logic           last_sent;
+  logic           readback_crc_done;
+  logic           readback_crc_pass;
 
   assign inner_complete = (inner_done_seen[0] | inner_decoder_done) & (inner_done_seen[1] | inner_interleaver_done);
   assign outer_complete = (outer_done_seen[0] | outer_decoder_done) & (outer_done_seen[1] | outer_interleaver_done);
@@ -97,7 +122,7 @@ module iteration_control
       first_iteration     <= 1'b0;
       output_iteration    <= 1'b0;
       repeating           <= 1'b0;
-      after_pass          <= 1'b0;
+      readback            <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -111,11 +136,19 @@ module iteration_control
       cw_error            <= 1'b0;
       cw_late_fail        <= 1'b0;
       cw_iterations       <= '0;
+      store_cancel        <= 1'b0;
+      store_prepare       <= 1'b0;
+      readback_start      <= 1'b0;
+      readback_stop       <= 1'b0;
     end else begin
-      cw_take     <= 1'b0;
-      inner_start <= 1'b0;
-      outer_start <= 1'b0;
-      cw_done     <= 1'b0;
+      cw_take        <= 1'b0;
+      inner_start    <= 1'b0;
+      outer_start    <= 1'b0;
+      cw_done        <= 1'b0;
+      store_cancel   <= 1'b0;
+      store_prepare  <= 1'b0;
+      readback_start <= 1'b0;
+      readback_stop  <= 1'b0;
 
       // enable tails
       if (inner_tail != 2'd0) begin
@@ -141,7 +174,7 @@ module iteration_control
             first_iteration    <= 1'b1;
             output_iteration   <= (cw_config[7:4] == 4'd0);
             repeating          <= 1'b0;
-            after_pass         <= 1'b0;
+            readback           <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -181,12 +214,13 @@ module iteration_control
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
-              cw_late_fail  <= (repeating | after_pass) & ~crc_pass;
+              cw_late_fail  <= repeating & ~crc_pass;
               cw_iterations <= iteration;
               state         <= IDLE;
             end else if (crc_pass && !repeating && decode_again) begin
-              // No memory keeps an iteration's decisions, so the codeword is decoded
-              // again from its first iteration and the passing one is the output.
+              // The codeword is decoded again from its first iteration and the
+              // passing one is the output.
+              store_cancel       <= 1'b1;
               repeating          <= 1'b1;
               final_minus_one    <= iteration[3:0] - 4'd1;
               output_iteration   <= (iteration == 5'd1);
@@ -195,14 +229,13 @@ module iteration_control
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
             end else if (crc_pass && !repeating) begin
-              // a second decode would pass ITER_MAX, so the next iteration is the output
-              after_pass         <= 1'b1;
-              output_iteration   <= 1'b1;
-              iteration          <= iteration + 5'd1;
-              first_iteration    <= 1'b0;
-              inner_clock_enable <= 1'b1;
-              state              <= TO_INNER;
+              // a second decode would pass ITER_MAX, so the stored decisions are sent
+              store_prepare <= 1'b1;
+              readback      <= 1'b1;
+              load_enable   <= 1'b1;
+              state         <= READBACK_PREPARE;
             end else begin
+              store_cancel       <= 1'b1;
               output_iteration   <= (iteration[3:0] == final_minus_one);
               iteration          <= iteration + 5'd1;
               first_iteration    <= 1'b0;
@@ -216,6 +249,25 @@ module iteration_control
           inner_start     <= 1'b1;
           inner_done_seen <= '0;
           state           <= INNER_RUN;
+        end
+
+        READBACK_PREPARE: begin
+          if (store_prepared && !store_prepare) begin
+            readback_start <= 1'b1;
+            state          <= READBACK_RUN;
+          end
+        end
+
+        READBACK_RUN: begin
+          if (last_sent && !readback_start) begin
+            readback_stop <= 1'b1;
+            cw_done       <= 1'b1;
+            cw_error      <= ~readback_crc_pass;
+            cw_late_fail  <= ~readback_crc_pass;
+            cw_iterations <= iteration;
+            readback      <= 1'b0;
+            state         <= IDLE;
+          end
         end
 
         default: begin
@@ -263,23 +315,95 @@ module iteration_control
   assign cw_iteration_cycles = cycle_largest;
 
   // DECISIONS AND OUTPUT
+  logic        group_take;
+  logic [15:0] group_bits;
+  logic [15:0] group_steps;
+  logic        group_final;
+  logic        readback_word_valid;
+  logic        readback_word_ready;
+  logic [31:0] readback_word;
+  logic        readback_word_last;
+  logic        store_word_valid;
+  logic [31:0] store_word_data;
+  logic        store_word_next;
+
   iteration_decisions u_decisions (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .start            (outer_start),
-    .rate             (rate),
-    .output_iteration (output_iteration),
-    .decision_valid   (decision_valid),
-    .decision_ready   (decision_ready),
-    .decision_step    (decision_step),
-    .decision_bit     (decision_bit),
-    .m_valid          (m_valid),
-    .m_ready          (m_ready),
-    .m_data           (m_data),
-    .m_last           (m_last),
-    .m_error          (m_error),
-    .crc_pass         (crc_pass),
-    .finished         (decisions_finished)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (outer_start),
+    .rate              (rate),
+    .output_iteration  (output_iteration),
+    .readback          (readback),
+    .readback_start    (readback_start),
+    .decision_valid    (decision_valid),
+    .decision_ready    (decision_ready),
+    .decision_step     (decision_step),
+    .decision_bit      (decision_bit),
+    .m_valid           (m_valid),
+    .m_ready           (m_ready),
+    .m_data            (m_data),
+    .m_last            (m_last),
+    .m_error           (m_error),
+    .group_take        (group_take),
+    .group_bits        (group_bits),
+    .group_steps       (group_steps),
+    .group_final       (group_final),
+    .readback_valid    (readback_word_valid),
+    .readback_ready    (readback_word_ready),
+    .readback_data     (readback_word),
+    .readback_last     (readback_word_last),
+    .readback_crc_done (readback_crc_done),
+    .readback_crc_pass (readback_crc_pass),
+    .crc_pass          (crc_pass),
+    .finished          (decisions_finished),
+    .last_sent         (last_sent)
+  );
+
+  // DECISION STORE
+  // Every outer half but an output iteration's keeps its decisions.
+  decision_store u_store (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .rate          (rate),
+    .start         (outer_start),
+    .enable        (~output_iteration),
+    .group_take    (group_take),
+    .group_bits    (group_bits),
+    .group_steps   (group_steps),
+    .group_final   (group_final),
+    .cancel        (store_cancel),
+    .prepare       (store_prepare),
+    .prepared      (store_prepared),
+    .word_valid    (store_word_valid),
+    .word          (store_word_data),
+    .word_next     (store_word_next),
+    .store_request (store_request),
+    .store_write   (store_write),
+    .store_word    (store_word),
+    .store_wdata   (store_wdata),
+    .store_done    (store_done),
+    .store_rdata   (store_rdata)
+  );
+
+  iteration_readback u_readback (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (readback_start),
+    .rate          (rate),
+    .item_valid    (readback_valid),
+    .item_ready    (readback_ready),
+    .item_placed   (readback_placed),
+    .item_decision (readback_decision),
+    .word_valid    (store_word_valid),
+    .word          (store_word_data),
+    .word_next     (store_word_next),
+    .out_valid     (readback_word_valid),
+    .out_ready     (readback_word_ready),
+    .out_data      (readback_word),
+    .out_last      (readback_word_last),
+    .crc_done      (readback_crc_done),
+    .crc_pass      (readback_crc_pass)
   );
 
 endmodule

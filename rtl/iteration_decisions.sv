@@ -7,6 +7,8 @@ module iteration_decisions
   input  logic        start,
   input  logic [1:0]  rate,
   input  logic        output_iteration,
+  input  logic        readback,
+  input  logic        readback_start,
 
   // DECISIONS, BACKWARD ORDER PER WINDOW
   input  logic        decision_valid,
@@ -21,8 +23,23 @@ module iteration_decisions
   output logic        m_last,
   output logic        m_error,
 
+  // GROUPS FOR THE DECISION STORE
+  output logic        group_take,
+  output logic [15:0] group_bits,
+  output logic [15:0] group_steps,
+  output logic        group_final,
+
+  // READ-BACK WORDS
+  input  logic        readback_valid,
+  output logic        readback_ready,
+  input  logic [31:0] readback_data,
+  input  logic        readback_last,
+  input  logic        readback_crc_done,
+  input  logic        readback_crc_pass,
+
   output logic        crc_pass,
-  output logic        finished
+  output logic        finished,
+  output logic        last_sent
 );
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h2004_4009;
@@ -122,7 +139,8 @@ module iteration_decisions
   logic        hold_last;
   logic [31:0] hold_data;
   logic        hold_move;
-  logic        last_sent;
+  logic        send_crc_done;
+  logic        send_crc_pass;
 
   assign chunk        = window_bits[read_half[3]][32 * read_half[2:1] +: 32];
   assign half_bits    = read_half[0] ? chunk[31:16] : chunk[15:0];
@@ -155,10 +173,19 @@ module iteration_decisions
 
   assign crc_pass = (crc == 32'd0);
 
+  assign group_take  = half_read;
+  assign group_steps = final_half ? crc_last_mask(rate) : 16'hFFFF;
+  assign group_bits  = half_bits & group_steps;
+  assign group_final = final_half;
+
   // OUTPUT WORDS
   // The last word waits in the hold register until the CRC over steps K to
-  // K+31 is known, because m_error goes with it.
-  assign hold_move = hold_valid & (~hold_last | crc_done) & (~m_valid | m_ready);
+  // K+31 is known, because m_error goes with it. A read-back brings its own
+  // words and CRC.
+  assign send_crc_done  = readback ? readback_crc_done : crc_done;
+  assign send_crc_pass  = readback ? readback_crc_pass : crc_pass;
+  assign hold_move      = hold_valid & (~hold_last | send_crc_done) & (~m_valid | m_ready);
+  assign readback_ready = readback & ~hold_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,6 +199,10 @@ module iteration_decisions
       hold_valid <= 1'b1;
       hold_last  <= (read_half[9:1] == last_output_chunk(rate));
       hold_data  <= (read_half[9:1] == last_output_chunk(rate)) ? (chunk & last_word_mask(rate)) : chunk;
+    end else if (readback_valid && readback_ready) begin
+      hold_valid <= 1'b1;
+      hold_last  <= readback_last;
+      hold_data  <= readback_data;
     end else if (hold_move) begin
       hold_valid <= 1'b0;
     end
@@ -187,7 +218,7 @@ module iteration_decisions
       m_valid <= 1'b1;
       m_data  <= hold_data;
       m_last  <= hold_last;
-      m_error <= hold_last & ~crc_pass;
+      m_error <= hold_last & ~send_crc_pass;
     end else if (m_ready) begin
       m_valid <= 1'b0;
     end
@@ -196,7 +227,7 @@ module iteration_decisions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_sent <= 1'b0;
-    end else if (start) begin
+    end else if (start || readback_start) begin
       last_sent <= 1'b0;
     end else if (m_valid && m_ready && m_last) begin
       last_sent <= 1'b1;

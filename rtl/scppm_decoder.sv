@@ -142,7 +142,23 @@ module scppm_decoder #(
   logic [14:0] outer_bwd_prior;
   logic        outer_ext_valid;
   logic        outer_ext_ready;
-  logic [14:0] outer_ext;
+  logic [15:0] outer_ext;
+
+  // READ-BACK OF THE DECISION STORE
+  logic        readback_start;
+  logic        readback_stop;
+  logic        readback_valid;
+  logic        readback_ready;
+  logic        readback_placed;
+  logic        readback_decision;
+
+  // DECISION STORE SLOT WORDS
+  logic        store_request;
+  logic        store_write;
+  logic [10:0] store_word;
+  logic [31:0] store_wdata;
+  logic        store_done;
+  logic [31:0] store_rdata;
 
   // DECISIONS
   logic        decision_valid;
@@ -280,6 +296,12 @@ module scppm_decoder #(
     .edge_wr_index    (edge_wr_index),
     .edge_wr_data     (edge_wr_data),
     .edge_wr_done     (edge_wr_done),
+    .store_request    (store_request),
+    .store_write      (store_write),
+    .store_word       (store_word),
+    .store_wdata      (store_wdata),
+    .store_done       (store_done),
+    .store_rdata      (store_rdata),
     .slot_cs          (slot_cs),
     .slot_we          (slot_we),
     .slot_addr        (slot_addr),
@@ -359,6 +381,12 @@ module scppm_decoder #(
     .outer_ext_valid  (outer_ext_valid),
     .outer_ext_ready  (outer_ext_ready),
     .outer_ext        (outer_ext),
+    .readback_start   (readback_start),
+    .readback_stop    (readback_stop),
+    .readback_valid   (readback_valid),
+    .readback_ready   (readback_ready),
+    .readback_placed  (readback_placed),
+    .readback_decision(readback_decision),
     .ext_cs0          (ext_cs0),
     .ext_we0          (ext_we0),
     .ext_addr0        (ext_addr0),
@@ -410,6 +438,7 @@ module scppm_decoder #(
   iteration_control u_iteration_control (
     .clk                    (clk_dec),
     .rst_n                  (rst_n),
+    .test_enable            (scan_en),
     .cw_loaded              (cw_loaded),
     .cw_config              (cw_config),
     .cw_take                (cw_take),
@@ -431,6 +460,18 @@ module scppm_decoder #(
     .decision_ready         (decision_ready),
     .decision_step          (decision_step),
     .decision_bit           (decision_bit),
+    .readback_start         (readback_start),
+    .readback_stop          (readback_stop),
+    .readback_valid         (readback_valid),
+    .readback_ready         (readback_ready),
+    .readback_placed        (readback_placed),
+    .readback_decision      (readback_decision),
+    .store_request          (store_request),
+    .store_write            (store_write),
+    .store_word             (store_word),
+    .store_wdata            (store_wdata),
+    .store_done             (store_done),
+    .store_rdata            (store_rdata),
     .m_valid                (m_valid),
     .m_ready                (m_ready),
     .m_data                 (m_data),

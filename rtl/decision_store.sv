@@ -23,20 +23,29 @@ module decision_store
   output logic [31:0] word,
   input  logic        word_next,
 
-  // SLOT WORDS
-  output logic        store_request,
-  output logic        store_write,
-  output logic [10:0] store_word,
-  output logic [31:0] store_wdata,
-  input  logic        store_done,
-  input  logic [31:0] store_rdata
+  // FREE EXTRINSIC WORDS
+  output logic        extrinsic_request,
+  output logic        extrinsic_write,
+  output logic [5:0]  extrinsic_index,
+  output logic [31:0] extrinsic_wdata,
+  input  logic        extrinsic_done,
+  input  logic [31:0] extrinsic_rdata,
+
+  // FREE SLOT WORDS
+  output logic        slot_request,
+  output logic        slot_write,
+  output logic [10:0] slot_word,
+  output logic [31:0] slot_wdata,
+  input  logic        slot_done,
+  input  logic [31:0] slot_rdata
 );
 
   localparam int REGISTER_WORDS = STORE_REGISTER_WORDS;
+  localparam int SLOT_WORDS = STORE_SLOT_WORDS;
   localparam int SEGMENTS = 4;
   localparam int SEGMENT_WORDS = REGISTER_WORDS / SEGMENTS;
 
-  // Slot word of store word 100 + index
+  // Slot word of the store's slot word index
   function automatic logic [10:0] slot_word_of(input logic [5:0] index);
     return (index < 6'd30) ? 11'(11'd1890 + index) : 11'(11'd1990 + index);
   endfunction
@@ -100,8 +109,19 @@ module decision_store
   logic        emit;
   logic [31:0] emit_word;
   logic [7:0]  words_written;
-  logic        slot_pending;
   logic        emit_to_registers;
+  logic        memory_pending;       // writes waiting
+  logic        memory_to_extrinsic;
+  logic [7:0]  memory_index;         // store word less the register words
+  logic [31:0] memory_data;
+  logic        memory_full;
+  logic        memory_empty;
+  logic        read_pending;
+  logic        fetched_valid;
+  logic [31:0] fetched_word;
+  logic [7:0]  read_memory_index;
+  logic        read_from_extrinsic;
+  logic        memory_done;
 
   assign joined       = {16'd0, fill_bits} | ({32'd0, packed_bits} << fill_count);
   assign joined_count = {1'b0, fill_count} + {1'b0, packed_count};
@@ -111,7 +131,7 @@ module decision_store
     emit_word = joined[31:0];
     if (enable && group_take && joined_count >= 6'd32) begin
       emit = 1'b1;
-    end else if (flush_pending && !group_take && fill_count != 5'd0 && !slot_pending) begin
+    end else if (flush_pending && !group_take && fill_count != 5'd0 && !memory_full) begin
       emit      = 1'b1;
       emit_word = fill_bits;
     end
@@ -193,75 +213,75 @@ module decision_store
     assign segment_top[segment] = segment_word[SEGMENT_WORDS - 1];
   end
 
-  // SLOT WRITES
-  logic [10:0] slot_word_write;
-  logic [31:0] slot_data_write;
-  logic        slot_read_pending;
-  logic        slot_word_valid;
-  logic [31:0] slot_word_data;
+  // MEMORY WORDS
+  // Store words above the registers go to the free slot words, whose port is
+  // idle in an outer half, and then to the free extrinsic words, which take
+  // only cycles that the half leaves on their port. Writes queue.
+  logic [39:0] memory_head;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_pending <= 1'b0;
-    end else if (start || cancel) begin
-      slot_pending <= 1'b0;
-    end else if (emit && !emit_to_registers) begin
-      slot_pending <= 1'b1;
-    end else if (store_done && !slot_read_pending) begin
-      slot_pending <= 1'b0;
-    end
-  end
+  register_fifo #(.WIDTH(40), .DEPTH(4)) u_write_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (start | cancel),
+    .push      (emit & ~emit_to_registers),
+    .push_data ({words_written - 8'(REGISTER_WORDS), emit_word}),
+    .pop       (memory_pending & memory_done),
+    .head      (memory_head),
+    .empty     (memory_empty),
+    .full      (memory_full)
+  );
 
-  always_ff @(posedge clk) begin
-    if (emit && !emit_to_registers) begin
-      slot_word_write <= slot_word_of(6'(words_written - 8'(REGISTER_WORDS)));
-      slot_data_write <= emit_word;
-    end
-  end
+  assign memory_pending      = ~memory_empty;
+  assign memory_index        = memory_head[39:32];
+  assign memory_data         = memory_head[31:0];
+  assign memory_to_extrinsic = (memory_index >= 8'(SLOT_WORDS));
 
   // READ-BACK
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      align_left        <= '0;
-      reading           <= 1'b0;
-      prepared          <= 1'b0;
-      read_index        <= '0;
-      slot_read_pending <= 1'b0;
-      slot_word_valid   <= 1'b0;
+      align_left    <= '0;
+      reading       <= 1'b0;
+      prepared      <= 1'b0;
+      read_index    <= '0;
+      read_pending  <= 1'b0;
+      fetched_valid <= 1'b0;
     end else if (start) begin
-      reading           <= 1'b0;
-      prepared          <= 1'b0;
-      slot_read_pending <= 1'b0;
-      slot_word_valid   <= 1'b0;
+      reading       <= 1'b0;
+      prepared      <= 1'b0;
+      read_pending  <= 1'b0;
+      fetched_valid <= 1'b0;
     end else if (prepare) begin
-      align_left      <= (words_written >= 8'(REGISTER_WORDS)) ? 7'd0 : 7'(8'(REGISTER_WORDS) - words_written);
-      reading         <= 1'b1;
-      prepared        <= 1'b0;
-      read_index      <= '0;
-      slot_word_valid <= 1'b0;
+      align_left    <= (words_written >= 8'(REGISTER_WORDS)) ? 7'd0 : 7'(8'(REGISTER_WORDS) - words_written);
+      reading       <= 1'b1;
+      prepared      <= 1'b0;
+      read_index    <= '0;
+      fetched_valid <= 1'b0;
     end else if (reading) begin
       if (align_left != 7'd0) begin
         align_left <= align_left - 7'd1;
-      end else if (!prepared && !slot_pending && !flush_pending) begin
+      end else if (!prepared && !memory_pending && !flush_pending) begin
         prepared <= 1'b1;
       end
       if (prepared && word_next) begin
-        read_index      <= read_index + 8'd1;
-        slot_word_valid <= 1'b0;
+        read_index    <= read_index + 8'd1;
+        fetched_valid <= 1'b0;
       end
-      if (slot_read_pending && store_done) begin
-        slot_read_pending <= 1'b0;
-        slot_word_valid   <= 1'b1;
-      end else if (prepared && !slot_read_pending && !slot_word_valid && !word_next
+      if (read_pending && memory_done) begin
+        read_pending  <= 1'b0;
+        fetched_valid <= 1'b1;
+      end else if (prepared && !read_pending && !fetched_valid && !word_next
                    && read_index >= 8'(REGISTER_WORDS) && read_index < words_written) begin
-        slot_read_pending <= 1'b1;
+        read_pending <= 1'b1;
       end
     end
   end
 
+  assign read_memory_index   = read_index - 8'(REGISTER_WORDS);
+  assign read_from_extrinsic = (read_memory_index >= 8'(SLOT_WORDS));
+
   always_ff @(posedge clk) begin
-    if (slot_read_pending && store_done) begin
-      slot_word_data <= store_rdata;
+    if (read_pending && memory_done) begin
+      fetched_word <= read_from_extrinsic ? extrinsic_rdata : slot_rdata;
     end
   end
 
@@ -269,14 +289,25 @@ module decision_store
                | (reading && align_left != 7'd0)
                | (reading && prepared && word_next && read_index < 8'(REGISTER_WORDS));
 
-  assign word_valid = prepared && (read_index < 8'(REGISTER_WORDS) ? (read_index < words_written) : slot_word_valid);
-  assign word       = (read_index < 8'(REGISTER_WORDS)) ? segment_top[SEGMENTS - 1] : slot_word_data;
+  assign word_valid = prepared && (read_index < 8'(REGISTER_WORDS) ? (read_index < words_written) : fetched_valid);
+  assign word       = (read_index < 8'(REGISTER_WORDS)) ? segment_top[SEGMENTS - 1] : fetched_word;
 
-  // SLOT PORT
-  assign store_request = slot_pending | slot_read_pending;
-  assign store_write   = slot_pending;
-  assign store_word    = slot_pending ? slot_word_write : slot_word_of(6'(read_index - 8'(REGISTER_WORDS)));
-  assign store_wdata   = slot_data_write;
+  // PORTS
+  logic       use_extrinsic;
+  logic [7:0] port_index;
+
+  assign use_extrinsic = memory_pending ? memory_to_extrinsic : read_from_extrinsic;
+  assign port_index    = memory_pending ? memory_index : read_memory_index;
+  assign memory_done   = use_extrinsic ? extrinsic_done : slot_done;
+
+  assign extrinsic_request = (memory_pending | read_pending) & use_extrinsic;
+  assign extrinsic_write   = memory_pending;
+  assign extrinsic_index   = 6'(port_index - 8'(SLOT_WORDS));
+  assign extrinsic_wdata   = memory_data;
+  assign slot_request      = (memory_pending | read_pending) & ~use_extrinsic;
+  assign slot_write        = memory_pending;
+  assign slot_word         = slot_word_of(6'(port_index));
+  assign slot_wdata        = memory_data;
 
 `ifndef SYNTHESIS
   // CAPACITY CHECK
@@ -284,8 +315,8 @@ module decision_store
     if (rst_n) begin
       assert (!(emit && words_written >= 8'(STORE_WORDS)))
         else $error("decision_store: store word %0d beyond the %0d planned", words_written, STORE_WORDS);
-      assert (!(emit && !emit_to_registers && slot_pending))
-        else $error("decision_store: store word %0d while a slot write waits", words_written);
+      assert (!(emit && !emit_to_registers && memory_full))
+        else $error("decision_store: store word %0d while four memory writes wait", words_written);
       assert (!(word_next && !word_valid))
         else $error("decision_store: read-back took a word that is not there");
     end

@@ -42,6 +42,14 @@ module interleaver (
   output logic             readback_placed,
   output logic             readback_decision,
 
+  // FREE WORDS 504 TO 511 FOR THE DECISION STORE
+  input  logic             store_request,
+  input  logic             store_write,
+  input  logic [5:0]       store_index,
+  input  logic [31:0]      store_wdata,
+  output logic             store_done,
+  output logic [31:0]      store_rdata,
+
   // EXTRINSIC MEMORY PORTS
   output logic [4:0]       ext_cs0,
   output logic [4:0]       ext_we0,
@@ -141,6 +149,14 @@ module interleaver (
   logic [4:0]       outer_write;
   logic [4:0][4:0]  outer_write_value;
   logic             outer_last_written;
+
+  // DECISION STORE WORDS
+  logic [2:0]       store_bank;
+  logic [4:0]       store_access;
+  logic             store_issue;
+  logic [2:0]       store_read_stage;
+  logic [2:0]       store_bank_stage [3];
+  logic             store_write_stage;
 
   // MERGE TABLES
   logic [4:0]       table_full;
@@ -557,6 +573,40 @@ module interleaver (
     end
   end
 
+  // DECISION STORE WORDS
+  // Store word k is bank k div 8, word 504 + k mod 8. Port 0 takes it in a cycle
+  // that neither a merged write nor a merge read of that bank uses, and never in
+  // an inner half, so the schedule of a half does not change.
+  assign store_bank  = 3'(store_index[5:3]);
+  assign store_issue = store_request && !inner_active && (store_read_stage == 3'd0) && !store_write_stage
+                       && !(outer_active && (outer_write[store_bank] || backward_read[store_bank]));
+
+  always_comb begin
+    store_access = 5'd0;
+    if (store_issue) begin
+      store_access[store_bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_read_stage  <= '0;
+      store_write_stage <= 1'b0;
+    end else begin
+      store_read_stage  <= {store_read_stage[1:0], store_issue && !store_write};
+      store_write_stage <= store_issue && store_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_bank_stage[0] <= store_bank;
+    store_bank_stage[1] <= store_bank_stage[0];
+    store_bank_stage[2] <= store_bank_stage[1];
+  end
+
+  assign store_done  = store_read_stage[2] | store_write_stage;
+  assign store_rdata = ext_rdata0[store_bank_stage[2]];
+
   // MERGE TABLES
   // A table's registers change only when it allocates, loads, merges or clears, so
   // those are its clock enable. The gate is also open in reset, as the unit gates are.
@@ -603,12 +653,12 @@ module interleaver (
           ext_we0[b] <= inner_write_request;
           ext_cs1[b] <= inner_forward_request[b];
         end else if (outer_active || readback_active) begin
-          ext_cs0[b] <= outer_write[b] || backward_read[b];
-          ext_we0[b] <= outer_write[b];
+          ext_cs0[b] <= outer_write[b] || backward_read[b] || store_access[b];
+          ext_we0[b] <= outer_write[b] || (store_access[b] && store_write);
           ext_cs1[b] <= forward_read[b];
         end else begin
-          ext_cs0[b] <= 1'b0;
-          ext_we0[b] <= 1'b0;
+          ext_cs0[b] <= store_access[b];
+          ext_we0[b] <= store_access[b] && store_write;
           ext_cs1[b] <= 1'b0;
         end
       end
@@ -633,10 +683,16 @@ module interleaver (
           ext_wdata0[b] <= table_merged_word[b];
         end else if (backward_read[b]) begin
           ext_addr0[b] <= backward_read_address[b];
+        end else if (store_access[b]) begin
+          ext_addr0[b] <= {6'b111111, store_index[2:0]};
+          ext_wdata0[b] <= store_wdata;
         end
         if (forward_read[b]) begin
           ext_addr1[b] <= forward_read_address[b];
         end
+      end else if (store_access[b]) begin
+        ext_addr0[b] <= {6'b111111, store_index[2:0]};
+        ext_wdata0[b] <= store_wdata;
       end
     end
   end

@@ -45,6 +45,14 @@ module iteration_control
   input  logic                   readback_placed,
   input  logic                   readback_decision,
 
+  // DECISION STORE EXTRINSIC WORDS
+  output logic                   store_ext_request,
+  output logic                   store_ext_write,
+  output logic [5:0]             store_ext_index,
+  output logic [31:0]            store_ext_wdata,
+  input  logic                   store_ext_done,
+  input  logic [31:0]            store_ext_rdata,
+
   // DECISION STORE SLOT WORDS
   output logic                   store_request,
   output logic                   store_write,
@@ -360,14 +368,15 @@ module iteration_control
   );
 
   // DECISION STORE
-  // Every outer half but an output iteration's keeps its decisions.
+  // Outer halves of the first decode, the output iteration aside, keep their
+  // decisions, since only they can be read back.
   decision_store u_store (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .rate          (rate),
     .start         (outer_start),
-    .enable        (~output_iteration),
+    .enable        (~output_iteration & ~repeating),
     .group_take    (group_take),
     .group_bits    (group_bits),
     .group_steps   (group_steps),
@@ -378,12 +387,18 @@ module iteration_control
     .word_valid    (store_word_valid),
     .word          (store_word_data),
     .word_next     (store_word_next),
-    .store_request (store_request),
-    .store_write   (store_write),
-    .store_word    (store_word),
-    .store_wdata   (store_wdata),
-    .store_done    (store_done),
-    .store_rdata   (store_rdata)
+    .extrinsic_request (store_ext_request),
+    .extrinsic_write   (store_ext_write),
+    .extrinsic_index   (store_ext_index),
+    .extrinsic_wdata   (store_ext_wdata),
+    .extrinsic_done    (store_ext_done),
+    .extrinsic_rdata   (store_ext_rdata),
+    .slot_request      (store_request),
+    .slot_write        (store_write),
+    .slot_word         (store_word),
+    .slot_wdata        (store_wdata),
+    .slot_done         (store_done),
+    .slot_rdata        (store_rdata)
   );
 
   iteration_readback u_readback (

@@ -152,6 +152,14 @@ module scppm_decoder #(
   logic        readback_placed;
   logic        readback_decision;
 
+  // DECISION STORE EXTRINSIC WORDS
+  logic        store_ext_request;
+  logic        store_ext_write;
+  logic [5:0]  store_ext_index;
+  logic [31:0] store_ext_wdata;
+  logic        store_ext_done;
+  logic [31:0] store_ext_rdata;
+
   // DECISION STORE SLOT WORDS
   logic        store_request;
   logic        store_write;
@@ -387,6 +395,12 @@ module scppm_decoder #(
     .readback_ready   (readback_ready),
     .readback_placed  (readback_placed),
     .readback_decision(readback_decision),
+    .store_request    (store_ext_request),
+    .store_write      (store_ext_write),
+    .store_index      (store_ext_index),
+    .store_wdata      (store_ext_wdata),
+    .store_done       (store_ext_done),
+    .store_rdata      (store_ext_rdata),
     .ext_cs0          (ext_cs0),
     .ext_we0          (ext_we0),
     .ext_addr0        (ext_addr0),
@@ -466,6 +480,12 @@ module scppm_decoder #(
     .readback_ready         (readback_ready),
     .readback_placed        (readback_placed),
     .readback_decision      (readback_decision),
+    .store_ext_request      (store_ext_request),
+    .store_ext_write        (store_ext_write),
+    .store_ext_index        (store_ext_index),
+    .store_ext_wdata        (store_ext_wdata),
+    .store_ext_done         (store_ext_done),
+    .store_ext_rdata        (store_ext_rdata),
     .store_request          (store_request),
     .store_write            (store_write),
     .store_word             (store_word),

@@ -28,7 +28,8 @@ package scppm_pkg;
   // Steps without a coded bit in entry slot 0 or 1 over one period of the
   // pattern, step k of the period in bit k (specification, section Decision
   // store).
-  localparam int STORE_REGISTER_WORDS = 100;
+  localparam int STORE_REGISTER_WORDS = 60;
+  localparam int STORE_SLOT_WORDS = 58;
   localparam int STORE_WORDS = 158;
 
   function automatic logic [19:0] unplaced_pattern(input logic [1:0] rate_code);

@@ -43,7 +43,6 @@ module decision_store
   localparam int REGISTER_WORDS = STORE_REGISTER_WORDS;
   localparam int SLOT_WORDS = STORE_SLOT_WORDS;
   localparam int SEGMENTS = 4;
-  localparam int SEGMENT_WORDS = REGISTER_WORDS / SEGMENTS;
 
   // Slot word of the store's slot word index
   function automatic logic [10:0] slot_word_of(input logic [5:0] index);
@@ -176,7 +175,9 @@ module decision_store
   // Word 0 takes each new store word and every word moves up one. The
   // read-back moves the words up until the half's first word is at the top
   // and then takes the top word and moves them again for each word it uses.
-  logic [31:0] segment_top [SEGMENTS];
+  // Each segment holds eight bit lanes of every word behind its own gate, so
+  // that a lane's registers and their clock can stand together.
+  logic [31:0] register_top;
   logic        shift;
   logic        shift_in_write;
   logic [6:0]  align_left;
@@ -186,31 +187,24 @@ module decision_store
   assign shift_in_write = emit & emit_to_registers;
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
-    logic        segment_clk;
-    logic [31:0] segment_in;
-    logic [31:0] segment_word [SEGMENT_WORDS];
+    logic       segment_clk;
+    logic [7:0] lane_word [REGISTER_WORDS];
 
     clock_gate u_store_gate (
       .clk        (clk),
-      .enable     (shift),
+      .enable     (shift | ~rst_n),
       .test_enable(test_enable),
       .gated_clk  (segment_clk)
     );
 
-    if (segment == 0) begin : g_head
-      assign segment_in = emit_word;
-    end else begin : g_link
-      assign segment_in = segment_top[segment - 1];
-    end
-
     always_ff @(posedge segment_clk) begin
-      segment_word[0] <= segment_in;
-      for (int index = 1; index < SEGMENT_WORDS; index++) begin
-        segment_word[index] <= segment_word[index - 1];
+      lane_word[0] <= emit_word[8 * segment +: 8];
+      for (int index = 1; index < REGISTER_WORDS; index++) begin
+        lane_word[index] <= lane_word[index - 1];
       end
     end
 
-    assign segment_top[segment] = segment_word[SEGMENT_WORDS - 1];
+    assign register_top[8 * segment +: 8] = lane_word[REGISTER_WORDS - 1];
   end
 
   // MEMORY WORDS
@@ -290,7 +284,7 @@ module decision_store
                | (reading && prepared && word_next && read_index < 8'(REGISTER_WORDS));
 
   assign word_valid = prepared && (read_index < 8'(REGISTER_WORDS) ? (read_index < words_written) : fetched_valid);
-  assign word       = (read_index < 8'(REGISTER_WORDS)) ? segment_top[SEGMENTS - 1] : fetched_word;
+  assign word       = (read_index < 8'(REGISTER_WORDS)) ? register_top : fetched_word;
 
   // PORTS
   logic       use_extrinsic;

@@ -289,8 +289,10 @@ Decision store
 ~~~~~~~~~~~~~~
 
 The store holds one outer half's decisions of steps 0 to K+31 in memory
-bits and registers that no later half of the codeword reads before the
-store is read back. It has two parts.
+bits, memory words and registers that no later half of the codeword reads
+before the store is read back. Outer halves of the first decode that are
+not the output iteration write it, since only their decisions can be read
+back.
 
 - Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
   ((11 n mod 30) div 5) for the coded bit n at i = pi(n), because 30
@@ -302,9 +304,11 @@ store is read back. It has two parts.
   placed.
 - The decisions of the other steps, the unplaced ones, in increasing step
   order, 32 to a store word: unplaced decision u (counted from 0) is bit
-  u mod 32 of store word u div 32. Store words 0 to 99 are registers in
-  iteration control. Store word j from 100 is slot word 1,890 + (j - 100)
-  for j below 130, and slot word 2,020 + (j - 130) from 130 to 157.
+  u mod 32 of store word u div 32. Store words 0 to 59 are registers in
+  iteration control. Store words 60 to 89 are slot words 1,890 to 1,919
+  and store words 90 to 117 are slot words 2,020 to 2,047. Store word
+  118 + k, for k from 0 to 39, is word 504 + (k mod 8) of extrinsic bank
+  k div 8.
 
 Whether a step is placed depends only on n mod 30, so the pattern repeats
 every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
@@ -318,7 +322,7 @@ enumerates it:
      - Placed
      - Unplaced
      - Store words
-     - Slot words used
+     - Memory words used
    * - 1/3
      - 5,038
      - 4,534
@@ -330,37 +334,53 @@ enumerates it:
      - 5,039
      - 2,519
      - 79
-     - none
+     - slot words 1,890 to 1,908
    * - 2/3
      - 10,078
      - 5,039
      - 5,039
      - 158
-     - 1,890 to 1,919, 2,020 to 2,047
+     - every slot and extrinsic store word
 
-The slot words lie above the largest codeword (1,890 words) and apart from
-the edge metrics of every rate (words 1,920 to 2,019 at rate 2/3), and bits
-31 and 30 of the extrinsic memory are never read by a decoding half. The
-inner half writes whole words with both bits zero. The registers are a
-shift register of 100 words: a new store word enters at word 0 and every
-word moves up one. The read-back first shifts the store until the half's
-first store word is at word 99, and then takes word 99 and shifts once for
-each store word that it uses.
+The slot store words lie above the largest codeword (1,890 words) and apart
+from the edge metrics of every rate (words 1,920 to 2,019 at rate 2/3), and
+the decoding halves never read bits 31 and 30 or extrinsic words 504 to
+511. The inner half writes whole words with both bits zero. The memory
+words and bits give 8,176 bits at rate 2/3 against the 10,078 decisions, so
+60 register words are the least that the memory plan allows.
 
-Iteration control sends the store words to the registers and the slot
-memory as the CRC reads each window, and stops sending once the half is
-complete. Slot writes that are still waiting then are dropped, unless the
-read-back follows, which waits for them.
+The registers are a shift register of 60 words in four segments of 15, each
+behind its own clock gate (``g_segment[*].u_store_gate``), whose enable is
+the shift. A new store word enters at word 0 and every word moves up one.
+The read-back first shifts the store until the half's first store word is
+at word 59, and then takes word 59 and shifts once for each store word that
+it uses.
+
+Iteration control packs the unplaced decisions as the CRC reads each group
+of 16 steps. A word that completes goes into the registers at once, or
+into a queue of four memory writes. The final group's remainder is sent
+one cycle after that group as a partial word, outside the half's cycle
+count. A slot store word is written through the loader's store port, after
+the edge accesses and before the symbol streams (section Port scheduling).
+An extrinsic store word takes port 0 of its bank only in a cycle in which
+the outer half neither writes nor issues a merge read on that bank, and
+never in an inner half, so no half changes its schedule. When the outer
+half completes and no read-back follows, the writes still queued are
+dropped. A read-back first waits for them and for the partial word.
 
 The read-back runs the interleaver's forward generator over the steps as
-in an outer half, reading port 1 of the extrinsic banks, with no merge,
-no write and the outer decoder stopped. Step t's decision is bit 30 + s of
-the word of its first coded bit at s 0 or 1, or else the next unplaced
-decision. Iteration control packs the decisions of steps 0 to K-1 into
+in an outer half, reading port 1 of the extrinsic banks, with no merge and
+no write, no window records (the generator never waits for them) and the
+outer decoder stopped. Step t's decision is bit 30 + s of the word of its
+first coded bit at s 0 or 1, or else the next unplaced decision. Iteration
+control fetches the store words in order, the registers from word 59 and
+the memory words through port 0 of their memory, and holds the read-back
+while a word is on its way. It packs the decisions of steps 0 to K-1 into
 output words, runs the CRC over steps 0 to K+31, and sends the last word
-with m_error when that CRC fails. s_ready may rise from the start of the
-read-back, as it does for an output iteration's outer half, since the
-slot store words lie above every codeword.
+with m_error when that CRC fails. load_enable rises when the read-back is
+chosen, as it does in an output iteration's inner half, since the slot
+store words lie above every codeword, so the next codeword may load while
+the read-back runs.
 
 Memories
 --------
@@ -377,13 +397,14 @@ Every SRAM is reached through a wrapper (``sram_512x32``, ``sram_256x32``).
    * - ``u_slot_ram0`` to ``u_slot_ram3``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Slot word w at address w div 4 of bank w mod 4. Edge metrics in words
-       1,920 to 2,047 (addresses 480 to 511).
+       1,920 to 2,019 (addresses 480 to 504), decision store words in 1,890
+       to 1,919 and 2,020 to 2,047.
      - Port 0 only. Port 1 is deselected.
    * - ``u_ext_ram0`` to ``u_ext_ram4``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Extrinsic entry i at bank i mod 5, address i div 30, bits 5s+4 to 5s
-       with s = (i div 5) mod 6. Bits 31 and 30 hold decisions of the last
-       outer half (section Decision store).
+       with s = (i div 5) mod 6. Bits 31 and 30 and words 504 to 511 hold
+       decisions of the last outer half (section Decision store).
      - Port 0 writes, and reads when it does not write. Port 1 reads.
    * - ``u_metric_ram``
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -439,8 +460,8 @@ Unit structure
    * - Iteration control
      - ``iteration_control``
      - Half-iteration sequencing, clock-gate enables, the metric memory
-       multiplexer, decision reordering, CRC-32, early stop and the output
-       stream.
+       multiplexer, decision reordering, CRC-32, early stop, the decision
+       store and its read-back, and the output stream.
    * - AHB-Lite registers
      - ``ahb_registers``
      - Configuration, status and counters on HCLK, with both halves of every
@@ -541,7 +562,8 @@ same order as its consumer, so no stream carries an address.
      - Window 0 from its last step down, then window 1, and so on
    * - Outer extrinsics
      - outer, interleaver
-     - 3 extrinsic values; punctured entries are ignored
+     - 3 extrinsic values, punctured entries ignored, and the step's
+       decision for the decision store
      - As the outer backward priors
    * - Decisions
      - outer, iteration control
@@ -566,6 +588,7 @@ Port scheduling
 Slot memory, port 0 of each bank, in order of priority:
 
 #. Edge-metric reads and writes.
+#. A decision store word's write or read, one at a time.
 #. The forward and backward slot streams, which alternate cycle by cycle.
 #. Writes of the slot stream.
 
@@ -587,6 +610,11 @@ Extrinsic memory, outer half:
 - A forward read of a word that port 0 writes in the same cycle is held for
   one cycle. No bank ever reads and writes one word in one cycle, and an
   assertion in the interleaver checks this.
+- A decision store word's write takes port 0 of its bank in a cycle that
+  neither of the above uses on that bank.
+
+In a read-back port 1 serves the forward walk and port 0 the store words'
+reads.
 
 Read-merge-write
 ~~~~~~~~~~~~~~~~
@@ -595,8 +623,9 @@ The backward read of an outer step is also the merge read of its entries.
 The interleaver keeps every word that it has read this way, with its bank,
 address and entry, in a table until the word is written. When a merged word
 is written, every other table entry for the same bank and address takes the
-written entry too. A merged word is therefore built from the newest contents
-of its word, and replaces only its own entry. Two entries of one word can be
+whole written word, bits 31 and 30 included. A merged word is therefore
+built from the newest contents of its word, and replaces only its own entry
+and, for an entry in slot 0 or 1, its decision bit. Two entries of one word can be
 read as few as eight cycles apart, across a window edge at rate 1/3, so this
 table is required, not an optimization.
 
@@ -840,8 +869,12 @@ the codeword's slot word count (its load can't overlap a decoding when the
 slot synchronizer delivers it late) and I the iteration's cycles from the
 table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
 iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
-N. The block does not enforce it: software programs ``ITER_MAX`` from this
-table. An output that m_ready holds back lengthens the output iteration,
+N. A read-back follows an iteration below ``ITER_MAX`` and takes about
+5,100, 7,700 and 10,500 cycles at rates 1/3, 1/2 and 2/3 with m_ready high,
+from the end of the passing iteration to the last word (the simulator, run
+42), less than any iteration of its rate, so it never takes a codeword past
+N iterations' time. The block does not enforce N: software programs
+``ITER_MAX`` from this table. An output that m_ready holds back lengthens the output iteration,
 and the table assumes that it does not.
 
 .. list-table:: Largest ITER_MAX, schedule model
@@ -1198,7 +1231,8 @@ We rely on these facts from the sections above:
   In the first iteration the interleaver delivers zero priors without
   reading the memory, and the inner half writes every word 0 to 503 of
   every bank whole before the outer half reads any. A merged word takes
-  its other entries from that word. Words 504 to 511 are never read.
+  its other entries from that word. The read-back reads bits 31 and 30 and
+  words 504 to 511 only after the outer half before it wrote them.
 - Metric memory (section Sliding windows). The backward recursion of a
   window reads only the metrics that the forward recursion wrote for that
   window in the same half.
@@ -1539,6 +1573,12 @@ release 1.1 went mostly to clock edges that did no work (run 17). Release
      - From the edge after request_seen rises through the claim and the
        test, until the sequencer is in IDLE with its acknowledge low, and
        during reset
+   * - ``u_iteration_control.u_store.g_segment[*].u_store_gate`` (4,
+       release 1.7)
+     - A segment of the decision store's registers
+     - ``shift | ~rst_n``
+     - For the edge at which a store word enters or the read-back moves
+       the words (section Decision store), and during reset
 
 ``port0_selected`` and ``port1_selected`` are the chip selects registered
 on clk_dec, so each port also sees the edge after every access, with its
@@ -1675,7 +1715,8 @@ of the loader's work in hand:
   the write buffer, and ``s_ready != (load_enable & (buffer_count < 4))``;
 - in ``slot_loader``: either symbol stream running, ``inner_start``, an
   edge-metric read or write request, an edge-metric read or write in
-  flight, a stream read in flight, and any slot-memory select.
+  flight, a decision store request or access in flight (release 1.7), a
+  stream read in flight, and any slot-memory select.
 
 Which registers change, and when the clock must run:
 
@@ -1718,7 +1759,8 @@ Which registers change, and when the clock must run:
   runs in every shift cycle, as before.
 
 What wakes the clock, then, is s_valid, ``inner_start``, a decoder's
-edge-metric request, a change of load_enable (through the s_ready term),
+edge-metric request, a decision store request, a change of load_enable
+(through the s_ready term),
 the clk_dec reset and scan_en. The gate probe (``make eco-gate-check`` at
 tag v1.1, ``make gate-check`` for every gate since 1.2)
 counts the closed cycles in five bench runs; run 15 gives the figures.
@@ -2186,7 +2228,11 @@ alone) take part in no crossing and are left out.
        decoder, used only under valid bits and counts that dec_rst_n clears.
    * - ``u_iteration_control.*``
      - Decision bits of the two output windows, read only while the
-       window's full bit, which dec_rst_n clears, is set.
+       window's full bit, which dec_rst_n clears, is set. The decision
+       store's registers, its write queue's entries and the read-back's
+       collected decisions and fetched word, read only under the store's
+       word counts, queue count and valid bits, which dec_rst_n and every
+       outer start clear.
 
 Edge-metric port
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,326 @@
+// Decision store: the unplaced decisions of an outer half in registers and slot words, and their read-back.
+module decision_store
+  import scppm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic [1:0]  rate,
+
+  // GROUPS OF 16 STEPS FROM THE CRC READ
+  input  logic        start,
+  input  logic        enable,
+  input  logic        group_take,
+  input  logic [15:0] group_bits,
+  input  logic [15:0] group_steps,       // steps up to K+31
+  input  logic        group_final,
+  input  logic        cancel,
+
+  // READ-BACK
+  input  logic        prepare,
+  output logic        prepared,
+  output logic        word_valid,
+  output logic [31:0] word,
+  input  logic        word_next,
+
+  // FREE EXTRINSIC WORDS
+  output logic        extrinsic_request,
+  output logic        extrinsic_write,
+  output logic [5:0]  extrinsic_index,
+  output logic [31:0] extrinsic_wdata,
+  input  logic        extrinsic_done,
+  input  logic [31:0] extrinsic_rdata,
+
+  // FREE SLOT WORDS
+  output logic        slot_request,
+  output logic        slot_write,
+  output logic [10:0] slot_word,
+  output logic [31:0] slot_wdata,
+  input  logic        slot_done,
+  input  logic [31:0] slot_rdata
+);
+
+  localparam int REGISTER_WORDS = STORE_REGISTER_WORDS;
+  localparam int SLOT_WORDS = STORE_SLOT_WORDS;
+  localparam int SEGMENTS = 4;
+  localparam int SEGMENT_WORDS = REGISTER_WORDS / SEGMENTS;
+
+  // Slot word of the store's slot word index
+  function automatic logic [10:0] slot_word_of(input logic [5:0] index);
+    return (index < 6'd30) ? 11'(11'd1890 + index) : 11'(11'd1990 + index);
+  endfunction
+
+  // GROUP MASK
+  logic [4:0]  phase;
+  logic [15:0] unplaced_mask;
+  logic [4:0]  period;
+  logic [19:0] pattern;
+  logic [5:0]  phase_sum [16];
+
+  assign period  = pattern_period(rate);
+  assign pattern = unplaced_pattern(rate);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      phase_sum[k] = {1'b0, phase} + 6'(k);
+      if (phase_sum[k] >= {1'b0, period}) begin
+        phase_sum[k] = phase_sum[k] - {1'b0, period};
+      end
+      if (phase_sum[k] >= {1'b0, period}) begin
+        phase_sum[k] = phase_sum[k] - {1'b0, period};
+      end
+      unplaced_mask[k] = pattern[phase_sum[k][4:0]] & group_steps[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (start) begin
+      phase <= '0;
+    end else if (group_take) begin
+      phase <= (phase_sum[15][4:0] + 5'd1 == period) ? 5'd0 : phase_sum[15][4:0] + 5'd1;
+    end
+  end
+
+  // COMPACTION
+  logic [15:0] packed_bits;
+  logic [4:0]  packed_count;
+
+  always_comb begin
+    packed_bits  = '0;
+    packed_count = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (unplaced_mask[k]) begin
+        packed_bits[packed_count[3:0]] = group_bits[k];
+        packed_count = packed_count + 5'd1;
+      end
+    end
+  end
+
+  // PACKING
+  // A word is complete at 32 bits, and the final group's remainder is sent
+  // one cycle later as a partial word.
+  logic [31:0] fill_bits;
+  logic [4:0]  fill_count;
+  logic [47:0] joined;
+  logic [5:0]  joined_count;
+  logic        flush_pending;
+  logic        emit;
+  logic [31:0] emit_word;
+  logic [7:0]  words_written;
+  logic        emit_to_registers;
+  logic        memory_pending;       // writes waiting
+  logic        memory_to_extrinsic;
+  logic [7:0]  memory_index;         // store word less the register words
+  logic [31:0] memory_data;
+  logic        memory_full;
+  logic        memory_empty;
+  logic        read_pending;
+  logic        fetched_valid;
+  logic [31:0] fetched_word;
+  logic [7:0]  read_memory_index;
+  logic        read_from_extrinsic;
+  logic        memory_done;
+
+  assign joined       = {16'd0, fill_bits} | ({32'd0, packed_bits} << fill_count);
+  assign joined_count = {1'b0, fill_count} + {1'b0, packed_count};
+
+  always_comb begin
+    emit      = 1'b0;
+    emit_word = joined[31:0];
+    if (enable && group_take && joined_count >= 6'd32) begin
+      emit = 1'b1;
+    end else if (flush_pending && !group_take && fill_count != 5'd0 && !memory_full) begin
+      emit      = 1'b1;
+      emit_word = fill_bits;
+    end
+  end
+
+  assign emit_to_registers = (words_written < 8'(REGISTER_WORDS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_bits     <= '0;
+      fill_count    <= '0;
+      flush_pending <= 1'b0;
+      words_written <= '0;
+    end else if (start) begin
+      fill_bits     <= '0;
+      fill_count    <= '0;
+      flush_pending <= 1'b0;
+      words_written <= '0;
+    end else if (cancel) begin
+      flush_pending <= 1'b0;
+    end else begin
+      if (enable && group_take) begin
+        if (joined_count >= 6'd32) begin
+          fill_bits  <= joined[47:32];
+          fill_count <= 5'(joined_count - 6'd32);
+        end else begin
+          fill_bits  <= joined[31:0];
+          fill_count <= joined_count[4:0];
+        end
+        flush_pending <= group_final;
+      end else if (flush_pending && (fill_count == 5'd0 || emit)) begin
+        flush_pending <= 1'b0;
+        fill_count    <= '0;
+      end
+      if (emit) begin
+        words_written <= words_written + 8'd1;
+      end
+    end
+  end
+
+  // REGISTER WORDS
+  // Word 0 takes each new store word and every word moves up one. The
+  // read-back moves the words up until the half's first word is at the top
+  // and then takes the top word and moves them again for each word it uses.
+  logic [31:0] segment_top [SEGMENTS];
+  logic        shift;
+  logic        shift_in_write;
+  logic [6:0]  align_left;
+  logic [7:0]  read_index;
+  logic        reading;
+
+  assign shift_in_write = emit & emit_to_registers;
+
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+    logic        segment_clk;
+    logic [31:0] segment_in;
+    logic [31:0] segment_word [SEGMENT_WORDS];
+
+    clock_gate u_store_gate (
+      .clk        (clk),
+      .enable     (shift),
+      .test_enable(test_enable),
+      .gated_clk  (segment_clk)
+    );
+
+    if (segment == 0) begin : g_head
+      assign segment_in = emit_word;
+    end else begin : g_link
+      assign segment_in = segment_top[segment - 1];
+    end
+
+    always_ff @(posedge segment_clk) begin
+      segment_word[0] <= segment_in;
+      for (int index = 1; index < SEGMENT_WORDS; index++) begin
+        segment_word[index] <= segment_word[index - 1];
+      end
+    end
+
+    assign segment_top[segment] = segment_word[SEGMENT_WORDS - 1];
+  end
+
+  // MEMORY WORDS
+  // Store words above the registers go to the free slot words, whose port is
+  // idle in an outer half, and then to the free extrinsic words, which take
+  // only cycles that the half leaves on their port. Writes queue.
+  logic [39:0] memory_head;
+
+  register_fifo #(.WIDTH(40), .DEPTH(4)) u_write_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (start | cancel),
+    .push      (emit & ~emit_to_registers),
+    .push_data ({words_written - 8'(REGISTER_WORDS), emit_word}),
+    .pop       (memory_pending & memory_done),
+    .head      (memory_head),
+    .empty     (memory_empty),
+    .full      (memory_full)
+  );
+
+  assign memory_pending      = ~memory_empty;
+  assign memory_index        = memory_head[39:32];
+  assign memory_data         = memory_head[31:0];
+  assign memory_to_extrinsic = (memory_index >= 8'(SLOT_WORDS));
+
+  // READ-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_left    <= '0;
+      reading       <= 1'b0;
+      prepared      <= 1'b0;
+      read_index    <= '0;
+      read_pending  <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else if (start) begin
+      reading       <= 1'b0;
+      prepared      <= 1'b0;
+      read_pending  <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else if (prepare) begin
+      align_left    <= (words_written >= 8'(REGISTER_WORDS)) ? 7'd0 : 7'(8'(REGISTER_WORDS) - words_written);
+      reading       <= 1'b1;
+      prepared      <= 1'b0;
+      read_index    <= '0;
+      fetched_valid <= 1'b0;
+    end else if (reading) begin
+      if (align_left != 7'd0) begin
+        align_left <= align_left - 7'd1;
+      end else if (!prepared && !memory_pending && !flush_pending) begin
+        prepared <= 1'b1;
+      end
+      if (prepared && word_next) begin
+        read_index    <= read_index + 8'd1;
+        fetched_valid <= 1'b0;
+      end
+      if (read_pending && memory_done) begin
+        read_pending  <= 1'b0;
+        fetched_valid <= 1'b1;
+      end else if (prepared && !read_pending && !fetched_valid && !word_next
+                   && read_index >= 8'(REGISTER_WORDS) && read_index < words_written) begin
+        read_pending <= 1'b1;
+      end
+    end
+  end
+
+  assign read_memory_index   = read_index - 8'(REGISTER_WORDS);
+  assign read_from_extrinsic = (read_memory_index >= 8'(SLOT_WORDS));
+
+  always_ff @(posedge clk) begin
+    if (read_pending && memory_done) begin
+      fetched_word <= read_from_extrinsic ? extrinsic_rdata : slot_rdata;
+    end
+  end
+
+  assign shift = shift_in_write
+               | (reading && align_left != 7'd0)
+               | (reading && prepared && word_next && read_index < 8'(REGISTER_WORDS));
+
+  assign word_valid = prepared && (read_index < 8'(REGISTER_WORDS) ? (read_index < words_written) : fetched_valid);
+  assign word       = (read_index < 8'(REGISTER_WORDS)) ? segment_top[SEGMENTS - 1] : fetched_word;
+
+  // PORTS
+  logic       use_extrinsic;
+  logic [7:0] port_index;
+
+  assign use_extrinsic = memory_pending ? memory_to_extrinsic : read_from_extrinsic;
+  assign port_index    = memory_pending ? memory_index : read_memory_index;
+  assign memory_done   = use_extrinsic ? extrinsic_done : slot_done;
+
+  assign extrinsic_request = (memory_pending | read_pending) & use_extrinsic;
+  assign extrinsic_write   = memory_pending;
+  assign extrinsic_index   = 6'(port_index - 8'(SLOT_WORDS));
+  assign extrinsic_wdata   = memory_data;
+  assign slot_request      = (memory_pending | read_pending) & ~use_extrinsic;
+  assign slot_write        = memory_pending;
+  assign slot_word         = slot_word_of(6'(port_index));
+  assign slot_wdata        = memory_data;
+
+`ifndef SYNTHESIS
+  // CAPACITY CHECK
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(emit && words_written >= 8'(STORE_WORDS)))
+        else $error("decision_store: store word %0d beyond the %0d planned", words_written, STORE_WORDS);
+      assert (!(emit && !emit_to_registers && memory_full))
+        else $error("decision_store: store word %0d while four memory writes wait", words_written);
+      assert (!(word_next && !word_valid))
+        else $error("decision_store: read-back took a word that is not there");
+    end
+  end
+`endif
+
+endmodule

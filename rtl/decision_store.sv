@@ -7,13 +7,12 @@ module decision_store
   input  logic        test_enable,
   input  logic [1:0]  rate,
 
-  // GROUPS OF 16 STEPS FROM THE CRC READ
+  // UNPLACED DECISIONS, TWO STEPS A CYCLE IN STEP ORDER
   input  logic        start,
-  input  logic        enable,
-  input  logic        group_take,
-  input  logic [15:0] group_bits,
-  input  logic [15:0] group_steps,       // steps up to K+31
-  input  logic        group_final,
+  input  logic        pair_valid,
+  input  logic [1:0]  pair_unplaced,
+  input  logic [1:0]  pair_bits,
+  input  logic        pair_last,         // holds step K+31
   input  logic        cancel,
 
   // READ-BACK
@@ -42,69 +41,26 @@ module decision_store
 
   localparam int REGISTER_WORDS = STORE_REGISTER_WORDS;
   localparam int SLOT_WORDS = STORE_SLOT_WORDS;
-  localparam int SEGMENTS = 4;
+  localparam int SEGMENTS = 8;
 
   // Slot word of the store's slot word index
   function automatic logic [10:0] slot_word_of(input logic [5:0] index);
     return (index < 6'd30) ? 11'(11'd1890 + index) : 11'(11'd1990 + index);
   endfunction
 
-  // GROUP MASK
-  logic [4:0]  phase;
-  logic [15:0] unplaced_mask;
-  logic [4:0]  period;
-  logic [19:0] pattern;
-  logic [5:0]  phase_sum [16];
-
-  assign period  = pattern_period(rate);
-  assign pattern = unplaced_pattern(rate);
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      phase_sum[k] = {1'b0, phase} + 6'(k);
-      if (phase_sum[k] >= {1'b0, period}) begin
-        phase_sum[k] = phase_sum[k] - {1'b0, period};
-      end
-      if (phase_sum[k] >= {1'b0, period}) begin
-        phase_sum[k] = phase_sum[k] - {1'b0, period};
-      end
-      unplaced_mask[k] = pattern[phase_sum[k][4:0]] & group_steps[k];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (start) begin
-      phase <= '0;
-    end else if (group_take) begin
-      phase <= (phase_sum[15][4:0] + 5'd1 == period) ? 5'd0 : phase_sum[15][4:0] + 5'd1;
-    end
-  end
-
-  // COMPACTION
-  logic [15:0] packed_bits;
-  logic [4:0]  packed_count;
-
-  always_comb begin
-    packed_bits  = '0;
-    packed_count = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (unplaced_mask[k]) begin
-        packed_bits[packed_count[3:0]] = group_bits[k];
-        packed_count = packed_count + 5'd1;
-      end
-    end
-  end
-
   // PACKING
-  // A word is complete at 32 bits, and the final group's remainder is sent
+  // A word is complete at 32 bits, and the remainder after step K+31 is sent
   // one cycle later as a partial word.
   logic [31:0] fill_bits;
   logic [4:0]  fill_count;
-  logic [47:0] joined;
+  logic [1:0]  pair_count;
+  logic [1:0]  pair_packed;
+  logic [32:0] joined;
   logic [5:0]  joined_count;
   logic        flush_pending;
+  logic        cancelled;            // no read-back follows this half
+  logic        stored;               // every store word of the half is made
+  logic        aligning;
   logic        emit;
   logic [31:0] emit_word;
   logic [7:0]  words_written;
@@ -122,15 +78,31 @@ module decision_store
   logic        read_from_extrinsic;
   logic        memory_done;
 
-  assign joined       = {16'd0, fill_bits} | ({32'd0, packed_bits} << fill_count);
-  assign joined_count = {1'b0, fill_count} + {1'b0, packed_count};
+  always_comb begin
+    case (pair_unplaced)
+      2'b01:   begin pair_count = 2'd1; pair_packed = {1'b0, pair_bits[0]}; end
+      2'b10:   begin pair_count = 2'd1; pair_packed = {1'b0, pair_bits[1]}; end
+      2'b11:   begin pair_count = 2'd2; pair_packed = pair_bits; end
+      default: begin pair_count = 2'd0; pair_packed = 2'd0; end
+    endcase
+  end
+
+  always_comb begin
+    joined = {1'b0, fill_bits};
+    joined[fill_count] = pair_packed[0];
+    joined[6'(fill_count) + 6'd1] = pair_packed[1];
+  end
+
+  assign joined_count = {1'b0, fill_count} + {4'd0, pair_count};
 
   always_comb begin
     emit      = 1'b0;
     emit_word = joined[31:0];
-    if (enable && group_take && joined_count >= 6'd32) begin
+    if (cancelled) begin
+      emit = 1'b0;
+    end else if (pair_valid && joined_count >= 6'd32) begin
       emit = 1'b1;
-    end else if (flush_pending && !group_take && fill_count != 5'd0 && !memory_full) begin
+    end else if (flush_pending && fill_count != 5'd0 && !memory_full) begin
       emit      = 1'b1;
       emit_word = fill_bits;
     end
@@ -143,27 +115,33 @@ module decision_store
       fill_bits     <= '0;
       fill_count    <= '0;
       flush_pending <= 1'b0;
+      cancelled     <= 1'b0;
+      stored        <= 1'b0;
       words_written <= '0;
     end else if (start) begin
       fill_bits     <= '0;
       fill_count    <= '0;
       flush_pending <= 1'b0;
+      cancelled     <= 1'b0;
+      stored        <= 1'b0;
       words_written <= '0;
-    end else if (cancel) begin
+    end else if (cancel || cancelled) begin
       flush_pending <= 1'b0;
+      cancelled     <= 1'b1;
     end else begin
-      if (enable && group_take) begin
+      if (pair_valid) begin
         if (joined_count >= 6'd32) begin
-          fill_bits  <= joined[47:32];
+          fill_bits  <= {31'd0, joined[32]};
           fill_count <= 5'(joined_count - 6'd32);
         end else begin
           fill_bits  <= joined[31:0];
           fill_count <= joined_count[4:0];
         end
-        flush_pending <= group_final;
+        flush_pending <= pair_last;
       end else if (flush_pending && (fill_count == 5'd0 || emit)) begin
         flush_pending <= 1'b0;
         fill_count    <= '0;
+        stored        <= 1'b1;
       end
       if (emit) begin
         words_written <= words_written + 8'd1;
@@ -175,7 +153,7 @@ module decision_store
   // Word 0 takes each new store word and every word moves up one. The
   // read-back moves the words up until the half's first word is at the top
   // and then takes the top word and moves them again for each word it uses.
-  // Each segment holds eight bit lanes of every word behind its own gate, so
+  // Each segment holds four bit lanes of every word behind its own gate, so
   // that a lane's registers and their clock can stand together.
   logic [31:0] register_top;
   logic        shift;
@@ -188,7 +166,7 @@ module decision_store
 
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
     logic       segment_clk;
-    logic [7:0] lane_word [REGISTER_WORDS];
+    logic [3:0] lane_word [REGISTER_WORDS];
 
     clock_gate u_store_gate (
       .clk        (clk),
@@ -198,13 +176,13 @@ module decision_store
     );
 
     always_ff @(posedge segment_clk) begin
-      lane_word[0] <= emit_word[8 * segment +: 8];
+      lane_word[0] <= emit_word[4 * segment +: 4];
       for (int index = 1; index < REGISTER_WORDS; index++) begin
         lane_word[index] <= lane_word[index - 1];
       end
     end
 
-    assign register_top[8 * segment +: 8] = lane_word[REGISTER_WORDS - 1];
+    assign register_top[4 * segment +: 4] = lane_word[REGISTER_WORDS - 1];
   end
 
   // MEMORY WORDS
@@ -216,7 +194,7 @@ module decision_store
   register_fifo #(.WIDTH(40), .DEPTH(4)) u_write_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (start | cancel),
+    .clear     (start | cancel | cancelled),
     .push      (emit & ~emit_to_registers),
     .push_data ({words_written - 8'(REGISTER_WORDS), emit_word}),
     .pop       (memory_pending & memory_done),
@@ -231,29 +209,38 @@ module decision_store
   assign memory_to_extrinsic = (memory_index >= 8'(SLOT_WORDS));
 
   // READ-BACK
+  // The store may still take the half's last windows when the read-back is
+  // chosen, so the registers are aligned once every store word is made and
+  // written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_left    <= '0;
+      aligning      <= 1'b0;
       reading       <= 1'b0;
       prepared      <= 1'b0;
       read_index    <= '0;
       read_pending  <= 1'b0;
       fetched_valid <= 1'b0;
     end else if (start) begin
+      aligning      <= 1'b0;
       reading       <= 1'b0;
       prepared      <= 1'b0;
       read_pending  <= 1'b0;
       fetched_valid <= 1'b0;
     end else if (prepare) begin
-      align_left    <= (words_written >= 8'(REGISTER_WORDS)) ? 7'd0 : 7'(8'(REGISTER_WORDS) - words_written);
+      aligning      <= 1'b0;
       reading       <= 1'b1;
       prepared      <= 1'b0;
       read_index    <= '0;
       fetched_valid <= 1'b0;
     end else if (reading) begin
-      if (align_left != 7'd0) begin
+      if (!aligning && !prepared && stored && !memory_pending) begin
+        aligning   <= 1'b1;
+        align_left <= (words_written >= 8'(REGISTER_WORDS)) ? 7'd0 : 7'(8'(REGISTER_WORDS) - words_written);
+      end else if (aligning && align_left != 7'd0) begin
         align_left <= align_left - 7'd1;
-      end else if (!prepared && !memory_pending && !flush_pending) begin
+      end else if (aligning) begin
+        aligning <= 1'b0;
         prepared <= 1'b1;
       end
       if (prepared && word_next) begin
@@ -280,7 +267,7 @@ module decision_store
   end
 
   assign shift = shift_in_write
-               | (reading && align_left != 7'd0)
+               | (aligning && align_left != 7'd0)
                | (reading && prepared && word_next && read_index < 8'(REGISTER_WORDS));
 
   assign word_valid = prepared && (read_index < 8'(REGISTER_WORDS) ? (read_index < words_written) : fetched_valid);

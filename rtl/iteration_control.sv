@@ -107,8 +107,6 @@ module iteration_control
   logic           store_prepare;
   logic           store_prepared;
   logic           last_sent;
-  logic           readback_crc_done;
-  logic           readback_crc_pass;
 
   assign inner_complete = (inner_done_seen[0] | inner_decoder_done) & (inner_done_seen[1] | inner_interleaver_done);
   assign outer_complete = (outer_done_seen[0] | outer_decoder_done) & (outer_done_seen[1] | outer_interleaver_done);
@@ -267,11 +265,11 @@ module iteration_control
         end
 
         READBACK_RUN: begin
-          if (last_sent && !readback_start) begin
+          if (decisions_finished && !readback_start) begin
             readback_stop <= 1'b1;
             cw_done       <= 1'b1;
-            cw_error      <= ~readback_crc_pass;
-            cw_late_fail  <= ~readback_crc_pass;
+            cw_error      <= ~crc_pass;
+            cw_late_fail  <= ~crc_pass;
             cw_iterations <= iteration;
             readback      <= 1'b0;
             state         <= IDLE;
@@ -323,70 +321,89 @@ module iteration_control
   assign cw_iteration_cycles = cycle_largest;
 
   // DECISIONS AND OUTPUT
-  logic        group_take;
-  logic [15:0] group_bits;
-  logic [15:0] group_steps;
-  logic        group_final;
-  logic        readback_word_valid;
-  logic        readback_word_ready;
-  logic [31:0] readback_word;
-  logic        readback_word_last;
+  // A read-back feeds the output path in place of the outer decoder, in step
+  // order.
+  logic        pair_valid;
+  logic [1:0]  pair_unplaced;
+  logic [1:0]  pair_bits;
+  logic        pair_last;
   logic        store_word_valid;
   logic [31:0] store_word_data;
   logic        store_word_next;
+  logic        readback_decision_valid;
+  logic        readback_decision_ready;
+  logic [13:0] readback_decision_step;
+  logic        readback_decision_bit;
+  logic        sent_decision_valid;
+  logic        sent_decision_ready;
+  logic [13:0] sent_decision_step;
+  logic        sent_decision_bit;
+
+  // The store takes a half's decisions up to 64 cycles after its CRC, so its
+  // enable lasts until the next half or read-back starts.
+  logic store_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_half <= 1'b0;
+    end else if (outer_start) begin
+      store_half <= ~output_iteration & ~repeating;
+    end else if (readback_start) begin
+      store_half <= 1'b0;
+    end
+  end
+
+  assign sent_decision_valid     = readback ? readback_decision_valid : decision_valid;
+  assign sent_decision_step      = readback ? readback_decision_step : decision_step;
+  assign sent_decision_bit       = readback ? readback_decision_bit : decision_bit;
+  assign decision_ready          = sent_decision_ready & ~readback;
+  assign readback_decision_ready = sent_decision_ready & readback;
 
   iteration_decisions u_decisions (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .start             (outer_start),
-    .rate              (rate),
-    .output_iteration  (output_iteration),
-    .readback          (readback),
-    .readback_start    (readback_start),
-    .decision_valid    (decision_valid),
-    .decision_ready    (decision_ready),
-    .decision_step     (decision_step),
-    .decision_bit      (decision_bit),
-    .m_valid           (m_valid),
-    .m_ready           (m_ready),
-    .m_data            (m_data),
-    .m_last            (m_last),
-    .m_error           (m_error),
-    .group_take        (group_take),
-    .group_bits        (group_bits),
-    .group_steps       (group_steps),
-    .group_final       (group_final),
-    .readback_valid    (readback_word_valid),
-    .readback_ready    (readback_word_ready),
-    .readback_data     (readback_word),
-    .readback_last     (readback_word_last),
-    .readback_crc_done (readback_crc_done),
-    .readback_crc_pass (readback_crc_pass),
-    .crc_pass          (crc_pass),
-    .finished          (decisions_finished),
-    .last_sent         (last_sent)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (outer_start | readback_start),
+    .rate             (rate),
+    .output_iteration (output_iteration | readback),
+    .store_enable     (store_half),
+    .forward_fill     (readback),
+    .decision_valid   (sent_decision_valid),
+    .decision_ready   (sent_decision_ready),
+    .decision_step    (sent_decision_step),
+    .decision_bit     (sent_decision_bit),
+    .m_valid          (m_valid),
+    .m_ready          (m_ready),
+    .m_data           (m_data),
+    .m_last           (m_last),
+    .m_error          (m_error),
+    .pair_valid       (pair_valid),
+    .pair_unplaced    (pair_unplaced),
+    .pair_bits        (pair_bits),
+    .pair_last        (pair_last),
+    .crc_pass         (crc_pass),
+    .finished         (decisions_finished),
+    .last_sent        (last_sent)
   );
 
   // DECISION STORE
   // Outer halves of the first decode, the output iteration aside, keep their
   // decisions, since only they can be read back.
   decision_store u_store (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (test_enable),
-    .rate          (rate),
-    .start         (outer_start),
-    .enable        (~output_iteration & ~repeating),
-    .group_take    (group_take),
-    .group_bits    (group_bits),
-    .group_steps   (group_steps),
-    .group_final   (group_final),
-    .cancel        (store_cancel),
-    .prepare       (store_prepare),
-    .prepared      (store_prepared),
-    .word_valid    (store_word_valid),
-    .word          (store_word_data),
-    .word_next     (store_word_next),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .rate              (rate),
+    .start             (outer_start),
+    .pair_valid        (pair_valid),
+    .pair_unplaced     (pair_unplaced),
+    .pair_bits         (pair_bits),
+    .pair_last         (pair_last),
+    .cancel            (store_cancel),
+    .prepare           (store_prepare),
+    .prepared          (store_prepared),
+    .word_valid        (store_word_valid),
+    .word              (store_word_data),
+    .word_next         (store_word_next),
     .extrinsic_request (store_ext_request),
     .extrinsic_write   (store_ext_write),
     .extrinsic_index   (store_ext_index),
@@ -402,23 +419,21 @@ module iteration_control
   );
 
   iteration_readback u_readback (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .start         (readback_start),
-    .rate          (rate),
-    .item_valid    (readback_valid),
-    .item_ready    (readback_ready),
-    .item_placed   (readback_placed),
-    .item_decision (readback_decision),
-    .word_valid    (store_word_valid),
-    .word          (store_word_data),
-    .word_next     (store_word_next),
-    .out_valid     (readback_word_valid),
-    .out_ready     (readback_word_ready),
-    .out_data      (readback_word),
-    .out_last      (readback_word_last),
-    .crc_done      (readback_crc_done),
-    .crc_pass      (readback_crc_pass)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (readback_start),
+    .rate           (rate),
+    .item_valid     (readback_valid),
+    .item_ready     (readback_ready),
+    .item_placed    (readback_placed),
+    .item_decision  (readback_decision),
+    .word_valid     (store_word_valid),
+    .word           (store_word_data),
+    .word_next      (store_word_next),
+    .decision_valid (readback_decision_valid),
+    .decision_ready (readback_decision_ready),
+    .decision_step  (readback_decision_step),
+    .decision_bit   (readback_decision_bit)
   );
 
 endmodule

@@ -349,38 +349,45 @@ the decoding halves never read bits 31 and 30 or extrinsic words 504 to
 words and bits give 8,176 bits at rate 2/3 against the 10,078 decisions, so
 60 register words are the least that the memory plan allows.
 
-The registers are a shift register of 60 words in four segments of 15, each
-behind its own clock gate (``g_segment[*].u_store_gate``), whose enable is
-the shift. A new store word enters at word 0 and every word moves up one.
+The registers are a shift register of 60 words in four segments, each
+holding eight bit lanes of every word behind its own clock gate
+(``g_segment[*].u_store_gate``), whose enable is the shift. The lanes stand
+in the edge strips, where their word-to-word nets take little of the
+routing that the band lacks. A new store word enters at word 0 and every word moves up one.
 The read-back first shifts the store until the half's first store word is
 at word 59, and then takes word 59 and shifts once for each store word that
 it uses.
 
-Iteration control packs the unplaced decisions as the CRC reads each group
-of 16 steps. A word that completes goes into the registers at once, or
-into a queue of four memory writes. The final group's remainder is sent
-one cycle after that group as a partial word, outside the half's cycle
-count. A slot store word is written through the loader's store port, after
-the edge accesses and before the symbol streams (section Port scheduling).
-An extrinsic store word takes port 0 of its bank only in a cycle in which
-the outer half neither writes nor issues a merge read on that bank, and
-never in an inner half, so no half changes its schedule. When the outer
-half completes and no read-back follows, the writes still queued are
-dropped. A read-back first waits for them and for the partial word.
+A store reader beside the CRC takes each window's decisions from its buffer
+in step order, two steps a cycle, and packs the unplaced ones. A buffer is
+released once the CRC and the reader have both read it. The reader needs 64
+cycles of a window, while a buffer is filled again only two windows later,
+at least 130 cycles at every rate, so the outer decoder never waits for it
+and no half changes its schedule (the iteration probe, run 42). A word that
+completes goes into the registers at once, or into a queue of four memory
+writes. The remainder after step K+31 is sent one cycle later as a partial
+word. The reader may finish up to 64 cycles after the half completes, so
+its enable lasts until the next half starts. A slot store word is written
+through the loader's store port, after the edge accesses and before the
+symbol streams (section Port scheduling). An extrinsic store word takes
+port 0 of its bank only in a cycle in which the outer half neither writes
+nor issues a merge read on that bank, and never in an inner half. When the
+outer half completes and no read-back follows, the words not yet made or
+written are dropped. A read-back first waits for every store word.
 
 The read-back runs the interleaver's forward generator over the steps as
 in an outer half, reading port 1 of the extrinsic banks, with no merge and
 no write, no window records (the generator never waits for them) and the
 outer decoder stopped. Step t's decision is bit 30 + s of the word of its
-first coded bit at s 0 or 1, or else the next unplaced decision. Iteration
-control fetches the store words in order, the registers from word 59 and
-the memory words through port 0 of their memory, and holds the read-back
-while a word is on its way. It packs the decisions of steps 0 to K-1 into
-output words, runs the CRC over steps 0 to K+31, and sends the last word
-with m_error when that CRC fails. load_enable rises when the read-back is
-chosen, as it does in an output iteration's inner half, since the slot
-store words lie above every codeword, so the next codeword may load while
-the read-back runs.
+first coded bit at s 0 or 1, or else the next unplaced decision, and steps
+above K+31 read zero. Iteration control fetches the store words in order,
+the registers from word 59 and the memory words through port 0 of their
+memory, and holds the read-back while a word is on its way. The decisions
+enter the window buffers in step order, and the CRC, the output words and
+m_error follow as in an output iteration. load_enable rises when the
+read-back is chosen, as it does in an output iteration's inner half, since
+the slot store words lie above every codeword, so the next codeword may
+load while the read-back runs.
 
 Memories
 --------

@@ -39,17 +39,21 @@ puts "strips: [llength $blockages] partial blockages at $::env(STRIP_DENSITY)% d
 # whose nets run from one word to the next, so they need almost no routing, while the
 # band has none to spare. They stand in the edge strips instead, fixed before the band
 # is spread. A lane takes two rows of a column, words 0 to 29 westward along the
-# first and 30 to 59 back eastward along the second, so that its first and last
-# word, which meet iteration control, lie at the column's east end, and a cut
-# across the strip meets at most two of its nets. Segments 0 to 2 (lanes 0 to 23)
-# fill six columns of the south strip from the east end, and segment 3 two columns
-# at the east end of the north strip, clear of the channel that brings the AHB
-# ports down from the north edge.
+# first and 30 to 59 back eastward along the second, so that its first and last word,
+# which meet iteration control, lie at the column's east end, and a cut across the
+# strip meets at most two of its nets. A column holds one clock-gated segment of four
+# lanes in its eight rows. The registers are packed between the strip's tap cells,
+# which stand every 13.8 um in the outer rows and every 27.6 um in the others, so a
+# lane row takes about 414 um. Segments 0 to 3 fill four columns of the south strip
+# from the east end, 4 and 5 two columns at the east end of the north strip, clear of
+# the channel that brings the AHB ports down from the north edge, and 6 and 7 two
+# columns at the north strip's west end, which leaves each strip about a third free
+# for its own registers.
 set site_width [expr {round(0.46 * $dbu)}]
 set store_flops [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {u_store\.g_segment\\?\[(\d+)\\?\]\.lane_word\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> segment word bit]} {
-    dict set store_flops [list [expr {8 * $segment + $bit}] $word] $inst
+    dict set store_flops [list $segment $bit $word] $inst
   }
 }
 if {[dict size $store_flops] != 1920} {
@@ -74,8 +78,8 @@ foreach side {south north} {
   }
 }
 
-# sites already taken in a row, as a list of x intervals
-proc taken_intervals {row} {
+# fixed cells of a row, as x intervals
+proc fixed_intervals {row} {
   set box [$row getBBox]
   set taken {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,51 +94,52 @@ proc taken_intervals {row} {
 }
 
 set core [$block getCoreArea]
-set margin [expr {20 * $dbu}]
-set column_width [expr {([$core xMax] - [$core xMin] - 2 * $margin) / 6}]
-set flop_pitch [expr {$column_width / 30}]
-set taken_rows [dict create]
-for {set lane 0} {$lane < 32} {incr lane} {
-  set segment [expr {$lane / 8}]
-  set column [expr {$segment < 3 ? 2 * $segment + ($lane % 8) / 4 : ($lane % 8) / 4}]
-  set side [expr {$segment < 3 ? "south" : "north"}]
-  set pair [expr {$lane % 4}]
-  set east [expr {[$core xMax] - $margin - $column * $column_width}]
-  foreach row_in_pair {0 1} {
-    set row [lindex [dict get $strip_rows $side] [expr {2 * $pair + $row_in_pair}]]
-    if {![dict exists $taken_rows [$row getName]]} {
-      dict set taken_rows [$row getName] [taken_intervals $row]
-    }
-    set taken [dict get $taken_rows [$row getName]]
-    set origin [[$row getBBox] xMin]
-    if {$origin > [$core xMin] + $margin || [[$row getBBox] xMax] < [$core xMax] - $margin} {
-      stop_flow "edge strip row [$row getName] does not span the core"
-    }
-    for {set position 0} {$position < 30} {incr position} {
-      # westward on the first row, eastward on the second, and a fixed cell in
-      # the way is passed on its west side
-      set word [expr {$row_in_pair == 0 ? $position : 59 - $position}]
-      set inst [dict get $store_flops [list $lane $word]]
-      set width [[$inst getMaster] getWidth]
-      set x [expr {$east - ($position + 1) * $flop_pitch}]
-      set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
-      set moved 1
-      while {$moved} {
-        set moved 0
-        foreach interval $taken {
-          lassign $interval low high
-          if {$x < $high && $x + $width > $low} {
-            set x [expr {$origin + (($low - $width - $origin) / $site_width) * $site_width}]
-            set moved 1
+set column_width [expr {420 * $dbu}]
+set east_end [expr {[$core xMax] - 20 * $dbu}]
+set north_west_end [expr {[$core xMin] + 100 * $dbu + $column_width}]
+foreach {segment side east} [list \
+    0 south $east_end \
+    1 south [expr {$east_end - $column_width}] \
+    2 south [expr {$east_end - 2 * $column_width}] \
+    3 south [expr {$east_end - 3 * $column_width}] \
+    4 north $east_end \
+    5 north [expr {$east_end - $column_width}] \
+    6 north [expr {$north_west_end + $column_width}] \
+    7 north $north_west_end] {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach row_in_pair {0 1} {
+      set row [lindex [dict get $strip_rows $side] [expr {2 * $lane + $row_in_pair}]]
+      set origin [[$row getBBox] xMin]
+      if {$origin > $east - $column_width || [[$row getBBox] xMax] < $east} {
+        stop_flow "edge strip row [$row getName] does not hold the store's column at [expr {$east / $dbu}] um"
+      }
+      set taken [fixed_intervals $row]
+      set x $east
+      for {set position 0} {$position < 30} {incr position} {
+        # westward on the first row, eastward on the second
+        set word [expr {$row_in_pair == 0 ? $position : 59 - $position}]
+        set inst [dict get $store_flops [list $segment $lane $word]]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$origin + (($x - $width - $origin) / $site_width) * $site_width}]
+        set moved 1
+        while {$moved} {
+          set moved 0
+          foreach interval $taken {
+            lassign $interval low high
+            if {$x < $high && $x + $width > $low} {
+              set x [expr {$origin + (($low - $width - $origin) / $site_width) * $site_width}]
+              set moved 1
+            }
           }
         }
+        if {$x < $east - $column_width} {
+          stop_flow "no room for [$inst getName] in its column of row [$row getName]"
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
       }
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [[$row getBBox] yMin]
-      $inst setPlacementStatus FIRM
-      lappend taken [list $x [expr {$x + $width}]]
     }
-    dict set taken_rows [$row getName] $taken
   }
 }
 puts "decision store: [dict size $store_flops] registers fixed in the edge strips"

@@ -84,9 +84,10 @@ Ports
      - clk_dec
      - east
      - With m_last: the CRC of the decisions sent failed. No iteration
-       below ITER_MAX passed, or a fault stopped a second decode or a
-       read-back of the stored decisions from passing again (specification,
-       section Iterations and output). Zero on other words
+       below ITER_MAX passed, or at rate 2/3 the iteration after a first pass
+       later than half of ITER_MAX failed, or a fault stopped a second decode
+       or a read-back of the stored decisions from passing again
+       (specification, section Iterations and output). Zero on other words
    * - HCLK
      - in
      - 1
@@ -244,7 +245,8 @@ after it.
        codeword's first inner half until its last word is sent, and
        0 while a codeword only loads. [12:8] LAST_ITERATIONS, the iteration
        whose decisions the last codeword sent carries: its first passing
-       iteration, or ITER_MAX. [16] LAST_ERROR, m_error
+       iteration, at rate 2/3 the iteration after a first pass later than
+       half of ITER_MAX, or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
    * - 0x00C
      - IRQ_STATUS
@@ -272,9 +274,10 @@ after it.
      - LATE_FAILURES
      - RO
      - 0
-     - Codewords sent with m_error after an iteration had passed: a second
-       decode or a read-back of the stored decisions whose CRC failed,
-       which only a fault of a memory or of the logic can cause
+     - Codewords sent with m_error after an iteration had passed: at rate
+       2/3 the iteration after a first pass later than half of ITER_MAX, and
+       a second decode or a read-back of the stored decisions whose CRC
+       failed, which only a fault of a memory or of the logic can cause
    * - 0x020
      - FRAMING_ERRORS
      - RO

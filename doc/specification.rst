@@ -258,9 +258,10 @@ output:
 - If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
   time from its first iteration, and iteration i of the second decode is
   the output iteration.
-- If i is below ``ITER_MAX`` and 2i is above it, the decisions of
-  iteration i are read back from the decision store and sent. No further
-  iteration runs.
+- If i is below ``ITER_MAX`` and 2i is above it, at rates 1/3 and 1/2 the
+  decisions of iteration i are read back from the decision store and sent,
+  and no further iteration runs. At rate 2/3 iteration i+1 is the output
+  iteration, because no store has room for its decisions.
 - If no iteration below ``ITER_MAX`` passes, iteration ``ITER_MAX`` is the
   output iteration.
 
@@ -272,27 +273,30 @@ iteration's own CRC, or for a read-back the CRC run again over the K+32
 decisions read back. ``ITER_MAX`` is programmed from 1 to 16, and at 1 the
 first iteration is the output iteration.
 
-A codeword runs 2i, i or ``ITER_MAX`` iterations by these rules, never more
-than ``ITER_MAX``. A read-back follows an iteration below ``ITER_MAX`` and
+A codeword runs 2i, i, i+1 or ``ITER_MAX`` iterations by these rules, never
+more than ``ITER_MAX``. A read-back follows an iteration below ``ITER_MAX`` and
 takes fewer cycles than an iteration, so the table of section ITER_MAX
 keeps the rate for every first pass.
 
-Both ways send the decisions that passed, bit for bit. The second decode
-repeats them because what the memories and the decoder's registers hold
-before a codeword's first iteration can't reach its decoding (section End
-of a test lists the reasons), so its iteration i passes again. The
-read-back returns the copy that iteration i wrote. Only a fault of a memory
-or of the logic can make either fail its CRC, and LATE_FAILURES counts such
-a codeword.
+The second decode and the read-back send the decisions that passed, bit
+for bit. The second decode repeats them because what the memories and the
+decoder's registers hold before a codeword's first iteration can't reach
+its decoding (section End of a test lists the reasons), so its iteration i
+passes again. The read-back returns the copy that iteration i wrote. Only a
+fault of a memory or of the logic can make either fail its CRC. At rate 2/3
+a first pass later than half of ``ITER_MAX`` sends iteration i+1, which can
+fail its CRC where iteration i passed; the codeword then leaves with
+m_error. LATE_FAILURES counts every codeword sent with m_error after an
+iteration passed.
 
 Decision store
 ~~~~~~~~~~~~~~
 
 The store holds one outer half's decisions of steps 0 to K+31 in memory
-bits, memory words and registers that no later half of the codeword reads
-before the store is read back. Outer halves of the first decode that are
-not the output iteration write it, since only their decisions can be read
-back.
+bits and words that no later half of the codeword reads before the store
+is read back. Outer halves of the first decode at rates 1/3 and 1/2 that
+are not the output iteration write it, since only their decisions can be
+read back.
 
 - Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
   ((11 n mod 30) div 5) for the coded bit n at i = pi(n), because 30
@@ -304,11 +308,10 @@ back.
   placed.
 - The decisions of the other steps, the unplaced ones, in increasing step
   order, 32 to a store word: unplaced decision u (counted from 0) is bit
-  u mod 32 of store word u div 32. Store words 0 to 59 are registers in
-  iteration control. Store words 60 to 89 are slot words 1,890 to 1,919
-  and store words 90 to 117 are slot words 2,020 to 2,047. Store word
-  118 + k, for k from 0 to 39, is word 504 + (k mod 8) of extrinsic bank
-  k div 8.
+  u mod 32 of store word u div 32. Store words 0 to 29 are slot words
+  1,890 to 1,919 and store words 30 to 57 are slot words 2,020 to 2,047.
+  Store word 58 + k, for k from 0 to 39, is word 504 + (k mod 8) of
+  extrinsic bank k div 8.
 
 Whether a step is placed depends only on n mod 30, so the pattern repeats
 every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
@@ -328,35 +331,33 @@ enumerates it:
      - 4,534
      - 504
      - 16
-     - none
+     - slot words 1,890 to 1,905
    * - 1/2
      - 7,558
      - 5,039
      - 2,519
      - 79
-     - slot words 1,890 to 1,908
+     - every slot store word, extrinsic words 504 to 511 of banks 0 and 1
+       and 504 to 508 of bank 2
    * - 2/3
      - 10,078
      - 5,039
      - 5,039
-     - 158
-     - every slot and extrinsic store word
+     - 158, against 98
+     - none
 
 The slot store words lie above the largest codeword (1,890 words) and apart
 from the edge metrics of every rate (words 1,920 to 2,019 at rate 2/3), and
 the decoding halves never read bits 31 and 30 or extrinsic words 504 to
-511. The inner half writes whole words with both bits zero. The memory
-words and bits give 8,176 bits at rate 2/3 against the 10,078 decisions, so
-60 register words are the least that the memory plan allows.
+511. The inner half writes whole words with both bits zero.
 
-The registers are a shift register of 60 words in four segments, each
-holding eight bit lanes of every word behind its own clock gate
-(``g_segment[*].u_store_gate``), whose enable is the shift. The lanes stand
-in the edge strips, where their word-to-word nets take little of the
-routing that the band lacks. A new store word enters at word 0 and every word moves up one.
-The read-back first shifts the store until the half's first store word is
-at word 59, and then takes word 59 and shifts once for each store word that
-it uses.
+The memories' free bits and words come to 8,176 bits, against the 10,078
+decisions of rate 2/3, so that rate would need 60 words of registers beside
+them. Laid out in the locked outline, those 1,920 registers did not fit
+(run 42): in the band, global routing found 20% of the die above capacity,
+and in the edge strips the strips' routing overflowed and the clock tree
+reached about 4.4 ns against the insertion limit of 3.5 ns. Rate 2/3 keeps
+release 1.6's rule for a late first pass.
 
 A store reader beside the CRC takes each window's decisions from its buffer
 in step order, two steps a cycle, and packs the unplaced ones. A buffer is
@@ -364,30 +365,30 @@ released once the CRC and the reader have both read it. The reader needs 64
 cycles of a window, while a buffer is filled again only two windows later,
 at least 130 cycles at every rate, so the outer decoder never waits for it
 and no half changes its schedule (the iteration probe, run 42). A word that
-completes goes into the registers at once, or into a queue of four memory
-writes. The remainder after step K+31 is sent one cycle later as a partial
-word. The reader may finish up to 64 cycles after the half completes, so
-its enable lasts until the next half starts. A slot store word is written
-through the loader's store port, after the edge accesses and before the
-symbol streams (section Port scheduling). An extrinsic store word takes
-port 0 of its bank only in a cycle in which the outer half neither writes
-nor issues a merge read on that bank, and never in an inner half. When the
-outer half completes and no read-back follows, the words not yet made or
-written are dropped. A read-back first waits for every store word.
+completes goes into a queue of four memory writes, and the remainder after
+step K+31 is sent one cycle later as a partial word. The reader may finish
+up to 64 cycles after the half completes, so its enable lasts until the next
+half starts. A slot store word is written through the loader's store port,
+after the edge accesses and before the symbol streams (section Port
+scheduling). An extrinsic store word takes port 0 of its bank only in a
+cycle in which the outer half neither writes nor issues a merge read on
+that bank, and never in an inner half. When the outer half completes and no
+read-back follows, the words not yet made or written are dropped. A
+read-back first waits for every store word.
 
 The read-back runs the interleaver's forward generator over the steps as
 in an outer half, reading port 1 of the extrinsic banks, with no merge and
 no write, no window records (the generator never waits for them) and the
 outer decoder stopped. Step t's decision is bit 30 + s of the word of its
 first coded bit at s 0 or 1, or else the next unplaced decision, and steps
-above K+31 read zero. Iteration control fetches the store words in order,
-the registers from word 59 and the memory words through port 0 of their
-memory, and holds the read-back while a word is on its way. The decisions
-enter the window buffers in step order, and the CRC, the output words and
-m_error follow as in an output iteration. load_enable rises when the
-read-back is chosen, as it does in an output iteration's inner half, since
-the slot store words lie above every codeword, so the next codeword may
-load while the read-back runs.
+above K+31 read zero. Iteration control fetches the store words in order
+through port 0 of their memory, each when the one before it is used, and
+holds the read-back while a word is on its way. The decisions enter the
+window buffers in step order, and the CRC, the output words and m_error
+follow as in an output iteration. load_enable rises when the read-back is
+chosen, as it does in an output iteration's inner half, since the slot
+store words lie above every codeword, so the next codeword may load while
+the read-back runs.
 
 Memories
 --------
@@ -877,10 +878,10 @@ slot synchronizer delivers it late) and I the iteration's cycles from the
 table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
 iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
 N. A read-back follows an iteration below ``ITER_MAX`` and takes about
-5,100, 7,700 and 10,500 cycles at rates 1/3, 1/2 and 2/3 with m_ready high,
-from the end of the passing iteration to the last word (the simulator, run
-42), less than any iteration of its rate, so it never takes a codeword past
-N iterations' time. The block does not enforce N: software programs
+5,100 and 7,700 cycles at rates 1/3 and 1/2 with m_ready high, from the end
+of the passing iteration to the last word (the simulator, run 42), less
+than any iteration of its rate, so it never takes a codeword past N
+iterations' time. The block does not enforce N: software programs
 ``ITER_MAX`` from this table. An output that m_ready holds back lengthens the output iteration,
 and the table assumes that it does not.
 
@@ -1580,12 +1581,6 @@ release 1.1 went mostly to clock edges that did no work (run 17). Release
      - From the edge after request_seen rises through the claim and the
        test, until the sequencer is in IDLE with its acknowledge low, and
        during reset
-   * - ``u_iteration_control.u_store.g_segment[*].u_store_gate`` (4,
-       release 1.7)
-     - A segment of the decision store's registers
-     - ``shift | ~rst_n``
-     - For the edge at which a store word enters or the read-back moves
-       the words (section Decision store), and during reset
 
 ``port0_selected`` and ``port1_selected`` are the chip selects registered
 on clk_dec, so each port also sees the edge after every access, with its
@@ -2236,9 +2231,8 @@ alone) take part in no crossing and are left out.
    * - ``u_iteration_control.*``
      - Decision bits of the two output windows, read only while the
        window's full bit, which dec_rst_n clears, is set. The decision
-       store's registers, its write queue's entries and the read-back's
-       collected decisions and fetched word, read only under the store's
-       word counts, queue count and valid bits, which dec_rst_n and every
+       store's write queue entries and fetched word, read only under the
+       queue's count and the store's valid bits, which dec_rst_n and every
        outer start clear.
 
 Edge-metric port

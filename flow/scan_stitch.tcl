@@ -181,30 +181,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend sorted {*}[lmap entry $part {lindex $entry 0}]
   }
 
-  # A decision store lane is a shift register, so its words go in the chain in lane
-  # order: each scan input then joins the net that already feeds the data input, and
-  # no scan wire runs along the edge strips beside the lanes.
-  set lanes [dict create]
-  foreach inst $sorted {
-    if {[regexp {u_store\.g_segment\\?\[(\d+)\\?\]\.lane_word\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> segment word bit]} {
-      dict lappend lanes [list $segment $bit] [list $inst $word]
-    }
-  }
-  set laned {}
-  set placed_lanes {}
-  foreach inst $sorted {
-    if {[regexp {u_store\.g_segment\\?\[(\d+)\\?\]\.lane_word\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> segment word bit]} {
-      set lane [list $segment $bit]
-      if {$lane ni $placed_lanes} {
-        lappend placed_lanes $lane
-        lappend laned {*}[lmap entry [lsort -integer -index 1 [dict get $lanes $lane]] {lindex $entry 0}]
-      }
-    } else {
-      lappend laned $inst
-    }
-  }
-  set sorted $laned
-
   # The last flop drives a port, so it must not be a synchronizer's first stage
   for {set i [expr {[llength $sorted] - 1}]} {$i >= 0 && [is_first_stage [lindex $sorted $i]]} {incr i -1} {}
   if {$i < 0} {

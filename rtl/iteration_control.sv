@@ -4,7 +4,6 @@ module iteration_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_enable,
 
   // CODEWORD HAND-OVER
   input  logic                   cw_loaded,
@@ -95,6 +94,7 @@ module iteration_control
   logic [4:0]     iteration;
   logic           output_iteration;
   logic           repeating;            // second decode after a pass
+  logic           after_pass;           // output iteration follows a pass, rate 2/3
   logic           decode_again;         // 2i within ITER_MAX
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
@@ -128,6 +128,7 @@ module iteration_control
       first_iteration     <= 1'b0;
       output_iteration    <= 1'b0;
       repeating           <= 1'b0;
+      after_pass          <= 1'b0;
       readback            <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
@@ -180,6 +181,7 @@ module iteration_control
             first_iteration    <= 1'b1;
             output_iteration   <= (cw_config[7:4] == 4'd0);
             repeating          <= 1'b0;
+            after_pass         <= 1'b0;
             readback           <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
@@ -220,7 +222,7 @@ module iteration_control
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
-              cw_late_fail  <= repeating & ~crc_pass;
+              cw_late_fail  <= (repeating | after_pass) & ~crc_pass;
               cw_iterations <= iteration;
               state         <= IDLE;
             end else if (crc_pass && !repeating && decode_again) begin
@@ -232,6 +234,15 @@ module iteration_control
               output_iteration   <= (iteration == 5'd1);
               iteration          <= 5'd1;
               first_iteration    <= 1'b1;
+              inner_clock_enable <= 1'b1;
+              state              <= TO_INNER;
+            end else if (crc_pass && !repeating && rate == RATE_2_3) begin
+              // No store holds rate 2/3's decisions, so the next iteration is the output
+              store_cancel       <= 1'b1;
+              after_pass         <= 1'b1;
+              output_iteration   <= 1'b1;
+              iteration          <= iteration + 5'd1;
+              first_iteration    <= 1'b0;
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
             end else if (crc_pass && !repeating) begin
@@ -340,14 +351,15 @@ module iteration_control
   logic        sent_decision_bit;
 
   // The store takes a half's decisions up to 64 cycles after its CRC, so its
-  // enable lasts until the next half or read-back starts.
+  // enable lasts until the next half or read-back starts. Rate 2/3 needs more
+  // words than the memories have free, so it stores nothing.
   logic store_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_half <= 1'b0;
     end else if (outer_start) begin
-      store_half <= ~output_iteration & ~repeating;
+      store_half <= ~output_iteration & ~repeating & (rate != RATE_2_3);
     end else if (readback_start) begin
       store_half <= 1'b0;
     end
@@ -391,8 +403,6 @@ module iteration_control
   decision_store u_store (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_enable       (test_enable),
-    .rate              (rate),
     .start             (outer_start),
     .pair_valid        (pair_valid),
     .pair_unplaced     (pair_unplaced),

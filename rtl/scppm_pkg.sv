@@ -27,10 +27,10 @@ package scppm_pkg;
   // DECISION STORE
   // Steps without a coded bit in entry slot 0 or 1 over one period of the
   // pattern, step k of the period in bit k (specification, section Decision
-  // store).
-  localparam int STORE_REGISTER_WORDS = 60;
+  // store). The store words are 58 free slot words and 40 free extrinsic
+  // words, enough for rates 1/3 and 1/2.
   localparam int STORE_SLOT_WORDS = 58;
-  localparam int STORE_WORDS = 158;
+  localparam int STORE_WORDS = 98;
 
   function automatic logic [19:0] unplaced_pattern(input logic [1:0] rate_code);
     case (rate_code)

@@ -11,6 +11,7 @@ module decision_store
   input  logic [1:0]  pair_unplaced,
   input  logic [1:0]  pair_bits,
   input  logic        pair_last,         // holds step K+31
+  output logic        pair_ready,
   input  logic        cancel,
 
   // READ-BACK
@@ -61,8 +62,6 @@ module decision_store
   logic [6:0]  words_written;
   logic        memory_pending;       // writes waiting
   logic        memory_full;
-  logic        memory_empty;
-  logic [38:0] memory_head;
   logic        memory_to_extrinsic;
   logic [6:0]  memory_index;
   logic [31:0] memory_data;
@@ -146,22 +145,29 @@ module decision_store
   // MEMORY WORDS
   // Store words go to the free slot words, whose port is idle in an outer
   // half, and then to the free extrinsic words, which take only cycles that
-  // the half leaves on their port. Writes queue.
-  register_fifo #(.WIDTH(39), .DEPTH(4)) u_write_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (start | cancel | cancelled),
-    .push      (emit),
-    .push_data ({words_written, emit_word}),
-    .pop       (memory_pending & memory_done),
-    .head      (memory_head),
-    .empty     (memory_empty),
-    .full      (memory_full)
-  );
+  // the half leaves on their port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_pending <= 1'b0;
+    end else if (start || cancel || cancelled) begin
+      memory_pending <= 1'b0;
+    end else if (emit) begin
+      memory_pending <= 1'b1;
+    end else if (memory_done && !read_pending) begin
+      memory_pending <= 1'b0;
+    end
+  end
 
-  assign memory_pending      = ~memory_empty;
-  assign memory_index        = memory_head[38:32];
-  assign memory_data         = memory_head[31:0];
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      memory_index <= words_written;
+      memory_data  <= emit_word;
+    end
+  end
+
+  // The reader waits while a word is written, so a word never meets another.
+  assign pair_ready  = ~memory_pending;
+  assign memory_full = memory_pending;
   assign memory_to_extrinsic = (memory_index >= 7'(SLOT_WORDS));
 
   // READ-BACK
@@ -236,8 +242,8 @@ module decision_store
     if (rst_n) begin
       assert (!(emit && words_written >= 7'(STORE_WORDS)))
         else $error("decision_store: store word %0d beyond the %0d planned", words_written, STORE_WORDS);
-      assert (!(emit && memory_full))
-        else $error("decision_store: store word %0d while four memory writes wait", words_written);
+      assert (!(emit && memory_pending))
+        else $error("decision_store: store word %0d while a memory write waits", words_written);
       assert (!(word_next && !word_valid))
         else $error("decision_store: read-back took a word that is not there");
     end

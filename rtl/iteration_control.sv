@@ -338,6 +338,7 @@ module iteration_control
   logic [1:0]  pair_unplaced;
   logic [1:0]  pair_bits;
   logic        pair_last;
+  logic        pair_ready;
   logic        store_word_valid;
   logic [31:0] store_word_data;
   logic        store_word_next;
@@ -392,6 +393,7 @@ module iteration_control
     .pair_unplaced    (pair_unplaced),
     .pair_bits        (pair_bits),
     .pair_last        (pair_last),
+    .pair_ready       (pair_ready),
     .crc_pass         (crc_pass),
     .finished         (decisions_finished),
     .last_sent        (last_sent)
@@ -408,6 +410,7 @@ module iteration_control
     .pair_unplaced     (pair_unplaced),
     .pair_bits         (pair_bits),
     .pair_last         (pair_last),
+    .pair_ready        (pair_ready),
     .cancel            (store_cancel),
     .prepare           (store_prepare),
     .prepared          (store_prepared),

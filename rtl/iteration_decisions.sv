@@ -28,6 +28,7 @@ module iteration_decisions
   output logic [1:0]  pair_unplaced,
   output logic [1:0]  pair_bits,
   output logic        pair_last,
+  input  logic        pair_ready,
 
   output logic        crc_pass,
   output logic        finished,
@@ -218,7 +219,7 @@ module iteration_decisions
 
   assign store_pattern = unplaced_pattern(rate);
   assign store_period  = pattern_period(rate);
-  assign store_read    = store_enable & ~store_done & window_full[store_step[7]] & ~store_passed[store_step[7]];
+  assign store_read    = store_enable & pair_ready & ~store_done & window_full[store_step[7]] & ~store_passed[store_step[7]];
   assign store_phase_next = (store_phase + 5'd1 == store_period) ? 5'd0 : store_phase + 5'd1;
 
   always_comb begin

@@ -119,8 +119,8 @@ def outcome_holds(outcome, iter_max, result, errors, late):
         return (result.m_error == 0 and LATE_PASS_FIRST <= result.first_pass < iter_max and errors == 0
                 and not late)
     if outcome == "late_after_half":
-        return (result.m_error == 1 and result.late_failure == 1 and 2 * result.first_pass > iter_max
-                and result.output_iteration == result.first_pass + 1)
+        return (late and 2 * result.first_pass > iter_max and result.m_error == 0 and errors == 0
+                and result.output_iteration == result.first_pass and result.iterations_run == result.first_pass)
     if outcome == "again_at_half":
         return (result.m_error == 0 and errors == 0 and late and 2 * result.first_pass == iter_max
                 and result.output_iteration == result.first_pass and result.iterations_run == iter_max)

@@ -215,7 +215,10 @@ def search_lost_take(first, count, workers):
 # iteration 9 or later is decoded one iteration further, to see whether that one passes.
 # --search-late-pass 9000 40 --processes 4 tried seeds 9000 to 9039: 19 pass first in
 # iteration 9 or later (12 of them in 9), each passes again in the next iteration and
-# has no bit errors, and pass_late takes the first, seed 9000.
+# has no bit errors, and pass_late takes the first, seed 9000. Seeds 9040 to 28512, in
+# runs of 2,000 on 6 processes, gave 8,798 first passes in iteration 9 or later, 6 of
+# them in 16, which has no next iteration. Not one of the next iterations failed, so no
+# vector has a late first pass on this channel whose next iteration fails.
 LATE_PASS_CHANNEL = (2, 1, 1.75, 0.05)
 LATE_PASS_FIRST = 9
 LATE_PASS_ITER_MAX = 16
@@ -235,8 +238,11 @@ def search_late_pass(first, count, workers):
         for seed, first_pass, late, errors in pool.imap(late_pass_verdict, range(first, first + count)):
             first_passes[first_pass] += 1
             if first_pass >= LATE_PASS_FIRST:
-                print("seed %d: first pass in iteration %d, next iteration %s, %d bit errors" % (
-                    seed, first_pass, "fails" if late else "passes", errors), flush=True)
+                following = "next iteration %s" % ("fails" if late else "passes")
+                if first_pass == LATE_PASS_ITER_MAX:
+                    following = "no next iteration"
+                print("seed %d: first pass in iteration %d, %s, %d bit errors" % (
+                    seed, first_pass, following, errors), flush=True)
     print("first passes of %d codewords: %s" % (count, ", ".join(
         "%s %d" % ("none" if iteration == 0 else "iteration %d" % iteration, first_passes[iteration])
         for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))))

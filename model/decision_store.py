@@ -1,8 +1,8 @@
 """Layout of the decision store, and a store built from random decisions and read back.
 Run `python3 model/decision_store.py`. It must fail with --slot-from-index, which takes an
 entry's slot as (n div 5) mod 6, with --drop-store-word J, which never writes store word J
-(120 is a slot word at rate 2/3), and with --upper-slot-word 2000, which puts store words
-130 to 157 on outer edge words."""
+(70 is an extrinsic word at rate 1/2), and with --upper-slot-word 2000, which puts store
+words 30 to 57 on outer edge words at rate 1/2."""
 
 import argparse
 import os
@@ -16,10 +16,11 @@ import scppm_model as model
 
 RATE_LABELS = ("1/3", "1/2", "2/3")
 PERIODS = (10, 15, 20)
-STORE_REGISTERS = 100
-STORE_WORDS_LIMIT = 158
+STORE_WORDS_LIMIT = 98
+SLOT_STORE_WORDS = 58
 CODEWORD_WORDS = 1890
-UPPER_STORE_WORD = 130
+UPPER_STORE_WORD = 30
+EXTRINSIC_STORE_WORD = 504
 SLOT_MEMORY_WORDS = 4 * model.SLOT_BANK_WORDS
 VECTORS_PER_RATE = 4
 SEED = 14
@@ -48,8 +49,14 @@ def index_slot(n):
 
 def store_slot_word(j, upper=2020):
     if j < UPPER_STORE_WORD:
-        return CODEWORD_WORDS + (j - STORE_REGISTERS)
+        return CODEWORD_WORDS + j
     return upper + (j - UPPER_STORE_WORD)
+
+
+# bank and word of store word j from 58
+def store_extrinsic_word(j):
+    k = j - SLOT_STORE_WORDS
+    return k // 8, EXTRINSIC_STORE_WORD + k % 8
 
 
 def edge_words(fmt):
@@ -75,7 +82,7 @@ class Layout:
         self.unplaced = self.first_placed[:self.steps] < 0
         self.unplaced_steps = np.flatnonzero(self.unplaced)
         self.store_words = -(-len(self.unplaced_steps) // 32)
-        self.slot_words = [store_slot_word(j, upper) for j in range(STORE_REGISTERS, self.store_words)]
+        self.slot_words = [store_slot_word(j, upper) for j in range(min(self.store_words, SLOT_STORE_WORDS))]
 
         # steps that hold coded bits 0 to 29
         self.period = int(np.flatnonzero(fmt.coded_index[:, 0] == 30)[0])
@@ -110,7 +117,9 @@ def layout_checks(layout, checks):
     sizes = (layout.steps, layout.steps - len(layout.unplaced_steps), len(layout.unplaced_steps), layout.store_words)
     checks.expect(sizes == STORE_SIZES[fmt.rate_code], "rate %s: sizes %s, the specification's table has %s" % (
         label, sizes, STORE_SIZES[fmt.rate_code]))
-    checks.expect(layout.store_words <= STORE_WORDS_LIMIT, "rate %s: %d store words" % (label, layout.store_words))
+    checks.expect((layout.store_words <= STORE_WORDS_LIMIT) == fmt.stored,
+                  "rate %s: %d store words against %d, and the model %s it" % (
+                      label, layout.store_words, STORE_WORDS_LIMIT, "stores" if fmt.stored else "does not store"))
     used = set(layout.slot_words)
     checks.expect(len(used) == len(layout.slot_words), "rate %s: two store words share a slot word" % label)
     checks.expect(min(used, default=CODEWORD_WORDS) >= CODEWORD_WORDS, "rate %s: store in codeword words" % label)
@@ -126,10 +135,9 @@ def layout_checks(layout, checks):
 def build(layout, slot, decisions, rng, dropped):
     fmt = layout.fmt
 
-    # memories and registers as the previous halves left them, bits 31 and 30 cleared by the inner half
+    # memories as the previous halves left them, bits 31 and 30 cleared by the inner half
     ext = rng.integers(0, 1 << 30, size=(model.EXT_BANKS, model.EXT_BANK_WORDS), dtype=np.int64)
     slot_memory = rng.integers(0, 1 << 32, size=SLOT_MEMORY_WORDS, dtype=np.int64)
-    registers = [int(word) for word in rng.integers(0, 1 << 32, size=STORE_REGISTERS, dtype=np.int64)]
 
     # outer half merges in backward order
     for t in model.backward_order(fmt.steps, model.OUTER_WINDOW_STEPS):
@@ -151,28 +159,24 @@ def build(layout, slot, decisions, rng, dropped):
     for j, word in enumerate(model.slots_to_words(bits)):
         if j == dropped:
             continue
-        if j < STORE_REGISTERS:
-            registers = [word] + registers[:-1]
-        else:
+        if j < SLOT_STORE_WORDS:
             slot_memory[store_slot_word(j, layout.upper)] = word
+        else:
+            ext[store_extrinsic_word(j)] = word
 
     # the half's edge metrics
     for word in edge_words(fmt):
         slot_memory[word] = int(rng.integers(0, 1 << 32))
-    return ext, slot_memory, registers
+    return ext, slot_memory
 
 
-def read_back(layout, slot, ext, slot_memory, registers):
-    registers = list(registers)
-    for _ in range(STORE_REGISTERS - min(layout.store_words, STORE_REGISTERS)):
-        registers = [0] + registers[:-1]
+def read_back(layout, slot, ext, slot_memory):
     store = []
     for j in range(layout.store_words):
-        if j < STORE_REGISTERS:
-            store.append(registers[-1])
-            registers = [0] + registers[:-1]
-        else:
+        if j < SLOT_STORE_WORDS:
             store.append(int(slot_memory[store_slot_word(j, layout.upper)]))
+        else:
+            store.append(int(ext[store_extrinsic_word(j)]))
 
     decisions = np.zeros(layout.steps, dtype=np.int64)
     unplaced = 0
@@ -205,13 +209,15 @@ def main():
     for layout in layouts:
         layout_checks(layout, checks)
         used = layout.slot_words
-        if not used:
-            words = "none"
-        elif len(used) > UPPER_STORE_WORD - STORE_REGISTERS:
+        if not layout.fmt.stored:
+            words = "none, rate not stored"
+        elif len(used) > UPPER_STORE_WORD:
             words = "%d to %d, %d to %d" % (used[0], store_slot_word(UPPER_STORE_WORD - 1),
                                             store_slot_word(UPPER_STORE_WORD, layout.upper), used[-1])
         else:
             words = "%d to %d" % (used[0], used[-1])
+        if layout.fmt.stored and layout.store_words > SLOT_STORE_WORDS:
+            words += ", extrinsic words of store words %d to %d" % (SLOT_STORE_WORDS, layout.store_words - 1)
         print("%-5s %13d %7d %9d %12d   %s" % (
             RATE_LABELS[layout.fmt.rate_code], layout.steps, layout.steps - len(layout.unplaced_steps),
             len(layout.unplaced_steps), layout.store_words, words))
@@ -221,8 +227,11 @@ def main():
     print("Read-back of %d random decision vectors a rate" % VECTORS_PER_RATE)
     for layout in layouts:
         label = RATE_LABELS[layout.fmt.rate_code]
+        if not layout.fmt.stored:
+            print("  rate %s: not stored, %d store words against %d" % (label, layout.store_words, STORE_WORDS_LIMIT))
+            continue
         if layout.store_words > STORE_WORDS_LIMIT:
-            checks.expect(False, "rate %s: %d store words can't be built" % (label, layout.store_words))
+            print("  rate %s: %d store words can't be built" % (label, layout.store_words))
             continue
         wrong = []
         for _ in range(VECTORS_PER_RATE):
@@ -240,12 +249,6 @@ def main():
         pattern = layout.pattern()
         print("  rate %s: period %d, %d'b%s" % (RATE_LABELS[layout.fmt.rate_code], layout.period, layout.period,
                                               "".join(str(int(bit)) for bit in pattern[::-1])))
-    print()
-    print("Unplaced steps of CRC group g, step 16g+k in bit k")
-    print("%-5s %15s %7s %9s" % ("Rate", "16g mod period", "Mask", "Unplaced"))
-    for layout in layouts:
-        for offset, mask, count in layout.group_masks():
-            print("%-5s %15d  0x%04x %9d" % (RATE_LABELS[layout.fmt.rate_code], offset, mask, count))
     print()
 
     if checks.failed:

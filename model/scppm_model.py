@@ -60,6 +60,8 @@ class Format:
         self.outer_windows = -(-self.steps // OUTER_WINDOW_STEPS)
         self.output_words = -(-self.info_bits // 32)
         self.name = "ppm%d_%s" % (self.order, RATE_NAMES[rate_code])
+        # rate 2/3's unplaced decisions need more store words than the memories have free
+        self.stored = rate_code != 2
 
         # coded bit of each step output, -1 where punctured
         pattern = PUNCTURE_PATTERNS[rate_code]
@@ -364,8 +366,9 @@ class Decoder:
 
     # A first pass in iteration i is decoded a second time up to i where 2i fits in
     # ITER_MAX, and otherwise read back from the decision store with no further
-    # iteration. The second decode keeps the extrinsic memory and the edge metrics that
-    # the first left, as the RTL does, and must give the passing decisions again.
+    # iteration, at rates 1/3 and 1/2. Rate 2/3 has no store and sends iteration i+1.
+    # The second decode keeps the extrinsic memory and the edge metrics that the first
+    # left, as the RTL does, and must give the passing decisions again.
     def decode(self, slot_words):
         self.load(slot_words)
         result = Result()
@@ -388,6 +391,11 @@ class Decoder:
             result.iterations_run += iteration
             if not np.array_equal(decisions, passing):
                 raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
+        elif passed and iteration < self.iter_max and not self.fmt.stored:
+            iteration += 1
+            decisions, passed = self.iteration(iteration)
+            result.passes.append(passed)
+            result.iterations_run = iteration
 
         result.output_iteration = iteration
         result.m_error = 0 if passed else 1
@@ -632,6 +640,8 @@ def expected_iterations(case):
         first_pass = after_pass - 1
         if 2 * first_pass <= iter_max:
             return first_pass, 2 * first_pass
+        if not format_from_config(case["config"]).stored:
+            return after_pass, after_pass
         return first_pass, first_pass
     raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 

@@ -250,145 +250,53 @@ Iterations and output
 
 One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
-order, and the iteration passes if it ends at zero. Every outer half also
-keeps its decisions in the decision store (section Decision store). The
-first iteration that passes, iteration i, and ``ITER_MAX`` decide the
-output:
+order, and the iteration passes if it ends at zero. The first iteration
+that passes, iteration i, and ``ITER_MAX`` decide the output iteration:
 
 - If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
   time from its first iteration, and iteration i of the second decode is
   the output iteration.
-- If i is below ``ITER_MAX`` and 2i is above it, at rates 1/3 and 1/2 the
-  decisions of iteration i are read back from the decision store and sent,
-  and no further iteration runs. At rate 2/3 iteration i+1 is the output
-  iteration, because no store has room for its decisions.
+- If i is below ``ITER_MAX`` and 2i is above it, iteration i+1 is the output
+  iteration.
 - If no iteration below ``ITER_MAX`` passes, iteration ``ITER_MAX`` is the
   output iteration.
 
-The output iteration's outer half, or the read-back, streams the K
-information decisions out. Decision t is bit t mod 32 of output word
-t div 32. The last word is filled with zeros above K, and carries m_last.
-m_error is high on the last word when the output's CRC failed: the output
-iteration's own CRC, or for a read-back the CRC run again over the K+32
-decisions read back. ``ITER_MAX`` is programmed from 1 to 16, and at 1 the
-first iteration is the output iteration.
+The output iteration's outer half streams the K information decisions out.
+Decision t is bit t mod 32 of output word t div 32. The last word is filled
+with zeros above K, and carries m_last. m_error is high on the last word
+when the output iteration's own CRC failed. ``ITER_MAX`` is programmed from
+1 to 16, and at 1 the first iteration is the output iteration.
 
-A codeword runs 2i, i, i+1 or ``ITER_MAX`` iterations by these rules, never
-more than ``ITER_MAX``. A read-back follows an iteration below ``ITER_MAX`` and
-takes fewer cycles than an iteration, so the table of section ITER_MAX
-keeps the rate for every first pass.
+A codeword takes 2i, i+1 or ``ITER_MAX`` iterations by these rules, never
+more than ``ITER_MAX``, so the table of section ITER_MAX keeps the rate for
+every first pass.
 
-The second decode and the read-back send the decisions that passed, bit
-for bit. The second decode repeats them because what the memories and the
-decoder's registers hold before a codeword's first iteration can't reach
-its decoding (section End of a test lists the reasons), so its iteration i
-passes again. The read-back returns the copy that iteration i wrote. Only a
-fault of a memory or of the logic can make either fail its CRC. At rate 2/3
-a first pass later than half of ``ITER_MAX`` sends iteration i+1, which can
-fail its CRC where iteration i passed; the codeword then leaves with
-m_error. LATE_FAILURES counts every codeword sent with m_error after an
-iteration passed.
+The second decode gives the decisions that passed, bit for bit, because
+what the memories and the decoder's registers hold before a codeword's
+first iteration can't reach its decoding (section End of a test lists the
+reasons). Its iteration i therefore passes again, and only a fault of a
+memory or of the logic can make it fail. A first pass later than half of
+``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
+fail its CRC where iteration i passed. Such a codeword leaves with m_error,
+and LATE_FAILURES counts it with any second decode that fails. At
+``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15,
+and in general from the whole part of ``ITER_MAX`` / 2, plus one, to
+``ITER_MAX`` - 1.
+At PPM-16, rate 1/2 on 16 lanes and ``ITER_MAX`` 16 the model found no
+such codeword, and none lost, among 200 codewords at 1.75 and 200 at 1.8
+signal photons with 0.05 background photons a slot, where the first passes
+spread from iteration 6 to 14 (run 40, model/iteration_cost.py).
 
-Decision store
-~~~~~~~~~~~~~~
-
-The store holds one outer half's decisions of steps 0 to K+31 in memory
-bits and words that no later half of the codeword reads before the store
-is read back. Outer halves of the first decode at rates 1/3 and 1/2 that
-are not the output iteration write it, since only their decisions can be
-read back.
-
-- Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
-  ((11 n mod 30) div 5) for the coded bit n at i = pi(n), because 30
-  divides 15,120 and 210. When the outer half merges the extrinsic of a
-  coded bit with s equal to 0 or 1, the merged word also takes the
-  decision of that coded bit's step in bit 30 + s. Every entry is merged
-  once an outer half, so after the half each such bit holds the decision of
-  the step that owns its entry. A step with a coded bit at s 0 or 1 is
-  placed.
-- The decisions of the other steps, the unplaced ones, in increasing step
-  order, 32 to a store word: unplaced decision u (counted from 0) is bit
-  u mod 32 of store word u div 32. Store words 0 to 29 are slot words
-  1,890 to 1,919 and store words 30 to 57 are slot words 2,020 to 2,047.
-  Store word 58 + k, for k from 0 to 39, is word 504 + (k mod 8) of
-  extrinsic bank k div 8.
-
-Whether a step is placed depends only on n mod 30, so the pattern repeats
-every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
-enumerates it:
-
-.. list-table:: Decision store sizes
-   :header-rows: 1
-
-   * - Rate
-     - Steps 0 to K+31
-     - Placed
-     - Unplaced
-     - Store words
-     - Memory words used
-   * - 1/3
-     - 5,038
-     - 4,534
-     - 504
-     - 16
-     - slot words 1,890 to 1,905
-   * - 1/2
-     - 7,558
-     - 5,039
-     - 2,519
-     - 79
-     - every slot store word, extrinsic words 504 to 511 of banks 0 and 1
-       and 504 to 508 of bank 2
-   * - 2/3
-     - 10,078
-     - 5,039
-     - 5,039
-     - 158, against 98
-     - none
-
-The slot store words lie above the largest codeword (1,890 words) and apart
-from the edge metrics of every rate (words 1,920 to 2,019 at rate 2/3), and
-the decoding halves never read bits 31 and 30 or extrinsic words 504 to
-511. The inner half writes whole words with both bits zero.
-
-The memories' free bits and words come to 8,176 bits, against the 10,078
-decisions of rate 2/3, so that rate would need 60 words of registers beside
-them. Laid out in the locked outline, those 1,920 registers did not fit
-(run 42): in the band, global routing found 20% of the die above capacity,
-and in the edge strips the strips' routing overflowed and the clock tree
-reached about 4.4 ns against the insertion limit of 3.5 ns. Rate 2/3 keeps
-release 1.6's rule for a late first pass.
-
-A store reader beside the CRC takes each window's decisions from its buffer
-in step order, two steps a cycle, and packs the unplaced ones. A buffer is
-released once the CRC and the reader have both read it. The reader needs 64
-cycles of a window, while a buffer is filled again only two windows later,
-at least 130 cycles at every rate, so the outer decoder never waits for it
-and no half changes its schedule (the iteration probe, run 42). A word that
-completes goes into a queue of four memory writes, and the remainder after
-step K+31 is sent one cycle later as a partial word. The reader may finish
-up to 64 cycles after the half completes, so its enable lasts until the next
-half starts. A slot store word is written through the loader's store port,
-after the edge accesses and before the symbol streams (section Port
-scheduling). An extrinsic store word takes port 0 of its bank only in a
-cycle in which the outer half neither writes nor issues a merge read on
-that bank, and never in an inner half. When the outer half completes and no
-read-back follows, the words not yet made or written are dropped. A
-read-back first waits for every store word.
-
-The read-back runs the interleaver's forward generator over the steps as
-in an outer half, reading port 1 of the extrinsic banks, with no merge and
-no write, no window records (the generator never waits for them) and the
-outer decoder stopped. Step t's decision is bit 30 + s of the word of its
-first coded bit at s 0 or 1, or else the next unplaced decision, and steps
-above K+31 read zero. Iteration control fetches the store words in order
-through port 0 of their memory, each when the one before it is used, and
-holds the read-back while a word is on its way. The decisions enter the
-window buffers in step order, and the CRC, the output words and m_error
-follow as in an output iteration. load_enable rises when the read-back is
-chosen, as it does in an output iteration's inner half, since the slot
-store words lie above every codeword, so the next codeword may load while
-the read-back runs.
+The decisions that passed can't be kept instead. No memory has room for
+the K decisions (10,046 bits at rate 2/3) through the outer half that makes
+them at PPM-16, because the slot banks still hold the codeword for a
+further inner half and every extrinsic entry is still needed if the CRC
+fails. Whole free words come to 58 slot words and 40 extrinsic words at
+rate 2/3, and the spare bits of all ten macros to about 8,700. A store of
+314 words of 32 bits in scan flops was laid out in the locked outline: it
+raised the planned utilization from 50.87% to 73.6%, global routing found
+62% of the die above what detailed routing can fill, and the clock tree
+reached 4.06 ns against the 3.5 ns insertion limit (run 39).
 
 Memories
 --------
@@ -405,14 +313,12 @@ Every SRAM is reached through a wrapper (``sram_512x32``, ``sram_256x32``).
    * - ``u_slot_ram0`` to ``u_slot_ram3``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Slot word w at address w div 4 of bank w mod 4. Edge metrics in words
-       1,920 to 2,019 (addresses 480 to 504), decision store words in 1,890
-       to 1,919 and 2,020 to 2,047.
+       1,920 to 2,047 (addresses 480 to 511).
      - Port 0 only. Port 1 is deselected.
    * - ``u_ext_ram0`` to ``u_ext_ram4``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Extrinsic entry i at bank i mod 5, address i div 30, bits 5s+4 to 5s
-       with s = (i div 5) mod 6. Bits 31 and 30 and words 504 to 511 hold
-       decisions of the last outer half (section Decision store).
+       with s = (i div 5) mod 6. Bits 31 and 30 are zero.
      - Port 0 writes, and reads when it does not write. Port 1 reads.
    * - ``u_metric_ram``
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -468,8 +374,8 @@ Unit structure
    * - Iteration control
      - ``iteration_control``
      - Half-iteration sequencing, clock-gate enables, the metric memory
-       multiplexer, decision reordering, CRC-32, early stop, the decision
-       store and its read-back, and the output stream.
+       multiplexer, decision reordering, CRC-32, early stop and the output
+       stream.
    * - AHB-Lite registers
      - ``ahb_registers``
      - Configuration, status and counters on HCLK, with both halves of every
@@ -570,8 +476,7 @@ same order as its consumer, so no stream carries an address.
      - Window 0 from its last step down, then window 1, and so on
    * - Outer extrinsics
      - outer, interleaver
-     - 3 extrinsic values, punctured entries ignored, and the step's
-       decision for the decision store
+     - 3 extrinsic values; punctured entries are ignored
      - As the outer backward priors
    * - Decisions
      - outer, iteration control
@@ -596,7 +501,6 @@ Port scheduling
 Slot memory, port 0 of each bank, in order of priority:
 
 #. Edge-metric reads and writes.
-#. A decision store word's write or read, one at a time.
 #. The forward and backward slot streams, which alternate cycle by cycle.
 #. Writes of the slot stream.
 
@@ -618,11 +522,6 @@ Extrinsic memory, outer half:
 - A forward read of a word that port 0 writes in the same cycle is held for
   one cycle. No bank ever reads and writes one word in one cycle, and an
   assertion in the interleaver checks this.
-- A decision store word's write takes port 0 of its bank in a cycle that
-  neither of the above uses on that bank.
-
-In a read-back port 1 serves the forward walk and port 0 the store words'
-reads.
 
 Read-merge-write
 ~~~~~~~~~~~~~~~~
@@ -631,9 +530,8 @@ The backward read of an outer step is also the merge read of its entries.
 The interleaver keeps every word that it has read this way, with its bank,
 address and entry, in a table until the word is written. When a merged word
 is written, every other table entry for the same bank and address takes the
-whole written word, bits 31 and 30 included. A merged word is therefore
-built from the newest contents of its word, and replaces only its own entry
-and, for an entry in slot 0 or 1, its decision bit. Two entries of one word can be
+written entry too. A merged word is therefore built from the newest contents
+of its word, and replaces only its own entry. Two entries of one word can be
 read as few as eight cycles apart, across a window edge at rate 1/3, so this
 table is required, not an optimization.
 
@@ -877,12 +775,8 @@ the codeword's slot word count (its load can't overlap a decoding when the
 slot synchronizer delivers it late) and I the iteration's cycles from the
 table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
 iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
-N. A read-back follows an iteration below ``ITER_MAX`` and takes about
-5,100 and 7,700 cycles at rates 1/3 and 1/2 with m_ready high, from the end
-of the passing iteration to the last word (the simulator, run 42), less
-than any iteration of its rate, so it never takes a codeword past N
-iterations' time. The block does not enforce N: software programs
-``ITER_MAX`` from this table. An output that m_ready holds back lengthens the output iteration,
+N. The block does not enforce it: software programs ``ITER_MAX`` from this
+table. An output that m_ready holds back lengthens the output iteration,
 and the table assumes that it does not.
 
 .. list-table:: Largest ITER_MAX, schedule model
@@ -1229,8 +1123,7 @@ We rely on these facts from the sections above:
   every word 0 to C-1 of a codeword before iteration control takes it,
   since a codeword counts as loaded only once its write buffer is empty,
   and the inner decoder's symbol streams read no other word. Words C to
-  1,889 are never read, and the read-back reads words 1,890 to 1,919 and
-  2,020 to 2,047 only after the outer half before it wrote them.
+  1,919 are never read.
 - Edge metrics (sections Sliding windows and Edge metrics). The first
   iteration starts every window from all zeros and reads no edge. In a
   later iteration window w reads edge w+1, which window w+1 wrote in the
@@ -1239,8 +1132,7 @@ We rely on these facts from the sections above:
   In the first iteration the interleaver delivers zero priors without
   reading the memory, and the inner half writes every word 0 to 503 of
   every bank whole before the outer half reads any. A merged word takes
-  its other entries from that word. The read-back reads bits 31 and 30 and
-  words 504 to 511 only after the outer half before it wrote them.
+  its other entries from that word. Words 504 to 511 are never read.
 - Metric memory (section Sliding windows). The backward recursion of a
   window reads only the metrics that the forward recursion wrote for that
   window in the same half.
@@ -1717,8 +1609,7 @@ of the loader's work in hand:
   the write buffer, and ``s_ready != (load_enable & (buffer_count < 4))``;
 - in ``slot_loader``: either symbol stream running, ``inner_start``, an
   edge-metric read or write request, an edge-metric read or write in
-  flight, a decision store request or access in flight (release 1.7), a
-  stream read in flight, and any slot-memory select.
+  flight, a stream read in flight, and any slot-memory select.
 
 Which registers change, and when the clock must run:
 
@@ -1761,8 +1652,7 @@ Which registers change, and when the clock must run:
   runs in every shift cycle, as before.
 
 What wakes the clock, then, is s_valid, ``inner_start``, a decoder's
-edge-metric request, a decision store request, a change of load_enable
-(through the s_ready term),
+edge-metric request, a change of load_enable (through the s_ready term),
 the clk_dec reset and scan_en. The gate probe (``make eco-gate-check`` at
 tag v1.1, ``make gate-check`` for every gate since 1.2)
 counts the closed cycles in five bench runs; run 15 gives the figures.
@@ -2230,10 +2120,7 @@ alone) take part in no crossing and are left out.
        decoder, used only under valid bits and counts that dec_rst_n clears.
    * - ``u_iteration_control.*``
      - Decision bits of the two output windows, read only while the
-       window's full bit, which dec_rst_n clears, is set. The decision
-       store's write queue entries and fetched word, read only under the
-       queue's count and the store's valid bits, which dec_rst_n and every
-       outer start clear.
+       window's full bit, which dec_rst_n clears, is set.
 
 Edge-metric port
 ~~~~~~~~~~~~~~~~

@@ -34,66 +34,6 @@ dict for {key ys} $strips {
 }
 puts "strips: [llength $blockages] partial blockages at $::env(STRIP_DENSITY)% during global placement"
 
-# DECODER RESET SYNCHRONIZER
-# Its output reaches every clk_dec register with an asynchronous reset, and
-# through the clock gates' enables it is checked against the early clock at the
-# gates, so it stands fixed beside the middle of the band, as the plan has it. Left
-# free, the placer has drawn it to the reset pin at the west edge, and the gates'
-# enables then missed by 1.4 ns.
-set core [$block getCoreArea]
-set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set sync_cells [lsort [lmap inst [$block getInsts] {
-  if {![string match "u_dec_reset_sync.*" [$inst getName]]} continue
-  set inst
-}]]
-# two flops, the test bypass and the tie cell of the first flop's data
-if {[llength $sync_cells] < 3 || [llength $sync_cells] > 4} {
-  stop_flow "expected the decoder reset synchronizer's three or four cells, found [llength $sync_cells]"
-}
-set sync_row ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] <= $center_y && [$box yMax] > $center_y && [$box xMin] <= $center_x && [$box xMax] > $center_x} {
-    set sync_row $row
-  }
-}
-if {$sync_row eq ""} {
-  stop_flow "no row at the middle of the core for the decoder reset synchronizer"
-}
-set site [[$sync_row getSite] getWidth]
-set origin [[$sync_row getBBox] xMin]
-set x [expr {$origin + (($center_x - $origin) / $site) * $site}]
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-    set ibox [$inst getBBox]
-    if {[$ibox yMin] < [[$sync_row getBBox] yMax] && [$ibox yMax] > [[$sync_row getBBox] yMin]} {
-      lappend fixed [list [$ibox xMin] [$ibox xMax]]
-    }
-  }
-}
-foreach inst $sync_cells {
-  set width [[$inst getMaster] getWidth]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach interval $fixed {
-      lassign $interval low high
-      if {$x < $high && $x + $width > $low} {
-        set x [expr {$origin + (($high - $origin + $site - 1) / $site) * $site}]
-        set moved 1
-      }
-    }
-  }
-  $inst setOrient [$sync_row getOrient]
-  $inst setLocation $x [[$sync_row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  lappend fixed [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
-}
-puts "decoder reset synchronizer: fixed at [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] um"
-
 # PLACEMENT
 # Timing-driven, with the clocks still ideal. The scan inputs are still open, so the
 # chains do not pull on the placement; they are stitched by place afterwards.

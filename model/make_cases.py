@@ -15,8 +15,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8",
-               "late_fail_max10", "late_fail_max16"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8", "late_fail_max10"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -45,15 +44,7 @@ CASES = [
     ("late_fail_max9", 2, 1, 9, 1.3, 0.01, 123157, "late_after_half"),
     ("never_pass_ppm8", 1, 1, 15, 0.0, 0.2, 115, "never"),
     ("late_fail_max10", 2, 1, 10, 1.3, 0.01, 123157, "again_at_half"),
-    ("late_fail_max16", 2, 1, 16, 1.70, 0.05, 50334, "late_after_half"),
 ]
-
-# Slot weights that a case takes in place of the channel's own. late_fail_max16 is
-# decoded at W 18 on a channel whose pulse slots are detected with probability
-# 1 - e^-1.75 and empty ones with 1 - e^-0.05. There, seeds 50,000 to 50,503 gave 324
-# first passes in iterations 9 to 15 and six whose next iteration fails (50,191,
-# 50,242, 50,292, 50,334, 50,371 and 50,414); seed 50,334 first passes in iteration 10.
-CASE_WEIGHTS = {"late_fail_max16": 18}
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,
 # background). The seed of late_fail came from --search-late-failure 1140 --processes 8,
@@ -93,9 +84,8 @@ def words_changed_by_lost_take(fmt, weight, iter_max, slot_words, result):
     return sum(word != other for word, other in zip(result.output, lost.output))
 
 
-def decode(fmt, iter_max, signal, background, seed, weight=None):
-    if weight is None:
-        weight = model.channel_weight(signal, background)
+def decode(fmt, iter_max, signal, background, seed):
+    weight = model.channel_weight(signal, background)
     info, slot_words = model.make_codeword(fmt, signal, background, seed)
     result = model.Decoder(fmt, weight, iter_max).decode(slot_words)
     errors = int((result.decisions[:fmt.info_bits] != info).sum())
@@ -129,8 +119,8 @@ def outcome_holds(outcome, iter_max, result, errors, late):
         return (result.m_error == 0 and LATE_PASS_FIRST <= result.first_pass < iter_max and errors == 0
                 and not late)
     if outcome == "late_after_half":
-        return (late and 2 * result.first_pass > iter_max and result.m_error == 0 and errors == 0
-                and result.output_iteration == result.first_pass and result.iterations_run == result.first_pass)
+        return (result.m_error == 1 and result.late_failure == 1 and 2 * result.first_pass > iter_max
+                and result.output_iteration == result.first_pass + 1)
     if outcome == "again_at_half":
         return (result.m_error == 0 and errors == 0 and late and 2 * result.first_pass == iter_max
                 and result.output_iteration == result.first_pass and result.iterations_run == iter_max)
@@ -225,10 +215,7 @@ def search_lost_take(first, count, workers):
 # iteration 9 or later is decoded one iteration further, to see whether that one passes.
 # --search-late-pass 9000 40 --processes 4 tried seeds 9000 to 9039: 19 pass first in
 # iteration 9 or later (12 of them in 9), each passes again in the next iteration and
-# has no bit errors, and pass_late takes the first, seed 9000. Seeds 9040 to 28512, in
-# runs of 2,000 on 6 processes, gave 8,798 first passes in iteration 9 or later, 6 of
-# them in 16, which has no next iteration. Not one of the next iterations failed, so no
-# vector has a late first pass on this channel whose next iteration fails.
+# has no bit errors, and pass_late takes the first, seed 9000.
 LATE_PASS_CHANNEL = (2, 1, 1.75, 0.05)
 LATE_PASS_FIRST = 9
 LATE_PASS_ITER_MAX = 16
@@ -248,11 +235,8 @@ def search_late_pass(first, count, workers):
         for seed, first_pass, late, errors in pool.imap(late_pass_verdict, range(first, first + count)):
             first_passes[first_pass] += 1
             if first_pass >= LATE_PASS_FIRST:
-                following = "next iteration %s" % ("fails" if late else "passes")
-                if first_pass == LATE_PASS_ITER_MAX:
-                    following = "no next iteration"
-                print("seed %d: first pass in iteration %d, %s, %d bit errors" % (
-                    seed, first_pass, following, errors), flush=True)
+                print("seed %d: first pass in iteration %d, next iteration %s, %d bit errors" % (
+                    seed, first_pass, "fails" if late else "passes", errors), flush=True)
     print("first passes of %d codewords: %s" % (count, ", ".join(
         "%s %d" % ("none" if iteration == 0 else "iteration %d" % iteration, first_passes[iteration])
         for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))))
@@ -282,7 +266,7 @@ def main():
         if arguments.names and name not in arguments.names:
             continue
         fmt = model.Format(ppm, rate)
-        weight, slot_words, result, errors = decode(fmt, iter_max, signal, background, seed, CASE_WEIGHTS.get(name))
+        weight, slot_words, result, errors = decode(fmt, iter_max, signal, background, seed)
         late = next_iteration_fails(fmt, weight, iter_max, slot_words, result)
         holds = outcome_holds(outcome, iter_max, result, errors, late)
         if outcome == "take":

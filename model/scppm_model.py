@@ -60,8 +60,6 @@ class Format:
         self.outer_windows = -(-self.steps // OUTER_WINDOW_STEPS)
         self.output_words = -(-self.info_bits // 32)
         self.name = "ppm%d_%s" % (self.order, RATE_NAMES[rate_code])
-        # rate 2/3's unplaced decisions need more store words than the memories have free
-        self.stored = rate_code != 2
 
         # coded bit of each step output, -1 where punctured
         pattern = PUNCTURE_PATTERNS[rate_code]
@@ -324,15 +322,11 @@ class Decoder:
     def ext_image(self):
         entries = self.ext.reshape(EXT_WORDS_USED, 6, EXT_BANKS) & 31
         words = (entries << (5 * np.arange(6))[None, :, None]).sum(axis=1)
-        stored = self.stored.reshape(EXT_WORDS_USED, 6, EXT_BANKS)
-        words |= (stored[:, 0] << 30) | (stored[:, 1] << 31)
         image = np.zeros((EXT_BANKS, EXT_BANK_WORDS), dtype=np.int64)
         image[:, :EXT_WORDS_USED] = words.T
         return [int(word) for word in image.reshape(-1)]
 
-    # Unwritten words, the edge region before its first write included, read as zero.
-    # Store words in the slot memory are left out, because the schedule decides which
-    # of them an outer half writes before it ends.
+    # unwritten words, the edge region before its first write included, read as zero
     def slot_image(self):
         memory = np.zeros(4 * SLOT_BANK_WORDS, dtype=np.int64)
         memory[:len(self.slot_words)] = self.slot_words
@@ -349,7 +343,6 @@ class Decoder:
         slots = words_to_slots(slot_words).reshape(fmt.symbols, fmt.order)
         self.likelihood = slots * self.weight
         self.ext = np.zeros(CODED_BITS, dtype=np.int64)
-        self.stored = np.zeros(CODED_BITS, dtype=np.int64)
         self.inner_edges = [0] * INNER_WINDOWS
         self.outer_edges = [(0, 0, 0)] * fmt.outer_windows
 
@@ -365,10 +358,9 @@ class Decoder:
         return [self.iteration(iteration)[1] for iteration in range(1, count + 1)]
 
     # A first pass in iteration i is decoded a second time up to i where 2i fits in
-    # ITER_MAX, and otherwise read back from the decision store with no further
-    # iteration, at rates 1/3 and 1/2. Rate 2/3 has no store and sends iteration i+1.
-    # The second decode keeps the extrinsic memory and the edge metrics that the first
-    # left, as the RTL does, and must give the passing decisions again.
+    # ITER_MAX, and otherwise iteration i+1 is the output. The second decode keeps the
+    # extrinsic memory and the edge metrics that the first left, as the RTL does, and
+    # must give the passing decisions again.
     def decode(self, slot_words):
         self.load(slot_words)
         result = Result()
@@ -391,7 +383,7 @@ class Decoder:
             result.iterations_run += iteration
             if not np.array_equal(decisions, passing):
                 raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
-        elif passed and iteration < self.iter_max and not self.fmt.stored:
+        elif passed and iteration < self.iter_max:
             iteration += 1
             decisions, passed = self.iteration(iteration)
             result.passes.append(passed)
@@ -464,7 +456,6 @@ class Decoder:
                                for j in range(fmt.bits)], axis=1)
         extrinsic = saturate(difference - priors)
         self.ext[:S * fmt.bits] = extrinsic.reshape(-1)
-        self.stored[:] = 0
 
         if self.trace:
             lanes = np.zeros((S, 16), dtype=np.int64)
@@ -552,9 +543,6 @@ class Decoder:
         information = np.array([False, True] * 4)
         decisions = (self.tree(metric, information) - self.tree(metric, ~information) > 0).astype(np.int64)
 
-        # decision store bits, of which the image keeps slots 0 and 1
-        self.stored[PERMUTATION[fmt.coded_index[kept]]] = decisions[np.nonzero(kept)[0]]
-
         if self.trace:
             prior_items = pack_rows(priors, 5)
             ext_items = pack_rows(extrinsic, 5)
@@ -640,9 +628,7 @@ def expected_iterations(case):
         first_pass = after_pass - 1
         if 2 * first_pass <= iter_max:
             return first_pass, 2 * first_pass
-        if not format_from_config(case["config"]).stored:
-            return after_pass, after_pass
-        return first_pass, first_pass
+        return after_pass, after_pass
     raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 
 

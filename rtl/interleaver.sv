@@ -32,23 +32,7 @@ module interleaver (
   output logic [14:0]      outer_bwd_prior,
   input  logic             outer_ext_valid,
   output logic             outer_ext_ready,
-  input  logic [15:0]      outer_ext,        // decision of the step in bit 15
-
-  // READ-BACK OF THE DECISION STORE
-  input  logic             readback_start,
-  input  logic             readback_stop,
-  output logic             readback_valid,
-  input  logic             readback_ready,
-  output logic             readback_placed,
-  output logic             readback_decision,
-
-  // FREE WORDS 504 TO 511 FOR THE DECISION STORE
-  input  logic             store_request,
-  input  logic             store_write,
-  input  logic [5:0]       store_index,
-  input  logic [31:0]      store_wdata,
-  output logic             store_done,
-  output logic [31:0]      store_rdata,
+  input  logic [14:0]      outer_ext,
 
   // EXTRINSIC MEMORY PORTS
   output logic [4:0]       ext_cs0,
@@ -69,7 +53,6 @@ module interleaver (
   // HALF STATE
   logic             inner_active;
   logic             outer_active;
-  logic             readback_active;
   logic [2:0]       symbol_bits;
   logic [2:0]       start_symbol_bits;
   logic [2:0]       half_symbol_bits;
@@ -112,13 +95,8 @@ module interleaver (
   logic [2:0][2:0]  forward_arrive_bank [3];
   logic [2:0][2:0]  forward_arrive_slot [3];
   logic [14:0]      forward_values;
-  logic             forward_placed;
-  logic             forward_decision;
-  logic [16:0]      forward_head;
   logic             forward_queue_empty;
   logic             forward_pop;
-  logic             forward_flush;
-  logic             forward_record_full;
 
   // OUTER BACKWARD READS
   logic             backward_step_valid;
@@ -150,20 +128,12 @@ module interleaver (
   logic [4:0][4:0]  outer_write_value;
   logic             outer_last_written;
 
-  // DECISION STORE WORDS
-  logic [2:0]       store_bank;
-  logic [4:0]       store_access;
-  logic             store_issue;
-  logic [2:0]       store_read_stage;
-  logic [2:0]       store_bank_stage [3];
-  logic             store_write_stage;
-
   // MERGE TABLES
   logic [4:0]       table_full;
   logic [4:0]       table_head_ready;
   logic [4:0][8:0]  table_head_address;
   logic [4:0][2:0]  table_head_slot;
-  logic [4:0][31:0] table_merged_word;
+  logic [4:0][29:0] table_merged_word;
 
   // ENTRY OF A WORD
   function automatic logic [4:0] word_entry(input logic [29:0] word_value, input logic [2:0] slot_index);
@@ -194,7 +164,6 @@ module interleaver (
     if (!rst_n) begin
       inner_active <= 1'b0;
       outer_active <= 1'b0;
-      readback_active <= 1'b0;
       symbol_bits <= 3'd4;
       zero_fill <= 1'b0;
       last_step <= 14'd0;
@@ -229,11 +198,6 @@ module interleaver (
         endcase
       end else if (outer_done) begin
         outer_active <= 1'b0;
-      end
-      if (readback_start) begin
-        readback_active <= 1'b1;
-      end else if (readback_stop) begin
-        readback_active <= 1'b0;
       end
     end
   end
@@ -292,7 +256,7 @@ module interleaver (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (outer_start),
-    .push      (record_push & ~readback_active),
+    .push      (record_push),
     .push_data (record_push_state),
     .pop       (record_pop),
     .head      (record_head),
@@ -301,20 +265,15 @@ module interleaver (
   );
 
   // OUTER FORWARD READS
-  // A read-back walks the same steps with no backward order, so it keeps no
-  // window records.
-  assign forward_flush = outer_start | readback_start | readback_stop;
-  assign forward_record_full = record_full & ~readback_active;
-
   interleaver_qpp_forward u_forward_qpp (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (outer_start | readback_start),
+    .start        (outer_start),
     .rate         (rate),
     .last_step    (last_step),
     .record_push  (record_push),
     .record_state (record_push_state),
-    .record_full  (forward_record_full),
+    .record_full  (record_full),
     .step_valid   (forward_step_valid),
     .step_take    (forward_issue),
     .step_present (forward_present),
@@ -336,7 +295,7 @@ module interleaver (
     end
   end
 
-  assign forward_issue = (outer_active || readback_active) && forward_step_valid && !forward_hold
+  assign forward_issue = outer_active && forward_step_valid && !forward_hold
                          && (forward_reserved < 4'(STREAM_DEPTH));
 
   always_comb begin
@@ -359,7 +318,7 @@ module interleaver (
       forward_arrive_present[1] <= 3'd0;
       forward_arrive_present[2] <= 3'd0;
       forward_reserved <= 4'd0;
-    end else if (forward_flush) begin
+    end else if (outer_start) begin
       forward_arrive_present[0] <= 3'd0;
       forward_arrive_present[1] <= 3'd0;
       forward_arrive_present[2] <= 3'd0;
@@ -385,43 +344,31 @@ module interleaver (
     forward_arrive_slot[2] <= forward_arrive_slot[1];
   end
 
-  // A coded bit in slot 0 or 1 brings its step's stored decision from bit
-  // 30 or 31 of its word.
   always_comb begin
-    forward_placed = 1'b0;
-    forward_decision = 1'b0;
-    for (int i = 2; i >= 0; i--) begin
+    for (int i = 0; i < 3; i++) begin
       forward_values[i*5 +: 5] = 5'd0;
       for (int b = 0; b < 5; b++) begin
         if (forward_arrive_present[2][i] && forward_arrive_bank[2][i] == 3'(b)) begin
           forward_values[i*5 +: 5] = word_entry(ext_rdata1[b][29:0], forward_arrive_slot[2][i]);
-          if (forward_arrive_slot[2][i] < 3'd2) begin
-            forward_placed = 1'b1;
-            forward_decision = ext_rdata1[b][30 + int'(forward_arrive_slot[2][i][0])];
-          end
         end
       end
     end
   end
 
-  register_fifo #(.WIDTH(17), .DEPTH(STREAM_DEPTH)) u_forward_queue (
+  register_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_forward_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (forward_flush),
+    .clear     (outer_start),
     .push      (forward_arrive_present[2] != 3'd0),
-    .push_data ({forward_placed, forward_decision, forward_values}),
+    .push_data (forward_values),
     .pop       (forward_pop),
-    .head      (forward_head),
+    .head      (outer_fwd_prior),
     .empty     (forward_queue_empty),
     .full      ()
   );
 
-  assign outer_fwd_prior = forward_head[14:0];
-  assign outer_fwd_valid = !forward_queue_empty && !readback_active;
-  assign readback_valid = !forward_queue_empty && readback_active;
-  assign readback_placed = forward_head[16];
-  assign readback_decision = forward_head[15];
-  assign forward_pop = !forward_queue_empty && (readback_active ? readback_ready : outer_fwd_ready);
+  assign outer_fwd_valid = !forward_queue_empty;
+  assign forward_pop = outer_fwd_valid && outer_fwd_ready;
 
   // OUTER BACKWARD READS
   interleaver_qpp_backward u_backward_qpp (
@@ -573,40 +520,6 @@ module interleaver (
     end
   end
 
-  // DECISION STORE WORDS
-  // Store word k is bank k div 8, word 504 + k mod 8. Port 0 takes it in a cycle
-  // that neither a merged write nor a merge read of that bank uses, and never in
-  // an inner half, so the schedule of a half does not change.
-  assign store_bank  = 3'(store_index[5:3]);
-  assign store_issue = store_request && !inner_active && (store_read_stage == 3'd0) && !store_write_stage
-                       && !(outer_active && (outer_write[store_bank] || backward_read[store_bank]));
-
-  always_comb begin
-    store_access = 5'd0;
-    if (store_issue) begin
-      store_access[store_bank] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_read_stage  <= '0;
-      store_write_stage <= 1'b0;
-    end else begin
-      store_read_stage  <= {store_read_stage[1:0], store_issue && !store_write};
-      store_write_stage <= store_issue && store_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    store_bank_stage[0] <= store_bank;
-    store_bank_stage[1] <= store_bank_stage[0];
-    store_bank_stage[2] <= store_bank_stage[1];
-  end
-
-  assign store_done  = store_read_stage[2] | store_write_stage;
-  assign store_rdata = ext_rdata0[store_bank_stage[2]];
-
   // MERGE TABLES
   // A table's registers change only when it allocates, loads, merges or clears, so
   // those are its clock enable. The gate is also open in reset, as the unit gates are.
@@ -628,10 +541,9 @@ module interleaver (
       .allocate_address (backward_read_address[b]),
       .allocate_slot    (backward_read_slot[b]),
       .load             (backward_arrive_read[b]),
-      .load_word        (ext_rdata0[b]),
+      .load_word        (ext_rdata0[b][29:0]),
       .merge            (outer_write[b]),
       .merge_value      (outer_write_value[b]),
-      .merge_decision   (outer_ext[15]),
       .full             (table_full[b]),
       .head_ready       (table_head_ready[b]),
       .head_address     (table_head_address[b]),
@@ -652,13 +564,13 @@ module interleaver (
           ext_cs0[b] <= inner_write_request || inner_backward_request[b];
           ext_we0[b] <= inner_write_request;
           ext_cs1[b] <= inner_forward_request[b];
-        end else if (outer_active || readback_active) begin
-          ext_cs0[b] <= outer_write[b] || backward_read[b] || store_access[b];
-          ext_we0[b] <= outer_write[b] || (store_access[b] && store_write);
+        end else if (outer_active) begin
+          ext_cs0[b] <= outer_write[b] || backward_read[b];
+          ext_we0[b] <= outer_write[b];
           ext_cs1[b] <= forward_read[b];
         end else begin
-          ext_cs0[b] <= store_access[b];
-          ext_we0[b] <= store_access[b] && store_write;
+          ext_cs0[b] <= 1'b0;
+          ext_we0[b] <= 1'b0;
           ext_cs1[b] <= 1'b0;
         end
       end
@@ -677,22 +589,16 @@ module interleaver (
         if (inner_forward_request[b]) begin
           ext_addr1[b] <= inner_forward_address[b];
         end
-      end else if (outer_active || readback_active) begin
+      end else if (outer_active) begin
         if (outer_write[b]) begin
           ext_addr0[b] <= table_head_address[b];
-          ext_wdata0[b] <= table_merged_word[b];
+          ext_wdata0[b] <= {2'b00, table_merged_word[b]};
         end else if (backward_read[b]) begin
           ext_addr0[b] <= backward_read_address[b];
-        end else if (store_access[b]) begin
-          ext_addr0[b] <= {6'b111111, store_index[2:0]};
-          ext_wdata0[b] <= store_wdata;
         end
         if (forward_read[b]) begin
           ext_addr1[b] <= forward_read_address[b];
         end
-      end else if (store_access[b]) begin
-        ext_addr0[b] <= {6'b111111, store_index[2:0]};
-        ext_wdata0[b] <= store_wdata;
       end
     end
   end
@@ -717,7 +623,7 @@ module interleaver (
   // MERGE CHECK
   // A merged word must carry every write already made to its word in this
   // half, so all its other entries must equal the last word written there.
-  logic [31:0] written_word [5][512];
+  logic [29:0] written_word [5][512];
   logic        written_known [5][512];
 
   always_ff @(posedge clk) begin
@@ -732,8 +638,7 @@ module interleaver (
         if (outer_active && outer_write[b]) begin
           if (written_known[b][table_head_address[b]]) begin
             assert (((table_merged_word[b] ^ written_word[b][table_head_address[b]])
-                     & ~(32'h1f << (table_head_slot[b] * 5))
-                     & ~((table_head_slot[b] < 3'd2) ? (32'h4000_0000 << table_head_slot[b]) : 32'd0)) == 32'd0)
+                     & ~(30'h1f << (table_head_slot[b] * 5))) == 30'd0)
               else $error("interleaver: bank %0d word %0d merged from a copy older than its last write",
                           b, table_head_address[b]);
           end

@@ -36,30 +36,6 @@ module iteration_control
   input  logic [13:0]            decision_step,
   input  logic                   decision_bit,
 
-  // READ-BACK STREAM
-  output logic                   readback_start,
-  output logic                   readback_stop,
-  input  logic                   readback_valid,
-  output logic                   readback_ready,
-  input  logic                   readback_placed,
-  input  logic                   readback_decision,
-
-  // DECISION STORE EXTRINSIC WORDS
-  output logic                   store_ext_request,
-  output logic                   store_ext_write,
-  output logic [5:0]             store_ext_index,
-  output logic [31:0]            store_ext_wdata,
-  input  logic                   store_ext_done,
-  input  logic [31:0]            store_ext_rdata,
-
-  // DECISION STORE SLOT WORDS
-  output logic                   store_request,
-  output logic                   store_write,
-  output logic [10:0]            store_word,
-  output logic [31:0]            store_wdata,
-  input  logic                   store_done,
-  input  logic [31:0]            store_rdata,
-
   // DATA OUTPUT
   output logic                   m_valid,
   input  logic                   m_ready,
@@ -82,9 +58,7 @@ module iteration_control
     INNER_RUN,
     TO_OUTER,
     OUTER_RUN,
-    TO_INNER,
-    READBACK_PREPARE,
-    READBACK_RUN
+    TO_INNER
   } control_state_t;
 
   control_state_t state;
@@ -94,7 +68,7 @@ module iteration_control
   logic [4:0]     iteration;
   logic           output_iteration;
   logic           repeating;            // second decode after a pass
-  logic           after_pass;           // output iteration follows a pass, rate 2/3
+  logic           after_pass;           // output iteration follows a pass
   logic           decode_again;         // 2i within ITER_MAX
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
@@ -102,11 +76,6 @@ module iteration_control
   logic           outer_complete;
   logic           crc_pass;
   logic           decisions_finished;
-  logic           readback;
-  logic           store_cancel;
-  logic           store_prepare;
-  logic           store_prepared;
-  logic           last_sent;
 
   assign inner_complete = (inner_done_seen[0] | inner_decoder_done) & (inner_done_seen[1] | inner_interleaver_done);
   assign outer_complete = (outer_done_seen[0] | outer_decoder_done) & (outer_done_seen[1] | outer_interleaver_done);
@@ -129,7 +98,6 @@ module iteration_control
       output_iteration    <= 1'b0;
       repeating           <= 1'b0;
       after_pass          <= 1'b0;
-      readback            <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -143,19 +111,11 @@ module iteration_control
       cw_error            <= 1'b0;
       cw_late_fail        <= 1'b0;
       cw_iterations       <= '0;
-      store_cancel        <= 1'b0;
-      store_prepare       <= 1'b0;
-      readback_start      <= 1'b0;
-      readback_stop       <= 1'b0;
     end else begin
-      cw_take        <= 1'b0;
-      inner_start    <= 1'b0;
-      outer_start    <= 1'b0;
-      cw_done        <= 1'b0;
-      store_cancel   <= 1'b0;
-      store_prepare  <= 1'b0;
-      readback_start <= 1'b0;
-      readback_stop  <= 1'b0;
+      cw_take     <= 1'b0;
+      inner_start <= 1'b0;
+      outer_start <= 1'b0;
+      cw_done     <= 1'b0;
 
       // enable tails
       if (inner_tail != 2'd0) begin
@@ -182,7 +142,6 @@ module iteration_control
             output_iteration   <= (cw_config[7:4] == 4'd0);
             repeating          <= 1'b0;
             after_pass         <= 1'b0;
-            readback           <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -226,9 +185,8 @@ module iteration_control
               cw_iterations <= iteration;
               state         <= IDLE;
             end else if (crc_pass && !repeating && decode_again) begin
-              // The codeword is decoded again from its first iteration and the
-              // passing one is the output.
-              store_cancel       <= 1'b1;
+              // No memory keeps an iteration's decisions, so the codeword is decoded
+              // again from its first iteration and the passing one is the output.
               repeating          <= 1'b1;
               final_minus_one    <= iteration[3:0] - 4'd1;
               output_iteration   <= (iteration == 5'd1);
@@ -236,23 +194,15 @@ module iteration_control
               first_iteration    <= 1'b1;
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
-            end else if (crc_pass && !repeating && rate == RATE_2_3) begin
-              // No store holds rate 2/3's decisions, so the next iteration is the output
-              store_cancel       <= 1'b1;
+            end else if (crc_pass && !repeating) begin
+              // a second decode would pass ITER_MAX, so the next iteration is the output
               after_pass         <= 1'b1;
               output_iteration   <= 1'b1;
               iteration          <= iteration + 5'd1;
               first_iteration    <= 1'b0;
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
-            end else if (crc_pass && !repeating) begin
-              // a second decode would pass ITER_MAX, so the stored decisions are sent
-              store_prepare <= 1'b1;
-              readback      <= 1'b1;
-              load_enable   <= 1'b1;
-              state         <= READBACK_PREPARE;
             end else begin
-              store_cancel       <= 1'b1;
               output_iteration   <= (iteration[3:0] == final_minus_one);
               iteration          <= iteration + 5'd1;
               first_iteration    <= 1'b0;
@@ -266,25 +216,6 @@ module iteration_control
           inner_start     <= 1'b1;
           inner_done_seen <= '0;
           state           <= INNER_RUN;
-        end
-
-        READBACK_PREPARE: begin
-          if (store_prepared && !store_prepare) begin
-            readback_start <= 1'b1;
-            state          <= READBACK_RUN;
-          end
-        end
-
-        READBACK_RUN: begin
-          if (decisions_finished && !readback_start) begin
-            readback_stop <= 1'b1;
-            cw_done       <= 1'b1;
-            cw_error      <= ~crc_pass;
-            cw_late_fail  <= ~crc_pass;
-            cw_iterations <= iteration;
-            readback      <= 1'b0;
-            state         <= IDLE;
-          end
         end
 
         default: begin
@@ -332,121 +263,23 @@ module iteration_control
   assign cw_iteration_cycles = cycle_largest;
 
   // DECISIONS AND OUTPUT
-  // A read-back feeds the output path in place of the outer decoder, in step
-  // order.
-  logic        pair_valid;
-  logic [1:0]  pair_unplaced;
-  logic [1:0]  pair_bits;
-  logic        pair_last;
-  logic        pair_ready;
-  logic        store_word_valid;
-  logic [31:0] store_word_data;
-  logic        store_word_next;
-  logic        readback_decision_valid;
-  logic        readback_decision_ready;
-  logic [13:0] readback_decision_step;
-  logic        readback_decision_bit;
-  logic        sent_decision_valid;
-  logic        sent_decision_ready;
-  logic [13:0] sent_decision_step;
-  logic        sent_decision_bit;
-
-  // The store takes a half's decisions up to 64 cycles after its CRC, so its
-  // enable lasts until the next half or read-back starts. Rate 2/3 needs more
-  // words than the memories have free, so it stores nothing.
-  logic store_half;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_half <= 1'b0;
-    end else if (outer_start) begin
-      store_half <= ~output_iteration & ~repeating & (rate != RATE_2_3);
-    end else if (readback_start) begin
-      store_half <= 1'b0;
-    end
-  end
-
-  assign sent_decision_valid     = readback ? readback_decision_valid : decision_valid;
-  assign sent_decision_step      = readback ? readback_decision_step : decision_step;
-  assign sent_decision_bit       = readback ? readback_decision_bit : decision_bit;
-  assign decision_ready          = sent_decision_ready & ~readback;
-  assign readback_decision_ready = sent_decision_ready & readback;
-
   iteration_decisions u_decisions (
     .clk              (clk),
     .rst_n            (rst_n),
-    .start            (outer_start | readback_start),
+    .start            (outer_start),
     .rate             (rate),
-    .output_iteration (output_iteration | readback),
-    .store_enable     (store_half),
-    .forward_fill     (readback),
-    .decision_valid   (sent_decision_valid),
-    .decision_ready   (sent_decision_ready),
-    .decision_step    (sent_decision_step),
-    .decision_bit     (sent_decision_bit),
+    .output_iteration (output_iteration),
+    .decision_valid   (decision_valid),
+    .decision_ready   (decision_ready),
+    .decision_step    (decision_step),
+    .decision_bit     (decision_bit),
     .m_valid          (m_valid),
     .m_ready          (m_ready),
     .m_data           (m_data),
     .m_last           (m_last),
     .m_error          (m_error),
-    .pair_valid       (pair_valid),
-    .pair_unplaced    (pair_unplaced),
-    .pair_bits        (pair_bits),
-    .pair_last        (pair_last),
-    .pair_ready       (pair_ready),
     .crc_pass         (crc_pass),
-    .finished         (decisions_finished),
-    .last_sent        (last_sent)
-  );
-
-  // DECISION STORE
-  // Outer halves of the first decode, the output iteration aside, keep their
-  // decisions, since only they can be read back.
-  decision_store u_store (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .start             (outer_start),
-    .pair_valid        (pair_valid),
-    .pair_unplaced     (pair_unplaced),
-    .pair_bits         (pair_bits),
-    .pair_last         (pair_last),
-    .pair_ready        (pair_ready),
-    .cancel            (store_cancel),
-    .prepare           (store_prepare),
-    .prepared          (store_prepared),
-    .word_valid        (store_word_valid),
-    .word              (store_word_data),
-    .word_next         (store_word_next),
-    .extrinsic_request (store_ext_request),
-    .extrinsic_write   (store_ext_write),
-    .extrinsic_index   (store_ext_index),
-    .extrinsic_wdata   (store_ext_wdata),
-    .extrinsic_done    (store_ext_done),
-    .extrinsic_rdata   (store_ext_rdata),
-    .slot_request      (store_request),
-    .slot_write        (store_write),
-    .slot_word         (store_word),
-    .slot_wdata        (store_wdata),
-    .slot_done         (store_done),
-    .slot_rdata        (store_rdata)
-  );
-
-  iteration_readback u_readback (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (readback_start),
-    .rate           (rate),
-    .item_valid     (readback_valid),
-    .item_ready     (readback_ready),
-    .item_placed    (readback_placed),
-    .item_decision  (readback_decision),
-    .word_valid     (store_word_valid),
-    .word           (store_word_data),
-    .word_next      (store_word_next),
-    .decision_valid (readback_decision_valid),
-    .decision_ready (readback_decision_ready),
-    .decision_step  (readback_decision_step),
-    .decision_bit   (readback_decision_bit)
+    .finished         (decisions_finished)
   );
 
 endmodule

@@ -7,8 +7,6 @@ module iteration_decisions
   input  logic        start,
   input  logic [1:0]  rate,
   input  logic        output_iteration,
-  input  logic        store_enable,
-  input  logic        forward_fill,     // read-back: decisions in step order
 
   // DECISIONS, BACKWARD ORDER PER WINDOW
   input  logic        decision_valid,
@@ -23,16 +21,8 @@ module iteration_decisions
   output logic        m_last,
   output logic        m_error,
 
-  // UNPLACED DECISIONS FOR THE DECISION STORE, TWO STEPS A CYCLE
-  output logic        pair_valid,
-  output logic [1:0]  pair_unplaced,
-  output logic [1:0]  pair_bits,
-  output logic        pair_last,
-  input  logic        pair_ready,
-
   output logic        crc_pass,
-  output logic        finished,
-  output logic        last_sent
+  output logic        finished
 );
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h2004_4009;
@@ -81,26 +71,9 @@ module iteration_decisions
     return value;
   endfunction
 
-  function automatic logic [13:0] last_step(input logic [1:0] rate_code);
-    case (rate_code)
-      RATE_1_3: return 14'd5039;
-      RATE_1_2: return 14'd7559;
-      default:  return 14'd10079;
-    endcase
-  endfunction
-
-  function automatic logic [13:0] last_crc_step(input logic [1:0] rate_code);
-    case (rate_code)
-      RATE_1_3: return 14'd5037;
-      RATE_1_2: return 14'd7557;
-      default:  return 14'd10077;
-    endcase
-  endfunction
-
   // WINDOW BUFFERS
   // Window w fills buffer w mod 2 from its top step down and is complete when
-  // its step 128w arrives. A read-back fills it in step order instead, and the
-  // window is complete at its top step.
+  // its step 128w arrives.
   logic [127:0] window_bits [2];
   logic [1:0]   window_full;
   logic [1:0]   window_fill;
@@ -118,10 +91,8 @@ module iteration_decisions
 
   always_comb begin
     window_fill = 2'd0;
-    if (decision_take) begin
-      if (forward_fill ? (decision_step[6:0] == 7'd127 || decision_step == last_step(rate)) : (decision_step[6:0] == 7'd0)) begin
-        window_fill[decision_step[7]] = 1'b1;
-      end
+    if (decision_take && decision_step[6:0] == 7'd0) begin
+      window_fill[decision_step[7]] = 1'b1;
     end
   end
 
@@ -151,6 +122,7 @@ module iteration_decisions
   logic        hold_last;
   logic [31:0] hold_data;
   logic        hold_move;
+  logic        last_sent;
 
   assign chunk        = window_bits[read_half[3]][32 * read_half[2:1] +: 32];
   assign half_bits    = read_half[0] ? chunk[31:16] : chunk[15:0];
@@ -158,31 +130,10 @@ module iteration_decisions
   assign output_chunk = output_iteration & ~read_half[0] & (read_half[9:1] <= last_output_chunk(rate));
   assign half_read    = ~crc_done & window_full[read_half[3]] & ~(output_chunk & hold_valid);
 
-  // A window is released once the CRC and the store have both read it.
-  logic [1:0] crc_passed;
-  logic [1:0] crc_passing;
-  logic [1:0] store_passed;
-  logic [1:0] store_passing;
-
   always_comb begin
-    crc_passing = 2'd0;
+    window_release = 2'd0;
     if (half_read && (final_half || read_half[2:0] == 3'd7)) begin
-      crc_passing[read_half[3]] = 1'b1;
-    end
-  end
-
-  assign window_release = (crc_passed | crc_passing) & (store_passed | store_passing | {2{~store_enable}});
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      crc_passed   <= '0;
-      store_passed <= '0;
-    end else if (start) begin
-      crc_passed   <= '0;
-      store_passed <= '0;
-    end else begin
-      crc_passed   <= (crc_passed | crc_passing) & ~window_release;
-      store_passed <= (store_passed | store_passing) & ~window_release;
+      window_release[read_half[3]] = 1'b1;
     end
   end
 
@@ -204,58 +155,9 @@ module iteration_decisions
 
   assign crc_pass = (crc == 32'd0);
 
-  // STORE READ
-  // The store takes the unplaced decisions of each window in step order, two
-  // steps a cycle, while the CRC reads the window (section Decision store). It
-  // needs 64 cycles of a window, and a window's buffer is filled again only
-  // two windows later.
-  logic [13:0] store_step;
-  logic        store_done;
-  logic [4:0]  store_phase;          // store_step mod the pattern's period
-  logic        store_read;
-  logic [19:0] store_pattern;
-  logic [4:0]  store_period;
-  logic [4:0]  store_phase_next;
-
-  assign store_pattern = unplaced_pattern(rate);
-  assign store_period  = pattern_period(rate);
-  assign store_read    = store_enable & pair_ready & ~store_done & window_full[store_step[7]] & ~store_passed[store_step[7]];
-  assign store_phase_next = (store_phase + 5'd1 == store_period) ? 5'd0 : store_phase + 5'd1;
-
-  always_comb begin
-    pair_valid    = store_read;
-    pair_bits     = window_bits[store_step[7]][store_step[6:0] +: 2];
-    pair_unplaced = {store_pattern[store_phase_next], store_pattern[store_phase]};
-    pair_last     = (store_step + 14'd1 >= last_crc_step(rate));
-    if (store_step + 14'd1 > last_crc_step(rate)) begin
-      pair_unplaced[1] = 1'b0;
-    end
-    store_passing = 2'd0;
-    if (store_read && (store_step[6:0] == 7'd126 || pair_last)) begin
-      store_passing[store_step[7]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_step  <= '0;
-      store_phase <= '0;
-      store_done  <= 1'b0;
-    end else if (start) begin
-      store_step  <= '0;
-      store_phase <= '0;
-      store_done  <= 1'b0;
-    end else if (store_read) begin
-      store_step  <= store_step + 14'd2;
-      store_phase <= (store_phase_next + 5'd1 == store_period) ? 5'd0 : store_phase_next + 5'd1;
-      store_done  <= pair_last;
-    end
-  end
-
   // OUTPUT WORDS
   // The last word waits in the hold register until the CRC over steps K to
-  // K+31 is known, because m_error goes with it. A read-back brings its own
-  // words and CRC.
+  // K+31 is known, because m_error goes with it.
   assign hold_move = hold_valid & (~hold_last | crc_done) & (~m_valid | m_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -305,19 +207,25 @@ module iteration_decisions
 
   // ORDER CHECK
 `ifndef SYNTHESIS
+  function automatic logic [13:0] last_step(input logic [1:0] rate_code);
+    case (rate_code)
+      RATE_1_3: return 14'd5039;
+      RATE_1_2: return 14'd7559;
+      default:  return 14'd10079;
+    endcase
+  endfunction
+
   logic [13:0] expected_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_step <= '0;
     end else if (start) begin
-      expected_step <= forward_fill ? 14'd0 : 14'd127;
+      expected_step <= 14'd127;
     end else if (decision_take) begin
       assert (decision_step == expected_step)
         else $error("iteration_decisions: step %0d where %0d was due", decision_step, expected_step);
-      if (forward_fill) begin
-        expected_step <= decision_step + 14'd1;
-      end else if (decision_step[6:0] != 7'd0) begin
+      if (decision_step[6:0] != 7'd0) begin
         expected_step <= decision_step - 14'd1;
       end else if (decision_step + 14'd255 > last_step(rate)) begin
         expected_step <= last_step(rate);

@@ -18,7 +18,7 @@ module outer_decoder (
   // EXTRINSICS AND DECISIONS
   output logic        ext_valid,
   input  logic        ext_ready,
-  output logic [15:0] ext_data,         // decision of the step in bit 15
+  output logic [14:0] ext_data,
   output logic        decision_valid,
   input  logic        decision_ready,
   output logic [13:0] decision_step,
@@ -663,7 +663,7 @@ module outer_decoder (
   );
 
   assign ext_valid = !output_empty && !ext_taken;
-  assign ext_data = output_head[15:0];
+  assign ext_data = output_head[14:0];
   assign decision_valid = !output_empty && !decision_taken;
   assign decision_bit = output_head[15];
   assign decision_step = output_head[29:16];

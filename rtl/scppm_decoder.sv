@@ -142,31 +142,7 @@ module scppm_decoder #(
   logic [14:0] outer_bwd_prior;
   logic        outer_ext_valid;
   logic        outer_ext_ready;
-  logic [15:0] outer_ext;
-
-  // READ-BACK OF THE DECISION STORE
-  logic        readback_start;
-  logic        readback_stop;
-  logic        readback_valid;
-  logic        readback_ready;
-  logic        readback_placed;
-  logic        readback_decision;
-
-  // DECISION STORE EXTRINSIC WORDS
-  logic        store_ext_request;
-  logic        store_ext_write;
-  logic [5:0]  store_ext_index;
-  logic [31:0] store_ext_wdata;
-  logic        store_ext_done;
-  logic [31:0] store_ext_rdata;
-
-  // DECISION STORE SLOT WORDS
-  logic        store_request;
-  logic        store_write;
-  logic [10:0] store_word;
-  logic [31:0] store_wdata;
-  logic        store_done;
-  logic [31:0] store_rdata;
+  logic [14:0] outer_ext;
 
   // DECISIONS
   logic        decision_valid;
@@ -304,12 +280,6 @@ module scppm_decoder #(
     .edge_wr_index    (edge_wr_index),
     .edge_wr_data     (edge_wr_data),
     .edge_wr_done     (edge_wr_done),
-    .store_request    (store_request),
-    .store_write      (store_write),
-    .store_word       (store_word),
-    .store_wdata      (store_wdata),
-    .store_done       (store_done),
-    .store_rdata      (store_rdata),
     .slot_cs          (slot_cs),
     .slot_we          (slot_we),
     .slot_addr        (slot_addr),
@@ -389,18 +359,6 @@ module scppm_decoder #(
     .outer_ext_valid  (outer_ext_valid),
     .outer_ext_ready  (outer_ext_ready),
     .outer_ext        (outer_ext),
-    .readback_start   (readback_start),
-    .readback_stop    (readback_stop),
-    .readback_valid   (readback_valid),
-    .readback_ready   (readback_ready),
-    .readback_placed  (readback_placed),
-    .readback_decision(readback_decision),
-    .store_request    (store_ext_request),
-    .store_write      (store_ext_write),
-    .store_index      (store_ext_index),
-    .store_wdata      (store_ext_wdata),
-    .store_done       (store_ext_done),
-    .store_rdata      (store_ext_rdata),
     .ext_cs0          (ext_cs0),
     .ext_we0          (ext_we0),
     .ext_addr0        (ext_addr0),
@@ -473,24 +431,6 @@ module scppm_decoder #(
     .decision_ready         (decision_ready),
     .decision_step          (decision_step),
     .decision_bit           (decision_bit),
-    .readback_start         (readback_start),
-    .readback_stop          (readback_stop),
-    .readback_valid         (readback_valid),
-    .readback_ready         (readback_ready),
-    .readback_placed        (readback_placed),
-    .readback_decision      (readback_decision),
-    .store_ext_request      (store_ext_request),
-    .store_ext_write        (store_ext_write),
-    .store_ext_index        (store_ext_index),
-    .store_ext_wdata        (store_ext_wdata),
-    .store_ext_done         (store_ext_done),
-    .store_ext_rdata        (store_ext_rdata),
-    .store_request          (store_request),
-    .store_write            (store_write),
-    .store_word             (store_word),
-    .store_wdata            (store_wdata),
-    .store_done             (store_done),
-    .store_rdata            (store_rdata),
     .m_valid                (m_valid),
     .m_ready                (m_ready),
     .m_data                 (m_data),

@@ -24,30 +24,6 @@ package scppm_pkg;
     RATE_2_3 = 2'd2
   } rate_code_t;
 
-  // DECISION STORE
-  // Steps without a coded bit in entry slot 0 or 1 over one period of the
-  // pattern, step k of the period in bit k (specification, section Decision
-  // store). The store words are 58 free slot words and 40 free extrinsic
-  // words, enough for rates 1/3 and 1/2.
-  localparam int STORE_SLOT_WORDS = 58;
-  localparam int STORE_WORDS = 98;
-
-  function automatic logic [19:0] unplaced_pattern(input logic [1:0] rate_code);
-    case (rate_code)
-      RATE_1_3: return 20'h00040;
-      RATE_1_2: return 20'h02644;
-      default:  return 20'hAB52A;
-    endcase
-  endfunction
-
-  function automatic logic [4:0] pattern_period(input logic [1:0] rate_code);
-    case (rate_code)
-      RATE_1_3: return 5'd10;
-      RATE_1_2: return 5'd15;
-      default:  return 5'd20;
-    endcase
-  endfunction
-
   // METRIC ARITHMETIC
   localparam logic [9:0] METRIC_FAR = 10'h380;   // -128, start value of an excluded state
 

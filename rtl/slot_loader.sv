@@ -45,14 +45,6 @@ module slot_loader
   input  logic [31:0]            edge_wr_data,
   output logic                   edge_wr_done,
 
-  // DECISION STORE WORDS
-  input  logic                   store_request,
-  input  logic                   store_write,
-  input  logic [10:0]            store_word,
-  input  logic [31:0]            store_wdata,
-  output logic                   store_done,
-  output logic [31:0]            store_rdata,
-
   // SLOT MEMORY, PORT 0 OF EACH BANK
   output logic [3:0]             slot_cs,
   output logic [3:0]             slot_we,
@@ -142,8 +134,8 @@ module slot_loader
   );
 
   // PORT ARBITRATION
-  // Edge accesses first, then a decision store access, then one stream read
-  // (the streams take turns), then the slot write at the head of the buffer.
+  // Edge accesses first, then one stream read (the streams take turns), then
+  // the slot write at the head of the buffer.
   logic [2:0] edge_rd_stage;       // read in flight, one bit per cycle
   logic [1:0] edge_rd_bank_stage [3];
   logic       edge_wr_stage;
@@ -152,12 +144,6 @@ module slot_loader
   logic [1:0] edge_rd_bank;
   logic [1:0] edge_wr_bank;
   logic [3:0] edge_banks;
-  logic [2:0] store_rd_stage;
-  logic [1:0] store_bank_stage [3];
-  logic       store_wr_stage;
-  logic       store_issue;
-  logic [1:0] store_bank;
-  logic [3:0] claimed_banks;
   logic       fwd_free;
   logic       bwd_free;
   logic       bwd_turn;
@@ -182,18 +168,8 @@ module slot_loader
     end
   end
 
-  assign store_bank  = store_word[1:0];
-  assign store_issue = store_request & (store_rd_stage == 3'd0) & ~store_wr_stage & ~edge_banks[store_bank];
-
-  always_comb begin
-    claimed_banks = edge_banks;
-    if (store_issue) begin
-      claimed_banks[store_bank] = 1'b1;
-    end
-  end
-
-  assign fwd_free     = fwd_request & ~claimed_banks[fwd_word[1:0]];
-  assign bwd_free     = bwd_request & ~claimed_banks[bwd_word[1:0]];
+  assign fwd_free     = fwd_request & ~edge_banks[fwd_word[1:0]];
+  assign bwd_free     = bwd_request & ~edge_banks[bwd_word[1:0]];
   assign fwd_granted  = fwd_free & (~bwd_turn | ~bwd_free);
   assign bwd_granted  = bwd_free & ~fwd_granted;
   assign stream_issue = fwd_granted | bwd_granted;
@@ -208,7 +184,7 @@ module slot_loader
   end
 
   assign write_bank  = write_word[1:0];
-  assign write_taken = write_valid & ~claimed_banks[write_bank] & ~stream_banks[write_bank];
+  assign write_taken = write_valid & ~edge_banks[write_bank] & ~stream_banks[write_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,32 +200,24 @@ module slot_loader
   // Registered before the macros, so an access leaves the loader one cycle
   // after its grant and its read data come back three cycles after it.
   logic [3:0]  wdata_from_edge;
-  logic [3:0]  wdata_from_store;
   logic [31:0] edge_wdata;
-  logic [31:0] store_wdata_held;
   logic [31:0] fill_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cs         <= '0;
       slot_we         <= '0;
-      slot_addr        <= '0;
-      wdata_from_edge  <= '0;
-      wdata_from_store <= '0;
+      slot_addr       <= '0;
+      wdata_from_edge <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        slot_cs[bank]          <= claimed_banks[bank] | stream_banks[bank] | (write_taken & (write_bank == bank[1:0]));
-        slot_we[bank]          <= (edge_wr_issue & (edge_wr_bank == bank[1:0]))
-                                | (store_issue & store_write & (store_bank == bank[1:0]))
-                                | (write_taken & (write_bank == bank[1:0]));
-        wdata_from_edge[bank]  <= edge_wr_issue & (edge_wr_bank == bank[1:0]);
-        wdata_from_store[bank] <= store_issue & store_write & (store_bank == bank[1:0]);
+        slot_cs[bank]         <= edge_banks[bank] | stream_banks[bank] | (write_taken & (write_bank == bank[1:0]));
+        slot_we[bank]         <= (edge_wr_issue & (edge_wr_bank == bank[1:0])) | (write_taken & (write_bank == bank[1:0]));
+        wdata_from_edge[bank] <= edge_wr_issue & (edge_wr_bank == bank[1:0]);
         if (edge_rd_issue && edge_rd_bank == bank[1:0]) begin
           slot_addr[bank] <= {4'b1111, edge_rd_index[6:2]};
         end else if (edge_wr_issue && edge_wr_bank == bank[1:0]) begin
           slot_addr[bank] <= {4'b1111, edge_wr_index[6:2]};
-        end else if (store_issue && store_bank == bank[1:0]) begin
-          slot_addr[bank] <= store_word[10:2];
         end else if (stream_issue && stream_bank == bank[1:0]) begin
           slot_addr[bank] <= stream_address;
         end else if (write_taken && write_bank == bank[1:0]) begin
@@ -263,9 +231,6 @@ module slot_loader
     if (edge_wr_issue) begin
       edge_wdata <= edge_wr_data;
     end
-    if (store_issue) begin
-      store_wdata_held <= store_wdata;
-    end
     if (write_taken) begin
       fill_wdata <= write_data;
     end
@@ -273,7 +238,7 @@ module slot_loader
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      slot_wdata[bank] = wdata_from_edge[bank] ? edge_wdata : (wdata_from_store[bank] ? store_wdata_held : fill_wdata);
+      slot_wdata[bank] = wdata_from_edge[bank] ? edge_wdata : fill_wdata;
     end
   end
 
@@ -286,28 +251,21 @@ module slot_loader
     if (!rst_n) begin
       edge_rd_stage         <= '0;
       edge_wr_stage         <= 1'b0;
-      store_rd_stage        <= '0;
-      store_wr_stage        <= 1'b0;
       stream_stage          <= '0;
       stream_backward_stage <= '0;
       for (int stage = 0; stage < 3; stage++) begin
         edge_rd_bank_stage[stage] <= '0;
-        store_bank_stage[stage]   <= '0;
         stream_bank_stage[stage]  <= '0;
       end
     end else begin
       edge_rd_stage         <= {edge_rd_stage[1:0], edge_rd_issue};
       edge_wr_stage         <= edge_wr_issue;
-      store_rd_stage        <= {store_rd_stage[1:0], store_issue & ~store_write};
-      store_wr_stage        <= store_issue & store_write;
-      store_bank_stage[0]   <= store_bank;
       stream_stage          <= {stream_stage[1:0], stream_issue};
       stream_backward_stage <= {stream_backward_stage[1:0], bwd_granted};
       edge_rd_bank_stage[0] <= edge_rd_bank;
       stream_bank_stage[0]  <= stream_bank;
       for (int stage = 1; stage < 3; stage++) begin
         edge_rd_bank_stage[stage] <= edge_rd_bank_stage[stage - 1];
-        store_bank_stage[stage]   <= store_bank_stage[stage - 1];
         stream_bank_stage[stage]  <= stream_bank_stage[stage - 1];
       end
     end
@@ -322,10 +280,6 @@ module slot_loader
   assign edge_rd_data = slot_rdata[edge_rd_bank_stage[2]];
   assign edge_wr_done = edge_wr_stage;
 
-  // DECISION STORE ACKNOWLEDGE
-  assign store_done  = store_rd_stage[2] | store_wr_stage;
-  assign store_rdata = slot_rdata[store_bank_stage[2]];
-
   // CLOCK REQUEST
   assign active = input_active
                 | fwd_running
@@ -335,9 +289,6 @@ module slot_loader
                 | edge_wr_request
                 | (edge_rd_stage != 3'd0)
                 | edge_wr_stage
-                | store_request
-                | (store_rd_stage != 3'd0)
-                | store_wr_stage
                 | (stream_stage != 3'd0)
                 | (slot_cs != 4'd0);
 

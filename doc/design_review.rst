@@ -46,7 +46,11 @@ decision store of run 39, made before its layout by a reviewer who had no
 part in it, and Q8 to Q13 from a review of release 1.6's rule, its RTL and
 its model, made before its layout was signed off by a reviewer who had no
 part in it, with a simulation of iteration control alone over every
-ITER_MAX and first pass.
+ITER_MAX and first pass. D1 to D11 come from a review of a decision store
+for release 1.7, made from its specification before its first layout by a
+reviewer who had no part in it, and D12 from its layouts. The store was not
+released (run 42), so these rows keep the commits where their fixes were
+made.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -1391,7 +1395,8 @@ planned until that run passes, and then names the run.
        and counted, and the model found no such codeword among 400 at
        1.75 and 1.8 signal photons at ITER_MAX 16 (run 40).
      - Bench late_fail_max9
-     - Open
+     - Open: a decision store did not fit the locked outline (runs 39 and
+       42, D12)
    * - Q8
      - The bench still expected release 1.5's iterations: pass_before_last
        failed on the new RTL and vectors, and a format-1 header with a late
@@ -1443,3 +1448,106 @@ planned until that run passes, and then names the run.
        that late.
      - Every bench line
      - Passed (run 40)
+   * - D1
+     - A store of 100 register words (3,200 scan flops, 84,000 um2) lifts the
+       start from 50.96% to about 58% and the placed figure to about 65% in
+       the locked outline, past the floorplan check's band, where run 39's
+       store had failed to route.
+     - Serious
+     - Laid out (run 42): at 100 and at 60 register words global routing
+       failed. The store was cut to memory words for rates 1/3 and 1/2
+       (e33ddc3), which started at 53.09% and did not close either (D12).
+     - Floorplan check, global routing
+     - Shown (run 42); store not released
+   * - D2
+     - 3,200 store registers on an ungated clock would add about 12 mW at
+       78.125 MHz against 0.43 mW of headroom under the 121.5 mW goal.
+     - Serious
+     - Gated segments (4bce686), then no store registers (e33ddc3).
+     - Sign-off power
+     - Not measured: no layout of the store closed (run 42)
+   * - D3
+     - The slot-memory path of the store words was unspecified, the edge
+       port can't reach words 1,890 to 1,919, and no term woke the loader's
+       clock gate for a store access, so a read-back with s_valid low would
+       stall.
+     - Serious
+     - A store port after the edge accesses, whose request wakes the
+       loader's clock (dae1e50).
+     - Bench readback line
+     - Passed at 8a0e207 (run 42); store not released
+   * - D4
+     - The merge tables passed on the written entry only, so a second entry
+       of the same word merged eight steps later (bank 2, word 177 at rate
+       1/3) would put back the old bit 30.
+     - Serious
+     - Whole 32-bit words in the tables (dae1e50).
+     - Bench readback line, rate 1/3
+     - Passed at 8a0e207 (run 42); store not released
+   * - D5
+     - A read-back that ran the forward generator as in an outer half would
+       stop at step 383, where both window records wait for a backward
+       generator that does not run.
+     - Serious
+     - A read-back pushes no window records (dae1e50).
+     - Bench readback line
+     - Passed at 8a0e207 (run 42); store not released
+   * - D6
+     - The store's last word is complete only after the final CRC group, so
+       a store that stops at the half's end loses it, and one that waits
+       adds a cycle to the half.
+     - Minor
+     - A partial word after step K+31, outside the half's cycles, and a
+       read-back that waits for every store word (84d4ee9).
+     - Iteration probe, bench readback line
+     - Passed at e33ddc3 and 8a0e207 (run 42); store not released
+   * - D7
+     - Interface rows and specification sections still described release
+       1.6.
+     - Serious
+     - Rewritten with the store (23068de, ac73c47).
+     - Bench
+     - Returned to release 1.6's text with the design
+   * - D8
+     - The text stored every outer half, though no read-back can follow an
+       output iteration or a second decode.
+     - Minor
+     - Only first-decode halves that are not the output iteration
+       (87c5325).
+     - None needed
+     - Store not released
+   * - D9
+     - The model, the vectors and the bench's header rule still followed
+       release 1.6.
+     - Minor
+     - Brought to the store's rule (6cde2a6, 8a0e207), with the vector
+       late_fail_max16.
+     - Model check of every case, every bench line
+     - Passed at 8a0e207 (run 42); returned to release 1.6
+   * - D10
+     - The clock tree and hold of 3,200 store registers were not planned.
+     - Minor
+     - Shown in the edge strips: the tree reached an estimated 4.44 ns
+       against 3.5 ns (run 42).
+     - Clock-tree estimate
+     - Shown (run 42); store not released
+   * - D11
+     - The change buys a case that release 1.6's model had not seen.
+     - Note
+     - On a channel with pulse slots detected with probability
+       1 - e^-1.75 and W 18, six of about 500 seeds at ITER_MAX 16 first
+       pass late and fail in the next iteration (run 42).
+     - Model
+     - Noted (run 42)
+   * - D12
+     - Rate 2/3 has 10,078 decisions to keep against 8,176 free memory bits,
+       so its store needs 60 words of registers, which the band and the edge
+       strips could not take. The memory-only store for rates 1/3 and 1/2
+       adds about 28,000 um2 of logic to the band: at 10.666 ns the inner
+       decoder's paths then missed by 1.31 ns, and at 12.8 ns the ECO's
+       repair left router markers that did not resolve.
+     - Major
+     - None within the locked outline and the memory plan. Release 1.6's
+       rule stays (Q7).
+     - Layout runs
+     - Open (run 42)

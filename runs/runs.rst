@@ -508,3 +508,20 @@ area, taps included, without the macros.
      - 0 router, 0 deck
      - 668,190
      - 50.96% at the floorplan, 56.99% placed (CI)
+   * - `42 <42_decision_store_layouts.rst>`_
+     - dae1e50 to e33ddc3 (decision store)
+     - Nine layouts of a decision store in the locked outline: 100 and 60
+       register words in the band and 60 in the edge strips failed global
+       routing; a store of free memory words alone for rates 1/3 and 1/2
+       routed, but missed 1.31 ns at 10.666 ns after routing, and its ECO
+       at 12.8 ns left router markers. Release 1.6's design restored
+       (b04f38d)
+     - -1.31 at 10.666 ns, memory-only store, before the ECO
+     - not timed
+     - not timed
+     - best 20% of the die above capacity, failed in four of the seven
+       routed to global routing
+     - 0 after detailed routing, then markers left by the ECO
+     - not measured
+     - 53.09% at the floorplan for the memory-only store, 60.6% for 100
+       register words

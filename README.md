@@ -103,9 +103,14 @@ release).
   i+1, which can fail its CRC where i passed (late_fail's codeword at
   ITER_MAX 9: m_error and one wrong bit, design review Q7). The model found
   no such codeword among 400 at 1.75 and 1.8 signal photons at ITER_MAX 16
-  (run 40). Keeping the passing decisions needs memory that the plan does
-  not have at PPM-16, and a store of 10,048 scan flops did not route in the
-  locked outline (run 39).
+  (run 40), and six among about 500 on a weaker channel at W 18 (run 42).
+  Keeping the passing decisions needs about 1,900 bits at rate 2/3 beyond
+  what the memory plan leaves free. A store of 10,048 scan flops did not
+  route in the locked outline (run 39), nor did 60 register words beside
+  the free memory words, in the band or in the edge strips, and a store of
+  free memory words alone for rates 1/3 and 1/2 cost the inner decoder
+  1.3 ns at 10.666 ns and did not route clean at 12.8 ns (run 42, design
+  review D12).
 - No bench case reaches a second decode that fails, which needs a fault,
   because the SRAM models start every fault at time zero and both decodes
   see it alike (review S4).

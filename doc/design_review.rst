@@ -1266,7 +1266,8 @@ planned until that run passes, and then names the run.
      - The port is removed in the patch. The scan shift check counts the
        flops behind each bypass from the netlist.
      - Scan shift check on 1.4.1's database; sign-off slack
-     - Passed (run 34): scan reset count behind u_hclk_cross_reset 204 (208 in 1.4); the port removed; sign-off slack   * - S1
+     - Passed (run 34): scan reset count behind u_hclk_cross_reset 204 (208 in 1.4); the port removed; sign-off slack
+   * - S1
      - The bench read the locked cases' header as the output iteration, so
        with the second decode it expected LAST_ITERATIONS 3 where 2 was
        read (fmt_ppm4_r13), a late failure in late_fail, and four

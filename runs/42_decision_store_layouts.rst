@@ -112,7 +112,9 @@ iterations of detailed routing.
      - e33ddc3 and constraints/func_78mhz.sdc
      - 53.0%
      - 15%, up to 142%
-     - See below
+     - No router marker after six iterations of detailed routing, but the
+       ECO's repair (245 buffers) left its detailed routing between 19 and
+       297 markers over 100 iterations; stopped
 
 Cause
 -----
@@ -124,8 +126,14 @@ edge strips, which had room for the cells, their clock and nets overflowed
 the strips' few horizontal tracks and pushed the tree past its limit. The
 memory-only store adds about 28,000 um2 of logic (packer, read-back, the
 loader's store port, the merge tables' two bits and the interleaver's
-store port), and even that cost the inner decoder's one-cycle paths more
-than 1.3 ns at 10.666 ns.
+store port), 2.1 points of the placeable area. Even that turned the setup
+repair at global routing from release 1.6's +0.812 ns into -0.598 ns, with
+the clock tree's latest arrival estimated at 4.29 ns against 1.6's 3.24 ns
+as the router dropped the clock nets' double spacing in crowded places, and
+after routing the inner decoder's paths missed by 1.31 ns. The ECO's repair
+then inserted 511 buffers at 10.666 ns and 245 at 12.8 ns on nets whose
+routes ran long (release 1.6: 138), and the router could not wire them
+cleanly again at either period.
 
 Function
 --------

@@ -5,7 +5,8 @@ Release 1.6 sends iteration i+1 after a first pass in iteration i later than
 half of ITER_MAX, and that iteration can fail where i passed (design review
 Q7). We kept iteration i's decisions in a decision store instead, so that a
 late first pass is read back and sent (*SCPPM decoder block:
-specification*, sections Iterations and output and Decision store), and laid
+specification* at c7536a7, sections Iterations and output and Decision
+store), and laid
 the store out in the locked outline in nine ways. The working build ran from
 commit to commit at 6 or 8 layout threads; one layout ran again at 4 gave the
 same global-routing figures.
@@ -16,7 +17,8 @@ Where the decisions can go
 An entry's slot in its extrinsic word depends only on n mod 30, because 30
 divides 15,120 and 210, so a step whose coded bit lands in slot 0 or 1 keeps
 its decision in bit 30 or 31 of that word when the outer half merges it. The
-other steps' decisions need store words (model/decision_store.py):
+other steps' decisions need store words (model/decision_store.py at
+6cde2a6):
 
 .. list-table::
    :header-rows: 1
@@ -80,10 +82,17 @@ iterations of detailed routing.
      - 18%, up to 141%
      - Detailed routing still at 110 to 190 markers after 18 iterations;
        stopped
-   * - 60 register words in the edge strips, five south and three north
-       columns
-     - 4bce686
-     - 58.0%
+   * - 60 register words in the edge strips, four segments of 15 words,
+       each along half a strip
+     - 87c5325, placement 80854c9
+     - 58.3%
+     - 19%, up to 200% in the north strip beside the channel of the AHB
+       ports, on the lanes' nets along the strip
+     - Global routing failed
+   * - 60 register words in the edge strips, lanes folded over two rows,
+       five south and three north columns
+     - 4bce686 with segments of four lanes
+     - about 58%, not recorded
      - 21%, up to 205% in the south strip, mostly on scan and
        hold-buffer nets between lanes
      - Global routing failed

@@ -251,52 +251,129 @@ Iterations and output
 One iteration is an inner half followed by an outer half. After each outer
 half the CRC register is run over the decisions of steps 0 to K+31 in natural
 order, and the iteration passes if it ends at zero. The first iteration
-that passes, iteration i, and ``ITER_MAX`` decide the output iteration:
+that passes, iteration i, and ``ITER_MAX`` decide the output:
 
 - If 2i is at most ``ITER_MAX``, the decoder decodes the codeword a second
   time from its first iteration, and iteration i of the second decode is
   the output iteration.
-- If i is below ``ITER_MAX`` and 2i is above it, iteration i+1 is the output
+- If i is below ``ITER_MAX`` and 2i is above it, at rates 1/3 and 1/2 the
+  decisions of iteration i are read back from the decision store and sent,
+  and no further iteration runs. At rate 2/3 iteration i+1 is the output
   iteration.
 - If no iteration below ``ITER_MAX`` passes, iteration ``ITER_MAX`` is the
   output iteration.
 
-The output iteration's outer half streams the K information decisions out.
-Decision t is bit t mod 32 of output word t div 32. The last word is filled
-with zeros above K, and carries m_last. m_error is high on the last word
-when the output iteration's own CRC failed. ``ITER_MAX`` is programmed from
-1 to 16, and at 1 the first iteration is the output iteration.
+The output iteration's outer half, or the read-back, streams the K
+information decisions out. Decision t is bit t mod 32 of output word
+t div 32. The last word is filled with zeros above K, and carries m_last.
+m_error is high on the last word when the CRC of the decisions sent failed:
+the output iteration's own CRC, or for a read-back the CRC run again over
+the K+32 decisions read back. ``ITER_MAX`` is programmed from 1 to 16, and
+at 1 the first iteration is the output iteration.
 
-A codeword takes 2i, i+1 or ``ITER_MAX`` iterations by these rules, never
-more than ``ITER_MAX``, so the table of section ITER_MAX keeps the rate for
-every first pass.
+A codeword runs 2i, i, i+1 or ``ITER_MAX`` iterations by these rules, never
+more than ``ITER_MAX``. A read-back follows an iteration below ``ITER_MAX``
+and takes fewer cycles than an iteration, so the table of section ITER_MAX
+keeps the rate for every first pass.
 
-The second decode gives the decisions that passed, bit for bit, because
-what the memories and the decoder's registers hold before a codeword's
-first iteration can't reach its decoding (section End of a test lists the
-reasons). Its iteration i therefore passes again, and only a fault of a
-memory or of the logic can make it fail. A first pass later than half of
-``ITER_MAX`` leaves no time for a second decode, and iteration i+1 can then
-fail its CRC where iteration i passed. Such a codeword leaves with m_error,
-and LATE_FAILURES counts it with any second decode that fails. At
-``ITER_MAX`` 16 this can happen only for a first pass in iterations 9 to 15,
-and in general from the whole part of ``ITER_MAX`` / 2, plus one, to
-``ITER_MAX`` - 1.
-At PPM-16, rate 1/2 on 16 lanes and ``ITER_MAX`` 16 the model found no
-such codeword, and none lost, among 200 codewords at 1.75 and 200 at 1.8
-signal photons with 0.05 background photons a slot, where the first passes
-spread from iteration 6 to 14 (run 40, model/iteration_cost.py).
+The second decode and the read-back send the decisions that passed, bit for
+bit. The second decode repeats them because what the memories and the
+decoder's registers hold before a codeword's first iteration can't reach
+its decoding (section End of a test lists the reasons), so its iteration i
+passes again. The read-back returns the copy that iteration i wrote. Only a
+fault of a memory or of the logic can make either fail its CRC.
 
-The decisions that passed can't be kept instead. No memory has room for
-the K decisions (10,046 bits at rate 2/3) through the outer half that makes
-them at PPM-16, because the slot banks still hold the codeword for a
-further inner half and every extrinsic entry is still needed if the CRC
-fails. Whole free words come to 58 slot words and 40 extrinsic words at
-rate 2/3, and the spare bits of all ten macros to about 8,700. A store of
-314 words of 32 bits in scan flops was laid out in the locked outline: it
-raised the planned utilization from 50.87% to 73.6%, global routing found
-62% of the die above what detailed routing can fill, and the clock tree
-reached 4.06 ns against the 3.5 ns insertion limit (run 39).
+At rate 2/3 a first pass later than half of ``ITER_MAX`` still sends
+iteration i+1, which can fail its CRC where iteration i passed, and the
+codeword then leaves with m_error and wrong bits. This is an open fault of
+the block: the memories have no room for rate 2/3's decisions (section
+Decision store). LATE_FAILURES counts every codeword sent with m_error
+after an iteration passed.
+
+Decision store
+~~~~~~~~~~~~~~
+
+An outer half of the first decode at rate 1/3 or 1/2 keeps its decisions
+when a pass in it would be read back: its iteration i is below
+``ITER_MAX`` and 2i is above it. The store uses memory bits and words that
+no later half of the codeword reads before the read-back, and two
+registers.
+
+- Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
+  (11 n mod 30) div 5 for the coded bit n at i = pi(n), because 30 divides
+  15,120 and 210. When the outer half merges the extrinsic of a coded bit
+  with s equal to 0 or 1, the merged word also takes the decision of that
+  coded bit's step in bit 30 + s. A step with a coded bit at s 0 or 1 is
+  placed. Every entry is merged once in an outer half, so after the half
+  each such bit holds its step's decision.
+- The decisions of the other steps, the unplaced ones, in the order in
+  which the outer decoder sends its decisions (window 0 from its last step
+  down, then window 1, and so on), 32 to a store word: unplaced decision u,
+  counted from 0 in that order, is bit u mod 32 of store word u div 32.
+  Store words 0 to 29 are slot words 1,890 to 1,919. Store word j from 30
+  on is slot word 1,951 + j at rate 1/3 and 1,971 + j at rate 1/2, the
+  words above the rate's outer edge metrics, up to word 2,047. The store
+  word after the last slot store word and the word being filled stay in
+  registers.
+
+Whether a step is placed depends only on n mod 30, so the pattern repeats
+every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
+enumerates it:
+
+.. list-table:: Decision store sizes, all T steps
+   :header-rows: 1
+
+   * - Rate
+     - Steps
+     - Placed
+     - Unplaced
+     - Slot store words
+     - Registers
+   * - 1/3
+     - 5,040
+     - 4,536
+     - 504
+     - 16 of 97
+     - the last 24 bits
+   * - 1/2
+     - 7,560
+     - 5,040
+     - 2,520
+     - 77 of 77
+     - one word and the last 24 bits
+   * - 2/3
+     - 10,080
+     - 5,040
+     - 5,040
+     - 58 free
+     - none, not stored
+
+The memories' free bits and words come to 8,176 bits at rate 2/3, against
+10,080 decisions, so that rate would need 60 words of registers beside
+them, which did not fit the locked outline (run 42).
+
+The store is written as the decisions reach iteration control. A store
+word that completes is written through the loader's store port (section
+Port scheduling), within a few cycles, long before the next word
+completes. The inner half writes whole extrinsic words with bits 31 and 30
+zero, so a store lasts only until the next inner half.
+
+The read-back is an outer half run again over the same memories with the
+decisions taken from the store. The interleaver's merge reads return, with
+each step's priors, whether the step is placed and the bit 30 + s of its
+coded bit at s 0 or 1. The outer decoder carries both with the step and
+sends them beside its own decision. For a placed step iteration control
+passes the stored bit, and for an unplaced one the next bit of the store
+words, which it fetches in order through the loader's store port, each
+when the one before it is used up, holding the decisions while a word is
+on its way. The outer decoder's own decisions, extrinsics and edge metrics
+of this half are discarded or land in memory that the codeword no longer
+needs, and each bit 30 + s is rewritten only after its own step has read
+it. The decisions enter the window buffers in the same order as in an
+outer half, and the CRC, the output words and m_error follow as in an
+output iteration. load_enable rises when the read-back starts, as it does
+in an output iteration's outer half, because no store word lies below slot
+word 1,890.
 
 Memories
 --------
@@ -313,12 +390,14 @@ Every SRAM is reached through a wrapper (``sram_512x32``, ``sram_256x32``).
    * - ``u_slot_ram0`` to ``u_slot_ram3``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Slot word w at address w div 4 of bank w mod 4. Edge metrics in words
-       1,920 to 2,047 (addresses 480 to 511).
+       1,920 to 2,019 (addresses 480 to 504), decision store words in 1,890
+       to 1,919 and from the word above the outer edges of the rate to 2,047.
      - Port 0 only. Port 1 is deselected.
    * - ``u_ext_ram0`` to ``u_ext_ram4``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - Extrinsic entry i at bank i mod 5, address i div 30, bits 5s+4 to 5s
-       with s = (i div 5) mod 6. Bits 31 and 30 are zero.
+       with s = (i div 5) mod 6. Bits 31 and 30 hold decisions of the last
+       outer half (section Decision store).
      - Port 0 writes, and reads when it does not write. Port 1 reads.
    * - ``u_metric_ram``
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -472,15 +551,18 @@ same order as its consumer, so no stream carries an address.
      - Steps 0 to T-1
    * - Outer backward priors
      - interleaver, outer
-     - As above
+     - As above, with whether the step is placed and its stored decision
+       (section Decision store)
      - Window 0 from its last step down, then window 1, and so on
    * - Outer extrinsics
      - outer, interleaver
-     - 3 extrinsic values; punctured entries are ignored
+     - 3 extrinsic values, punctured entries ignored, and the step's
+       decision
      - As the outer backward priors
    * - Decisions
      - outer, iteration control
-     - Step number and decision bit
+     - Step number, decision bit, and the placed flag and stored decision
+       that came with the step's priors
      - As the outer backward priors, for every step
 
 In the first iteration the interleaver delivers zeros on the inner prior
@@ -501,6 +583,7 @@ Port scheduling
 Slot memory, port 0 of each bank, in order of priority:
 
 #. Edge-metric reads and writes.
+#. A decision store word's write or read, one at a time.
 #. The forward and backward slot streams, which alternate cycle by cycle.
 #. Writes of the slot stream.
 
@@ -530,8 +613,9 @@ The backward read of an outer step is also the merge read of its entries.
 The interleaver keeps every word that it has read this way, with its bank,
 address and entry, in a table until the word is written. When a merged word
 is written, every other table entry for the same bank and address takes the
-written entry too. A merged word is therefore built from the newest contents
-of its word, and replaces only its own entry. Two entries of one word can be
+whole written word, bits 31 and 30 included. A merged word is therefore
+built from the newest contents of its word, and replaces only its own entry
+and, for an entry in slot 0 or 1, its decision bit. Two entries of one word can be
 read as few as eight cycles apart, across a window edge at rate 1/3, so this
 table is required, not an optimization.
 
@@ -1123,7 +1207,8 @@ We rely on these facts from the sections above:
   every word 0 to C-1 of a codeword before iteration control takes it,
   since a codeword counts as loaded only once its write buffer is empty,
   and the inner decoder's symbol streams read no other word. Words C to
-  1,919 are never read.
+  1,889 are never read, and a read-back reads only the store words that the
+  outer half before it wrote.
 - Edge metrics (sections Sliding windows and Edge metrics). The first
   iteration starts every window from all zeros and reads no edge. In a
   later iteration window w reads edge w+1, which window w+1 wrote in the
@@ -1132,7 +1217,9 @@ We rely on these facts from the sections above:
   In the first iteration the interleaver delivers zero priors without
   reading the memory, and the inner half writes every word 0 to 503 of
   every bank whole before the outer half reads any. A merged word takes
-  its other entries from that word. Words 504 to 511 are never read.
+  its other entries from that word. Words 504 to 511 are never read, and a
+  read-back reads bits 31 and 30 only of the entries that the outer half
+  before it merged.
 - Metric memory (section Sliding windows). The backward recursion of a
   window reads only the metrics that the forward recursion wrote for that
   window in the same half.

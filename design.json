@@ -26,6 +26,7 @@
     "rtl/interleaver_qpp_forward.sv",
     "rtl/interleaver.sv",
     "rtl/iteration_decisions.sv",
+    "rtl/decision_store.sv",
     "rtl/iteration_control.sv",
     "rtl/loader_input.sv",
     "rtl/loader_stream.sv",

@@ -29,10 +29,10 @@ module interleaver (
   output logic [14:0]      outer_fwd_prior,
   output logic             outer_bwd_valid,
   input  logic             outer_bwd_ready,
-  output logic [14:0]      outer_bwd_prior,
+  output logic [16:0]      outer_bwd_prior,  // placed step in bit 16, its stored decision in bit 15
   input  logic             outer_ext_valid,
   output logic             outer_ext_ready,
-  input  logic [14:0]      outer_ext,
+  input  logic [15:0]      outer_ext,        // decision of the step in bit 15
 
   // EXTRINSIC MEMORY PORTS
   output logic [4:0]       ext_cs0,
@@ -115,6 +115,8 @@ module interleaver (
   logic [2:0][2:0]  backward_arrive_slot [3];
   logic [4:0]       backward_arrive_read;
   logic [14:0]      backward_values;
+  logic             backward_placed;
+  logic             backward_stored;
   logic             backward_queue_empty;
   logic             backward_pop;
 
@@ -133,7 +135,7 @@ module interleaver (
   logic [4:0]       table_head_ready;
   logic [4:0][8:0]  table_head_address;
   logic [4:0][2:0]  table_head_slot;
-  logic [4:0][29:0] table_merged_word;
+  logic [4:0][31:0] table_merged_word;
 
   // ENTRY OF A WORD
   function automatic logic [4:0] word_entry(input logic [29:0] word_value, input logic [2:0] slot_index);
@@ -452,25 +454,33 @@ module interleaver (
     backward_arrive_slot[2] <= backward_arrive_slot[1];
   end
 
+  // A coded bit in slot 0 or 1 also brings the decision that the last outer
+  // half stored for its step in bit 30 or 31 of its word.
   always_comb begin
     backward_arrive_read = 5'd0;
+    backward_placed = 1'b0;
+    backward_stored = 1'b0;
     for (int i = 0; i < 3; i++) begin
       backward_values[i*5 +: 5] = 5'd0;
       for (int b = 0; b < 5; b++) begin
         if (backward_arrive_present[2][i] && backward_arrive_bank[2][i] == 3'(b)) begin
           backward_values[i*5 +: 5] = word_entry(ext_rdata0[b][29:0], backward_arrive_slot[2][i]);
           backward_arrive_read[b] = 1'b1;
+          if (backward_arrive_slot[2][i] < 3'd2) begin
+            backward_placed = 1'b1;
+            backward_stored = backward_stored | ext_rdata0[b][30 + int'(backward_arrive_slot[2][i][0])];
+          end
         end
       end
     end
   end
 
-  register_fifo #(.WIDTH(15), .DEPTH(STREAM_DEPTH)) u_backward_queue (
+  register_fifo #(.WIDTH(17), .DEPTH(STREAM_DEPTH)) u_backward_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (outer_start),
     .push      (backward_arrive_present[2] != 3'd0),
-    .push_data (backward_values),
+    .push_data ({backward_placed, backward_stored, backward_values}),
     .pop       (backward_pop),
     .head      (outer_bwd_prior),
     .empty     (backward_queue_empty),
@@ -541,9 +551,10 @@ module interleaver (
       .allocate_address (backward_read_address[b]),
       .allocate_slot    (backward_read_slot[b]),
       .load             (backward_arrive_read[b]),
-      .load_word        (ext_rdata0[b][29:0]),
+      .load_word        (ext_rdata0[b]),
       .merge            (outer_write[b]),
       .merge_value      (outer_write_value[b]),
+      .merge_decision   (outer_ext[15]),
       .full             (table_full[b]),
       .head_ready       (table_head_ready[b]),
       .head_address     (table_head_address[b]),
@@ -592,7 +603,7 @@ module interleaver (
       end else if (outer_active) begin
         if (outer_write[b]) begin
           ext_addr0[b] <= table_head_address[b];
-          ext_wdata0[b] <= {2'b00, table_merged_word[b]};
+          ext_wdata0[b] <= table_merged_word[b];
         end else if (backward_read[b]) begin
           ext_addr0[b] <= backward_read_address[b];
         end
@@ -623,7 +634,7 @@ module interleaver (
   // MERGE CHECK
   // A merged word must carry every write already made to its word in this
   // half, so all its other entries must equal the last word written there.
-  logic [29:0] written_word [5][512];
+  logic [31:0] written_word [5][512];
   logic        written_known [5][512];
 
   always_ff @(posedge clk) begin
@@ -638,7 +649,8 @@ module interleaver (
         if (outer_active && outer_write[b]) begin
           if (written_known[b][table_head_address[b]]) begin
             assert (((table_merged_word[b] ^ written_word[b][table_head_address[b]])
-                     & ~(30'h1f << (table_head_slot[b] * 5))) == 30'd0)
+                     & ~(32'h1f << (table_head_slot[b] * 5))
+                     & ~((table_head_slot[b] < 3'd2) ? (32'h4000_0000 << table_head_slot[b]) : 32'd0)) == 32'd0)
               else $error("interleaver: bank %0d word %0d merged from a copy older than its last write",
                           b, table_head_address[b]);
           end

@@ -13,17 +13,18 @@ module interleaver_merge_table #(
 
   // READ DATA ARRIVED
   input  logic        load,
-  input  logic [29:0] load_word,
+  input  logic [31:0] load_word,
 
   // MERGED WORD WRITTEN
   input  logic        merge,
   input  logic [4:0]  merge_value,
+  input  logic        merge_decision,
 
   output logic        full,
   output logic        head_ready,
   output logic [8:0]  head_address,
   output logic [2:0]  head_slot,
-  output logic [29:0] merged_word
+  output logic [31:0] merged_word
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -32,7 +33,7 @@ module interleaver_merge_table #(
   logic [DEPTH-1:0]        entry_loaded;        // word holds the read data or a newer write
   logic [8:0]              entry_address [DEPTH];
   logic [2:0]              entry_slot [DEPTH];
-  logic [29:0]             entry_word [DEPTH];
+  logic [31:0]             entry_word [DEPTH];
   logic [DEPTH-1:0]        same_word [DEPTH];   // entries that hold the same bank word
   logic [DEPTH-1:0]        allocate_match;
   logic [DEPTH-1:0]        takes_merge;
@@ -46,7 +47,7 @@ module interleaver_merge_table #(
   endfunction
 
   assign full = (count == DEPTH[POINTER_BITS:0]);
-  logic [29:0]      head_word;
+  logic [31:0]      head_word;
   logic [DEPTH-1:0] head_same_word;
 
   // HEAD ENTRY, read by compare since the depth need not be a power of two
@@ -68,12 +69,19 @@ module interleaver_merge_table #(
   end
 
   // MERGE
+  // Entries in slots 0 and 1 also keep their step's decision in bits 30 and 31.
   always_comb begin
     merged_word = head_word;
     for (int s = 0; s < 6; s++) begin
       if (head_slot == 3'(s)) begin
         merged_word[s*5 +: 5] = merge_value;
       end
+    end
+    if (head_slot == 3'd0) begin
+      merged_word[30] = merge_decision;
+    end
+    if (head_slot == 3'd1) begin
+      merged_word[31] = merge_decision;
     end
   end
 

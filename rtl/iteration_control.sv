@@ -30,6 +30,11 @@ module iteration_control
   output logic                   outer_clock_enable,
   output logic                   metric_select_outer,
 
+  // DECISION STORE
+  output logic                   store_keep,
+  output logic                   store_read_back,
+  input  logic                   store_busy,
+
   // DECISIONS
   input  logic                   decision_valid,
   output logic                   decision_ready,
@@ -69,6 +74,7 @@ module iteration_control
   logic           output_iteration;
   logic           repeating;            // second decode after a pass
   logic           after_pass;           // output iteration follows a pass
+  logic           reading_back;         // the store is read back after a pass
   logic           decode_again;         // 2i within ITER_MAX
   logic [1:0]     inner_done_seen;      // decoder, interleaver
   logic [1:0]     outer_done_seen;
@@ -98,6 +104,9 @@ module iteration_control
       output_iteration    <= 1'b0;
       repeating           <= 1'b0;
       after_pass          <= 1'b0;
+      reading_back        <= 1'b0;
+      store_keep          <= 1'b0;
+      store_read_back     <= 1'b0;
       inner_done_seen     <= '0;
       outer_done_seen     <= '0;
       cw_take             <= 1'b0;
@@ -142,6 +151,7 @@ module iteration_control
             output_iteration   <= (cw_config[7:4] == 4'd0);
             repeating          <= 1'b0;
             after_pass         <= 1'b0;
+            reading_back       <= 1'b0;
             inner_clock_enable <= 1'b1;
             state              <= INNER_PREPARE;
           end
@@ -170,18 +180,21 @@ module iteration_control
         TO_OUTER: begin
           outer_start     <= 1'b1;
           outer_done_seen <= '0;
+          // A half keeps its decisions where a pass in it would be read back.
+          store_keep      <= !output_iteration && !repeating && !decode_again && (rate != RATE_2_3);
+          store_read_back <= reading_back;
           state           <= OUTER_RUN;
         end
 
         OUTER_RUN: begin
           outer_done_seen <= outer_done_seen | {outer_interleaver_done, outer_decoder_done};
-          if (outer_complete && decisions_finished) begin
+          if (outer_complete && decisions_finished && !store_busy) begin
             outer_tail          <= 2'd2;
             metric_select_outer <= 1'b0;
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;
-              cw_late_fail  <= (repeating | after_pass) & ~crc_pass;
+              cw_late_fail  <= (repeating | after_pass | reading_back) & ~crc_pass;
               cw_iterations <= iteration;
               state         <= IDLE;
             end else if (crc_pass && !repeating && decode_again) begin
@@ -194,8 +207,18 @@ module iteration_control
               first_iteration    <= 1'b1;
               inner_clock_enable <= 1'b1;
               state              <= TO_INNER;
+            end else if (crc_pass && !repeating && store_keep) begin
+              // The store holds this iteration's decisions, so an outer half run
+              // again sends them. The slot memory is free from here on.
+              reading_back        <= 1'b1;
+              output_iteration    <= 1'b1;
+              load_enable         <= 1'b1;
+              outer_tail          <= 2'd0;
+              metric_select_outer <= 1'b1;
+              state               <= TO_OUTER;
             end else if (crc_pass && !repeating) begin
-              // a second decode would pass ITER_MAX, so the next iteration is the output
+              // rate 2/3 has no store and no time for a second decode, so the next
+              // iteration is the output
               after_pass         <= 1'b1;
               output_iteration   <= 1'b1;
               iteration          <= iteration + 5'd1;

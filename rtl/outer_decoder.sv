@@ -13,16 +13,18 @@ module outer_decoder (
   input  logic [14:0] fwd_prior,
   input  logic        bwd_prior_valid,
   output logic        bwd_prior_ready,
-  input  logic [14:0] bwd_prior,
+  input  logic [16:0] bwd_prior,        // placed step in bit 16, its stored decision in bit 15
 
   // EXTRINSICS AND DECISIONS
   output logic        ext_valid,
   input  logic        ext_ready,
-  output logic [14:0] ext_data,
+  output logic [15:0] ext_data,         // decision of the step in bit 15
   output logic        decision_valid,
   input  logic        decision_ready,
   output logic [13:0] decision_step,
   output logic        decision_bit,
+  output logic        decision_placed,
+  output logic        decision_stored,
 
   // METRIC MEMORY
   output logic        metric_we,
@@ -92,10 +94,11 @@ module outer_decoder (
   // BACKWARD INPUT AND BRANCH STAGE
   logic        backward_input_empty;
   logic        backward_input_full;
-  logic [14:0] backward_input_head;
+  logic [16:0] backward_input_head;
   logic        backward_input_pop;
   logic        backward_branch_valid;
   logic [14:0] backward_prior;
+  logic [1:0]  backward_tag;
   logic [9:0]  backward_gamma_10;
   logic [9:0]  backward_gamma_01;
   logic [9:0]  backward_gamma_11;
@@ -131,9 +134,10 @@ module outer_decoder (
   logic [14:0] result_ext;
   logic        result_decision;
   logic [13:0] result_step;
+  logic [1:0]  result_tag;
   logic [3:0]  output_reserved;
   logic        output_empty;
-  logic [29:0] output_head;
+  logic [31:0] output_head;
   logic        output_pop;
   logic        ext_taken;
   logic        decision_taken;
@@ -395,7 +399,7 @@ module outer_decoder (
   );
 
   // BACKWARD INPUT
-  register_fifo #(.WIDTH(15), .DEPTH(2)) u_backward_input (
+  register_fifo #(.WIDTH(17), .DEPTH(2)) u_backward_input (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),
@@ -425,7 +429,8 @@ module outer_decoder (
 
   always_ff @(posedge clk) begin
     if (backward_input_pop) begin
-      backward_prior <= backward_input_head;
+      backward_prior <= backward_input_head[14:0];
+      backward_tag <= backward_input_head[16:15];
       backward_gamma_10 <= widen(prior_value(backward_input_head[4:0]));
       backward_gamma_01 <= widen(prior_value(backward_input_head[9:5]) + prior_value(backward_input_head[14:10]));
       backward_gamma_11 <= widen(prior_value(backward_input_head[4:0]) + prior_value(backward_input_head[9:5])
@@ -642,20 +647,22 @@ module outer_decoder (
     .gamma_11         (backward_gamma_11),
     .prior            (backward_prior),
     .step             ({backward_window, backward_position}),
+    .tag              (backward_tag),
     .out_valid        (result_valid),
     .out_ext          (result_ext),
     .out_decision     (result_decision),
-    .out_step         (result_step)
+    .out_step         (result_step),
+    .out_tag          (result_tag)
   );
 
   // OUTPUT QUEUE
   // Both streams carry the same step. The entry leaves once both are taken.
-  register_fifo #(.WIDTH(30), .DEPTH(OUTPUT_DEPTH)) u_output_queue (
+  register_fifo #(.WIDTH(32), .DEPTH(OUTPUT_DEPTH)) u_output_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (start),
     .push      (result_valid),
-    .push_data ({result_step, result_decision, result_ext}),
+    .push_data ({result_tag, result_step, result_decision, result_ext}),
     .pop       (output_pop),
     .head      (output_head),
     .empty     (output_empty),
@@ -663,10 +670,12 @@ module outer_decoder (
   );
 
   assign ext_valid = !output_empty && !ext_taken;
-  assign ext_data = output_head[14:0];
+  assign ext_data = output_head[15:0];
   assign decision_valid = !output_empty && !decision_taken;
   assign decision_bit = output_head[15];
   assign decision_step = output_head[29:16];
+  assign decision_stored = output_head[30];
+  assign decision_placed = output_head[31];
 
   assign ext_transfer = ext_valid && ext_ready;
   assign decision_transfer = decision_valid && decision_ready;

@@ -14,12 +14,14 @@ module outer_extrinsic (
   input  logic [9:0]  gamma_11,           // c0 = 1, c1 = 1
   input  logic [14:0] prior,
   input  logic [13:0] step,
+  input  logic [1:0]  tag,                // carried with the step unchanged
 
   // RESULT
   output logic        out_valid,
   output logic [14:0] out_ext,
   output logic        out_decision,
-  output logic [13:0] out_step
+  output logic [13:0] out_step,
+  output logic [1:0]  out_tag
 );
 
   import scppm_pkg::*;
@@ -47,12 +49,14 @@ module outer_extrinsic (
   logic [9:0]  stage1_lambda [8];
   logic [14:0] stage1_prior;
   logic [13:0] stage1_step;
+  logic [1:0]  stage1_tag;
 
   // STAGE 2 REGISTERS
   logic        stage2_valid;
   logic [9:0]  stage2_pair [8];
   logic [14:0] stage2_prior;
   logic [13:0] stage2_step;
+  logic [1:0]  stage2_tag;
 
   // STAGE 3 REGISTERS
   logic        stage3_valid;
@@ -64,6 +68,7 @@ module outer_extrinsic (
   logic [9:0]  stage3_u_zero;
   logic [14:0] stage3_prior;
   logic [13:0] stage3_step;
+  logic [1:0]  stage3_tag;
 
   logic [9:0] difference_c0;
   logic [9:0] difference_c1;
@@ -117,6 +122,7 @@ module outer_extrinsic (
       stage1_lambda[7] <= lambda_31;
       stage1_prior <= prior;
       stage1_step <= step;
+      stage1_tag <= tag;
     end
   end
 
@@ -135,6 +141,7 @@ module outer_extrinsic (
       stage2_pair[7] <= metric_max(stage1_lambda[4], stage1_lambda[6]);
       stage2_prior <= stage1_prior;
       stage2_step <= stage1_step;
+      stage2_tag <= stage1_tag;
     end
   end
 
@@ -149,6 +156,7 @@ module outer_extrinsic (
       stage3_u_zero <= metric_max(stage2_pair[6], stage2_pair[7]);
       stage3_prior <= stage2_prior;
       stage3_step <= stage2_step;
+      stage3_tag <= stage2_tag;
     end
   end
 
@@ -163,6 +171,7 @@ module outer_extrinsic (
 
   assign out_valid = stage3_valid;
   assign out_step = stage3_step;
+  assign out_tag = stage3_tag;
   assign out_decision = !difference_u[9] && (difference_u != 10'd0);
   assign out_ext[4:0] = present_c0 ? extrinsic_value(difference_c0, stage3_prior[4:0]) : 5'd0;
   assign out_ext[9:5] = extrinsic_value(difference_c1, stage3_prior[9:5]);

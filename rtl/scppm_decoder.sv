@@ -139,16 +139,32 @@ module scppm_decoder #(
   logic [14:0] outer_fwd_prior;
   logic        outer_bwd_valid;
   logic        outer_bwd_ready;
-  logic [14:0] outer_bwd_prior;
+  logic [16:0] outer_bwd_prior;
   logic        outer_ext_valid;
   logic        outer_ext_ready;
-  logic [14:0] outer_ext;
+  logic [15:0] outer_ext;
 
   // DECISIONS
+  logic        outer_decision_valid;
+  logic        outer_decision_ready;
+  logic        outer_decision_bit;
+  logic        outer_decision_placed;
+  logic        outer_decision_stored;
   logic        decision_valid;
   logic        decision_ready;
   logic [13:0] decision_step;
   logic        decision_bit;
+
+  // DECISION STORE
+  logic        store_keep;
+  logic        store_read_back;
+  logic        store_busy;
+  logic        store_request;
+  logic        store_write;
+  logic [10:0] store_word;
+  logic [31:0] store_wdata;
+  logic        store_done;
+  logic [31:0] store_rdata;
 
   // STATUS EVENTS
   logic        cw_done;
@@ -280,6 +296,12 @@ module scppm_decoder #(
     .edge_wr_index    (edge_wr_index),
     .edge_wr_data     (edge_wr_data),
     .edge_wr_done     (edge_wr_done),
+    .store_request    (store_request),
+    .store_write      (store_write),
+    .store_word       (store_word),
+    .store_wdata      (store_wdata),
+    .store_done       (store_done),
+    .store_rdata      (store_rdata),
     .slot_cs          (slot_cs),
     .slot_we          (slot_we),
     .slot_addr        (slot_addr),
@@ -386,10 +408,12 @@ module scppm_decoder #(
     .ext_valid        (outer_ext_valid),
     .ext_ready        (outer_ext_ready),
     .ext_data         (outer_ext),
-    .decision_valid   (decision_valid),
-    .decision_ready   (decision_ready),
+    .decision_valid   (outer_decision_valid),
+    .decision_ready   (outer_decision_ready),
     .decision_step    (decision_step),
-    .decision_bit     (decision_bit),
+    .decision_bit     (outer_decision_bit),
+    .decision_placed  (outer_decision_placed),
+    .decision_stored  (outer_decision_stored),
     .metric_we        (outer_metric_we),
     .metric_waddr     (outer_metric_waddr),
     .metric_wdata     (outer_metric_wdata),
@@ -404,6 +428,31 @@ module scppm_decoder #(
     .edge_wr_index    (outer_edge_wr_index),
     .edge_wr_data     (outer_edge_wr_data),
     .edge_wr_done     (edge_wr_done & metric_select_outer)
+  );
+
+  // DECISION STORE
+  decision_store u_decision_store (
+    .clk           (clk_outer),
+    .rst_n         (rst_n),
+    .rate          (rate),
+    .outer_start   (outer_start),
+    .keep          (store_keep),
+    .read_back     (store_read_back),
+    .busy          (store_busy),
+    .in_valid      (outer_decision_valid),
+    .in_ready      (outer_decision_ready),
+    .in_bit        (outer_decision_bit),
+    .in_placed     (outer_decision_placed),
+    .in_stored     (outer_decision_stored),
+    .out_valid     (decision_valid),
+    .out_ready     (decision_ready),
+    .out_bit       (decision_bit),
+    .store_request (store_request),
+    .store_write   (store_write),
+    .store_word    (store_word),
+    .store_wdata   (store_wdata),
+    .store_done    (store_done),
+    .store_rdata   (store_rdata)
   );
 
   // ITERATION CONTROL
@@ -427,6 +476,9 @@ module scppm_decoder #(
     .inner_clock_enable     (inner_clock_enable),
     .outer_clock_enable     (outer_clock_enable),
     .metric_select_outer    (metric_select_outer),
+    .store_keep             (store_keep),
+    .store_read_back        (store_read_back),
+    .store_busy             (store_busy),
     .decision_valid         (decision_valid),
     .decision_ready         (decision_ready),
     .decision_step          (decision_step),

@@ -45,6 +45,14 @@ module slot_loader
   input  logic [31:0]            edge_wr_data,
   output logic                   edge_wr_done,
 
+  // DECISION STORE WORDS
+  input  logic                   store_request,
+  input  logic                   store_write,
+  input  logic [10:0]            store_word,
+  input  logic [31:0]            store_wdata,
+  output logic                   store_done,
+  output logic [31:0]            store_rdata,
+
   // SLOT MEMORY, PORT 0 OF EACH BANK
   output logic [3:0]             slot_cs,
   output logic [3:0]             slot_we,
@@ -134,8 +142,8 @@ module slot_loader
   );
 
   // PORT ARBITRATION
-  // Edge accesses first, then one stream read (the streams take turns), then
-  // the slot write at the head of the buffer.
+  // Edge accesses first, then a decision store word, then one stream read (the
+  // streams take turns), then the slot write at the head of the buffer.
   logic [2:0] edge_rd_stage;       // read in flight, one bit per cycle
   logic [1:0] edge_rd_bank_stage [3];
   logic       edge_wr_stage;
@@ -144,6 +152,13 @@ module slot_loader
   logic [1:0] edge_rd_bank;
   logic [1:0] edge_wr_bank;
   logic [3:0] edge_banks;
+  logic [2:0] store_stage;          // store read in flight, one bit per cycle
+  logic       store_write_stage;
+  logic [1:0] store_bank_stage [3];
+  logic       store_issue;
+  logic [1:0] store_bank;
+  logic [3:0] store_banks;
+  logic [3:0] taken_banks;
   logic       fwd_free;
   logic       bwd_free;
   logic       bwd_turn;
@@ -168,8 +183,21 @@ module slot_loader
     end
   end
 
-  assign fwd_free     = fwd_request & ~edge_banks[fwd_word[1:0]];
-  assign bwd_free     = bwd_request & ~edge_banks[bwd_word[1:0]];
+  // one store access at a time
+  assign store_bank  = store_word[1:0];
+  assign store_issue = store_request & (store_stage == 3'd0) & ~store_write_stage & ~edge_banks[store_bank];
+
+  always_comb begin
+    store_banks = 4'd0;
+    if (store_issue) begin
+      store_banks[store_bank] = 1'b1;
+    end
+  end
+
+  assign taken_banks = edge_banks | store_banks;
+
+  assign fwd_free     = fwd_request & ~taken_banks[fwd_word[1:0]];
+  assign bwd_free     = bwd_request & ~taken_banks[bwd_word[1:0]];
   assign fwd_granted  = fwd_free & (~bwd_turn | ~bwd_free);
   assign bwd_granted  = bwd_free & ~fwd_granted;
   assign stream_issue = fwd_granted | bwd_granted;
@@ -184,7 +212,8 @@ module slot_loader
   end
 
   assign write_bank  = write_word[1:0];
-  assign write_taken = write_valid & ~edge_banks[write_bank] & ~stream_banks[write_bank];
+  // The store and the buffer share one write data register.
+  assign write_taken = write_valid & ~taken_banks[write_bank] & ~stream_banks[write_bank] & ~store_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,13 +240,16 @@ module slot_loader
       wdata_from_edge <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        slot_cs[bank]         <= edge_banks[bank] | stream_banks[bank] | (write_taken & (write_bank == bank[1:0]));
-        slot_we[bank]         <= (edge_wr_issue & (edge_wr_bank == bank[1:0])) | (write_taken & (write_bank == bank[1:0]));
+        slot_cs[bank]         <= taken_banks[bank] | stream_banks[bank] | (write_taken & (write_bank == bank[1:0]));
+        slot_we[bank]         <= (edge_wr_issue & (edge_wr_bank == bank[1:0])) | (write_taken & (write_bank == bank[1:0]))
+                                 | (store_banks[bank] & store_write);
         wdata_from_edge[bank] <= edge_wr_issue & (edge_wr_bank == bank[1:0]);
         if (edge_rd_issue && edge_rd_bank == bank[1:0]) begin
           slot_addr[bank] <= {4'b1111, edge_rd_index[6:2]};
         end else if (edge_wr_issue && edge_wr_bank == bank[1:0]) begin
           slot_addr[bank] <= {4'b1111, edge_wr_index[6:2]};
+        end else if (store_banks[bank]) begin
+          slot_addr[bank] <= store_word[10:2];
         end else if (stream_issue && stream_bank == bank[1:0]) begin
           slot_addr[bank] <= stream_address;
         end else if (write_taken && write_bank == bank[1:0]) begin
@@ -233,6 +265,8 @@ module slot_loader
     end
     if (write_taken) begin
       fill_wdata <= write_data;
+    end else if (store_issue) begin
+      fill_wdata <= store_wdata;
     end
   end
 
@@ -251,21 +285,28 @@ module slot_loader
     if (!rst_n) begin
       edge_rd_stage         <= '0;
       edge_wr_stage         <= 1'b0;
+      store_stage           <= '0;
+      store_write_stage     <= 1'b0;
       stream_stage          <= '0;
       stream_backward_stage <= '0;
       for (int stage = 0; stage < 3; stage++) begin
         edge_rd_bank_stage[stage] <= '0;
+        store_bank_stage[stage]   <= '0;
         stream_bank_stage[stage]  <= '0;
       end
     end else begin
       edge_rd_stage         <= {edge_rd_stage[1:0], edge_rd_issue};
       edge_wr_stage         <= edge_wr_issue;
+      store_stage           <= {store_stage[1:0], store_issue & ~store_write};
+      store_write_stage     <= store_issue & store_write;
       stream_stage          <= {stream_stage[1:0], stream_issue};
       stream_backward_stage <= {stream_backward_stage[1:0], bwd_granted};
       edge_rd_bank_stage[0] <= edge_rd_bank;
+      store_bank_stage[0]   <= store_bank;
       stream_bank_stage[0]  <= stream_bank;
       for (int stage = 1; stage < 3; stage++) begin
         edge_rd_bank_stage[stage] <= edge_rd_bank_stage[stage - 1];
+        store_bank_stage[stage]   <= store_bank_stage[stage - 1];
         stream_bank_stage[stage]  <= stream_bank_stage[stage - 1];
       end
     end
@@ -279,6 +320,8 @@ module slot_loader
   assign edge_rd_done = edge_rd_stage[2];
   assign edge_rd_data = slot_rdata[edge_rd_bank_stage[2]];
   assign edge_wr_done = edge_wr_stage;
+  assign store_done   = store_stage[2] | store_write_stage;
+  assign store_rdata  = slot_rdata[store_bank_stage[2]];
 
   // CLOCK REQUEST
   assign active = input_active
@@ -287,6 +330,9 @@ module slot_loader
                 | inner_start
                 | edge_rd_request
                 | edge_wr_request
+                | store_request
+                | (store_stage != 3'd0)
+                | store_write_stage
                 | (edge_rd_stage != 3'd0)
                 | edge_wr_stage
                 | (stream_stage != 3'd0)

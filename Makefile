@@ -93,9 +93,9 @@ timing: $(REPORTS_DIR)/8_timing.rpt
 export CHECK_PLACED_GROWTH = 8
 # Release 1.3 adds the memory test inside the outline that was locked at 48% (design
 # review T5), so the check holds the floorplan to the release's own start figure:
-# 50.4% from 1.3, and 50.9% from 1.6, whose netlist has 483 cells more than 1.5's and
-# starts at 50.96% (run 41).
-export CHECK_UTILIZATION = 50.9
+# 50.4% from 1.3, 50.9% from 1.6, whose netlist has 483 cells more than 1.5's, and
+# 52.1% from 1.7, whose decision store adds 1,594 cells and starts at 52.12% (run 43).
+export CHECK_UTILIZATION = 52.1
 
 check-floorplan: $(RESULTS_DIR)/5_pdn.odb $(RESULTS_DIR)/8_detail_place.odb scripts/check_floorplan.tcl
 	CHECK_LAYOUT=$(RESULTS_DIR)/5_pdn.odb CHECK_STAGE=start $(LAYOUT) scripts/check_floorplan.tcl \

@@ -83,11 +83,11 @@ Ports
      - 1
      - clk_dec
      - east
-     - With m_last: the output iteration's CRC failed. No iteration below
-       ITER_MAX passed, or the iteration after a first pass later than half
-       of ITER_MAX failed, or a fault stopped a second decode from passing
-       again (specification, section Iterations and output). Zero on other
-       words
+     - With m_last: the CRC of the decisions sent failed. No iteration up
+       to ITER_MAX passed, or at rate 2/3 the iteration after a first pass
+       later than half of ITER_MAX failed, or a fault stopped a second decode
+       or a read-back of the stored decisions from passing again
+       (specification, section Iterations and output). Zero on other words
    * - HCLK
      - in
      - 1
@@ -166,8 +166,9 @@ with s_last on the last one.
 - No word is ever written above the codeword's count.
 - s_ready is low during dec_rst_n and in the first cycles after it, while the
   slot memory holds a codeword that is still being decoded (from its last
-  word until the output iteration's outer half starts), for a cycle now
-  and then while the decoder's edge-metric accesses use the slot memory,
+  word until the output iteration's outer half or the read-back of its
+  stored decisions starts), for a cycle now and then while the decoder's
+  edge-metric accesses or the decision store use the slot memory,
   and while a memory test is claimed or runs (section Memory test). The
   source must not expect s_ready to be high in any given cycle.
 
@@ -241,10 +242,11 @@ after it.
      - 0x00000001
      - [0] DEC_RESET, 1 while either reset is low and for three HCLK cycles
        after both are high. [1] BUSY, 1 from the start of a loaded
-       codeword's first inner half to the end of its output iteration, and
-       0 while a codeword only loads. [12:8] LAST_ITERATIONS, the output iteration of the last
-       codeword sent: its first passing iteration, the iteration after it,
-       or ITER_MAX. [16] LAST_ERROR, m_error
+       codeword's first inner half until its last word is sent, and 0 while
+       a codeword only loads. [12:8] LAST_ITERATIONS, the iteration whose
+       decisions the last codeword sent carries: its first passing
+       iteration, at rate 2/3 the iteration after a first pass later than
+       half of ITER_MAX, or ITER_MAX. [16] LAST_ERROR, m_error
        of the last codeword sent
    * - 0x00C
      - IRQ_STATUS
@@ -272,10 +274,10 @@ after it.
      - LATE_FAILURES
      - RO
      - 0
-     - Codewords whose output iteration failed its CRC after an earlier
-       iteration had passed: the iteration after a first pass later than
-       half of ITER_MAX, or a second decode, which only a fault of a memory
-       or of the logic can make fail
+     - Codewords sent with m_error after an iteration had passed: at rate
+       2/3 the iteration after a first pass later than half of ITER_MAX, and
+       a second decode or a read-back of the stored decisions whose CRC
+       failed, which only a fault of a memory or of the logic can cause
    * - 0x020
      - FRAMING_ERRORS
      - RO
@@ -287,8 +289,9 @@ after it.
      - 0
      - [15:0] the largest number of clk_dec cycles that one iteration of the
        last codeword sent took, from the start of its inner half to the start
-       of the next inner half, the second decode's iterations included. Zero
-       for a codeword that ran one iteration (ITER_MAX 1)
+       of the next inner half, the second decode's iterations included. A
+       read-back of stored decisions is no iteration and is not counted.
+       Zero for a codeword that ran one iteration (ITER_MAX 1)
    * - 0x028
      - MEMTEST_CONTROL
      - RW

@@ -296,8 +296,7 @@ Decision store
 An outer half of the first decode at rate 1/3 or 1/2 keeps its decisions
 when a pass in it would be read back: its iteration i is below
 ``ITER_MAX`` and 2i is above it. The store uses memory bits and words that
-no later half of the codeword reads before the read-back, and two
-registers.
+no later half of the codeword reads before the read-back, and registers.
 
 - Extrinsic memory bits 31 and 30. Entry i's slot s = (i div 5) mod 6 is
   (11 n mod 30) div 5 for the coded bit n at i = pi(n), because 30 divides
@@ -314,7 +313,8 @@ registers.
   on is slot word 1,951 + j at rate 1/3 and 1,971 + j at rate 1/2, the
   words above the rate's outer edge metrics, up to word 2,047. The store
   word after the last slot store word and the word being filled stay in
-  registers.
+  registers. The rate is the decode copy's, which holds through the
+  read-back while the next codeword loads with its own configuration.
 
 Whether a step is placed depends only on n mod 30, so the pattern repeats
 every 10, 15 and 20 steps at rates 1/3, 1/2 and 2/3. model/decision_store.py
@@ -333,7 +333,7 @@ enumerates it:
      - 5,040
      - 4,536
      - 504
-     - 16 of 97
+     - 15 of 97
      - the last 24 bits
    * - 1/2
      - 7,560
@@ -362,11 +362,11 @@ The read-back is an outer half run again over the same memories with the
 decisions taken from the store. The interleaver's merge reads return, with
 each step's priors, whether the step is placed and the bit 30 + s of its
 coded bit at s 0 or 1. The outer decoder carries both with the step and
-sends them beside its own decision. For a placed step iteration control
+sends them beside its own decision. For a placed step the decision store
 passes the stored bit, and for an unplaced one the next bit of the store
 words, which it fetches in order through the loader's store port, each
 when the one before it is used up, holding the decisions while a word is
-on its way. The outer decoder's own decisions, extrinsics and edge metrics
+on its way. A third register holds the word being read back. The outer decoder's own decisions, extrinsics and edge metrics
 of this half are discarded or land in memory that the codeword no longer
 needs, and each bit 30 + s is rewritten only after its own step has read
 it. The decisions enter the window buffers in the same order as in an
@@ -455,6 +455,13 @@ Unit structure
      - Half-iteration sequencing, clock-gate enables, the metric memory
        multiplexer, decision reordering, CRC-32, early stop and the output
        stream.
+   * - Decision store
+     - ``decision_store``
+     - Packs the unplaced decisions of a storing outer half into store
+       words and writes them through the loader's store port, and in a
+       read-back sends each step's stored decision in place of the outer
+       decoder's. It runs on the outer decoder's clock, and iteration
+       control ends a half only once its last store word is written.
    * - AHB-Lite registers
      - ``ahb_registers``
      - Configuration, status and counters on HCLK, with both halves of every
@@ -1696,7 +1703,8 @@ of the loader's work in hand:
   the write buffer, and ``s_ready != (load_enable & (buffer_count < 4))``;
 - in ``slot_loader``: either symbol stream running, ``inner_start``, an
   edge-metric read or write request, an edge-metric read or write in
-  flight, a stream read in flight, and any slot-memory select.
+  flight, a decision store request or access in flight, a stream read in
+  flight, and any slot-memory select.
 
 Which registers change, and when the clock must run:
 
@@ -1707,11 +1715,13 @@ Which registers change, and when the clock must run:
   issued, read and handed on. The rest of the inner half needs no loader
   clock.
 - **In an outer half.** Only the edge-metric port (``edge_rd_stage``,
-  ``edge_wr_stage``, the port 0 controls, ``edge_wdata``), while a
-  decoder's edge-metric request or its access is in flight; the request is
-  a register of the decoder, so the gate opens for the edge that issues
-  the access. In the output iteration's outer half the next codeword may
-  also load (below). Otherwise the clock is stopped.
+  ``edge_wr_stage``, the port 0 controls, ``edge_wdata``) and the decision
+  store port (``store_stage``, ``store_write_stage``, the port 0 controls,
+  ``fill_wdata``), while a decoder's edge-metric request, a store request
+  or its access is in flight; each request is a register of its unit, so
+  the gate opens for the edge that issues the access. In the output
+  iteration's outer half and in a read-back the next codeword may also
+  load (below). Otherwise the clock is stopped.
 - **While idle.** No loader register changes, except s_ready following a
   change of load_enable. The gate is closed.
 - **At the first cycle of s_valid.** s_valid enters the enable with no
@@ -1722,8 +1732,9 @@ Which registers change, and when the clock must run:
   is loaded and taken, or dropped.
 - **When s_ready must follow load_enable.** s_ready is a loader register;
   in IDLE its next value is load_enable with room in the write buffer.
-  load_enable rises in the output iteration's inner half and falls when
-  iteration control takes a loaded codeword. Either change makes the term
+  load_enable rises at the end of the output iteration's inner half or at
+  the start of a read-back, and falls when iteration control takes a
+  loaded codeword. Either change makes the term
   ``s_ready != (load_enable & (buffer_count < 4))`` true, which opens the
   gate for the next edge; s_ready takes its new value there, one cycle
   after load_enable as in release 1.0, and the term falls again. While the
@@ -1739,7 +1750,8 @@ Which registers change, and when the clock must run:
   runs in every shift cycle, as before.
 
 What wakes the clock, then, is s_valid, ``inner_start``, a decoder's
-edge-metric request, a change of load_enable (through the s_ready term),
+edge-metric request, a decision store request, a change of load_enable
+(through the s_ready term),
 the clk_dec reset and scan_en. The gate probe (``make eco-gate-check`` at
 tag v1.1, ``make gate-check`` for every gate since 1.2)
 counts the closed cycles in five bench runs; run 15 gives the figures.
@@ -2208,6 +2220,10 @@ alone) take part in no crossing and are left out.
    * - ``u_iteration_control.*``
      - Decision bits of the two output windows, read only while the
        window's full bit, which dec_rst_n clears, is set.
+   * - ``u_decision_store.*``
+     - The word being filled, the held word and the word being read back,
+       used only under the counts and valid bits that dec_rst_n clears and
+       that the outer start of a storing half or a read-back sets up.
 
 Edge-metric port
 ~~~~~~~~~~~~~~~~

@@ -1519,7 +1519,8 @@ every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
 unit gates. Release 1.2 adds one gate for each SRAM port and one for each
 merge table of the interleaver, 28 in all, because the workload's power in
 release 1.1 went mostly to clock edges that did no work (run 17). Release
-1.3 adds the memory test's gate, 29 in all.
+1.3 adds the memory test's gate, and release 1.7 the decision store's, 30
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -1542,6 +1543,11 @@ release 1.1 went mostly to clock edges that did no work (run 17). Release
      - ``outer_decoder``
      - ``outer_clock_enable | ~rst_n``
      - Through outer halves
+   * - ``u_store_gate`` (release 1.7)
+     - ``decision_store``
+     - ``store_keep | store_read_back | store_busy | ~rst_n``
+     - Through an outer half that writes or reads the store, until its last
+       store word access is done, and during reset
    * - ``u_port0_gate`` in each SRAM wrapper (10)
      - The macro's clk0
      - ``cs0 | port0_selected | ~rst_n``

@@ -2,14 +2,14 @@
 module decision_store
   import scppm_pkg::*;
 (
-  input  logic        clk,                // clk_outer: runs through outer halves
+  input  logic        clk,                // clk_store: runs while keep, read_back or busy
   input  logic        rst_n,
   input  logic [1:0]  rate,
 
   // HALF CONTROL
   input  logic        outer_start,
-  input  logic        keep,               // the half that starts writes the store
-  input  logic        read_back,          // the half that starts reads it back
+  input  logic        keep,               // through a half that writes the store
+  input  logic        read_back,          // through a half that reads it back
   output logic        busy,
 
   // DECISIONS FROM THE OUTER DECODER
@@ -55,8 +55,6 @@ module decision_store
     return (rate_code == RATE_1_3) ? 7'd97 : 7'd77;
   endfunction
 
-  logic        keeping;
-  logic        reading;
   logic        take;
   logic        unplaced_take;
 
@@ -82,30 +80,19 @@ module decision_store
 
   assign take          = in_valid && in_ready;
   assign unplaced_take = take && !in_placed;
-  assign push          = keeping && unplaced_take;
+  assign push          = keep && unplaced_take;
   assign complete      = push && (fill_count == 5'd31);
-  assign pop           = reading && unplaced_take;
+  assign pop           = read_back && unplaced_take;
 
   // A word completes at most every 32 decisions and its write takes a few
   // cycles, so the stall below only guards against a long edge access.
   assign in_ready  = out_ready
-                     && (!reading || in_placed || current_valid)
-                     && !(keeping && held_pending && fill_count == 5'd31);
+                     && (!read_back || in_placed || current_valid)
+                     && !(keep && held_pending && fill_count == 5'd31);
   assign out_valid = in_valid
-                     && (!reading || in_placed || current_valid)
-                     && !(keeping && held_pending && fill_count == 5'd31);
-  assign out_bit   = !reading ? in_bit : (in_placed ? in_stored : current_word[read_bit]);
-
-  // HALF FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      keeping <= 1'b0;
-      reading <= 1'b0;
-    end else if (outer_start) begin
-      keeping <= keep;
-      reading <= read_back;
-    end
-  end
+                     && (!read_back || in_placed || current_valid)
+                     && !(keep && held_pending && fill_count == 5'd31);
+  assign out_bit   = !read_back ? in_bit : (in_placed ? in_stored : current_word[read_bit]);
 
   // PACKING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +134,7 @@ module decision_store
   // READ-BACK
   // Memory words come back in order, then the kept word, then the word that
   // was being filled. Each is fetched when the one before it is used up.
-  assign read_issue = reading && !current_valid && !read_pending && !held_pending
+  assign read_issue = read_back && !current_valid && !read_pending && !held_pending
                       && source == FROM_MEMORY && words_read < words_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,7 +150,7 @@ module decision_store
       words_read    <= '0;
       read_pending  <= 1'b0;
       source        <= FROM_MEMORY;
-    end else if (reading) begin
+    end else if (read_back) begin
       if (pop) begin
         read_bit <= read_bit + 5'd1;
         if (read_bit == 5'd31) begin
@@ -202,9 +189,9 @@ module decision_store
   always_ff @(posedge clk) begin
     if (read_pending && store_done) begin
       current_word <= store_rdata;
-    end else if (reading && !current_valid && !read_pending && source == FROM_HELD) begin
+    end else if (read_back && !current_valid && !read_pending && source == FROM_HELD) begin
       current_word <= held_word;
-    end else if (reading && !current_valid && !read_pending && source == FROM_FILL) begin
+    end else if (read_back && !current_valid && !read_pending && source == FROM_FILL) begin
       current_word <= fill_bits;
     end
   end

@@ -191,6 +191,8 @@ module iteration_control
           if (outer_complete && decisions_finished && !store_busy) begin
             outer_tail          <= 2'd2;
             metric_select_outer <= 1'b0;
+            store_keep          <= 1'b0;
+            store_read_back     <= 1'b0;
             if (output_iteration) begin
               cw_done       <= 1'b1;
               cw_error      <= ~crc_pass;

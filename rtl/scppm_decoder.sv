@@ -60,6 +60,10 @@ module scppm_decoder #(
   logic clk_loader;
   logic clk_inner;
   logic clk_outer;
+  logic clk_store;
+  logic store_keep;
+  logic store_read_back;
+  logic store_busy;
 
   // Every gated clock also runs during reset, because the synchronized reset
   // can power up low without a falling edge, and a simulator then applies an
@@ -86,6 +90,15 @@ module scppm_decoder #(
     .enable     (outer_clock_enable | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_outer)
+  );
+
+  // The decision store runs only through the outer halves that write or read
+  // it and until its last memory access is done.
+  clock_gate u_store_gate (
+    .clk        (clk_dec),
+    .enable     (store_keep | store_read_back | store_busy | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_store)
   );
 
   // DECODE COPY OF THE CONFIGURATION
@@ -156,9 +169,6 @@ module scppm_decoder #(
   logic        decision_bit;
 
   // DECISION STORE
-  logic        store_keep;
-  logic        store_read_back;
-  logic        store_busy;
   logic        store_request;
   logic        store_write;
   logic [10:0] store_word;
@@ -432,7 +442,7 @@ module scppm_decoder #(
 
   // DECISION STORE
   decision_store u_decision_store (
-    .clk           (clk_outer),
+    .clk           (clk_store),
     .rst_n         (rst_n),
     .rate          (rate),
     .outer_start   (outer_start),

@@ -40,13 +40,26 @@ proc slow_drivers {} {
   return [dict keys $drivers]
 }
 
+# A port buffer is dont_touch so that repair never removes it (section PORT BUFFERS of
+# the tree stage), but it may take a stronger drive here: an output buffer of HRDATA
+# reached 0.7544 ns at the port's load against 0.75 (run 43).
+proc port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc size_up {names} {
   set block [ord::get_db_block]
   set sized 0
   foreach name $names {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    set held [$inst isDoNotTouch]
+    if {($held && ![port_buffer $inst]) || ![regexp {^(.*)_(\d+)$} $master -> base size]} continue
     set strongest $master
     foreach cell [get_lib_cells */${base}_*] {
       set other [get_name $cell]
@@ -56,7 +69,9 @@ proc size_up {names} {
       }
     }
     if {$strongest ne $master} {
+      $inst setDoNotTouch 0
       replace_cell $name $strongest
+      $inst setDoNotTouch $held
       incr sized
     }
     puts "eco: slew at $name ($master) cured by $strongest"

@@ -1,5 +1,5 @@
-"""Codewords lost, late failures, first-pass iterations and the codeword deadline at the ITER_MAX
-table's value.
+"""Codewords lost, late first passes, first-pass iterations and the codeword deadline at the
+ITER_MAX table's value.
 Run `python3 model/iteration_cost.py` for PPM-16, rate 1/2 on 16 lanes (about a minute on
 four processes)."""
 
@@ -27,9 +27,14 @@ def decode(arguments):
     fmt = model.Format(ppm, rate)
     weight = model.channel_weight(signal, background)
     info, slot_words = model.make_codeword(fmt, signal, background, seed)
-    result = model.Decoder(fmt, weight, iter_max).decode(slot_words)
+    decoder = model.Decoder(fmt, weight, iter_max)
+    result = decoder.decode(slot_words)
     errors = int((result.decisions[:fmt.info_bits] != info).sum())
-    return signal, result.first_pass, result.iterations_run, result.m_error, errors, result.late_failure
+
+    # the decoder stops after the iteration that a read-back sends, so it can run the next
+    read_back = result.read_back
+    next_fails = read_back and not decoder.iteration(result.first_pass + 1)[1]
+    return signal, result.first_pass, result.iterations_run, result.m_error, errors, read_back, next_fails
 
 
 def main():
@@ -54,19 +59,22 @@ def main():
         LANES, arguments.background, arguments.codewords, arguments.first_seed))
     print("ITER_MAX %d from the schedule model: %d cycles an iteration, %d slot words, remainder %d" % (
         iter_max, cycles, fmt.slot_words, remainder))
-    print("A codeword takes its slot words and its iterations run, whose last outer half sends the output,"
-          " against %d." % schedule_model.CODEWORD_CYCLES)
+    print("A codeword takes its slot words and its iterations run, and a read-back after the last is"
+          " counted as one more iteration, the specification's bound for it, against %d." % (
+              schedule_model.CODEWORD_CYCLES))
     print()
 
     # LOST AND LATE CODEWORDS
-    # A late failure is a first pass after half of ITER_MAX whose next iteration fails.
-    print("%-8s %6s %14s %20s %14s %12s" % (
-        "Signal", "Lost", "Late failures", "Passed, bits wrong", "Most cycles", "Past limit"))
+    # A first pass after half of ITER_MAX is sent by a read-back. Next fails counts those
+    # whose next iteration would fail, which the iteration after the pass used to send.
+    print("%-8s %6s %11s %30s %20s %14s %12s" % (
+        "Signal", "Lost", "Read-backs", "Late first passes, next fails", "Passed, bits wrong", "Most cycles",
+        "Past limit"))
     for signal in arguments.signals:
         runs = [run for run in results if run[0] == signal]
-        taken = [fmt.slot_words + run[2] * cycles for run in runs]
-        print("%-8.2f %6d %14d %20d %14d %12d" % (
-            signal, sum(run[3] for run in runs), sum(run[5] for run in runs),
+        taken = [fmt.slot_words + (run[2] + run[5]) * cycles for run in runs]
+        print("%-8.2f %6d %11d %30d %20d %14d %12d" % (
+            signal, sum(run[3] for run in runs), sum(run[5] for run in runs), sum(run[6] for run in runs),
             sum(1 for run in runs if not run[3] and run[4]),
             max(taken), sum(total > schedule_model.CODEWORD_CYCLES for total in taken)))
     print()

@@ -15,7 +15,8 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # the locked cases are decoded but never written again. late_fail left the locked set
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
-ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8", "late_fail_max10"}
+ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8",
+               "late_fail_max10"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -71,9 +72,9 @@ LOST_TAKE_WORDS = 2
 
 
 class LostTake(model.Decoder):
-    def outer_half(self, iteration):
+    def outer_half(self, iteration, keep=False):
         kept = self.ext[LOST_TAKE_POSITION]
-        decisions = super().outer_half(iteration)
+        decisions = super().outer_half(iteration, keep)
         if self.fmt.rate_code == 0:
             self.ext[LOST_TAKE_POSITION] = kept
         return decisions
@@ -117,10 +118,10 @@ def outcome_holds(outcome, iter_max, result, errors, late):
         return result.m_error == 0 and result.first_pass == iter_max - 1 and errors == 0
     if outcome == "late_pass":
         return (result.m_error == 0 and LATE_PASS_FIRST <= result.first_pass < iter_max and errors == 0
-                and not late)
+                and not late and result.read_back)
     if outcome == "late_after_half":
-        return (result.m_error == 1 and result.late_failure == 1 and 2 * result.first_pass > iter_max
-                and result.output_iteration == result.first_pass + 1)
+        return (late and 2 * result.first_pass > iter_max and result.m_error == 0 and errors == 0 and result.read_back
+                and result.output_iteration == result.first_pass and result.iterations_run == result.first_pass)
     if outcome == "again_at_half":
         return (result.m_error == 0 and errors == 0 and late and 2 * result.first_pass == iter_max
                 and result.output_iteration == result.first_pass and result.iterations_run == iter_max)
@@ -130,6 +131,8 @@ def outcome_holds(outcome, iter_max, result, errors, late):
 
 
 def write_case(name, fmt, iter_max, signal, background, seed, weight, slot_words, result):
+    if name not in WRITTEN_CASES:
+        raise PermissionError("%s is a locked case, and its file is never written again" % name)
     header = [
         fmt.config(iter_max, weight),
         fmt.slot_words,
@@ -215,7 +218,10 @@ def search_lost_take(first, count, workers):
 # iteration 9 or later is decoded one iteration further, to see whether that one passes.
 # --search-late-pass 9000 40 --processes 4 tried seeds 9000 to 9039: 19 pass first in
 # iteration 9 or later (12 of them in 9), each passes again in the next iteration and
-# has no bit errors, and pass_late takes the first, seed 9000.
+# has no bit errors, and pass_late takes the first, seed 9000. Seeds 9040 to 28512, in
+# runs of 2,000 on 6 processes, gave 8,798 first passes in iteration 9 or later, 6 of
+# them in 16, which has no next iteration. Not one of the next iterations failed, so no
+# vector has a late first pass on this channel whose next iteration fails.
 LATE_PASS_CHANNEL = (2, 1, 1.75, 0.05)
 LATE_PASS_FIRST = 9
 LATE_PASS_ITER_MAX = 16
@@ -235,8 +241,11 @@ def search_late_pass(first, count, workers):
         for seed, first_pass, late, errors in pool.imap(late_pass_verdict, range(first, first + count)):
             first_passes[first_pass] += 1
             if first_pass >= LATE_PASS_FIRST:
-                print("seed %d: first pass in iteration %d, next iteration %s, %d bit errors" % (
-                    seed, first_pass, "fails" if late else "passes", errors), flush=True)
+                following = "next iteration %s" % ("fails" if late else "passes")
+                if first_pass == LATE_PASS_ITER_MAX:
+                    following = "no next iteration"
+                print("seed %d: first pass in iteration %d, %s, %d bit errors" % (
+                    seed, first_pass, following, errors), flush=True)
     print("first passes of %d codewords: %s" % (count, ", ".join(
         "%s %d" % ("none" if iteration == 0 else "iteration %d" % iteration, first_passes[iteration])
         for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))))

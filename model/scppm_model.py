@@ -32,6 +32,13 @@ INFORMATION_BITS = (5006, 7526, 10046)
 PUNCTURE_PATTERNS = ((1, 1, 1, 1, 1, 1), (1, 1, 0, 1, 1, 0), (1, 1, 0, 0, 1, 0))
 RATE_NAMES = ("r13", "r12", "r23")
 
+# DECISION STORE WORDS
+SLOT_MEMORY_WORDS = 4 * SLOT_BANK_WORDS
+STORE_FIRST_WORD = 1890                # store words 0 to 29
+STORE_LOWER_WORDS = 30
+STORE_UPPER_OFFSET = (1951, 1971)      # slot word of store word j from 30 on, at rates 1/3 and 1/2
+STORE_UNSTORED_RATE = 2
+
 # FIXED POINT
 METRIC_MODULUS = 1024
 METRIC_FAR = -128
@@ -60,6 +67,8 @@ class Format:
         self.outer_windows = -(-self.steps // OUTER_WINDOW_STEPS)
         self.output_words = -(-self.info_bits // 32)
         self.name = "ppm%d_%s" % (self.order, RATE_NAMES[rate_code])
+        # rate 2/3's unplaced decisions need more store words than the memories have free
+        self.stored = rate_code != STORE_UNSTORED_RATE
 
         # coded bit of each step output, -1 where punctured
         pattern = PUNCTURE_PATTERNS[rate_code]
@@ -270,6 +279,40 @@ def backward_order(length, window):
     return np.array(order, dtype=np.int64)
 
 
+# DECISION STORE
+# Slot s of coded bit n's extrinsic entry, (pi(n) div 5) mod 6, since 30 divides 15,120 and 210
+def entry_slot(n):
+    return (11 * n % 30) // 5
+
+
+# Where a step's decision is kept: bit 30 + s of each of its entries at slot 0 or 1, or,
+# for an unplaced step, the next bit of the store words in the order in which the outer
+# decoder sends its decisions. A store word lies in the slot memory, or in a register
+# when it is the word after the last slot store word or the word being filled.
+class StoreLayout:
+    def __init__(self, fmt):
+        assert fmt.stored
+        self.fmt = fmt
+        self.placed_bits = [[int(n) for n in fmt.coded_index[t] if n >= 0 and entry_slot(int(n)) < 2]
+                            for t in range(fmt.steps)]
+        order = backward_order(fmt.steps, OUTER_WINDOW_STEPS)
+        self.unplaced_steps = np.array([t for t in order if not self.placed_bits[t]], dtype=np.int64)
+        self.full_words = len(self.unplaced_steps) // 32
+        self.words = -(-len(self.unplaced_steps) // 32)
+        self.placed_coded_bits = np.array([n for bits in self.placed_bits for n in bits], dtype=np.int64)
+        self.placed_coded_steps = np.array([t for t, bits in enumerate(self.placed_bits) for _ in bits], dtype=np.int64)
+        self.memory_words = [j for j in range(self.full_words) if self.slot_word(j) < SLOT_MEMORY_WORDS]
+        self.register_words = [j for j in range(self.words) if j not in self.memory_words]
+        if len(self.register_words) > 2 or any(j < self.full_words - 1 for j in self.register_words):
+            raise AssertionError("%s: store words %d to %d have no place, with %d slot store words and two registers" % (
+                fmt.name, self.register_words[0], self.register_words[-1], len(self.memory_words)))
+
+    def slot_word(self, j):
+        if j < STORE_LOWER_WORDS:
+            return STORE_FIRST_WORD + j
+        return STORE_UPPER_OFFSET[self.fmt.rate_code] + j
+
+
 # TRACE
 class Trace:
     WIDTHS = {
@@ -302,6 +345,7 @@ class Result:
         self.iterations_run = 0
         self.m_error = 0
         self.late_failure = 0
+        self.read_back = False
         self.output = []
         self.decisions = None
 
@@ -317,19 +361,24 @@ class Decoder:
         self.ubits = inner_input_bits(fmt.order, fmt.bits)
         self.inner_backward = backward_order(fmt.symbols, fmt.window)
         self.outer_backward = backward_order(fmt.steps, OUTER_WINDOW_STEPS)
+        self.store = StoreLayout(fmt) if fmt.stored else None
 
     # memory images
     def ext_image(self):
         entries = self.ext.reshape(EXT_WORDS_USED, 6, EXT_BANKS) & 31
         words = (entries << (5 * np.arange(6))[None, :, None]).sum(axis=1)
+        kept = self.ext_decisions.reshape(EXT_WORDS_USED, 6, EXT_BANKS)
+        words |= (kept[:, 0] << 30) | (kept[:, 1] << 31)
         image = np.zeros((EXT_BANKS, EXT_BANK_WORDS), dtype=np.int64)
         image[:, :EXT_WORDS_USED] = words.T
         return [int(word) for word in image.reshape(-1)]
 
     # unwritten words, the edge region before its first write included, read as zero
     def slot_image(self):
-        memory = np.zeros(4 * SLOT_BANK_WORDS, dtype=np.int64)
+        memory = np.zeros(SLOT_MEMORY_WORDS, dtype=np.int64)
         memory[:len(self.slot_words)] = self.slot_words
+        for word, value in self.store_slot_words.items():
+            memory[word] = value
         for index in range(INNER_WINDOWS // 3):
             memory[EDGE_BASE_WORD + index] = pack(self.inner_edges[3 * index:3 * index + 3], 10)
         for window in range(self.fmt.outer_windows):
@@ -343,12 +392,19 @@ class Decoder:
         slots = words_to_slots(slot_words).reshape(fmt.symbols, fmt.order)
         self.likelihood = slots * self.weight
         self.ext = np.zeros(CODED_BITS, dtype=np.int64)
+        self.ext_decisions = np.zeros(CODED_BITS, dtype=np.int64)   # bit 30 + s of each entry
+        self.store_slot_words = {}
+        self.store_registers = {}
         self.inner_edges = [0] * INNER_WINDOWS
         self.outer_edges = [(0, 0, 0)] * fmt.outer_windows
 
-    def iteration(self, iteration):
+    # An outer half of the first decode keeps its decisions where a pass in it would be read back.
+    def keeps_decisions(self, iteration):
+        return self.fmt.stored and iteration < self.iter_max < 2 * iteration
+
+    def iteration(self, iteration, keep=False):
         self.inner_half(iteration)
-        decisions = self.outer_half(iteration)
+        decisions = self.outer_half(iteration, keep)
         passed = crc_register(decisions[:self.fmt.info_bits + CRC_BITS]) == 0
         return decisions, passed
 
@@ -358,14 +414,15 @@ class Decoder:
         return [self.iteration(iteration)[1] for iteration in range(1, count + 1)]
 
     # A first pass in iteration i is decoded a second time up to i where 2i fits in
-    # ITER_MAX, and otherwise iteration i+1 is the output. The second decode keeps the
-    # extrinsic memory and the edge metrics that the first left, as the RTL does, and
-    # must give the passing decisions again.
+    # ITER_MAX, and otherwise read back from the decision store with no further
+    # iteration, at rates 1/3 and 1/2. Rate 2/3 has no store and sends iteration i+1.
+    # The second decode keeps the extrinsic memory and the edge metrics that the first
+    # left, as the RTL does, and must give the passing decisions again.
     def decode(self, slot_words):
         self.load(slot_words)
         result = Result()
         for iteration in range(1, self.iter_max + 1):
-            decisions, passed = self.iteration(iteration)
+            decisions, passed = self.iteration(iteration, self.keeps_decisions(iteration))
             result.passes.append(passed)
             if passed or iteration == self.iter_max:
                 break
@@ -383,6 +440,13 @@ class Decoder:
             result.iterations_run += iteration
             if not np.array_equal(decisions, passing):
                 raise AssertionError("the second decode's iteration %d differs from the first's" % iteration)
+        elif passed and iteration < self.iter_max and self.fmt.stored:
+            passing = decisions
+            decisions = self.read_back(iteration)
+            passed = crc_register(decisions[:self.fmt.info_bits + CRC_BITS]) == 0
+            result.read_back = True
+            if not np.array_equal(decisions, passing):
+                raise AssertionError("the read-back differs from iteration %d's decisions" % iteration)
         elif passed and iteration < self.iter_max:
             iteration += 1
             decisions, passed = self.iteration(iteration)
@@ -456,6 +520,7 @@ class Decoder:
                                for j in range(fmt.bits)], axis=1)
         extrinsic = saturate(difference - priors)
         self.ext[:S * fmt.bits] = extrinsic.reshape(-1)
+        self.ext_decisions[:] = 0
 
         if self.trace:
             lanes = np.zeros((S, 16), dtype=np.int64)
@@ -483,7 +548,7 @@ class Decoder:
                 "slot_after": self.slot_image(),
             })
 
-    def outer_half(self, iteration):
+    def outer_half(self, iteration, keep=False):
         fmt = self.fmt
         first = iteration == 1
         T = fmt.steps
@@ -543,6 +608,9 @@ class Decoder:
         information = np.array([False, True] * 4)
         decisions = (self.tree(metric, information) - self.tree(metric, ~information) > 0).astype(np.int64)
 
+        if keep:
+            self.keep_decisions(decisions)
+
         if self.trace:
             prior_items = pack_rows(priors, 5)
             ext_items = pack_rows(extrinsic, 5)
@@ -563,6 +631,42 @@ class Decoder:
                 "ext_after": self.ext_image(),
                 "slot_before": slot_before,
                 "slot_after": self.slot_image(),
+            })
+        return decisions
+
+    # DECISION STORE
+    def keep_decisions(self, decisions):
+        store = self.store
+        self.ext_decisions[PERMUTATION[store.placed_coded_bits]] = decisions[store.placed_coded_steps]
+        bits = np.zeros(32 * store.words, dtype=np.int64)
+        bits[:len(store.unplaced_steps)] = decisions[store.unplaced_steps]
+        words = slots_to_words(bits)
+        for j in store.memory_words:
+            self.store_slot_words[store.slot_word(j)] = words[j]
+        for j in store.register_words:
+            self.store_registers[j] = words[j]
+
+    # The outer half again, in its own order, with each decision taken from the store: a
+    # placed step's from bit 30 + s of its first entry at slot 0 or 1, an unplaced one's
+    # from the next store bit.
+    def read_back(self, iteration):
+        store = self.store
+        decisions = np.zeros(self.fmt.steps, dtype=np.int64)
+        unplaced = 0
+        for t in self.outer_backward:
+            placed = store.placed_bits[t]
+            if placed:
+                decisions[t] = self.ext_decisions[PERMUTATION[placed[0]]]
+                continue
+            j = unplaced // 32
+            word = self.store_registers[j] if j in store.register_words else self.store_slot_words[store.slot_word(j)]
+            decisions[t] = (word >> (unplaced % 32)) & 1
+            unplaced += 1
+        if self.trace:
+            self.trace_half(iteration, "readback", {
+                "decisions": [(int(t) << 1) | int(decisions[t]) for t in self.outer_backward],
+                "slot_before": self.slot_image(),
+                "ext_before": self.ext_image(),
             })
         return decisions
 
@@ -628,7 +732,9 @@ def expected_iterations(case):
         first_pass = after_pass - 1
         if 2 * first_pass <= iter_max:
             return first_pass, 2 * first_pass
-        return after_pass, after_pass
+        if not format_from_config(case["config"]).stored:
+            return after_pass, after_pass
+        return first_pass, first_pass
     raise AmbiguousCase("format 0 without m_error at ITER_MAX: the first pass may be in either of the last two iterations")
 
 
@@ -672,9 +778,10 @@ def main():
         trace = Trace(arguments.out)
     fmt, result = decode_case(case, trace)
     mismatches = compare(case, result)
-    print("%s: %s, output iteration %d, %d iterations run, CRC %s, m_error %d, late failure %d" % (
-        os.path.basename(arguments.case), fmt.name, result.output_iteration, result.iterations_run,
-        "".join("P" if passed else "F" for passed in result.passes), result.m_error, result.late_failure))
+    print("%s: %s, output iteration %d%s, %d iterations run, CRC %s, m_error %d, late failure %d" % (
+        os.path.basename(arguments.case), fmt.name, result.output_iteration, " read back" if result.read_back else "",
+        result.iterations_run, "".join("P" if passed else "F" for passed in result.passes), result.m_error,
+        result.late_failure))
     for mismatch in mismatches:
         print("MISMATCH %s" % mismatch)
     return 1 if mismatches else 0

@@ -16,7 +16,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
 ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8",
-               "late_fail_max10"}
+               "late_fail_max10", "late_fail_max16"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -45,7 +45,15 @@ CASES = [
     ("late_fail_max9", 2, 1, 9, 1.3, 0.01, 123157, "late_after_half"),
     ("never_pass_ppm8", 1, 1, 15, 0.0, 0.2, 115, "never"),
     ("late_fail_max10", 2, 1, 10, 1.3, 0.01, 123157, "again_at_half"),
+    ("late_fail_max16", 2, 1, 16, 1.70, 0.05, 50334, "late_after_half"),
 ]
+
+# Slot weights that a case takes in place of the channel's own. late_fail_max16 is
+# decoded at W 18 on a channel whose pulse slots are detected with probability
+# 1 - e^-1.75 and empty ones with 1 - e^-0.05. There, seeds 50,000 to 50,503 gave 324
+# first passes in iterations 9 to 15 and six whose next iteration fails (50,191,
+# 50,242, 50,292, 50,334, 50,371 and 50,414); seed 50,334 first passes in iteration 10.
+CASE_WEIGHTS = {"late_fail_max16": 18}
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,
 # background). The seed of late_fail came from --search-late-failure 1140 --processes 8,
@@ -85,8 +93,9 @@ def words_changed_by_lost_take(fmt, weight, iter_max, slot_words, result):
     return sum(word != other for word, other in zip(result.output, lost.output))
 
 
-def decode(fmt, iter_max, signal, background, seed):
-    weight = model.channel_weight(signal, background)
+def decode(fmt, iter_max, signal, background, seed, weight=None):
+    if weight is None:
+        weight = model.channel_weight(signal, background)
     info, slot_words = model.make_codeword(fmt, signal, background, seed)
     result = model.Decoder(fmt, weight, iter_max).decode(slot_words)
     errors = int((result.decisions[:fmt.info_bits] != info).sum())
@@ -275,7 +284,7 @@ def main():
         if arguments.names and name not in arguments.names:
             continue
         fmt = model.Format(ppm, rate)
-        weight, slot_words, result, errors = decode(fmt, iter_max, signal, background, seed)
+        weight, slot_words, result, errors = decode(fmt, iter_max, signal, background, seed, CASE_WEIGHTS.get(name))
         late = next_iteration_fails(fmt, weight, iter_max, slot_words, result)
         holds = outcome_holds(outcome, iter_max, result, errors, late)
         if outcome == "take":

@@ -88,6 +88,7 @@ flow. A failing check fails the run unless signoff/pending lists it.
 | `make layout-picture`, `make pin-table abstract-picture` | doc/layout.png, doc/pins.rst and doc/abstract_corner.png |
 | `python3 model/scppm_model.py check CASE`, `model/iteration_cost.py`, `model/weight_floor.py` | A case against the reference model, the codewords that the ITER_MAX table costs, and the smallest slot weight |
 | `python3 model/memtest_model.py --check` | Memory-test model and the bench's generated case table |
+| `python3 model/decision_store.py` | The decision store's slots, sizes and slot words, and a read-back of random decisions, each failing on its four bad inputs |
 
 Release 1.4.1's ECO stages and scripts (flow/release.mk, flow/logic_eco.tcl,
 scripts/logic_eco.py, scripts/spef_without.py, scripts/frozen_except.py) and

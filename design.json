@@ -80,16 +80,16 @@
     "plusargs": [
       "+test=workload +period_ns=10.666",
       "+test=formats +group=all +period_ns=10.666",
-      "+test=never_pass,late_fail,late_fail_max9,pass_late,never_pass_ppm8,late_fail_max10 +period_ns=10.666",
-      "+test=ahb +period_ns=10.666",
-      "+test=resets +seed=1 +period_ns=10.666",
-      "+test=framing +seed=3 +period_ns=10.666",
-      "+test=records +seed=3194 +period_ns=10.666",
+      "+test=never_pass,late_fail,late_fail_max9,pass_late,late_fail_max16,never_pass_ppm8,late_fail_max10 +period_ns=10.666",
+      "+test=readback +period_ns=10.666",
+      "+test=ahb,resets +seed=1 +second_seed=1 +period_ns=10.666",
+      "+test=records,framing +seed=3194 +second_seed=3 +period_ns=10.666",
       "+test=memtest +seed=5 +period_ns=10.666",
       "+test=memtest_resets +seed=8 +period_ns=10.666",
       "+test=memtest_faults +sram_fault=u_slot_ram0:transition:129:7:0,u_slot_ram1:stuck:300:13:0,u_slot_ram2:address0:6:1,u_slot_ram3:stuck:260:8:1,u_ext_ram0:coupling:300:5:100:20,u_ext_ram1:stuck:200:22:1,u_ext_ram2:address1:4:0,u_ext_ram3:noclock:1,u_ext_ram4:address1:3:1,u_metric_ram:transition:255:31:0 +period_ns=10.666",
       "+test=pull,stalls +seed=2 +second_seed=4 +period_ns=10.666",
-      "+test=memtest_start +seed=11 +sram_fault=u_slot_ram1:stuck:300:13:0 +period_ns=10.666"
+      "+test=memtest_start +seed=11 +sram_fault=u_slot_ram1:stuck:300:13:0 +period_ns=10.666",
+      "+test=readback_fault +sram_fault=u_slot_ram1:stuck:500:0:1 +period_ns=10.666"
     ]
   },
   "spec": "doc/specification.rst",

@@ -348,9 +348,11 @@ enumerates it:
      - 58 free
      - none, not stored
 
-The memories' free bits and words come to 8,176 bits at rate 2/3, against
-10,080 decisions, so that rate would need 60 words of registers beside
-them, which did not fit the locked outline (run 42).
+The memories' free bits and words, the 40 free extrinsic words included,
+come to 8,176 bits at rate 2/3 against 10,080 decisions, so that rate would
+need at least 60 words of registers beside them, which did not fit the
+locked outline (run 42). This store leaves the extrinsic words 504 to 511
+unused, because rates 1/3 and 1/2 fit without them.
 
 The store is written as the decisions reach iteration control. A store
 word that completes is written through the loader's store port (section
@@ -361,7 +363,8 @@ zero, so a store lasts only until the next inner half.
 The read-back is an outer half run again over the same memories with the
 decisions taken from the store. The interleaver's merge reads return, with
 each step's priors, whether the step is placed and the bit 30 + s of its
-coded bit at s 0 or 1. The outer decoder carries both with the step and
+coded bit at s 0 or 1 (at rate 1/3, 504 steps have two such bits, which
+hold the same decision). The outer decoder carries both with the step and
 sends them beside its own decision. For a placed step the decision store
 passes the stored bit, and for an unplaced one the next bit of the store
 words, which it fetches in order through the loader's store port, each

@@ -48,6 +48,8 @@ export ECO_SLEW_MARGIN = 15
 export ECO_MAX_TRANSITION = 0.75
 # Reads of the slews on the second round's own wiring, the first included
 export ECO_RESIZE_ROUNDS = 3
+# A resized cell that legalization would move further than this keeps its old master
+export ECO_RESIZE_MOVE_UM = 20
 
 # Margin of the lower layers blocked round a trunk net's stray shape while it is routed
 # again, and the rounds tried; 1 um reached a neighbour's pin access

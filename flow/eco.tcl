@@ -91,7 +91,7 @@ proc cell_states {} {
 # Only new and resized cells move in legalization: the rest are locked around it. Nets
 # whose pins changed or moved lose their wires, with the nets given, and are routed
 # again.
-proc legalize_and_route {before extra_nets stage} {
+proc lock_and_place {before} {
   set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
@@ -110,6 +110,44 @@ proc legalize_and_route {before extra_nets stage} {
     if {[dict exists $before $name]} {
       $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
+  }
+  return $changed
+}
+
+# A resized cell that legalization moves far, because no place near it has room for
+# the wider master, takes its old master and place back: its new wiring would cost
+# more slew than the stronger drive saves (run 43: a flop moved 245 um, and the net
+# into it reached 2.9 ns).
+proc keep_resized_near {before} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_RESIZE_MOVE_UM) * [$block getDbUnitsPerMicron]}]
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$moved > $limit} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $master
+      $inst setDoNotTouch $held
+      $inst setLocation $x $y
+      puts "eco: $name moved [expr {$moved / [$block getDbUnitsPerMicron]}] um as [[$inst getMaster] getName], kept as $master"
+      incr reverted
+    }
+  }
+  return $reverted
+}
+
+proc legalize_and_route {before extra_nets stage} {
+  set block [ord::get_db_block]
+  set changed [lock_and_place $before]
+  if {[keep_resized_near $before] > 0} {
+    set changed [lock_and_place $before]
   }
   check_placement -verbose
 

@@ -131,12 +131,13 @@ proc keep_resized_near {before} {
     lassign [$inst getLocation] new_x new_y
     set moved [expr {abs($new_x - $x) + abs($new_y - $y)}]
     if {$moved > $limit} {
+      set resized [[$inst getMaster] getName]
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       replace_cell $name $master
       $inst setDoNotTouch $held
       $inst setLocation $x $y
-      puts "eco: $name moved [expr {$moved / [$block getDbUnitsPerMicron]}] um as [[$inst getMaster] getName], kept as $master"
+      puts "eco: $name moved [expr {$moved / [$block getDbUnitsPerMicron]}] um as $resized, kept as $master"
       incr reverted
     }
   }

@@ -16,7 +16,7 @@ CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 # when its outcome changed, and is written into tests/cases.
 ADDED_CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "vectors")
 ADDED_CASES = {"merge_take", "pass_first", "pass_before_last", "pass_at_last", "pass_late", "late_fail_max9", "never_pass_ppm8",
-               "late_fail_max10", "late_fail_max16"}
+               "late_fail_max10", "late_fail_max16", "late_fail_r23"}
 WRITTEN_CASES = {"late_fail"} | ADDED_CASES
 MAX_ITERATIONS_IN_CASE = 6
 
@@ -46,6 +46,7 @@ CASES = [
     ("never_pass_ppm8", 1, 1, 15, 0.0, 0.2, 115, "never"),
     ("late_fail_max10", 2, 1, 10, 1.3, 0.01, 123157, "again_at_half"),
     ("late_fail_max16", 2, 1, 16, 1.70, 0.05, 50334, "late_after_half"),
+    ("late_fail_r23", 2, 2, 5, 6.0, 0.05, 60055, "late_two_thirds"),
 ]
 
 # Slot weights that a case takes in place of the channel's own. late_fail_max16 is
@@ -53,7 +54,7 @@ CASES = [
 # 1 - e^-1.75 and empty ones with 1 - e^-0.05. There, seeds 50,000 to 50,503 gave 324
 # first passes in iterations 9 to 15 and six whose next iteration fails (50,191,
 # 50,242, 50,292, 50,334, 50,371 and 50,414); seed 50,334 first passes in iteration 10.
-CASE_WEIGHTS = {"late_fail_max16": 18}
+CASE_WEIGHTS = {"late_fail_max16": 18, "late_fail_r23": 30}
 
 # Marginal channels for the late-failure search (PPM code, rate code, signal,
 # background). The seed of late_fail came from --search-late-failure 1140 --processes 8,
@@ -134,6 +135,10 @@ def outcome_holds(outcome, iter_max, result, errors, late):
     if outcome == "again_at_half":
         return (result.m_error == 0 and errors == 0 and late and 2 * result.first_pass == iter_max
                 and result.output_iteration == result.first_pass and result.iterations_run == iter_max)
+    if outcome == "late_two_thirds":
+        return (late and result.m_error == 1 and result.late_failure == 1 and not result.read_back
+                and result.first_pass < iter_max < 2 * result.first_pass
+                and result.output_iteration == result.first_pass + 1 and result.iterations_run == result.output_iteration)
     if outcome == "at_last":
         return result.m_error == 0 and result.first_pass == iter_max and errors == 0
     raise ValueError(outcome)
@@ -260,12 +265,65 @@ def search_late_pass(first, count, workers):
         for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))))
 
 
+# RATE-2/3 LATE-FAILURE SEARCH
+# Seeds in order on one channel (PPM code, signal, weight) at rate 2/3. Each codeword is
+# decoded up to the ITER_MAX table's row for its format at 16 lanes, stops at its first
+# pass, and runs one iteration more to see whether that one fails.
+#
+# --search-two-thirds 2 SIGNAL W 60000 200 --processes 4 on PPM-16 decoded 2,400 codewords
+# on twelve channels in 6.5 minutes, and eleven codewords had a failing next iteration (the
+# two channels at Ks 6.0 share their slot words, and both weights found the same three):
+#   Ks 3.0, W 12 and Ks 2.7, W 12: none (first passes in iterations 7 to 14)
+#   Ks 3.0, W 18: seed 60,008 in iteration 7
+#   Ks 2.7, W 18: seed 60,195 in iteration 11
+#   Ks 3.0, W 24, Ks 3.5, W 18 and Ks 3.5, W 24: none
+#   Ks 4.0, W 24: seeds 60,000 and 60,165 in iteration 4
+#   Ks 4.5, W 24: seed 60,066 in iteration 4
+#   Ks 5.0, W 30: seeds 60,074, 60,102 and 60,125 in iteration 4
+#   Ks 6.0, W 30 and Ks 6.0, W 40: seeds 60,055 and 60,180 in iteration 3, 60,121 in 4
+# late_fail_r23 takes seed 60,055 at W 30, the earliest first pass, so that the bench
+# decodes only four iterations. Its iteration 3 passes without bit errors and iteration 4
+# fails its CRC with two. ITER_MAX 5 puts the pass after half of ITER_MAX and below it.
+TWO_THIRDS_ITER_MAX = {0: 11, 1: 13, 2: 14}
+
+
+def two_thirds_verdict(arguments):
+    ppm, signal, weight, seed = arguments
+    fmt = model.Format(ppm, 2)
+    info, slot_words = model.make_codeword(fmt, signal, 0.05, seed)
+    decoder = model.Decoder(fmt, weight, TWO_THIRDS_ITER_MAX[ppm])
+    decoder.load(slot_words)
+    for iteration in range(1, TWO_THIRDS_ITER_MAX[ppm] + 1):
+        if decoder.iteration(iteration)[1]:
+            if iteration == TWO_THIRDS_ITER_MAX[ppm]:
+                return seed, iteration, False
+            return seed, iteration, not decoder.iteration(iteration + 1)[1]
+    return seed, 0, False
+
+
+def search_two_thirds(ppm, signal, weight, first, count, workers):
+    first_passes = defaultdict(int)
+    late = 0
+    jobs = [(ppm, signal, weight, seed) for seed in range(first, first + count)]
+    with multiprocessing.Pool(workers) as pool:
+        for seed, first_pass, next_fails in pool.imap(two_thirds_verdict, jobs):
+            first_passes[first_pass] += 1
+            if next_fails:
+                late += 1
+                print("seed %d: first pass in iteration %d, next iteration fails" % (seed, first_pass), flush=True)
+    print("PPM-%d, rate 2/3, Ks %.2f, W %d, seeds %d to %d: %d next iterations fail; first passes %s" % (
+        model.PPM_ORDERS[ppm], signal, weight, first, first + count - 1, late, ", ".join(
+            "%s %d" % ("none" if iteration == 0 else "iteration %d" % iteration, first_passes[iteration])
+            for iteration in sorted(first_passes, key=lambda iteration: iteration or 99))), flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--search-late-failure", type=float, metavar="SECONDS")
     parser.add_argument("--search-lost-take", type=int, nargs=2, metavar=("FIRST_SEED", "COUNT"))
     parser.add_argument("--search-late-pass", type=int, nargs=2, metavar=("FIRST_SEED", "COUNT"))
+    parser.add_argument("--search-two-thirds", nargs=5, metavar=("PPM_CODE", "SIGNAL", "WEIGHT", "FIRST_SEED", "COUNT"))
     parser.add_argument("--processes", type=int, default=8)
     arguments = parser.parse_args()
 
@@ -277,6 +335,10 @@ def main():
         return 0
     if arguments.search_late_pass:
         search_late_pass(*arguments.search_late_pass, min(arguments.processes, 8))
+        return 0
+    if arguments.search_two_thirds:
+        ppm, signal, weight, first, count = arguments.search_two_thirds
+        search_two_thirds(int(ppm), float(signal), int(weight), int(first), int(count), min(arguments.processes, 8))
         return 0
 
     misses = 0

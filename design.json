@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload +period_ns=10.666",
       "+test=formats +group=all +period_ns=10.666",
-      "+test=never_pass,late_fail,late_fail_max9,pass_late,late_fail_max16,never_pass_ppm8,late_fail_max10 +period_ns=10.666",
+      "+test=never_pass,late_fail,late_fail_max9,pass_late,late_fail_max16,never_pass_ppm8,late_fail_max10,late_fail_r23 +period_ns=10.666",
       "+test=readback +period_ns=10.666",
       "+test=ahb,resets +seed=1 +second_seed=1 +period_ns=10.666",
       "+test=records,framing +seed=3194 +second_seed=3 +period_ns=10.666",

@@ -46,11 +46,14 @@ decision store of run 39, made before its layout by a reviewer who had no
 part in it, and Q8 to Q13 from a review of release 1.6's rule, its RTL and
 its model, made before its layout was signed off by a reviewer who had no
 part in it, with a simulation of iteration control alone over every
-ITER_MAX and first pass. D1 to D11 come from a review of a decision store
-for release 1.7, made from its specification before its first layout by a
-reviewer who had no part in it, and D12 from its layouts. The store was not
+ITER_MAX and first pass. D1 to D11 come from a review of a first decision
+store, made from its specification before its first layout by a reviewer
+who had no part in it, and D12 from its layouts. That store was not
 released (run 42), so these rows keep the commits where their fixes were
-made.
+made. F1 to F7 come from a review of release 1.7's decision store, which
+is read back by running the outer half again, made from its specification
+after its first synthesis and before its layouts by a reviewer who had no
+part in it, who worked cases and counts through the changed sections.
 
 Each row gives the failing case, its severity, the change that the
 specification now carries (or why there is none), and the run that must show
@@ -1395,9 +1398,9 @@ planned until that run passes, and then names the run.
        second decode there would pass ITER_MAX. The codeword is flagged
        and counted, and the model found no such codeword among 400 at
        1.75 and 1.8 signal photons at ITER_MAX 16 (run 40).
-     - Bench late_fail_max9
-     - Open: a decision store did not fit the locked outline (runs 39 and
-       42, D12)
+     - Bench late_fail_max9, late_fail_max16, readback
+     - Closed at rates 1/3 and 1/2 by release 1.7's decision store (run
+       43). Open at rate 2/3, which still sends iteration i+1 (D12)
    * - Q8
      - The bench still expected release 1.5's iterations: pass_before_last
        failed on the new RTL and vectors, and a format-1 header with a late
@@ -1548,7 +1551,74 @@ planned until that run passes, and then names the run.
        decoder's paths then missed by 1.31 ns, and at 12.8 ns the ECO's
        repair left router markers that did not resolve.
      - Major
-     - None within the locked outline and the memory plan. Release 1.6's
-       rule stays (Q7).
+     - Release 1.7 stores rates 1/3 and 1/2 in free slot words and
+       extrinsic bits 31 and 30 with about 12,000 um2 of logic and reads
+       them back by running the outer half again, which routed and met
+       timing (run 43). Rate 2/3 needs at least 60 register words beside
+       the memories, so it keeps release 1.6's rule.
      - Layout runs
-     - Open (run 42)
+     - Closed at rates 1/3 and 1/2 (run 43); open at rate 2/3
+   * - F1
+     - The store adds 1,594 cells to the synthesized netlist (52,652 against
+       51,048), which lifts the start past the floorplan check's band of
+       50.9% +- 0.5%, and a memory-only store of about 28,000 um2 had not
+       closed in the locked outline (run 42). The plan gave no area figure.
+     - Serious
+     - Measured before release: 52.12% at the floorplan, global routing at
+       8.0% of the die above capacity (release 1.6: 10.5%), setup +0.46 ns
+       at 10.666 ns after the ECO and no router marker (run 43). The
+       floorplan check holds 52.1% +- 0.5%.
+     - Layouts, floorplan check
+     - Passed (run 43)
+   * - F2
+     - 78.125 MHz power had 0.43 mW left under its 121.5 mW goal, and the
+       store's 128 registers ran on the outer decoder's clock through every
+       outer half, storing or not.
+     - Moderate
+     - The store has a clock gate of its own, open only through the halves
+       that write or read it and until its last access (6ea711e).
+     - Sign-off power at both grades, gate check
+     - Planned (release run)
+   * - F3
+     - The specification did not say which copy of the configuration gives
+       the store map its rate. A rate-1/2 read-back with a rate-1/3
+       codeword loading beside it would read store words 30 on from the
+       outer edge words if the map took the load copy.
+     - Moderate
+     - The map takes the decode copy's rate, which holds through the
+       read-back (section Decision store). A bench case loads fmt_ppm16_r13
+       during fmt_ppm16_r12's read-back; with the map on the load copy
+       141 of 236 words differ.
+     - Bench readback
+     - Passed in the simulator (run 43)
+   * - F4
+     - The size table gave 16 slot store words at rate 1/3, where 504
+       unplaced decisions fill 15 words and 24 bits.
+     - Minor
+     - 15 of 97.
+     - model/decision_store.py
+     - Fixed in the documents
+   * - F5
+     - The specification stated the store's registers, the fetching unit,
+       the loader's clock in an outer half and the rise of load_enable in
+       ways that disagreed.
+     - Minor
+     - Each stated once, as built.
+     - None needed
+     - Fixed in the documents
+   * - F6
+     - The integration notes and the README still described release 1.6's
+       rule at every rate, so software would misread LAST_ITERATIONS and
+       LATE_FAILURES at rates 1/3 and 1/2.
+     - Moderate
+     - Both describe release 1.7.
+     - None needed
+     - Fixed in the documents
+   * - F7
+     - The m_error row gave "no iteration below ITER_MAX passed" as a cause,
+       but a pass in iteration ITER_MAX leaves without m_error
+       (pass_at_last).
+     - Minor
+     - "No iteration up to ITER_MAX passed".
+     - Bench vector line
+     - Fixed in the documents

@@ -869,7 +869,11 @@ the codeword's slot word count (its load can't overlap a decoding when the
 slot synchronizer delivers it late) and I the iteration's cycles from the
 table above. A codeword takes at most ``ITER_MAX`` iterations, whichever
 iteration passes first, so the largest ``ITER_MAX`` that keeps the rate is
-N. The block does not enforce it: software programs ``ITER_MAX`` from this
+N. A read-back follows an iteration below ``ITER_MAX``, and from the end of
+the passing iteration to m_last it takes 10,250 cycles at rate 1/3 and
+7,994 at rate 1/2 with m_ready high (the simulator, run 43), less than any
+iteration of its rate, so it never takes a codeword past N iterations'
+time. The block does not enforce N: software programs ``ITER_MAX`` from this
 table. An output that m_ready holds back lengthens the output iteration,
 and the table assumes that it does not.
 
@@ -1522,8 +1526,8 @@ every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
 unit gates. Release 1.2 adds one gate for each SRAM port and one for each
 merge table of the interleaver, 28 in all, because the workload's power in
 release 1.1 went mostly to clock edges that did no work (run 17). Release
-1.3 adds the memory test's gate, and release 1.7 the decision store's, 30
-in all.
+1.3 adds the memory test's gate, and release 1.7 the decision store's and
+one for each decision window buffer, 32 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1551,6 +1555,11 @@ in all.
      - ``store_keep | store_read_back | store_busy | ~rst_n``
      - Through an outer half that writes or reads the store, until its last
        store word access is done, and during reset
+   * - ``g_window[w].u_window_gate`` in iteration control's decision
+       unit (2, release 1.7)
+     - Decision window buffer w
+     - ``decision_take & (decision_step[7] == w) | ~rst_n``
+     - For the edge that writes a bit of that buffer, and during reset
    * - ``u_port0_gate`` in each SRAM wrapper (10)
      - The macro's clk0
      - ``cs0 | port0_selected | ~rst_n``

@@ -469,6 +469,7 @@ module scppm_decoder #(
   iteration_control u_iteration_control (
     .clk                    (clk_dec),
     .rst_n                  (rst_n),
+    .test_enable            (scan_en),
     .cw_loaded              (cw_loaded),
     .cw_config              (cw_config),
     .cw_take                (cw_take),

@@ -36,6 +36,7 @@ module merge_table_monitor #(
       .load_word        (g_table[b].u_table.load_word),
       .merge            (g_table[b].u_table.merge),
       .merge_value      (g_table[b].u_table.merge_value),
+      .merge_decision   (g_table[b].u_table.merge_decision),
       .full             (),
       .head_ready       (),
       .head_address     (),

@@ -79,11 +79,11 @@ proc size_up {names} {
   return $sized
 }
 
-# Cells of the block with their masters, places and placement states
+# Cells of the block with their masters, places, placement states and orientations
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
   }
   return $states
 }
@@ -125,7 +125,7 @@ proc keep_resized_near {before} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location
+    lassign [dict get $before $name] master location status orient
     if {$master eq [[$inst getMaster] getName]} continue
     lassign $location x y
     lassign [$inst getLocation] new_x new_y
@@ -136,6 +136,7 @@ proc keep_resized_near {before} {
       $inst setDoNotTouch 0
       replace_cell $name $master
       $inst setDoNotTouch $held
+      $inst setOrient $orient
       $inst setLocation $x $y
       puts "eco: $name moved [expr {$moved / [$block getDbUnitsPerMicron]}] um as $resized, kept as $master"
       incr reverted

@@ -525,6 +525,7 @@ module scppm_decoder #(
     .clk_dec             (clk_dec),
     .dec_rst_n           (rst_n),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .cfg_pull_request    (cfg_pull_request),
     .cfg_pull_done       (cfg_pull_done),
     .cfg_pulled          (cfg_pulled),

@@ -115,34 +115,55 @@ proc lock_and_place {before} {
 }
 
 # A resized cell that legalization moves far, because no place near it has room for
-# the wider master, takes its old master and place back: its new wiring would cost
-# more slew than the stronger drive saves (run 43: a flop moved 245 um, and the net
-# into it reached 2.9 ns).
+# the wider master, tries the weaker drives between its old and new masters in turn,
+# strongest first, and keeps the first that stays near, or else its old master: a far
+# move costs more slew than the stronger drive saves (run 43: a flop moved 245 um, and
+# the net into it reached 2.9 ns).
+proc displacement {inst x y} {
+  lassign [$inst getLocation] new_x new_y
+  return [expr {abs($new_x - $x) + abs($new_y - $y)}]
+}
+
 proc keep_resized_near {before} {
   set block [ord::get_db_block]
-  set limit [expr {$::env(ECO_RESIZE_MOVE_UM) * [$block getDbUnitsPerMicron]}]
-  set reverted 0
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(ECO_RESIZE_MOVE_UM) * $units}]
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
     lassign [dict get $before $name] master location status orient
-    if {$master eq [[$inst getMaster] getName]} continue
+    set resized [[$inst getMaster] getName]
+    if {$master eq $resized} continue
     lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    set moved [expr {abs($new_x - $x) + abs($new_y - $y)}]
-    if {$moved > $limit} {
-      set resized [[$inst getMaster] getName]
-      set held [$inst isDoNotTouch]
+    set moved [displacement $inst $x $y]
+    if {$moved <= $limit} continue
+    if {![regexp {^(.*)_(\d+)$} $master -> base old_drive] || ![regexp {_(\d+)$} $resized -> new_drive]} continue
+    set candidates {}
+    foreach cell [get_lib_cells */${base}_*] {
+      if {[regexp "^${base}_(\\d+)\$" [get_name $cell] -> drive] && $drive > $old_drive && $drive < $new_drive} {
+        lappend candidates [list $drive [get_name $cell]]
+      }
+    }
+    lappend candidates [list $old_drive $master]
+    set held [$inst isDoNotTouch]
+    foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+      set kept [lindex $candidate 1]
       $inst setDoNotTouch 0
-      replace_cell $name $master
+      replace_cell $name $kept
       $inst setDoNotTouch $held
       $inst setOrient $orient
       $inst setLocation $x $y
-      puts "eco: $name moved [expr {$moved / [$block getDbUnitsPerMicron]}] um as $resized, kept as $master"
-      incr reverted
+      if {$kept eq $master} break
+      lock_and_place $before
+      if {[displacement $inst $x $y] <= $limit} break
+      $inst setLocation $x $y
+      $inst setOrient $orient
     }
+    puts "eco: $name moved [expr {$moved / $units}] um as $resized, kept as $kept"
+    incr changed
   }
-  return $reverted
+  return $changed
 }
 
 proc legalize_and_route {before extra_nets stage} {

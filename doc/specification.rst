@@ -1526,9 +1526,8 @@ every gated clock runs in every ``shift`` cycle. Release 1.0 had the three
 unit gates. Release 1.2 adds one gate for each SRAM port and one for each
 merge table of the interleaver, 28 in all, because the workload's power in
 release 1.1 went mostly to clock edges that did no work (run 17). Release
-1.3 adds the memory test's gate, and release 1.7 the decision store's, one
-for each decision window buffer and one for the clk_dec half of the status
-crossing, 33 in all.
+1.3 adds the memory test's gate, and release 1.7 the decision store's, 30
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -1556,16 +1555,6 @@ crossing, 33 in all.
      - ``store_keep | store_read_back | store_busy | ~rst_n``
      - Through an outer half that writes or reads the store, until its last
        store word access is done, and during reset
-   * - ``g_window[w].u_window_gate`` in iteration control's decision
-       unit (2, release 1.7)
-     - Decision window buffer w
-     - ``decision_take & (decision_step[7] == w) | ~rst_n``
-     - For the edge that writes a bit of that buffer, and during reset
-   * - ``u_status_gate`` in the status crossing (release 1.7)
-     - The live counters and the snapshot, with its toggle and events
-     - ``load_snapshot | cw_done | frame_error | ~dec_rst_n``
-     - For the edges at which a counter or the snapshot changes, and
-       during reset
    * - ``u_port0_gate`` in each SRAM wrapper (10)
      - The macro's clk0
      - ``cs0 | port0_selected | ~rst_n``

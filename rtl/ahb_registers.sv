@@ -23,7 +23,6 @@ module ahb_registers
   input  logic                   clk_dec,
   input  logic                   dec_rst_n,
   input  logic                   test_mode,
-  input  logic                   scan_en,
   input  logic                   cfg_pull_request,
   output logic                   cfg_pull_done,
   output logic [CONFIG_BITS-1:0] cfg_pulled,
@@ -191,7 +190,6 @@ module ahb_registers
   ahb_status_crossing u_status_crossing (
     .clk_dec              (clk_dec),
     .dec_rst_n            (dec_rst_n),
-    .scan_en              (scan_en),
     .cw_done              (cw_done),
     .cw_error             (cw_error),
     .cw_late_fail         (cw_late_fail),

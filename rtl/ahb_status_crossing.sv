@@ -3,7 +3,6 @@ module ahb_status_crossing (
   // CLK_DEC HALF
   input  logic        clk_dec,
   input  logic        dec_rst_n,
-  input  logic        scan_en,
   input  logic        cw_done,
   input  logic        cw_error,
   input  logic        cw_late_fail,
@@ -34,20 +33,6 @@ module ahb_status_crossing (
 
   localparam int SNAPSHOT_BITS = 4 * 32 + 16 + 5 + 1 + 1 + 18 + 21;
 
-  // CLOCK OF THE CLK_DEC HALF
-  // The counters and the snapshot change only at a codeword's end, a framing
-  // error or a new snapshot, so their clock is gated to those edges. The
-  // acknowledge synchronizer keeps the free-running clock.
-  logic clk_status;
-  logic load_snapshot;
-
-  clock_gate u_status_gate (
-    .clk        (clk_dec),
-    .enable     (load_snapshot | cw_done | frame_error | ~dec_rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_status)
-  );
-
   // LIVE COUNTERS
   logic [31:0] live_codewords;
   logic [31:0] live_failures;
@@ -57,7 +42,7 @@ module ahb_status_crossing (
   logic [4:0]  live_iterations;
   logic        live_error;
 
-  always_ff @(posedge clk_status or negedge dec_rst_n) begin
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
       live_codewords        <= '0;
       live_failures         <= '0;
@@ -97,6 +82,7 @@ module ahb_status_crossing (
   logic                     snapshot_toggle;
   logic                     acknowledge_toggle;
   logic                     acknowledge_sync;
+  logic                     load_snapshot;
 
   assign new_events = {frame_error, cw_done & cw_error, cw_done & ~cw_error};
 
@@ -109,7 +95,7 @@ module ahb_status_crossing (
 
   assign load_snapshot = (snapshot_toggle == acknowledge_sync);
 
-  always_ff @(posedge clk_status or negedge dec_rst_n) begin
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
       snapshot_toggle <= 1'b0;
       pending_events  <= '0;
@@ -123,7 +109,7 @@ module ahb_status_crossing (
     end
   end
 
-  always_ff @(posedge clk_status or negedge dec_rst_n) begin
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
       snapshot <= '0;
     end else if (load_snapshot) begin

@@ -4,7 +4,6 @@ module iteration_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_enable,
 
   // CODEWORD HAND-OVER
   input  logic                   cw_loaded,
@@ -292,7 +291,6 @@ module iteration_control
   iteration_decisions u_decisions (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_enable      (test_enable),
     .start            (outer_start),
     .rate             (rate),
     .output_iteration (output_iteration),

@@ -4,7 +4,6 @@ module iteration_decisions
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
   input  logic        start,
   input  logic [1:0]  rate,
   input  logic        output_iteration,
@@ -74,9 +73,7 @@ module iteration_decisions
 
   // WINDOW BUFFERS
   // Window w fills buffer w mod 2 from its top step down and is complete when
-  // its step 128w arrives. Each buffer has a clock gate, open only for the
-  // edges that write one of its bits, because the buffers hold most of the
-  // unit's registers and take a bit only every other window.
+  // its step 128w arrives.
   logic [127:0] window_bits [2];
   logic [1:0]   window_full;
   logic [1:0]   window_fill;
@@ -86,27 +83,10 @@ module iteration_decisions
   assign decision_ready = ~window_full[decision_step[7]];
   assign decision_take  = decision_valid & decision_ready;
 
-  for (genvar w = 0; w < 2; w++) begin : g_window
-    logic         window_write;
-    logic         window_clk;
-    logic [127:0] bits;
-
-    assign window_write = decision_take & (decision_step[7] == 1'(w));
-
-    clock_gate u_window_gate (
-      .clk        (clk),
-      .enable     (window_write | ~rst_n),
-      .test_enable(test_enable),
-      .gated_clk  (window_clk)
-    );
-
-    always_ff @(posedge window_clk) begin
-      if (window_write) begin
-        bits[decision_step[6:0]] <= decision_bit;
-      end
+  always_ff @(posedge clk) begin
+    if (decision_take) begin
+      window_bits[decision_step[7]][decision_step[6:0]] <= decision_bit;
     end
-
-    assign window_bits[w] = bits;
   end
 
   always_comb begin

@@ -469,7 +469,6 @@ module scppm_decoder #(
   iteration_control u_iteration_control (
     .clk                    (clk_dec),
     .rst_n                  (rst_n),
-    .test_enable            (scan_en),
     .cw_loaded              (cw_loaded),
     .cw_config              (cw_config),
     .cw_take                (cw_take),
@@ -525,7 +524,6 @@ module scppm_decoder #(
     .clk_dec             (clk_dec),
     .dec_rst_n           (rst_n),
     .test_mode           (test_mode),
-    .scan_en             (scan_en),
     .cfg_pull_request    (cfg_pull_request),
     .cfg_pull_done       (cfg_pull_done),
     .cfg_pulled          (cfg_pulled),

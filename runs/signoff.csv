@@ -1,20 +1,20 @@
 name,figure,value
 scppm_decoder,bench_iteration_cycles,12480
 scppm_decoder,bench_memtest_cycles,30725
-scppm_decoder,cell_area_um2,668190
+scppm_decoder,cell_area_um2,684101
 scppm_decoder,core_area_um2,4.35525e+06
 scppm_decoder,die_area_um2,4.44738e+06
 scppm_decoder,die_aspect_ratio,1.4
-scppm_decoder,excepted_endpoints,4272
+scppm_decoder,excepted_endpoints,4364
 scppm_decoder,exceptions,11
-scppm_decoder,hold_slack_ns,0.132617
+scppm_decoder,hold_slack_ns,0.088786
 scppm_decoder,max_delays_ns,62.8
 scppm_decoder,period_ns,12.8
-scppm_decoder,power_mw,121.072
-scppm_decoder,setup_slack_ns,1.54659
-scppm_decoder,synth_cells,51048
-scppm_decoder,timed_endpoints,60307
-scppm_decoder,wire_length_um,3.74973e+06
+scppm_decoder,power_mw,121.74
+scppm_decoder,setup_slack_ns,2.34794
+scppm_decoder,synth_cells,52860
+scppm_decoder,timed_endpoints,61613
+scppm_decoder,wire_length_um,3.80269e+06
 scppm_decoder_1v1,bench_iteration_cycles,12480
 scppm_decoder_1v1,cell_area_um2,615517
 scppm_decoder_1v1,core_area_um2,4.35525e+06
@@ -64,17 +64,17 @@ scppm_decoder_1v4v1_94mhz,timed_endpoints,60299
 scppm_decoder_1v4v1_94mhz,wire_length_um,3.77638e+06
 scppm_decoder_94mhz,bench_iteration_cycles,12480
 scppm_decoder_94mhz,bench_memtest_cycles,30725
-scppm_decoder_94mhz,cell_area_um2,668190
+scppm_decoder_94mhz,cell_area_um2,684101
 scppm_decoder_94mhz,core_area_um2,4.35525e+06
 scppm_decoder_94mhz,die_area_um2,4.44738e+06
 scppm_decoder_94mhz,die_aspect_ratio,1.4
-scppm_decoder_94mhz,excepted_endpoints,4272
+scppm_decoder_94mhz,excepted_endpoints,4364
 scppm_decoder_94mhz,exceptions,11
-scppm_decoder_94mhz,hold_slack_ns,0.132617
+scppm_decoder_94mhz,hold_slack_ns,0.088786
 scppm_decoder_94mhz,max_delays_ns,60.666
 scppm_decoder_94mhz,period_ns,10.666
-scppm_decoder_94mhz,power_mw,144.982
-scppm_decoder_94mhz,setup_slack_ns,0.479587
-scppm_decoder_94mhz,synth_cells,51048
-scppm_decoder_94mhz,timed_endpoints,60307
-scppm_decoder_94mhz,wire_length_um,3.74973e+06
+scppm_decoder_94mhz,power_mw,145.762
+scppm_decoder_94mhz,setup_slack_ns,0.666688
+scppm_decoder_94mhz,synth_cells,52860
+scppm_decoder_94mhz,timed_endpoints,61613
+scppm_decoder_94mhz,wire_length_um,3.80269e+06

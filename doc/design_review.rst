@@ -1398,9 +1398,10 @@ planned until that run passes, and then names the run.
        second decode there would pass ITER_MAX. The codeword is flagged
        and counted, and the model found no such codeword among 400 at
        1.75 and 1.8 signal photons at ITER_MAX 16 (run 40).
-     - Bench late_fail_max9, late_fail_max16, readback
-     - Closed at rates 1/3 and 1/2 by release 1.7's decision store (run
-       43). Open at rate 2/3, which still sends iteration i+1 (D12)
+     - Bench late_fail_max9, late_fail_max16, readback, late_fail_r23
+     - Closed at rates 1/3 and 1/2 by release 1.7's decision store (runs
+       43 and 44). Open at rate 2/3, which still sends iteration i+1:
+       late_fail_r23 leaves with m_error (D12)
    * - Q8
      - The bench still expected release 1.5's iterations: pass_before_last
        failed on the new RTL and vectors, and a format-1 header with a late
@@ -1576,9 +1577,14 @@ planned until that run passes, and then names the run.
        outer half, storing or not.
      - Moderate
      - The store has a clock gate of its own, open only through the halves
-       that write or read it and until its last access (6ea711e).
+       that write or read it and until its last access (6ea711e). Its
+       registers draw nothing at the workload, but the registers that the
+       store needs outside it, the larger tree and the new layout's repair
+       still add about 0.7 mW. Gates on more registers saved 0.55 mW but
+       broke the clock tree's limits (run 43).
      - Sign-off power at both grades, gate check
-     - Planned (release run)
+     - Open at 78.125 MHz: 121.74 mW against 121.5 (run 44);
+       93.75 MHz and the gate check pass
    * - F3
      - The specification did not say which copy of the configuration gives
        the store map its rate. A rate-1/2 read-back with a rate-1/3

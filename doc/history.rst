@@ -1,12 +1,12 @@
 SCPPM decoder block: release history
 ====================================
 
-The block has had ten releases. Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6
-are new implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1
+The block has had eleven releases. Releases 1.0, 1.2, 1.3, 1.4, 1.5, 1.6
+and 1.7 are new implementations from synthesis on. Releases 1.1, 1.2.1, 1.3.1 and 1.4.1
 are ECOs on the routed database of the release before, which make rebuilds
 unchanged from the same commit. Every release was built and signed off from
 a fresh clone of its commit, and that release run is the record of its
-figures. Release 1.6 is the release of both grades, and the README gives
+figures. Release 1.7 is the release of both grades, and the README gives
 its figures.
 
 .. list-table::
@@ -16,6 +16,12 @@ its figures.
      - Commit
      - Change
      - Sign-off
+   * - 1.7
+     - 5849427 (build inputs)
+     - New implementation for both grades from the RTL. A first pass in
+       iteration i later than half of ITER_MAX is read back from a decision
+       store at rates 1/3 and 1/2; rate 2/3 still sends iteration i+1
+     - SIGNOFF PASS at 93.75 MHz; SIGNOFF OPEN at 78.125 MHz on the power goal alone (121.74 mW against 121.5); every own check passing, pins equal to 1.6's (release run 44)
    * - 1.6
      - 2095386 (build inputs)
      - New implementation for both grades from the RTL. A first pass in
@@ -130,6 +136,41 @@ flow/logic_eco.tcl, scripts/logic_eco.py, scripts/spef_without.py,
 scripts/frozen_except.py) and its patches in eco/ stay on the main branch,
 outside its build and CI, and run at c6c332a; rtl/ and tb/ carry the
 patches. The main branch builds release 1.6.
+
+Release 1.7
+-----------
+
+Release 1.6 sent iteration i+1 after a first pass in iteration i later than
+half of ITER_MAX, and a codeword whose iteration i+1 failed left with
+m_error and wrong bits although iteration i had decoded it (late_fail_max9,
+and late_fail_max16 at PPM-16, rate 1/2 and ITER_MAX 16). Run 42's stores
+did not close in the locked outline. Release 1.7 writes the unplaced
+decisions in the order in which the outer decoder sends them and reads the
+store back by running the outer half again, which needs far less logic
+(*Run 43: release 1.7's decision store, laid out in the locked outline*).
+
+- **Function.** At rates 1/3 and 1/2 a late first pass is read back and
+  sent without m_error, and no further iteration runs. Rate 2/3 has no room
+  in the memories and keeps release 1.6's rule (late_fail_r23 shows the
+  open fault).
+- **Model and bench.** The model reads late passes back. late_fail_max16,
+  late_fail_r23, a readback line over 18 passing cases, a rate-1/3 codeword
+  that loads during a rate-1/2 read-back, and readback_fault join the
+  bench.
+- **Layout.** A new layout from the RTL on 1.5's floorplan and pins. The
+  ECO now sizes port buffers too, and a resized cell that legalization
+  would move far keeps a drive that fits near its place.
+
+The release run from a fresh clone of 5849427 gives SIGNOFF PASS at 93.75
+MHz, and SIGNOFF OPEN at 78.125 MHz on the power goal alone (121.74 mW at
+the workload against 121.5), with every own check passing and pins equal to
+1.6's (*Run 44: release run of 1.7 at both grades*). Gating more registers
+took 0.55 mW off, but those layouts broke the clock tree's limits (run 43).
+Left as they are: the late failure at rate 2/3 (design review Q7 and D12),
+the 78.125 MHz power goal (signoff/pending), no bench case of a failing
+second decode (S4), CONFIG's reset ITER_MAX above the 8-lane table, the
+bench's runs at 207 and 219 s against 40 s, and the limitations that the
+README lists.
 
 Release 1.6
 -----------

@@ -285,8 +285,8 @@ fault of a memory or of the logic can make either fail its CRC.
 
 At rate 2/3 a first pass later than half of ``ITER_MAX`` still sends
 iteration i+1, which can fail its CRC where iteration i passed, and the
-codeword then leaves with m_error and wrong bits. This is an open fault of
-the block: the memories have no room for rate 2/3's decisions (section
+codeword then leaves with m_error and wrong bits (the vector
+late_fail_r23). This is an open fault of the block: the memories have no room for rate 2/3's decisions (section
 Decision store). LATE_FAILURES counts every codeword sent with m_error
 after an iteration passed.
 
@@ -500,13 +500,13 @@ planned size is now the measured one:
    * - First synthesis, RTL f42beb5
      - 45,348 (10,747 registers)
      - run 01
-   * - Synthesis of release 1.6's RTL, 12ae6a1
-     - 51,048 (11,047 registers)
-     - sign-off's size check, run 41
-   * - Placed cells of release 1.6's routed block, taps, fill and macros
+   * - Synthesis of release 1.7's RTL, 6ea711e
+     - 52,860 (11,290 registers)
+     - sign-off's size check and the synthesis log, run 44
+   * - Placed cells of release 1.7's routed block, taps, fill and macros
        aside
-     - 63,984
-     - 14_eco.def of run 41
+     - 66,758
+     - 14_eco.def of run 44
    * - Ceiling
      - 72,000
      - this specification

@@ -75,7 +75,19 @@ Layouts
      - as B
      - as B
      - +0.46 ns after the ECO; no router marker
-     - Sign-off with the record, run 43's figures
+     - SIGNOFF PASS at 93.75 MHz; at 78.125 MHz the power goal missed
+       (below); sign-off record taken
+   * - D: C with a clock gate on each decision window buffer, 0b1268a
+     - 52.0%
+     - 12.6%, 120%
+     - +0.29 ns after the ECO
+     - Electrical and the clock tree's skew failed (below)
+   * - E: D with a clock gate on the status crossing's clk_dec half,
+       5b32f72
+     - 52.0%
+     - 13.5%, 122%
+     - -0.55 ns after the ECO
+     - Setup and the clock tree's insertion delay failed (below)
 
 The store's 1,594 synthesized cells (52,652 against 51,048) cost less
 congestion than run 42's stores: global routing found less of the die over
@@ -111,9 +123,96 @@ and the net into it then failed electrical::
   fail capacitance/func/ss_100C_1v60: 1 pins over; worst _074299_/Y 54.81 fF (at most 26.56)
 
 A resized cell that legalization would move more than 20 um now takes its
-old master and place back (ca6385a). In layout C one buffer was kept so::
+old master and place back (ca6385a). In layout C one buffer,
+``load_slew14642``, stayed at buf_2 in this way, since buf_16 would have
+moved 147 um. After layout E (below) such a cell tries the drives in
+between first (3fc56ee), and the release run kept it at buf_12 (run 44).
 
-  eco: load_slew14642 moved 147 um as sky130_fd_sc_hd__buf_16, kept as sky130_fd_sc_hd__buf_2
+Layout C's sign-off
+-------------------
+
+Layout C was signed off with ``--record`` at both grades in a worktree of
+d808ac5 (RTL 6ea711e), one run after the other::
+
+  SIGNOFF PASS scppm_decoder_94mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL scppm_decoder (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals; ...
+  fail power_mw: 121.74 (at most 121.5)
+
+The 78.125 MHz run read a design description that its build folder had
+kept from layout B's commit, whose vector line the merged bench no longer
+knows (``unknown test``), so its bench, coverage, mutants and gatesim say
+nothing of the design; its timing, layout, logic and decks checks passed.
+At 93.75 MHz: setup +0.667 ns, hold +0.089 ns, 145.76 mW against 150,
+0.997% of drop, mutants 28 of 30 and 17 of 20, coverage 99.39% and 99.03%.
+The clock tree's own check on layout C passed at ss with 0.466 ns of skew
+and a latest arrival of 3.158 ns.
+
+The power goal
+--------------
+
+Against release 1.6 rebuilt on this machine (its routed DEF is byte for
+byte run 41's), the workload at 78.125 MHz draws 0.67 mW more, summed from
+sign-off's power table (scripts/power_breakdown.py and a grouping of the
+same table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.6
+     - Layout C
+     - Change
+   * - Repair buffers (``rebuffer*``)
+     - 9,392 cells, 7.284 mW
+     - 10,245 cells, 7.713 mW
+     - +0.429 mW
+   * - Clock tree
+     - 12.207 mW
+     - 12.546 mW
+     - +0.339 mW
+   * - Registers of the interleaver, outer decoder, loader and iteration
+       control
+     - 14.514 mW
+     - 14.763 mW
+     - +0.249 mW
+   * - Everything else
+     - 37.068 mW
+     - 36.718 mW
+     - -0.350 mW
+
+The store's own 126 registers draw nothing at the workload, whose halves
+never store, since their gate stays closed. What grows are the registers
+that the store needs outside it (bits 31 and 30 in every merge-table
+entry and extrinsic write register, the steps' tags through the outer
+decoder, the loader's store port) and the tree that clocks them, and the
+repair that the new layout needed.
+
+Two layouts gated registers that do nothing in most cycles. Layout D's
+gates on the two decision window buffers (256 registers on the
+free-running clk_dec) cut iteration control's registers from 1.528 to
+0.982 mW, but the layout came out at 121.57 mW, its electrical check failed
+on 15 pins (worst ``load_slew21574/A`` at 0.9885 ns) and the clock tree
+did not hold::
+
+  FAIL clock-skew: clk_dec at ss_100C_1v60, 0.784 ns between register and SRAM clock pins (registers alone 0.784 ns), limit 0.6 ns
+
+with the earliest register at 2.709 ns (``u_memory_test.test_address[1]``)
+and the latest at 3.494 ns (``u_interleaver.ext_wdata0[91]``). Layout E
+added a gate on the status crossing's counters and snapshot, about 310
+registers, which is closed in 86.7% of the workload's cycles. Its global
+routing had 13.5% of the die above capacity, and its tree reached::
+
+  FAIL clock-insertion: clk_dec at ss_100C_1v60, latest arrival 3.564 ns (registers 3.564 ns), limit 3.5 ns
+
+at ``u_ext_ram0.rdata0[2]``. Its second ECO round sized ``remap18174``
+from a2111oi_0 to a2111oi_4, which would have moved 103 um, and taking
+back the old master left the path 0.545 ns short at 10.666 ns; the drives
+in between (3fc56ee) did not fit nearer either (-0.45 ns). Layout E's power
+was not measured: its run stopped before the figure. Both gated
+layouts sit where release 1.6's margin for routing ends: each gate adds a
+subtree in the crowded band, and the trees of the north row's capture
+registers came out late. Release 1.7 is therefore layout C's RTL, with the
+power goal at 78.125 MHz open in signoff/pending.
 
 Not done
 --------

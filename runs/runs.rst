@@ -525,3 +525,30 @@ area, taps included, without the macros.
      - not measured
      - 53.09% at the floorplan for the memory-only store, 60.6% for 100
        register words
+   * - `43 <43_decision_store_1v7.rst>`_
+     - ab44ae3, 6ea711e, 0b1268a, 5b32f72
+     - Five layouts of release 1.7's decision store. Layout C (6ea711e):
+       SIGNOFF PASS at 93.75 MHz with the record; at 78.125 MHz the power
+       goal missed at 121.74 mW. Two layouts that gated more registers
+       broke the clock tree's skew (0.784 ns) or insertion delay (3.564 ns)
+     - +0.667 at 10.666 ns (C)
+     - 0.00
+     - 0.089
+     - 8.0% of the die above capacity at global routing, none after
+       routing (C)
+     - 0 router, 0 deck (C)
+     - 684,101 (C)
+     - 52.12% at the floorplan
+   * - `44 <44_release_1v7.rst>`_
+     - 5849427 (release 1.7)
+     - Release run from a fresh clone of 5849427: SIGNOFF PASS at 93.75 MHz
+       (29 passed, record 18 of 18), SIGNOFF OPEN at 78.125 MHz on the
+       power goal alone (121.74 mW against 121.5), every own check passing,
+       pins equal to 1.6's; lock not applicable in the clone
+     - +0.667 at 10.666 ns, +2.348 at 12.8 ns
+     - 0.00
+     - 0.089
+     - 0
+     - 0 router, 0 deck
+     - 684,120
+     - 52.14% at the floorplan (CI)

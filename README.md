@@ -6,7 +6,7 @@ codewords (15,120 coded bits, PPM-4, -8 and -16, outer rates 1/3, 1/2 and
 2/3) by iterating an accumulate-PPM BCJR and a four-state convolutional BCJR
 through the standard's quadratic permutation interleaver, and stops early
 on the CRC-32. The block is hardened flat on sky130 (sky130_fd_sc_hd) with
-ten SRAM macros and 51,048 synthesized cells (run 41), under the product's
+ten SRAM macros and 52,860 synthesized cells (run 44), under the product's
 manufacturability rules: clock trunks on met3 and met4 alone at double
 spacing, one site of padding on each side of every combinational cell with
 five or more signal pins, and one met4 track in four left free for the
@@ -18,49 +18,51 @@ chip's routing.
 
 | Grade | clk_dec | Release | Sign-off configuration | Sign-off |
 |---|---|---|---|---|
-| 93.75 MHz | 10.666 ns | 1.6 | signoff/scppm_decoder_94mhz.toml | SIGNOFF PASS, 30 passed (run 41) |
-| 78.125 MHz, the requirements' grade | 12.8 ns | 1.6 | signoff/scppm_decoder.toml | SIGNOFF PASS, 30 passed (run 41) |
+| 93.75 MHz | 10.666 ns | 1.7 | signoff/scppm_decoder_94mhz.toml | SIGNOFF PASS, 29 passed (run 44) |
+| 78.125 MHz, the requirements' grade | 12.8 ns | 1.7 | signoff/scppm_decoder.toml | SIGNOFF OPEN on the power goal alone, 28 passed (run 44) |
 
-Release 1.6 is one routed database, netlist and GDS for both grades, laid
+Release 1.7 is one routed database, netlist and GDS for both grades, laid
 out from the RTL at 10.666 ns on 1.5's floorplan and pins. A codeword whose
 CRC first passes in iteration i is decoded a second time up to iteration i
-where 2i is within ITER_MAX, so that exactly the passing decisions leave,
-and otherwise iteration i+1 is the output iteration. No codeword takes more
-than ITER_MAX iterations, so the ITER_MAX table is N = (208,333 - C) / I
-(16 at PPM-16, rate 1/2 on 16 lanes), as in release 1.4.1 (*SCPPM decoder
-block: specification*, sections Iterations and output and ITER_MAX). Each
-grade has its own functional constraints and timing models, and the chip
-takes the files of its grade (*SCPPM decoder block: integration notes*,
-section Release 1.6). Earlier releases are in *SCPPM decoder block: release
-history*.
+where 2i is within ITER_MAX. Where 2i is above ITER_MAX, at rates 1/3 and
+1/2 the decisions of iteration i are read back from a decision store in free
+memory words and spare extrinsic bits, and at rate 2/3, which has no room
+for the store, iteration i+1 is still the output iteration (Known
+limitations). No codeword takes more than ITER_MAX iterations, so the
+ITER_MAX table is N = (208,333 - C) / I (16 at PPM-16, rate 1/2 on 16
+lanes) (*SCPPM decoder block: specification*, sections Iterations and
+output, Decision store and ITER_MAX). Each grade has its own functional
+constraints and timing models, and the chip takes the files of its grade
+(*SCPPM decoder block: integration notes*, section Release 1.7). Earlier
+releases are in *SCPPM decoder block: release history*.
 
 ## Targets and results
 
-Figures come from the release run of 1.6 (run 41, a fresh clone of
-2095386) unless a run is named.
+Figures come from the release run of 1.7 (run 44, a fresh clone of
+5849427) unless a run is named.
 
 | Target | Limit | 93.75 MHz | 78.125 MHz | Check |
 |---|---|---|---|---|
 | Iteration cycles, PPM-16, rate 1/2, 16 lanes | at most 12,500 | 12,480 | 12,480 | bench |
-| Decisions sent after a CRC pass | those of the passing iteration, without m_error | every case but late_fail_max9 (a first pass after half of ITER_MAX whose next iteration fails: m_error, one bit wrong, open) | the same | bench |
-| A codeword within 208,333 cycles at the ITER_MAX table | at most 208,333 cycles less its load | 199,684 for 16 iterations (never_pass), 124,804 for a first pass in 9 (pass_late), 206,404 of 207,073 at PPM-8 rate 1/2 (never_pass_ppm8) | the same cycles | bench |
+| Decisions sent after a CRC pass | those of the passing iteration, without m_error | every case at rates 1/3 and 1/2, late_fail_max9 and late_fail_max16 included; at rate 2/3 a first pass later than half of ITER_MAX whose next iteration fails leaves with m_error (late_fail_r23, open) | the same | bench |
+| A codeword within 208,333 cycles at the ITER_MAX table | at most 208,333 cycles less its load | 199,684 for 16 iterations (never_pass), 132,798 for a first pass in 10 read back (late_fail_max16), 206,404 of 207,073 at PPM-8 rate 1/2 (never_pass_ppm8) | the same cycles | bench |
 | s_ready low for a memory test from an idle block | at most 30,725 cycles | 30,725 | 30,725 | bench, goals |
-| Setup, 5% OCV, HCLK 20 ns | slack at least 0 | +0.487 ns | +1.554 ns | slack (func, ss_100C_1v60) |
-| Hold, both modes, every corner | slack at least 0 | +0.133 ns | +0.133 ns | slack (ff_n40C_1v95) |
-| Power, workload at tt_025C_1v80 | 150 mW at 93.75 MHz, 121.5 mW at 78.125 MHz | 144.98 mW | 121.07 mW | power, goals |
-| Static IR drop per rail | at most 2% | 0.995% at 6 mW a SRAM | 0.831% at 5 mW a SRAM | ir |
-| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.482 / 0.285 / 0.190 ns | the same tree | make clock-tree |
-| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.086 / 1.709 / 1.131 ns | the same tree | make clock-tree |
-| Starting utilization | 48% | 50.96% (CI on 2095386): the outline locked at RTL freeze for 48% took release 1.3's memory test, and 1.6's netlist has 483 cells more than 1.5's, so the floorplan is held to 50.9% ± 0.5% | the same database | make check-floorplan |
-| Outline, pins and pin order | 2,495.26 x 1,782.33 um (1.4:1), 1.5's pins | as locked, pins equal to 1.5's | the same database | goals, make pins-compare |
+| Setup, 5% OCV, HCLK 20 ns | slack at least 0 | +0.667 ns | +2.348 ns | slack (func, ss_100C_1v60) |
+| Hold, both modes, every corner | slack at least 0 | +0.089 ns | +0.089 ns | slack (ff_n40C_1v95) |
+| Power, workload at tt_025C_1v80 | 150 mW at 93.75 MHz, 121.5 mW at 78.125 MHz | 145.76 mW | 121.74 mW, open (signoff/pending) | power, goals |
+| Static IR drop per rail | at most 2% | 0.997% at 6 mW a SRAM | 0.833% at 5 mW a SRAM | ir |
+| clk_dec skew over registers and SRAM pins, ss / tt / ff | at most 0.6 ns | 0.466 / 0.262 / 0.179 ns | the same tree | make clock-tree |
+| clk_dec insertion delay, ss / tt / ff | at most 3.5 ns | 3.158 / 1.737 / 1.157 ns | the same tree | make clock-tree |
+| Starting utilization | 48% | 52.14% (CI on 5849427): the outline locked at RTL freeze for 48% took release 1.3's memory test and 1.7's decision store, so the floorplan is held to 52.1% ± 0.5% | the same database | make check-floorplan |
+| Outline, pins and pin order | 2,495.26 x 1,782.33 um (1.4:1), 1.5's pins | as locked, pins equal to 1.6's, which are 1.5's | the same database | goals, make pins-compare |
 | Reset-domain crossings | as the specification lists them | 221 at 50 flops, as listed | the same netlist | make reset-domains |
 | Trunk wire off met3 and met4, wiring on reserved met4 tracks, padding violations | 0, 0, 0 | 0, 0, 0 | the same database | make check-rules |
 | Router and DRC markers, LVS | 0 and 0, clean | 0 and 0, clean | 0 and 0, clean | routing, drc, lvs |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants |
-| Coverage, lines and branches | 90% | 99.44% and 99.18% | 99.44% and 99.18% | coverage |
-| Cells | at most 72,000 | 51,048 synthesized | the same | size |
-| Bench runs, sum | 40 s | 162 s | 146 s | bench |
-| Sign-off and own checks | SIGNOFF PASS, every own check passing | SIGNOFF PASS with 30 passed, record 18 of 18; own checks 9 of 9 and HCLK's tree; pins equal to 1.5's | SIGNOFF PASS with 30 passed, record 18 of 18; four-state reset and gate check at 12.8 ns | signoff, make own-checks-release |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | mutants |
+| Coverage, lines and branches | 90% | 99.39% and 99.03% | 99.39% and 99.03% | coverage |
+| Cells | at most 72,000 | 52,860 synthesized | the same | size |
+| Bench runs, sum | 40 s | 207 s | 219 s | bench |
+| Sign-off and own checks | SIGNOFF PASS, every own check passing | SIGNOFF PASS with 29 passed, record 18 of 18 (lock not applicable in the release clone, passed in the working runs); own checks 9 of 9 and HCLK's tree; pins equal to 1.6's | SIGNOFF OPEN with 28 passed, open on the power goal alone (signoff/pending), record 18 of 18; four-state reset and gate check at 12.8 ns | signoff, make own-checks-release |
 
 ## Build and sign-off
 
@@ -78,7 +80,7 @@ flow. A failing check fails the run unless signoff/pending lists it.
 
 | Command | Result |
 |---|---|
-| `make signoff PINS_REFERENCE_LEF=FILE` | Release 1.6 from a clean build folder to GDS and the views of both grades, the sign-off at each grade one after another, the own checks, and the pins against the reference abstract (1.5's, built at 3c15d42 with `make handoff`) |
+| `make signoff PINS_REFERENCE_LEF=FILE` | Release 1.7 from a clean build folder to GDS and the views of both grades, the sign-off at each grade one after another, the own checks, and the pins against the reference abstract (1.6's, built at 06cca16 with `make handoff`) |
 | `make handoff handoff-78mhz` | Hand-off views of both grades in build/flow/handoff/ |
 | `make own-checks-release`, `reset-domains`, `reset-domains-bad` | The own checks at each grade's period where the period enters, the reset-domain check against the specification's tables and its planted fault |
 | `make own-checks`, `make own-checks-bad` | Scan shift with the bypass step, four-state reset, clock tree, routed rules, rule script, timing models and clock gates, and each failing on a planted fault (the gate check's faults are RTL patches in tests/probes/bad/) |
@@ -100,18 +102,20 @@ release).
 
 ## Known limitations
 
-- A first pass in iteration i later than half of ITER_MAX sends iteration
-  i+1, which can fail its CRC where i passed (late_fail's codeword at
-  ITER_MAX 9: m_error and one wrong bit, design review Q7). The model found
-  no such codeword among 400 at 1.75 and 1.8 signal photons at ITER_MAX 16
-  (run 40), and six among about 500 on a weaker channel at W 18 (run 42).
-  Keeping the passing decisions needs about 1,900 bits at rate 2/3 beyond
-  what the memory plan leaves free. A store of 10,048 scan flops did not
-  route in the locked outline (run 39), nor did 60 register words beside
-  the free memory words, in the band or in the edge strips, and a store of
-  free memory words alone for rates 1/3 and 1/2 cost the inner decoder
-  1.3 ns at 10.666 ns and did not route clean at 12.8 ns (run 42, design
-  review D12).
+- At rate 2/3 a first pass in iteration i later than half of ITER_MAX still
+  sends iteration i+1, which can fail its CRC where i passed: late_fail_r23
+  (PPM-16, ITER_MAX 5) passes in iteration 3 and leaves after iteration 4
+  with m_error and two wrong bits, counted in FAILURES and LATE_FAILURES
+  (design review Q7 and D12, open). The memories leave 8,176 bits free
+  against rate 2/3's 10,080 decisions, and the 60 register words that the
+  rest needs did not fit the locked outline (run 42). Rates 1/3 and 1/2 are
+  read back from the decision store.
+- The 78.125 MHz workload draws 121.74 mW against its goal of 121.5 mW
+  (release 1.6: 121.07 mW), so that grade's sign-off is open on this goal
+  alone (signoff/pending). The store's registers outside its own gate, the
+  larger clock tree and the new layout's repair buffers add about 0.7 mW;
+  gating two more groups of registers saved 0.55 mW but broke the clock
+  tree's skew or insertion limit (run 43).
 - No bench case reaches a second decode that fails, which needs a fault,
   because the SRAM models start every fault at time zero and both decodes
   see it alike (review S4).
@@ -126,12 +130,11 @@ release).
   (``mask_hold``). Each outcome is stated (*SCPPM decoder block:
   specification*, section Reset domains), and step 4 of the register
   sequence takes a test's result from two equal reads.
-- Mutants 2, 25, 29, 95, 99 and 110 survive (95, 99 and 110 are the
-  mutations that were numbered 94, 98 and 109 before release 1.6's RTL).
-  No input of the ports reaches 25, 29, 95, 99 or 110 (run 32, by analysis
-  and the survivor probe), and 2, whose proof needs 21 to 24 s of
-  sign-off's 24 s limit, survives in place of 31 when the proof is stopped
-  (run 29).
+- Mutants 2, 30, 95 and 99 survive at 93.75 MHz (run 44). 30, 95 and 99
+  are the mutations that run 32 numbered 29, 94 and 98, which no input of
+  the ports reaches (by analysis and the survivor probe), and 2, whose
+  proof needs 21 to 24 s of sign-off's 24 s limit, survives when the proof
+  is stopped (run 29).
 - The memory test leaves out the byte masks (tied high), the slot banks'
   unused port 1 and the decoder's paths into the test multiplexers. No check
   sees the port gates' wordline rule (design review R35), which rests on
@@ -142,14 +145,14 @@ release).
   timing-notes`. The locked SRAM allowance is 60 mW of the power at
   93.75 MHz and 50 mW at 78.125 MHz.
 - The extrinsic and decision trees use max rather than max* (at most
-  0.033 dB lost, run 12). The design holds 51,048 synthesized cells against
+  0.033 dB lost, run 12). The design holds 52,860 synthesized cells against
   a first estimate of 36,000 (*SCPPM decoder block: specification*,
   section Unit structure).
-- The bench's twelve runs take 162 s in sign-off at 10.666 ns and 146 s
-  at 12.8 ns against 40 s. The second decode lengthens every early passing
-  case, the never_pass line decodes six long codewords, and about 44% of
-  the time is the SRAM models' output delays, kept as the macros' timing
-  (run 31).
+- The bench's twelve runs take 207 s in sign-off at 10.666 ns and 219 s
+  at 12.8 ns against 40 s (run 44). The second decode lengthens every early
+  passing case, the never_pass line decodes six long codewords, the
+  readback line decodes 18 cases again, and about 44% of the time is the
+  SRAM models' output delays, kept as the macros' timing (run 31).
 - The block is one level, so flat timing across a hierarchy is not judged.
 
 ## Documents
